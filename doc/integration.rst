@@ -1,0 +1,130 @@
+.. =============================================================================
+.. integration.rst
+.. Chip integration notes for the estimator
+.. =============================================================================
+
+========================
+ankerite-fse Integration
+========================
+
+1 Design
+========
+
+ankerite-fse is delivered as one hardened block, ``fse_top``, which contains
+four placed copies of the hardened lane ``fse_lane``. The chip sees only the
+top's pins, its abstract and its timing views. The ports are listed in the
+Interface Specification, section 2, and the floorplan is derived in the
+Specification, section 10.
+
+2 Clocks and resets
+===================
+
+The chip must supply the clocks and resets below. The three clocks are
+asynchronous to each other, and all three run at 25 MHz in scan shift.
+
+=========  ===========  ==========================================================
+Signal     Supply       Requirement
+=========  ===========  ==========================================================
+clk        120 MHz      core clock, free running while the block is in use
+hclk       80 MHz       clock of the AHB fabric that drives the slave
+tck        20 MHz       JTAG clock, may stop when the TAP is unused
+rst_n      active low   asserted asynchronously, released at any time, synchronized
+                        inside
+hresetn    active low   the fabric's reset, released on an ``hclk`` edge like the
+                        bus signals (timed as an ``hclk`` input)
+trst_n     active low   asserted and released asynchronously, as IEEE 1149.1
+                        defines it
+=========  ===========  ==========================================================
+
+Each reset may be asserted alone. The effect of each is given in the
+Specification, section 9.3. The core clock's insertion delay inside the block is
+at most 5.1 ns, and the chip's clock tree balances the block's port registers
+against it.
+
+3 Pins
+======
+
+The pins are placed on the sides listed below. The port budgets at the pins are
+given in the Interface Specification, section 2.2.
+
+======================================  =====  ===================================================
+Pins                                    Side   Position
+======================================  =====  ===================================================
+``cam0_*``, ``cam1_*``                  west   at the mouth of the horizontal channel between the
+                                               lanes
+``cam2_*``, ``cam3_*``                  west   at the band along the south edge
+``res_*``                               east   at the band, next to the result buffer
+``ahb_*``, ``hclk``, ``hresetn``        south
+``clk``, ``rst_n``                      south  below the vertical channel
+``tck``, ``tms``, ``tdi``, ``tdo``,     south
+``trst_n``
+``test_mode``, ``scan_en``,             south
+``scan_in``, ``scan_out``
+======================================  =====  ===================================================
+
+Signals route up to TopMetal1 in the block. TopMetal2 carries only power, so the
+chip may not route signals over the block on TopMetal2.
+
+4 Keep-out
+==========
+
+The chip's process and thermal monitor sits in a 200 x 200 um keep-out centred
+40% of the block's width from its west edge and a third of its height down from
+its north edge. With the first outline of 3,090 x 2,472 um, its centre is at
+(1,236, 1,648) um from the block's south-west corner. The block places no cells,
+SRAMs or straps below TopMetal2 there, and only its TopMetal2 power straps cross
+the area.
+
+5 Supply
+========
+
+VDD and VSS each enter at six TopMetal2 taps, three on the north edge and three
+on the south edge. The taps lie above the widest TopMetal1 straps of the block,
+as below. The positions are from the first outline and move with it.
+
+=====  ===========  ======================  ========================================
+Rail   Edge         Taps                    x positions from the west edge
+=====  ===========  ======================  ========================================
+VDD    north        3                       west margin, vertical channel, east
+                                            margin (about 30, 1,545, 3,060 um)
+VDD    south        3                       as north
+VSS    north        3                       beside each VDD tap
+VSS    south        3                       as north
+=====  ===========  ======================  ========================================
+
+The block's IR-drop limit is 1.3% per rail from these taps at its own
+power-virus power, and each lane adds at most 0.3%, as derived in the
+Specification, section 11.2. The chip grid must hold its own drop to the taps
+within the chip's budget. The power-virus power is estimated at 130 to 160 mW.
+
+6 Scan and memory BIST
+======================
+
+The block has 19 scan chains, each in one clock domain, listed in the Interface
+Specification, section 7. The chip's scan controller drives ``scan_en`` and
+``test_mode`` and shifts every chain at 25 MHz with all three clocks running.
+``test_mode`` must be 0 in functional operation, since it holds the block's
+resets inactive.
+
+The memory BIST needs no chip connection beyond the AHB slave or the JTAG TAP.
+The chip's TAP chain reaches the block's TAP through ``tdi`` and ``tdo``, with
+the instruction codes of the Interface Specification, section 6.
+
+7 Hand-off views
+================
+
+The Makefile builds the views below from a clean checkout.
+
+=================  ===============================================================
+View               Contents
+=================  ===============================================================
+GDS                the top with the four lanes merged, for the chip's assembly
+LEF                abstract of the top, pins and obstructions up to TopMetal1,
+                   TopMetal2 power straps
+Liberty            timing of the top at the slow, typical and fast corners
+netlist            the routed top and lane netlists, scan stitched
+SPEF               extracted parasitics of the top and the lane
+SDC                constraints by mode (functional and scan shift)
+IR maps            static drop of both rails under the power-virus workload
+BIST simulation    the memory BIST run on the final netlist
+=================  ===============================================================

@@ -1,0 +1,426 @@
+.. =============================================================================
+.. interface.rst
+.. Ports, streams, registers and TAP of the estimator
+.. =============================================================================
+
+====================================
+ankerite-fse Interface Specification
+====================================
+
+1 Design
+========
+
+The estimator is seen through four camera streams on the west edge, one result
+stream on the east edge, an AHB-Lite slave, a JTAG TAP and the test pins on the
+south edge. Each camera stream carries the disparity samples of one stereo pair
+in raster order. The result stream carries one packet of 64 records for every
+frame that a camera completes. Software reaches the control and status
+registers, the lane registers and the road-profile table through the AHB-Lite
+slave. The memory BIST can be started from AHB or from the TAP. The function
+behind these ports is given in the ankerite-fse Specification.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+Every port of ``fse_top`` is listed below. The clock column names the clock on
+which the port is sampled or driven. Camera, result and AHB ports have port
+registers at the pins.
+
+=====================  ====  =====  ======  ==================================================
+Port                   Dir   Width  Clock   Description
+=====================  ====  =====  ======  ==================================================
+clk                    in    1              core clock, 120 MHz
+rst_n                  in    1      async   core reset, active low, synchronized inside
+camK_tdata (K = 0..3)  in    16     clk     sample of camera K (section 3.2)
+camK_tvalid            in    1      clk     sample valid
+camK_tlast             in    1      clk     last sample of an image row
+camK_tuser             in    1      clk     first sample of a frame
+camK_tready            out   1      clk     sample accepted when high with camK_tvalid
+res_tdata              out   32     clk     output record (section 4.2)
+res_tvalid             out   1      clk     record valid
+res_tlast              out   1      clk     last record of a packet (column 63)
+res_tready             in    1      clk     record accepted when high with res_tvalid
+hclk                   in    1              AHB clock, 80 MHz
+hresetn                in    1      hclk    AHB reset, active low, asserted asynchronously,
+                                            released on an ``hclk`` edge
+ahb_hsel               in    1      hclk    slave select
+ahb_haddr              in    16     hclk    byte address
+ahb_htrans             in    2      hclk    transfer type
+ahb_hwrite             in    1      hclk    write when high
+ahb_hsize              in    3      hclk    transfer size, only word (2) is accepted
+ahb_hburst             in    3      hclk    ignored
+ahb_hprot              in    4      hclk    ignored
+ahb_hwdata             in    32     hclk    write data
+ahb_hready             in    1      hclk    HREADY of the bus
+ahb_hreadyout          out   1      hclk    HREADYOUT of this slave
+ahb_hresp              out   1      hclk    HRESP, 1 is ERROR
+ahb_hrdata             out   32     hclk    read data
+tck                    in    1              TAP clock, 20 MHz
+trst_n                 in    1      async   TAP reset, active low
+tms                    in    1      tck     test mode select, sampled on the rising edge
+tdi                    in    1      tck     test data in, sampled on the rising edge
+tdo                    out   1      tck     test data out, changes on the falling edge
+test_mode              in    1      static  holds every internal reset inactive
+scan_en                in    1      static  scan shift enable
+scan_in                in    19     shift   scan chain inputs (section 7)
+scan_out               out   19     shift   scan chain outputs
+=====================  ====  =====  ======  ==================================================
+
+In functional operation ``test_mode`` a nd ``scan_en`` must be 0 and
+``scan_in`` is ignored.
+
+2.2 Pin timing
+--------------
+
+The pin budgets below are the delays outside the block, counted from the mean
+clock arrival at the port registers. Every input and output has a minimum delay
+of 0 ns, a driver of the strength of ``sg13g2_buf_4`` and a load of 20 fF.
+
+==========================  ======  ================  =================
+Ports                       Clock   Input delay, ns   Output delay, ns
+==========================  ======  ================  =================
+``cam*``                    clk     3.3               3.3
+``res_*``                   clk     4.6               4.6
+``ahb_*``, ``hresetn``      hclk    5.6               5.6
+==========================  ======  ================  =================
+
+3 Camera streams
+================
+
+3.1 Transfers
+-------------
+
+Each camera port is an AXI4-Stream slave. A sample is transferred at a rising
+edge of ``clk`` where ``camK_tvalid`` and ``camK_tready`` are both high. The
+source must hold ``tvalid``, ``tdata``, ``tlast`` and ``tuser`` until the sample
+is transferred. ``camK_tready`` may be high while ``tvalid`` is low, and it comes
+from a register, so the source sees it one cycle after the lane's decision.
+
+A lane accepts at most one sample every two cycles. With the source always
+valid it accepts exactly one sample every two cycles through a whole frame, row
+boundaries included.
+
+3.2 Samples and frames
+----------------------
+
+A sample carries the disparity in ``tdata[15:4]`` (unsigned, 1/16 pixel) and
+the confidence in ``tdata[3:0]``, where 0 marks an invalid sample. ``tlast``
+ends an image row, and ``tuser`` marks the first sample of a frame. A frame has
+ROWS_M1 + 1 rows. Samples beyond column 63 of a row (x >> COL_SHIFT > 63) are
+accepted and discarded. The complete frame rules, including cut frames, surplus
+rows and a disabled camera, are given in the Specification, section 7.2.
+Samples that no rule uses are accepted and discarded, so the camera is never
+blocked by a sample that does not start a frame.
+
+``camK_tready`` is low in the following cases, and otherwise high at most every
+other cycle:
+
+- while the core domain is in reset,
+- during a sweep of the lane's cost image (512 cycles after each core reset,
+  after each BIST run, and after a frame that was cut short or dropped),
+- while a ``tuser`` sample waits for the lane to finish the previous frame's
+  forward pass and traceback, or for row 0's profile entry (about 8 cycles),
+- while the profile entry of the row that the next sample belongs to has not
+  arrived, which happens only for rows shorter than about 8 samples.
+
+4 Result stream
+===============
+
+4.1 Packets
+-----------
+
+The result stream is an AXI4-Stream master. A record is transferred at a rising
+edge of ``clk`` where ``res_tvalid`` and ``res_tready`` are both high.
+``res_tdata`` and ``res_tlast`` stay unchanged while ``res_tvalid`` is high and
+the record has not been taken.
+
+Every frame that a camera completes gives one packet of 64 records, in column
+order 0 to 63, with ``res_tlast`` high on column 63 only. Packets are never
+interleaved. They are sent in the order in which their sets of 64 records are
+complete in the result buffer, and sets that are complete in the same cycle are
+sent lower camera first. A frame that was cut short, dropped by disabling the
+camera, or lost to a core reset gives no records.
+
+The result buffer holds one set per camera. A lane's next set is not taken into
+the buffer until the camera's previous packet has been sent, so a stalled
+result stream stops each lane at the end of its traceback, and then the camera
+port, without losing records.
+
+4.2 Record format
+-----------------
+
+Each record is 32 bits, laid out as follows.
+
+==========  ===========  =======================================================
+Bits        Field        Meaning
+==========  ===========  =======================================================
+[31:30]     camera       camera 0 to 3
+[29:24]     column       stixel column, 0 to 63
+[23:18]     bin          boundary bin, 0 is nearest
+[17:10]     row          image row assigned to the bin, 0 when row_valid is 0
+[9]         row_valid    1 when a row of this frame maps to the bin
+[8:0]       frame        sets completed for this camera before this one,
+                         modulo 512, 0 after a core reset
+==========  ===========  =======================================================
+
+The values of column, bin, row and row_valid follow from the scoring, the
+forward pass and the traceback of the Specification, sections 4 to 6.
+
+5 AHB-Lite slave
+================
+
+5.1 Transfers and responses
+---------------------------
+
+The slave accepts single transfers and bursts, treating each beat of a burst as
+a single transfer, since ``ahb_hburst`` and ``ahb_hprot`` are ignored. A
+transfer starts in a cycle where ``ahb_hsel`` and ``ahb_hready`` are high and
+``ahb_htrans`` is NONSEQ or SEQ. IDLE and BUSY get a zero-wait OKAY response.
+Only word transfers (``ahb_hsize`` = 2) at word-aligned addresses are accepted.
+
+Every register lives in the core domain, so every accepted transfer crosses to
+``clk`` and back. ``ahb_hreadyout`` is low while the transfer is in flight,
+which takes a few ``hclk`` cycles, and the testbench must wait for it rather
+than count. The transfer then ends with ``ahb_hreadyout`` high and
+``ahb_hresp`` low (OKAY), with the read data on ``ahb_hrdata``.
+
+The following transfers get an ERROR response and have no effect:
+
+- a size other than word,
+- an address that section 5.2 does not map,
+- any transfer while the core domain is in reset, including one in flight when
+  the core reset asserts,
+- a write to CTRL with a nonzero ENABLE while a BIST run is in progress,
+- any access to the road-profile table while a BIST run is in progress.
+
+An ERROR response takes two cycles. In the first ``ahb_hreadyout`` is low and
+``ahb_hresp`` high, and in the second both are high.
+
+5.2 Register map
+----------------
+
+The register map is given below. Addresses are byte addresses.
+
+==================================  ==============  ======  ===================================
+Address                             Name            Access  Contents
+==================================  ==============  ======  ===================================
+0x0000                              ID              RO      0x4653_4501
+0x0004                              CTRL            RW      enable bits (section 5.3)
+0x0008                              STATUS          RO,     idle, buffer and BIST status
+                                                    W1C     (section 5.3)
+0x000C                              BIST_CTRL       WO      BIST start request
+0x0010                              BIST_FAIL       RO      fail flag of each SRAM
+0x0014                              SETS            RO      packets sent per camera
+0x1000 + 0x200 * k + 4 * i          LANE k reg i    RW      lane k's register i, i = 0 to 73,
+                                                            in bits [7:0] (section 5.4)
+0x1800 + 4 * i                      LANES reg i     WO      register i of every lane, i = 0 to
+                                                            73, reads return lane 0's
+0x2000 + 8 * row + 4 * h            PROFILE         RW      road-profile entries of the row,
+                                                            section 5.5
+==================================  ==============  ======  ===================================
+
+Bits that a field does not use read as 0 and are ignored on writes. A write to a
+read-only register is ignored and gets OKAY. Every other address is unmapped.
+
+5.3 Control and status fields
+-----------------------------
+
+The fields of the control and status registers are given below with their reset
+values.
+
+===========  =======  ===================  =====  ======  ======================================
+Register     Bits     Field                Reset  Access  Effect
+===========  =======  ===================  =====  ======  ======================================
+CTRL         [3:0]    ENABLE               0      RW      bit K enables camera K. Clearing it
+                                                          drops a frame being accumulated.
+STATUS       [3:0]    LANE_IDLE            0      RO      bit K is 1 when lane K has no frame
+                                                          open and no forward pass, traceback
+                                                          or sweep. It reads 0 during the
+                                                          sweep after reset, then 0xF.
+STATUS       [4]      RESULT_EMPTY         1      RO      no record is waiting in the result
+                                                          buffer or in a lane's traceback
+STATUS       [5]      BIST_BUSY            0      RO      a BIST run is in progress
+STATUS       [6]      BIST_DONE            0      W1C     set at the end of a run
+STATUS       [7]      BIST_REFUSED         0      W1C     set when a BIST request from AHB or
+                                                          the TAP is refused
+STATUS       [8]      PROFILE_OVERWRITTEN  0      W1C     set when a BIST run starts, cleared
+                                                          only by writing 1
+STATUS       [9]      BIST_FAILED          0      RO      1 when any BIST_FAIL bit is 1
+BIST_CTRL    [0]      START                0      WO      writing 1 requests a BIST run, reads 0
+BIST_FAIL    [3k+2:   lane k               0      RO      bit 3k bank 0, 3k+1 bank 1, 3k+2
+             3k]                                          traceback SRAM of lane k
+BIST_FAIL    [12]     PROFILE              0      RO      road-profile table
+BIST_FAIL    [13]     RESULT               0      RO      result buffer
+SETS         [8k+7:   camera k             0      RO      packets sent for camera k,
+             8k]                                          modulo 256
+===========  =======  ===================  =====  ======  ======================================
+
+The BIST_FAIL flags are sticky. They are cleared at the start of each run and
+by a core reset.
+
+5.4 Lane registers
+------------------
+
+Each lane has 74 eight-bit registers, which take effect at once. Lane k's
+register i is at 0x1000 + 0x200 * k + 4 * i, and a write to 0x1800 + 4 * i
+writes register i of all four lanes. The registers and their reset values are
+given below.
+
+=======================  ==================  =========================  ===============================
+Index i                  Name                Reset value                Use
+=======================  ==================  =========================  ===============================
+0 to 15                  GROUND[i]           16 * i                     ground cost by residual index
+16 to 31                 OBSTACLE[i - 16]    240                        obstacle cost, residual s <= 0
+32 to 47                 OBSTACLE[i - 16]    240 - 16 * (i - 32)        obstacle cost, residual s > 0
+48 + 6 * band + k,       TRANS[band][k]      4 * k * (band + 1)         transition cost at distance k,
+k = 0 to 4                                                              band 0 to 3
+48 + 6 * band + 5        JUMP[band]          48 + 16 * band             jump cost, band 0 to 3
+72                       ROWS_M1             255                        rows per frame minus one
+73                       GEOM                0x03                       [1:0] COL_SHIFT, [3:2] BIN_SHIFT,
+                                                                        [7:4] unused
+=======================  ==================  =========================  ===============================
+
+Software should write a lane's registers while its LANE_IDLE bit is 1. The
+outcome of a write at other times is given in section 9.
+
+5.5 Road-profile table
+----------------------
+
+The table holds one 16-bit entry per row (0 to 255) and camera. The word at
+0x2000 + 8 * row holds camera 0's entry in bits [15:0] and camera 1's in bits
+[31:16], and the word at 0x2000 + 8 * row + 4 holds cameras 2 and 3 in the same
+way. An entry is laid out as below.
+
+==========  ======  ============================================================
+Bits        Name    Meaning
+==========  ======  ============================================================
+[15:6]      g       expected ground disparity of the row, 1/4 pixel
+[5:3]               reserved, stored and ignored
+[2:0]       t       tolerance shift of the residual
+==========  ======  ============================================================
+
+The table has no reset. Its contents after power-up are undefined, and a BIST
+run leaves every entry 0. Software must write every row that a frame uses
+before enabling the camera.
+
+6 JTAG TAP
+==========
+
+The TAP follows the IEEE 1149.1 state machine on ``tck``, with ``trst_n``
+reaching it directly. The instruction register is 4 bits and captures 0b0101.
+The instructions are listed below.
+
+===========  ======  ========  =================================================
+Instruction  Code    DR bits   Function
+===========  ======  ========  =================================================
+IDCODE       0b0001  32        captures 0x1F5E_0001, selected after reset
+MBIST        0b1000  17        BIST status and start
+BYPASS       0b1111  1         captures 0, and every code not listed above
+===========  ======  ========  =================================================
+
+The MBIST register captures the status below in Capture-DR, and bit 0 is
+shifted out first.
+
+==========  ==============  ====================================================
+Bits        Field           Meaning
+==========  ==============  ====================================================
+[13:0]      FAIL            BIST_FAIL[13:0], as in section 5.3
+[14]        BUSY            a BIST run is in progress
+[15]        DONE            STATUS.BIST_DONE
+[16]        REFUSED         STATUS.BIST_REFUSED
+==========  ==============  ====================================================
+
+In Update-DR, a shifted-in bit 0 of 1 requests a BIST run under the rules of
+section 7. The other bits are ignored. The status is synchronized from the core
+domain, so a run started in one Update-DR shows as busy in a Capture-DR a few
+``tck`` cycles later.
+
+7 Test and memory BIST
+======================
+
+A BIST run is requested by writing 1 to BIST_CTRL.START or by the MBIST
+instruction's Update-DR. It is accepted only when every CTRL.ENABLE bit is 0,
+every LANE_IDLE bit is 1, RESULT_EMPTY is 1 and no run is in progress.
+Otherwise it is refused, STATUS.BIST_REFUSED is set, and traffic continues
+unchanged. An AHB request that is refused still gets OKAY.
+
+An accepted run sets BIST_BUSY and PROFILE_OVERWRITTEN and clears the BIST_FAIL
+flags. It tests all 14 SRAMs in about 5,130 core cycles. At the end BIST_BUSY
+clears, BIST_DONE is set, every failing SRAM's BIST_FAIL bit is set, the result
+buffer is empty, and each lane sweeps its cost image for 512 cycles before its
+camera port accepts samples again. The profile table then holds zeros and must
+be rewritten.
+
+The scan chains are listed below. Every chain shifts on the rising edge of its
+clock with ``scan_en`` high and ``test_mode`` high.
+
+================  ==========  ====================================
+Chain bits        Clock       Contents
+================  ==========  ====================================
+[4k+3:4k]         clk         lane k, four chains
+[16]              clk         top, core domain
+[17]              hclk        top, AHB domain
+[18]              tck         top, TAP domain
+================  ==========  ====================================
+
+8 Resets
+========
+
+The three resets act independently, and the effect of each alone is given in
+the Specification, section 9.3. No port accepts a transfer while the logic
+behind it is in reset. While ``rst_n`` is asserted every ``camK_tready`` and
+``res_tvalid`` is low and every AHB transfer gets ERROR. While ``hresetn`` is
+asserted ``ahb_hreadyout`` is high and ``ahb_hresp`` is low, and no transfer is
+taken. While ``trst_n`` is asserted the TAP is held in Test-Logic-Reset. An AHB
+transfer may start in the first ``hclk`` cycle after ``hresetn`` is released and
+is served normally. IDCODE can be read straight after ``trst_n`` is released.
+After ``rst_n`` is released, AHB transfers get ERROR until the core's reset
+synchronizer has released the core domain, a few core cycles later, and the
+camera ports accept samples once the sweep has ended.
+
+9 Concurrent requests
+=====================
+
+Where two requests can meet on one address or resource, the outcome is given
+below, or the order is stated to be free.
+
+===============================  =============================================================
+Requests                         Outcome
+===============================  =============================================================
+AHB access and a lane's row      The table has one port. An AHB access in the same cycle
+request on the profile table     goes first, and the lane is served in a later cycle, so its
+                                 read returns the table after the write. Which of several
+                                 requests pending at the same time is served first is free.
+Records of four lanes into the   One write a cycle, round-robin over the lanes with a record
+result buffer                    waiting, ahead of any read. Each camera has its own 64
+                                 words, so records never mix. Packets follow the rules of
+                                 section 4.1.
+BIST request against traffic     Refused while any camera is enabled, any lane is busy or a
+                                 record waits (section 7). Traffic is not disturbed and
+                                 BIST_REFUSED is set.
+AHB and TAP BIST requests        Each is judged when it reaches the core. If both arrive in
+together                         the same cycle, one run starts. A request that arrives while
+                                 a run is in progress is refused. Which of the two is seen
+                                 first is free.
+AHB access during a core reset   ERROR, with no effect on any register, also for a transfer
+                                 in flight when the reset asserts.
+Profile rewrite against a frame  A row uses the entry that the table held when the lane read
+in flight                        it. Row 0 is read when the frame's ``tuser`` sample arrives
+                                 and row y + 1 while row y streams, so a rewrite during a
+                                 frame applies from a row that depends on timing. A rewrite
+                                 while the lane is idle applies to the whole next frame.
+Register write against a frame   The write takes effect in the cycle it reaches the lane.
+in flight                        Scoring tables apply from the next sample scored, TRANS and
+                                 JUMP from the next group computed, and ROWS_M1 and GEOM from
+                                 the next sample counted. The frame's records then mix both
+                                 settings, so writes belong in idle time.
+CTRL.ENABLE cleared during a     A frame being accumulated is dropped and gives no records.
+frame                            A forward pass or traceback already running completes and
+                                 its packet is sent.
+ENABLE or profile access during  ERROR, no effect (section 5.1).
+a BIST run
+Camera ``tuser`` during a sweep  Held until the sweep ends, then the frame starts.
+===============================  =============================================================

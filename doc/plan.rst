@@ -1,0 +1,911 @@
+.. =============================================================================
+.. plan.rst
+.. Specification of the free-space boundary estimator
+.. =============================================================================
+
+==========================
+ankerite-fse Specification
+==========================
+
+1 Design
+========
+
+ankerite-fse is the free-space boundary estimator of a four-camera surround-view
+parking ECU's vision chip, built in IHP SG13G2 for a 120 MHz core clock. Each
+stereo camera pair streams disparity samples in raster order. A lane scores every
+sample as ground or obstacle against the road profile of its row and adds the two
+costs into a cost image of 64 stixel columns by 64 distance bins. After the
+frame's last sample the lane runs a Viterbi pass across the columns and a
+traceback, which gives one record per column: the bin of the nearest obstacle
+boundary and the image row that the road profile assigns to that bin. The top
+collects the records in a result buffer and sends them on the east output
+stream, one packet of 64 records per camera and frame.
+
+The design has two levels. The lane ``fse_lane`` is hardened once and placed four
+times as ``u_lane0`` (north-west), ``u_lane1`` (north-east), ``u_lane2``
+(south-west) and ``u_lane3`` (south-east). Lane k serves camera k. The top
+``fse_top`` holds the camera input slices, the road-profile table, the result
+buffer, the AHB-Lite register file, the memory BIST controller and the JTAG TAP.
+The ports, registers and stream rules seen from outside are given in the
+Interface Specification. The chip-level connections are given in the Integration
+Notes.
+
+Software loads the likelihood tables, transition costs and frame geometry into
+the lane registers, writes one road-profile entry per image row and camera, and
+sets the camera's enable bit. From then on every complete frame yields one packet
+of records without further software action.
+
+2 Units
+=======
+
+2.1 Lane
+--------
+
+The lane contains the units listed below.
+
+==================  ========================================  ==============================================================
+Unit                Module                                    Function
+==================  ========================================  ==============================================================
+sample evaluator    ``fse_sample_eval``                       column and row counters, bin from disparity, residual against
+                                                              the row's profile entry, ground and obstacle tables,
+                                                              confidence weighting, read-modify-write of the bin's entry,
+                                                              bin-to-row table
+cost image          ``fse_cost_image``                        two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks, access
+                                                              arbitration between the evaluator, the forward pass and
+                                                              the sweep
+Viterbi pass        ``fse_viterbi``, ``STATE_UNITS`` x        path costs in flip-flops, predecessor window of four bins each
+                    ``fse_state_unit``                        side, band-dependent transitions, jump from the previous
+                                                              column's minimum, data cost, column minimum and its bin
+traceback           ``fse_traceback``                         one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` of backpointers, the
+                                                              walk from column 63 to column 0, the lane records
+column sequencer    ``fse_col_seq``                           phases, frame accounting, profile requests, sweeps, stalls
+lane top            ``fse_lane``                              port registers, register bus decode, own reset synchronizer,
+                                                              BIST bus to the three SRAM wrappers
+==================  ========================================  ==============================================================
+
+2.2 Top
+-------
+
+The top contains the units listed below.
+
+==================  ========================================  ==============================================================
+Unit                Module                                    Function
+==================  ========================================  ==============================================================
+camera slice (x4)   ``fse_cam_slice``                         port registers at the west pins, skid buffer toward the lane
+road profile        ``fse_road_profile``                      one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (256 rows by four
+                                                              16-bit entries), one lane request served a cycle, the entry
+                                                              returned on the shared reply bus
+result buffer       ``fse_result_buf``                        one ``RM_IHPSG13_1P_256x32_c2_bm_bist`` with a 64-word region
+                                                              per camera, round-robin writes from the lanes, packets sent
+                                                              through an output register at the east pins
+register file       ``fse_ahb_bridge``, ``fse_ahb_regs``      AHB-Lite slave on ``hclk``, every register in the core
+                                                              domain, reached by a toggle handshake
+memory BIST         ``fse_mbist``                             March C- on all 14 SRAMs in parallel, sticky fail flags,
+                                                              start from AHB or the TAP
+JTAG TAP            ``fse_jtag_tap``                          IEEE 1149.1 controller on ``tck`` with IDCODE, BYPASS and a
+                                                              BIST register
+wrappers            ``fse_sram_*``, ``fse_clock_gate``,       SRAM macros with their BIST collar, ``sg13g2_slgcp_1`` clock
+                    ``fse_sync``, ``fse_reset_sync``          gates, two-flop synchronizers, reset synchronizers
+==================  ========================================  ==============================================================
+
+Every SRAM, clock gate and synchronizer is reached through its wrapper. Every
+SRAM read is registered directly at the macro's output pins inside the wrapper,
+with no logic between ``A_DOUT`` and that register, because the 512x64 macro's
+clock-to-output is 6.3 to 6.7 ns at the slow corner (its Liberty). The wrapper
+ties ``A_DLY`` to 1, as the SRAM datasheet of the kit recommends in its signal
+list.
+
+3 Data formats
+==============
+
+3.1 Camera sample
+-----------------
+
+A sample carries the disparity d, unsigned in 1/16 pixel, in ``tdata[15:4]`` and
+the confidence c in ``tdata[3:0]``. A confidence of 0 marks an invalid sample,
+which adds nothing to the cost image. ``tlast`` ends an image row and ``tuser``
+marks the first sample of a frame.
+
+3.2 Road-profile entry
+----------------------
+
+Each row y of each camera has one 16-bit profile entry E(y), laid out as follows.
+
+==========  ======  ============================================================
+Bits        Name    Meaning
+==========  ======  ============================================================
+[15:6]      g       expected ground disparity of the row, 1/4 pixel
+[5:3]               reserved, ignored
+[2:0]       t       tolerance shift applied to the residual
+==========  ======  ============================================================
+
+The table word of row y holds the entries of cameras 0 to 3 at bits
+[16k+15:16k].
+
+3.3 Cost-image entry and word
+-----------------------------
+
+The entry of column col and bin b holds two saturating 8-bit sums, the ground
+cost G in bits [7:0] and the obstacle cost O in bits [15:8]. Four entries form
+one 64-bit word. Word w (0 to 1023) is ``col * 16 + (b >> 2)`` and holds bin
+``4 * (w % 16) + j`` at bits [16j+15:16j] for j = 0 to 3. Bit 0 of w selects the
+bank, and ``w[9:1]`` is the row within the bank. Writes use the bit mask, so a
+sample's update writes only its own 16-bit field.
+
+3.4 Backpointer code and word
+-----------------------------
+
+The backpointer of bin b in column c is a 4-bit code. Codes 0 to 8 name the
+predecessor offset o = code - 4, and code 9 names the jump from the previous
+column's minimum bin. Codes 10 to 15 are never written. The traceback SRAM holds
+16 codes a word, four words a column, at word address ``c * 4 + (b >> 4)`` with
+bin b's code at bits [4*(b%16)+3 : 4*(b%16)]. The bin of each column's minimum,
+MINBIN[c], is kept in flip-flops (64 x 6 bits), since the traceback SRAM is full.
+
+3.5 Lane record
+---------------
+
+The traceback produces one 21-bit record per column, laid out as follows.
+
+==========  ===========  =======================================================
+Bits        Name         Meaning
+==========  ===========  =======================================================
+[20:15]     column       stixel column c
+[14:9]      bin          boundary bin b_c
+[8:1]       row          ROW[b_c] when row_valid is 1, else 0
+[0]         row_valid    VALID[b_c], set when a row of this frame maps to b_c
+==========  ===========  =======================================================
+
+The output record on the result stream is the lane record with the camera in
+bits [31:30] and a per-camera frame count in bits [8:0]. Its layout is given in
+the Interface Specification, section 4.2.
+
+4 Scoring
+=========
+
+The evaluator scores each accepted sample of column ``col <= 63`` against the
+entry E(y) of its row. The lane registers GROUND, OBSTACLE and BIN_SHIFT are
+those of the Interface Specification, section 5.4. All operations are on
+unsigned integers unless marked signed.
+
+::
+
+    dq = d >> 2                                   10 bits, 1/4 pixel
+    s  = dq - g                                   signed, 11 bits
+    a  = |s| >> t
+    i  = min(a, 15)                               4 bits
+    ig = i                                        ground index
+    io = {s > 0, i}                               obstacle index, 5 bits
+    LG = GROUND[ig]                               8 bits
+    LO = OBSTACLE[io]                             8 bits
+    gc = (c == 0) ? 0 : (LG * (c + 1)) >> 4       8 bits
+    oc = (c == 0) ? 0 : (LO * (c + 1)) >> 4       8 bits
+    b  = 63 - min(63, d >> (4 + BIN_SHIFT))       bin, 0 is nearest
+    G' = min(255, G + gc)                         entry (col, b) updated
+    O' = min(255, O + oc)
+
+A positive residual s means the sample is nearer than the road, so the obstacle
+table has separate halves for s > 0 (OBSTACLE[16..31]) and s <= 0
+(OBSTACLE[0..15]).
+
+When row y starts, its entry also fills the bin-to-row table. The bin of the
+row's ground disparity is ``bg = 63 - min(63, g >> (2 + BIN_SHIFT))``, and the
+table sets ROW[bg] = y and VALID[bg] = 1. A later row that maps to the same bin
+overwrites it, so the last such row wins. Every VALID bit is cleared at each
+frame start, so a record never shows a row of an earlier frame.
+
+The evaluator reads the cost image on even cycles and writes on odd cycles. A
+sample's write follows its read by three cycles (read data registered at the
+pins, sum registered, then the next odd edge). The next sample's read falls
+between them, so the evaluator holds one pending write and forwards it to that
+sample when both hit the same bin.
+
+5 Viterbi forward pass
+======================
+
+5.1 Data cost
+-------------
+
+A boundary at bin b of column c means the bins nearer than b are road and bin b
+holds the obstacle. Its data cost is
+
+::
+
+    D[c][b] = O[c][b] + sum over k < b of G[c][k]
+
+which is at most 255 + 63 * 255 = 16,320 and fits 14 bits. The forward pass forms
+it as a running prefix sum while it reads the column in bin order.
+
+5.2 Recursion and tie rules
+---------------------------
+
+The band of bin b is ``band(b) = b >> 4`` (0 to 3). The transition cost of a
+predecessor at distance k (0 to 4) is TRANS[band(b)][k], and the cost of a jump
+is JUMP[band(b)]. The pass starts from P[-1][j] = 0 for every j and m[-1] = 0,
+then computes each column c = 0 to 63 as follows.
+
+::
+
+    for o = -4 .. +4, j = b + o, only 0 <= j <= 63:
+        W[o] = P[c-1][j] + TRANS[band(b)][|o|]
+    best = min over o of W[o]        ties go to the lowest (most negative) o
+    code = o_best + 4                0 .. 8
+    Jv   = m[c-1] + JUMP[band(b)]
+    if Jv < best:                    strictly less
+        best = Jv
+        code = 9
+    P[c][b]  = D[c][b] + (best - m[c-1])
+    BP[c][b] = code
+    m[c]      = min over b of P[c][b]
+    MINBIN[c] = lowest b with P[c][b] = m[c]
+
+5.3 Widths
+----------
+
+Every P[c-1][j] is at least m[c-1] and every transition cost is at least 0, so
+``best - m[c-1]`` is never negative. The jump bounds it from above, since
+``best <= Jv = m[c-1] + JUMP <= m[c-1] + 255``. The normalized increment
+``best - m[c-1]`` therefore lies in 0 to 255, and
+
+::
+
+    0 <= P[c][b] <= 16,320 + 255 = 16,575 < 2^15
+
+A path cost is 15 bits and never needs saturation. Window candidates and the jump
+value reach at most 16,575 + 255 = 16,830, which also fits 15 bits. The
+subtraction of m[c-1] must be applied to ``best`` before D is added, or the sum
+needs a sixteenth bit.
+
+6 Traceback
+===========
+
+The traceback starts once the last backpointer word is written. It walks from
+column 63 down to column 0 and emits one lane record per column, in that order.
+
+::
+
+    b[63] = MINBIN[63]
+    for c = 63 down to 1:
+        emit record (c, b[c])
+        code = BP[c][b[c]]
+        b[c-1] = (code == 9) ? MINBIN[c-1] : b[c] + code - 4
+    emit record (0, b[0])
+
+The row fields come from the bin-to-row table of the frame (section 3.5). A
+column takes about three cycles, one word read and the code selection.
+
+7 Lane operation
+================
+
+7.1 Phases
+----------
+
+The column sequencer steps the lane through the phases listed below.
+
+==============  ================================================================
+Phase           Activity
+==============  ================================================================
+sweep           both cost banks written to zero in parallel, 512 cycles
+idle            no frame open, camera samples without ``tuser`` discarded
+accumulate      samples scored into the cost image, rows counted
+forward         64 columns of the Viterbi pass
+traceback       64 records to the top
+==============  ================================================================
+
+The lane is idle (``lane_idle``) when no frame is open and no forward pass,
+traceback or sweep runs. With ``STATE_UNITS`` of 4 or fewer the forward pass
+clears each cost word one cycle after reading it, so the lane is idle again as
+soon as the traceback ends. Above 4 the pass reads both banks in the same cycle,
+and the clear becomes a sweep of both banks after the last column, which
+overlaps the traceback. The sequencer also sweeps after every core reset, after
+every memory BIST run, and after a frame that was cut short or dropped, so every
+entry is 0 at the start of every frame.
+
+7.2 Frame rules
+---------------
+
+Row y counts the ``tlast`` samples since the frame start (0 to 255), and x counts
+the samples within the row from 0. The stixel column is
+``col = x >> COL_SHIFT``. The frame rules are listed below in the order in which
+they are met in normal operation.
+
+1. A frame starts with an accepted sample that carries ``tuser`` = 1.
+2. A sample with col > 63 is accepted and discarded, and still counts in x.
+3. The frame is complete at the accepted sample with ``tlast`` = 1 in row
+   y = ROWS_M1. The forward pass then starts.
+4. A sample without ``tuser`` while no frame is open is accepted and discarded.
+   This covers the time after a reset, surplus rows after a complete frame, and
+   a disabled lane.
+5. A sample with ``tuser`` that arrives during the forward pass, the traceback
+   or a sweep is held (``tready`` low) until the lane is idle.
+6. A sample with ``tuser`` while a frame is accumulating cuts the frame short.
+   The partial frame gives no records, both banks are swept, and the ``tuser``
+   sample is held until the sweep ends and then starts the new frame.
+7. Clearing the camera's enable bit drops a frame that is accumulating and
+   sweeps the banks. A forward pass or traceback in progress runs to its end.
+   While disabled the lane accepts and discards every sample. Once enabled again
+   it waits for the next ``tuser``.
+
+The camera's ``tready`` is low while the core is in reset, during any sweep,
+while a ``tuser`` sample waits for the lane to become idle or for row 0's
+profile entry, and while a row's entry has not arrived.
+
+7.3 Profile requests
+--------------------
+
+The lane needs row y's entry before it accepts the row's first sample. Row 0's
+entry is requested when the lane sees the waiting ``tuser`` sample, and the
+sample is held until the reply arrives (about 8 cycles a frame). A table
+rewritten while the lane is idle therefore applies to the whole next frame. Row
+y+1's entry is requested while row y streams, so rows never stall at the
+sustained rate.
+
+The top serves one lane request a cycle, round-robin over the lanes whose
+``prof_req`` is high and not yet served. It reads the row's 64-bit word and
+returns the lane's 16-bit field on the shared reply bus with that lane's number,
+a full cycle between registers. It serves a lane again only after seeing its
+``prof_req`` low. AHB accesses to the table take the SRAM ahead of the lanes.
+
+7.4 Cost-image access
+---------------------
+
+The cost image is read and written by the evaluator (one read and one write per
+sample), by the forward pass (reads, and clears at ``STATE_UNITS`` of 4 or
+fewer) and by the sweep (writes of zero to both banks). These never overlap,
+since each belongs to its own phase. The forward pass prefetches cost words ahead
+of the state units, so the SRAM latency stays out of the column loop.
+
+7.5 State units
+---------------
+
+The sizing parameter ``STATE_UNITS`` (U) sets how many bins the forward pass
+issues a cycle. It is 4 in the design and accepted from 2 to 8. A column is
+issued as ceil(64 / U) groups of U consecutive bins, the last one partial for
+U = 3, 5, 6 and 7. Each group passes through about five pipeline stages: the
+window and transition adds, a two-stage minimum over the nine candidates, the
+jump compare with the data-cost add, and the path-cost write with the
+column-minimum update. Path costs are updated in place (64 x 15 bits), since a
+group's results are written only after every later group of the same column has
+read them as predecessors.
+
+The column loop closes at the jump compare, which is a group's fourth stage. The
+column minimum is registered at the end of the sixth stage of the column's last
+group (the group minimum with the path-cost write in the fifth, the merge into
+the running minimum in the sixth), and up to two more register stages may carry
+it to every unit's compare. The first group of the next column can therefore
+issue three to five cycles after the last group of the previous one, before
+m[c-1] is known, and the column period is
+
+::
+
+    period = ceil(64 / U) + L
+    L = 2 .. 4 for U <= 4     (a group minimum of up to four values, two compare levels)
+    L = 3 .. 5 for U > 4      (one more compare level in the group minimum)
+
+From 5 units the pass needs more than one cost word a cycle, so it reads both
+banks in every cycle and leaves the clear to a 512-cycle sweep after the last
+column. The table below gives each setting with the upper value of L. Drain is
+counted from the frame's last sample with all four cameras synchronized, as in
+section 13.2. All figures are estimates until the forward-pass unit bench and
+the top-level bench measure them.
+
+====  ======  ============  ===========  ==========  ==============  ================
+U     Groups  Column        Forward      Clear       Last record     First record
+              period        pass                     written         sent (bench)
+====  ======  ============  ===========  ==========  ==============  ================
+2     32      34 to 36      2,304        in pass     2,574           2,769
+3     22      24 to 26      1,664        in pass     1,934           2,129
+4     16      18 to 20      1,280        in pass     1,550           1,745
+5     13      16 to 18      1,152        sweep       1,422           1,617
+6     11      14 to 16      1,024        sweep       1,294           1,489
+7     10      13 to 15      960          sweep       1,230           1,425
+8     8       11 to 13      832          sweep       1,102           1,297
+====  ======  ============  ===========  ==========  ==============  ================
+
+The span from a column's first predecessor read to its registered minimum is
+``ceil(64 / U) + 5`` cycles at U <= 4, which is 21 cycles at four units against
+the 22 that the specification allows. Values of 2 and 3 miss the 1,700-cycle
+drain limit and are accepted only as sizes. Above 4 the lane becomes idle 512
+cycles after the last column instead of after the traceback, which lengthens the
+least gap between frames but not the drain.
+
+8 Lane ports
+============
+
+8.1 Port list
+-------------
+
+Every lane port is registered inside the lane, so a path across the lane's
+boundary runs from a flip-flop to a flip-flop. The profile reply, the register
+bus, the BIST bus and the test controls are shared by the four lanes, with a
+lane number or strobe where needed. Camera streams, requests, read data,
+records, status and scan are per lane. The ports are listed below.
+
+===============  ====  =====  ========  =============================================
+Port             Dir   Width  Sharing   Function
+===============  ====  =====  ========  =============================================
+clk              in    1      shared    core clock
+rst_n            in    1      shared    core reset from the top's synchronizer,
+                                        synchronized again in the lane
+lane_id          in    2      tied      lane number, tied per instance
+cam_tdata        in    16     per lane  sample from the top's camera slice
+cam_tvalid       in    1      per lane
+cam_tlast        in    1      per lane
+cam_tuser        in    1      per lane
+cam_tready       out   1      per lane  registered, the slice skid-buffers
+prof_req         out   1      per lane  level, held with prof_row until the reply,
+                                        then low for at least one cycle
+prof_row         out   8      per lane  row of the requested entry
+prof_rvalid      in    1      shared    one-cycle reply strobe
+prof_rlane       in    2      shared    lane the reply is for
+prof_rdata       in    16     shared    entry E(y)
+cfg_wr           in    1      shared    one-cycle write strobe
+cfg_rd           in    1      shared    one-cycle read strobe
+cfg_bcast        in    1      shared    write to every lane, ignored by reads
+cfg_lane         in    2      shared    target lane
+cfg_addr         in    7      shared    register index 0 to 73
+cfg_wdata        in    8      shared    write data
+cfg_rdata        out   8      per lane  valid from the third edge after the read
+                                        strobe until the next read
+cfg_enable       in    1      per lane  the camera's enable bit
+lane_idle        out   1      per lane  see section 7.1
+rec_valid        out   1      per lane  held with rec_data until acknowledged
+rec_data         out   21     per lane  lane record (section 3.5)
+rec_ack          in    1      per lane  one-cycle pulse, record taken
+bist_en          in    1      shared    memory test mode, level
+bist_addr        in    9      shared    BIST address
+bist_wr          in    1      shared    BIST write, one operation a cycle
+bist_rd          in    1      shared    BIST read
+bist_data        in    1      shared    background bit, or expected bit of a read
+bist_clr         in    1      shared    clears the sticky fail flags
+bist_fail        out   3      per lane  sticky, [0] bank 0, [1] bank 1,
+                                        [2] traceback SRAM
+test_mode        in    1      shared    holds the lane's reset inactive
+scan_en          in    1      shared    scan shift enable
+scan_in          in    4      per lane  four scan chains
+scan_out         out   4      per lane  tied low in the RTL, stitched in layout
+===============  ====  =====  ========  =============================================
+
+After ``rec_ack`` the lane may present its next record from the second edge
+after the acknowledge, and the top ignores that lane's ``rec_valid`` in the cycle
+after its acknowledge. The lane has 132 signal pins, of which 57 are shared, 73
+are per lane and 2 are tied.
+
+8.2 Port budgets
+----------------
+
+Each port path runs from a register in one block to a register in the other.
+The longest top wires follow from the floorplan of section 10. They are the
+records from a north lane to the result buffer at the east end of the band
+(about 1.1 mm down the vertical channel and up to 1.5 mm along the band), the
+camera streams from the west pins to the lanes' pins next to the vertical
+channel (about 1.5 mm) and the shared buses from the band to the north lanes
+(about 1.2 mm). The lane's own side is a port register next to its pin. The
+period is therefore shared as below, in both directions, with the budgets
+counted from the mean clock arrival at the registers.
+
+=====================================================  ==========  ===========
+Part of the 8.333 ns period                            Owner       Budget, ns
+=====================================================  ==========  ===========
+setup uncertainty                                      lane        0.25
+lane register clock-to-output and route to the pin,    lane        1.83
+or route from the pin and setup of the lane register
+lane share (25% of the period)                         lane        2.08
+top register clock-to-output or setup                  top         0.6
+skew between the lane's and the top's registers        top         0.7
+wire and repeaters in the top, up to 2.6 mm            top         4.95
+top share (75% of the period)                          top         6.25
+=====================================================  ==========  ===========
+
+The lane is therefore constrained with an input delay of 6.25 ns on every input
+and an output delay of 6.25 ns on every output, and with a minimum of 0 ns in
+both directions. The top wire's share allows about 1.9 ns a millimetre, several
+times what a repeated Metal4 or TopMetal1 wire needs at the slow corner, so the
+split leaves room for the clock skew between the levels. The split is a first
+estimate and is checked against the top's placed paths.
+
+9 Clocks and resets
+===================
+
+9.1 Clocks
+----------
+
+The design has three clocks, all asynchronous to each other, listed below.
+
+=======  =========  ============  ==============  ===============================
+Clock    Frequency  Period        Shift period    Domain
+=======  =========  ============  ==============  ===============================
+clk      120 MHz    8.333 ns      40 ns           lanes and most of the top
+hclk     80 MHz     12.5 ns       40 ns           AHB slave side of the bridge
+tck      20 MHz     50 ns         40 ns           JTAG TAP
+=======  =========  ============  ==============  ===============================
+
+The core clock enters at the south edge below the vertical channel. Its trunk
+runs up the channel to the lanes' clock pins, which sit on each lane's south
+edge next to the channel, and the top balances its own registers against the
+lanes' insertion delay. The core clock's insertion delay must stay within
+5.1 ns and its skew within 0.7 ns, flat across both levels. Register arrays with
+a shared enable (path costs by group, MINBIN, the bin-to-row table and the
+register files) are clocked through ``sg13g2_slgcp_1`` gates, whose test enable
+is ``scan_en``.
+
+9.2 Crossings
+-------------
+
+Every crossing is a two-flop synchronizer on a toggle, or on a level that is
+quasi-static, and the data that it qualifies is held stable until the toggle has
+been seen. The crossings are listed below.
+
+=================  ==========  ================================================
+Crossing           From, to    Signals
+=================  ==========  ================================================
+AHB request        hclk, clk   request toggle, with address, write flag and
+                               write data held
+AHB response       clk, hclk   acknowledge toggle, with read data and the
+                               error flag held
+BIST request       tck, clk    request toggle from Update-DR
+BIST status        clk, tck    refused, done, busy and fail flags (levels)
+core reset         clk, hclk   synchronized assertion and release
+core reset         clk, tck    synchronized assertion and release
+fabric reset       hclk, clk   synchronized assertion and release
+TAP reset          tck, clk    synchronized assertion and release
+=================  ==========  ================================================
+
+Each side's toggle and edge-detect flip-flops are cleared by their own domain's
+reset and also by the other domain's reset. The other domain's reset reaches
+them through a reset synchronizer on their own clock, with both assertion and
+release synchronized, and acts as a synchronous clear that also blocks the
+request strobe. An asynchronous clear in one domain can then never produce a
+false request in the other. The address and data holding registers have no
+reset. Until both domains are out of reset the requesting side refuses new
+requests, with an AHB ERROR response or, for the TAP, by ignoring the BIST
+request and flagging it as refused.
+
+9.3 Resets
+----------
+
+The three resets are active low with asynchronous assertion. ``rst_n`` passes
+through a reset synchronizer on ``clk`` in the top, and each lane synchronizes
+it once more. ``hresetn`` reaches the AHB slave's flip-flops directly, because
+the fabric releases it synchronously to ``hclk`` and a master may start a
+transfer in the first cycle after it, so its release is timed as an ``hclk``
+input. ``trst_n`` reaches the TAP directly, as IEEE 1149.1 defines it. In
+``test_mode`` all three internal resets are held inactive.
+
+No port accepts a transfer while the logic behind it is in reset. The effect of
+each reset asserted alone is listed below.
+
+==========  ====================================================================
+Reset       Effect when asserted alone
+==========  ====================================================================
+rst_n       Every core register returns to its default, the lanes drop any
+            frame, the result buffer and its queued sets are emptied, the frame
+            and set counters return to 0, and a BIST run stops. The camera
+            ports hold ``tready`` low and ``res_tvalid`` is low. An AHB access
+            during the reset, or in flight when it starts, ends with ERROR. A
+            TAP BIST request is refused. The road-profile table keeps its
+            contents. After release each lane sweeps its banks (512 cycles)
+            before it accepts samples, and samples without ``tuser`` are then
+            discarded until a frame starts.
+hresetn     The AHB slave returns to its idle state with HREADYOUT high and
+            OKAY. A transfer in flight is abandoned, core registers keep their
+            values, and traffic on the camera and result streams continues. A
+            transfer in the first ``hclk`` cycle after release is served
+            normally.
+trst_n      The TAP enters Test-Logic-Reset with IDCODE selected. A BIST run
+            already started continues, and a request that had not reached the
+            core is dropped, never replayed later. IDCODE can be read straight
+            after release.
+==========  ====================================================================
+
+10 Floorplan
+============
+
+10.1 Sizes
+----------
+
+The outline below is the first estimate, made before synthesis from the cell
+estimates of the specification. It is redone from the first synthesis, and the
+outline is frozen with the RTL. Utilization counts standard cells and SRAMs over
+the placeable area, which is the lane's core less its hole, and the top's band.
+Channels and margins carry routing, repeaters and power straps.
+
+=========================  ===================================================
+Item                       First estimate
+=========================  ===================================================
+lane SRAMs                 2 x 784.48 x 191.34 + 784.48 x 118.78
+                           = 393,385 um2
+lane flip-flops            path costs 960 (64 x 15), bin-to-row table 512,
+                           MINBIN 384, state-unit stages about 650, tables,
+                           ports and control about 1,300, about 3,800 in all,
+                           sized as 4,000
+lane cells                 about 16,000, 4,000 x 63.5 + 12,000 x 9.5
+                           = 368,000 um2
+lane placeable area        (393,385 + 368,000) / 0.52 = 1,464,200 um2
+lane outline               1,460 x 1,036 um (1.41:1), 1,512,560 um2, of which
+                           the 220 x 220 um hole takes 48,400 um2
+top SRAMs                  784.48 x 118.78 + 416.64 x 118.78 = 142,670 um2
+top cells                  about 12,000, about 150,000 um2
+top band                   (142,670 + 150,000) / 0.52 = 562,800 um2,
+                           190 x 2,970 um
+die width                  60 + 1,460 + 50 + 1,460 + 60 = 3,090 um
+die height                 60 + 190 + 40 + 1,036 + 50 + 1,036 + 60 = 2,472 um
+die                        3,090 x 2,472 um (1.25:1), 7.64 mm2
+=========================  ===================================================
+
+The 60 um margins carry the TopMetal1 power trunks under the supply taps and the
+pin escapes. The 50 um channels between lanes carry the north lanes' buses, the
+clock trunk and repeaters. The 40 um strip between the band and the south lanes
+takes the south lanes' pin escapes and the drops from the TopMetal1 wires over
+them, and it sets the die at exactly 1.25:1.
+
+10.2 Placement
+--------------
+
+The lanes form a 2 x 2 cluster with 50 um channels. The west lanes are placed R0
+and the east lanes MY. Every lane's signal pins and its clock pin sit on its
+south edge next to the vertical channel, ordered by interface, so the south
+lanes connect straight into the band and only the north lanes' signals come
+down. The top's cells and SRAMs lie in the band along the south edge, next to
+the AHB, TAP and test pins. The top's SRAMs sit at the band's south side,
+flipped so that their pins face north into the band's logic. The road-profile
+table is near the foot of the vertical channel and the result buffer at the
+band's east end next to the ``res_`` pins. Cameras 0 and 1 enter the west edge
+at the mouth of the horizontal channel, and their slices sit there. Cameras 2
+and 3 enter at the band.
+
+Inside a lane the three SRAMs face their pins to the logic with about 40 um
+halos, and no SRAM's pin edge faces another SRAM. The state units lie between
+the cost banks and the traceback SRAM. No SRAM is rotated by 90 degrees.
+
+The chip's process and thermal monitor needs a 200 x 200 um keep-out centred 40%
+of the width from the west edge and a third of the height down from the north
+edge, at (1,236, 1,648) um from the die's south-west corner. No arrangement of
+four equal lanes with 50 um channels leaves top area there, since the point lies
+inside the north-west lane, and a spine of top area through it would cost about
+0.8 mm2. Every lane therefore carries a 200 x 200 um hole with a 10 um halo at
+the position that lands on the keep-out in ``u_lane0``. With ``u_lane0``'s origin
+at (60, 1,376) um, the keep-out spans x = 1,076 to 1,276 and y = 172 to 372 um
+in lane coordinates, and the hole with its halo spans x = 1,066 to 1,286 and
+y = 162 to 382 um. The hole holds no cells, SRAMs or straps below TopMetal2. In
+the other three lanes it is unused, about 145,000 um2 in total.
+
+10.3 Wire count at each cut
+---------------------------
+
+The north lanes' signals reach the band through three cuts: the foot of the
+vertical channel, the horizontal channel and TopMetal1 over each south lane.
+The usable tracks of each cut follow from the layer pitches of the technology
+LEF and the global-route adjustments of the router (0.65 on Metal2, 0.5 on
+Metal3 and 0.15 above), as below.
+
+======================  =============  ========  ======  ==========  ========
+Cut                     Layers         Width     Pitch   Tracks      Usable
+======================  =============  ========  ======  ==========  ========
+channel foot            Metal2         50 um     0.48    104         36
+channel foot            Metal4         50 um     0.48    104         88
+horizontal channel      Metal3         50 um     0.42    119         59
+horizontal channel      Metal5         50 um     0.42    119         101
+over a south lane       TopMetal1      1,460 um  3.28    445         see text
+======================  =============  ========  ======  ==========  ========
+
+The foot of the vertical channel thus has about 124 usable tracks and the
+horizontal channel about 160. From the lane ports of section 8.1, the wires that
+serve the north lanes are listed below. A shared signal crosses each cut once
+and branches where the two north lanes' pins face each other across the channel.
+The lane number is tied next to the pins and crosses no cut.
+
+==========================================  ======  ======================
+Group                                       Wires   Route
+==========================================  ======  ======================
+shared profile reply (1 + 2 + 16)           19      vertical channel
+shared register bus (3 + 2 + 7 + 8)         20      vertical channel
+shared BIST bus (1 + 9 + 4)                 14      vertical channel
+test_mode, scan_en, rst_n                   3       vertical channel
+clk (double width and spacing)              3       vertical channel
+camera stream, per north lane (16 + 4)      20      horizontal channel
+other per-lane signals, per north lane      53      TopMetal1 over the
+(9 + 8 + 1 + 1 + 23 + 3 + 8)                        south lane below
+==========================================  ======  ======================
+
+The per-lane group is the profile request (9), register read data (8), enable
+(1), idle (1), record port (23), fail flags (3) and scan (8). The load on each cut
+is then as below.
+
+================================  ======  ======  =====  ==================================
+Cut                               Wires   Usable  Load   Wires counted
+================================  ======  ======  =====  ==================================
+channel foot                      59      124     48%    shared buses, test controls,
+                                                         reset, clock
+horizontal channel, centre        79      160     49%    shared buses and clock to
+                                                         ``u_lane0``, camera 1
+horizontal channel, west end      48      160     30%    cameras 0 and 1, their slices'
+                                                         clock, reset and scan
+TopMetal1 over a south lane       53      445     12%    per-lane signals of the north
+                                                         lane above
+================================  ======  ======  =====  ==================================
+
+Sending every north-lane signal down the channel would need
+59 + 2 x 53 = 165 tracks against 124, which is why the per-lane signals take
+TopMetal1. Over each south lane they occupy a group of about 174 um next to the
+vertical channel, in the tracks that the lane leaves free between its own
+supply straps. The load of each cut is confirmed by the top's global-route
+congestion report before the pin order is frozen.
+
+11 Power grid and IR drop
+=========================
+
+11.1 Grid
+---------
+
+Signals route Metal1 to Metal5 in a lane and up to TopMetal1 at the top.
+TopMetal2 carries only power. The grid of each level is described below.
+
+======  ========================================================================
+Level   Grid
+======  ========================================================================
+lane    Metal1 rails, Metal5 straps over the SRAMs crossing their Metal4 supply
+        pins, TopMetal1 straps down to the rails, which are the lane's supply
+        pins
+top     TopMetal2 straps across the die, TopMetal1 straps over the whole die
+        (margins, channels, band, and over the lanes in the tracks they leave
+        free), TopVia2 down to each lane's TopMetal1 pins
+======  ========================================================================
+
+The lane leaves TopMetal1 tracks free between its straps, placed symmetrically
+about its vertical centre line so that the MY copies match. The top runs its own
+TopMetal1 power straps and the north lanes' signals there. The top's TopMetal1
+straps stop at the keep-out, which cuts those feeding ``u_lane0``, and the
+straps beside it are widened, as are the lane's straps beside its hole. The
+lanes are placed at the same offset to the TopMetal2 pitch, so every copy is fed
+at the same points, and those points are the lane's own supply sources in
+sign-off. VDD and VSS each enter at six TopMetal2 taps, three on the north edge
+and three on the south edge, above the widest TopMetal1 straps, which run in the
+two margins and the vertical channel.
+
+11.2 IR budget
+--------------
+
+The grid is checked as a DC resistive mesh solved against average cell
+currents (Redundancy-Aware Electromigration Checking for Mesh Power Grids,
+section 2.4), and the drop at a cell is the tap voltage less the sum of current
+times resistance along its supply path (Electromigration and IR Drop, The idea).
+The drop is linear in the cell currents, so the specification's limit of 2% per
+rail at 1.25 times the power-virus average power is 2% / 1.25 = 1.6% at the
+power that sign-off measures. The drops of the two levels add, and the budget is
+shared as below.
+
+==============================================  ==============  ===============
+Level                                           At 1.25 times   At the measured
+                                                                power
+==============================================  ==============  ===============
+top, taps to the lane pins and top cells        1.625%          1.3%
+lane, TopMetal2 crossings to the cells          0.375%          0.3%
+total                                           2.0%            1.6%
+==============================================  ==============  ===============
+
+Sign-off models each lane at the top as a macro drawing its own run's power at
+its pins, so the top's metal carries all the current from the taps to the
+lanes. The power-virus power is estimated at 130 to 160 mW, about 90% of it in
+the lanes (the SRAMs' Liberty energies give about 17 mW a lane in the forward
+phase, and clocking 16,000 scan flip-flops about 41 mW). At 160 mW and 1.2 V
+each rail carries about 133 mA, 22 mA a tap, and 1.3% is 15.6 mV. With
+TopMetal1 trunks only in the margins and the channel the top would drop 0.9 to
+1.5% at that power, so the TopMetal1 straps over the lanes are part of the
+plan. A lane's own drop, from its TopMetal1 feed points through the via stacks
+to the rails, is under 0.15% by hand estimate, half its share. These figures
+are estimates until the first routed layouts are analysed.
+
+The power-virus workload (section 13.3) must draw at least 1.3 times the
+standard-cell power of the sustained workload.
+
+12 Test
+=======
+
+12.1 Scan
+---------
+
+The design is full scan, and chains never mix clock domains. Each lane has four
+chains on ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``, and the top adds one
+chain for each of its domains, on bit 16 (``clk``), bit 17 (``hclk``) and bit 18
+(``tck``). The chains are stitched by location after the first global placement,
+so ``scan_out`` is tied low in the RTL. A chain never ends on a synchronizer's
+first stage. In scan shift all three clocks run at 25 MHz (40 ns) and
+``scan_en`` selects the shift path. Clock gates take ``scan_en`` on their test
+enable, and ``test_mode`` holds every internal reset inactive. A lane chain holds
+about 1,000 flip-flops, so one shift takes about 40 us at 25 MHz.
+
+12.2 Memory BIST
+----------------
+
+The memory BIST runs March C- on all 14 SRAMs in parallel, in the functional
+mode at 120 MHz, over addresses 0 to 511. The 256-word memories skip addresses
+256 to 511. The sequence, one operation a cycle, is
+
+::
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+which is 10 x 512 = 5,120 cycles. With ``bist_en`` set two idle cycles before the
+march, a drain of at least four cycles after it, and two idle cycles after
+``bist_en`` is cleared, a run takes about 5,130 cycles (43 us). The lanes then
+sweep their cost banks for 512 cycles.
+
+Each SRAM wrapper carries a small collar. It drives the macro's BIST pins from
+the shared bus (address, read and write strobes and a background bit written to
+every data bit) and compares the registered read data against the expected bit
+two cycles after each read. A mismatch sets the wrapper's sticky fail flag,
+which ``bist_clr`` clears. The SRAM datasheet of the kit forbids any access one
+cycle before and after ``A_BIST_EN`` changes (Operation Tables), so ``A_BIST_EN``
+is a register that follows ``bist_en``, ``A_MEN`` and ``A_BIST_MEN`` are forced
+low in the cycle before and the cycle after it changes, and an assertion in
+every wrapper checks the rule.
+
+A run starts only while the engine is disabled and idle (every enable bit 0,
+every lane idle, the result buffer empty). A start at any other time is refused
+and flagged. The run overwrites the road-profile table, so a status bit marks
+the table as overwritten from the start of the run until software clears it.
+
+13 Budgets
+==========
+
+13.1 Throughput
+---------------
+
+Each lane accepts at most one sample every two cycles. With the source always
+valid it accepts exactly one every two cycles through a whole frame, row
+boundaries included, because row y+1's profile entry is fetched while row y
+streams and the evaluator's read and write fall on alternate cycles. The bench
+prints ``FIGURE kilosample_cycles N`` for the worst lane, over a whole frame with
+the source always valid, as ``1000 * (t_last - t_first) / (samples - 1)`` with
+the times of the first and last accepted samples. The goal is at most 2,000.
+
+13.2 Drain
+----------
+
+The drain budget with four state units and all four cameras synchronized is
+given below. The result buffer takes one write a cycle, so the four lanes' 256
+records take at least 256 cycles, and writes go ahead of reads.
+
+==========================================================  ==============
+Step                                                        Cycles
+==========================================================  ==============
+last sample to forward start                                about 10
+forward pass, 64 columns at 18 to 20 cycles                 1,152 to 1,280
+traceback and 256 record writes                             about 260
+last camera's 64th record written                           1,422 to 1,550
+wait behind three earlier packets of 64 records             192
+output register to ``res_tdata``                            about 3
+last camera's first record sent                             1,617 to 1,745
+==========================================================  ==============
+
+The specification's limit is 1,700 cycles from a frame's last sample to its
+64th record in the result buffer, which holds at every column period from 18 to
+20. The bench prints ``FIGURE drain_cycles N`` for the worst camera, from its
+frame's last accepted sample to the first record of its packet on ``res_`` with
+``res_tready`` held high. This includes the wait behind other cameras' packets,
+so it bounds the specification's figure from above. The goal of at most 1,700
+on the bench figure holds for a column period of at most 19 cycles at four
+units. A design that waits for each minimum before starting the next column
+misses both.
+
+13.3 Workloads
+--------------
+
+The bench's sustained run streams three frames of 16 rows by 64 samples to all
+four cameras, with the source always valid and the frames synchronized. It
+measures throughput and drain. The power-virus run streams six
+frame-synchronized frames of 2 rows by 64 samples, with data that flips path
+costs and column minima every column, and its activity drives the power and IR
+analysis.
+
+13.4 Timing targets
+-------------------
+
+Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV and a setup
+uncertainty of 3% of each period, and hold also at the fast corner with 50 ps of
+uncertainty. The pin budgets are given in the Interface Specification, section
+2.2, and the lane port budgets in section 8.2. Logic between registers is kept
+to about 6.5 ns at the slow corner, about a 16-bit add and a compare, and the
+512x64 read path has about 1 ns of slack with its capture register at the
+macro's pins.
