@@ -101,26 +101,19 @@ list.
 3.1 Camera sample
 -----------------
 
-A sample carries the disparity d, unsigned in 1/16 pixel, in ``tdata[15:4]`` and
-the confidence c in ``tdata[3:0]``. A confidence of 0 marks an invalid sample,
-which adds nothing to the cost image. ``tlast`` ends an image row and ``tuser``
-marks the first sample of a frame.
+A camera sample carries the disparity d (12 bits, unsigned, 1/16 pixel) and the
+confidence c (4 bits), in the layout of the Interface Specification, section
+3.2. A confidence of 0 marks an invalid sample, which adds nothing to the cost
+image.
 
 3.2 Road-profile entry
 ----------------------
 
-Each row y of each camera has one 16-bit profile entry E(y), laid out as follows.
-
-==========  ======  ============================================================
-Bits        Name    Meaning
-==========  ======  ============================================================
-[15:6]      g       expected ground disparity of the row, 1/4 pixel
-[5:3]               reserved, ignored
-[2:0]       t       tolerance shift applied to the residual
-==========  ======  ============================================================
-
-The table word of row y holds the entries of cameras 0 to 3 at bits
-[16k+15:16k].
+Each row y of each camera has one 16-bit profile entry E(y). It holds the
+expected ground disparity g of the row (10 bits, 1/4 pixel) and the tolerance
+shift t (3 bits), in the layout of the Interface Specification, section 5.5. The
+table's 64-bit word of row y holds the entries of cameras 0 to 3 at bits
+[16k+15:16k], and a lane's profile reply carries its own camera's entry.
 
 3.3 Cost-image entry and word
 -----------------------------
@@ -271,7 +264,7 @@ column 63 down to column 0 and emits one lane record per column, in that order.
         b[c-1] = (code == 9) ? MINBIN[c-1] : b[c] + code - 4
     emit record (0, b[0])
 
-The row fields come from the bin-to-row table of the frame (section 3.5). A
+The row fields come from the frame's bin-to-row table (section 4). A
 column takes about three cycles, one word read and the code selection.
 
 7 Lane operation
@@ -312,7 +305,7 @@ they are met in normal operation.
 1. A frame starts with an accepted sample that carries ``tuser`` = 1.
 2. A sample with col > 63 is accepted and discarded, and still counts in x.
 3. The frame is complete at the accepted sample with ``tlast`` = 1 in row
-   y = ROWS_M1. The forward pass then starts.
+   y = ROWS_M1. The frame closes there, and the forward pass starts.
 4. A sample without ``tuser`` while no frame is open is accepted and discarded.
    This covers the time after a reset, surplus rows after a complete frame, and
    a disabled lane.
@@ -326,9 +319,8 @@ they are met in normal operation.
    While disabled the lane accepts and discards every sample. Once enabled again
    it waits for the next ``tuser``.
 
-The camera's ``tready`` is low while the core is in reset, during any sweep,
-while a ``tuser`` sample waits for the lane to become idle or for row 0's
-profile entry, and while a row's entry has not arrived.
+The cases in which the camera port holds ``tready`` low are listed in the
+Interface Specification, section 3.2.
 
 7.3 Profile requests
 --------------------
@@ -468,7 +460,7 @@ scan_out         out   4      per lane  tied low in the RTL, stitched in layout
 
 After ``rec_ack`` the lane may present its next record from the second edge
 after the acknowledge, and the top ignores that lane's ``rec_valid`` in the cycle
-after its acknowledge. The lane has 132 signal pins, of which 57 are shared, 73
+after its acknowledge. The lane has 132 pins, of which 57 are shared, 73
 are per lane and 2 are tied.
 
 8.2 Port budgets
@@ -499,10 +491,9 @@ top share (75% of the period)                          top         6.25
 
 The lane is therefore constrained with an input delay of 6.25 ns on every input
 and an output delay of 6.25 ns on every output, and with a minimum of 0 ns in
-both directions. The top wire's share allows about 1.9 ns a millimetre, several
-times what a repeated Metal4 or TopMetal1 wire needs at the slow corner, so the
-split leaves room for the clock skew between the levels. The split is a first
-estimate and is checked against the top's placed paths.
+both directions. The top wire's share allows about 1.9 ns a millimetre with its
+repeaters. The split is a first estimate and is checked against the top's
+placed paths.
 
 9 Clocks and resets
 ===================
