@@ -1,0 +1,108 @@
+{
+  "top": "fse_top",
+  "files": [
+    "rtl/fse_sync.sv",
+    "rtl/fse_reset_sync.sv",
+    "rtl/fse_clock_gate.sv",
+    "rtl/fse_sram_512x64.sv",
+    "rtl/fse_sram_256x64.sv",
+    "rtl/fse_sram_256x32.sv",
+    "rtl/fse_state_unit.sv",
+    "rtl/fse_viterbi.sv",
+    "rtl/fse_traceback.sv",
+    "rtl/fse_sample_eval.sv",
+    "rtl/fse_cost_image.sv",
+    "rtl/fse_col_seq.sv",
+    "rtl/fse_lane.sv",
+    "rtl/fse_cam_slice.sv",
+    "rtl/fse_road_profile.sv",
+    "rtl/fse_result_buf.sv",
+    "rtl/fse_ahb_bridge.sv",
+    "rtl/fse_ahb_regs.sv",
+    "rtl/fse_mbist.sv",
+    "rtl/fse_jtag_tap.sv",
+    "rtl/fse_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "hclk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fse_tb",
+    "files": [
+      "tb/fse_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=sustained",
+      "+test=virus",
+      "+test=bist",
+      "+test=regs",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_tap",
+      "+test=backpressure",
+      "+test=profile",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/fse_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "fse_lane"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fse_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_drain_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,40 @@
+# ============================================================================
+# fse_lane.toml : sign-off configuration of the lane partition
+# ============================================================================
+include = "signoff/fse_lane.limits.toml"
+design  = "designs/fse_lane.json"
+
+[files]
+synth = "build/fse_lane/synth.v"
+def   = "build/fse_lane/final.def"
+gds   = "build/fse_lane/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/fse_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fse_lane.shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ---------------------------------------------------------------- test
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chained after placement"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, released through the lane's own reset synchronizer"

@@ -1,0 +1,55 @@
+# ============================================================================
+# fse_top.toml : sign-off configuration of the top level
+# ============================================================================
+include = "signoff/fse_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/fse_top/synth.v"
+def   = "build/fse_top/final.def"
+gds   = "build/fse_top/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/fse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fse_top.shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "fse_lane"
+lef  = "build/fse_lane/views/fse_lane.lef"
+gds  = "build/fse_lane/final.gds"
+lib  = { slow = "build/fse_lane/views/fse_lane_slow.lib", typical = "build/fse_lane/views/fse_lane_typ.lib", fast = "build/fse_lane/views/fse_lane_fast.lib" }
+
+# ---------------------------------------------------------------- test
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chained after placement"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot"]
+reason = "an AHB-Lite slave of single word transfers needs neither the burst type nor the protection attributes"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, released through a reset synchronizer on clk"
