@@ -1,0 +1,1867 @@
+// =============================================================================
+// fse_tb.sv
+// Self-checking top-level testbench
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module fse_tb;
+
+  // ===========================================================================
+  // Limits, register map, TAP codes
+  // ===========================================================================
+
+  localparam int CAM_DEPTH   = 16384;
+  localparam int EXP_DEPTH   = 8192;
+  localparam int SETUP_DEPTH = 2048;
+  localparam int MAX_FRAMES  = 64;
+
+  localparam int STALL_LIMIT    = 8000;
+  localparam int RECORD_TIMEOUT = 20000;
+  localparam int IDLE_TIMEOUT   = 20000;
+  localparam int BIST_TIMEOUT   = 14000;
+  localparam int AHB_TIMEOUT    = 400;
+  localparam int MAX_FAILURES   = 6;
+
+  localparam logic [15:0] ADDR_ID        = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL      = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS    = 16'h0008;
+  localparam logic [15:0] ADDR_BIST_CTRL = 16'h000C;
+  localparam logic [15:0] ADDR_BIST_FAIL = 16'h0010;
+  localparam logic [15:0] ADDR_SETS      = 16'h0014;
+  localparam logic [15:0] ADDR_LANE      = 16'h1000;
+  localparam logic [15:0] ADDR_BCAST     = 16'h1800;
+  localparam logic [15:0] ADDR_PROFILE   = 16'h2000;
+  localparam logic [15:0] ADDR_END_LIST  = 16'hFFFF;
+
+  localparam logic [31:0] ID_VALUE     = 32'h4653_4501;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1F5E_0001;
+
+  localparam int LANE_REGS = 74;
+
+  // STATUS fields
+  localparam int ST_RESULT_EMPTY = 4;
+  localparam int ST_BIST_BUSY    = 5;
+  localparam int ST_BIST_DONE    = 6;
+  localparam int ST_BIST_REFUSED = 7;
+  localparam int ST_PROFILE_OVER = 8;
+  localparam int ST_BIST_FAILED  = 9;
+
+  localparam logic [3:0] IR_IDCODE  = 4'b0001;
+  localparam logic [3:0] IR_MBIST   = 4'b1000;
+  localparam logic [3:0] IR_BYPASS  = 4'b1111;
+  localparam logic [3:0] IR_CAPTURE = 4'b0101;
+
+  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY   = 2'b01;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [2:0] HSIZE_WORD    = 3'd2;
+
+  // Inputs change this long after the edge that launches them
+  localparam real CLK_DRIVE  = 1.0;
+  localparam real HCLK_DRIVE = 1.5;
+  localparam real TCK_DRIVE  = 2.0;
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+
+  logic        clk;
+  logic        rst_n;
+  logic        hclk;
+  logic        hresetn;
+  logic        tck;
+  logic        tms;
+  logic        tdi;
+  logic        trst_n;
+  logic        tdo;
+
+  logic [15:0] cam_tdata  [4];
+  logic        cam_tvalid [4];
+  logic        cam_tlast  [4];
+  logic        cam_tuser  [4];
+  logic        cam_tready [4];
+
+  logic [31:0] res_tdata;
+  logic        res_tvalid;
+  logic        res_tlast;
+  logic        res_tready;
+
+  logic        ahb_hsel;
+  logic        ahb_hwrite;
+  logic        ahb_hready;
+  logic [15:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic [2:0]  ahb_hsize;
+  logic [2:0]  ahb_hburst;
+  logic [3:0]  ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  logic        test_mode;
+  logic        scan_en;
+  logic [18:0] scan_in;
+  logic [18:0] scan_out;
+
+  // Single slave on the bus, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  fse_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cam0_tdata    (cam_tdata[0]),
+    .cam0_tvalid   (cam_tvalid[0]),
+    .cam0_tlast    (cam_tlast[0]),
+    .cam0_tuser    (cam_tuser[0]),
+    .cam0_tready   (cam_tready[0]),
+    .cam1_tdata    (cam_tdata[1]),
+    .cam1_tvalid   (cam_tvalid[1]),
+    .cam1_tlast    (cam_tlast[1]),
+    .cam1_tuser    (cam_tuser[1]),
+    .cam1_tready   (cam_tready[1]),
+    .cam2_tdata    (cam_tdata[2]),
+    .cam2_tvalid   (cam_tvalid[2]),
+    .cam2_tlast    (cam_tlast[2]),
+    .cam2_tuser    (cam_tuser[2]),
+    .cam2_tready   (cam_tready[2]),
+    .cam3_tdata    (cam_tdata[3]),
+    .cam3_tvalid   (cam_tvalid[3]),
+    .cam3_tlast    (cam_tlast[3]),
+    .cam3_tuser    (cam_tuser[3]),
+    .cam3_tready   (cam_tready[3]),
+    .res_tdata     (res_tdata),
+    .res_tvalid    (res_tvalid),
+    .res_tlast     (res_tlast),
+    .res_tready    (res_tready),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hready    (ahb_hready),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .tck           (tck),
+    .tms           (tms),
+    .tdi           (tdi),
+    .trst_n        (trst_n),
+    .tdo           (tdo),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ===========================================================================
+  // Run options
+  // ===========================================================================
+
+  string  test_name;
+  string  case_root;
+  string  case_name;
+  int     seed;
+  real    clk_period;
+  longint watchdog_us;
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+
+  // The three clocks start at unrelated offsets and never share an edge pattern
+  initial begin
+    clk = 1'b0;
+    #(0.9);
+    forever begin
+      clk = 1'b1;
+      #(clk_period / 2.0);
+      clk = 1'b0;
+      #(clk_period / 2.0);
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #(3.1);
+    forever begin
+      hclk = 1'b1;
+      #(6.25);
+      hclk = 1'b0;
+      #(6.25);
+    end
+  end
+
+  initial begin
+    tck = 1'b0;
+    #(7.3);
+    forever begin
+      tck = 1'b1;
+      #(25.0);
+      tck = 1'b0;
+      #(25.0);
+    end
+  end
+
+  longint cycle;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ===========================================================================
+  // Failure reporting
+  // ===========================================================================
+
+  int failures;
+
+  function automatic void fail(input string reason);
+    failures = failures + 1;
+    $display("BENCH FAIL %s [test %s, %0.1f ns, clk cycle %0d]", reason, test_name, $realtime, cycle);
+    if (failures >= MAX_FAILURES) begin
+      $fatal(1, "stopping after %0d failures", failures);
+    end
+  endfunction
+
+  function automatic string record_text(input logic [31:0] record);
+    return $sformatf("%08h (camera %0d column %0d bin %0d row %0d row_valid %0d frame %0d)",
+                     record, record[31:30], record[29:24], record[23:18], record[17:10], record[9], record[8:0]);
+  endfunction
+
+  task automatic finish_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %0d check(s) failed in test %s", failures, test_name);
+      $fatal(1, "bench failed");
+    end
+  endtask
+
+  initial begin
+    #1;
+    forever begin
+      #(1000.0);
+      if ($realtime >= watchdog_us * 1000.0) begin
+        $display("BENCH FAIL watchdog: test %s still running after %0d us (clk cycle %0d)", test_name, watchdog_us, cycle);
+        $fatal(1, "watchdog");
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Case files
+  // ===========================================================================
+
+  // Bit above each entry marks a slot that the file did not fill
+  logic [24:0] cam_mem   [4 * CAM_DEPTH];
+  logic [32:0] exp_mem   [EXP_DEPTH];
+  logic [48:0] setup_mem [SETUP_DEPTH];
+  logic [32:0] count_mem [8];
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic string phase_dir(input int phase);
+    return $sformatf("%s/%s/p%0d", case_root, case_name, phase);
+  endfunction
+
+  function automatic bit phase_exists(input int phase);
+    return file_exists({phase_dir(phase), "/counts.hex"});
+  endfunction
+
+  // ===========================================================================
+  // Register shadow
+  // ===========================================================================
+
+  logic [7:0]  lane_shadow [4][LANE_REGS];
+  logic [3:0]  ctrl_shadow;
+  logic [31:0] profile_shadow [512];
+  bit          profile_known  [512];
+
+  function automatic logic [7:0] lane_default(input int index);
+    int band;
+    int step;
+    if (index < 16) begin
+      return 8'(16 * index);
+    end
+    if (index < 32) begin
+      return 8'd240;
+    end
+    if (index < 48) begin
+      return 8'(240 - 16 * (index - 32));
+    end
+    if (index < 72) begin
+      band = (index - 48) / 6;
+      step = (index - 48) % 6;
+      if (step == 5) begin
+        return 8'(48 + 16 * band);
+      end
+      return 8'(4 * step * (band + 1));
+    end
+    if (index == 72) begin
+      return 8'd255;
+    end
+    return 8'h03;
+  endfunction
+
+  function automatic void shadow_defaults();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < LANE_REGS; index++) begin
+        lane_shadow[lane][index] = lane_default(index);
+      end
+    end
+    ctrl_shadow = 4'h0;
+  endfunction
+
+  function automatic void shadow_write(input logic [15:0] addr, input logic [31:0] data);
+    int index;
+    index = int'(addr[8:2]);
+    if (addr == ADDR_CTRL) begin
+      ctrl_shadow = data[3:0];
+    end else if (addr >= ADDR_LANE && addr < ADDR_BCAST && index < LANE_REGS) begin
+      lane_shadow[int'(addr[10:9])][index] = data[7:0];
+    end else if (addr >= ADDR_BCAST && addr < ADDR_BCAST + 16'h0200 && index < LANE_REGS) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_shadow[lane][index] = data[7:0];
+      end
+    end else if (addr >= ADDR_PROFILE && addr < ADDR_PROFILE + 16'h0800 && addr[1:0] == 2'b00) begin
+      profile_shadow[int'(addr[10:2])] = data;
+      profile_known[int'(addr[10:2])]  = 1'b1;
+    end
+  endfunction
+
+  // A BIST run leaves every profile entry 0
+  function automatic void profile_cleared();
+    for (int word = 0; word < 512; word++) begin
+      profile_shadow[word] = 32'h0;
+      profile_known[word]  = 1'b1;
+    end
+  endfunction
+
+  function automatic logic [15:0] lane_addr(input int lane, input int index);
+    return ADDR_LANE + 16'(lane * 16'h0200) + 16'(index * 4);
+  endfunction
+
+  function automatic logic [15:0] profile_addr(input int row, input int half);
+    return ADDR_PROFILE + 16'(row * 8) + 16'(half * 4);
+  endfunction
+
+  // ===========================================================================
+  // AHB-Lite master
+  // ===========================================================================
+
+  realtime ahb_aligned_at;
+  bit      ahb_in_data_phase;
+  bit      force_seq;
+
+  // Starts at an hclk edge plus HCLK_DRIVE; a caller that has just released
+  // hresetn or rst_n there gets the address sampled at the very next edge.
+  task automatic ahb_transfer(input logic [15:0] addr, input bit write, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                              output bit aborted);
+    int  waited;
+    bit  error_first;
+    rdata   = 32'h0;
+    error   = 1'b0;
+    aborted = 1'b0;
+    if ($realtime != ahb_aligned_at) begin
+      @(posedge hclk);
+      #(HCLK_DRIVE);
+    end
+
+    // Address phase
+    ahb_hsel   = 1'b1;
+    ahb_htrans = force_seq ? 2'b11 : HTRANS_NONSEQ;
+    ahb_haddr  = addr;
+    ahb_hwrite = write;
+    ahb_hsize  = size;
+    ahb_hburst = 3'b000;
+    ahb_hprot  = 4'b0011;
+    waited = 0;
+    forever begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (ahb_hready) begin
+        break;
+      end
+      waited++;
+      if (waited > AHB_TIMEOUT) begin
+        fail($sformatf("AHB address phase at %04h never taken (HREADY low for %0d hclk cycles)", addr, waited));
+        aborted = 1'b1;
+        break;
+      end
+    end
+
+    // Data phase
+    if (!aborted) begin
+      ahb_in_data_phase = 1'b1;
+      #(HCLK_DRIVE);
+      ahb_hsel   = 1'b0;
+      ahb_htrans = HTRANS_IDLE;
+      ahb_hwdata = write ? wdata : 32'h0;
+      error_first = 1'b0;
+      waited = 0;
+      forever begin
+        @(posedge hclk);
+        if (!hresetn) begin
+          aborted = 1'b1;
+          break;
+        end
+        if (ahb_hreadyout) begin
+          if (ahb_hresp && !error_first) begin
+            fail($sformatf("AHB %s %04h: ERROR response in one cycle (HREADYOUT high in its first cycle)",
+                           write ? "write" : "read", addr));
+          end
+          if (!ahb_hresp && error_first) begin
+            fail($sformatf("AHB %s %04h: HRESP fell in the second cycle of an ERROR response",
+                           write ? "write" : "read", addr));
+          end
+          error = ahb_hresp;
+          rdata = ahb_hrdata;
+          break;
+        end
+        if (error_first) begin
+          fail($sformatf("AHB %s %04h: HREADYOUT still low in the second cycle of an ERROR response",
+                         write ? "write" : "read", addr));
+        end
+        if (ahb_hresp) begin
+          error_first = 1'b1;
+        end
+        waited++;
+        if (waited > AHB_TIMEOUT) begin
+          fail($sformatf("AHB %s %04h: HREADYOUT low for %0d hclk cycles", write ? "write" : "read", addr, waited));
+          aborted = 1'b1;
+          break;
+        end
+      end
+      ahb_in_data_phase = 1'b0;
+    end
+
+    #(HCLK_DRIVE);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_aligned_at = $realtime;
+    if (write && !error && !aborted && size == HSIZE_WORD) begin
+      shadow_write(addr, wdata);
+    end
+  endtask
+
+  task automatic ahb_write(input logic [15:0] addr, input logic [31:0] data, input string what);
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    ahb_transfer(addr, 1'b1, data, HSIZE_WORD, rdata, error, aborted);
+    if (error || aborted) begin
+      fail($sformatf("%s: AHB write %04h <= %08h expected OKAY, got %s", what, addr, data, aborted ? "no response" : "ERROR"));
+    end
+  endtask
+
+  task automatic ahb_read(input logic [15:0] addr, output logic [31:0] data, input string what);
+    bit error;
+    bit aborted;
+    ahb_transfer(addr, 1'b0, 32'h0, HSIZE_WORD, data, error, aborted);
+    if (error || aborted) begin
+      fail($sformatf("%s: AHB read %04h expected OKAY, got %s", what, addr, aborted ? "no response" : "ERROR"));
+    end
+  endtask
+
+  task automatic ahb_check(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                           input string what);
+    logic [31:0] data;
+    ahb_read(addr, data, what);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: AHB read %04h expected %08h (mask %08h), seen %08h", what, addr, expected, mask, data));
+    end
+  endtask
+
+  task automatic ahb_expect_error(input logic [15:0] addr, input bit write, input logic [31:0] wdata,
+                                  input logic [2:0] size, input string what);
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    ahb_transfer(addr, write, wdata, size, rdata, error, aborted);
+    if (!error || aborted) begin
+      fail($sformatf("%s: AHB %s %04h (HSIZE %0d) expected ERROR, got %s", what, write ? "write" : "read",
+                     addr, size, aborted ? "no response" : "OKAY"));
+    end
+  endtask
+
+  // IDLE and BUSY transfers get a zero-wait OKAY and do nothing
+  task automatic ahb_idle_transfer(input logic [1:0] trans, input logic [15:0] addr);
+    if ($realtime != ahb_aligned_at) begin
+      @(posedge hclk);
+      #(HCLK_DRIVE);
+    end
+    ahb_hsel   = 1'b1;
+    ahb_htrans = trans;
+    ahb_haddr  = addr;
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = HSIZE_WORD;
+    @(posedge hclk);
+    if (!ahb_hready) begin
+      fail("AHB HREADY low before an IDLE or BUSY transfer");
+    end
+    #(HCLK_DRIVE);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwdata = 32'hFFFF_FFFF;
+    @(posedge hclk);
+    if (!ahb_hreadyout || ahb_hresp) begin
+      fail($sformatf("AHB HTRANS %0d to %04h: expected a zero-wait OKAY, seen HREADYOUT %0d HRESP %0d",
+                     trans, addr, ahb_hreadyout, ahb_hresp));
+    end
+    #(HCLK_DRIVE);
+    ahb_aligned_at = $realtime;
+  endtask
+
+  task automatic ahb_seq_read(input logic [15:0] addr, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    force_seq = 1'b1;
+    ahb_transfer(addr, 1'b0, 32'h0, HSIZE_WORD, data, error, aborted);
+    force_seq = 1'b0;
+    if (error || aborted) begin
+      fail($sformatf("SEQ read %04h expected OKAY", addr));
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    ahb_read(ADDR_STATUS, status, "STATUS");
+  endtask
+
+  // Waits until the core answers OKAY, after a reset of either side
+  task automatic wait_core_ready(input string what);
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    int          tries;
+    tries = 0;
+    forever begin
+      ahb_transfer(ADDR_ID, 1'b0, 32'h0, HSIZE_WORD, data, error, aborted);
+      if (!error && !aborted) begin
+        break;
+      end
+      tries++;
+      if (tries > 100) begin
+        fail($sformatf("%s: AHB still answers ERROR after %0d tries", what, tries));
+        return;
+      end
+      repeat (4) @(posedge hclk);
+    end
+    if (data !== ID_VALUE) begin
+      fail($sformatf("%s: ID reads %08h, expected %08h", what, data, ID_VALUE));
+    end
+  endtask
+
+  task automatic wait_lanes_idle(input string what);
+    logic [31:0] status;
+    longint      start;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (status[3:0] == 4'hF && status[ST_RESULT_EMPTY]) begin
+        break;
+      end
+      if (cycle - start > IDLE_TIMEOUT) begin
+        fail($sformatf("%s: lanes not idle after %0d cycles (STATUS %08h)", what, IDLE_TIMEOUT, status));
+        break;
+      end
+      repeat (20) @(posedge clk);
+    end
+  endtask
+
+  // ===========================================================================
+  // JTAG driver
+  // ===========================================================================
+
+  bit tdo_check;
+
+  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    @(negedge tck);
+    #(TCK_DRIVE);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset();
+    logic ignored;
+    repeat (5) begin
+      tap_step(1'b1, 1'b0, ignored);
+    end
+    tap_step(1'b0, 1'b0, ignored);
+  endtask
+
+  // From Run-Test/Idle back to Run-Test/Idle
+  task automatic tap_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    logic ignored;
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      tap_step(bit_index == 3, instruction[bit_index], captured[bit_index]);
+    end
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+  endtask
+
+  task automatic tap_dr(input logic [63:0] shift_in, input int length, output logic [63:0] shift_out);
+    logic ignored;
+    shift_out = 64'h0;
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    for (int bit_index = 0; bit_index < length; bit_index++) begin
+      tap_step(bit_index == length - 1, shift_in[bit_index], shift_out[bit_index]);
+    end
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+  endtask
+
+  task automatic tap_select(input logic [3:0] instruction, input string what);
+    logic [3:0] captured;
+    tap_ir(instruction, captured);
+    if (captured !== IR_CAPTURE) begin
+      fail($sformatf("%s: IR capture shifted out %b, expected %b", what, captured, IR_CAPTURE));
+    end
+  endtask
+
+  task automatic tap_check_idcode(input string what);
+    logic [63:0] value;
+    tap_dr(64'h0, 32, value);
+    if (value[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("%s: IDCODE shifted out %08h, expected %08h", what, value[31:0], IDCODE_VALUE));
+    end
+  endtask
+
+  // MBIST register: {REFUSED, DONE, BUSY, FAIL[13:0]}, bit 0 first
+  task automatic tap_mbist(input bit start, output logic [16:0] captured);
+    logic [63:0] value;
+    tap_dr({63'h0, start}, 17, value);
+    captured = value[16:0];
+  endtask
+
+  task automatic tap_bypass_check(input string what);
+    logic [63:0] pattern;
+    logic [63:0] value;
+    pattern = 64'h0000_00A5_C3F0_96E1;
+    tap_select(IR_BYPASS, what);
+    tap_dr(pattern, 40, value);
+    if (value[0] !== 1'b0 || value[39:1] !== pattern[38:0]) begin
+      fail($sformatf("%s: BYPASS shifted out %010h for %010h, expected one-bit delay after a captured 0",
+                     what, value[39:0], pattern[39:0]));
+    end
+    tap_select(IR_IDCODE, what);
+  endtask
+
+  // IEEE 1149.1 changes TDO on the falling edge only
+  always @(tdo) begin
+    if (tdo_check && trst_n && tck) begin
+      fail("tdo changed while tck was high");
+    end
+  end
+
+  // ===========================================================================
+  // Camera drivers
+  // ===========================================================================
+
+  bit     cam_active    [4];
+  bit     cam_done      [4];
+  bit     cam_at_mark   [4];
+  bit     cam_release   [4];
+  int     cam_marks     [4];
+  int     cam_marks_met [4];
+  longint cam_accepted  [4];
+
+  longint frame_first   [4][MAX_FRAMES];
+  longint frame_last    [4][MAX_FRAMES];
+  int     frame_samples [4][MAX_FRAMES];
+  int     frame_gaps    [4][MAX_FRAMES];
+  int     frame_count   [4];
+  int     frame_open    [4];
+
+  function automatic void note_accept(input int camera, input logic [24:0] entry, input int idle);
+    int frame;
+    if (entry[17]) begin
+      if (frame_count[camera] < MAX_FRAMES) begin
+        frame = frame_count[camera];
+        frame_first[camera][frame]   = cycle;
+        frame_last[camera][frame]    = cycle;
+        frame_samples[camera][frame] = 1;
+        frame_gaps[camera][frame]    = 0;
+      end
+      frame_count[camera]++;
+      frame_open[camera] = 1;
+    end else if (frame_count[camera] > 0) begin
+      frame_open[camera]++;
+      if (frame_count[camera] <= MAX_FRAMES) begin
+        frame_gaps[camera][frame_count[camera] - 1] += idle;
+      end
+    end
+    if (entry[16] && frame_count[camera] > 0 && frame_count[camera] <= MAX_FRAMES) begin
+      frame_last[camera][frame_count[camera] - 1]    = cycle;
+      frame_samples[camera][frame_count[camera] - 1] = frame_open[camera];
+    end
+    cam_accepted[camera]++;
+  endfunction
+
+  task automatic drive_camera(input int camera);
+    logic [24:0] entry;
+    int          index;
+    int          idle;
+    int          stalled;
+    index = 0;
+    @(posedge clk);
+    #(CLK_DRIVE);
+    forever begin
+      entry = cam_mem[camera * CAM_DEPTH + index];
+      if (entry[24]) begin
+        fail($sformatf("camera %0d stream has no end entry after %0d entries", camera, index));
+        break;
+      end
+      idle = int'(entry[23:20]);
+      repeat (idle) begin
+        @(posedge clk);
+        #(CLK_DRIVE);
+      end
+      if (entry[19:18] == 2'b11) begin
+        break;
+      end
+      if (entry[19:18] == 2'b10) begin
+        cam_at_mark[camera] = 1'b1;
+        wait (cam_release[camera]);
+        cam_release[camera] = 1'b0;
+        cam_at_mark[camera] = 1'b0;
+        cam_marks_met[camera]++;
+        @(posedge clk);
+        #(CLK_DRIVE);
+      end else if (entry[19:18] == 2'b00) begin
+        cam_tdata[camera]  = entry[15:0];
+        cam_tlast[camera]  = entry[16];
+        cam_tuser[camera]  = entry[17];
+        cam_tvalid[camera] = 1'b1;
+        stalled = 0;
+        forever begin
+          @(posedge clk);
+          if (cam_tready[camera]) begin
+            break;
+          end
+          stalled++;
+          if (stalled == STALL_LIMIT) begin
+            break;
+          end
+        end
+        if (stalled == STALL_LIMIT) begin
+          fail($sformatf("camera %0d: entry %0d (tdata %04h tuser %0d tlast %0d) not accepted for %0d cycles",
+                         camera, index, entry[15:0], entry[17], entry[16], STALL_LIMIT));
+          break;
+        end
+        note_accept(camera, entry, idle);
+        #(CLK_DRIVE);
+        cam_tvalid[camera] = 1'b0;
+      end else begin
+        fail($sformatf("camera %0d entry %0d has the unknown kind 01", camera, index));
+        break;
+      end
+      index++;
+    end
+    cam_tvalid[camera] = 1'b0;
+    cam_done[camera] = 1'b1;
+  endtask
+
+  // ===========================================================================
+  // Result stream monitor
+  // ===========================================================================
+
+  int     exp_count [4];
+  int     exp_base  [4];
+  int     exp_seen  [4];
+  longint packet_first [4][MAX_FRAMES];
+  bit     monitor_on;
+  bit     in_packet;
+  int     packet_camera;
+  bit     stalled_valid;
+  logic [31:0] stalled_data;
+  logic        stalled_last;
+  bit     reset_seen;
+
+  // Backpressure, as a fraction of 256 cycles with res_tready low
+  int          backpressure;
+  logic [31:0] lfsr;
+
+  always @(posedge clk) begin
+    lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+    if (backpressure == 0) begin
+      res_tready <= 1'b1;
+    end else begin
+      res_tready <= int'(lfsr[7:0]) >= backpressure;
+    end
+  end
+
+  function automatic void check_record(input logic [31:0] record, input logic last);
+    int          camera;
+    int          index;
+    logic [32:0] expected;
+    camera = int'(record[31:30]);
+    if (in_packet && camera != packet_camera) begin
+      fail($sformatf("record %s interrupts the packet of camera %0d", record_text(record), packet_camera));
+    end
+    if (!in_packet) begin
+      in_packet = 1'b1;
+      packet_camera = camera;
+    end
+    if (last) begin
+      in_packet = 1'b0;
+    end
+    index = exp_seen[camera];
+    exp_seen[camera]++;
+    if (index >= exp_count[camera]) begin
+      fail($sformatf("unexpected record %s: all %0d records of camera %0d already seen",
+                     record_text(record), exp_count[camera], camera));
+      return;
+    end
+    expected = exp_mem[exp_base[camera] + index];
+    if (expected[31:0] !== record) begin
+      fail($sformatf("camera %0d record %0d (set %0d, position %0d): expected %s, seen %s", camera, index,
+                     index / 64, index % 64, record_text(expected[31:0]), record_text(record)));
+    end
+    if (last !== (index % 64 == 63)) begin
+      fail($sformatf("camera %0d record %0d: res_tlast %0d, expected %0d", camera, index, last, index % 64 == 63));
+    end
+    if (index % 64 == 0 && index / 64 < MAX_FRAMES) begin
+      packet_first[camera][index / 64] = cycle;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (monitor_on) begin
+      if (!rst_n) begin
+        reset_seen = 1'b1;
+        stalled_valid = 1'b0;
+        in_packet = 1'b0;
+        if (res_tvalid) begin
+          fail("res_tvalid high while the core is in reset");
+        end
+        for (int camera = 0; camera < 4; camera++) begin
+          if (cam_tready[camera]) begin
+            fail($sformatf("cam%0d_tready high while the core is in reset", camera));
+          end
+        end
+      end else if (reset_seen) begin
+        if (stalled_valid && !res_tvalid) begin
+          fail("res_tvalid fell before the record was taken");
+        end
+        if (stalled_valid && res_tvalid && (res_tdata !== stalled_data || res_tlast !== stalled_last)) begin
+          fail($sformatf("res_tdata/res_tlast changed from %08h/%0d to %08h/%0d while res_tready was low",
+                         stalled_data, stalled_last, res_tdata, res_tlast));
+        end
+        stalled_valid = res_tvalid && !res_tready;
+        stalled_data  = res_tdata;
+        stalled_last  = res_tlast;
+        if (res_tvalid && res_tready) begin
+          check_record(res_tdata, res_tlast);
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    shadow_defaults();
+  endtask
+
+  // Asserted and released away from the clk edge, since rst_n is asynchronous
+  task automatic pulse_core_reset(input int hold);
+    @(posedge clk);
+    #(3.1);
+    assert_core_reset();
+    repeat (hold) @(posedge clk);
+    #(2.7);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic power_on_reset();
+    rst_n   = 1'b1;
+    hresetn = 1'b1;
+    trst_n  = 1'b1;
+    #(1.0);
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    trst_n  = 1'b0;
+    shadow_defaults();
+    monitor_on = 1'b1;
+    repeat (8) @(posedge hclk);
+    #(HCLK_DRIVE);
+    hresetn = 1'b1;
+    ahb_aligned_at = $realtime;
+    repeat (3) @(posedge clk);
+    #(2.7);
+    rst_n = 1'b1;
+    @(negedge tck);
+    #(TCK_DRIVE);
+    trst_n = 1'b1;
+    tap_reset();
+    tdo_check = 1'b1;
+  endtask
+
+  // ===========================================================================
+  // Phases
+  // ===========================================================================
+
+  bit setup_wrote_ctrl;
+  bit setup_cleared_profile;
+
+  task automatic load_phase(input int phase);
+    string dir;
+    int    total;
+    dir = phase_dir(phase);
+    for (int index = 0; index < 4 * CAM_DEPTH; index++) begin
+      cam_mem[index] = 25'h1_000000;
+    end
+    for (int index = 0; index < EXP_DEPTH; index++) begin
+      exp_mem[index] = 33'h1_0000_0000;
+    end
+    for (int index = 0; index < SETUP_DEPTH; index++) begin
+      setup_mem[index] = 49'h1_0000_0000_0000;
+    end
+    for (int index = 0; index < 8; index++) begin
+      count_mem[index] = 33'h1_0000_0000;
+    end
+    foreach (exp_count[camera]) begin
+      if (!file_exists($sformatf("%s/cam%0d.hex", dir, camera))) begin
+        fail($sformatf("missing case file %s/cam%0d.hex", dir, camera));
+      end
+    end
+    if (!file_exists({dir, "/setup.hex"}) || !file_exists({dir, "/expect.hex"})) begin
+      fail($sformatf("missing setup.hex or expect.hex in %s", dir));
+    end
+    $readmemh({dir, "/counts.hex"}, count_mem, 0);
+    $readmemh({dir, "/setup.hex"}, setup_mem, 0);
+    $readmemh({dir, "/expect.hex"}, exp_mem, 0);
+    for (int camera = 0; camera < 4; camera++) begin
+      $readmemh($sformatf("%s/cam%0d.hex", dir, camera), cam_mem, camera * CAM_DEPTH);
+    end
+
+    // Counts and expected records
+    total = 0;
+    for (int camera = 0; camera < 4; camera++) begin
+      if (count_mem[camera][32]) begin
+        fail($sformatf("%s/counts.hex has fewer than 4 entries", dir));
+      end
+      exp_base[camera]  = total;
+      exp_count[camera] = int'(count_mem[camera][31:0]);
+      exp_seen[camera]  = 0;
+      total += exp_count[camera];
+    end
+    if (!count_mem[4][32]) begin
+      fail($sformatf("%s/counts.hex has more than 4 entries", dir));
+    end
+    if (total >= EXP_DEPTH) begin
+      fail($sformatf("%s expects %0d records, the bench holds %0d", dir, total, EXP_DEPTH - 1));
+    end else if ((total > 0 && exp_mem[total - 1][32]) || !exp_mem[total][32]) begin
+      fail($sformatf("%s/expect.hex does not hold exactly the %0d records of counts.hex", dir, total));
+    end
+
+    // Marks and ends
+    for (int camera = 0; camera < 4; camera++) begin
+      int index;
+      cam_marks[camera] = 0;
+      index = 0;
+      while (index < CAM_DEPTH && !cam_mem[camera * CAM_DEPTH + index][24]
+             && cam_mem[camera * CAM_DEPTH + index][19:18] != 2'b11) begin
+        if (cam_mem[camera * CAM_DEPTH + index][19:18] == 2'b10) begin
+          cam_marks[camera]++;
+        end
+        index++;
+      end
+      if (index >= CAM_DEPTH - 1) begin
+        fail($sformatf("%s/cam%0d.hex is longer than the bench's %0d entries", dir, camera, CAM_DEPTH - 1));
+      end
+    end
+  endtask
+
+  task automatic run_setup(input int phase);
+    logic [48:0] entry;
+    int          index;
+    setup_wrote_ctrl      = 1'b0;
+    setup_cleared_profile = 1'b0;
+    index = 0;
+    forever begin
+      entry = setup_mem[index];
+      if (entry[48] || index >= SETUP_DEPTH - 1) begin
+        fail($sformatf("%s/setup.hex has no end entry", phase_dir(phase)));
+        break;
+      end
+      if (entry[47:32] == ADDR_END_LIST) begin
+        break;
+      end
+      ahb_write(entry[47:32], entry[31:0], $sformatf("p%0d setup entry %0d", phase, index));
+      if (entry[47:32] == ADDR_CTRL) begin
+        setup_wrote_ctrl = 1'b1;
+      end
+      if (entry[47:32] == ADDR_STATUS && entry[ST_PROFILE_OVER]) begin
+        setup_cleared_profile = 1'b1;
+      end
+      index++;
+    end
+    if (!setup_wrote_ctrl) begin
+      ahb_write(ADDR_CTRL, 32'hF, $sformatf("p%0d camera enable", phase));
+    end
+  endtask
+
+  function automatic bit all_cameras_done();
+    for (int camera = 0; camera < 4; camera++) begin
+      if (!cam_done[camera]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Every camera with a mark still ahead waits at it
+  function automatic bit marks_reached();
+    bit any;
+    any = 1'b0;
+    for (int camera = 0; camera < 4; camera++) begin
+      if (cam_at_mark[camera]) begin
+        any = 1'b1;
+      end else if (!cam_done[camera] && cam_marks_met[camera] < cam_marks[camera]) begin
+        return 1'b0;
+      end
+    end
+    return any;
+  endfunction
+
+  function automatic bit records_complete();
+    for (int camera = 0; camera < 4; camera++) begin
+      if (exp_seen[camera] < exp_count[camera]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_records(input string what);
+    longint start;
+    start = cycle;
+    while (!records_complete()) begin
+      @(posedge clk);
+      if (cycle - start > RECORD_TIMEOUT) begin
+        fail($sformatf("%s: records missing after %0d cycles: seen %0d/%0d/%0d/%0d of %0d/%0d/%0d/%0d", what,
+                       RECORD_TIMEOUT, exp_seen[0], exp_seen[1], exp_seen[2], exp_seen[3],
+                       exp_count[0], exp_count[1], exp_count[2], exp_count[3]));
+        break;
+      end
+    end
+  endtask
+
+  task automatic start_cameras();
+    for (int camera = 0; camera < 4; camera++) begin
+      cam_done[camera]      = 1'b0;
+      cam_at_mark[camera]   = 1'b0;
+      cam_release[camera]   = 1'b0;
+      cam_marks_met[camera] = 0;
+      cam_accepted[camera]  = 0;
+      frame_count[camera]   = 0;
+      frame_open[camera]    = 0;
+    end
+    for (int camera = 0; camera < 4; camera++) begin
+      automatic int lane = camera;
+      fork
+        drive_camera(lane);
+      join_none
+    end
+  endtask
+
+  task automatic release_marks();
+    for (int camera = 0; camera < 4; camera++) begin
+      if (cam_at_mark[camera]) begin
+        cam_release[camera] = 1'b1;
+      end
+    end
+    for (int camera = 0; camera < 4; camera++) begin
+      while (cam_release[camera]) begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  task automatic run_phase(input int phase);
+    int mark_event;
+    load_phase(phase);
+    run_setup(phase);
+    after_setup(phase);
+    start_cameras();
+    during_phase(phase);
+    mark_event = 0;
+    forever begin
+      while (!all_cameras_done() && !marks_reached()) begin
+        @(posedge clk);
+      end
+      if (!marks_reached()) begin
+        break;
+      end
+      at_mark(phase, mark_event);
+      mark_event++;
+      release_marks();
+    end
+    wait_records($sformatf("phase p%0d", phase));
+    after_phase(phase);
+  endtask
+
+  // Nothing may follow the expected records
+  task automatic check_quiet();
+    logic [31:0] status;
+    longint      start;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (status[3:0] == 4'hF && status[ST_RESULT_EMPTY]) begin
+        break;
+      end
+      if (cycle - start > 2500) begin
+        if (!status[ST_RESULT_EMPTY]) begin
+          fail($sformatf("result buffer not empty after the last expected record (STATUS %08h)", status));
+        end
+        break;
+      end
+      repeat (100) @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
+  task automatic run_case();
+    int phase;
+    phase = 0;
+    if (!phase_exists(0)) begin
+      fail($sformatf("no case folder %s", phase_dir(0)));
+      return;
+    end
+    while (phase_exists(phase)) begin
+      run_phase(phase);
+      phase++;
+    end
+    check_quiet();
+  endtask
+
+  // ===========================================================================
+  // Bench figures
+  // ===========================================================================
+
+  task automatic print_figures();
+    longint worst_rate;
+    longint worst_drain;
+    longint rate;
+    longint drain;
+    int     sets;
+    worst_rate  = 0;
+    worst_drain = 0;
+    for (int camera = 0; camera < 4; camera++) begin
+      sets = exp_count[camera] / 64;
+      if (frame_count[camera] != sets || sets == 0 || sets > MAX_FRAMES) begin
+        fail($sformatf("figures: camera %0d sent %0d frames for %0d result sets", camera, frame_count[camera], sets));
+        continue;
+      end
+      for (int frame = 0; frame < sets; frame++) begin
+        if (frame_gaps[camera][frame] != 0) begin
+          fail($sformatf("figures: camera %0d frame %0d has source gaps of %0d cycles", camera, frame,
+                         frame_gaps[camera][frame]));
+        end
+        if (frame_samples[camera][frame] > 1) begin
+          rate = 1000 * (frame_last[camera][frame] - frame_first[camera][frame]) / (frame_samples[camera][frame] - 1);
+          if (rate > worst_rate) begin
+            worst_rate = rate;
+          end
+        end
+        drain = packet_first[camera][frame] - frame_last[camera][frame];
+        if (drain > worst_drain) begin
+          worst_drain = drain;
+        end
+      end
+    end
+    $display("FIGURE kilosample_cycles %0d", worst_rate);
+    $display("FIGURE drain_cycles %0d", worst_drain);
+  endtask
+
+  // ===========================================================================
+  // Test hooks around the phases
+  // ===========================================================================
+
+  task automatic after_setup(input int phase);
+    logic [31:0] status;
+    if (test_name == "bist" && phase == 1) begin
+      if (!setup_cleared_profile) begin
+        ahb_write(ADDR_STATUS, 32'h1 << ST_PROFILE_OVER, "clear PROFILE_OVERWRITTEN");
+      end
+      read_status(status);
+      if (status[ST_PROFILE_OVER]) begin
+        fail($sformatf("PROFILE_OVERWRITTEN still set after its W1C (STATUS %08h)", status));
+      end
+    end
+  endtask
+
+  task automatic during_phase(input int phase);
+    if (test_name == "reset_ahb" && phase == 0) begin
+      ahb_reset_in_traffic();
+    end
+    if (test_name == "reset_tap" && phase == 0) begin
+      tap_reset_in_traffic();
+    end
+  endtask
+
+  task automatic at_mark(input int phase, input int mark_event);
+    if (test_name == "bist" && phase == 0) begin
+      bist_refused_in_frame();
+    end else if (test_name == "reset_core" && phase == 0) begin
+      core_reset_in_frame();
+    end else begin
+      $display("note: mark %0d of phase p%0d has no action in test %s", mark_event, phase, test_name);
+    end
+  endtask
+
+  task automatic after_phase(input int phase);
+    if (test_name == "bist" && phase == 0) begin
+      bist_by_ahb();
+    end
+    if (test_name == "bist" && phase == 1) begin
+      bist_by_tap();
+    end
+    if (test_name == "reset_tap" && phase == 0) begin
+      tap_request_then_core_reset();
+    end
+    if ((test_name == "sustained" || test_name == "virus") && phase == 0) begin
+      print_figures();
+    end
+  endtask
+
+  // ===========================================================================
+  // Memory BIST scenarios
+  // ===========================================================================
+
+  task automatic expect_status(input logic [31:0] expected, input logic [31:0] mask, input string what);
+    ahb_check(ADDR_STATUS, expected, mask, what);
+  endtask
+
+  localparam logic [31:0] BIST_BITS = (32'h1 << ST_BIST_BUSY) | (32'h1 << ST_BIST_DONE) | (32'h1 << ST_BIST_REFUSED)
+                                    | (32'h1 << ST_PROFILE_OVER) | (32'h1 << ST_BIST_FAILED);
+
+  task automatic bist_refused_in_frame();
+    logic [16:0] captured;
+
+    // Start by AHB while the frame streams
+    ahb_write(ADDR_BIST_CTRL, 32'h1, "BIST start in mid-frame");
+    repeat (10) @(posedge clk);
+    expect_status(32'h1 << ST_BIST_REFUSED, BIST_BITS, "BIST by AHB in mid-frame is refused");
+    ahb_write(ADDR_STATUS, 32'h1 << ST_BIST_REFUSED, "clear BIST_REFUSED");
+    expect_status(32'h0, BIST_BITS, "BIST_REFUSED cleared by W1C");
+
+    // Start by the TAP while the frame streams
+    tap_select(IR_MBIST, "MBIST select");
+    tap_mbist(1'b1, captured);
+    repeat (30) @(posedge clk);
+    expect_status(32'h1 << ST_BIST_REFUSED, BIST_BITS, "BIST by TAP in mid-frame is refused");
+    repeat (10) @(posedge tck);
+    tap_mbist(1'b0, captured);
+    if (captured[16:14] !== 3'b100 || captured[13:0] !== 14'h0) begin
+      fail($sformatf("MBIST capture after a refused start: %05h, expected REFUSED only", captured));
+    end
+    ahb_write(ADDR_STATUS, 32'h1 << ST_BIST_REFUSED, "clear BIST_REFUSED");
+    tap_select(IR_IDCODE, "IDCODE select");
+  endtask
+
+  // Polls until BIST_BUSY falls, then checks a clean pass
+  task automatic wait_bist_done(input string what);
+    logic [31:0] status;
+    longint      start;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (!status[ST_BIST_BUSY]) begin
+        break;
+      end
+      if (cycle - start > BIST_TIMEOUT) begin
+        fail($sformatf("%s: BIST_BUSY still set after %0d cycles", what, BIST_TIMEOUT));
+        return;
+      end
+      repeat (200) @(posedge clk);
+    end
+    if (!status[ST_BIST_DONE] || status[ST_BIST_FAILED] || !status[ST_PROFILE_OVER]) begin
+      fail($sformatf("%s: STATUS %08h at the end, expected BIST_DONE and PROFILE_OVERWRITTEN without BIST_FAILED",
+                     what, status));
+    end
+    ahb_check(ADDR_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, {what, ": BIST_FAIL"});
+    profile_cleared();
+    ahb_check(profile_addr(0, 0), 32'h0, 32'hFFFF_FFFF, {what, ": profile row 0 after BIST"});
+    ahb_check(profile_addr(200, 1), 32'h0, 32'hFFFF_FFFF, {what, ": profile row 200 after BIST"});
+  endtask
+
+  task automatic bist_by_ahb();
+    logic [31:0] status;
+    logic [16:0] captured;
+    ahb_write(ADDR_CTRL, 32'h0, "disable cameras");
+    wait_lanes_idle("before BIST by AHB");
+    ahb_write(ADDR_BIST_CTRL, 32'h1, "BIST start while idle");
+    read_status(status);
+    if (!status[ST_BIST_BUSY] || !status[ST_PROFILE_OVER] || status[ST_BIST_REFUSED]) begin
+      fail($sformatf("BIST start while idle: STATUS %08h, expected BIST_BUSY and PROFILE_OVERWRITTEN", status));
+    end
+    bist_access_rules("BIST by AHB");
+    tap_select(IR_MBIST, "MBIST select");
+    tap_mbist(1'b0, captured);
+    if (captured[16:14] !== 3'b001) begin
+      fail($sformatf("MBIST capture while BIST runs: %05h, expected BUSY only", captured));
+    end
+    tap_select(IR_IDCODE, "IDCODE select");
+    wait_bist_done("BIST by AHB");
+    ahb_write(ADDR_STATUS, 32'h1 << ST_BIST_DONE, "clear BIST_DONE");
+    expect_status(32'h1 << ST_PROFILE_OVER, BIST_BITS, "PROFILE_OVERWRITTEN survives the W1C of BIST_DONE");
+
+    // Writing the table does not clear the flag, only its W1C does
+    ahb_write(profile_addr(255, 1), 32'h1234_5678, "profile write after BIST");
+    ahb_check(profile_addr(255, 1), 32'h1234_5678, 32'hFFFF_FFFF, "profile read after BIST");
+    expect_status(32'h1 << ST_PROFILE_OVER, BIST_BITS, "PROFILE_OVERWRITTEN survives a profile write");
+  endtask
+
+  // Profile and ENABLE are refused while BIST runs
+  task automatic bist_access_rules(input string what);
+    ahb_expect_error(profile_addr(3, 0), 1'b0, 32'h0, HSIZE_WORD, {what, ": profile read during BIST"});
+    ahb_expect_error(profile_addr(3, 1), 1'b1, 32'hDEAD_BEEF, HSIZE_WORD, {what, ": profile write during BIST"});
+    ahb_expect_error(ADDR_CTRL, 1'b1, 32'h5, HSIZE_WORD, {what, ": ENABLE during BIST"});
+    ahb_check(ADDR_CTRL, 32'h0, 32'hF, {what, ": CTRL unchanged by the refused write"});
+    ahb_write(ADDR_CTRL, 32'h0, {what, ": CTRL write of zero during BIST"});
+    expect_status(32'h1 << ST_BIST_BUSY, 32'h1 << ST_BIST_BUSY, {what, ": still busy"});
+  endtask
+
+  task automatic bist_by_tap();
+    logic [16:0] captured;
+    longint      start;
+    ahb_write(ADDR_CTRL, 32'h0, "disable cameras");
+    wait_lanes_idle("before BIST by TAP");
+    tap_select(IR_MBIST, "MBIST select");
+    tap_mbist(1'b1, captured);
+    if (captured[16:14] !== 3'b000) begin
+      fail($sformatf("MBIST capture before a start while idle: %05h, expected clear", captured));
+    end
+    start = cycle;
+    forever begin
+      repeat (20) @(posedge tck);
+      tap_mbist(1'b0, captured);
+      if (captured[15] && !captured[14]) begin
+        break;
+      end
+      if (cycle - start > BIST_TIMEOUT) begin
+        fail($sformatf("BIST by TAP: no DONE after %0d cycles (MBIST capture %05h)", BIST_TIMEOUT, captured));
+        break;
+      end
+    end
+    if (captured[16] || captured[13:0] !== 14'h0) begin
+      fail($sformatf("BIST by TAP: MBIST capture %05h at the end, expected DONE without REFUSED or FAIL", captured));
+    end
+    tap_select(IR_IDCODE, "IDCODE select");
+    wait_bist_done("BIST by TAP");
+    ahb_write(ADDR_STATUS, 32'h1 << ST_BIST_DONE, "clear BIST_DONE");
+  endtask
+
+  // ===========================================================================
+  // Reset scenarios
+  // ===========================================================================
+
+  task automatic core_reset_in_frame();
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+
+    // Frame 1 is out before frame 2 is cut by the reset
+    wait_records("frame 1 ahead of the core reset");
+
+    // Write in flight when rst_n falls
+    fork
+      ahb_transfer(lane_addr(1, 73), 1'b1, 32'h0000_000F, HSIZE_WORD, rdata, error, aborted);
+      begin
+        wait (ahb_in_data_phase);
+        #(2.0);
+        assert_core_reset();
+      end
+    join
+    if (!error || aborted) begin
+      fail($sformatf("AHB write in flight at a core reset: expected ERROR, got %s", aborted ? "no response" : "OKAY"));
+    end
+    repeat (10) @(posedge clk);
+    ahb_expect_error(ADDR_ID, 1'b0, 32'h0, HSIZE_WORD, "AHB read while the core is in reset");
+    ahb_expect_error(ADDR_CTRL, 1'b1, 32'hF, HSIZE_WORD, "AHB write while the core is in reset");
+    repeat (10) @(posedge clk);
+
+    // Access in the first hclk cycle after release
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    rst_n = 1'b1;
+    ahb_aligned_at = $realtime;
+    ahb_expect_error(ADDR_ID, 1'b0, 32'h0, HSIZE_WORD, "AHB read in the first hclk cycle after rst_n release");
+    wait_core_ready("after the core reset");
+
+    // Every core register back at its default
+    ahb_check(ADDR_CTRL, 32'h0, 32'hF, "CTRL after core reset");
+    expect_status(32'h0, BIST_BITS, "STATUS after core reset");
+    ahb_check(ADDR_SETS, 32'h0, 32'hFFFF_FFFF, "SETS after core reset");
+    check_lane_registers("lane registers after core reset", 1);
+    check_profile("profile table kept through a core reset");
+  endtask
+
+  task automatic check_profile(input string what);
+    for (int word = 0; word < 512; word++) begin
+      if (profile_known[word]) begin
+        ahb_check(ADDR_PROFILE + 16'(word * 4), profile_shadow[word], 32'hFFFF_FFFF,
+                  $sformatf("%s: profile row %0d half %0d", what, word / 2, word % 2));
+      end
+    end
+  endtask
+
+  task automatic check_lane_registers(input string what, input int lanes_step);
+    for (int lane = 0; lane < 4; lane += lanes_step) begin
+      for (int index = 0; index < LANE_REGS; index++) begin
+        ahb_check(lane_addr(lane, index), {24'h0, lane_shadow[lane][index]}, 32'hFFFF_FFFF,
+                  $sformatf("%s: lane %0d register %0d", what, lane, index));
+      end
+    end
+  endtask
+
+  // Profile row that no frame of the case uses
+  function automatic int spare_profile_row();
+    int highest;
+    highest = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (int'(lane_shadow[lane][72]) > highest) begin
+        highest = int'(lane_shadow[lane][72]);
+      end
+    end
+    return highest < 255 ? 255 : -1;
+  endfunction
+
+  task automatic ahb_reset_in_traffic();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    int          row;
+    logic [15:0] probe;
+
+    // Reads while the frames stream
+    while (cam_accepted[0] < 256 && !all_cameras_done()) begin
+      ahb_check(ADDR_CTRL, {28'h0, ctrl_shadow}, 32'hF, "CTRL during traffic");
+      ahb_check(lane_addr(2, 5), {24'h0, lane_shadow[2][5]}, 32'hFFFF_FFFF, "lane 2 register 5 during traffic");
+    end
+
+    // hresetn alone during a read
+    fork
+      ahb_transfer(lane_addr(3, 20), 1'b0, 32'h0, HSIZE_WORD, rdata, error, aborted);
+      begin
+        wait (ahb_in_data_phase);
+        #(2.0);
+        hresetn = 1'b0;
+      end
+    join
+    if (!aborted) begin
+      fail("AHB read ended although hresetn fell in its data phase");
+    end
+    repeat (5) begin
+      @(posedge hclk);
+      if (!ahb_hreadyout || ahb_hresp) begin
+        fail($sformatf("HREADYOUT %0d HRESP %0d while hresetn is asserted, expected 1 and 0", ahb_hreadyout, ahb_hresp));
+      end
+    end
+
+    // Write and read back from the first hclk cycle after release
+    row = spare_profile_row();
+    probe = row >= 0 ? profile_addr(row, 0) : lane_addr(0, 73);
+    value = row >= 0 ? 32'h0A5C_3E71 : {24'h0, lane_shadow[0][73]};
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    hresetn = 1'b1;
+    ahb_aligned_at = $realtime;
+    ahb_write(probe, value, "AHB write in the first hclk cycle after hresetn release");
+    ahb_check(probe, value, 32'hFFFF_FFFF, "AHB read straight after hresetn release");
+
+    // Core registers untouched by the bus reset
+    ahb_check(ADDR_CTRL, {28'h0, ctrl_shadow}, 32'hF, "CTRL after hresetn");
+    expect_status(32'h0, BIST_BITS, "STATUS after hresetn");
+    check_lane_registers("lane registers after hresetn", 1);
+    check_profile("profile table after hresetn");
+    while (!all_cameras_done()) begin
+      ahb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during traffic");
+    end
+  endtask
+
+  task automatic tap_reset_in_traffic();
+    logic [16:0] captured;
+    logic [63:0] value;
+    logic        bit_out;
+
+    while (cam_accepted[0] < 64 && !all_cameras_done()) begin
+      @(posedge clk);
+    end
+
+    // Refused start from the TAP, so that its request toggle has moved
+    tap_select(IR_MBIST, "MBIST select");
+    tap_mbist(1'b1, captured);
+    repeat (30) @(posedge clk);
+    expect_status(32'h1 << ST_BIST_REFUSED, BIST_BITS, "BIST by TAP during traffic is refused");
+    ahb_write(ADDR_STATUS, 32'h1 << ST_BIST_REFUSED, "clear BIST_REFUSED");
+
+    // trst_n alone in the middle of a BYPASS shift
+    tap_select(IR_BYPASS, "BYPASS select");
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int bit_index = 0; bit_index < 10; bit_index++) begin
+      tap_step(1'b0, bit_index[0], bit_out);
+    end
+    @(negedge tck);
+    #(5.0);
+    trst_n = 1'b0;
+    tms = 1'b0;
+    repeat (3) @(negedge tck);
+    #(5.0);
+    trst_n = 1'b1;
+
+    // IDCODE from the first rising edge after release: TMS 0 leaves Test-Logic-Reset
+    @(posedge tck);
+    tap_check_idcode("IDCODE straight after trst_n release");
+
+    // The earlier request must not come back
+    repeat (40) @(posedge clk);
+    expect_status(32'h0, BIST_BITS, "no BIST request replayed after trst_n");
+    tap_select(IR_MBIST, "MBIST select");
+    tap_mbist(1'b0, captured);
+    if (captured[16:14] !== 3'b000) begin
+      fail($sformatf("MBIST capture after trst_n: %05h, expected clear", captured));
+    end
+    tap_select(IR_IDCODE, "IDCODE select");
+  endtask
+
+  task automatic tap_request_then_core_reset();
+    logic [16:0] captured;
+    logic [31:0] status;
+    longint      start;
+
+    // A request that the core sees and refuses, then a core reset alone
+    tap_select(IR_MBIST, "MBIST select");
+    tap_mbist(1'b1, captured);
+    repeat (30) @(posedge clk);
+    expect_status(32'h1 << ST_BIST_REFUSED, BIST_BITS, "BIST by TAP while enabled is refused");
+    ahb_write(ADDR_CTRL, 32'h0, "disable cameras");
+    wait_lanes_idle("before the core reset");
+    pulse_core_reset(30);
+    wait_core_ready("after the core reset");
+
+    // With the lanes idle and disabled a replayed request would now start
+    start = cycle;
+    while (cycle - start < 2500) begin
+      read_status(status);
+      if (status & BIST_BITS) begin
+        fail($sformatf("TAP request replayed after a core reset: STATUS %08h", status));
+        break;
+      end
+      repeat (100) @(posedge clk);
+    end
+    tap_mbist(1'b0, captured);
+    if (captured[16:14] !== 3'b000) begin
+      fail($sformatf("MBIST capture after the core reset: %05h, expected clear", captured));
+    end
+    tap_select(IR_IDCODE, "IDCODE select");
+  endtask
+
+  // ===========================================================================
+  // Register test
+  // ===========================================================================
+
+  function automatic logic [7:0] lane_pattern(input int lane, input int index);
+    return 8'((lane * 74 + index) * 37 + 11);
+  endfunction
+
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [16:0] captured;
+    logic [63:0] shifted;
+    bit          error;
+    bit          aborted;
+    int          rows [5];
+
+    // Lanes sweep for 512 cycles after reset
+    read_status(status);
+    if (status[3:0] !== 4'h0 || !status[ST_RESULT_EMPTY]) begin
+      fail($sformatf("STATUS %08h straight after reset, expected LANE_IDLE 0 during the sweep and RESULT_EMPTY", status));
+    end
+
+    // Reset values
+    wait_lanes_idle("after reset");
+    ahb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    ahb_check(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reset value");
+    ahb_check(ADDR_STATUS, 32'h0000_001F, 32'h0000_03FF, "STATUS reset value");
+    ahb_check(ADDR_BIST_CTRL, 32'h0, 32'hFFFF_FFFF, "BIST_CTRL reads 0");
+    ahb_check(ADDR_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL reset value");
+    ahb_check(ADDR_SETS, 32'h0, 32'hFFFF_FFFF, "SETS reset value");
+    check_lane_registers("lane register reset value", 1);
+
+    // Read-only registers ignore writes and answer OKAY
+    ahb_write(ADDR_ID, 32'h1234_5678, "write to ID");
+    ahb_write(ADDR_BIST_FAIL, 32'hFFFF_FFFF, "write to BIST_FAIL");
+    ahb_write(ADDR_SETS, 32'hFFFF_FFFF, "write to SETS");
+    ahb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    ahb_check(ADDR_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL after a write");
+    ahb_check(ADDR_SETS, 32'h0, 32'hFFFF_FFFF, "SETS after a write");
+
+    // CTRL
+    ahb_write(ADDR_CTRL, 32'hA, "CTRL");
+    ahb_check(ADDR_CTRL, 32'hA, 32'hF, "CTRL");
+    ahb_write(ADDR_CTRL, 32'hFFFF_FFF5, "CTRL");
+    ahb_check(ADDR_CTRL, 32'h5, 32'hF, "CTRL");
+    ahb_write(ADDR_CTRL, 32'h0, "CTRL");
+    ahb_check(ADDR_CTRL, 32'h0, 32'hF, "CTRL");
+
+    // Lane windows, every register of every lane
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < LANE_REGS; index++) begin
+        ahb_write(lane_addr(lane, index), {24'hFFFFFF, lane_pattern(lane, index)},
+                  $sformatf("lane %0d register %0d", lane, index));
+      end
+    end
+    check_lane_registers("lane register read-back", 1);
+
+    // Broadcast window, read back through every lane and through itself
+    for (int index = 0; index < LANE_REGS; index++) begin
+      ahb_write(ADDR_BCAST + 16'(4 * index), {24'h0, lane_default(index)}, $sformatf("broadcast register %0d", index));
+    end
+    check_lane_registers("broadcast read-back", 1);
+    ahb_write(lane_addr(0, 40), 32'h0000_005A, "lane 0 register 40");
+    ahb_write(lane_addr(1, 40), 32'h0000_00A5, "lane 1 register 40");
+    ahb_check(ADDR_BCAST + 16'(4 * 40), 32'h0000_005A, 32'h0000_00FF, "broadcast read returns lane 0");
+    ahb_write(ADDR_BCAST + 16'(4 * 40), {24'h0, lane_default(40)}, "broadcast register 40");
+
+    // Indexes above 73 are unmapped
+    for (int lane = 0; lane < 4; lane++) begin
+      ahb_expect_error(lane_addr(lane, 74 + 17 * lane), 1'b1, 32'hFF, HSIZE_WORD, "lane register above 73");
+      ahb_expect_error(lane_addr(lane, 127 - lane), 1'b0, 32'h0, HSIZE_WORD, "lane register above 73");
+    end
+    ahb_expect_error(ADDR_BCAST + 16'(4 * 74), 1'b1, 32'hFF, HSIZE_WORD, "broadcast register above 73");
+    ahb_expect_error(ADDR_BCAST + 16'(4 * 127), 1'b1, 32'hFF, HSIZE_WORD, "broadcast register above 73");
+    check_lane_registers("lane registers after writes above index 73", 1);
+
+    // Unaligned word transfers
+    ahb_expect_error(ADDR_ID + 16'h2, 1'b0, 32'h0, HSIZE_WORD, "unaligned read");
+    ahb_expect_error(ADDR_CTRL + 16'h1, 1'b1, 32'hF, HSIZE_WORD, "unaligned write");
+    ahb_expect_error(lane_addr(1, 3) + 16'h2, 1'b1, 32'h77, HSIZE_WORD, "unaligned lane write");
+
+    // Profile table, both halves of a few rows
+    rows = '{0, 1, 85, 170, 255};
+    foreach (rows[entry]) begin
+      ahb_write(profile_addr(rows[entry], 0), 32'h1357_0000 ^ 32'(rows[entry] * 32'h0101_0101), "profile write");
+      ahb_write(profile_addr(rows[entry], 1), 32'hFDB9_8642 ^ 32'(rows[entry] * 32'h0001_0001), "profile write");
+    end
+    foreach (rows[entry]) begin
+      ahb_check(profile_addr(rows[entry], 0), 32'h1357_0000 ^ 32'(rows[entry] * 32'h0101_0101), 32'hFFFF_FFFF,
+                $sformatf("profile row %0d half 0", rows[entry]));
+      ahb_check(profile_addr(rows[entry], 1), 32'hFDB9_8642 ^ 32'(rows[entry] * 32'h0001_0001), 32'hFFFF_FFFF,
+                $sformatf("profile row %0d half 1", rows[entry]));
+    end
+
+    // Sizes other than a word
+    for (int size = 0; size < 4; size++) begin
+      if (size != 2) begin
+        ahb_expect_error(ADDR_ID, 1'b0, 32'h0, 3'(size), "narrow or wide read");
+        ahb_expect_error(ADDR_CTRL, 1'b1, 32'hF, 3'(size), "narrow or wide write");
+        ahb_expect_error(lane_addr(2, 9), 1'b1, 32'hEE, 3'(size), "narrow or wide lane write");
+        ahb_expect_error(profile_addr(85, 0), 1'b1, 32'h0, 3'(size), "narrow or wide profile write");
+      end
+    end
+    ahb_check(ADDR_CTRL, 32'h0, 32'hF, "CTRL after refused writes");
+    ahb_check(lane_addr(2, 9), {24'h0, lane_shadow[2][9]}, 32'hFFFF_FFFF, "lane register after a refused write");
+    ahb_check(profile_addr(85, 0), 32'h1357_0000 ^ 32'(85 * 32'h0101_0101), 32'hFFFF_FFFF,
+              "profile after a refused write");
+
+    // Unmapped addresses
+    foreach (unmapped[entry]) begin
+      ahb_expect_error(unmapped[entry], 1'b0, 32'h0, HSIZE_WORD, "unmapped read");
+      ahb_expect_error(unmapped[entry], 1'b1, 32'hFFFF_FFFF, HSIZE_WORD, "unmapped write");
+    end
+
+    ahb_check(ADDR_CTRL, 32'h0, 32'hF, "CTRL after unaligned writes");
+    ahb_check(lane_addr(1, 3), {24'h0, lane_shadow[1][3]}, 32'hFFFF_FFFF, "lane register after an unaligned write");
+
+    // IDLE and BUSY transfers, and a lone SEQ beat
+    ahb_idle_transfer(HTRANS_IDLE, ADDR_CTRL);
+    ahb_idle_transfer(HTRANS_BUSY, ADDR_CTRL);
+    ahb_check(ADDR_CTRL, 32'h0, 32'hF, "CTRL after IDLE and BUSY transfers");
+    ahb_seq_read(ADDR_ID, data);
+    if (data !== ID_VALUE) begin
+      fail($sformatf("SEQ read of ID returned %08h", data));
+    end
+
+    // BIST refused while a camera is enabled
+    ahb_write(ADDR_CTRL, 32'h2, "CTRL");
+    ahb_write(ADDR_BIST_CTRL, 32'h1, "BIST start while enabled");
+    repeat (10) @(posedge clk);
+    expect_status(32'h1 << ST_BIST_REFUSED, BIST_BITS, "BIST refused while enabled");
+    ahb_write(ADDR_STATUS, 32'h0, "STATUS write of zeros");
+    expect_status(32'h1 << ST_BIST_REFUSED, BIST_BITS, "W1C of zeros keeps BIST_REFUSED");
+    ahb_write(ADDR_STATUS, 32'h1 << ST_BIST_REFUSED, "clear BIST_REFUSED");
+    expect_status(32'h0, BIST_BITS, "BIST_REFUSED cleared");
+
+    // BIST while idle, with the access rules during the run
+    ahb_write(ADDR_CTRL, 32'h0, "CTRL");
+    ahb_write(ADDR_BIST_CTRL, 32'h1, "BIST start while idle");
+    read_status(status);
+    if (!status[ST_BIST_BUSY] || !status[ST_PROFILE_OVER]) begin
+      fail($sformatf("BIST start while idle: STATUS %08h, expected BIST_BUSY and PROFILE_OVERWRITTEN", status));
+    end
+    ahb_check(ADDR_BIST_CTRL, 32'h0, 32'hFFFF_FFFF, "BIST_CTRL reads 0 during BIST");
+    bist_access_rules("BIST in register test");
+    ahb_write(ADDR_BIST_CTRL, 32'h1, "BIST start during a run");
+    expect_status((32'h1 << ST_BIST_REFUSED) | (32'h1 << ST_BIST_BUSY), (32'h1 << ST_BIST_REFUSED) | (32'h1 << ST_BIST_BUSY),
+                  "BIST start during a run is refused");
+    ahb_write(ADDR_STATUS, 32'h1 << ST_BIST_REFUSED, "clear BIST_REFUSED");
+    wait_bist_done("BIST in register test");
+    ahb_write(ADDR_STATUS, 32'h0000_003F, "STATUS write to read-only bits");
+    expect_status((32'h1 << ST_BIST_DONE) | (32'h1 << ST_PROFILE_OVER), BIST_BITS, "STATUS read-only bits");
+    ahb_write(ADDR_STATUS, 32'h1 << ST_BIST_DONE, "clear BIST_DONE");
+    expect_status(32'h1 << ST_PROFILE_OVER, BIST_BITS, "PROFILE_OVERWRITTEN after clearing BIST_DONE");
+    ahb_write(ADDR_STATUS, 32'h1 << ST_PROFILE_OVER, "clear PROFILE_OVERWRITTEN");
+    expect_status(32'h0, BIST_BITS, "PROFILE_OVERWRITTEN cleared");
+    wait_lanes_idle("after BIST");
+    check_lane_registers("lane registers after BIST", 1);
+
+    // TAP
+    tap_check_idcode("IDCODE after TAP reset");
+    tap_bypass_check("BYPASS");
+    tap_select(IR_MBIST, "MBIST select");
+    tap_mbist(1'b0, captured);
+    if (captured !== 17'h0) begin
+      fail($sformatf("MBIST capture when idle: %05h, expected 0", captured));
+    end
+    tap_select(4'b0110, "unused instruction select");
+    tap_dr(64'h1, 8, shifted);
+    if (shifted[7:0] !== 8'h02) begin
+      fail($sformatf("unused instruction does not act as BYPASS: shifted out %02h for 01", shifted[7:0]));
+    end
+    tap_select(IR_IDCODE, "IDCODE select");
+    tap_check_idcode("IDCODE after IR write");
+  endtask
+
+  logic [15:0] unmapped [8];
+
+  initial begin
+    unmapped = '{16'h0018, 16'h001C, 16'h0100, 16'h0FFC, 16'h2800, 16'h3000, 16'h8000, 16'hFFFC};
+  end
+
+  // ===========================================================================
+  // Main sequence
+  // ===========================================================================
+
+  initial begin
+    failures       = 0;
+    cycle          = 0;
+    monitor_on     = 1'b0;
+    reset_seen     = 1'b0;
+    in_packet      = 1'b0;
+    stalled_valid  = 1'b0;
+    tdo_check      = 1'b0;
+    ahb_in_data_phase = 1'b0;
+    force_seq      = 1'b0;
+    ahb_aligned_at = -1.0;
+    backpressure   = 0;
+    tms            = 1'b1;
+    tdi            = 1'b0;
+    test_mode      = 1'b0;
+    scan_en        = 1'b0;
+    scan_in        = '0;
+    ahb_hsel       = 1'b0;
+    ahb_hwrite     = 1'b0;
+    ahb_haddr      = 16'h0;
+    ahb_htrans     = HTRANS_IDLE;
+    ahb_hsize      = HSIZE_WORD;
+    ahb_hburst     = 3'b000;
+    ahb_hprot      = 4'b0011;
+    ahb_hwdata     = 32'h0;
+    for (int camera = 0; camera < 4; camera++) begin
+      cam_tdata[camera]     = 16'h0;
+      cam_tvalid[camera]    = 1'b0;
+      cam_tlast[camera]     = 1'b0;
+      cam_tuser[camera]     = 1'b0;
+      cam_done[camera]      = 1'b1;
+      cam_at_mark[camera]   = 1'b0;
+      cam_release[camera]   = 1'b0;
+      cam_marks[camera]     = 0;
+      cam_marks_met[camera] = 0;
+      cam_accepted[camera]  = 0;
+      frame_count[camera]   = 0;
+      frame_open[camera]    = 0;
+      exp_count[camera]     = 0;
+      exp_base[camera]      = 0;
+      exp_seen[camera]      = 0;
+    end
+    shadow_defaults();
+    for (int word = 0; word < 512; word++) begin
+      profile_known[word] = 1'b0;
+    end
+
+    // Options
+    test_name = "sustained";
+    case_root = "tests/cases";
+    seed = 1;
+    clk_period = 8.333;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    case_name = test_name == "random" ? $sformatf("random%0d", seed) : test_name;
+    lfsr = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
+    if (lfsr == 32'h0) begin
+      lfsr = 32'h1;
+    end
+    if (test_name == "backpressure") begin
+      backpressure = 102;
+    end else if (test_name == "random") begin
+      backpressure = 32 + 24 * (seed % 3);
+    end
+    watchdog_us = 3000;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    $display("test %s, cases %s/%s, clk period %0.3f ns", test_name, case_root, case_name, clk_period);
+
+    power_on_reset();
+    wait_core_ready("after power-on reset");
+    tap_check_idcode("IDCODE after power-on");
+
+    case (test_name)
+      "regs": test_regs();
+      "sustained", "virus", "bist", "reset_core", "reset_ahb", "reset_tap", "backpressure", "profile", "random":
+        run_case();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
