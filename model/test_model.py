@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import os
+import random
 import sys
 import unittest
 
@@ -18,6 +19,30 @@ def sample(disparity, confidence):
 
 def zero_image():
     return model.new_cost_image()
+
+
+def plain_viterbi(image, trans):
+    """Forward pass on unnormalised costs, ties settled by sorting (cost, code) pairs."""
+    previous = [0] * 64
+    costs = []
+    codes = []
+    min_bins = []
+    for column in range(64):
+        data = model.data_costs(image[column])
+        low = min(previous)
+        current = []
+        column_codes = []
+        for b in range(64):
+            band = b >> 4
+            window = min((previous[b + o] + trans[6 * band + abs(o)], o + 4) for o in range(-4, 5) if 0 <= b + o < 64)
+            best = window if window[0] <= low + trans[6 * band + 5] else (low + trans[6 * band + 5], 9)
+            current.append(data[b] + best[0])
+            column_codes.append(best[1])
+        costs.append(current)
+        codes.append(column_codes)
+        min_bins.append(min((value, b) for b, value in enumerate(current))[1])
+        previous = current
+    return costs, codes, min_bins
 
 
 # ------------------------------------------------------------------------------
@@ -154,6 +179,41 @@ class ViterbiTest(unittest.TestCase):
         path, _, _ = model.forward_pass(image, trans)
         self.assertLessEqual(max(max(column) for column in path), 16575)
         self.assertEqual(path[0][63], 255 + 63 * 255 + 255)
+
+    def test_random_images_against_plain_viterbi(self):
+        # A Viterbi without the column-minimum offset must give the same codes and minimum bins,
+        # path costs that differ by the running sum of minima, and a traced path of least cost.
+        rng = random.Random(11)
+        for trial in range(6):
+            image = [[(rng.randint(0, 255) if rng.random() < 0.3 else 0, rng.randint(0, 255))
+                      for _ in range(64)] for _ in range(64)]
+            trans = [rng.randint(0, 255) for _ in range(24)] if trial % 2 else self.trans
+            path, codes, min_bins = model.forward_pass(image, trans)
+            plain, plain_codes, plain_min_bins = plain_viterbi(image, trans)
+            self.assertEqual(codes, plain_codes)
+            self.assertEqual(min_bins, plain_min_bins)
+            offset = 0
+            for column in range(64):
+                self.assertEqual([value + offset for value in path[column]], plain[column])
+                offset += min(path[column])
+
+            bins = model.traceback(codes, min_bins)
+            total = 0
+            for column in range(64):
+                b = bins[column]
+                band = b >> 4
+                if column == 0:
+                    step = min([trans[6 * band + abs(o)] for o in range(-4, 5) if 0 <= b + o < 64]
+                               + [trans[6 * band + 5]])
+                elif codes[column][b] == 9:
+                    self.assertEqual(bins[column - 1], min_bins[column - 1])
+                    step = trans[6 * band + 5]
+                else:
+                    offset_used = bins[column - 1] - b
+                    self.assertLessEqual(abs(offset_used), 4)
+                    step = trans[6 * band + abs(offset_used)]
+                total += model.data_costs(image[column])[b] + step
+            self.assertEqual(total, min(plain[63]))
 
     def test_traceback(self):
         backpointers = [[4] * 64 for _ in range(64)]
