@@ -1,0 +1,35 @@
+# ==============================================================================
+# tools.mk    Tools and their options for the flow
+# ==============================================================================
+
+# Every run is pinned to eight threads, the machine being shared.
+THREADS       := 8
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH         := gatesyn
+SYNTH_SCRIPT  := tools/synth_lane.tcl
+
+# $(call synthesize,FOLDER,SDC,SOURCES): netlist FOLDER/synth.v. The tool
+# only warns of a constraint that it cannot read (SDC-002), so the log is
+# searched and the step fails on one.
+define synthesize
+	$(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@if grep -n 'SDC-002' $(1)/synth.log; then echo "stage stopped: $(2) does not read cleanly in synthesis"; exit 1; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# laypnr runs the OpenROAD scripts of flow/. The viewer is OpenROAD itself,
+# since laypnr draws no picture and OpenROAD reads only its DEF.
+PNR           := laypnr -exit -no_init -no_splash -threads $(THREADS)
+VIEWER        := openroad -exit -no_init -no_splash -threads $(THREADS)
+
+# $(call layout,LOG,SCRIPT): one stage, with its log
+define layout
+	$(PNR) -log $(1) $(2) > /dev/null 2>&1 || { grep -B2 -A12 'stage stopped\|Error' $(1) | tail -40; exit 1; }
+endef
