@@ -1,0 +1,119 @@
+# ==============================================================================
+# Makefile    Lane and top builds
+# ==============================================================================
+
+# Each stage runs one script and leaves a checkpoint, a database and a DEF,
+# under build/<level>/. A stage reruns when the content of its inputs
+# changes: every stage has a stamp that holds the sum of its scripts, its
+# section of the settings and its other inputs, and the stamp is rewritten
+# only when that sum changes. The tools and their options are named in
+# tools/tools.mk, and the top's targets come from flow/top/top.mk.
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: lane lane-synth lane-floorplan lane-scan lane-grid lane-global lane-stitch lane-place lane-image ci-lane clean-lane FORCE
+
+lane: lane-place lane-image
+
+# ------------------------------------------------------------------------------
+# Lane sources
+# ------------------------------------------------------------------------------
+
+LANE_BUILD    ?= build/fse_lane
+export LANE_BUILD
+
+# The lane's sources are those of its design description.
+LANE_RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fse_lane.json"))["files"]))')
+LANE_SDC      := constraints/fse_lane.func.sdc constraints/fse_lane.shift.sdc
+LANE_FLOW     := flow/lane
+LANE_COMMON   := $(LANE_FLOW)/common.tcl
+LANE_SETTINGS := $(LANE_FLOW)/settings.tcl
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# $(call settings_section,TITLE): the lines of one ruled section of the settings
+settings_section = awk -v name='$(1)' '/^\# -+$$/ { rule = !rule; next } rule { title = $$0; next } title == "\# " name' $(LANE_SETTINGS)
+
+# $(call stamp,FILES,SECTION): rewrite $@ only when the sum changes
+define stamp
+	@mkdir -p $(@D)
+	@{ sha1sum $(1); $(call settings_section,$(2)); } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(LANE_BUILD)/stamps/synth: FORCE
+	$(call stamp,$(LANE_RTL) $(SYNTH_SCRIPT) $(LANE_SDC),none)
+$(LANE_BUILD)/stamps/floorplan: FORCE
+	$(call stamp,$(LANE_FLOW)/1_floorplan.tcl $(LANE_COMMON) $(LANE_SDC),Floorplan)
+$(LANE_BUILD)/stamps/scan: FORCE
+	$(call stamp,$(LANE_FLOW)/2_scan_swap.tcl $(LANE_COMMON),Scan)
+$(LANE_BUILD)/stamps/grid: FORCE
+	$(call stamp,$(LANE_FLOW)/3_power_grid.tcl $(LANE_COMMON),Power grid)
+$(LANE_BUILD)/stamps/global: FORCE
+	$(call stamp,$(LANE_FLOW)/4_global_place.tcl $(LANE_COMMON),Global placement)
+$(LANE_BUILD)/stamps/stitch: FORCE
+	$(call stamp,$(LANE_FLOW)/5_scan_stitch.tcl $(LANE_COMMON),Scan)
+$(LANE_BUILD)/stamps/place: FORCE
+	$(call stamp,$(LANE_FLOW)/6_place.tcl $(LANE_COMMON),Placement)
+$(LANE_BUILD)/stamps/image: FORCE
+	$(call stamp,$(LANE_FLOW)/image.tcl,none)
+
+# ------------------------------------------------------------------------------
+# Lane stages
+# ------------------------------------------------------------------------------
+
+# The netlist is replaced only when its text changes, since the same inputs
+# give the same netlist and the layout need not follow a rerun.
+$(LANE_BUILD)/synth.v: $(LANE_BUILD)/stamps/synth
+	@mkdir -p $(LANE_BUILD)/synth_new $(LANE_BUILD)/logs
+	$(call synthesize,$(LANE_BUILD)/synth_new,constraints/fse_lane.func.sdc,$(LANE_RTL))
+	@if cmp -s $(LANE_BUILD)/synth_new/synth.v $@; then touch $@; else cp $(LANE_BUILD)/synth_new/synth.v $@; fi
+	@cp $(LANE_BUILD)/synth_new/synth_*.rpt $(LANE_BUILD)/synth_new/synth.log $(LANE_BUILD)/logs/
+
+$(LANE_BUILD)/1_floorplan.odb: $(LANE_BUILD)/synth.v $(LANE_BUILD)/stamps/floorplan
+	$(call layout,$(LANE_BUILD)/logs/1_floorplan.log,$(LANE_FLOW)/1_floorplan.tcl)
+
+$(LANE_BUILD)/2_scan_swap.odb: $(LANE_BUILD)/1_floorplan.odb $(LANE_BUILD)/stamps/scan
+	$(call layout,$(LANE_BUILD)/logs/2_scan_swap.log,$(LANE_FLOW)/2_scan_swap.tcl)
+
+$(LANE_BUILD)/3_power_grid.odb: $(LANE_BUILD)/2_scan_swap.odb $(LANE_BUILD)/stamps/grid
+	$(call layout,$(LANE_BUILD)/logs/3_power_grid.log,$(LANE_FLOW)/3_power_grid.tcl)
+
+$(LANE_BUILD)/4_global_place.odb: $(LANE_BUILD)/3_power_grid.odb $(LANE_BUILD)/stamps/global
+	$(call layout,$(LANE_BUILD)/logs/4_global_place.log,$(LANE_FLOW)/4_global_place.tcl)
+
+$(LANE_BUILD)/5_scan_stitch.odb: $(LANE_BUILD)/4_global_place.odb $(LANE_BUILD)/stamps/stitch
+	$(call layout,$(LANE_BUILD)/logs/5_scan_stitch.log,$(LANE_FLOW)/5_scan_stitch.tcl)
+
+$(LANE_BUILD)/6_place.odb: $(LANE_BUILD)/5_scan_stitch.odb $(LANE_BUILD)/stamps/place
+	$(call layout,$(LANE_BUILD)/logs/6_place.log,$(LANE_FLOW)/6_place.tcl)
+
+# The picture is committed, so it is written only on request.
+doc/images/fse_lane_place.png: $(LANE_BUILD)/6_place.odb $(LANE_BUILD)/stamps/image
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -log $(LANE_BUILD)/logs/image.log $(LANE_FLOW)/image.tcl > /dev/null 2>&1
+
+lane-synth:     $(LANE_BUILD)/synth.v
+lane-floorplan: $(LANE_BUILD)/1_floorplan.odb
+lane-scan:      $(LANE_BUILD)/2_scan_swap.odb
+lane-grid:      $(LANE_BUILD)/3_power_grid.odb
+lane-global:    $(LANE_BUILD)/4_global_place.odb
+lane-stitch:    $(LANE_BUILD)/5_scan_stitch.odb
+lane-place:     $(LANE_BUILD)/6_place.odb
+lane-image:     doc/images/fse_lane_place.png
+
+# CI takes the lane through global placement, whose checks stop it on an
+# unconstrained endpoint, an unread constraint, an illegal macro or an
+# unconnected supply.
+ci-lane: lane-global
+
+clean-lane:
+	rm -rf $(LANE_BUILD)
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+
+-include flow/top/top.mk

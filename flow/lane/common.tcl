@@ -1,0 +1,198 @@
+# ==============================================================================
+# common.tcl    Libraries, stage checks and checkpoints for the lane
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+set sram_masters [list $cost_bank_master $trace_master]
+
+proc read_physical_libraries {} {
+    global kit sram_masters
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    foreach master $sram_masters {
+        read_lef $kit/sg13g2_sram/lef/$master.lef
+    }
+}
+
+# Timing is at the slow corner (1.08 V, 125 C) until the clock tree.
+proc read_timing_libraries {} {
+    global kit sram_masters
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    foreach master $sram_masters {
+        read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    }
+}
+
+proc open_stage {name} {
+    global build_dir
+    read_timing_libraries
+    read_db $build_dir/$name.odb
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+    write_def $build_dir/$name.def
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# Every warning of the constraint reader, such as a name that matches
+# nothing, stops the stage.
+proc read_constraints {sdc} {
+    tee -variable messages -quiet [list read_sdc $sdc]
+    puts -nonewline $messages
+    set found [regexp -all -inline -line {^.*(?:WARNING|ERROR|Warning|Error).*$} $messages]
+    if {[llength $found]} {
+        error "stage stopped: $sdc does not read cleanly:\n[join $found \n]"
+    }
+}
+
+proc open_scan_pin {name} {
+    set slash [string last / $name]
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [string range $name [expr {$slash + 1}] end] ne "SCD"} {
+        return 0
+    }
+    expr {[[$inst findITerm SCD] getNet] eq "NULL"}
+}
+
+# An unconstrained endpoint, an input without delay, an unclocked register
+# or a loop stops the stage. Scan data pins that are still open before the
+# chains are stitched are the only endpoints let through.
+proc check_constraints {} {
+    tee -variable messages -quiet {check_setup -verbose}
+    set faults {}
+    set open_pins 0
+    foreach block [regexp -all -inline {(?:Warning|Error)[^\n]*(?:\n  [^\n]*)*} $messages] {
+        set lines [split $block \n]
+        set items {}
+        foreach item [lrange $lines 1 end] {
+            if {[string match "*unconstrained endpoint*" [lindex $lines 0]] && [open_scan_pin [string trim $item]]} {
+                incr open_pins
+            } else {
+                lappend items $item
+            }
+        }
+        if {[llength $items] || [llength $lines] == 1} {
+            lappend faults [lindex $lines 0] {*}$items
+        }
+    }
+    if {[llength $faults]} {
+        error "stage stopped: the constraints leave paths untimed:\n[join $faults \n]"
+    }
+    puts "Constraint check: clean, $open_pins scan data pins still open"
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Boxes are lists {x0 y0 x1 y1} in database units.
+proc box_of {box} {
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc grow_box {box margin} {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+}
+
+proc boxes_overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+proc microns {value} {
+    expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# hole, grown by a margin
+proc hole_box {{margin 0.0}} {
+    global hole_centre_x hole_centre_y hole_size
+    set half [expr {$hole_size / 2 + $margin}]
+    list [microns [expr {$hole_centre_x - $half}]] [microns [expr {$hole_centre_y - $half}]] \
+        [microns [expr {$hole_centre_x + $half}]] [microns [expr {$hole_centre_y + $half}]]
+}
+
+# A macro is legal when it is fixed, upright or flipped but never turned by
+# 90 degrees, on the manufacturing grid, inside the core, clear of the hole
+# and at least one halo from every other macro.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [box_of [$block getCoreArea]]
+    set hole [hole_box $::hole_halo]
+    set spacing [microns $::sram_halo]
+    set faults {}
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [box_of [$inst getBBox]]
+        lassign $box x0 y0 x1 y1
+        lassign $core cx0 cy0 cx1 cy1
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is [$inst getPlacementStatus], not fixed"
+        }
+        if {[$inst getOrient] ni {R0 MX MY R180}} {
+            lappend faults "$name is turned ([$inst getOrient])"
+        }
+        if {$x0 % $grid || $y0 % $grid} {
+            lappend faults "$name lies off the manufacturing grid at ($x0, $y0)"
+        }
+        if {$x0 < $cx0 || $y0 < $cy0 || $x1 > $cx1 || $y1 > $cy1} {
+            lappend faults "$name reaches outside the core"
+        }
+        if {[boxes_overlap $box $hole]} {
+            lappend faults "$name reaches into the hole"
+        }
+        foreach other $macros {
+            if {$other ne $inst && [boxes_overlap $box [grow_box [box_of [$other getBBox]] [expr {$spacing - 1}]]]} {
+                lappend faults "$name lies within $::sram_halo um of [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "stage stopped: illegal macro placement:\n[join $faults \n]"
+    }
+    puts "Macro check: [llength $macros] macros legal"
+}
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+# Every supply pin is on a net, and each supply net is one connected grid.
+proc check_supplies {args} {
+    set faults {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "stage stopped: [llength $faults] unconnected supply pins, such as [lrange $faults 0 9]"
+    }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net {*}$args} message]} {
+            error "stage stopped: the $net grid is not connected: $message"
+        }
+    }
+    puts "Supply check: every supply pin connected, VDD and VSS grids whole"
+}

@@ -1,0 +1,19 @@
+# ==============================================================================
+# image.tcl    Picture of the placed lane
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/$cost_bank_master.lef
+read_lef $kit/sg13g2_sram/lef/$trace_master.lef
+read_def $build_dir/6_place.def
+
+# Rails and pin shapes are left out, and the width is kept small, so that
+# the file stays under 300 kB.
+set options {}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    lappend options -display_option [list Layers/$layer false]
+}
+save_image -width 520 {*}$options doc/images/fse_lane_place.png

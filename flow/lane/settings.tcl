@@ -1,0 +1,119 @@
+# ==============================================================================
+# settings.tcl    Lane layout settings by stage
+# ==============================================================================
+
+set design fse_lane
+
+# Scratch runs may name another build folder.
+set build_dir build/fse_lane
+if {[info exists ::env(LANE_BUILD)]} {
+    set build_dir $::env(LANE_BUILD)
+}
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# outline
+# The first synthesis gives 356,983 um2 of standard cells and 4,538 flops,
+# which the scan swap makes 14.5 um2 larger each: A = 422,900 um2. With the
+# SRAMs' 393,385 um2 (2 x 784.48 x 191.34 + 784.48 x 118.78) at 52% of the
+# placeable area, P = 1,569,700 um2, and the core adds the 220 um hole,
+# 48,400 um2. The die is 2W + 170 wide (two lanes, the 50 um channel, two
+# 60 um margins) and 2H + 360 tall (two lanes, the channel, the 190 um band,
+# two margins), so 1.25:1 needs W = 1.25 H + 140. The core is the outline
+# less 4.8 um at the sides and one row at top and bottom, in whole sites and
+# rows: 1505.28 x 1092.42 um (1.38:1), 51.9% used, die 3180.56 x 2544.84 um.
+set core_sites       3116
+set core_rows        287
+set site_width       0.48
+set row_height       3.78
+set core_margin_x    4.80
+set core_margin_y    3.78
+set lane_width       [expr {$core_sites * $site_width + 2 * $core_margin_x}]
+set lane_height      [expr {$core_rows * $row_height + 2 * $core_margin_y}]
+
+# keep-out hole
+# The chip's keep-out is centred 40% in from the die's west edge and a third
+# of the way down from its north edge. u_lane0 sits at (60, 60 + 190 + H + 50).
+set die_width        [expr {2 * $lane_width + 2 * 60 + 50}]
+set die_height       [expr {2 * $lane_height + 2 * 60 + 190 + 50}]
+set hole_size        200.0
+set hole_halo        10.0
+set hole_centre_x    [expr {0.4 * $die_width - 60}]
+set hole_centre_y    [expr {2.0 / 3.0 * $die_height - (60 + 190 + $lane_height + 50)}]
+set hole_top_layer   TopMetal1
+
+# SRAMs
+# The traceback SRAM lies along the north edge facing south, the state units
+# below it, then the two cost banks back to back, bank 0 facing north and
+# bank 1 facing south into the band of evaluator and port logic.
+set cost_bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set trace_master     RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_halo        40.0
+set state_unit_band  200.0
+
+# pins
+# South edge, east end, next to the vertical channel. Interfaces run west
+# from the clock in this order. Pins alternate between the two layers.
+set pin_layers       {Metal2 Metal4}
+set pin_pitch        1.92
+set pin_group_gap    9.60
+set pin_east_offset  19.20
+set pin_size         {0.26 1.00}
+set pin_groups {
+    {clk}
+    {rst_n}
+    {cam_tdata[*] cam_tvalid cam_tlast cam_tuser cam_tready}
+    {prof_req prof_row[*] prof_rvalid prof_rlane[*] prof_rdata[*]}
+    {rec_valid rec_data[*] rec_ack}
+    {cfg_wr cfg_rd cfg_bcast cfg_lane[*] cfg_addr[*] cfg_wdata[*] cfg_rdata[*] cfg_enable lane_idle lane_id[*]}
+    {bist_en bist_addr[*] bist_wr bist_rd bist_data bist_clr bist_fail[*]}
+    {test_mode scan_en scan_in[*] scan_out[*]}
+}
+
+# tracks
+set track_pitch_x    0.48
+set track_pitch_y    0.42
+set routing_layers   Metal2-Metal5
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_masters {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_chains      4
+set scan_band        40.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# TopMetal1 straps are the lane's supply pins. VDD straps lie every
+# strap_pitch from the vertical centre line and VSS halfway between, so the
+# mirrored lanes match and the top uses the tracks between them.
+set rail_width       0.44
+set strap_width      5.0
+set strap_pitch      100.0
+set sram_strap_width 4.0
+set sram_strap_pitch 24.0
+set sram_strap_offset 6.0
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+set placement_density 0.60
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set signal_rc_layer  Metal3
+set clock_rc_layer   Metal4
