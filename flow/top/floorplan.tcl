@@ -1,0 +1,196 @@
+# =============================================================================
+# floorplan.tcl : top outline, lanes, SRAMs, keep-out and pins
+# =============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+file mkdir $build_dir
+
+# -------------------------------------------------------------------- design
+read_abstracts
+read_timing_views
+read_verilog $netlist
+link_design $design_name
+read_checked_sdc $func_sdc
+stop_unless_constrained
+set_dont_use $dont_use
+
+# -------------------------------------------------------------------- outline
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+proc microns {value} { expr {$value / double($::dbu)} }
+proc dbu {value}     { expr {round($value * $::dbu)} }
+proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
+
+set lane         [[ord::get_db] findMaster $lane_master]
+set lane_width   [microns [$lane getWidth]]
+set lane_height  [microns [$lane getHeight]]
+foreach library [[ord::get_db] getLibs] {
+    if {[set site [$library findSite $site_name]] ne "NULL"} break
+}
+set site_width   [microns [$site getWidth]]
+set row_height   [microns [$site getHeight]]
+
+# The north lanes stand a whole number of TopMetal2 pitches above the south
+# ones, so that the straps cross every lane at the same points. The channel
+# shrinks from its maximum until the pitch lands on the manufacturing grid.
+set grid_step    [dbu 0.005]
+set pitch_count  [expr {round(($lane_height + $channel_max) / $strap2_pitch_target)}]
+set lane_step    [expr {[dbu $lane_height] + [dbu $channel_max]}]
+set lane_step    [expr {$lane_step - $lane_step % $grid_step}]
+while {$lane_step % ($pitch_count * $grid_step) != 0} { incr lane_step -$grid_step }
+set strap2_pitch [microns [expr {$lane_step / $pitch_count}]]
+set channel_y    [expr {[microns $lane_step] - $lane_height}]
+
+# Rows start on the site grid, and lane x origins stay on the Metal2 tracks,
+# also after the east lanes' mirror.
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+set core_left    [snap_up $margin $site_width]
+set core_bottom  [snap_up $margin $row_height]
+set west_x       $core_left
+set east_right   [snap_down [expr {$west_x + 2 * $lane_width + $channel_max}] $site_width]
+set east_x       [expr {$east_right - $lane_width}]
+set channel_x    [expr {$east_x - $west_x - $lane_width}]
+set south_y      [expr {$core_bottom + $band_height}]
+set north_y      [expr {$south_y + $lane_height + $channel_y}]
+set core_right   [expr {$core_left + [snap_up [expr {$east_right - $core_left}] $site_width]}]
+set core_top     [expr {$core_bottom + [snap_up [expr {$north_y + $lane_height - $core_bottom}] $row_height]}]
+set die_width    [expr {$core_right + $margin}]
+set die_height   [expr {$core_top + $margin}]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+
+# -------------------------------------------------------------------- tracks
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+
+# -------------------------------------------------------------------- lanes
+foreach name $lane_names {
+    lassign $lane_corner($name) column row orientation
+    set x [expr {$column eq "west" ? $west_x : $east_x}]
+    set y [expr {$row eq "south" ? $south_y : $north_y}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+# -------------------------------------------------------------------- SRAMs
+# Both SRAMs sit on the band's south side, mirrored so that their pins face
+# north into the band. The road profile ends at the foot of the vertical
+# channel, leaving the clock entry below the channel free, and the result
+# buffer ends at the band's east end beside the res_ pins.
+proc find_instances {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+    }
+    if {![llength $found]} { error "no instance of $master_name" }
+    return $found
+}
+set profile_sram [lindex [find_instances RM_IHPSG13_1P_256x64_c2_bm_bist] 0]
+set result_sram  [lindex [find_instances RM_IHPSG13_1P_256x32_c2_bm_bist] 0]
+set profile_width [microns [[$profile_sram getMaster] getWidth]]
+set result_width  [microns [[$result_sram getMaster] getWidth]]
+set profile_x [snap_down [expr {$west_x + $lane_width - $profile_width}] $site_width]
+set result_x  [snap_down [expr {$core_right - $result_width}] $site_width]
+place_macro -macro_name [$profile_sram getName] -location [list $profile_x $core_bottom] -orientation MX -exact
+place_macro -macro_name [$result_sram getName]  -location [list $result_x $core_bottom]  -orientation MX -exact
+
+# -------------------------------------------------------------------- rows and halos
+cut_rows -halo_width_x $lane_halo -halo_width_y $lane_halo
+foreach sram [list $profile_sram $result_sram] {
+    set box [$sram getBBox]
+    set x1 [expr {[microns [$box xMin]] - $sram_halo}]
+    set x2 [expr {[microns [$box xMax]] + $sram_halo}]
+    set y2 [expr {[microns [$box yMax]] + $sram_halo}]
+    create_blockage -region [list $x1 $core_bottom $x2 $y2]
+}
+
+# channels: port registers and repeaters only
+set vertical_channel   [list [expr {$west_x + $lane_width}] $south_y $east_x $core_top]
+set horizontal_channel [list $core_left [expr {$south_y + $lane_height}] $core_right $north_y]
+create_blockage -region $vertical_channel   -max_density [expr {round(100 * $channel_density)}]
+create_blockage -region $horizontal_channel -max_density [expr {round(100 * $channel_density)}]
+
+# -------------------------------------------------------------------- keep-out
+# The process and thermal monitor's keep-out takes no cells, SRAMs or straps
+# below TopMetal2. It lands on u_lane0's hole.
+set keepout_x [expr {$keepout_from_west * $die_width - $keepout_size / 2}]
+set keepout_y [expr {(1.0 - $keepout_from_north) * $die_height - $keepout_size / 2}]
+set keepout   [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
+create_blockage -region $keepout
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        {*}[lmap value $keepout { dbu $value }]
+}
+
+# -------------------------------------------------------------------- pins
+# Cameras 0 and 1 enter at the mouth of the horizontal channel, cameras 2 and
+# 3 at the band. The result stream leaves east, above its SRAM. The bus, TAP and
+# test pins lie west of the road profile SRAM, and the core clock and reset
+# below the vertical channel.
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set matched [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
+        if {![llength $matched]} { error "no port matches $pattern" }
+        lappend names {*}$matched
+    }
+    return $names
+}
+set camera_fields {cam%d_tdata[*] cam%d_tvalid cam%d_tlast cam%d_tuser cam%d_tready}
+proc camera_ports {cameras} {
+    set patterns {}
+    foreach camera $cameras { foreach field $::camera_fields { lappend patterns [format $field $camera] } }
+    port_names $patterns
+}
+set band_top      $south_y
+set result_top    [expr {[microns [[$result_sram getBBox] yMax]] + $sram_halo}]
+set channel_mouth [list [expr {$south_y + $lane_height}] $north_y]
+set south_pins_x  [list [expr {$core_left + 20}] [expr {$profile_x - 20}]]
+set clock_pins_x  [list [expr {$west_x + $lane_width}] $east_x]
+
+set_io_pin_constraint -group -order -pin_names [camera_ports {0 1}] \
+    -region left:[join $channel_mouth -]
+set_io_pin_constraint -group -order -pin_names [camera_ports {2 3}] \
+    -region left:$core_bottom-$band_top
+set_io_pin_constraint -group -order -pin_names [port_names {res_tdata[*] res_tvalid res_tlast res_tready}] \
+    -region right:$result_top-$band_top
+set_io_pin_constraint -group -order -pin_names [port_names {clk rst_n}] \
+    -region bottom:[join $clock_pins_x -]
+set_io_pin_constraint -group -order -region bottom:[join $south_pins_x -] -pin_names [port_names {
+    hclk hresetn ahb_hsel ahb_hwrite ahb_hready ahb_htrans[*] ahb_hsize[*] ahb_hburst[*] ahb_hprot[*]
+    ahb_haddr[*] ahb_hwdata[*] ahb_hrdata[*] ahb_hreadyout ahb_hresp
+    tck tms tdi tdo trst_n test_mode scan_en scan_in[*] scan_out[*]}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# -------------------------------------------------------------------- supplies
+add_global_connection -net VDD -pin_pattern {^VDD$}      -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}     -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$}      -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}     -ground
+global_connect
+
+# -------------------------------------------------------------------- checks
+check_macros
+check_supplies
+
+# -------------------------------------------------------------------- report
+puts [format "die %.2f x %.2f um, ratio %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "lane %.2f x %.2f um, channels %.2f (vertical) and %.2f (horizontal)" $lane_width $lane_height $channel_x $channel_y]
+puts [format "TopMetal2 pitch %.3f um, keep-out at %.2f %.2f" $strap2_pitch $keepout_x $keepout_y]
+foreach name $lane_names {
+    set inst [$block findInst $name]
+    set box [box_of $inst]
+    puts [format "%s %s at %.3f %.3f" $name [$inst getOrient] [microns [lindex $box 0]] [microns [lindex $box 1]]]
+}
+set lane0_box [box_of [$block findInst u_lane0]]
+puts [format "keep-out in u_lane0's frame: %.2f %.2f to %.2f %.2f" \
+    [expr {$keepout_x - [microns [lindex $lane0_box 0]]}] [expr {$keepout_y - [microns [lindex $lane0_box 1]]}] \
+    [expr {$keepout_x + $keepout_size - [microns [lindex $lane0_box 0]]}] [expr {$keepout_y + $keepout_size - [microns [lindex $lane0_box 1]]}]]
+
+save_stage 1_floorplan

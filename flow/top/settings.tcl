@@ -1,0 +1,228 @@
+# =============================================================================
+# settings.tcl : top-level floorplan and flow settings
+# =============================================================================
+
+# -------------------------------------------------------------------- design
+set design_name  fse_top
+set lane_master  fse_lane
+set lane_names   {u_lane0 u_lane1 u_lane2 u_lane3}
+
+# The build folder, netlist and lane views can be moved by the environment.
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+set build_dir    [setting_from_env TOP_BUILD_DIR   build/fse_top]
+set netlist      [setting_from_env TOP_NETLIST     $build_dir/synth.v]
+set lane_views   [setting_from_env LANE_VIEWS      build/fse_lane/views]
+set func_sdc     [setting_from_env TOP_FUNC_SDC    constraints/fse_top.func.sdc]
+set thread_count [setting_from_env TOP_THREADS     8]
+
+# -------------------------------------------------------------------- kit
+set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef     $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef     $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib     $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_names   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set rc_script    $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set site_name    CoreSite
+set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# -------------------------------------------------------------------- floorplan
+# Die: margins, the 2 x 2 lane cluster with its channels, and the top's band
+# along the south edge. Every length is in microns.
+set margin              60.0
+set channel_max         50.0
+set band_height         190.0
+set keepout_size        200.0
+set keepout_from_west   0.40
+set keepout_from_north  [expr {1.0 / 3.0}]
+set sram_halo           10.0
+set lane_halo           2.0
+
+# lane placement: corner of the cluster and orientation
+set lane_corner(u_lane0) {west north R0}
+set lane_corner(u_lane1) {east north MY}
+set lane_corner(u_lane2) {west south R0}
+set lane_corner(u_lane3) {east south MY}
+
+# Cells may sit in the channels only as port registers and repeaters, so the
+# placer sees them at this density.
+set channel_density     0.25
+
+# -------------------------------------------------------------------- routing
+set signal_layers       Metal2-TopMetal1
+set layer_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set pin_layer_vertical  Metal4
+set pin_layer_horizontal Metal3
+
+# -------------------------------------------------------------------- grid
+set rail_width          0.44
+set strap2_pitch_target 90.0
+set strap2_width        16.0
+set strap1_width        6.0
+set strap1_space_min    4.0
+set channel_strap_width 16.0
+set trunk_gap           5.0
+set keepout_strap_width 12.0
+
+# -------------------------------------------------------------------- placement
+set place_density       0.60
+set setup_margin        0.0
+
+# -------------------------------------------------------------------- procedures
+proc read_abstracts {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach name $::sram_names { read_lef $::kit_dir/sg13g2_sram/lef/$name.lef }
+    read_lef $::lane_views/$::lane_master.lef
+}
+
+proc read_timing_views {} {
+    read_liberty $::cell_lib
+    foreach name $::sram_names { read_liberty $::kit_dir/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib }
+    read_liberty $::lane_views/${::lane_master}_slow.lib
+}
+
+# Reads an SDC and stops on any query that matches nothing.
+proc read_checked_sdc {path} {
+    set queries {get_ports get_pins get_cells get_clocks get_nets}
+    foreach query $queries {
+        rename ::$query ::unchecked_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::unchecked_QUERY {*}$args]
+            if {![llength $found]} { error "constraint matches nothing: QUERY $args" }
+            return $found
+        }]
+    }
+    set failed [catch { read_sdc $path } message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::unchecked_$query ::$query
+    }
+    if {$failed} { error "$path: $message" }
+}
+
+proc stop_unless_constrained {} {
+    if {![check_setup -verbose]} { error "unconstrained endpoints or ports, see check_setup above" }
+}
+
+proc box_of {object} {
+    set box [$object getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+proc boxes_overlap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
+}
+proc box_inside {inner outer} {
+    lassign $inner ix1 iy1 ix2 iy2
+    lassign $outer ox1 oy1 ox2 oy2
+    expr {$ix1 >= $ox1 && $iy1 >= $oy1 && $ix2 <= $ox2 && $iy2 <= $oy2}
+}
+
+# The keep-out is the floorplan's only routing obstruction on TopMetal1.
+proc keepout_box {} {
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "TopMetal1"} { return [box_of $obstruction] }
+    }
+    error "the keep-out obstruction is missing"
+}
+
+# Every macro is fixed, inside the core, on the manufacturing grid, apart
+# from the others, in its planned orientation, and clear of the keep-out,
+# which only u_lane0 may cover, with its hole.
+proc check_macros {} {
+    set block   [ord::get_db_block]
+    set area    [$block getCoreArea]
+    set core    [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+    set grid    [expr {round(0.005 * [$block getDbUnitsPerMicron])}]
+    set keepout [keepout_box]
+    set macros  [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+    set faults  {}
+    foreach inst $macros {
+        set name [$inst getName]
+        set box  [box_of $inst]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend faults "$name is not fixed" }
+        if {![box_inside $box $core]} { lappend faults "$name leaves the core" }
+        if {[lindex $box 0] % $grid || [lindex $box 1] % $grid} { lappend faults "$name is off the manufacturing grid" }
+        if {$name ne "u_lane0" && [boxes_overlap $box $keepout]} { lappend faults "$name overlaps the keep-out" }
+        foreach other $macros {
+            if {[$other getId] > [$inst getId] && [boxes_overlap $box [box_of $other]]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    foreach name $::lane_names {
+        set expected [lindex $::lane_corner($name) 2]
+        if {[[$block findInst $name] getOrient] ne $expected} { lappend faults "$name is not $expected" }
+    }
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] in $::sram_names && [$inst getOrient] ne "MX"} {
+            lappend faults "[$inst getName] does not face its pins north"
+        }
+    }
+    if {![box_inside $keepout [box_of [$block findInst u_lane0]]]} { lappend faults "the keep-out is not inside u_lane0" }
+    if {[llength $faults]} { error "illegal macros:\n  [join $faults "\n  "]" }
+}
+
+proc check_supplies {} {
+    set unconnected {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $unconnected]} { error "unconnected supply pins: [lrange $unconnected 0 9]" }
+}
+
+proc load_stage {checkpoint} {
+    read_db $checkpoint
+    read_timing_views
+    read_checked_sdc $::func_sdc
+    stop_unless_constrained
+    source $::rc_script
+    set_dont_use $::dont_use
+}
+
+proc to_microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# x span of a master shape once its lane is placed; only x matters here
+proc lane_span {lane x1 x2} {
+    set origin [[$lane getBBox] xMin]
+    set width  [[$lane getMaster] getWidth]
+    if {[$lane getOrient] in {MY R180}} {
+        return [list [to_microns [expr {$origin + $width - $x2}]] [to_microns [expr {$origin + $width - $x1}]]]
+    }
+    list [to_microns [expr {$origin + $x1}]] [to_microns [expr {$origin + $x2}]]
+}
+
+proc lane_strap_spans {lane} {
+    set spans {}
+    foreach mterm [[$lane getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach pin [$mterm getMPins] {
+            foreach box [$pin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+                lappend spans [lane_span $lane [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    lsort -real -index 0 [lsort -unique $spans]
+}
+
+proc apply_routing_settings {} {
+    set_routing_layers -signal $::signal_layers -clock $::signal_layers
+    foreach {layer adjustment} $::layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+proc save_stage {name} {
+    write_db  $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+}

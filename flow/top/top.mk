@@ -1,0 +1,116 @@
+# ==============================================================================
+# top.mk    Top-level builds, included by the Makefile
+# ==============================================================================
+
+# Each stage runs one script of flow/top and leaves a database and a DEF
+# under build/fse_top/. A stage reruns when the sum of its inputs changes:
+# its script, the sections of flow/top/settings.tcl that it reads, and the
+# constraints, netlist or lane views it takes.
+
+.PHONY: top top-synth top-floorplan top-scan top-grid top-global top-stitch top-place top-congestion top-image ci-top clean-top
+
+top: top-place top-congestion
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+TOP_BUILD     ?= build/fse_top
+LANE_VIEWS    ?= build/fse_lane/views
+TOP_FLOW      := flow/top
+TOP_SETTINGS  := $(TOP_FLOW)/settings.tcl
+TOP_SDC       := constraints/fse_top.func.sdc constraints/fse_top.shift.sdc
+TOP_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_LANE      := $(LANE_VIEWS)/fse_lane.lef $(LANE_VIEWS)/fse_lane_slow.lib
+export TOP_BUILD_DIR = $(TOP_BUILD)
+export LANE_VIEWS
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# $(call top_section,TITLE): the lines of one ruled section of the settings
+top_section = awk -v name='$(1)' '/^\# -+ / { section = substr($$0, index($$0, "- ") + 2); next } section == name' $(TOP_SETTINGS)
+
+# $(call top_stamp,FILES,SECTIONS): rewrite $@ only when the sum changes
+define top_stamp
+	@mkdir -p $(@D)
+	@{ sha1sum $(1); $(foreach section,design kit procedures $(2),$(call top_section,$(section));) } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(TOP_BUILD)/stamps/synth: FORCE
+	$(call top_stamp,$(TOP_RTL) $(SYNTH_TOP_SCRIPT) $(TOP_SDC) $(wildcard $(TOP_LANE)),)
+$(TOP_BUILD)/stamps/floorplan: FORCE
+	$(call top_stamp,$(TOP_FLOW)/floorplan.tcl $(TOP_SDC) $(TOP_LANE),floorplan routing)
+$(TOP_BUILD)/stamps/scan: FORCE
+	$(call top_stamp,$(TOP_FLOW)/scan_swap.tcl,)
+$(TOP_BUILD)/stamps/grid: FORCE
+	$(call top_stamp,$(TOP_FLOW)/power_grid.tcl,grid)
+$(TOP_BUILD)/stamps/global: FORCE
+	$(call top_stamp,$(TOP_FLOW)/global_place.tcl,routing placement)
+$(TOP_BUILD)/stamps/stitch: FORCE
+	$(call top_stamp,$(TOP_FLOW)/scan_stitch.tcl,)
+$(TOP_BUILD)/stamps/place: FORCE
+	$(call top_stamp,$(TOP_FLOW)/place.tcl,routing placement)
+$(TOP_BUILD)/stamps/congestion: FORCE
+	$(call top_stamp,$(TOP_FLOW)/congestion.tcl,routing)
+$(TOP_BUILD)/stamps/image: FORCE
+	$(call top_stamp,$(TOP_FLOW)/picture.tcl,)
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# The lanes stay black boxes here; the lane flow builds their netlist.
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth
+	@mkdir -p $(TOP_BUILD)/synth_new $(TOP_BUILD)/logs
+	$(call synthesize_top,$(TOP_BUILD)/synth_new,constraints/fse_top.func.sdc,$(TOP_RTL))
+	@if cmp -s $(TOP_BUILD)/synth_new/synth.v $@; then touch $@; else cp $(TOP_BUILD)/synth_new/synth.v $@; fi
+	@cp $(TOP_BUILD)/synth_new/synth_*.rpt $(TOP_BUILD)/synth_new/synth.log $(TOP_BUILD)/logs/
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_LANE) $(TOP_BUILD)/stamps/floorplan | $(TOP_BUILD)/logs
+	$(call layout,$(TOP_BUILD)/logs/1_floorplan.log,$(TOP_FLOW)/floorplan.tcl)
+
+$(TOP_BUILD)/2_scan_swap.odb: $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/stamps/scan | $(TOP_BUILD)/logs
+	$(call layout,$(TOP_BUILD)/logs/2_scan_swap.log,$(TOP_FLOW)/scan_swap.tcl)
+
+$(TOP_BUILD)/3_power_grid.odb: $(TOP_BUILD)/2_scan_swap.odb $(TOP_BUILD)/stamps/grid | $(TOP_BUILD)/logs
+	$(call layout,$(TOP_BUILD)/logs/3_power_grid.log,$(TOP_FLOW)/power_grid.tcl)
+
+$(TOP_BUILD)/4_global_place.odb: $(TOP_BUILD)/3_power_grid.odb $(TOP_BUILD)/stamps/global | $(TOP_BUILD)/logs
+	$(call layout,$(TOP_BUILD)/logs/4_global_place.log,$(TOP_FLOW)/global_place.tcl)
+
+$(TOP_BUILD)/5_scan_stitch.odb: $(TOP_BUILD)/4_global_place.odb $(TOP_BUILD)/stamps/stitch | $(TOP_BUILD)/logs
+	$(call layout,$(TOP_BUILD)/logs/5_scan_stitch.log,$(TOP_FLOW)/scan_stitch.tcl)
+
+$(TOP_BUILD)/6_place.odb: $(TOP_BUILD)/5_scan_stitch.odb $(TOP_BUILD)/stamps/place | $(TOP_BUILD)/logs
+	$(call layout,$(TOP_BUILD)/logs/6_place.log,$(TOP_FLOW)/place.tcl)
+
+$(TOP_BUILD)/reports/congestion.rpt: $(TOP_BUILD)/6_place.odb $(TOP_BUILD)/stamps/congestion | $(TOP_BUILD)/logs
+	$(call layout,$(TOP_BUILD)/logs/congestion.log,$(TOP_FLOW)/congestion.tcl)
+
+# The picture is committed, so it is written only on request.
+doc/images/fse_top_place.png: $(TOP_BUILD)/6_place.odb $(TOP_BUILD)/stamps/image | $(TOP_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -log $(TOP_BUILD)/logs/image.log $(TOP_FLOW)/picture.tcl > /dev/null 2>&1
+
+$(TOP_BUILD)/logs:
+	@mkdir -p $@
+
+top-synth:      $(TOP_BUILD)/synth.v
+top-floorplan:  $(TOP_BUILD)/1_floorplan.odb
+top-scan:       $(TOP_BUILD)/2_scan_swap.odb
+top-grid:       $(TOP_BUILD)/3_power_grid.odb
+top-global:     $(TOP_BUILD)/4_global_place.odb
+top-stitch:     $(TOP_BUILD)/5_scan_stitch.odb
+top-place:      $(TOP_BUILD)/6_place.odb
+top-congestion: $(TOP_BUILD)/reports/congestion.rpt
+top-image:      doc/images/fse_top_place.png
+
+# CI takes the top through global placement, whose checks stop it on an
+# unconstrained endpoint, an unread constraint, an illegal macro or an
+# unconnected supply.
+ci-top: top-global
+
+clean-top:
+	rm -rf $(TOP_BUILD)
