@@ -20,6 +20,15 @@ define synthesize
 	@if grep -n 'SDC-002' $(1)/synth.log; then echo "stage stopped: $(2) does not read cleanly in synthesis"; exit 1; fi
 endef
 
+# $(call synthesize_top,FOLDER,SDC,SOURCES): the top, with the lanes as black
+# boxes, checked the same way
+SYNTH_TOP_SCRIPT := tools/synth_top.tcl
+
+define synthesize_top
+	$(SYNTH) $(SYNTH_TOP_SCRIPT) $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@if grep -n 'SDC-002' $(1)/synth.log; then echo "stage stopped: $(2) does not read cleanly in synthesis"; exit 1; fi
+endef
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------

@@ -1,0 +1,58 @@
+# ==============================================================================
+# synth_top.tcl    Top synthesis with gatesyn, lanes as black boxes
+# ==============================================================================
+
+# Arguments: output folder, constraints, then the RTL sources.
+lassign $argv out sdc
+set sources [lrange $argv 2 end]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set lane_views build/fse_lane/views
+set_thread_count 8
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# The standard cells come first, since the first library sets the units. The
+# lane's own timing view joins once the lane flow has written it.
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+if {[file exists $lane_views/fse_lane_slow.lib]} {
+    read_liberty $lane_views/fse_lane_slow.lib
+}
+
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+if {[file exists $lane_views/fse_lane.lef]} {
+    read_lef $lane_views/fse_lane.lef
+}
+
+# As for the lane: scan flops from the layout, no inferred clock gates.
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*}
+set_clock_gating -off
+
+# ------------------------------------------------------------------------------
+# Registers
+# ------------------------------------------------------------------------------
+
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# ------------------------------------------------------------------------------
+# Build
+# ------------------------------------------------------------------------------
+
+read_rtl -top fse_top -blackbox fse_lane {*}$sources
+read_sdc -read_dir /opt/signoff $sdc
+synthesize -stages $out/synth_stages
+
+write_netlist $out/synth.v
+report_cell_usage > $out/synth_cells.rpt
+report_design_area > $out/synth_area.rpt
+report_checks -path_count 20 -format end > $out/synth_timing.rpt
+report_wns >> $out/synth_timing.rpt
+report_tns >> $out/synth_timing.rpt
