@@ -25,8 +25,8 @@ initialize_floorplan -site CoreSite \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+make_tracks TopMetal1
+make_tracks TopMetal2
 
 set block [ord::get_db_block]
 set core_x0 $core_margin_x

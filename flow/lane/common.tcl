@@ -10,21 +10,31 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set sram_masters [list $cost_bank_master $trace_master]
 
+proc sram_view {master kind suffix} {
+    foreach folder $::sram_folders {
+        set path $folder/$kind/$master$suffix
+        if {[file exists $path]} {
+            return $path
+        }
+    }
+    error "stage stopped: no $kind view of $master"
+}
+
 proc read_physical_libraries {} {
-    global kit sram_masters
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    global platform sram_masters
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
     foreach master $sram_masters {
-        read_lef $kit/sg13g2_sram/lef/$master.lef
+        read_lef [sram_view $master lef .lef]
     }
 }
 
 # Timing is at the slow corner (1.08 V, 125 C) until the clock tree.
 proc read_timing_libraries {} {
-    global kit sram_masters
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    global platform sram_masters
+    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     foreach master $sram_masters {
-        read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+        read_liberty [sram_view $master lib _slow_1p08V_125C.lib]
     }
 }
 

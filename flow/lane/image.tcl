@@ -2,12 +2,9 @@
 # image.tcl    Picture of the placed lane
 # ==============================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/$cost_bank_master.lef
-read_lef $kit/sg13g2_sram/lef/$trace_master.lef
+read_physical_libraries
 read_def $build_dir/6_place.def
 
 # Rails and pin shapes are left out, and the width is kept small, so that

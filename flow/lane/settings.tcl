@@ -9,7 +9,13 @@ set build_dir build/fse_lane
 if {[info exists ::env(LANE_BUILD)]} {
     set build_dir $::env(LANE_BUILD)
 }
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The views are those that sign-off reads: the flow platform's technology,
+# cells and SRAMs, then the kit's own SRAMs.
+set platform /opt/orfs/flow/platforms/ihp-sg13g2
+if {[info exists ::env(FLOW_HOME)]} {
+    set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+}
+set sram_folders [list $platform $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
 
 # ------------------------------------------------------------------------------
 # Floorplan
