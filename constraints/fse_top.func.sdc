@@ -73,23 +73,24 @@ set_output_delay {*}$tap -max $tap_budget [get_ports tdo]
 set_output_delay {*}$tap -min 0.0         [get_ports tdo]
 
 # scan chains
-# Scan ports carry no functional data. They get 40% of their chain clock's
-# period, as in shift mode, so that the chain ends stay timed here too.
+# Scan ports carry no data while scan_en is low. A nominal 10% of their chain
+# clock's period keeps the chain ends timed here; shift mode sets their real
+# budget.
 for {set bit 0} {$bit <= 16} {incr bit} {
     lappend core_chain_inputs  scan_in\[$bit\]
     lappend core_chain_outputs scan_out\[$bit\]
 }
-set_input_delay  {*}$core   -max [expr {0.4 * $core_period}]   [get_ports $core_chain_inputs]
+set_input_delay  {*}$core   -max [expr {0.1 * $core_period}]   [get_ports $core_chain_inputs]
 set_input_delay  {*}$core   -min 0.0                           [get_ports $core_chain_inputs]
-set_output_delay {*}$core   -max [expr {0.4 * $core_period}]   [get_ports $core_chain_outputs]
+set_output_delay {*}$core   -max [expr {0.1 * $core_period}]   [get_ports $core_chain_outputs]
 set_output_delay {*}$core   -min 0.0                           [get_ports $core_chain_outputs]
-set_input_delay  {*}$fabric -max [expr {0.4 * $fabric_period}] [get_ports {scan_in[17]}]
+set_input_delay  {*}$fabric -max [expr {0.1 * $fabric_period}] [get_ports {scan_in[17]}]
 set_input_delay  {*}$fabric -min 0.0                           [get_ports {scan_in[17]}]
-set_output_delay {*}$fabric -max [expr {0.4 * $fabric_period}] [get_ports {scan_out[17]}]
+set_output_delay {*}$fabric -max [expr {0.1 * $fabric_period}] [get_ports {scan_out[17]}]
 set_output_delay {*}$fabric -min 0.0                           [get_ports {scan_out[17]}]
-set_input_delay  {*}$tap    -max [expr {0.4 * $tap_period}]    [get_ports {scan_in[18]}]
+set_input_delay  {*}$tap    -max [expr {0.1 * $tap_period}]    [get_ports {scan_in[18]}]
 set_input_delay  {*}$tap    -min 0.0                           [get_ports {scan_in[18]}]
-set_output_delay {*}$tap    -max [expr {0.4 * $tap_period}]    [get_ports {scan_out[18]}]
+set_output_delay {*}$tap    -max [expr {0.1 * $tap_period}]    [get_ports {scan_out[18]}]
 set_output_delay {*}$tap    -min 0.0                           [get_ports {scan_out[18]}]
 
 # -------------------------------------------------------------------- resets

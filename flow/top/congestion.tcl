@@ -13,7 +13,9 @@ global_route -congestion_iterations 50 -verbose
 # -------------------------------------------------------------------- cuts
 # The wires that cross each cut are counted against its usable tracks: the
 # foot of the vertical channel, the horizontal channel beside each lane
-# column, and TopMetal1 across each south lane.
+# column, and TopMetal1 across each south lane. The foot's line lies one
+# channel width above the lanes' south edge, clear of the wires that turn
+# into the south lanes' pins there.
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
@@ -25,9 +27,11 @@ lassign [dict get $lanes u_lane2] west_left south_bottom west_right south_top
 lassign [dict get $lanes u_lane3] east_left - east_right -
 lassign [dict get $lanes u_lane0] - north_bottom - -
 
+set foot [expr {$south_bottom + ($east_left - $west_right)}]
+
 # name, direction of the cut line, its position, its span, the layers it counts
 set cuts [list \
-    "channel foot"               horizontal $south_bottom [list $west_right $east_left] {Metal2 Metal4 TopMetal1} \
+    "channel foot"               horizontal $foot [list $west_right $east_left] {Metal2 Metal4 TopMetal1} \
     "horizontal channel, west"   vertical   [expr {($west_left + $west_right) / 2}] [list $south_top $north_bottom] {Metal3 Metal5} \
     "horizontal channel, east"   vertical   [expr {($east_left + $east_right) / 2}] [list $south_top $north_bottom] {Metal3 Metal5} \
     "TopMetal1 over u_lane2"     horizontal [expr {($south_bottom + $south_top) / 2}] [list $west_left $west_right] {TopMetal1} \
@@ -102,5 +106,12 @@ foreach {name direction position span layers} $cuts {
         puts $report [format "%-26s %-10s %6d %7d %5.1f%%" $name $layer_name $wires $usable $share]
     }
 }
+set north_wires 0
+foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] in {u_lane0 u_lane1} && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} { incr north_wires; break }
+    }
+}
+puts $report "nets to the north lanes: $north_wires"
 close $report
 puts [exec cat $build_dir/reports/congestion.rpt]

@@ -43,7 +43,8 @@ set strap2_pitch [microns [expr {$lane_step / $pitch_count}]]
 set channel_y    [expr {[microns $lane_step] - $lane_height}]
 
 # Rows start on the site grid, and lane x origins stay on the Metal2 tracks,
-# also after the east lanes' mirror.
+# also after the east lanes' mirror. The die keeps the full margins round the
+# lanes, and the core reaches past them to its next whole row and site.
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 set core_left    [snap_up $margin $site_width]
 set core_bottom  [snap_up $margin $row_height]
@@ -55,8 +56,8 @@ set south_y      [expr {$core_bottom + $band_height}]
 set north_y      [expr {$south_y + $lane_height + $channel_y}]
 set core_right   [expr {$core_left + [snap_up [expr {$east_right - $core_left}] $site_width]}]
 set core_top     [expr {$core_bottom + [snap_up [expr {$north_y + $lane_height - $core_bottom}] $row_height]}]
-set die_width    [expr {$core_right + $margin}]
-set die_height   [expr {$core_top + $margin}]
+set die_width    [expr {$east_right + $margin}]
+set die_height   [expr {$north_y + $lane_height + $margin}]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -109,11 +110,11 @@ foreach sram [list $profile_sram $result_sram] {
     create_blockage -region [list $x1 $core_bottom $x2 $y2]
 }
 
-# channels: port registers and repeaters only
-set vertical_channel   [list [expr {$west_x + $lane_width}] $south_y $east_x $core_top]
-set horizontal_channel [list $core_left [expr {$south_y + $lane_height}] $core_right $north_y]
-create_blockage -region $vertical_channel   -max_density [expr {round(100 * $channel_density)}]
-create_blockage -region $horizontal_channel -max_density [expr {round(100 * $channel_density)}]
+# The vertical channel carries the north lanes' wires and the clock trunk,
+# so it takes repeaters only. The horizontal channel stays open for the port
+# registers of cameras 0 and 1, which enter at its west mouth.
+set vertical_channel [list [expr {$west_x + $lane_width}] $south_y $east_x $core_top]
+create_blockage -region $vertical_channel -max_density [expr {round(100 * $channel_density)}]
 
 # -------------------------------------------------------------------- keep-out
 # The process and thermal monitor's keep-out takes no cells, SRAMs or straps

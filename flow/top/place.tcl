@@ -38,7 +38,24 @@ report_checks -path_delay max -group_path_count 50 -format end >> $report
 report_worst_slack -max
 report_tns
 report_wns
-report_design_area
+
+# Utilization counts standard cells and SRAMs over the band, the top's
+# placeable area; cells in the channels are counted apart.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set band_top [tcl::mathfunc::min {*}[lmap name $lane_names { [[$block findInst $name] getBBox] yMin }]]
+set band_area [expr {double([$core xMax] - [$core xMin]) * ($band_top - [$core yMin])}]
+set band_cells 0.0
+set channel_cells 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $lane_master} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[lindex [box_of $inst] 1] < $band_top} { set band_cells [expr {$band_cells + $area}] } else { set channel_cells [expr {$channel_cells + $area}] }
+}
+set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+puts [format "band utilization %.1f%% (%.0f um2 of cells and SRAMs over %.0f um2), channels %.0f um2 of cells" \
+    [expr {100 * $band_cells / $band_area}] [expr {$band_cells / $dbu2}] [expr {$band_area / $dbu2}] [expr {$channel_cells / $dbu2}]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/place_electrical.rpt
 
 save_stage 6_place

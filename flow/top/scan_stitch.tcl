@@ -123,13 +123,29 @@ foreach {bit clock} $chain_clocks {
 
 # -------------------------------------------------------------------- lane chains
 # Each lane's four chains pass straight from scan_in[4k+j] to scan_out[4k+j].
+# The input may reach the lane through buffers that placement put in.
+proc source_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+                set next [[$driver findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
 foreach name $lane_names {
     set lane [$block findInst $name]
     set lane_index [string index $name end]
     for {set chain 0} {$chain < 4} {incr chain} {
         set bit [expr {4 * $lane_index + $chain}]
-        set input [[$lane findITerm scan_in\[$chain\]] getNet]
-        if {$input eq "NULL" || $input ne [[$block findBTerm scan_in\[$bit\]] getNet]} {
+        if {[source_port [[$lane findITerm scan_in\[$chain\]] getNet]] ne "scan_in\[$bit\]"} {
             error "$name scan_in\[$chain\] is not driven by scan_in\[$bit\]"
         }
         set output [$lane findITerm scan_out\[$chain\]]

@@ -46,8 +46,8 @@ set lane_corner(u_lane1) {east north MY}
 set lane_corner(u_lane2) {west south R0}
 set lane_corner(u_lane3) {east south MY}
 
-# Cells may sit in the channels only as port registers and repeaters, so the
-# placer sees them at this density.
+# The vertical channel takes repeaters only, so the placer sees it at this
+# density.
 set channel_density     0.25
 
 # -------------------------------------------------------------------- routing
