@@ -11,6 +11,15 @@ set block [ord::get_db_block]
 # Scan flops by clock
 # ------------------------------------------------------------------------------
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 # The clock of a flop is the port that its clock pin traces back to, through
 # buffers, inverters and clock gates.
 proc clock_root {inst} {
@@ -20,12 +29,7 @@ proc clock_root {inst} {
         if {[llength $ports]} {
             return [[lindex $ports 0] getName]
         }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
+        set driver [driver_of $net]
         if {$driver eq ""} {
             return ""
         }
@@ -41,23 +45,35 @@ proc clock_root {inst} {
     return ""
 }
 
-# The first stage of a synchronizer loads a constant or a port and drives
-# only the next flop. A chain that ended on it would carry its metastable
-# value out of the lane.
+# The first stage of a synchronizer loads a constant or a port, through
+# buffers and inverters at most, and drives only the next flop. A chain that ended on it
+# would carry its metastable value out of the lane.
+proc fixed_source {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set cell [get_lib_cells [[$driver getMaster] getName]]
+        if {[string match *tie* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+
 proc first_stage {inst} {
     set input [[$inst findITerm D] getNet]
     set output [[$inst findITerm Q] getNet]
-    if {$input eq "NULL" || $output eq "NULL"} {
+    if {$input eq "NULL" || $output eq "NULL" || ![fixed_source $input]} {
         return 0
     }
-    set outside [llength [$input getBTerms]]
-    foreach iterm [$input getITerms] {
-        if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
-            set outside 1
-        }
-    }
     set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    expr {$outside && [llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"
+    expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"
         && [[[lindex $loads 0] getInst] findITerm SCE] ne "NULL"}
 }
 
