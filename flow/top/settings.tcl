@@ -19,12 +19,15 @@ set func_sdc     [setting_from_env TOP_FUNC_SDC    constraints/fse_top.func.sdc]
 set thread_count [setting_from_env TOP_THREADS     8]
 
 # -------------------------------------------------------------------- kit
-set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef     $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef     $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set cell_lib     $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Cells and technology come from the flow platform, as sign-off reads them;
+# SRAM views from the platform where it has them, else from the kit.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef     $platform_dir/lef/sg13g2_tech.lef
+set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_names   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
-set rc_script    $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_script    $platform_dir/setRC.tcl
 set site_name    CoreSite
 set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -71,16 +74,23 @@ set place_density       0.60
 set setup_margin        0.0
 
 # -------------------------------------------------------------------- procedures
+proc sram_view {name kind suffix} {
+    foreach folder [list $::platform_dir $::kit_dir] {
+        if {[file exists $folder/$kind/$name$suffix]} { return $folder/$kind/$name$suffix }
+    }
+    error "no $kind view of $name"
+}
+
 proc read_abstracts {} {
     read_lef $::tech_lef
     read_lef $::cell_lef
-    foreach name $::sram_names { read_lef $::kit_dir/sg13g2_sram/lef/$name.lef }
+    foreach name $::sram_names { read_lef [sram_view $name lef .lef] }
     read_lef $::lane_views/$::lane_master.lef
 }
 
 proc read_timing_views {} {
     read_liberty $::cell_lib
-    foreach name $::sram_names { read_liberty $::kit_dir/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib }
+    foreach name $::sram_names { read_liberty [sram_view $name lib _slow_1p08V_125C.lib] }
     read_liberty $::lane_views/${::lane_master}_slow.lib
 }
 
