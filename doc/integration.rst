@@ -44,8 +44,9 @@ against it.
 3 Pins
 ======
 
-The pins are placed on the sides listed below. The port budgets at the pins are
-given in the Interface Specification, section 2.2.
+The pins are placed on the sides listed below, on Metal3 at the west and east
+edges and on Metal4 at the south edge. The port budgets at the pins are given in
+the Interface Specification, section 2.2.
 
 ======================================  =====  ===================================================
 Pins                                    Side   Position
@@ -53,13 +54,13 @@ Pins                                    Side   Position
 ``cam0_*``, ``cam1_*``                  west   at the mouth of the horizontal channel between the
                                                lanes
 ``cam2_*``, ``cam3_*``                  west   at the band along the south edge
-``res_*``                               east   at the band, next to the result buffer
-``ahb_*``, ``hclk``, ``hresetn``        south
-``clk``, ``rst_n``                      south  below the vertical channel
-``tck``, ``tms``, ``tdi``, ``tdo``,     south
+``res_*``                               east   at the band, above the result buffer
+``ahb_*``, ``hclk``, ``hresetn``        south  west of the road-profile table
+``tck``, ``tms``, ``tdi``, ``tdo``,     south  west of the road-profile table
 ``trst_n``
-``test_mode``, ``scan_en``,             south
+``test_mode``, ``scan_en``,             south  west of the road-profile table
 ``scan_in``, ``scan_out``
+``clk``, ``rst_n``                      south  below the vertical channel
 ======================================  =====  ===================================================
 
 Signals route up to TopMetal1 in the block. TopMetal2 carries only power, so the
@@ -70,27 +71,27 @@ chip may not route signals over the block on TopMetal2.
 
 The chip's process and thermal monitor sits in a 200 x 200 um keep-out centred
 40% of the block's width from its west edge and a third of its height down from
-its north edge. With the first outline of 3,090 x 2,472 um, its centre is at
-(1,236, 1,648) um from the block's south-west corner. The block places no cells,
-SRAMs or straps below TopMetal2 there, and only its TopMetal2 power straps cross
-the area.
+its north edge. With the outline of 3,180.48 x 2,545.28 um it spans
+(1,172.19, 1,596.85) to (1,372.19, 1,796.85) um from the block's south-west
+corner. The block places no cells, SRAMs or straps below TopMetal2 there, and
+only its TopMetal2 power straps cross the area.
 
 5 Supply
 ========
 
-VDD and VSS each enter at six TopMetal2 taps, three on the north edge and three
-on the south edge. The taps lie above the widest TopMetal1 straps of the block,
-as below. The positions are from the first outline and move with it.
+VDD and VSS each enter at six TopMetal2 taps on the block's power ring, three on
+the north edge and three on the south edge, above the widest TopMetal1 straps in
+the two margins and the vertical channel. VDD lies on the outer ring and VSS on
+the inner one. The tap centres are listed below, from the block's south-west
+corner, as the first top floorplan placed them. They move with the outline
+until it is frozen.
 
-=====  ===========  ======================  ========================================
-Rail   Edge         Taps                    x positions from the west edge
-=====  ===========  ======================  ========================================
-VDD    north        3                       west margin, vertical channel, east
-                                            margin (about 30, 1,545, 3,060 um)
-VDD    south        3                       as north
-VSS    north        3                       beside each VDD tap
-VSS    south        3                       as north
-=====  ===========  ======================  ========================================
+=====  ======================================  ===================
+Rail   x, um                                   y, um
+=====  ======================================  ===================
+VDD    15.750, 1,579.740, 3,164.730            16.230, 2,531.490
+VSS    44.250, 1,600.740, 3,136.230            44.730, 2,502.990
+=====  ======================================  ===================
 
 The block's IR-drop limit is 1.3% per rail from these taps at its own
 power-virus power, and each lane adds at most 0.3%, as derived in the

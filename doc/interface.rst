@@ -140,8 +140,8 @@ the record has not been taken.
 Every frame that a camera completes gives one packet of 64 records, in column
 order 0 to 63, with ``res_tlast`` high on column 63 only. Packets are never
 interleaved. They are sent in the order in which their sets of 64 records are
-complete in the result buffer, and sets that are complete in the same cycle are
-sent lower camera first. A frame that was cut short, dropped by disabling the
+complete in the result buffer. The buffer takes one record a cycle, so no two
+sets complete in the same cycle. A frame that was cut short, dropped by disabling the
 camera, or lost to a core reset gives no records.
 
 The result buffer holds one set per camera. A lane's next set is not taken into
@@ -223,7 +223,9 @@ Address                             Name            Access  Contents
 ==================================  ==============  ======  ===================================
 
 Bits that a field does not use read as 0 and are ignored on writes. A write to a
-read-only register is ignored and gets OKAY. Every other address is unmapped.
+read-only register is ignored and gets OKAY. Every other address is unmapped,
+including 0x0018 and 0x001C, lane register indexes above 73, and 0x1A00 to
+0x1FFF.
 
 5.3 Control and status fields
 -----------------------------
@@ -237,13 +239,15 @@ Register     Bits     Field                Reset  Access  Effect
 CTRL         [3:0]    ENABLE               0      RW      bit K enables camera K. Clearing it
                                                           drops a frame being accumulated.
 STATUS       [3:0]    LANE_IDLE            0      RO      bit K is 1 when lane K has no frame
-                                                          open and no forward pass, traceback
-                                                          or sweep. It reads 0 during the
-                                                          sweep after reset, then 0xF.
-STATUS       [4]      RESULT_EMPTY         1      RO      no record is waiting in the result
-                                                          buffer or in a lane's traceback
+                                                          open, no forward pass, traceback,
+                                                          record waiting, sweep or memory
+                                                          test. It reads 0 during the sweep
+                                                          after reset, then 0xF.
+STATUS       [4]      RESULT_EMPTY         1      RO      no record is held in the result
+                                                          buffer or its output stage
 STATUS       [5]      BIST_BUSY            0      RO      a BIST run is in progress
-STATUS       [6]      BIST_DONE            0      W1C     set at the end of a run
+STATUS       [6]      BIST_DONE            0      W1C     set at the end of a run, cleared
+                                                          by writing 1 or by the next run
 STATUS       [7]      BIST_REFUSED         0      W1C     set when a BIST request from AHB or
                                                           the TAP is refused
 STATUS       [8]      PROFILE_OVERWRITTEN  0      W1C     set when a BIST run starts, cleared
@@ -336,7 +340,9 @@ Bits        Field           Meaning
 In Update-DR, a shifted-in bit 0 of 1 requests a BIST run under the rules of
 section 7. The other bits are ignored. The status is synchronized from the core
 domain, so a run started in one Update-DR shows as busy in a Capture-DR a few
-``tck`` cycles later.
+``tck`` cycles later. A request made while the core domain is in reset is
+ignored, and REFUSED then reads 1 until the next request or until the TAP passes
+through Test-Logic-Reset, even though STATUS.BIST_REFUSED is not set.
 
 7 Test and memory BIST
 ======================
@@ -345,14 +351,17 @@ A BIST run is requested by writing 1 to BIST_CTRL.START or by the MBIST
 instruction's Update-DR. It is accepted only when every CTRL.ENABLE bit is 0,
 every LANE_IDLE bit is 1, RESULT_EMPTY is 1 and no run is in progress.
 Otherwise it is refused, STATUS.BIST_REFUSED is set, and traffic continues
-unchanged. An AHB request that is refused still gets OKAY.
+unchanged. An AHB request that is refused still gets OKAY. A TAP request is
+judged between two register accesses, so it never meets a CTRL write or a
+profile access half done.
 
-An accepted run sets BIST_BUSY and PROFILE_OVERWRITTEN and clears the BIST_FAIL
-flags. It tests all 14 SRAMs in about 5,130 core cycles. At the end BIST_BUSY
-clears, BIST_DONE is set, every failing SRAM's BIST_FAIL bit is set, the result
-buffer is empty, and each lane sweeps its cost image for 512 cycles before its
-camera port accepts samples again. The profile table then holds zeros and must
-be rewritten.
+An accepted run sets BIST_BUSY and PROFILE_OVERWRITTEN and clears BIST_DONE and
+the BIST_FAIL flags. It tests all 14 SRAMs in about 5,130 core cycles. Every
+camera is disabled during the run, so its samples are accepted and discarded.
+At the end BIST_BUSY clears, BIST_DONE is set, every failing SRAM's BIST_FAIL
+bit is set, the result buffer is empty, and each lane sweeps its cost image for
+512 cycles, with ``tready`` low, before it accepts samples again. The profile
+table then holds zeros and must be rewritten.
 
 The scan chains are listed below. Every chain shifts on the rising edge of its
 clock with ``scan_en`` high and ``test_mode`` high.
@@ -401,12 +410,15 @@ result buffer                    waiting, ahead of any read. Each camera has its
 BIST request against traffic     Refused while any camera is enabled, any lane is busy or a
                                  record waits (section 7). Traffic is not disturbed and
                                  BIST_REFUSED is set.
-AHB and TAP BIST requests        Each is judged when it reaches the core. If both arrive in
-together                         the same cycle, one run starts. A request that arrives while
-                                 a run is in progress is refused. Which of the two is seen
-                                 first is free.
+AHB and TAP BIST requests        Each is judged when it reaches the core, a TAP request only
+together                         between register accesses. If both are judged in the same
+                                 cycle, one run starts. A request judged while a run is in
+                                 progress is refused. Which of the two is seen first is free.
 AHB access during a core reset   ERROR, with no effect on any register, also for a transfer
                                  in flight when the reset asserts.
+``hresetn`` during an AHB        The transfer is abandoned without a response. A write that
+transfer                         the core has already taken is carried out, otherwise it has
+                                 no effect. Which of the two happens is free.
 Profile rewrite against a frame  A row uses the entry that the table held when the lane read
 in flight                        it. Row 0 is read when the frame's ``tuser`` sample arrives
                                  and row y + 1 while row y streams, so a rewrite during a

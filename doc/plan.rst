@@ -283,10 +283,13 @@ idle            no frame open, camera samples without ``tuser`` discarded
 accumulate      samples scored into the cost image, rows counted
 forward         64 columns of the Viterbi pass
 traceback       64 records to the top
+memory test     the BIST owns the SRAMs, samples discarded
 ==============  ================================================================
 
-The lane is idle (``lane_idle``) when no frame is open and no forward pass,
-traceback or sweep runs. With ``STATE_UNITS`` of 4 or fewer the forward pass
+Between accumulate and forward, and before the sweep of a dropped frame, the
+sequencer waits for the evaluator's last write. The lane is idle
+(``lane_idle``) only in the idle phase, so not while a record waits for the
+top. With ``STATE_UNITS`` of 4 or fewer the forward pass
 clears each cost word one cycle after reading it, so the lane is idle again as
 soon as the traceback ends. Above 4 the pass reads both banks in the same cycle,
 and the clear becomes a sweep of both banks after the last column, which
@@ -303,7 +306,9 @@ the samples within the row from 0. The stixel column is
 they are met in normal operation.
 
 1. A frame starts with an accepted sample that carries ``tuser`` = 1.
-2. A sample with col > 63 is accepted and discarded, and still counts in x.
+2. A sample with col > 63 is accepted and adds nothing, but it still counts in
+   x, and its ``tlast`` still ends the row. A sample with confidence 0 likewise
+   counts for rows and frame completion.
 3. The frame is complete at the accepted sample with ``tlast`` = 1 in row
    y = ROWS_M1. The frame closes there, and the forward pass starts.
 4. A sample without ``tuser`` while no frame is open is accepted and discarded.
@@ -466,34 +471,39 @@ are per lane and 2 are tied.
 8.2 Port budgets
 ----------------
 
-Each port path runs from a register in one block to a register in the other.
-The longest top wires follow from the floorplan of section 10. They are the
-records from a north lane to the result buffer at the east end of the band
-(about 1.1 mm down the vertical channel and up to 1.5 mm along the band), the
-camera streams from the west pins to the lanes' pins next to the vertical
-channel (about 1.5 mm) and the shared buses from the band to the north lanes
-(about 1.2 mm). The lane's own side is a port register next to its pin. The
-period is therefore shared as below, in both directions, with the budgets
-counted from the mean clock arrival at the registers.
+Each port path runs from a register in one block to a register in the other,
+so its period is shared between the lane and the top. The top's side is the
+longer one. Its longest wires run from the band to a north lane's pins, about
+1.25 mm up the vertical channel and 0.3 mm along the band, and from a camera
+slice at the west edge to the lane's pins next to the channel, about 1.5 mm.
+The lane's side is a port register next to its pin. The estimates for the slow
+corner are given below, for a path into the lane and a path out of it.
 
-=====================================================  ==========  ===========
-Part of the 8.333 ns period                            Owner       Budget, ns
-=====================================================  ==========  ===========
-setup uncertainty                                      lane        0.25
-lane register clock-to-output and route to the pin,    lane        1.83
-or route from the pin and setup of the lane register
-lane share (25% of the period)                         lane        2.08
-top register clock-to-output or setup                  top         0.6
-skew between the lane's and the top's registers        top         0.7
-wire and repeaters in the top, up to 2.6 mm            top         4.95
-top share (75% of the period)                          top         6.25
-=====================================================  ==========  ===========
+===========================================  ==========  ==========
+Part of the path                             Into lane   Out of lane
+===========================================  ==========  ==========
+top register clock-to-output                 0.45
+about 1.5 mm of wire in five repeated        1.2         1.2
+segments
+top register setup                                       0.15
+skew between the lane's and the top's        0.7         0.7
+registers (the flat skew limit)
+top side in all                              2.35        2.05
+lane port buffer, wire and register setup    0.7 to 1.0
+lane register clock-to-output, buffer and                0.75
+wire to the pin
+setup uncertainty                            0.25        0.25
+total needed                                 3.3 to 3.6  3.05
+===========================================  ==========  ==========
 
-The lane is therefore constrained with an input delay of 6.25 ns on every input
-and an output delay of 6.25 ns on every output, and with a minimum of 0 ns in
-both directions. The top wire's share allows about 1.9 ns a millimetre with its
-repeaters. The split is a first estimate and is checked against the top's
-placed paths.
+About 3.4 ns of the 8.333 ns period is needed. The rest is shared about
+equally, which rounds to 60% of the period for the top and 40% for the lane.
+The lane is therefore constrained with an input delay and an output delay of
+0.60 T on every port (5.0 ns in the functional mode, 24 ns in scan shift),
+counted from the mean clock arrival at its registers, and with a minimum of
+0 ns. The reset input is the exception, since the lane synchronizes it again,
+and its path is bounded by one core period. The split is checked against the
+top's placed paths and flat timing.
 
 9 Clocks and resets
 ===================
@@ -574,15 +584,19 @@ rst_n       Every core register returns to its default, the lanes drop any
             and set counters return to 0, and a BIST run stops. The camera
             ports hold ``tready`` low and ``res_tvalid`` is low. An AHB access
             during the reset, or in flight when it starts, ends with ERROR. A
-            TAP BIST request is refused. The road-profile table keeps its
-            contents. After release each lane sweeps its banks (512 cycles)
-            before it accepts samples, and samples without ``tuser`` are then
-            discarded until a frame starts.
+            TAP BIST request is ignored and reads as refused in the TAP's MBIST
+            register. The road-profile table keeps its contents, except that a
+            reset during a BIST run leaves it partly overwritten while
+            PROFILE_OVERWRITTEN reads 0, so software must rewrite the table
+            after such a reset. After release each lane sweeps its banks (512
+            cycles) before it accepts samples, and samples without ``tuser``
+            are then discarded until a frame starts.
 hresetn     The AHB slave returns to its idle state with HREADYOUT high and
-            OKAY. A transfer in flight is abandoned, core registers keep their
-            values, and traffic on the camera and result streams continues. A
-            transfer in the first ``hclk`` cycle after release is served
-            normally.
+            OKAY. A transfer in flight is abandoned. A write that the core has
+            already taken is still carried out, and any other has no effect.
+            Core registers otherwise keep their values, and traffic on the
+            camera and result streams continues. A transfer in the first
+            ``hclk`` cycle after release is served normally.
 trst_n      The TAP enters Test-Logic-Reset with IDCODE selected. A BIST run
             already started continues, and a request that had not reached the
             core is dropped, never replayed later. IDCODE can be read straight
@@ -595,71 +609,104 @@ trst_n      The TAP enters Test-Logic-Reset with IDCODE selected. A BIST run
 10.1 Sizes
 ----------
 
-The outline below is the first estimate, made before synthesis from the cell
-estimates of the specification. It is redone from the first synthesis, and the
-outline is frozen with the RTL. Utilization counts standard cells and SRAMs over
-the placeable area, which is the lane's core less its hole, and the top's band.
-Channels and margins carry routing, repeaters and power straps.
+The outline was first estimated from the cell counts of the requirements. It
+was redone from the first lane synthesis (``STATE_UNITS`` = 4), and it is frozen
+with the RTL. Utilization counts standard cells and SRAMs over the placeable
+area, which is the lane's core less its hole, and the top's band. Channels and
+margins carry routing, repeaters, port registers and power. Both sets of
+figures are given below.
 
-=========================  ===================================================
-Item                       First estimate
-=========================  ===================================================
-lane SRAMs                 2 x 784.48 x 191.34 + 784.48 x 118.78
+=========================  ==========================  ==================================
+Item                       First estimate              First lane synthesis
+=========================  ==========================  ==================================
+lane cells                 about 16,000                17,635 without buffers, of which
+                                                       4,538 flip-flops
+lane cell area             4,000 x 63.5 + 12,000 x     356,983 + 4,538 x 14.5
+                           9.5 = 368,000 um2           = 422,800 um2, flip-flops counted
+                                                       at their scan version
+lane SRAMs                 2 x 784.48 x 191.34 +       393,385 um2
+                           784.48 x 118.78
                            = 393,385 um2
-lane flip-flops            path costs 960 (64 x 15), bin-to-row table 512,
-                           MINBIN 384, state-unit stages about 650, tables,
-                           ports and control about 1,300, about 3,800 in all,
-                           sized as 4,000
-lane cells                 about 16,000, 4,000 x 63.5 + 12,000 x 9.5
-                           = 368,000 um2
-lane placeable area        (393,385 + 368,000) / 0.52 = 1,464,200 um2
-lane outline               1,460 x 1,036 um (1.41:1), 1,512,560 um2, of which
-                           the 220 x 220 um hole takes 48,400 um2
-top SRAMs                  784.48 x 118.78 + 416.64 x 118.78 = 142,670 um2
-top cells                  about 12,000, about 150,000 um2
-top band                   (142,670 + 150,000) / 0.52 = 562,800 um2,
-                           190 x 2,970 um
-die width                  60 + 1,460 + 50 + 1,460 + 60 = 3,090 um
-die height                 60 + 190 + 40 + 1,036 + 50 + 1,036 + 60 = 2,472 um
-die                        3,090 x 2,472 um (1.25:1), 7.64 mm2
-=========================  ===================================================
+placeable area at 52%      1,464,200 um2               1,569,600 um2
+core with the hole         1,512,600 um2               1,618,000 um2
+lane outline               1,460 x 1,036 um (1.41:1)   1,505.28 x 1,092.42 um (1.38:1)
+top SRAMs                  784.48 x 118.78 + 416.64    142,670 um2
+                           x 118.78 = 142,670 um2
+top band                   190 um, 563,000 um2 at 52%  190 um
+die                        about 3,090 x 2,470 um      3,180.48 x 2,545.28 um (1.25:1),
+                                                       8.10 mm2
+=========================  ==========================  ==================================
 
-The 60 um margins carry the TopMetal1 power trunks under the supply taps and the
-pin escapes. The 50 um channels between lanes carry the north lanes' buses, the
-clock trunk and repeaters. The 40 um strip between the band and the south lanes
-takes the south lanes' pin escapes and the drops from the TopMetal1 wires over
-them, and it sets the die at exactly 1.25:1.
+The flip-flop count (4,538 against the 4,000 estimated) is the main reason for
+the larger lane. The die holds two lanes and a 50 um channel in each direction,
+the 190 um band and 60 um margins, so for a lane of W x H its width is
+2W + 170 um and its height 2H + 360 um, and the 1.25:1 outline needs
+W = 1.25 H + 140 um. The lane's core is its outline less ten sites (4.80 um) at
+each side and one row (3.78 um) at top and bottom. Solving
+(W - 9.60) (H - 7.56) = 1,618,000 um2 in whole sites and rows gives a core of
+3,116 sites by 287 rows (1,495.68 x 1,084.86 um) and the outline above, at 51.9%
+utilization. The first lane floorplan measured 48.0% before the scan swap, and
+the first lane placement about 53% after repair.
+
+The top snaps the vertical channel to the site grid (49.92 um) and the
+horizontal channel to 49.955 um, so that the north lanes sit exactly 13
+TopMetal2 pitches (87.875 um) above the south lanes and every lane copy has the
+same offset to the TopMetal2 straps. The core starts at (60.00, 60.48) um, and
+the lanes are placed as below, with their origins in die coordinates.
+
+==========  ===========  ===========  =====================
+Instance    Position     Orientation  Origin, um
+==========  ===========  ===========  =====================
+u_lane0     north-west   R0           (60.00, 1,392.855)
+u_lane1     north-east   MY           (1,615.20, 1,392.855)
+u_lane2     south-west   R0           (60.00, 250.48)
+u_lane3     south-east   MY           (1,615.20, 250.48)
+==========  ===========  ===========  =====================
+
+The top synthesis is not counted yet, so the band keeps its first estimate,
+(142,670 + about 150,000) / 0.52 = 563,000 um2 over a length of 2,970 um.
 
 10.2 Placement
 --------------
 
-The lanes form a 2 x 2 cluster with 50 um channels. The west lanes are placed R0
-and the east lanes MY. Every lane's signal pins and its clock pin sit on its
-south edge next to the vertical channel, ordered by interface, so the south
+The lanes form a 2 x 2 cluster with 50 um channels. Every lane's signal pins and
+its clock pin sit on its south edge next to the vertical channel, so the south
 lanes connect straight into the band and only the north lanes' signals come
-down. The top's cells and SRAMs lie in the band along the south edge, next to
-the AHB, TAP and test pins. The top's SRAMs sit at the band's south side,
-flipped so that their pins face north into the band's logic. The road-profile
-table is near the foot of the vertical channel and the result buffer at the
-band's east end next to the ``res_`` pins. Cameras 0 and 1 enter the west edge
-at the mouth of the horizontal channel, and their slices sit there. Cameras 2
-and 3 enter at the band.
+down. The 132 pins lie at a 1.92 um pitch, alternately on Metal2 and Metal4,
+from x = 1,486.08 um (the clock) westward to 1,167.36 um in lane coordinates,
+with a 9.6 um gap between interfaces. From the channel end they are ordered
+clock, reset, camera, profile, records, register bus with the status pins, BIST
+bus, then test and scan.
 
-Inside a lane the three SRAMs face their pins to the logic with about 40 um
-halos, and no SRAM's pin edge faces another SRAM. The state units lie between
-the cost banks and the traceback SRAM. No SRAM is rotated by 90 degrees.
+Inside a lane the three SRAMs stand in one column along the west edge, never
+rotated by 90 degrees. The traceback SRAM lies along the north edge with its
+pins facing south. Below it a 200 um band holds the state units, with 40 um
+halos. Cost bank 0 (MX) faces the state units, and cost bank 1 (R0) lies back
+to back with it, 40 um away, facing the port band of about 217 um along the
+south edge. No SRAM's pin edge faces another SRAM. A logic column of about
+666 um east of the SRAMs spans the full height and holds the hole.
 
-The chip's process and thermal monitor needs a 200 x 200 um keep-out centred 40%
-of the width from the west edge and a third of the height down from the north
-edge, at (1,236, 1,648) um from the die's south-west corner. No arrangement of
-four equal lanes with 50 um channels leaves top area there, since the point lies
-inside the north-west lane, and a spine of top area through it would cost about
-0.8 mm2. Every lane therefore carries a 200 x 200 um hole with a 10 um halo at
-the position that lands on the keep-out in ``u_lane0``. With ``u_lane0``'s origin
-at (60, 1,376) um, the keep-out spans x = 1,076 to 1,276 and y = 172 to 372 um
-in lane coordinates, and the hole with its halo spans x = 1,066 to 1,286 and
-y = 162 to 382 um. The hole holds no cells, SRAMs or straps below TopMetal2. In
-the other three lanes it is unused, about 145,000 um2 in total.
+The top's cells and SRAMs lie in the band along the south edge, next to the
+AHB, TAP and test pins. The top's SRAMs sit at the band's south side, flipped
+(MX) so that their pins face north into the band's logic. The road-profile table
+ends at the west edge of the vertical channel, and the result buffer sits at
+the band's east end below the ``res_`` pins. The channels take only port
+registers and repeaters (a partial placement blockage of 25%). Pin sides are
+given in the Integration Notes, section 3.
+
+The chip's process and thermal monitor needs a 200 x 200 um keep-out centred
+40% of the width from the west edge and a third of the height down from the
+north edge, at (1,272.19, 1,696.85) um. No arrangement of four equal lanes with
+50 um channels leaves top area there, since the point lies inside the
+north-west lane, and a spine of top area through it would have to be about
+0.2 W + 200 um wide, about 0.8 mm2 more than the top needs. Every lane
+therefore carries a 200 x 200 um hole with a 10 um halo at the position that
+lands on the keep-out in ``u_lane0``. The keep-out spans (1,112.19, 204.00) to
+(1,312.19, 404.00) um in ``u_lane0``'s frame, and the hole with its halo
+(1,102.22, 194.14) to (1,322.22, 414.14) um, which leaves about 9.9 um on every
+side. The hole holds no cells, SRAMs or straps below TopMetal2 and is a routing
+obstruction on every layer up to TopMetal1. In the other three lanes it is
+unused, about 145,000 um2 in total.
 
 10.3 Wire count at each cut
 ---------------------------
@@ -670,21 +717,27 @@ The usable tracks of each cut follow from the layer pitches of the technology
 LEF and the global-route adjustments of the router (0.65 on Metal2, 0.5 on
 Metal3 and 0.15 above), as below.
 
-======================  =============  ========  ======  ==========  ========
-Cut                     Layers         Width     Pitch   Tracks      Usable
-======================  =============  ========  ======  ==========  ========
-channel foot            Metal2         50 um     0.48    104         36
-channel foot            Metal4         50 um     0.48    104         88
-horizontal channel      Metal3         50 um     0.42    119         59
-horizontal channel      Metal5         50 um     0.42    119         101
-over a south lane       TopMetal1      1,460 um  3.28    445         see text
-======================  =============  ========  ======  ==========  ========
+======================  =============  =========  ======  ==========  ========
+Cut                     Layer          Width      Pitch   Tracks      Usable
+======================  =============  =========  ======  ==========  ========
+channel foot            Metal2         49.92 um   0.48    104         36
+channel foot            Metal4         49.92 um   0.48    104         88
+horizontal channel      Metal3         49.955 um  0.42    118         59
+horizontal channel      Metal5         49.955 um  0.42    118         100
+over a south lane       TopMetal1      1,505 um   3.28    see text    259
+======================  =============  =========  ======  ==========  ========
 
-The foot of the vertical channel thus has about 124 usable tracks and the
-horizontal channel about 160. From the lane ports of section 8.1, the wires that
-serve the north lanes are listed below. A shared signal crosses each cut once
-and branches where the two north lanes' pins face each other across the channel.
-The lane number is tied next to the pins and crosses no cut.
+Over a south lane TopMetal1 is shared with power. The lane's 29 straps of 5 um
+stand 50 um apart and leave gaps of 45 um, and the top puts one 6 um strap of
+its own in the middle of each gap, which leaves about ten signal tracks a gap,
+about 304 over the lane. The lane's hole is an obstruction on TopMetal1 in every
+copy and removes about 45 of them. Of the remaining 259, about 37 lie east of the
+hole next to the lane pins and the rest west of it.
+
+From the lane ports of section 8.1, the wires that serve the north lanes are
+listed below. A shared signal crosses each cut once and branches where the two
+north lanes' pins face each other across the channel. The lane number is tied
+next to the pins and crosses no cut.
 
 ==========================================  ======  ======================
 Group                                       Wires   Route
@@ -708,20 +761,20 @@ Cut                               Wires   Usable  Load   Wires counted
 ================================  ======  ======  =====  ==================================
 channel foot                      59      124     48%    shared buses, test controls,
                                                          reset, clock
-horizontal channel, centre        79      160     49%    shared buses and clock to
+horizontal channel, centre        79      159     50%    shared buses and clock to
                                                          ``u_lane0``, camera 1
-horizontal channel, west end      48      160     30%    cameras 0 and 1, their slices'
+horizontal channel, west end      48      159     30%    cameras 0 and 1, their slices'
                                                          clock, reset and scan
-TopMetal1 over a south lane       53      445     12%    per-lane signals of the north
-                                                         lane above
+TopMetal1 over a south lane       53      259     20%    per-lane signals of the north
+                                                         lane above, 37 east of the hole
+                                                         and 16 west of it
 ================================  ======  ======  =====  ==================================
 
 Sending every north-lane signal down the channel would need
-59 + 2 x 53 = 165 tracks against 124, which is why the per-lane signals take
-TopMetal1. Over each south lane they occupy a group of about 174 um next to the
-vertical channel, in the tracks that the lane leaves free between its own
-supply straps. The load of each cut is confirmed by the top's global-route
-congestion report before the pin order is frozen.
+59 + 2 x 53 = 165 tracks against 124, which is why the per-lane signals must
+take TopMetal1. The wires from pins above the hole's span jog along the
+horizontal channel to the nearest free TopMetal1 gap. The load of each cut is
+confirmed by the top's global-route report before the pin order is frozen.
 
 11 Power grid and IR drop
 =========================
@@ -735,24 +788,32 @@ TopMetal2 carries only power. The grid of each level is described below.
 ======  ========================================================================
 Level   Grid
 ======  ========================================================================
-lane    Metal1 rails, Metal5 straps over the SRAMs crossing their Metal4 supply
-        pins, TopMetal1 straps down to the rails, which are the lane's supply
-        pins
-top     TopMetal2 straps across the die, TopMetal1 straps over the whole die
-        (margins, channels, band, and over the lanes in the tracks they leave
-        free), TopVia2 down to each lane's TopMetal1 pins
+lane    Metal1 rails of 0.44 um. TopMetal1 straps of 5 um at a 50 um pitch,
+        alternately VDD and VSS, with VDD on the lane's vertical centre line,
+        over the whole height and cut at the hole. These straps are the lane's
+        supply pins. Via stacks from Metal1 to TopMetal1 at every crossing.
+        Metal5 straps of 4 um at a 24 um pitch over the SRAMs, crossing their
+        Metal4 supply pins and joined up to TopMetal1.
+top     A ring in the margins, 23.5 um a rail, on TopMetal1 at the west and
+        east and on TopMetal2 at the north and south. TopMetal2 strap pairs of
+        16 um across the die at a pitch of 87.875 um. One TopMetal1 strap of
+        6 um in every free gap between the lanes' straps, 12 um in the two gaps
+        beside the keep-out, and two 16 um TopMetal1 trunks in the vertical
+        channel. TopVia2 from the TopMetal2 straps down to the lanes' TopMetal1
+        pins. Metal5 straps over the top's SRAMs, joined up to TopMetal1.
 ======  ========================================================================
 
-The lane leaves TopMetal1 tracks free between its straps, placed symmetrically
-about its vertical centre line so that the MY copies match. The top runs its own
-TopMetal1 power straps and the north lanes' signals there. The top's TopMetal1
-straps stop at the keep-out, which cuts those feeding ``u_lane0``, and the
-straps beside it are widened, as are the lane's straps beside its hole. The
-lanes are placed at the same offset to the TopMetal2 pitch, so every copy is fed
-at the same points, and those points are the lane's own supply sources in
-sign-off. VDD and VSS each enter at six TopMetal2 taps, three on the north edge
-and three on the south edge, above the widest TopMetal1 straps, which run in the
-two margins and the vertical channel.
+The lane's straps are symmetric about its vertical centre line, so the MY copies
+match, and they leave 45 um gaps in which the top runs its own TopMetal1 straps
+and the north lanes' signals. The top's TopMetal1 straps stop at the keep-out,
+which cuts those feeding ``u_lane0``, so the straps beside it are widened. The
+lanes sit at the same offset to the TopMetal2 pitch, with the VDD straps at
+lane-local y = 21.97 + 87.875 k um and the VSS straps at 65.91 + 87.875 k um
+(k = 0 to 12), so every copy is fed at the same points, and those points are the
+lane's own supply sources in sign-off. VDD and VSS each enter at six TopMetal2
+taps on the ring, three on the north edge and three on the south edge, above
+the widest TopMetal1 straps in the two margins and the vertical channel. Their
+positions are listed in the Integration Notes, section 5.
 
 11.2 IR budget
 --------------
@@ -804,7 +865,8 @@ so ``scan_out`` is tied low in the RTL. A chain never ends on a synchronizer's
 first stage. In scan shift all three clocks run at 25 MHz (40 ns) and
 ``scan_en`` selects the shift path. Clock gates take ``scan_en`` on their test
 enable, and ``test_mode`` holds every internal reset inactive. A lane chain holds
-about 1,000 flip-flops, so one shift takes about 40 us at 25 MHz.
+about 1,135 flip-flops (4,538 in four chains, first lane synthesis), so loading
+one pattern takes about 45 us at 25 MHz.
 
 12.2 Memory BIST
 ----------------
