@@ -24,7 +24,10 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -late  -net_delay  1.05
 
 # -------------------------------------------------------------------- mode
+# In functional mode the resets work and no test bypass is active.
 set_case_analysis 0 [get_ports test_mode]
+
+# In functional mode the scan flip-flops take their data inputs.
 set_case_analysis 0 [get_ports scan_en]
 
 # -------------------------------------------------------------------- drive and load

@@ -20,7 +20,10 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -late  -net_delay  1.05
 
 # -------------------------------------------------------------------- mode
+# In shift mode test_mode holds every internal reset inactive.
 set_case_analysis 1 [get_ports test_mode]
+
+# In shift mode the scan flip-flops take their scan inputs and the clock gates stay open.
 set_case_analysis 1 [get_ports scan_en]
 
 # -------------------------------------------------------------------- drive and load
