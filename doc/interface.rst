@@ -124,7 +124,7 @@ other cycle:
 - while a ``tuser`` sample waits for the lane to finish the previous frame's
   forward pass and traceback, or for row 0's profile entry (about 8 cycles),
 - while the profile entry of the row that the next sample belongs to has not
-  arrived, which happens only for rows shorter than about 8 samples.
+  arrived, which can happen only after very short rows.
 
 4 Result stream
 ===============
@@ -141,13 +141,13 @@ Every frame that a camera completes gives one packet of 64 records, in column
 order 0 to 63, with ``res_tlast`` high on column 63 only. Packets are never
 interleaved. They are sent in the order in which their sets of 64 records are
 complete in the result buffer. The buffer takes one record a cycle, so no two
-sets complete in the same cycle. A frame that was cut short, dropped by disabling the
-camera, or lost to a core reset gives no records.
+sets complete in the same cycle. A frame that was cut short, dropped by
+disabling the camera, or lost to a core reset gives no records.
 
 The result buffer holds one set per camera. A lane's next set is not taken into
-the buffer until the camera's previous packet has been sent, so a stalled
-result stream stops each lane at the end of its traceback, and then the camera
-port, without losing records.
+the buffer until the camera's previous set has been read out toward the pins,
+so a stalled result stream holds each lane in its traceback, and then its
+camera port, and no record is lost.
 
 4.2 Record format
 -----------------
@@ -190,7 +190,7 @@ than count. The transfer then ends with ``ahb_hreadyout`` high and
 The following transfers get an ERROR response and have no effect:
 
 - a size other than word,
-- an address that section 5.2 does not map,
+- an address that is not word-aligned, or that section 5.2 does not map,
 - any transfer while the core domain is in reset, including one in flight when
   the core reset asserts,
 - a write to CTRL with a nonzero ENABLE while a BIST run is in progress,

@@ -727,7 +727,10 @@ horizontal channel      Metal5         49.955 um  0.42    118         100
 over a south lane       TopMetal1      1,505 um   3.28    see text    259
 ======================  =============  =========  ======  ==========  ========
 
-Over a south lane TopMetal1 is shared with power. The lane's 29 straps of 5 um
+The flow's copy of the technology LEF lists a TopMetal1 pitch of 2.28 um, but
+its width and spacing of 1.64 um each allow a wire only every 3.28 um, as the
+kit's technology LEF gives, and the count uses that. Over a south lane TopMetal1
+is shared with power. The lane's 29 straps of 5 um
 stand 50 um apart and leave gaps of 45 um, and the top puts one 6 um strap of
 its own in the middle of each gap, which leaves about ten signal tracks a gap,
 about 304 over the lane. The lane's hole is an obstruction on TopMetal1 in every
