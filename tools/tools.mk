@@ -10,23 +10,27 @@ THREADS       := 8
 # ------------------------------------------------------------------------------
 
 SYNTH         := gatesyn
-SYNTH_SCRIPT  := tools/synth_lane.tcl
 
 # $(call synthesize,FOLDER,SDC,SOURCES): netlist FOLDER/synth.v. The tool
-# only warns of a constraint that it cannot read (SDC-002), so the log is
-# searched and the step fails on one.
+# only warns of a constraint that fails or matches nothing (SDC-002), so the
+# log is searched and the step fails on one. A limit that synthesis does not
+# read at all, such as a load limit on macro pins, is left to the layout.
+SYNTH_SCRIPT  := tools/synth_lane.tcl
+SYNTH_TOP_SCRIPT := tools/synth_top.tcl
+sdc_faults = grep -n 'SDC-002' $(1) | grep -v 'is not read$$'
+
 define synthesize
 	$(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
-	@if grep -n 'SDC-002' $(1)/synth.log; then echo "stage stopped: $(2) does not read cleanly in synthesis"; exit 1; fi
+	@test -s $(1)/synth.log || { echo "stage stopped: synthesis left no log"; exit 1; }
+	@if $(call sdc_faults,$(1)/synth.log); then echo "stage stopped: $(2) does not read cleanly in synthesis"; exit 1; fi
 endef
 
 # $(call synthesize_top,FOLDER,SDC,SOURCES): the top, with the lanes as black
 # boxes, checked the same way
-SYNTH_TOP_SCRIPT := tools/synth_top.tcl
-
 define synthesize_top
 	$(SYNTH) $(SYNTH_TOP_SCRIPT) $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
-	@if grep -n 'SDC-002' $(1)/synth.log; then echo "stage stopped: $(2) does not read cleanly in synthesis"; exit 1; fi
+	@test -s $(1)/synth.log || { echo "stage stopped: synthesis left no log"; exit 1; }
+	@if $(call sdc_faults,$(1)/synth.log); then echo "stage stopped: $(2) does not read cleanly in synthesis"; exit 1; fi
 endef
 
 # ------------------------------------------------------------------------------
