@@ -30,6 +30,19 @@ LANE_FLOW     := flow/lane
 LANE_COMMON   := $(LANE_FLOW)/common.tcl
 LANE_SETTINGS := $(LANE_FLOW)/settings.tcl
 
+# The SRAMs' Liberty gives the read data's load limit in farads (6.4e-14)
+# where the library's unit is the picofarad, so every read data pin reads a
+# limit of zero. The flow reads run-time copies with 64 fF, the top of the
+# tables, and the constraints hold the pins to it.
+PLATFORM      := $(FLOW_HOME)/platforms/ihp-sg13g2
+LANE_SRAMS    := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+LANE_SRAM_LIBS := $(foreach master,$(LANE_SRAMS),$(LANE_BUILD)/kit/lib/$(master)_slow_1p08V_125C.lib)
+
+$(LANE_BUILD)/kit/lib/%.lib: $(PLATFORM)/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+	@grep -q 'max_capacitance : 0.064' $@ || { echo "$@: no read data limit to mend"; rm $@; exit 1; }
+
 # ------------------------------------------------------------------------------
 # Content stamps
 # ------------------------------------------------------------------------------
@@ -73,7 +86,7 @@ $(LANE_BUILD)/synth.v: $(LANE_BUILD)/stamps/synth
 	@if cmp -s $(LANE_BUILD)/synth_new/synth.v $@; then touch $@; else cp $(LANE_BUILD)/synth_new/synth.v $@; fi
 	@cp $(LANE_BUILD)/synth_new/synth_*.rpt $(LANE_BUILD)/synth_new/synth.log $(LANE_BUILD)/logs/
 
-$(LANE_BUILD)/1_floorplan.odb: $(LANE_BUILD)/synth.v $(LANE_BUILD)/stamps/floorplan
+$(LANE_BUILD)/1_floorplan.odb: $(LANE_BUILD)/synth.v $(LANE_BUILD)/stamps/floorplan $(LANE_SRAM_LIBS)
 	$(call layout,$(LANE_BUILD)/logs/1_floorplan.log,$(LANE_FLOW)/1_floorplan.tcl)
 
 $(LANE_BUILD)/2_scan_swap.odb: $(LANE_BUILD)/1_floorplan.odb $(LANE_BUILD)/stamps/scan

@@ -34,6 +34,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# The SRAMs' Liberty states the read data's load limit in farads, so it reads
+# as zero. The pins are held to 64 fF instead, where their tables end.
+set_max_capacitance 0.064 [get_pins -hierarchical -filter "direction == output" */A_DOUT*]
+
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------

@@ -10,12 +10,13 @@ if {[info exists ::env(LANE_BUILD)]} {
     set build_dir $::env(LANE_BUILD)
 }
 # The views are those that sign-off reads: the flow platform's technology,
-# cells and SRAMs, then the kit's own SRAMs.
+# cells and SRAMs, then the kit's own SRAMs. The build's copies of SRAM
+# Liberty files with a mended load limit come first.
 set platform /opt/orfs/flow/platforms/ihp-sg13g2
 if {[info exists ::env(FLOW_HOME)]} {
     set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 }
-set sram_folders [list $platform $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
+set sram_folders [list $build_dir/kit $platform $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
 
 # ------------------------------------------------------------------------------
 # Floorplan
