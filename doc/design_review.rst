@@ -76,10 +76,10 @@ DR-8     Row 0's entry of the next frame was fetched     minor     Row 0's entry
          scored row 0 with the old entry, and after
          reset row 0 could read an unloaded table.
 
-DR-9     Above four state units a column needs more      minor     Above four units the pass reads both banks  forward-pass unit bench at
-         than one read and one clear a cycle from two              every cycle, and the clear becomes a        STATE_UNITS 2, 3, 4, 5 and 8; 6 and
-         single-port banks, so clears are dropped or               512-cycle sweep after the last column,      7 are not run
-         the extra units gain no speed.                            overlapping the traceback. The
+DR-9     Above four state units a column needs more      minor     Above four units the pass reads both banks  forward-pass unit bench at every
+         than one read and one clear a cycle from two              every cycle, and the clear becomes a        STATE_UNITS from 2 to 8 (13 cases
+         single-port banks, so clears are dropped or               512-cycle sweep after the last column,      each, all passing); the lane's sweep
+         the extra units gain no speed.                            overlapping the traceback. The              above four units is not run
                                                                    Specification gives each setting's column
                                                                    period.
 

@@ -368,43 +368,46 @@ read them as predecessors.
 The column loop closes at the jump compare, which is a group's fourth stage. The
 column minimum is registered at the end of the sixth stage of the column's last
 group (the group minimum with the path-cost write in the fifth, the merge into
-the running minimum in the sixth), and up to two more register stages may carry
-it to every unit's compare. The first group of the next column can therefore
-issue three to five cycles after the last group of the previous one, before
-m[c-1] is known, and the column period is
+the running minimum in the sixth). The first group of the next column can
+therefore issue three cycles after the last group of the previous one, before
+m[c-1] is known, and its compare still finds m[c-1] ready. The column period is
 
 ::
 
-    period = ceil(64 / U) + L
-    L = 2 .. 4 for U <= 4     (a group minimum of up to four values, two compare levels)
-    L = 3 .. 5 for U > 4      (one more compare level in the group minimum)
+    period = ceil(64 / U) + 2
 
-From 5 units the pass needs more than one cost word a cycle, so it reads both
-banks in every cycle and leaves the clear to a 512-cycle sweep after the last
-column. The table below gives each setting with the upper value of L. Drain is
-counted from the frame's last sample with all four cameras synchronized, as in
-section 13.2. All figures are estimates until the forward-pass unit bench and
-the top-level bench measure them.
+with one more cycle for each register stage that a deeper minimum tree or the
+fan-out of m[c-1] to the units would add. From 5 units the pass needs more than
+one cost word a cycle, so it reads both banks in every cycle and leaves the
+clear to a 512-cycle sweep after the last column.
 
-====  ======  ============  ===========  ==========  ==============  ================
-U     Groups  Column        Forward      Clear       Last record     First record
-              period        pass                     written         sent (bench)
-====  ======  ============  ===========  ==========  ==============  ================
-2     32      34 to 36      2,304        in pass     2,574           2,769
-3     22      24 to 26      1,664        in pass     1,934           2,129
-4     16      18 to 20      1,280        in pass     1,550           1,745
-5     13      16 to 18      1,152        sweep       1,422           1,617
-6     11      14 to 16      1,024        sweep       1,294           1,489
-7     10      13 to 15      960          sweep       1,230           1,425
-8     8       11 to 13      832          sweep       1,102           1,297
-====  ======  ============  ===========  ==========  ==============  ================
+The forward-pass unit bench (13 random cost images and transition tables at each
+setting, all matching the reference model) measured the periods and spans
+below, with the forward pass counted from its start to its last backpointer
+word. The drain columns add the estimates of section 13.2 to the measured
+forward pass, for four synchronized cameras, and are estimates until the
+top-level bench measures them.
 
-The span from a column's first predecessor read to its registered minimum is
-``ceil(64 / U) + 5`` cycles at U <= 4, which is 21 cycles at four units against
-the 22 that the specification allows. Values of 2 and 3 miss the 1,700-cycle
-drain limit and are accepted only as sizes. Above 4 the lane becomes idle 512
-cycles after the last column instead of after the traceback, which lengthens the
-least gap between frames but not the drain.
+====  ======  ========  ======  ========  =======  ==============  ================
+U     Groups  Column    Span    Forward   Clear    Last record     First record
+              period                               written         sent (bench)
+====  ======  ========  ======  ========  =======  ==============  ================
+2     32      34        37      2,184     in pass  2,454           2,649
+3     22      24        27      1,544     in pass  1,814           2,009
+4     16      18        21      1,160     in pass  1,430           1,625
+5     13      15        18      968       sweep    1,238           1,433
+6     11      13        16      840       sweep    1,110           1,305
+7     10      12        15      776       sweep    1,046           1,241
+8     8       10        13      648       sweep    918             1,113
+====  ======  ========  ======  ========  =======  ==============  ================
+
+The span runs from a column's first predecessor read to its registered minimum,
+``ceil(64 / U) + 5`` cycles, which is 21 at four units against the 22 that the
+specification allows. Values of 2 and 3 miss the 1,700-cycle drain limit and
+are accepted only as sizes. Above 4 the lane becomes idle 512 cycles after the
+last column instead of after the traceback, which lengthens the least gap
+between frames but not the drain. The unit bench drives the forward pass alone,
+so the sweep above four units is not covered by it.
 
 8 Lane ports
 ============
@@ -927,23 +930,24 @@ records take at least 256 cycles, and writes go ahead of reads.
 Step                                                        Cycles
 ==========================================================  ==============
 last sample to forward start                                about 10
-forward pass, 64 columns at 18 to 20 cycles                 1,152 to 1,280
+forward pass, 64 columns at 18 cycles (measured)            1,160
 traceback and 256 record writes                             about 260
-last camera's 64th record written                           1,422 to 1,550
+last camera's 64th record written                           about 1,430
 wait behind three earlier packets of 64 records             192
 output register to ``res_tdata``                            about 3
-last camera's first record sent                             1,617 to 1,745
+last camera's first record sent                             about 1,625
 ==========================================================  ==============
 
-The specification's limit is 1,700 cycles from a frame's last sample to its
-64th record in the result buffer, which holds at every column period from 18 to
-20. The bench prints ``FIGURE drain_cycles N`` for the worst camera, from its
+The traceback takes 192 cycles for one lane (three a column, measured in the
+unit bench), and the four lanes' records are written in about 256 cycles, since
+the buffer takes one a cycle. The specification's limit is 1,700 cycles from a
+frame's last sample to its 64th record in the result buffer. The bench prints ``FIGURE drain_cycles N`` for the worst camera, from its
 frame's last accepted sample to the first record of its packet on ``res_`` with
 ``res_tready`` held high. This includes the wait behind other cameras' packets,
 so it bounds the specification's figure from above. The goal of at most 1,700
 on the bench figure holds for a column period of at most 19 cycles at four
-units. A design that waits for each minimum before starting the next column
-misses both.
+units, and the measured period is 18. A design that waits for each minimum
+before starting the next column misses both.
 
 13.3 Workloads
 --------------
