@@ -52,10 +52,10 @@ DR-4     A reset synchronizer on hresetn released the    serious   hresetn reach
          TMS on the first two edges.
 
 DR-5     With every lane signal leaving toward the       serious   Lane pins sit on the south edge next to     wire count in the Specification,
-         vertical channel, its foot carried about 218              the channel, the profile reply, register    section 10.3; top global-route
-         wires at the narrowest port widths against                and BIST buses are shared, and the north    overflow at each cut, first top
-         about 124 usable Metal2 and Metal4 tracks.                lanes' per-lane signals run on TopMetal1    placement run (to be recorded in
-                                                                   over the south lanes. The wires of each     runs/)
+         vertical channel, its foot carried about 218              the channel, the profile reply, register    section 10.3, and the top's
+         wires at the narrowest port widths against                and BIST buses are shared, and the north    global-route overflow at each cut,
+         about 124 usable Metal2 and Metal4 tracks.                lanes' per-lane signals run on TopMetal1    first top placement run (to be
+                                                                   over the south lanes. The wires of each     recorded in runs/)
                                                                    cut are counted before the pin order is
                                                                    frozen.
 
@@ -78,7 +78,7 @@ DR-8     Row 0's entry of the next frame was fetched     minor     Row 0's entry
 
 DR-9     Above four state units a column needs more      minor     Above four units the pass reads both banks  forward-pass unit bench at every
          than one read and one clear a cycle from two              every cycle, and the clear becomes a        STATE_UNITS from 2 to 8 (13 cases
-         single-port banks, so clears are dropped or               512-cycle sweep after the last column,      each, all passing); the lane's sweep
+         single-port banks, so clears are dropped or               512-cycle sweep after the last column,      each, all passing). The lane's sweep
          the extra units gain no speed.                            overlapping the traceback. The              above four units is not run
                                                                    Specification gives each setting's column
                                                                    period.

@@ -966,6 +966,9 @@ Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV and a setup
 uncertainty of 3% of each period, and hold also at the fast corner with 50 ps of
 uncertainty. The pin budgets are given in the Interface Specification, section
 2.2, and the lane port budgets in section 8.2. Logic between registers is kept
-to about 6.5 ns at the slow corner, about a 16-bit add and a compare, and the
-512x64 read path has about 1 ns of slack with its capture register at the
-macro's pins.
+to about 6.5 ns at the slow corner, about a 16-bit add and a compare. The
+first lane placement (ideal clocks, placement parasitics) closed with +0.89 ns
+of setup slack, bound by the 512x64 read path (6.76 ns clock-to-output at the
+pin register). The macro's clock must therefore not arrive later than its
+capture registers' clock, since a late macro clock costs that slack one for
+one.
