@@ -39,9 +39,9 @@ lassign $columns west_left west_right east_left east_right
 # -------------------------------------------------------------------- TopMetal1 straps
 # The lanes' own TopMetal1 straps are their supply pins. Over each column of
 # lanes the top runs one strap of its own in every free gap between them,
-# alternating VDD and VSS, and leaves the rest of the gap to signals. The two
-# gaps that flank the keep-out get wider straps, since the keep-out cuts the
-# straps that would cross it.
+# alternating VDD and VSS, and leaves the rest of the gap to signals. The
+# straps beside the keep-out are wider, since the keep-out cuts those that
+# would cross it.
 proc free_gaps {left right spans spacing} {
     set gaps {}
     set edge [expr {$left + $spacing}]
@@ -62,15 +62,38 @@ foreach {left right} $columns {
         if {abs([microns [[$lane getBBox] xMin]] - $left) < 0.001} { lappend spans {*}[lane_strap_spans $lane] }
     }
     set gaps [free_gaps $left $right [lsort -real -index 0 [lsort -unique $spans]] $strap1_space_min]
+    # The two straps on each side of the keep-out, one of each supply, are
+    # widened. They stay clear of the keep-out and of the lane's hole round
+    # it by the strap spacing.
     set beside_keepout {}
-    foreach side {west east} {
-        set best ""
+    if {$keepout_left >= $left && $keepout_right <= $right} {
+        set cut_left  $keepout_left
+        set cut_right $keepout_right
+        foreach lane $lanes {
+            if {abs([microns [[$lane getBBox] xMin]] - $left) > 0.001} continue
+            foreach box [[$lane getMaster] getObstructions] {
+                if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+                lassign [lane_span $lane [$box xMin] [$box xMax]] x1 x2
+                if {$x2 > $keepout_left && $x1 < $keepout_right} {
+                    set cut_left  [expr {min($cut_left, $x1)}]
+                    set cut_right [expr {max($cut_right, $x2)}]
+                }
+            }
+        }
+        set cut_left  [expr {$cut_left - $strap1_space_min}]
+        set cut_right [expr {$cut_right + $strap1_space_min}]
+        set west {}
+        set east {}
         foreach gap $gaps {
             lassign $gap x1 x2
-            if {$side eq "west" && $x2 <= $keepout_left  && ($best eq "" || $x2 > [lindex $best 1])} { set best $gap }
-            if {$side eq "east" && $x1 >= $keepout_right && ($best eq "" || $x1 < [lindex $best 0])} { set best $gap }
+            set half [expr {min($keepout_strap_width, $x2 - $x1) / 2}]
+            set center [expr {($x1 + $x2) / 2}]
+            if {$center + $half <= $cut_left}  { lappend west [list [expr {$cut_left - $center}] $gap] }
+            if {$center - $half >= $cut_right} { lappend east [list [expr {$center - $cut_right}] $gap] }
         }
-        if {$best ne "" && $keepout_left >= $left && $keepout_right <= $right} { lappend beside_keepout $best }
+        foreach side [list $west $east] {
+            foreach nearest [lrange [lsort -real -index 0 $side] 0 1] { lappend beside_keepout [lindex $nearest 1] }
+        }
     }
     foreach gap $gaps {
         lassign $gap x1 x2
@@ -94,7 +117,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 
 # The ring fills the margins: TopMetal1 trunks west and east, TopMetal2
-# north and south, each VDD inside VSS.
+# north and south, VDD outside VSS.
 set ring_offset 4.0
 set ring_width  [on_grid [expr {($margin - 2 * $ring_offset - 5.0) / 2}]]
 add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths [list $ring_width $ring_width] \
@@ -111,16 +134,17 @@ foreach strap $straps {
         -offset [on_grid [expr {$center - $core_left}]] -extend_to_core_ring
 }
 
-# TopMetal2 pairs across the die at the same offset to every lane. The
-# floorplan set the lanes' rows a whole number of pitches apart.
+# TopMetal2 pairs across the die at the same offset to every lane, VDD centred
+# a quarter pitch above each lane's south edge and VSS near three quarters.
+# The floorplan set the lanes' rows a whole number of pitches apart.
 set lane_rows [lsort -real -unique [lmap lane $lanes { microns [[$lane getBBox] yMin] }]]
 lassign $lane_rows south_lane_bottom north_lane_bottom
 set lane_step [expr {$north_lane_bottom - $south_lane_bottom}]
 set strap2_pitch [expr {$lane_step / round($lane_step / $strap2_pitch_target)}]
 set pair_spacing [expr {floor(($strap2_pitch / 2 - $strap2_width) / 0.005) * 0.005}]
-set strap2_first [on_grid [expr {fmod($south_lane_bottom + $strap2_pitch / 4 - $strap2_width / 2 - $core_bottom, $strap2_pitch)}]]
+set strap2_first [on_grid [expr {fmod($south_lane_bottom + $strap2_pitch / 4 - $core_bottom, $strap2_pitch)}]]
 add_pdn_stripe -grid top -layer TopMetal2 -width $strap2_width -spacing $pair_spacing \
-    -pitch $strap2_pitch -offset $strap2_first -extend_to_core_ring
+    -pitch $strap2_pitch -offset $strap2_first -starts_with POWER -extend_to_core_ring
 
 # Metal1 rails reach TopMetal1 through stacks two cuts wide, which leave
 # the channels' Metal2 to Metal5 tracks mostly free.
