@@ -77,7 +77,7 @@ set_output_delay {*}$tap -min 0.0         [get_ports tdo]
 
 # scan chains
 # Scan ports carry no data while scan_en is low. A nominal 10% of their chain
-# clock's period keeps the chain ends timed here; shift mode sets their real
+# clock's period keeps the chain ends timed here. Shift mode sets their real
 # budget.
 for {set bit 0} {$bit <= 16} {incr bit} {
     lappend core_chain_inputs  scan_in\[$bit\]

@@ -40,7 +40,7 @@ report_tns
 report_wns
 
 # Utilization counts standard cells and SRAMs over the band, the top's
-# placeable area; cells in the channels are counted apart.
+# placeable area. Cells in the channels are counted apart.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set band_top [tcl::mathfunc::min {*}[lmap name $lane_names { [[$block findInst $name] getBBox] yMin }]]

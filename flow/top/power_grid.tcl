@@ -105,7 +105,7 @@ foreach {left right} $columns {
     }
 }
 
-# trunks in the vertical channel; the margins' trunks are the core ring
+# vertical channel trunks
 set channel_center [expr {($west_right + $east_left) / 2}]
 set trunk_offset [expr {($channel_strap_width + $trunk_gap) / 2}]
 lappend straps [list VDD [expr {$channel_center - $trunk_offset}] $channel_strap_width]
@@ -151,11 +151,11 @@ add_pdn_stripe -grid top -layer TopMetal2 -width $strap2_width -spacing $pair_sp
 add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
-# lanes: their TopMetal1 pins under the TopMetal2 straps
+# lane pins under the TopMetal2 straps
 define_pdn_grid -name lanes -macro -cells $lane_master -grid_over_pg_pins
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
-# SRAMs: Metal5 straps across their Metal4 supply pins, up to TopMetal1
+# SRAM straps on Metal5 across their Metal4 supply pins
 define_pdn_grid -name srams -macro -cells $sram_names -grid_over_boundary -halo 2
 add_pdn_stripe -grid srams -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0 -spacing 4.0
 add_pdn_connect -grid srams -layers {Metal4 Metal5}

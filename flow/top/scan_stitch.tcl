@@ -9,7 +9,7 @@ load_stage $build_dir/4_global_place.odb
 set block [ord::get_db_block]
 
 # -------------------------------------------------------------------- chains
-# One chain per clock, never mixed: scan_in[16] and scan_out[16] on clk,
+# One chain per clock, scan_in[16] and scan_out[16] on clk,
 # [17] on hclk and [18] on tck.
 set chain_clocks {16 clk 17 hclk 18 tck}
 
@@ -58,7 +58,7 @@ proc order_by_location {flops start} {
     return $order
 }
 
-# A chain may not end on a synchronizer's first stage: a flip-flop whose D
+# A chain may not end on a synchronizer's first stage, a flip-flop whose D
 # comes straight from a port, a tie cell or a register of another clock.
 proc first_stage {flop domain} {
     set net [[$flop findITerm D] getNet]

@@ -19,8 +19,8 @@ set func_sdc     [setting_from_env TOP_FUNC_SDC    constraints/fse_top.func.sdc]
 set thread_count [setting_from_env TOP_THREADS     8]
 
 # -------------------------------------------------------------------- kit
-# Cells and technology come from the flow platform, as sign-off reads them;
-# SRAM views from the platform where it has them, else from the kit.
+# Cells and technology come from the flow platform, as sign-off reads them.
+# SRAM views come from the platform where it has them, else from the kit.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef     $platform_dir/lef/sg13g2_tech.lef
@@ -32,8 +32,8 @@ set site_name    CoreSite
 set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # -------------------------------------------------------------------- floorplan
-# Die: margins, the 2 x 2 lane cluster with its channels, and the top's band
-# along the south edge. Every length is in microns.
+# The die holds the margins, the 2 x 2 lane cluster with its channels, and
+# the top's band along the south edge. Every length is in microns.
 set margin              60.0
 set channel_max         50.0
 set band_height         190.0
@@ -54,9 +54,9 @@ set lane_corner(u_lane3) {east south MY}
 set channel_density     0.25
 
 # -------------------------------------------------------------------- routing
-set signal_layers       Metal2-TopMetal1
-set layer_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-set pin_layer_vertical  Metal4
+set signal_layers        Metal2-TopMetal1
+set layer_adjustments    {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set pin_layer_vertical   Metal4
 set pin_layer_horizontal Metal3
 
 # -------------------------------------------------------------------- grid
@@ -201,7 +201,7 @@ proc load_stage {checkpoint} {
 
 proc to_microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 
-# x span of a master shape once its lane is placed; only x matters here
+# x span of a master shape once its lane is placed
 proc lane_span {lane x1 x2} {
     set origin [[$lane getBBox] xMin]
     set width  [[$lane getMaster] getWidth]

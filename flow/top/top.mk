@@ -62,7 +62,7 @@ $(TOP_BUILD)/stamps/image: FORCE
 # Stages
 # ------------------------------------------------------------------------------
 
-# The lanes stay black boxes here; the lane flow builds their netlist.
+# The lanes stay black boxes here. The lane flow builds their netlist.
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth
 	@mkdir -p $(TOP_BUILD)/synth_new $(TOP_BUILD)/logs
 	$(call synthesize_top,$(TOP_BUILD)/synth_new,constraints/fse_top.func.sdc,$(TOP_RTL))
