@@ -9,6 +9,67 @@ load_stage $build_dir/3_power_grid.odb
 # -------------------------------------------------------------------- routing
 apply_routing_settings
 
+# -------------------------------------------------------------------- port registers
+# The camera and result port registers sit at their pins, each interface in
+# a region that reaches port_depth into the core from its pin group. The
+# placer would otherwise pull them hundreds of microns towards the lanes.
+set block [ord::get_db_block]
+
+proc port_registers {port} {
+    set input [expr {[$port getIoType] eq "INPUT"}]
+    set found {}
+    set nets [list [$port getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_sdf} $master] && (($input && $pin eq "D") || (!$input && $pin eq "Q"))} {
+                lappend found $inst
+            } elseif {[regexp {^sg13g2_buf} $master] && $input && $pin eq "A"} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[regexp {^sg13g2_buf} $master] && !$input && $pin eq "X"} {
+                lappend nets [[$inst findITerm A] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+set depth [expr {round($port_depth * [$block getDbUnitsPerMicron])}]
+foreach {name patterns} $port_regions {
+    set ports {}
+    foreach pattern $patterns {
+        foreach port [$block getBTerms] { if {[string match $pattern [$port getName]]} { lappend ports $port } }
+    }
+    set registers {}
+    set pins {}
+    foreach port $ports {
+        lappend registers {*}[port_registers $port]
+        lappend pins {*}[box_of [lindex [$port getBPins] 0]]
+    }
+    if {![llength $registers]} { error "no port register for $name" }
+    set xs [lmap {x y} $pins { set x }]
+    set ys [lmap {x y} $pins { set y }]
+    set low  [tcl::mathfunc::min {*}$ys]
+    set high [tcl::mathfunc::max {*}$ys]
+    if {[tcl::mathfunc::min {*}$xs] <= [$die xMin]} {
+        set box [list [$core xMin] $low [expr {[$core xMin] + $depth}] $high]
+    } elseif {[tcl::mathfunc::max {*}$xs] >= [$die xMax]} {
+        set box [list [expr {[$core xMax] - $depth}] $low [$core xMax] $high]
+    } else {
+        error "$name pins are on neither the west nor the east edge"
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    foreach register [lsort -unique $registers] { $region addInst $register }
+    puts "$name: [llength [lsort -unique $registers]] port registers in [lmap value $box { expr {$value / double([$block getDbUnitsPerMicron])} }]"
+}
+
 # -------------------------------------------------------------------- placement
 global_placement -density $place_density -routability_driven -timing_driven
 

@@ -71,6 +71,12 @@ set keepout_strap_width 12.0
 
 # -------------------------------------------------------------------- placement
 set place_density       0.60
+set port_depth          120.0
+set port_regions {
+    north_cameras {cam0_* cam1_*}
+    south_cameras {cam2_* cam3_*}
+    result        {res_*}
+}
 set setup_margin        0.0
 
 # -------------------------------------------------------------------- procedures
