@@ -56,6 +56,10 @@ set channel_density     0.25
 # -------------------------------------------------------------------- routing
 set signal_layers        Metal2-TopMetal1
 set layer_adjustments    {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The vertical channel keeps a tenth more of its Metal2 and Metal4 tracks
+# for the clock trunk and the repeaters' pins, which sends more of the north
+# lanes' wires to TopMetal1 over the south lanes.
+set channel_adjustments  {Metal2 0.75 Metal4 0.25}
 set pin_layer_vertical   Metal4
 set pin_layer_horizontal Metal3
 
@@ -235,6 +239,16 @@ proc apply_routing_settings {} {
     set_routing_layers -signal $::signal_layers -clock $::signal_layers
     foreach {layer adjustment} $::layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set block [ord::get_db_block]
+    set boxes [lmap name $::lane_names { box_of [$block findInst $name] }]
+    set west_right [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 2 }]]
+    set east_left  [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 0 }]]
+    set bottom     [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+    set top        [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+    set channel [lmap value [list $west_right $bottom $east_left $top] { to_microns $value }]
+    foreach {layer adjustment} $::channel_adjustments {
+        set_global_routing_region_adjustment $channel -layer $layer -adjustment $adjustment
     }
 }
 
