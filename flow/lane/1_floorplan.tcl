@@ -54,18 +54,18 @@ if {[llength $banks] != 2 || [llength $trace] != 1} {
 set bank_height [master_height $cost_bank_master]
 set trace_height [master_height $trace_master]
 
-# traceback along the north edge, pins facing south
-set trace_y [row_below [expr {$core_y1 - $trace_height}]]
+# cost banks facing each other across the cost band, bank 0 on the north edge
+set bank0_y [row_below [expr {$core_y1 - $bank_height}]]
+set bank1_y [row_below [expr {$bank0_y - 2 * $sram_halo - $cost_band - $bank_height}]]
+place_macro -macro_name [lindex $banks 0] -location [list $core_x0 $bank0_y] -orientation R0 -exact
+place_macro -macro_name [lindex $banks 1] -location [list $core_x0 $bank1_y] -orientation MX -exact
+
+# traceback back to back with bank 1, pins facing the port band
+set trace_y [row_below [expr {$bank1_y - $sram_halo - $trace_height}]]
 place_macro -macro_name $trace -location [list $core_x0 $trace_y] -orientation R0 -exact
 
-# cost banks back to back below the state units
-set bank0_y [row_below [expr {$trace_y - 2 * $sram_halo - $state_unit_band - $bank_height}]]
-set bank1_y [row_below [expr {$bank0_y - $sram_halo - $bank_height}]]
-place_macro -macro_name [lindex $banks 0] -location [list $core_x0 $bank0_y] -orientation MX -exact
-place_macro -macro_name [lindex $banks 1] -location [list $core_x0 $bank1_y] -orientation R0 -exact
-
-set port_band [expr {$bank1_y - $sram_halo - $core_y0}]
-puts [format "SRAMs: traceback at y = %.2f, bank 0 at %.2f, bank 1 at %.2f, port band %.2f um" $trace_y $bank0_y $bank1_y $port_band]
+set port_band [expr {$trace_y - $sram_halo - $core_y0}]
+puts [format "SRAMs: bank 0 at y = %.2f, bank 1 at %.2f, traceback at %.2f, port band %.2f um" $bank0_y $bank1_y $trace_y $port_band]
 
 # halos keep cells and rows clear of the macro edges
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo

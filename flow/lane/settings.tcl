@@ -53,13 +53,14 @@ set hole_centre_y    [expr {2.0 / 3.0 * $die_height - (60 + 190 + $lane_height +
 set hole_top_layer   TopMetal1
 
 # SRAMs
-# The traceback SRAM lies along the north edge facing south, the state units
-# below it, then the two cost banks back to back, bank 0 facing north and
-# bank 1 facing south into the band of evaluator and port logic.
+# The two cost banks face each other across the cost band, which holds the
+# evaluator's read-modify-write, the forward pass's prefetch and, with the
+# logic column east of the SRAMs, the state units. The traceback SRAM lies
+# back to back with bank 1 and faces the port band along the south edge.
 set cost_bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set trace_master     RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_halo        40.0
-set state_unit_band  200.0
+set cost_band        200.0
 
 # pins
 # South edge, east end, next to the vertical channel. Interfaces run west
