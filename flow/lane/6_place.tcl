@@ -49,6 +49,7 @@ tee -file $timing_report {report_worst_slack -max}
 tee -append -file $timing_report {report_tns}
 tee -append -file $timing_report {report_checks -path_delay max -group_path_count 20 -format end}
 tee -append -file $timing_report {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}}
+tee -append -file $timing_report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 report_design_area
 
 save_stage 6_place
