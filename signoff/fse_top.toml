@@ -53,3 +53,66 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "core reset, released through a reset synchronizer on clk"
+
+# ---------------------------------------------------------------- port budgets of ports the limits leave open
+# hresetn is released on an hclk edge and reaches the AHB flip-flops directly, so it keeps the AHB budget
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func", "shift"]
+input_ns = [0.0, 5.6]
+
+# TAP pins: the test access port drives them from its own TCK edges, 40% of the period each way
+[[timing.port]]
+name      = "tms"
+modes     = ["func", "shift"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name      = "tdi"
+modes     = ["func", "shift"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name       = "tdo"
+modes      = ["func", "shift"]
+output_pct = [0, 40]
+
+# scan pins: 10% of the chain clock in the functional mode, 40% in shift
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_pct = [0, 10]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func"]
+output_pct = [0, 10]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["shift"]
+output_pct = [0, 40]
+
+# shift mode keeps the functional budgets on the data interfaces
+[[timing.port]]
+name      = "cam*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.6]
+output_ns = [0.0, 5.6]
