@@ -38,3 +38,8 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "core reset, released through the lane's own reset synchronizer"
+
+# ---------------------------------------------------------------- macro pins
+[[timing.macro_pin]]
+name   = ["*u_macro/A_DOUT*"]
+reason = "the kit's SRAM Liberty states the read data load limit as 6.4e-14 in a library whose unit is the picofarad, so the pins read a limit of zero; they are held to the constraints' 64 fF, where the delay tables end"

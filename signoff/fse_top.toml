@@ -116,3 +116,8 @@ name      = "ahb_*"
 modes     = ["shift"]
 input_ns  = [0.0, 5.6]
 output_ns = [0.0, 5.6]
+
+# ---------------------------------------------------------------- macro pins
+[[timing.macro_pin]]
+name   = ["*u_macro/A_DOUT*"]
+reason = "the kit's SRAM Liberty states the read data load limit as 6.4e-14 in a library whose unit is the picofarad, so the pins read a limit of zero; they are held to the constraints' 64 fF, where the delay tables end"
