@@ -147,8 +147,10 @@ module fse_jtag_tap (
       tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
       tdo <= ir_shift[0];
-    end else begin
+    end else if (state == SHIFT_DR) begin
       tdo <= dr_shift[0];
+    end else begin
+      tdo <= 1'b0;
     end
   end
 

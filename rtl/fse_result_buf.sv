@@ -324,15 +324,16 @@ module fse_result_buf (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_tvalid <= 1'b0;
+      res_tlast  <= 1'b0;
     end else if (load) begin
       res_tvalid <= next_valid;
+      res_tlast  <= next_valid && next_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
       res_tdata <= next_word;
-      res_tlast <= next_last;
     end
   end
 
