@@ -27,9 +27,12 @@ Signal     Supply       Requirement
 =========  ===========  ==========================================================
 clk        120 MHz      core clock, free running while the block is in use
 hclk       80 MHz       clock of the AHB fabric that drives the slave
-tck        20 MHz       JTAG clock, may stop when the TAP is unused
+tck        20 MHz       JTAG clock, which may stop, but must run through a core
+                        reset if the TAP has requested a BIST run since its own
+                        last reset
 rst_n      active low   asserted asynchronously, released at any time, synchronized
-                        inside
+                        inside, held low for at least 100 ns (two ``tck``
+                        periods)
 hresetn    active low   the fabric's reset, released on an ``hclk`` edge like the
                         bus signals (timed as an ``hclk`` input)
 trst_n     active low   asserted and released asynchronously, as IEEE 1149.1

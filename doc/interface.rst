@@ -99,9 +99,11 @@ source must hold ``tvalid``, ``tdata``, ``tlast`` and ``tuser`` until the sample
 is transferred. ``camK_tready`` may be high while ``tvalid`` is low, and it comes
 from a register, so the source sees it one cycle after the lane's decision.
 
-A lane accepts at most one sample every two cycles. With the source always
-valid it accepts exactly one sample every two cycles through a whole frame, row
-boundaries included.
+A lane takes one sample every two cycles. With the source always valid it
+accepts exactly one sample every two cycles over a whole frame, row boundaries
+included. Up to two samples wait in the camera slice, so at the start of a row
+the pins can transfer samples in two consecutive cycles, and the rate of one
+sample every two cycles holds on average.
 
 3.2 Samples and frames
 ----------------------
@@ -115,8 +117,7 @@ rows and a disabled camera, are given in the Specification, section 7.2.
 Samples that no rule uses are accepted and discarded, so the camera is never
 blocked by a sample that does not start a frame.
 
-``camK_tready`` is low in the following cases, and otherwise high at most every
-other cycle:
+``camK_tready`` follows the lane's demand and is low in the following cases:
 
 - while the core domain is in reset,
 - during a sweep of the lane's cost image (512 cycles after each core reset,
@@ -356,7 +357,8 @@ judged between two register accesses, so it never meets a CTRL write or a
 profile access half done.
 
 An accepted run sets BIST_BUSY and PROFILE_OVERWRITTEN and clears BIST_DONE and
-the BIST_FAIL flags. It tests all 14 SRAMs in about 5,130 core cycles. Every
+the BIST_FAIL flags. It tests all 14 SRAMs, and BIST_BUSY stays high for 5,129
+core cycles. Every
 camera is disabled during the run, so its samples are accepted and discarded.
 At the end BIST_BUSY clears, BIST_DONE is set, every failing SRAM's BIST_FAIL
 bit is set, the result buffer is empty, and each lane sweeps its cost image for
@@ -387,8 +389,9 @@ taken. While ``trst_n`` is asserted the TAP is held in Test-Logic-Reset. An AHB
 transfer may start in the first ``hclk`` cycle after ``hresetn`` is released and
 is served normally. IDCODE can be read straight after ``trst_n`` is released.
 After ``rst_n`` is released, AHB transfers get ERROR until the core's reset
-synchronizer has released the core domain, a few core cycles later, and the
-camera ports accept samples once the sweep has ended.
+synchronizer has released the core domain, a few cycles later, and the camera
+ports accept samples once the sweep has ended. ``rst_n`` must be held low for at
+least 100 ns, two ``tck`` periods (Specification, section 9.2).
 
 9 Concurrent requests
 =====================
@@ -410,10 +413,11 @@ result buffer                    waiting, ahead of any read. Each camera has its
 BIST request against traffic     Refused while any camera is enabled, any lane is busy or a
                                  record waits (section 7). Traffic is not disturbed and
                                  BIST_REFUSED is set.
-AHB and TAP BIST requests        Each is judged when it reaches the core, a TAP request only
-together                         between register accesses. If both are judged in the same
-                                 cycle, one run starts. A request judged while a run is in
-                                 progress is refused. Which of the two is seen first is free.
+AHB and TAP BIST requests        Each is judged when it reaches the core. A TAP request is
+together                         judged only between register accesses, so the two are never
+                                 judged in the same cycle. The first accepted starts a run,
+                                 and the other is then refused. Which of the two comes first
+                                 is free.
 AHB access during a core reset   ERROR, with no effect on any register, also for a transfer
                                  in flight when the reset asserts.
 ``hresetn`` during an AHB        The transfer is abandoned without a response. A write that

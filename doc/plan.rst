@@ -409,6 +409,24 @@ last column instead of after the traceback, which lengthens the least gap
 between frames but not the drain. The unit bench drives the forward pass alone,
 so the sweep above four units is not covered by it.
 
+The lane's size follows the setting. Syntheses of the lane RTL at each value up
+to 6 gave the counts below (cells without buffers and SRAMs). Values 7 and 8
+were not synthesized.
+
+====  ==========  ===========  ==================
+U     Cells       Flip-flops   Area with SRAMs
+====  ==========  ===========  ==================
+2     15,961      4,030        715,257 um2
+3     17,666      4,369        743,372 um2
+4     17,574      4,631        755,956 um2
+5     21,203      5,062        804,842 um2
+6     22,570      5,385        831,694 um2
+====  ==========  ===========  ==================
+
+At the planned 4 units the lane is 10% over the estimate of about 16,000 cells.
+Two units come nearest the estimate but miss the drain limit, so the design
+keeps 4.
+
 8 Lane ports
 ============
 
@@ -545,25 +563,40 @@ Crossing           From, to    Signals
 =================  ==========  ================================================
 AHB request        hclk, clk   request toggle, with address, write flag and
                                write data held
-AHB response       clk, hclk   acknowledge toggle, with read data and the
-                               error flag held
+AHB response       clk, hclk   answer toggle, with read data and the error
+                               flag held
 BIST request       tck, clk    request toggle from Update-DR
 BIST status        clk, tck    refused, done, busy and fail flags (levels)
-core reset         clk, hclk   synchronized assertion and release
-core reset         clk, tck    synchronized assertion and release
-fabric reset       hclk, clk   synchronized assertion and release
-TAP reset          tck, clk    synchronized assertion and release
+core reset         clk, hclk   reset synchronizer on ``hclk``
+core reset         clk, tck    reset synchronizer on ``tck``
+fabric reset       hclk, clk   reset synchronizer on ``clk``
+TAP reset          tck, clk    reset synchronizer on ``clk``
 =================  ==========  ================================================
 
-Each side's toggle and edge-detect flip-flops are cleared by their own domain's
-reset and also by the other domain's reset. The other domain's reset reaches
-them through a reset synchronizer on their own clock, with both assertion and
-release synchronized, and acts as a synchronous clear that also blocks the
-request strobe. An asynchronous clear in one domain can then never produce a
-false request in the other. The address and data holding registers have no
-reset. Until both domains are out of reset the requesting side refuses new
-requests, with an AHB ERROR response or, for the TAP, by ignoring the BIST
+The toggles are compared as levels. The core answers by copying the request
+toggle, and the bridge ends the transfer when the answer it sees equals its own
+request, so a request withdrawn by a reset is never answered twice.
+
+Each side's toggle flip-flops are cleared by their own domain's reset and also
+by the other domain's reset, which reaches them through a reset synchronizer on
+their own clock. The synchronizer's output asserts at once and is released two
+own-clock edges after the reset ends. It blocks the request strobe (or the
+answer) at once and clears the own toggle as a synchronous clear at the next own
+edge, so no flip-flop of the running domain is cleared asynchronously and no
+false request can pass. A two-flop delay on the assertion would race the
+toggle's own synchronizer and could let a false request through one cycle ahead
+of the block, so the assertion is not delayed. The AHB bridge's state machine
+acts only on a further two-flop copy of the core's reset, so it never samples a
+reset that changes close to its edge. The address and data holding registers
+have no reset. Until both domains are out of reset the requesting side refuses
+new requests, with an AHB ERROR response or, for the TAP, by ignoring the BIST
 request and flagging it as refused.
+
+The TAP clears its request toggle at the first ``tck`` edge after the core reset
+asserts. ``rst_n`` must therefore stay low for at least two ``tck`` periods
+(100 ns) while ``tck`` runs, or a TAP request made before the reset could be
+taken again after it. A reset of ``hclk`` or ``tck`` alone needs no minimum
+length, since the core side blocks at once.
 
 9.3 Resets
 ----------
@@ -666,8 +699,13 @@ u_lane2     south-west   R0           (60.00, 250.48)
 u_lane3     south-east   MY           (1,615.20, 250.48)
 ==========  ===========  ===========  =====================
 
-The top synthesis is not counted yet, so the band keeps its first estimate,
-(142,670 + about 150,000) / 0.52 = 563,000 um2 over a length of 2,970 um.
+The band was sized from the first estimate, (142,670 + about 150,000) / 0.52 =
+563,000 um2, 190 um over a length of about 3,060 um. The first top synthesis
+gave 3,729 cells and 1,067 flip-flops, about a third of the estimate, and the
+first top placement filled the band to 40.4% (234,977 um2 of cells and SRAMs
+over 581,491 um2) against the 52% that the specification asks. At 52% the same
+content needs a band of about 150 um. The band height is therefore open until
+the outline is frozen, since it also sets the die's 1.25:1 ratio.
 
 10.2 Placement
 --------------
@@ -682,20 +720,32 @@ clock, reset, camera, profile, records, register bus with the status pins, BIST
 bus, then test and scan.
 
 Inside a lane the three SRAMs stand in one column along the west edge, never
-rotated by 90 degrees. The traceback SRAM lies along the north edge with its
-pins facing south. Below it a 200 um band holds the state units, with 40 um
-halos. Cost bank 0 (MX) faces the state units, and cost bank 1 (R0) lies back
-to back with it, 40 um away, facing the port band of about 217 um along the
-south edge. No SRAM's pin edge faces another SRAM. A logic column of about
-666 um east of the SRAMs spans the full height and holds the hole.
+rotated by 90 degrees. Cost bank 0 (R0) lies along the north edge with its pins
+facing south, and cost bank 1 (MX) faces it across a cost band of 200 um with
+40 um halos, which holds the evaluator's read-modify-write, the forward pass's
+prefetch and the state units. The traceback SRAM (R0) lies back to back with
+bank 1, 40 um away, and faces the port band of about 217 um along the south
+edge, which holds the traceback walk, the evaluator's front end, the column
+sequencer and the port registers next to the pins. A logic column of about
+666 um east of the SRAMs spans the full height and holds the hole. Every SRAM's
+pin edge faces a logic band, never another SRAM across a halo alone. With
+784 um SRAMs in a 1,496 um core any two of them overlap in x, so this is as far
+as the rule can be held. The state units first lay between the banks and the
+traceback SRAM, with the banks back to back. The evaluator's read-modify-write
+then straddled the two banks' pins 500 um apart, and the first lane placement
+went from +0.89 ns of setup slack at placement to -0.69 ns after global
+routing. With both banks facing one band it held +0.99 ns at both.
 
 The top's cells and SRAMs lie in the band along the south edge, next to the
 AHB, TAP and test pins. The top's SRAMs sit at the band's south side, flipped
 (MX) so that their pins face north into the band's logic. The road-profile table
 ends at the west edge of the vertical channel, and the result buffer sits at
-the band's east end below the ``res_`` pins. The channels take only port
-registers and repeaters (a partial placement blockage of 25%). Pin sides are
-given in the Integration Notes, section 3.
+the band's east end below the ``res_`` pins. The camera and result port
+registers are held in regions 120 um deep at their pin groups, which keeps them
+within about 165 um of their pins. The vertical channel takes only repeaters (a
+partial placement blockage of 25%). The horizontal channel carries cameras 0
+and 1 and a few other wires, and also holds the north lanes' interface cells.
+Pin sides are given in the Integration Notes, section 3.
 
 The chip's process and thermal monitor needs a 200 x 200 um keep-out centred
 40% of the width from the west edge and a third of the height down from the
@@ -779,8 +829,31 @@ TopMetal1 over a south lane       53      259     20%    per-lane signals of the
 Sending every north-lane signal down the channel would need
 59 + 2 x 53 = 165 tracks against 124, which is why the per-lane signals must
 take TopMetal1. The wires from pins above the hole's span jog along the
-horizontal channel to the nearest free TopMetal1 gap. The load of each cut is
-confirmed by the top's global-route report before the pin order is frozen.
+horizontal channel to the nearest free TopMetal1 gap.
+
+The first top placement's global route counted the cuts as below, with a tenth
+of the channel foot's Metal2 and Metal4 tracks kept for the clock trunk. Its
+TopMetal1 figures use the flow LEF's 2.28 um pitch, so their usable counts are
+about 1.4 times too high.
+
+====================================  =========  ======  ======
+Cut                                   Layer      Wires   Usable
+====================================  =========  ======  ======
+channel foot                          Metal2     20      26
+channel foot                          Metal4     73      78
+channel foot                          TopMetal1  4       14
+horizontal channel, west              Metal3     36      59
+horizontal channel, west              Metal5     42      101
+TopMetal1 over ``u_lane2``            TopMetal1  37      433
+TopMetal1 over ``u_lane3``            TopMetal1  38      441
+====================================  =========  ======  ======
+
+No global-route cell was over capacity beyond 0.1% of the die, and the tightest
+stood at 113% near the channel crossing. The router sent 93 wires down the
+channel foot on Metal2 and Metal4 (89% of 104) where this count plans 59, and
+about 37 rather than 53 over each south lane. The foot therefore fits, but with
+little margin. Holding the per-lane groups to TopMetal1 would bring it back to
+about half, and the pin order is frozen only after that.
 
 11 Power grid and IR drop
 =========================
@@ -872,7 +945,9 @@ first stage. In scan shift all three clocks run at 25 MHz (40 ns) and
 ``scan_en`` selects the shift path. Clock gates take ``scan_en`` on their test
 enable, and ``test_mode`` holds every internal reset inactive. A lane chain holds
 about 1,135 flip-flops (4,538 in four chains, first lane synthesis), so loading
-one pattern takes about 45 us at 25 MHz.
+one pattern takes about 45 us at 25 MHz. The first top placement stitched 893
+flip-flops into the top's ``clk`` chain, 91 into its ``hclk`` chain and 83 into
+its ``tck`` chain, so the lane chains set the shift time.
 
 12.2 Memory BIST
 ----------------
@@ -966,9 +1041,11 @@ Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV and a setup
 uncertainty of 3% of each period, and hold also at the fast corner with 50 ps of
 uncertainty. The pin budgets are given in the Interface Specification, section
 2.2, and the lane port budgets in section 8.2. Logic between registers is kept
-to about 6.5 ns at the slow corner, about a 16-bit add and a compare. The
-first lane placement (ideal clocks, placement parasitics) closed with +0.89 ns
-of setup slack, bound by the 512x64 read path (6.76 ns clock-to-output at the
-pin register). The macro's clock must therefore not arrive later than its
-capture registers' clock, since a late macro clock costs that slack one for
-one.
+to about 6.5 ns at the slow corner, about a 16-bit add and a compare. The lane
+placement with both banks facing the cost band (ideal clocks) held +0.99 ns of
+setup slack at placement and after global routing, bound by the 512x64 read path
+(6.76 ns clock-to-output into the pin register). The macro's clock must
+therefore not arrive later than its capture registers' clock, since a late
+macro clock costs that slack one for one. The next paths are the state units'
+window compare and add, at about +1.0 ns at placement. The first top placement
+closed with +2.04 ns in the functional mode.
