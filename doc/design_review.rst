@@ -52,11 +52,11 @@ DR-4     A reset synchronizer on hresetn released the    serious   hresetn reach
          TMS on the first two edges.
 
 DR-5     With every lane signal leaving toward the       serious   Lane pins sit on the south edge next to     wire count in the Specification,
-         vertical channel, its foot carried about 218              the channel, the profile reply, register    section 10.3, and the top's
-         wires at the narrowest port widths against                and BIST buses are shared, and the north    global-route overflow at each cut,
-         about 124 usable Metal2 and Metal4 tracks.                lanes' per-lane signals run on TopMetal1    first top placement run (to be
-                                                                   over the south lanes. The wires of each     recorded in runs/)
-                                                                   cut are counted before the pin order is
+         vertical channel, its foot carried about 218              the channel, the profile reply, register    section 10.3, and the cut counts of
+         wires at the narrowest port widths against                and BIST buses are shared, and the north    the first top placement's global
+         about 124 usable Metal2 and Metal4 tracks.                lanes' per-lane signals run on TopMetal1    route (93 of 104 channel-foot
+                                                                   over the south lanes. The wires of each     tracks, no overflow beyond 0.1% of
+                                                                   cut are counted before the pin order is     the die), to be recorded in runs/
                                                                    frozen.
 
 DR-6     About 130 to 160 mW of power-virus power, 90%   serious   The top runs TopMetal1 straps over the      sign-off power and IR checks of both
@@ -83,21 +83,24 @@ DR-9     Above four state units a column needs more      minor     Above four un
                                                                    Specification gives each setting's column
                                                                    period.
 
-DR-10    The path costs, bin-to-row table and minimum    minor     The estimate is about 4,000 flip-flops,     cell and flip-flop counts of the
-         bins, with the state units' first stage and               and the first outline is sized from it. It  first lane synthesis (to be recorded
-         the ports, need well over the 3,300 flip-flops            is redone from the first synthesis.         in runs/)
-         first assumed for the whole lane.
+DR-10    The path costs, bin-to-row table and minimum    minor     The estimate is about 4,000 flip-flops,     first lane synthesis (17,635 cells,
+         bins, with the state units' first stage and               and the first outline is sized from it. It  4,538 flip-flops) and the outline
+         the ports, need well over the 3,300 flip-flops            is redone from the first synthesis.         redone from it in the Specification,
+         first assumed for the whole lane.                                                                     section 10.1, to be recorded in
+                                                                                                               runs/
 
 DR-11    After a core reset, or after surplus rows that  serious   Samples are accepted and discarded while    ``+test=reset_core`` phase 1 (ten
          follow a complete frame, a waiting sample                 no frame is open.                           samples without tuser after the
          without tuser was neither taken nor dropped,                                                          reset), surplus rows in
          so the camera stayed blocked.                                                                         ``+test=random``
 
-DR-12    A reset of one domain cleared flip-flops of     serious   The other domain's reset is synchronized    ``+test=reset_core``,
-         the other, running domain asynchronously,                 on assertion as well as release and acts    ``+test=reset_ahb``,
-         which could make a false request pulse there.             as a synchronous clear that also blocks     ``+test=reset_tap``, sign-off
-                                                                   the request strobe. Address and data        crossing check (to be recorded in
-                                                                   holding flip-flops have no reset.           runs/)
+DR-12    A reset of one domain cleared flip-flops of     serious   The other domain's reset enters through a   ``+test=reset_core``,
+         the other, running domain asynchronously,                 reset synchronizer on the own clock. It     ``+test=reset_ahb``,
+         which could make a false request pulse there.             blocks the request strobe at once and       ``+test=reset_tap``, sign-off
+                                                                   clears the own toggle only as a             crossing check (to be recorded in
+                                                                   synchronous clear at the next own edge.     runs/)
+                                                                   Address and data holding flip-flops have
+                                                                   no reset.
 
 DR-13    Profile writes made during a BIST run started   serious   Profile accesses and a nonzero ENABLE get   ``+test=bist``, ``+test=regs``
          from the TAP were lost to the march, and the              ERROR while BIST runs. PROFILE_OVERWRITTEN
