@@ -287,15 +287,15 @@ memory test     the BIST owns the SRAMs, samples discarded
 ==============  ================================================================
 
 Between accumulate and forward, and before the sweep of a dropped frame, the
-sequencer waits for the evaluator's last write. The lane is idle
-(``lane_idle``) only in the idle phase, so not while a record waits for the
-top. With ``STATE_UNITS`` of 4 or fewer the forward pass
-clears each cost word one cycle after reading it, so the lane is idle again as
-soon as the traceback ends. Above 4 the pass reads both banks in the same cycle,
-and the clear becomes a sweep of both banks after the last column, which
-overlaps the traceback. The sequencer also sweeps after every core reset, after
-every memory BIST run, and after a frame that was cut short or dropped, so every
-entry is 0 at the start of every frame.
+sequencer waits for the evaluator's last write. The lane is idle (``lane_idle``)
+only in the idle phase, so not while a record waits for the top. With
+``STATE_UNITS`` of 4 or fewer the forward pass clears each cost word one cycle
+after reading it, so the lane is idle again as soon as the traceback ends. Above
+4 the pass reads both banks in the same cycle, and the clear becomes a sweep of
+both banks after the last column, which overlaps the traceback. The sequencer
+also sweeps after every core reset, after every memory BIST run, and after a
+frame that was cut short or dropped, so every entry is 0 at the start of every
+frame.
 
 7.2 Frame rules
 ---------------
