@@ -358,12 +358,11 @@ profile access half done.
 
 An accepted run sets BIST_BUSY and PROFILE_OVERWRITTEN and clears BIST_DONE and
 the BIST_FAIL flags. It tests all 14 SRAMs, and BIST_BUSY stays high for 5,129
-core cycles. Every
-camera is disabled during the run, so its samples are accepted and discarded.
-At the end BIST_BUSY clears, BIST_DONE is set, every failing SRAM's BIST_FAIL
-bit is set, the result buffer is empty, and each lane sweeps its cost image for
-512 cycles, with ``tready`` low, before it accepts samples again. The profile
-table then holds zeros and must be rewritten.
+core cycles. Every camera is disabled during the run, so its samples are
+accepted and discarded. At the end BIST_BUSY clears, BIST_DONE is set, every
+failing SRAM's BIST_FAIL bit is set, the result buffer is empty, and each lane
+sweeps its cost image for 512 cycles, with ``tready`` low, before it accepts
+samples again. The profile table then holds zeros and must be rewritten.
 
 The scan chains are listed below. Every chain shifts on the rising edge of its
 clock with ``scan_en`` high and ``test_mode`` high.
@@ -404,8 +403,8 @@ Requests                         Outcome
 ===============================  =============================================================
 AHB access and a lane's row      The table has one port. An AHB access in the same cycle
 request on the profile table     goes first, and the lane is served in a later cycle, so its
-                                 read returns the table after the write. Which of several
-                                 requests pending at the same time is served first is free.
+                                 read returns the table after the write. Lanes with requests
+                                 pending are served round-robin, one a cycle.
 Records of four lanes into the   One write a cycle, round-robin over the lanes with a record
 result buffer                    waiting, ahead of any read. Each camera has its own 64
                                  words, so records never mix. Packets follow the rules of
