@@ -117,7 +117,9 @@ the instruction codes of the Interface Specification, section 6.
 7 Hand-off views
 ================
 
-The Makefile builds the views below from a clean checkout.
+The hand-off holds the views below, which the Makefile builds from a clean
+checkout. The flow now stops after placement, so none of them exists yet, and
+the positions and figures in these notes are from the first placements.
 
 =================  ===============================================================
 View               Contents
