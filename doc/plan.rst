@@ -385,8 +385,9 @@ The forward-pass unit bench (13 random cost images and transition tables at each
 setting, all matching the reference model) measured the periods and spans
 below, with the forward pass counted from its start to its last backpointer
 word. The drain columns add the estimates of section 13.2 to the measured
-forward pass, for four synchronized cameras, and are estimates until the
-top-level bench measures them.
+forward pass, for four synchronized cameras. At four units the top-level bench
+measured 1,623 cycles to the first record sent. The other drain figures are
+estimates.
 
 ====  ======  ========  ======  ========  =======  ==============  ================
 U     Groups  Column    Span    Forward   Clear    Last record     First record
@@ -993,6 +994,10 @@ streams and the evaluator's read and write fall on alternate cycles. The bench
 prints ``FIGURE kilosample_cycles N`` for the worst lane, over a whole frame with
 the source always valid, as ``1000 * (t_last - t_first) / (samples - 1)`` with
 the times of the first and last accepted samples. The goal is at most 2,000.
+The first passing runs of the top-level bench printed 1,998 for
+``+test=sustained`` and 1,984 for ``+test=virus``, whose rows of 64 samples
+gain a cycle at each row start from the two samples waiting in the camera
+slice.
 
 13.2 Drain
 ----------
@@ -1021,8 +1026,10 @@ frame's last accepted sample to the first record of its packet on ``res_`` with
 ``res_tready`` held high. This includes the wait behind other cameras' packets,
 so it bounds the specification's figure from above. The goal of at most 1,700
 on the bench figure holds for a column period of at most 19 cycles at four
-units, and the measured period is 18. A design that waits for each minimum
-before starting the next column misses both.
+units, and the measured period is 18. The first passing runs of the top-level
+bench printed 1,623 for both ``+test=sustained`` and ``+test=virus``, against
+the 1,625 estimated above. A design that waits for each minimum before starting
+the next column misses both.
 
 13.3 Workloads
 --------------
