@@ -995,9 +995,11 @@ prints ``FIGURE kilosample_cycles N`` for the worst lane, over a whole frame wit
 the source always valid, as ``1000 * (t_last - t_first) / (samples - 1)`` with
 the times of the first and last accepted samples. The goal is at most 2,000.
 The first passing runs of the top-level bench printed 1,998 for
-``+test=sustained`` and 1,984 for ``+test=virus``, whose rows of 64 samples
-gain a cycle at each row start from the two samples waiting in the camera
-slice.
+``+test=sustained`` (frames of 1,024 samples) and 1,984 for ``+test=virus``
+(frames of 128). Both lie two cycles a frame below one sample every two cycles,
+because the times are taken at the pins, where the camera slice transfers a
+frame's first sample only after the lane has taken it but later samples up to
+two ahead of the lane.
 
 13.2 Drain
 ----------
