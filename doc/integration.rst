@@ -3,9 +3,9 @@
 .. Chip integration notes for the estimator
 .. =============================================================================
 
-========================
-ankerite-fse Integration
-========================
+==============================
+ankerite-fse Integration Notes
+==============================
 
 1 Design
 ========

@@ -101,10 +101,10 @@ list.
 3.1 Camera sample
 -----------------
 
-A camera sample carries the disparity d (12 bits, unsigned, 1/16 pixel) and the
-confidence c (4 bits), in the layout of the Interface Specification, section
-3.2. A confidence of 0 marks an invalid sample, which adds nothing to the cost
-image.
+A camera sample carries the disparity d (12 bits, unsigned, 1/16 pixel) and
+the confidence c (4 bits). Their layout is given in section 3.2 of the Interface
+Specification. A confidence of 0 marks an invalid sample, which adds nothing to
+the cost image.
 
 3.2 Road-profile entry
 ----------------------
@@ -898,14 +898,14 @@ positions are listed in the Integration Notes, section 5.
 11.2 IR budget
 --------------
 
-The grid is checked as a DC resistive mesh solved against average cell
-currents (Redundancy-Aware Electromigration Checking for Mesh Power Grids,
-section 2.4), and the drop at a cell is the tap voltage less the sum of current
-times resistance along its supply path (Electromigration and IR Drop, The idea).
-The drop is linear in the cell currents, so the specification's limit of 2% per
-rail at 1.25 times the power-virus average power is 2% / 1.25 = 1.6% at the
-power that sign-off measures. The drops of the two levels add, and the budget is
-shared as below.
+The grid is checked as a DC resistive mesh solved against average cell currents
+(Redundancy-Aware Electromigration Checking for Mesh Power Grids, section 2.4),
+and the drop at a cell is the tap voltage less the sum of current times
+resistance along its supply path (Electromigration and IR (Current Times
+Resistance) Drop, The idea). The drop is linear in the cell currents, so the
+specification's limit of 2% per rail at 1.25 times the power-virus average power
+is 2% / 1.25 = 1.6% at the power that sign-off measures. The drops of the two
+levels add, and the budget is shared as below.
 
 ==============================================  ==============  ===============
 Level                                           At 1.25 times   At the measured
