@@ -13,7 +13,7 @@ Design Review
 The specification was reviewed before any design work by engineers who took no
 part in writing it and had only the requirements and the specification. They
 worked concrete cases through it and reported only faults that they could show.
-Findings DR-1 to DR-10 come from the review of the first plan, and DR-11 to
+Findings DR-1 to DR-10 come from the review of the first version, and DR-11 to
 DR-15 from a second review of its reset, BIST and output rules. Every finding
 held, and the specification was fixed before the RTL was written. The findings,
 their fixes and the test or run that covers each are listed below. Bench runs

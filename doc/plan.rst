@@ -923,8 +923,8 @@ the lanes (the SRAMs' Liberty energies give about 17 mW a lane in the forward
 phase, and clocking 16,000 scan flip-flops about 41 mW). At 160 mW and 1.2 V
 each rail carries about 133 mA, 22 mA a tap, and 1.3% is 15.6 mV. With
 TopMetal1 trunks only in the margins and the channel the top would drop 0.9 to
-1.5% at that power, so the TopMetal1 straps over the lanes are part of the
-plan. A lane's own drop, from its TopMetal1 feed points through the via stacks
+1.5% at that power, so the TopMetal1 straps over the lanes are
+needed. A lane's own drop, from its TopMetal1 feed points through the via stacks
 to the rails, is under 0.15% by hand estimate, half its share. These figures
 are estimates until the first routed layouts are analysed.
 
