@@ -169,7 +169,7 @@ module fse_tb;
   string  case_name;
   int     seed;
   real    clk_period;
-  longint watchdog_us;
+  longint watchdog_cycles;
 
   // ===========================================================================
   // Clocks
@@ -248,8 +248,9 @@ module fse_tb;
     #1;
     forever begin
       #(1000.0);
-      if ($realtime >= watchdog_us * 1000.0) begin
-        $display("BENCH FAIL watchdog: test %s still running after %0d us (clk cycle %0d)", test_name, watchdog_us, cycle);
+      if (cycle >= watchdog_cycles) begin
+        $display("BENCH FAIL watchdog: test %s still running after %0d clk cycles; %s", test_name, cycle,
+                 progress_text());
         $fatal(1, "watchdog");
       end
     end
@@ -318,6 +319,11 @@ module fse_tb;
     return 8'h03;
   endfunction
 
+  // GEOM uses bits [3:0] only
+  function automatic logic [7:0] lane_mask(input int index);
+    return index == 73 ? 8'h0F : 8'hFF;
+  endfunction
+
   function automatic void shadow_defaults();
     for (int lane = 0; lane < 4; lane++) begin
       for (int index = 0; index < LANE_REGS; index++) begin
@@ -333,10 +339,10 @@ module fse_tb;
     if (addr == ADDR_CTRL) begin
       ctrl_shadow = data[3:0];
     end else if (addr >= ADDR_LANE && addr < ADDR_BCAST && index < LANE_REGS) begin
-      lane_shadow[int'(addr[10:9])][index] = data[7:0];
+      lane_shadow[int'(addr[10:9])][index] = data[7:0] & lane_mask(index);
     end else if (addr >= ADDR_BCAST && addr < ADDR_BCAST + 16'h0200 && index < LANE_REGS) begin
       for (int lane = 0; lane < 4; lane++) begin
-        lane_shadow[lane][index] = data[7:0];
+        lane_shadow[lane][index] = data[7:0] & lane_mask(index);
       end
     end else if (addr >= ADDR_PROFILE && addr < ADDR_PROFILE + 16'h0800 && addr[1:0] == 2'b00) begin
       profile_shadow[int'(addr[10:2])] = data;
@@ -698,6 +704,8 @@ module fse_tb;
   int     frame_gaps    [4][MAX_FRAMES];
   int     frame_count   [4];
   int     frame_open    [4];
+  longint last_accept   [4];
+  int     close_accepts [4];
 
   function automatic void note_accept(input int camera, input logic [24:0] entry, input int idle);
     int frame;
@@ -721,6 +729,10 @@ module fse_tb;
       frame_last[camera][frame_count[camera] - 1]    = cycle;
       frame_samples[camera][frame_count[camera] - 1] = frame_open[camera];
     end
+    if (cam_accepted[camera] > 0 && cycle - last_accept[camera] < 2) begin
+      close_accepts[camera]++;
+    end
+    last_accept[camera] = cycle;
     cam_accepted[camera]++;
   endfunction
 
@@ -884,6 +896,17 @@ module fse_tb;
     end
   end
 
+  function automatic string progress_text();
+    string text;
+    text = "";
+    for (int camera = 0; camera < 4; camera++) begin
+      text = {text, $sformatf("camera %0d: %0d samples accepted%s%s, %0d of %0d records; ", camera,
+                              cam_accepted[camera], cam_done[camera] ? ", stream ended" : "",
+                              cam_at_mark[camera] ? ", at a mark" : "", exp_seen[camera], exp_count[camera])};
+    end
+    return {text, $sformatf("AHB data phase %0d", ahb_in_data_phase)};
+  endfunction
+
   // ===========================================================================
   // Resets
   // ===========================================================================
@@ -903,26 +926,34 @@ module fse_tb;
     rst_n = 1'b1;
   endtask
 
+  // Every reset is pulsed twice. A reset synchronizer that starts at 0 gives
+  // its flops no falling edge on the first pulse, and a flop whose clock is
+  // gated off would then keep its start value in simulation.
   task automatic power_on_reset();
     rst_n   = 1'b1;
     hresetn = 1'b1;
     trst_n  = 1'b1;
-    #(1.0);
-    rst_n   = 1'b0;
-    hresetn = 1'b0;
-    trst_n  = 1'b0;
-    shadow_defaults();
-    monitor_on = 1'b1;
-    repeat (8) @(posedge hclk);
-    #(HCLK_DRIVE);
-    hresetn = 1'b1;
-    ahb_aligned_at = $realtime;
-    repeat (3) @(posedge clk);
-    #(2.7);
-    rst_n = 1'b1;
-    @(negedge tck);
-    #(TCK_DRIVE);
-    trst_n = 1'b1;
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      #(1.0);
+      rst_n   = 1'b0;
+      hresetn = 1'b0;
+      trst_n  = 1'b0;
+      shadow_defaults();
+      monitor_on = pulse == 1;
+      repeat (8) @(posedge hclk);
+      #(HCLK_DRIVE);
+      hresetn = 1'b1;
+      ahb_aligned_at = $realtime;
+      repeat (3) @(posedge clk);
+      #(2.7);
+      rst_n = 1'b1;
+      @(negedge tck);
+      #(TCK_DRIVE);
+      trst_n = 1'b1;
+      if (pulse == 0) begin
+        repeat (4) @(posedge tck);
+      end
+    end
     tap_reset();
     tdo_check = 1'b1;
   endtask
@@ -1087,13 +1118,14 @@ module fse_tb;
       cam_accepted[camera]  = 0;
       frame_count[camera]   = 0;
       frame_open[camera]    = 0;
+      close_accepts[camera] = 0;
     end
-    for (int camera = 0; camera < 4; camera++) begin
-      automatic int lane = camera;
-      fork
-        drive_camera(lane);
-      join_none
-    end
+    fork
+      drive_camera(0);
+      drive_camera(1);
+      drive_camera(2);
+      drive_camera(3);
+    join_none
   endtask
 
   task automatic release_marks();
@@ -1112,8 +1144,12 @@ module fse_tb;
   task automatic run_phase(input int phase);
     int mark_event;
     load_phase(phase);
+    $display("phase p%0d: %0d/%0d/%0d/%0d records expected, %0d/%0d/%0d/%0d marks [%0.1f ns]", phase,
+             exp_count[0], exp_count[1], exp_count[2], exp_count[3],
+             cam_marks[0], cam_marks[1], cam_marks[2], cam_marks[3], $realtime);
     run_setup(phase);
     after_setup(phase);
+    $display("phase p%0d: setup done, streams start [%0.1f ns, clk cycle %0d]", phase, $realtime, cycle);
     start_cameras();
     during_phase(phase);
     mark_event = 0;
@@ -1124,11 +1160,19 @@ module fse_tb;
       if (!marks_reached()) begin
         break;
       end
+      $display("phase p%0d: mark %0d reached [%0.1f ns, clk cycle %0d]", phase, mark_event, $realtime, cycle);
       at_mark(phase, mark_event);
       mark_event++;
       release_marks();
     end
+    $display("phase p%0d: streams ended [%0.1f ns, clk cycle %0d]", phase, $realtime, cycle);
+    for (int camera = 0; camera < 4; camera++) begin
+      if (close_accepts[camera] > 0) begin
+        $display("note: camera %0d took %0d samples in the cycle after the previous one", camera, close_accepts[camera]);
+      end
+    end
     wait_records($sformatf("phase p%0d", phase));
+    $display("phase p%0d: records complete [%0.1f ns, clk cycle %0d]", phase, $realtime, cycle);
     after_phase(phase);
   endtask
 
@@ -1846,8 +1890,16 @@ module fse_tb;
     end else if (test_name == "random") begin
       backpressure = 32 + 24 * (seed % 3);
     end
-    watchdog_us = 3000;
-    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    // About twice each run's own length
+    case (test_name)
+      "regs":       watchdog_cycles = 80000;
+      "bist":       watchdog_cycles = 55000;
+      "reset_core": watchdog_cycles = 45000;
+      "random":     watchdog_cycles = 45000;
+      "profile":    watchdog_cycles = 40000;
+      default:      watchdog_cycles = 30000;
+    endcase
+    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
     $display("test %s, cases %s/%s, clk period %0.3f ns", test_name, case_root, case_name, clk_period);
 
     power_on_reset();
