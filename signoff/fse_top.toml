@@ -44,8 +44,8 @@ reason = "scan flip-flops are swapped in and chained after placement"
 # ---------------------------------------------------------------- structure
 [[allow]]
 what   = "unread_input"
-names  = ["ahb_hburst", "ahb_hprot"]
-reason = "an AHB-Lite slave of single word transfers needs neither the burst type nor the protection attributes"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "an AHB-Lite slave of single word transfers needs neither the burst type nor the protection attributes, and treats a sequential transfer as a non-sequential one"
 
 # ---------------------------------------------------------------- crossings
 [[crossing]]
