@@ -58,7 +58,8 @@ module fse_ahb_regs (
 
   localparam logic [31:0] ID_VALUE      = 32'h4653_4501;
   localparam logic [6:0]  LANE_LAST     = 7'd73;
-  // cfg_rdata is sampled one edge after the lane's data is valid
+  // cfg_rdata is taken at the fifth edge after the cfg_rd cycle, two edges
+  // after the lane drives it, which leaves a cycle of margin on its pipeline
   localparam logic [2:0]  LANE_READ_END = 3'd4;
 
   typedef enum logic [1:0] {
@@ -86,6 +87,7 @@ module fse_ahb_regs (
   logic        table_target;
   logic [2:0]  control_index;
   logic        control_target;
+  logic        control_write;
   logic        enable_refused;
   logic        table_refused;
   logic        error_now;
@@ -284,18 +286,20 @@ module fse_ahb_regs (
   // Control register and strobes
   // ---------------------------------------------------------------------------
 
+  assign control_write = (state == DECODE) && control_target && write;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable <= 4'd0;
-    end else if ((state == DECODE) && control_target && (control_index == 3'd1) && write && !enable_refused) begin
+    end else if (control_write && (control_index == 3'd1) && !enable_refused) begin
       cfg_enable <= wdata[3:0];
     end
   end
 
-  assign bist_start        = (state == DECODE) && control_target && (control_index == 3'd3) && write && wdata[0];
-  assign clear_done        = (state == DECODE) && control_target && (control_index == 3'd2) && write && wdata[6];
-  assign clear_refused     = (state == DECODE) && control_target && (control_index == 3'd2) && write && wdata[7];
-  assign clear_overwritten = (state == DECODE) && control_target && (control_index == 3'd2) && write && wdata[8];
+  assign bist_start        = control_write && (control_index == 3'd3) && wdata[0];
+  assign clear_done        = control_write && (control_index == 3'd2) && wdata[6];
+  assign clear_refused     = control_write && (control_index == 3'd2) && wdata[7];
+  assign clear_overwritten = control_write && (control_index == 3'd2) && wdata[8];
 
   // ---------------------------------------------------------------------------
   // Lane and table requests
