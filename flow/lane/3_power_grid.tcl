@@ -25,20 +25,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # VDD straps lie at whole pitches from the lane's vertical centre line and VSS
-# halfway between. The offset counts from the core's edge to a strap's centre.
+# halfway between, each net as far out as the core holds a whole strap, so
+# that both sets mirror onto themselves. Offsets count from the core's edge
+# to a strap's centre.
 set centre [expr {$lane_width / 2}]
-set first_vdd [expr {$centre - floor(($centre - $core_margin_x - $strap_width) / $strap_pitch) * $strap_pitch}]
-set first_vss [expr {$first_vdd - $strap_pitch / 2}]
-if {$first_vss - $strap_width / 2 < $core_margin_x} {
-    set first_vss [expr {$first_vss + $strap_pitch}]
-}
-set offset [expr {min($first_vdd, $first_vss) - $core_margin_x}]
-set order [expr {$first_vdd < $first_vss ? "POWER" : "GROUND"}]
+set reach [expr {$centre - $core_margin_x - $strap_width / 2}]
+set first(VDD) [expr {$centre - floor($reach / $strap_pitch) * $strap_pitch}]
+set first(VSS) [expr {$centre - floor($reach / $strap_pitch - 0.5) * $strap_pitch - $strap_pitch / 2}]
 
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with $order
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
-    -offset $offset -extend_to_boundary
+foreach net {VDD VSS} {
+    set count [expr {int(round(2 * ($centre - $first($net)) / $strap_pitch)) + 1}]
+    add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -nets $net \
+        -offset [expr {$first($net) - $core_margin_x}] -number_of_straps $count -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ------------------------------------------------------------------------------

@@ -23,17 +23,17 @@ set sram_folders [list $build_dir/kit $platform $::env(PDK_ROOT)/ihp-sg13g2/libs
 # ------------------------------------------------------------------------------
 
 # outline
-# The first synthesis gives 356,983 um2 of standard cells and 4,538 flops,
-# which the scan swap makes 14.5 um2 larger each: A = 422,900 um2. With the
+# The first synthesis gives 364,149 um2 of standard cells and 4,631 flops,
+# which the scan swap makes 14.5 um2 larger each: A = 431,400 um2. With the
 # SRAMs' 393,385 um2 (2 x 784.48 x 191.34 + 784.48 x 118.78) at 52% of the
-# placeable area, P = 1,569,700 um2, and the core adds the 220 um hole,
+# placeable area, P = 1,586,100 um2, and the core adds the 220 um hole,
 # 48,400 um2. The die is 2W + 170 wide (two lanes, the 50 um channel, two
 # 60 um margins) and 2H + 360 tall (two lanes, the channel, the 190 um band,
 # two margins), so 1.25:1 needs W = 1.25 H + 140. The core is the outline
 # less 4.8 um at the sides and one row at top and bottom, in whole sites and
-# rows: 1505.28 x 1092.42 um (1.38:1), 51.9% used, die 3180.56 x 2544.84 um.
-set core_sites       3116
-set core_rows        287
+# rows: 1510.56 x 1096.20 um (1.38:1), 52.0% used, die 3191.12 x 2552.40 um.
+set core_sites       3127
+set core_rows        288
 set site_width       0.48
 set row_height       3.78
 set core_margin_x    4.80
