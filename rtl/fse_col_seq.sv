@@ -172,9 +172,8 @@ module fse_col_seq #(
   assign first_ready = next_valid && (next_row == 8'd0);
 
   always_comb begin
-    consume     = 1'b0;
-    take        = 1'b0;
-    frame_start = 1'b0;
+    consume = 1'b0;
+    take    = 1'b0;
     if (even_cycle && present) begin
       case (phase)
         ACCUMULATE: begin
@@ -189,9 +188,8 @@ module fse_col_seq #(
           if (!(sample_user && enable)) begin
             consume = 1'b1;
           end else if (first_ready) begin
-            consume     = 1'b1;
-            take        = 1'b1;
-            frame_start = 1'b1;
+            consume = 1'b1;
+            take    = 1'b1;
           end
         end
         default: begin
@@ -201,13 +199,17 @@ module fse_col_seq #(
     end
   end
 
-  assign hold_next  = present && !consume;
-  assign row_first  = frame_start || !row_started;
-  assign row_index  = frame_start ? 8'd0 : row_count;
-  assign entry      = row_first ? next_entry : current_entry;
-  assign take_data  = sample_data;
-  assign take_last  = sample_last;
-  assign frame_last = take && sample_last && (row_index == rows_m1);
+  // A take outside the accumulate phase can only open a frame. The row and
+  // entry selects follow from the phase alone, which keeps the sample
+  // decision off the evaluator's first stage.
+  assign hold_next   = present && !consume;
+  assign frame_start = (phase != ACCUMULATE);
+  assign row_first   = frame_start || !row_started;
+  assign row_index   = frame_start ? 8'd0 : row_count;
+  assign entry       = row_first ? next_entry : current_entry;
+  assign take_data   = sample_data;
+  assign take_last   = sample_last;
+  assign frame_last  = take && sample_last && (row_index == rows_m1);
 
   // ---------------------------------------------------------------------------
   // Row accounting
