@@ -43,3 +43,13 @@ reason = "core reset, released through the lane's own reset synchronizer"
 [[timing.macro_pin]]
 name   = ["*u_macro/A_DOUT*"]
 reason = "the kit's SRAM Liberty states the read data load limit as 6.4e-14 in a library whose unit is the picofarad, so the pins read a limit of zero; they are held to the constraints' 64 fF, where the delay tables end"
+
+# ---------------------------------------------------------------- port budgets
+# Every lane port is registered inside the lane, so each path across the boundary runs flip-flop to
+# flip-flop: the top's wire and its clock-to-output take 60% of the period, the lane 40%.
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 60]
+output_pct = [0, 60]
+driver     = "sg13g2_buf_4"
+load_ff    = 20
