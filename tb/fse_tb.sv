@@ -175,10 +175,11 @@ module fse_tb;
   // Clocks
   // ===========================================================================
 
-  // The three clocks start at unrelated offsets and never share an edge pattern
+  // Unrelated start offsets, all after the resets first assert at 1 ns, so
+  // that no edge meets a design that has not been reset
   initial begin
     clk = 1'b0;
-    #(0.9);
+    #(5.9);
     forever begin
       clk = 1'b1;
       #(clk_period / 2.0);
@@ -189,7 +190,7 @@ module fse_tb;
 
   initial begin
     hclk = 1'b0;
-    #(3.1);
+    #(8.1);
     forever begin
       hclk = 1'b1;
       #(6.25);
@@ -200,7 +201,7 @@ module fse_tb;
 
   initial begin
     tck = 1'b0;
-    #(7.3);
+    #(12.3);
     forever begin
       tck = 1'b1;
       #(25.0);
@@ -807,6 +808,7 @@ module fse_tb;
   int     exp_count [4];
   int     exp_base  [4];
   int     exp_seen  [4];
+  int     sets_sent [4];
   longint packet_first [4][MAX_FRAMES];
   bit     monitor_on;
   bit     in_packet;
@@ -843,6 +845,7 @@ module fse_tb;
     end
     if (last) begin
       in_packet = 1'b0;
+      sets_sent[camera]++;
     end
     index = exp_seen[camera];
     exp_seen[camera]++;
@@ -914,6 +917,9 @@ module fse_tb;
   task automatic assert_core_reset();
     rst_n = 1'b0;
     shadow_defaults();
+    for (int camera = 0; camera < 4; camera++) begin
+      sets_sent[camera] = 0;
+    end
   endtask
 
   // Asserted and released away from the clk edge, since rst_n is asynchronous
@@ -1173,7 +1179,16 @@ module fse_tb;
     end
     wait_records($sformatf("phase p%0d", phase));
     $display("phase p%0d: records complete [%0.1f ns, clk cycle %0d]", phase, $realtime, cycle);
+    check_sets($sformatf("SETS after phase p%0d", phase));
     after_phase(phase);
+  endtask
+
+  task automatic check_sets(input string what);
+    logic [31:0] expected;
+    for (int camera = 0; camera < 4; camera++) begin
+      expected[8 * camera +: 8] = 8'(sets_sent[camera]);
+    end
+    ahb_check(ADDR_SETS, expected, 32'hFFFF_FFFF, what);
   endtask
 
   // Nothing may follow the expected records
@@ -1195,6 +1210,7 @@ module fse_tb;
       repeat (100) @(posedge clk);
     end
     repeat (20) @(posedge clk);
+    check_sets("SETS at the end");
   endtask
 
   task automatic run_case();
@@ -1865,6 +1881,7 @@ module fse_tb;
       exp_count[camera]     = 0;
       exp_base[camera]      = 0;
       exp_seen[camera]      = 0;
+      sets_sent[camera]     = 0;
     end
     shadow_defaults();
     for (int word = 0; word < 512; word++) begin
