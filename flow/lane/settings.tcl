@@ -27,11 +27,11 @@ set sram_folders [list $build_dir/kit $platform $::env(PDK_ROOT)/ihp-sg13g2/libs
 # which the scan swap makes 14.5 um2 larger each: A = 431,400 um2. With the
 # SRAMs' 393,385 um2 (2 x 784.48 x 191.34 + 784.48 x 118.78) at 52% of the
 # placeable area, P = 1,586,100 um2, and the core adds the 220 um hole,
-# 48,400 um2. The die is 2W + 170 wide (two lanes, the 50 um channel, two
-# 60 um margins) and 2H + 360 tall (two lanes, the channel, the 190 um band,
-# two margins), so 1.25:1 needs W = 1.25 H + 140. The core is the outline
-# less 4.8 um at the sides and one row at top and bottom, in whole sites and
-# rows: 1510.56 x 1096.20 um (1.38:1), 52.0% used, die 3191.12 x 2552.40 um.
+# 48,400 um2. The core is the outline less 4.8 um at the sides and one row
+# at top and bottom, in whole sites and rows: core 1500.96 x 1088.64 um,
+# outline 1510.56 x 1096.20 um, 52.0% used. The outline was sized against a
+# 190 um band (die 1.25:1). With the 160 um band below, the die is
+# 3191.12 x 2522.40 um, 1.265:1.
 set core_sites       3127
 set core_rows        288
 set site_width       0.48
@@ -41,15 +41,26 @@ set core_margin_y    3.78
 set lane_width       [expr {$core_sites * $site_width + 2 * $core_margin_x}]
 set lane_height      [expr {$core_rows * $row_height + 2 * $core_margin_y}]
 
+# die
+# Two lanes across with the vertical channel and the margins, and two lanes
+# up with the horizontal channel, the top's band along the south edge and
+# the margins.
+set die_margin       60.0
+set channel_width    50.0
+set band_height      160.0
+set die_width        [expr {2 * $lane_width + $channel_width + 2 * $die_margin}]
+set die_height       [expr {2 * $lane_height + $channel_width + $band_height + 2 * $die_margin}]
+
 # keep-out hole
 # The chip's keep-out is centred 40% in from the die's west edge and a third
-# of the way down from its north edge. u_lane0 sits at (60, 60 + 190 + H + 50).
-set die_width        [expr {2 * $lane_width + 2 * 60 + 50}]
-set die_height       [expr {2 * $lane_height + 2 * 60 + 190 + 50}]
+# of the way down from its north edge. u_lane0 is the north-west lane, above
+# the band, the south lane and the horizontal channel.
+set lane0_x          $die_margin
+set lane0_y          [expr {$die_margin + $band_height + $lane_height + $channel_width}]
 set hole_size        200.0
 set hole_halo        10.0
-set hole_centre_x    [expr {0.4 * $die_width - 60}]
-set hole_centre_y    [expr {2.0 / 3.0 * $die_height - (60 + 190 + $lane_height + 50)}]
+set hole_centre_x    [expr {0.4 * $die_width - $lane0_x}]
+set hole_centre_y    [expr {2.0 / 3.0 * $die_height - $lane0_y}]
 set hole_top_layer   TopMetal1
 
 # SRAMs
