@@ -1,0 +1,25 @@
+.. ============================================================================
+.. README.rst : table of the layout and bench runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Figures are
+at the slow corner (1.08 V, 125 C) in the functional mode with 5% OCV and 3%
+setup uncertainty. Before the clock tree, clocks are ideal and parasitics are
+estimated from placement. Hold is given once a tree exists. "n/r" means the
+stage does not report the figure yet.
+
+The runs are listed below.
+
+====  ===============  ======  ================  ========  ========  ========  ========  =====  ==============  ================================
+Run   Date             Level   Stage reached     WNS ns    TNS ns    Hold ns   Overflow  DRC    Area um2        Record
+====  ===============  ======  ================  ========  ========  ========  ========  =====  ==============  ================================
+R01   2026-12-20       lane    synthesis         n/r       n/r       n/r       n/r       n/r    see record      `r01_lane_size.rst`
+R02   2026-12-20       lane    global route      -0.69     n/r       n/r       0         n/r    n/r             `r02_lane_floorplan.rst`
+R03   2026-12-20       lane    placement         +0.99     0         n/r       0 (probe) n/r    364,149 cells   `r03_lane_floorplan.rst`
+R04   2026-12-20       top     placement         +2.04     0         n/r       0.1%      n/r    218,973 cells   `r04_top_band.rst`
+R05   2026-12-20       both    RTL bench         n/r       n/r       n/r       n/r       n/r    n/r             `r05_bench_rtl.rst`
+====  ===============  ======  ================  ========  ========  ========  ========  =====  ==============  ================================
