@@ -12,7 +12,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: lane lane-synth lane-floorplan lane-scan lane-grid lane-global lane-stitch lane-place lane-image ci-lane clean-lane FORCE
+.PHONY: lane lane-synth lane-floorplan lane-scan lane-grid lane-global lane-stitch lane-place lane-views lane-image ci-lane clean-lane FORCE
 
 lane: lane-place lane-image
 
@@ -36,7 +36,8 @@ LANE_SETTINGS := $(LANE_FLOW)/settings.tcl
 # tables, and the constraints hold the pins to it.
 PLATFORM      := $(FLOW_HOME)/platforms/ihp-sg13g2
 LANE_SRAMS    := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-LANE_SRAM_LIBS := $(foreach master,$(LANE_SRAMS),$(LANE_BUILD)/kit/lib/$(master)_slow_1p08V_125C.lib)
+LANE_SRAM_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
+LANE_SRAM_LIBS := $(foreach master,$(LANE_SRAMS),$(foreach corner,$(LANE_SRAM_CORNERS),$(LANE_BUILD)/kit/lib/$(master)_$(corner).lib))
 
 $(LANE_BUILD)/kit/lib/%.lib: $(PLATFORM)/lib/%.lib
 	@mkdir -p $(@D)
@@ -50,10 +51,10 @@ $(LANE_BUILD)/kit/lib/%.lib: $(PLATFORM)/lib/%.lib
 # $(call settings_section,TITLE): the lines of one ruled section of the settings
 settings_section = awk -v name='$(1)' '/^\# -+$$/ { rule = !rule; next } rule { title = $$0; next } title == "\# " name' $(LANE_SETTINGS)
 
-# $(call stamp,FILES,SECTION): rewrite $@ only when the sum changes
+# $(call stamp,FILES,SECTION[,TEXT]): rewrite $@ only when the sum changes
 define stamp
 	@mkdir -p $(@D)
-	@{ sha1sum $(1); $(call settings_section,$(2)); } | sha1sum > $@.new
+	@{ sha1sum $(1); $(call settings_section,$(2)); echo '$(3)'; } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -71,6 +72,8 @@ $(LANE_BUILD)/stamps/stitch: FORCE
 	$(call stamp,$(LANE_FLOW)/5_scan_stitch.tcl $(LANE_COMMON),Scan)
 $(LANE_BUILD)/stamps/place: FORCE
 	$(call stamp,$(LANE_FLOW)/6_place.tcl $(LANE_COMMON),Placement)
+$(LANE_BUILD)/stamps/views: FORCE
+	$(call stamp,$(LANE_FLOW)/abstract.tcl $(LANE_FLOW)/timing_view.tcl $(LANE_COMMON),none,$(LANE_VIEW_STAGE))
 $(LANE_BUILD)/stamps/image: FORCE
 	$(call stamp,$(LANE_FLOW)/image.tcl,none)
 
@@ -103,6 +106,33 @@ $(LANE_BUILD)/5_scan_stitch.odb: $(LANE_BUILD)/4_global_place.odb $(LANE_BUILD)/
 
 $(LANE_BUILD)/6_place.odb: $(LANE_BUILD)/5_scan_stitch.odb $(LANE_BUILD)/stamps/place
 	$(call layout,$(LANE_BUILD)/logs/6_place.log,$(LANE_FLOW)/6_place.tcl)
+
+# ------------------------------------------------------------------------------
+# Lane views
+# ------------------------------------------------------------------------------
+
+# The top reads the lane as an abstract and one timing view a corner, each
+# corner written in a session of its own. The views follow the placement
+# until the routed lane exists.
+LANE_VIEW_STAGE ?= 6_place
+LANE_VIEWS    := $(LANE_BUILD)/views
+LANE_CORNERS  := slow typ fast
+export LANE_VIEW_STAGE
+
+# The views' constraints leave out the input drivers, since the clock
+# port's driver would be counted into every arc.
+$(LANE_VIEWS)/fse_lane.views.sdc: constraints/fse_lane.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+	@grep -q '^ *set_driving_cell' $< || { echo "$@: no driver line to leave out"; rm $@; exit 1; }
+
+$(LANE_VIEWS)/fse_lane.lef: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb $(LANE_BUILD)/stamps/views
+	$(call layout,$(LANE_BUILD)/logs/views_abstract.log,$(LANE_FLOW)/abstract.tcl)
+
+$(LANE_VIEWS)/fse_lane_%.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb $(LANE_VIEWS)/fse_lane.views.sdc $(LANE_BUILD)/stamps/views $(LANE_SRAM_LIBS)
+	LANE_VIEW_CORNER=$* $(call layout,$(LANE_BUILD)/logs/views_$*.log,$(LANE_FLOW)/timing_view.tcl)
+
+lane-views: $(LANE_VIEWS)/fse_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/fse_lane_$(corner).lib)
 
 # The picture is committed, so it is written only on request.
 doc/images/fse_lane_place.png: $(LANE_BUILD)/6_place.odb $(LANE_BUILD)/stamps/image

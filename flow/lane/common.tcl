@@ -29,18 +29,37 @@ proc read_physical_libraries {} {
     }
 }
 
-# Timing is at the slow corner (1.08 V, 125 C) until the clock tree.
-proc read_timing_libraries {} {
-    global platform sram_masters
-    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    foreach master $sram_masters {
-        read_liberty [sram_view $master lib _slow_1p08V_125C.lib]
+# Liberty suffixes of the cells and of the SRAMs at each corner
+set corner_suffixes {
+    slow {_slow_1p08V_125C _slow_1p08V_125C}
+    typ  {_typ_1p20V_25C   _typ_1p20V_25C}
+    fast {_fast_1p32V_m40C _fast_1p32V_m55C}
+}
+
+# Placement times the slow corner (1.08 V, 125 C) alone. From the clock tree
+# on, repair loads the slow and the fast corner together, and each timing
+# view is written with its own corner alone.
+proc read_timing_libraries {{corners slow}} {
+    global platform sram_masters corner_suffixes
+    set named {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set named [list -corner $corner]
+        }
+        lassign [dict get $corner_suffixes $corner] cells srams
+        read_liberty {*}$named $platform/lib/sg13g2_stdcell$cells.lib
+        foreach master $sram_masters {
+            read_liberty {*}$named [sram_view $master lib $srams.lib]
+        }
     }
 }
 
-proc open_stage {name} {
+proc open_stage {name {corners slow}} {
     global build_dir
-    read_timing_libraries
+    read_timing_libraries $corners
     read_db $build_dir/$name.odb
 }
 
