@@ -2,9 +2,9 @@
 # synth_lane.tcl    Lane synthesis with gatesyn
 # ==============================================================================
 
-# Arguments: output folder, constraints, then the RTL sources.
-lassign $argv out sdc
-set sources [lrange $argv 2 end]
+# Arguments: output folder, constraints, state units, then the RTL sources.
+lassign $argv out sdc units
+set sources [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count 8
@@ -44,7 +44,7 @@ set_keep_registers
 # Build
 # ------------------------------------------------------------------------------
 
-read_rtl -top fse_lane {*}$sources
+read_rtl -top fse_lane -parameter STATE_UNITS=$units {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 synthesize -stages $out/synth_stages
 

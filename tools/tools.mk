@@ -11,16 +11,17 @@ THREADS       := 8
 
 SYNTH         := gatesyn
 
-# $(call synthesize,FOLDER,SDC,SOURCES): netlist FOLDER/synth.v. The tool
-# only warns of a constraint that fails or matches nothing (SDC-002), so the
-# log is searched and the step fails on one. A limit that synthesis does not
-# read at all, such as a load limit on macro pins, is left to the layout.
+# $(call synthesize,FOLDER,SDC,SOURCES,UNITS): netlist FOLDER/synth.v of a
+# lane with UNITS state units. The tool only warns of a constraint that
+# fails or matches nothing (SDC-002), so the log is searched and the step
+# fails on one. A limit that synthesis does not read at all, such as a load
+# limit on macro pins, is left to the layout.
 SYNTH_SCRIPT  := tools/synth_lane.tcl
 SYNTH_TOP_SCRIPT := tools/synth_top.tcl
 sdc_faults = grep -n 'SDC-002' $(1) | grep -v 'is not read$$'
 
 define synthesize
-	$(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	$(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(4) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	@test -s $(1)/synth.log || { echo "stage stopped: synthesis left no log"; exit 1; }
 	@if $(call sdc_faults,$(1)/synth.log); then echo "stage stopped: $(2) does not read cleanly in synthesis"; exit 1; fi
 endef
