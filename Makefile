@@ -10,9 +10,10 @@
 # tools/tools.mk, and the top's targets come from flow/top/top.mk.
 
 include tools/tools.mk
+-include ci.mk
 
 .DELETE_ON_ERROR:
-.PHONY: lane lane-synth lane-floorplan lane-scan lane-grid lane-global lane-stitch lane-place lane-views lane-image ci-lane clean-lane FORCE
+.PHONY: lane lane-synth lane-floorplan lane-scan lane-grid lane-global lane-gpl lane-stitch lane-place lane-views lane-image ci-lane clean-lane FORCE
 
 lane: lane-place lane-image
 
@@ -22,6 +23,9 @@ lane: lane-place lane-image
 
 LANE_BUILD    ?= build/fse_lane
 export LANE_BUILD
+
+# The lane's size is set by its state units, accepted from 2 to 8.
+STATE_UNITS   ?= 4
 
 # The lane's sources are those of its design description.
 LANE_RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fse_lane.json"))["files"]))')
@@ -59,7 +63,7 @@ define stamp
 endef
 
 $(LANE_BUILD)/stamps/synth: FORCE
-	$(call stamp,$(LANE_RTL) $(SYNTH_SCRIPT) $(LANE_SDC),none)
+	$(call stamp,$(LANE_RTL) $(SYNTH_SCRIPT) $(LANE_SDC),none,$(STATE_UNITS))
 $(LANE_BUILD)/stamps/floorplan: FORCE
 	$(call stamp,$(LANE_FLOW)/1_floorplan.tcl $(LANE_COMMON) $(LANE_SDC),Floorplan)
 $(LANE_BUILD)/stamps/scan: FORCE
@@ -85,7 +89,7 @@ $(LANE_BUILD)/stamps/image: FORCE
 # give the same netlist and the layout need not follow a rerun.
 $(LANE_BUILD)/synth.v: $(LANE_BUILD)/stamps/synth
 	@mkdir -p $(LANE_BUILD)/synth_new $(LANE_BUILD)/logs
-	$(call synthesize,$(LANE_BUILD)/synth_new,constraints/fse_lane.func.sdc,$(LANE_RTL))
+	$(call synthesize,$(LANE_BUILD)/synth_new,constraints/fse_lane.func.sdc,$(LANE_RTL),$(STATE_UNITS))
 	@if cmp -s $(LANE_BUILD)/synth_new/synth.v $@; then touch $@; else cp $(LANE_BUILD)/synth_new/synth.v $@; fi
 	@cp $(LANE_BUILD)/synth_new/synth_*.rpt $(LANE_BUILD)/synth_new/synth.log $(LANE_BUILD)/logs/
 
@@ -143,6 +147,7 @@ lane-floorplan: $(LANE_BUILD)/1_floorplan.odb
 lane-scan:      $(LANE_BUILD)/2_scan_swap.odb
 lane-grid:      $(LANE_BUILD)/3_power_grid.odb
 lane-global:    $(LANE_BUILD)/4_global_place.odb
+lane-gpl:       lane-global
 lane-stitch:    $(LANE_BUILD)/5_scan_stitch.odb
 lane-place:     $(LANE_BUILD)/6_place.odb
 lane-image:     doc/images/fse_lane_place.png
