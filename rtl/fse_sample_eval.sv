@@ -86,12 +86,12 @@ module fse_sample_eval (
   assign bin_far          = (disparity_scaled[7:6] != 2'd0) ? 6'd63 : disparity_scaled[5:0];
   assign bin              = ~bin_far;
 
-  logic              s1_valid;
+  logic               s1_valid;
   logic signed [10:0] s1_residual;
-  logic [2:0]        s1_tolerance;
-  logic [3:0]        s1_confidence;
-  logic [9:0]        s1_word;
-  logic [1:0]        s1_field;
+  logic [2:0]         s1_tolerance;
+  logic [3:0]         s1_confidence;
+  logic [9:0]         s1_word;
+  logic [1:0]         s1_field;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -322,13 +322,14 @@ module fse_sample_eval (
     assign row_table[8*b +: 8] = row;
   end
 
-  // Valid bits, cleared at the frame start and set by the row writes
+  // Valid bits
   logic        valid_clk;
   logic [63:0] valid_set;
 
   assign valid_set = table_write ? (64'd1 << table_bin) : 64'd0;
 
-  // Also open during reset, for the same reason as the lane registers
+  // The gate also opens during reset, so that the bits clear even in a
+  // simulation whose reset is low from time zero, with no falling edge.
   fse_clock_gate u_valid_gate (
     .clk     (clk),
     .enable  (table_write || table_clear || !rst_n),
