@@ -5,7 +5,9 @@
 
 `timescale 1ns / 1ps
 
-module fse_lane_tb;
+module fse_lane_tb #(
+  parameter int STATE_UNITS = 4
+);
 
   localparam int LANE        = 2;
   localparam int SWEEP_WORDS = 512;
@@ -48,7 +50,9 @@ module fse_lane_tb;
   // Lane under test
   // ---------------------------------------------------------------------------
 
-  fse_lane dut (
+  fse_lane #(
+    .STATE_UNITS (STATE_UNITS)
+  ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .lane_id     (2'(LANE)),
@@ -558,7 +562,11 @@ module fse_lane_tb;
     join_any
     disable fork;
 
-    repeat (200) @(posedge clk);
+    // Above four state units the sweep after the last column outlasts the traceback
+    for (int wait_cycles = 0; (wait_cycles < 2 * SWEEP_WORDS) && !lane_idle; wait_cycles++) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
     if (record_index != expected_count) begin
       errors = errors + 1;
     end
