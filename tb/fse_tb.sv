@@ -375,8 +375,8 @@ module fse_tb;
   bit      ahb_in_data_phase;
   bit      force_seq;
 
-  // Starts at an hclk edge plus HCLK_DRIVE; a caller that has just released
-  // hresetn or rst_n there gets the address sampled at the very next edge.
+  // A transfer starts at an hclk edge plus HCLK_DRIVE. A caller that has just
+  // released hresetn or rst_n there has its address sampled at the next edge.
   task automatic ahb_transfer(input logic [15:0] addr, input bit write, input logic [31:0] wdata,
                               input logic [2:0] size, output logic [31:0] rdata, output bit error,
                               output bit aborted);
@@ -1272,7 +1272,7 @@ module fse_tb;
 
   task automatic after_setup(input int phase);
     logic [31:0] status;
-    if (test_name == "bist" && phase == 1) begin
+    if (test_name == "bist" && phase >= 1) begin
       if (!setup_cleared_profile) begin
         ahb_write(ADDR_STATUS, 32'h1 << ST_PROFILE_OVER, "clear PROFILE_OVERWRITTEN");
       end
@@ -1606,7 +1606,7 @@ module fse_tb;
     #(5.0);
     trst_n = 1'b1;
 
-    // IDCODE from the first rising edge after release: TMS 0 leaves Test-Logic-Reset
+    // TMS is 0 at the first rising edge after release, which leaves Test-Logic-Reset
     @(posedge tck);
     tap_check_idcode("IDCODE straight after trst_n release");
 
