@@ -63,13 +63,14 @@ def make_profile(rng):
     return profile
 
 
-def make_frame(rng, profile, rows, spread, gaps):
+def make_frame(rng, profile, rows, spread, gaps, lengths=None):
     """(idle, tdata, tlast, tuser) of one frame, or of its first rows."""
-    obstacles = [rng.choice([None, rng.randrange(60, 1000)]) for _ in range(SAMPLES)]
+    lengths = lengths or [SAMPLES] * rows
+    obstacles = [rng.choice([None, rng.randrange(60, 1000)]) for _ in range(max(lengths))]
     entries = []
     for row in range(rows):
         ground = model.profile_ground(profile[row])
-        for x in range(SAMPLES):
+        for x in range(lengths[row]):
             if obstacles[x] is not None and rng.random() < 0.5:
                 disparity = obstacles[x] * 4 + rng.randrange(16)
             else:
@@ -78,7 +79,7 @@ def make_frame(rng, profile, rows, spread, gaps):
             confidence = 0 if rng.random() < 0.1 else rng.randrange(1, 16)
             idle = rng.randrange(4) if gaps and rng.random() < 0.2 else 0
             tdata = (disparity << 4) | confidence
-            entries.append((idle, tdata, int(x == SAMPLES - 1), int(row == 0 and x == 0)))
+            entries.append((idle, tdata, int(x == lengths[row] - 1), int(row == 0 and x == 0)))
     return entries
 
 
@@ -89,14 +90,19 @@ def make_stream(rng, profile, scenario):
     stream = [(rng.randrange(4), rng.randrange(1 << 16), 0, 0) for _ in range(5)]
     measured = []
     sets = 0
+    # The stress case adds a frame of rows of one to three samples, which
+    # outrun the profile fetch, and one with an over-long row and gaps.
+    short = [rng.randrange(1, 4) for _ in range(ROWS)]
+    long = [SAMPLES] * ROWS
+    long[3] = 150
     if scenario == "smoke":
-        plan = [(ROWS, 24, False), (ROWS, 24, False)]
+        plan = [(ROWS, 24, False, None), (ROWS, 24, False, None)]
     else:
-        plan = [(5, 2, False), (ROWS, 2, True), (ROWS, 2, False)]
-    for rows, spread, gaps in plan:
+        plan = [(5, 2, False, None), (ROWS, 2, False, short), (ROWS, 2, True, long), (ROWS, 2, False, None)]
+    for rows, spread, gaps, lengths in plan:
         first = len(stream)
-        stream.extend(make_frame(rng, profile, rows, spread, gaps))
-        if rows == ROWS and not gaps:
+        stream.extend(make_frame(rng, profile, rows, spread, gaps, lengths))
+        if rows == ROWS and not gaps and lengths is None:
             measured.append((first, len(stream) - 1, sets))
         sets += rows == ROWS
     stream.extend((rng.randrange(3), rng.randrange(1 << 16), rng.randrange(2), 0) for _ in range(3))

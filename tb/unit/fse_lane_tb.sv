@@ -360,9 +360,18 @@ module fse_lane_tb #(
     forwards    = 0;
   end
 
+  int entry_waits;
+
+  initial begin
+    entry_waits = 0;
+  end
+
   always @(posedge clk) begin
     if (dut.u_sample_eval.s4_forward) begin
       forwards = forwards + 1;
+    end
+    if (dut.u_col_seq.held && !dut.u_col_seq.sample_user) begin
+      entry_waits = entry_waits + 1;
     end
   end
 
@@ -581,6 +590,7 @@ module fse_lane_tb #(
     report_frames();
     memory_test();
     $display("FORWARD %0d samples took the pending sum of the previous one", forwards);
+    $display("HOLD %0d cycles with a sample held for its row entry", entry_waits);
 
     if (errors == 0) begin
       $display("PASS fse_lane_tb: %0d records, %0d samples", record_index, source_index);
