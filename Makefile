@@ -13,7 +13,7 @@ include tools/tools.mk
 -include ci.mk
 
 .DELETE_ON_ERROR:
-.PHONY: lane lane-synth lane-floorplan lane-scan lane-grid lane-global lane-gpl lane-stitch lane-place lane-views lane-image ci-lane clean-lane FORCE
+.PHONY: lane lane-synth lane-floorplan lane-scan lane-grid lane-global lane-gpl lane-stitch lane-place lane-cts lane-views lane-image ci-lane clean-lane FORCE
 
 lane: lane-place lane-image
 
@@ -76,6 +76,8 @@ $(LANE_BUILD)/stamps/stitch: FORCE
 	$(call stamp,$(LANE_FLOW)/5_scan_stitch.tcl $(LANE_COMMON),Scan)
 $(LANE_BUILD)/stamps/place: FORCE
 	$(call stamp,$(LANE_FLOW)/6_place.tcl $(LANE_COMMON),Placement)
+$(LANE_BUILD)/stamps/cts: FORCE
+	$(call stamp,$(LANE_FLOW)/7_clock_tree.tcl $(LANE_COMMON) constraints/fse_lane.func.sdc,Clock tree)
 $(LANE_BUILD)/stamps/views: FORCE
 	$(call stamp,$(LANE_FLOW)/abstract.tcl $(LANE_FLOW)/timing_view.tcl $(LANE_COMMON),none,$(LANE_VIEW_STAGE))
 $(LANE_BUILD)/stamps/image: FORCE
@@ -138,6 +140,9 @@ $(LANE_VIEWS)/fse_lane_%.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb $(LANE_VIEWS)
 
 lane-views: $(LANE_VIEWS)/fse_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/fse_lane_$(corner).lib)
 
+$(LANE_BUILD)/7_clock_tree.odb: $(LANE_BUILD)/6_place.odb $(LANE_BUILD)/stamps/cts
+	$(call layout,$(LANE_BUILD)/logs/7_clock_tree.log,$(LANE_FLOW)/7_clock_tree.tcl)
+
 # The picture is committed, so it is written only on request.
 doc/images/fse_lane_place.png: $(LANE_BUILD)/6_place.odb $(LANE_BUILD)/stamps/image
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -log $(LANE_BUILD)/logs/image.log $(LANE_FLOW)/image.tcl > /dev/null 2>&1
@@ -150,6 +155,7 @@ lane-global:    $(LANE_BUILD)/4_global_place.odb
 lane-gpl:       lane-global
 lane-stitch:    $(LANE_BUILD)/5_scan_stitch.odb
 lane-place:     $(LANE_BUILD)/6_place.odb
+lane-cts:       $(LANE_BUILD)/7_clock_tree.odb
 lane-image:     doc/images/fse_lane_place.png
 
 # CI takes the lane through global placement, whose checks stop it on an

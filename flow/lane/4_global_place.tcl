@@ -7,8 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage 3_power_grid
 read_constraints constraints/fse_lane.func.sdc
 
-set_wire_rc -signal -layer $signal_rc_layer
-set_wire_rc -clock -layer $clock_rc_layer
+set_wire_values
 set_routing_layers -signal $routing_layers
 
 global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1

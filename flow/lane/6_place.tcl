@@ -7,8 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage 5_scan_stitch
 read_constraints constraints/fse_lane.func.sdc
 
-set_wire_rc -signal -layer $signal_rc_layer
-set_wire_rc -clock -layer $clock_rc_layer
+set_wire_values
 set_routing_layers -signal $routing_layers
 estimate_parasitics -placement
 
@@ -29,7 +28,7 @@ foreach port {test_mode scan_en} {
 # ------------------------------------------------------------------------------
 
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 improve_placement
 check_placement -verbose

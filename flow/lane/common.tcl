@@ -63,6 +63,12 @@ proc open_stage {name {corners slow}} {
     read_db $build_dir/$name.odb
 }
 
+# Wire values are the platform's, which match its extraction: each
+# layer's own and the averages for estimated wires.
+proc set_wire_values {} {
+    source $::platform/setRC.tcl
+}
+
 proc save_stage {name} {
     global build_dir
     write_db $build_dir/$name.odb
@@ -93,19 +99,34 @@ proc open_scan_pin {name} {
     expr {[[$inst findITerm SCD] getNet] eq "NULL"}
 }
 
+proc unread_input {name} {
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port eq "NULL" || [$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} {
+        return 0
+    }
+    expr {![llength [[$port getNet] getITerms]]}
+}
+
 # An unconstrained endpoint, an input without delay, an unclocked register
-# or a loop stops the stage. Scan data pins that are still open before the
-# chains are stitched are the only endpoints let through.
+# or a loop stops the stage. Two kinds of endpoint are let through: scan
+# data pins that are still open before the chains are stitched, and input
+# ports that the netlist never reads. Once the port delays refer to a
+# register of the tree, the timer lists the latter as endpoints, so they
+# are named on every run.
 proc check_constraints {} {
     tee -variable messages -quiet {check_setup -verbose}
     set faults {}
     set open_pins 0
+    set unread {}
     foreach block [regexp -all -inline {(?:Warning|Error)[^\n]*(?:\n  [^\n]*)*} $messages] {
         set lines [split $block \n]
         set items {}
         foreach item [lrange $lines 1 end] {
-            if {[string match "*unconstrained endpoint*" [lindex $lines 0]] && [open_scan_pin [string trim $item]]} {
+            set endpoint [expr {[string match "*unconstrained endpoint*" [lindex $lines 0]]}]
+            if {$endpoint && [open_scan_pin [string trim $item]]} {
                 incr open_pins
+            } elseif {$endpoint && [unread_input [string trim $item]]} {
+                lappend unread [string trim $item]
             } else {
                 lappend items $item
             }
@@ -116,6 +137,9 @@ proc check_constraints {} {
     }
     if {[llength $faults]} {
         error "stage stopped: the constraints leave paths untimed:\n[join $faults \n]"
+    }
+    if {[llength $unread]} {
+        puts "Constraint check: [llength $unread] input ports unread by the netlist: [join $unread {, }]"
     }
     puts "Constraint check: clean, $open_pins scan data pins still open"
 }
@@ -224,4 +248,31 @@ proc check_supplies {args} {
         }
     }
     puts "Supply check: every supply pin connected, VDD and VSS grids whole"
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Setup at the slow corner and hold at both, the worst paths, the electrical
+# violators and, once it is built, the clock tree.
+proc report_stage_timing {name} {
+    global build_dir
+    file mkdir $build_dir/reports
+    set report $build_dir/reports/${name}_timing.txt
+    tee -file $report {report_checks -path_delay max -scenes slow -format slack_only}
+    tee -append -file $report {report_checks -path_delay min -scenes fast -format slack_only}
+    tee -append -file $report {report_checks -path_delay min -scenes slow -format slack_only}
+    tee -append -file $report {report_tns -max}
+    tee -append -file $report {report_tns -min}
+    tee -append -quiet -file $report {report_checks -path_delay max -scenes slow -group_path_count 20 -format end}
+    tee -append -quiet -file $report {report_checks -path_delay min -group_path_count 20 -format end}
+    tee -append -quiet -file $report {report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout}}
+    tee -append -quiet -file $report {report_checks -path_delay min -group_path_count 3}
+    tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        tee -append -file $report {report_clock_latency}
+        tee -append -file $report {report_clock_skew}
+        tee -append -file $report {report_clock_skew -hold}
+    }
 }

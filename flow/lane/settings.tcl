@@ -134,5 +134,19 @@ set placement_density 0.60
 # Placement
 # ------------------------------------------------------------------------------
 
-set signal_rc_layer  Metal3
-set clock_rc_layer   Metal4
+# Repair at placement aims past zero, since setup reads worse on global
+# routes than on placement estimates.
+set place_setup_margin 0.3
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set cts_cluster_size 8
+set cts_max_skew     0.15
+set cts_setup_margin 0.2
+
+# Hold is repaired to a small margin at the registers. The SRAMs' clock
+# pins take the constraints' 0.05 ns of hold uncertainty plus 0.1 ns.
+set hold_margin      0.03
+set sram_hold_uncertainty 0.15

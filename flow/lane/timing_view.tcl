@@ -22,12 +22,10 @@ if {$::clock_tree_built} {
 }
 
 # The routed lane is extracted. Earlier stages estimate from the placement.
-source $platform/setRC.tcl
+set_wire_values
 if {$stage eq "final"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 } else {
-    set_wire_rc -signal -layer $signal_rc_layer
-    set_wire_rc -clock -layer $clock_rc_layer
     estimate_parasitics -placement
 }
 

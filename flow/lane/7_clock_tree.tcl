@@ -1,0 +1,65 @@
+# ==============================================================================
+# 7_clock_tree.tcl    Clock tree, then setup and hold repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 6_place {slow fast}
+read_constraints constraints/fse_lane.func.sdc
+set_wire_values
+set_routing_layers -signal $routing_layers
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+# The cells' fanout limit of 8 binds the tree too, so no cluster of sinks
+# is larger. The skew bound keeps the tree from spending skew on paths.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+file mkdir $build_dir/reports
+report_cts -out_file $build_dir/reports/7_clock_tree_cts.txt
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Port budgets after the tree
+# ------------------------------------------------------------------------------
+
+# The port delays count from the registers' mean clock arrival, which is
+# known only now, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints constraints/fse_lane.func.sdc
+estimate_parasitics -placement
+report_clock_latency
+
+# ------------------------------------------------------------------------------
+# Repair at the slow and the fast corner
+# ------------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+
+# The SRAMs' data, address and enable pins get a wider hold margin than the
+# registers, since their hold time is large and reads sensitive to the
+# extraction.
+set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clocks
+repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $sram_clocks
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------------------------
+
+check_constraints
+check_macros
+check_supplies
+
+estimate_parasitics -placement
+report_stage_timing 7_clock_tree
+report_design_area
+
+save_stage 7_clock_tree
