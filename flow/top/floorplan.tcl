@@ -110,18 +110,26 @@ foreach sram [list $profile_sram $result_sram] {
     create_blockage -region [list $x1 $core_bottom $x2 $y2]
 }
 
-# The vertical channel carries the north lanes' wires and the clock trunk,
-# so it takes repeaters only. The horizontal channel stays open for the port
-# registers of cameras 0 and 1, which enter at its west mouth.
+# The channels carry the north lanes' wires, the clock trunk and the supply
+# trunks, so they take repeaters only. The horizontal channel's west mouth
+# stays open for the port registers of cameras 0 and 1, which enter there.
 set vertical_channel [list [expr {$west_x + $lane_width}] $south_y $east_x $core_top]
-create_blockage -region $vertical_channel -max_density [expr {round(100 * $channel_density)}]
+set channel_bottom   [expr {$south_y + $lane_height}]
+set west_channel     [list [expr {$west_x + $channel_mouth}] $channel_bottom [expr {$west_x + $lane_width}] $north_y]
+set east_channel     [list $east_x $channel_bottom $east_right $north_y]
+foreach channel [list $vertical_channel $west_channel $east_channel] {
+    create_blockage -region $channel -max_density [expr {round(100 * $channel_density)}]
+}
 
 # -------------------------------------------------------------------- keep-out
 # The process and thermal monitor's keep-out takes no cells, SRAMs or straps
 # below TopMetal2. It lands on u_lane0's hole.
+# The blockages are widened to the manufacturing grid, so that they cover
+# the exact keep-out.
 set keepout_x [expr {$keepout_from_west * $die_width - $keepout_size / 2}]
 set keepout_y [expr {(1.0 - $keepout_from_north) * $die_height - $keepout_size / 2}]
-set keepout   [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
+set keepout   [list [snap_down $keepout_x 0.005] [snap_down $keepout_y 0.005] \
+    [snap_up [expr {$keepout_x + $keepout_size}] 0.005] [snap_up [expr {$keepout_y + $keepout_size}] 0.005]]
 create_blockage -region $keepout
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \

@@ -13,6 +13,7 @@ apply_routing_settings
 # The camera and result port registers sit at their pins, each interface in
 # a region that reaches port_depth into the core from its pin group. The
 # placer would otherwise pull them hundreds of microns towards the lanes.
+# A region with modules of its own holds them whole, to its own depth.
 set block [ord::get_db_block]
 
 proc port_registers {port} {
@@ -37,10 +38,63 @@ proc port_registers {port} {
     return $found
 }
 
+# A module's cells are its named registers and the unnamed logic of the
+# flat netlist that serves only them and the lanes' camera pins.
+proc sequential {inst} {
+    set master [$inst getMaster]
+    expr {[$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL"}
+}
+
+proc module_cells {module} {
+    set cells {}
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first "$module." [string map {\\ {}} [$inst getName]]] != 0} continue
+        dict set cells $inst 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+    }
+    set logic {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] || [dict exists $cells $inst] || [dict exists $logic $inst]} continue
+            if {[[$inst getMaster] isBlock] || [sequential $inst]} continue
+            dict set logic $inst 1
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+            }
+        }
+    }
+    set pruned 1
+    while {$pruned} {
+        set pruned 0
+        foreach inst [dict keys $logic] {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                foreach load [[$iterm getNet] getITerms] {
+                    set other [$load getInst]
+                    if {$other eq $inst || [dict exists $cells $other] || [dict exists $logic $other]} continue
+                    if {[[$other getMaster] isBlock] && [string match cam_* [[$load getMTerm] getName]]} continue
+                    dict unset logic $inst
+                    set pruned 1
+                    break
+                }
+                if {![dict exists $logic $inst]} break
+            }
+        }
+    }
+    concat [dict keys $cells] [dict keys $logic]
+}
+
 set core [$block getCoreArea]
 set die  [$block getDieArea]
-set depth [expr {round($port_depth * [$block getDbUnitsPerMicron])}]
 foreach {name patterns} $port_regions {
+    set depth $port_depth
+    if {[info exists region_depth($name)]} { set depth $region_depth($name) }
+    set depth [expr {round($depth * [$block getDbUnitsPerMicron])}]
     set ports {}
     foreach pattern $patterns {
         foreach port [$block getBTerms] { if {[string match $pattern [$port getName]]} { lappend ports $port } }
@@ -52,6 +106,13 @@ foreach {name patterns} $port_regions {
         lappend pins {*}[box_of [lindex [$port getBPins] 0]]
     }
     if {![llength $registers]} { error "no port register for $name" }
+    if {[info exists region_modules($name)]} {
+        foreach module $region_modules($name) {
+            set members [module_cells $module]
+            if {![llength $members]} { error "no cell of $module for $name" }
+            lappend registers {*}$members
+        }
+    }
     set xs [lmap {x y} $pins { set x }]
     set ys [lmap {x y} $pins { set y }]
     set low  [tcl::mathfunc::min {*}$ys]
@@ -67,7 +128,7 @@ foreach {name patterns} $port_regions {
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region {*}$box
     foreach register [lsort -unique $registers] { $region addInst $register }
-    puts "$name: [llength [lsort -unique $registers]] port registers in [lmap value $box { expr {$value / double([$block getDbUnitsPerMicron])} }]"
+    puts "$name: [llength [lsort -unique $registers]] cells in [lmap value $box { expr {$value / double([$block getDbUnitsPerMicron])} }]"
 }
 
 # -------------------------------------------------------------------- placement

@@ -11,6 +11,13 @@ file mkdir $build_dir/reports
 # -------------------------------------------------------------------- chains in place
 # The stitched chains change the nets, so the placement settles once more.
 global_placement -incremental -density $place_density -routability_driven
+
+# The detailed placer takes every placement blockage as full, so the
+# channels' partial blockages go once the global placement has kept the
+# logic out. Repeaters can then stand in the channels.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
 detailed_placement
 
 # -------------------------------------------------------------------- repair

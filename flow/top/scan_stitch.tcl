@@ -59,17 +59,26 @@ proc order_by_location {flops start} {
 }
 
 # A chain may not end on a synchronizer's first stage, a flip-flop whose D
-# comes straight from a port, a tie cell or a register of another clock.
+# comes straight from a port, a tie cell, a lane or a register of another
+# clock. Buffers and inverters that placement put in on the way are looked
+# through.
 proc first_stage {flop domain} {
     set net [[$flop findITerm D] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 1 }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[regexp {^sg13g2_tie} [[$driver getMaster] getName]]} { return 1 }
-        if {[scan_flop $driver] && $driver ni $domain} { return 1 }
+    if {$net eq "NULL"} { return 1 }
+    while {1} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            if {[regexp {^sg13g2_tie} $master] || [[$driver getMaster] isBlock]} { return 1 }
+            if {[scan_flop $driver] && $driver ni $domain} { return 1 }
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} { set next [[$driver findITerm A] getNet] }
+        }
+        if {$next eq "NULL"} { return 0 }
+        set net $next
     }
-    return 0
 }
 
 proc q_net {flop} {

@@ -33,10 +33,12 @@ set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # -------------------------------------------------------------------- floorplan
 # The die holds the margins, the 2 x 2 lane cluster with its channels, and
-# the top's band along the south edge. Every length is in microns.
+# the top's band along the south edge. Every length is in microns. The band
+# holds the road profile SRAM (118.78 um tall) with a 40 um strip for logic
+# at its pins, and the top's cells fill it to about half.
 set margin              60.0
 set channel_max         50.0
-set band_height         190.0
+set band_height         160.0
 set keepout_size        200.0
 set keepout_from_west   0.40
 set keepout_from_north  [expr {1.0 / 3.0}]
@@ -49,9 +51,11 @@ set lane_corner(u_lane1) {east north MY}
 set lane_corner(u_lane2) {west south R0}
 set lane_corner(u_lane3) {east south MY}
 
-# The vertical channel takes repeaters only, so the placer sees it at this
-# density.
+# The channels take repeaters only, so the placer sees them at this
+# density. The horizontal channel's west mouth is left open over this
+# length for the slices of cameras 0 and 1, whose pins enter there.
 set channel_density     0.25
+set channel_mouth       400.0
 
 # -------------------------------------------------------------------- routing
 set signal_layers        Metal2-TopMetal1
@@ -81,6 +85,8 @@ set port_regions {
     south_cameras {cam2_* cam3_*}
     result        {res_*}
 }
+set region_modules(north_cameras) {g_cam[0] g_cam[1]}
+set region_depth(north_cameras)   $channel_mouth
 set setup_margin        0.0
 
 # -------------------------------------------------------------------- procedures

@@ -42,13 +42,13 @@ endef
 $(TOP_BUILD)/stamps/synth: FORCE
 	$(call top_stamp,$(TOP_RTL) $(SYNTH_TOP_SCRIPT) $(TOP_SDC) $(wildcard $(TOP_LANE)),)
 $(TOP_BUILD)/stamps/floorplan: FORCE
-	$(call top_stamp,$(TOP_FLOW)/floorplan.tcl $(TOP_SDC) $(TOP_LANE),floorplan routing)
+	$(call top_stamp,$(TOP_FLOW)/floorplan.tcl $(TOP_SDC) $(TOP_LANE),floorplan routing placement)
 $(TOP_BUILD)/stamps/scan: FORCE
 	$(call top_stamp,$(TOP_FLOW)/scan_swap.tcl,)
 $(TOP_BUILD)/stamps/grid: FORCE
 	$(call top_stamp,$(TOP_FLOW)/power_grid.tcl,grid)
 $(TOP_BUILD)/stamps/global: FORCE
-	$(call top_stamp,$(TOP_FLOW)/global_place.tcl,routing placement)
+	$(call top_stamp,$(TOP_FLOW)/global_place.tcl,floorplan routing placement)
 $(TOP_BUILD)/stamps/stitch: FORCE
 	$(call top_stamp,$(TOP_FLOW)/scan_stitch.tcl,)
 $(TOP_BUILD)/stamps/place: FORCE
