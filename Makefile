@@ -10,10 +10,9 @@
 # tools/tools.mk, and the top's targets come from flow/top/top.mk.
 
 include tools/tools.mk
--include ci.mk
 
 .DELETE_ON_ERROR:
-.PHONY: lane lane-synth lane-floorplan lane-scan lane-grid lane-global lane-gpl lane-stitch lane-place lane-cts lane-views lane-image ci-lane clean-lane FORCE
+.PHONY: lane lane-synth lane-floorplan lane-scan lane-grid lane-global lane-gpl lane-stitch lane-place lane-cts lane-groute lane-antennas lane-route lane-fill lane-final lane-views lane-image ci-lane clean-lane FORCE
 
 lane: lane-place lane-image
 
@@ -52,10 +51,11 @@ $(LANE_BUILD)/kit/lib/%.lib: $(PLATFORM)/lib/%.lib
 # Content stamps
 # ------------------------------------------------------------------------------
 
-# $(call settings_section,TITLE): the lines of one ruled section of the settings
-settings_section = awk -v name='$(1)' '/^\# -+$$/ { rule = !rule; next } rule { title = $$0; next } title == "\# " name' $(LANE_SETTINGS)
+# $(call settings_section,TITLES): the lines of the ruled sections of the
+# settings whose titles match, such as 'Clock tree|Global route'
+settings_section = awk -v name='$(1)' '/^\# -+$$/ { rule = !rule; next } rule { title = $$0; next } title ~ "^\# (" name ")$$"' $(LANE_SETTINGS)
 
-# $(call stamp,FILES,SECTION[,TEXT]): rewrite $@ only when the sum changes
+# $(call stamp,FILES,SECTIONS[,TEXT]): rewrite $@ only when the sum changes
 define stamp
 	@mkdir -p $(@D)
 	@{ sha1sum $(1); $(call settings_section,$(2)); echo '$(3)'; } | sha1sum > $@.new
@@ -78,6 +78,18 @@ $(LANE_BUILD)/stamps/place: FORCE
 	$(call stamp,$(LANE_FLOW)/6_place.tcl $(LANE_COMMON),Placement)
 $(LANE_BUILD)/stamps/cts: FORCE
 	$(call stamp,$(LANE_FLOW)/7_clock_tree.tcl $(LANE_COMMON) constraints/fse_lane.func.sdc,Clock tree)
+$(LANE_BUILD)/stamps/route: FORCE
+	$(call stamp,$(LANE_FLOW)/8_global_route.tcl $(LANE_COMMON) constraints/fse_lane.func.sdc,Clock tree|Global route)
+$(LANE_BUILD)/stamps/antennas: FORCE
+	$(call stamp,$(LANE_FLOW)/9_antennas.tcl $(LANE_COMMON) constraints/fse_lane.func.sdc,Clock tree|Global route|Antennas)
+$(LANE_BUILD)/stamps/detail: FORCE
+	$(call stamp,$(LANE_FLOW)/10_detail_route.tcl $(LANE_COMMON) constraints/fse_lane.func.sdc,Global route|Antennas|Detailed route)
+$(LANE_BUILD)/stamps/fill: FORCE
+	$(call stamp,$(LANE_FLOW)/11_fill.tcl $(LANE_COMMON),Fill)
+$(LANE_BUILD)/stamps/final: FORCE
+	$(call stamp,$(LANE_FLOW)/12_final.tcl $(LANE_COMMON) constraints/fse_lane.func.sdc,none)
+$(LANE_BUILD)/stamps/gds: FORCE
+	$(call stamp,$(LANE_FLOW)/merge_gds.py,none)
 $(LANE_BUILD)/stamps/views: FORCE
 	$(call stamp,$(LANE_FLOW)/abstract.tcl $(LANE_FLOW)/timing_view.tcl $(LANE_COMMON),none,$(LANE_VIEW_STAGE))
 $(LANE_BUILD)/stamps/image: FORCE
@@ -118,9 +130,9 @@ $(LANE_BUILD)/6_place.odb: $(LANE_BUILD)/5_scan_stitch.odb $(LANE_BUILD)/stamps/
 # ------------------------------------------------------------------------------
 
 # The top reads the lane as an abstract and one timing view a corner, each
-# corner written in a session of its own. The views follow the placement
-# until the routed lane exists.
-LANE_VIEW_STAGE ?= 6_place
+# corner written in a session of its own. They come from the routed lane,
+# or from an earlier stage given as LANE_VIEW_STAGE (6_place, say).
+LANE_VIEW_STAGE ?= final
 LANE_VIEWS    := $(LANE_BUILD)/views
 LANE_CORNERS  := slow typ fast
 export LANE_VIEW_STAGE
@@ -143,6 +155,34 @@ lane-views: $(LANE_VIEWS)/fse_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_V
 $(LANE_BUILD)/7_clock_tree.odb: $(LANE_BUILD)/6_place.odb $(LANE_BUILD)/stamps/cts
 	$(call layout,$(LANE_BUILD)/logs/7_clock_tree.log,$(LANE_FLOW)/7_clock_tree.tcl)
 
+$(LANE_BUILD)/8_global_route.odb: $(LANE_BUILD)/7_clock_tree.odb $(LANE_BUILD)/stamps/route
+	$(call layout,$(LANE_BUILD)/logs/8_global_route.log,$(LANE_FLOW)/8_global_route.tcl)
+
+$(LANE_BUILD)/9_antennas.odb: $(LANE_BUILD)/8_global_route.odb $(LANE_BUILD)/stamps/antennas
+	$(call layout,$(LANE_BUILD)/logs/9_antennas.log,$(LANE_FLOW)/9_antennas.tcl)
+
+$(LANE_BUILD)/10_detail_route.odb: $(LANE_BUILD)/9_antennas.odb $(LANE_BUILD)/stamps/detail
+	$(call layout,$(LANE_BUILD)/logs/10_detail_route.log,$(LANE_FLOW)/10_detail_route.tcl)
+
+$(LANE_BUILD)/11_fill.odb: $(LANE_BUILD)/10_detail_route.odb $(LANE_BUILD)/stamps/fill
+	$(call layout,$(LANE_BUILD)/logs/11_fill.log,$(LANE_FLOW)/11_fill.tcl)
+
+$(LANE_BUILD)/final.odb: $(LANE_BUILD)/11_fill.odb $(LANE_BUILD)/stamps/final
+	$(call layout,$(LANE_BUILD)/logs/12_final.log,$(LANE_FLOW)/12_final.tcl)
+
+# The GDS merges the routed DEF with the cells' and SRAMs' layouts in
+# KLayout: $(call merge_gds,LOG,DEF,LEFS,LAYOUTS,MAP,GDS)
+KLAYOUT       ?= klayout
+define merge_gds
+	$(KLAYOUT) -zz -r $(LANE_FLOW)/merge_gds.py -rd design=$(2) -rd lefs="$(3)" -rd layouts="$(4)" -rd map=$(5) -rd out=$(6) > $(1) 2>&1 || { tail -20 $(1); rm -f $(6); exit 1; }
+endef
+
+LANE_LEFS     := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach master,$(LANE_SRAMS),$(PLATFORM)/lef/$(master).lef)
+LANE_LAYOUTS  := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach master,$(LANE_SRAMS),$(PLATFORM)/gds/$(master).gds)
+
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb $(LANE_BUILD)/stamps/gds
+	$(call merge_gds,$(LANE_BUILD)/logs/gds.log,$(LANE_BUILD)/final.def,$(LANE_LEFS),$(LANE_LAYOUTS),$(PLATFORM)/sg13g2.map,$@)
+
 # The picture is committed, so it is written only on request.
 doc/images/fse_lane_place.png: $(LANE_BUILD)/6_place.odb $(LANE_BUILD)/stamps/image
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -log $(LANE_BUILD)/logs/image.log $(LANE_FLOW)/image.tcl > /dev/null 2>&1
@@ -156,6 +196,11 @@ lane-gpl:       lane-global
 lane-stitch:    $(LANE_BUILD)/5_scan_stitch.odb
 lane-place:     $(LANE_BUILD)/6_place.odb
 lane-cts:       $(LANE_BUILD)/7_clock_tree.odb
+lane-groute:    $(LANE_BUILD)/8_global_route.odb
+lane-antennas:  $(LANE_BUILD)/9_antennas.odb
+lane-route:     $(LANE_BUILD)/10_detail_route.odb
+lane-fill:      $(LANE_BUILD)/11_fill.odb
+lane-final:     $(LANE_BUILD)/final.gds lane-views
 lane-image:     doc/images/fse_lane_place.png
 
 # CI takes the lane through global placement, whose checks stop it on an

@@ -40,13 +40,7 @@ report_clock_latency
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 
-# The SRAMs' data, address and enable pins get a wider hold margin than the
-# registers, since their hold time is large and reads sensitive to the
-# extraction.
-set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
-set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clocks
-repair_timing -hold -hold_margin $hold_margin
-unset_clock_uncertainty -hold $sram_clocks
+repair_hold
 detailed_placement
 check_placement -verbose
 

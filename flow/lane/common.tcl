@@ -63,10 +63,11 @@ proc open_stage {name {corners slow}} {
     read_db $build_dir/$name.odb
 }
 
-# Wire values are the platform's, which match its extraction: each
-# layer's own and the averages for estimated wires.
+# Wire values are the platform's: each layer's own and the averages for
+# estimated wires, then its extraction rules, which estimates follow.
 proc set_wire_values {} {
     source $::platform/setRC.tcl
+    set_extraction_rules_file $::platform/rcx_patterns.rules
 }
 
 proc save_stage {name} {
@@ -251,8 +252,34 @@ proc check_supplies {args} {
 }
 
 # ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Hold is repaired to a small margin at the registers and a wider one at the
+# SRAMs, whose hold times are large and read sensitive to the wires. The
+# SRAMs' clock pins take the wider margin as hold uncertainty while the
+# repair runs.
+proc repair_hold {} {
+    set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+    set_clock_uncertainty -hold $::sram_hold_uncertainty $sram_clocks
+    repair_timing -hold -hold_margin $::hold_margin
+    unset_clock_uncertainty -hold $sram_clocks
+}
+
+# ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
+
+# Markers in a report of the router's checker; none when it wrote none.
+proc count_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    llength [regexp -all -inline -line {^\s*violation type} $text]
+}
 
 # Setup at the slow corner and hold at both, the worst paths, the electrical
 # violators and, once it is built, the clock tree.

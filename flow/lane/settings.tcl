@@ -146,7 +146,40 @@ set cts_cluster_size 8
 set cts_max_skew     0.15
 set cts_setup_margin 0.2
 
-# Hold is repaired to a small margin at the registers. The SRAMs' clock
-# pins take the constraints' 0.05 ns of hold uncertainty plus 0.1 ns.
+# hold margins
+# The SRAMs' clock pins take the constraints' 0.05 ns of hold uncertainty
+# and 0.1 ns more.
 set hold_margin      0.03
 set sram_hold_uncertainty 0.15
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# The clock routes on the upper layers, and Metal2 and Metal3 keep the most
+# room for the detailed router.
+set clock_routing_layers Metal3-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set route_setup_margin 0.1
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+set antenna_diode        sg13g2_antennanp
+set antenna_ratio_margin 20
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# A run that has not converged by then is stopped (seconds).
+set route_iterations 64
+set route_time_limit 5400
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Plain fill only, since decap cells beside some cells break Metal1 spacing.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

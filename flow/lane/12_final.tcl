@@ -1,0 +1,34 @@
+# ==============================================================================
+# 12_final.tcl    Final database, netlist, parasitics and reports
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 11_fill {slow fast}
+set ::clock_tree_built 1
+read_constraints constraints/fse_lane.func.sdc
+set_propagated_clock [all_clocks]
+set_wire_values
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+save_stage final
+write_verilog $build_dir/final.v
+
+# ------------------------------------------------------------------------------
+# Parasitics and timing
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+
+check_constraints
+report_stage_timing 12_final
+report_design_area
+set violations [check_antennas -report_file $build_dir/reports/12_antennas.txt]
+puts "Antenna check: $violations nets break the rule"
