@@ -14,7 +14,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: lane lane-synth lane-floorplan lane-scan lane-grid lane-global lane-gpl lane-stitch lane-place lane-cts lane-groute lane-antennas lane-route lane-fill lane-final lane-views lane-image ci-lane clean-lane FORCE
 
-lane: lane-place lane-image
+lane: lane-final lane-image
 
 # ------------------------------------------------------------------------------
 # Lane sources
