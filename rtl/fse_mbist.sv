@@ -117,11 +117,14 @@ module fse_mbist (
                   && result_empty;
   assign refuse    = requested && !accept;
 
+  // The profile table holds nothing trusted after power-up, or after a core
+  // reset that may have cut a BIST run short, so the flag starts set and only
+  // software clears it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done                <= 1'b0;
       refused             <= 1'b0;
-      profile_overwritten <= 1'b0;
+      profile_overwritten <= 1'b1;
     end else begin
       if (accept || clear_done) begin
         done <= 1'b0;
