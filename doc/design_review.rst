@@ -104,8 +104,8 @@ DR-12    A reset of one domain cleared flip-flops of     serious   The other dom
 
 DR-13    Profile writes made during a BIST run started   serious   Profile accesses and a nonzero ENABLE get   ``+test=bist``, ``+test=regs``
          from the TAP were lost to the march, and the              ERROR while BIST runs. PROFILE_OVERWRITTEN
-         warning bit was cleared by the next profile               is set at the start of a run and cleared
-         write, so software could not tell.                        only by writing 1 to it.
+         warning bit was cleared by the next profile               is set at the start of a run and by every
+         write, so software could not tell.                        core reset, and cleared only by writing 1.
 
 DR-14    The result buffer was one FIFO, so the records  serious   Each camera owns 64 words of the buffer. A  every bench run (records checked per
          of four cameras were interleaved and res_tlast            set is sent as one packet once complete,    camera in order, res_tlast on every

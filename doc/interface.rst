@@ -251,8 +251,8 @@ STATUS       [6]      BIST_DONE            0      W1C     set at the end of a ru
                                                           by writing 1 or by the next run
 STATUS       [7]      BIST_REFUSED         0      W1C     set when a BIST request from AHB or
                                                           the TAP is refused
-STATUS       [8]      PROFILE_OVERWRITTEN  0      W1C     set when a BIST run starts, cleared
-                                                          only by writing 1
+STATUS       [8]      PROFILE_OVERWRITTEN  1      W1C     set by a core reset and when a BIST
+                                                          run starts, cleared only by writing 1
 STATUS       [9]      BIST_FAILED          0      RO      1 when any BIST_FAIL bit is 1
 BIST_CTRL    [0]      START                0      WO      writing 1 requests a BIST run, reads 0
 BIST_FAIL    [3k+2:   lane k               0      RO      bit 3k bank 0, 3k+1 bank 1, 3k+2

@@ -622,11 +622,12 @@ rst_n       Every core register returns to its default, the lanes drop any
             ports hold ``tready`` low and ``res_tvalid`` is low. An AHB access
             during the reset, or in flight when it starts, ends with ERROR. A
             TAP BIST request is ignored and reads as refused in the TAP's MBIST
-            register. The road-profile table keeps its contents, except that a
-            reset during a BIST run leaves it partly overwritten while
-            PROFILE_OVERWRITTEN reads 0, so software must rewrite the table
-            after such a reset. After release each lane sweeps its banks (512
-            cycles) before it accepts samples, and samples without ``tuser``
+            register. The road-profile table keeps its contents, but a reset
+            during a BIST run leaves it partly overwritten, so
+            PROFILE_OVERWRITTEN is set by every core reset, as at power-up,
+            and software clears it after loading the table. After release
+            each lane sweeps its banks (512 cycles) before it accepts samples,
+            and samples without ``tuser``
             are then discarded until a frame starts.
 hresetn     The AHB slave returns to its idle state with HREADYOUT high and
             OKAY. A transfer in flight is abandoned. A write that the core has

@@ -83,6 +83,16 @@ class Stream:
     def samples(self):
         return [(tdata, tlast, tuser) for _, kind, tuser, tlast, tdata in self.entries if kind == KIND_SAMPLE]
 
+    def segments(self):
+        """Samples between marks, one list per segment."""
+        segments = [[]]
+        for _, kind, tuser, tlast, tdata in self.entries:
+            if kind == KIND_MARK:
+                segments.append([])
+            elif kind == KIND_SAMPLE:
+                segments[-1].append((tdata, tlast, tuser))
+        return segments
+
     def lines(self):
         lines = []
         for idle, kind, tuser, tlast, tdata in self.entries + [(0, KIND_END, 0, 0, 0)]:
@@ -101,6 +111,12 @@ class Phase:
         self.writes = []
         self.streams = [Stream() for _ in range(CAMERAS)]
         self.records = None
+        # the testbench enables every camera unless the setup writes CTRL
+        self.enable_mask = 0xF
+        # CTRL values that the testbench writes at each mark, in order, or None
+        self.mark_writes = None
+        self.profile_written = False
+        self.profile_cleared = False
         self.lead_cycles = 0 if device.swept else SWEEP_CYCLES
         device.swept = True
 
@@ -132,13 +148,19 @@ class Phase:
                 if device.profile[row][2 * half:2 * half + 2] == [low, high]:
                     continue
                 self.write(PROFILE_BASE + 8 * row + 4 * half, (high << 16) | low)
+                self.profile_written = True
                 device.profile[row][2 * half] = low
                 device.profile[row][2 * half + 1] = high
 
     def clear_profile_overwritten(self):
         self.write(STATUS_ADDRESS, PROFILE_OVERWRITTEN)
+        self.profile_cleared = True
 
     def enable(self, mask=0xF):
+        self.enable_mask = mask
+        # software clears the flag once the table it uses is loaded
+        if self.profile_written and not self.profile_cleared:
+            self.clear_profile_overwritten()
         self.write(CTRL_ADDRESS, mask)
 
     def finish(self):
@@ -155,7 +177,7 @@ class Phase:
                 if missing:
                     raise RuntimeError("camera %d streams with profile rows %s unwritten" % (camera, missing[:4]))
             profile = [entry[camera] if entry[camera] is not None else 0 for entry in device.profile]
-            results = model.camera_results(samples, regs, profile)
+            results = self.camera_results(camera, regs, profile)
             records = []
             for number, result in enumerate(results):
                 frame = (device.frames[camera] + number) % 512
@@ -164,6 +186,31 @@ class Phase:
             self.records.append(records)
             self.results.append(results)
         return self
+
+    def camera_results(self, camera, regs, profile):
+        """Frames completed by one camera, with the enable writes at the marks applied."""
+        if self.mark_writes is None:
+            return model.camera_results(self.streams[camera].samples(), regs, profile)
+        segments = self.streams[camera].segments()
+        if len(segments) != len(self.mark_writes) + 1:
+            raise RuntimeError("camera %d has %d marks for %d mark events" % (camera, len(segments) - 1,
+                                                                            len(self.mark_writes)))
+        bit = 1 << camera
+        enabled = self.enable_mask & bit
+        lane = model.LaneStream(regs, profile)
+        results = []
+        for number, segment in enumerate(segments):
+            for tdata, tlast, tuser in segment:
+                if enabled:
+                    result = lane.feed(tdata, tlast, tuser)
+                    if result is not None:
+                        results.append(result)
+            if number < len(self.mark_writes):
+                # a cleared bit drops the open frame, and the lane then waits for a start of frame
+                if any(not (value & bit) for value in self.mark_writes[number]):
+                    lane = model.LaneStream(regs, profile)
+                enabled = self.mark_writes[number][-1] & bit
+        return results
 
     def write_files(self, folder):
         os.makedirs(folder)
@@ -475,6 +522,48 @@ def run_backpressure():
 
 
 # ------------------------------------------------------------------------------
+# Enable run
+# ------------------------------------------------------------------------------
+ENABLE_MARK_WRITES = [
+    [0x3],          # cameras 2 and 3 disabled while their forward pass runs
+    [0x0, 0xF],     # cameras 0 and 1 disabled in mid-frame, then every camera enabled
+]
+
+
+def run_enable():
+    rng = random.Random(1212)
+    device = Device()
+    phase = Phase(device, "p0: every camera ends frame 1 at mark 0, where cameras 2 and 3 are disabled during their "
+                  "forward pass (frame 1 still sent) and then stream half a frame that is discarded; cameras 0 and "
+                  "1 stop in row 8 of frame 2 at mark 1, where they are disabled (frame 2 dropped) and every "
+                  "camera is enabled again; the rest of the rows without a start of frame are discarded, then "
+                  "frame 3 is sent")
+    profiles = camera_profiles(16, tolerances=(3, 1, 2, 1))
+    phase.program([small_frame_registers()] * CAMERAS)
+    phase.program_profile(profiles, 16)
+    phase.enable()
+    phase.mark_writes = ENABLE_MARK_WRITES
+    cut = 8 * 64 + 5
+    for camera, frames in enumerate(scene_frames(rng, profiles, 16, 3)):
+        stream = phase.streams[camera]
+        stream.extend(frames[0])
+        stream.mark()
+        if camera < 2:
+            stream.extend(frames[1][:cut])
+        else:
+            stream.extend(frames[1][:6 * 64])
+        stream.mark()
+        stream.extend(frames[1][cut:])
+        stream.extend(frames[2])
+    phase.finish()
+
+    sets = [len(records) // 64 for records in phase.records]
+    if sets != [2] * CAMERAS:
+        raise RuntimeError("enable p0 expects %s result sets, not two per camera" % sets)
+    return [phase]
+
+
+# ------------------------------------------------------------------------------
 # Profile run
 # ------------------------------------------------------------------------------
 PROFILE_ROW_LENGTH = 32
@@ -520,7 +609,35 @@ def run_profile():
     second.finish()
 
     check_profile_change(first, second, profiles_a, profiles_b)
-    return [first, second]
+
+    # Rows now rise from the near bins to the far ones, so every bin is written before the
+    # bins above it. With profile A, written the other way, a row entry that also takes
+    # another bin's row is overwritten in one of the two orders and shows in the records.
+    third = Phase(device, "p2: profile C written (row y on bin y, near rows first), 1 frame, "
+                  "boundaries on the near bins")
+    profiles_c = [ladder_profile(rows, 63, 0, 0) for camera in range(CAMERAS)]
+    third.program([regs] * CAMERAS)
+    third.program_profile(profiles_c, rows)
+    third.enable()
+    for camera in range(CAMERAS):
+        obstacles = [disparity and disparity + 3 for disparity in obstacle_walk(rng, 1, 44, open_rate=0.05)]
+        third.streams[camera].extend(scene_frame(rng, profiles_c[camera], rows, PROFILE_ROW_LENGTH, obstacles, **scene))
+    third.finish()
+
+    check_near_rows(third)
+    return [first, second, third]
+
+
+def check_near_rows(phase):
+    near = set()
+    for records in phase.records:
+        for field in map(model.decode_output_record, records):
+            if field["row_valid"] and field["bin"] < 32:
+                if field["row"] != field["bin"]:
+                    raise RuntimeError("profile p2 record on bin %d shows row %d" % (field["bin"], field["row"]))
+                near.add(field["bin"])
+    if len(near) < 24:
+        raise RuntimeError("profile p2 reaches only %d of the bins 0 to 31" % len(near))
 
 
 def check_profile_change(first, second, profiles_a, profiles_b):
@@ -716,6 +833,7 @@ RUNS = [
     ("reset_tap", run_reset_tap),
     ("backpressure", run_backpressure),
     ("profile", run_profile),
+    ("enable", run_enable),
     ("random1", lambda: run_random(1)),
     ("random2", lambda: run_random(2)),
 ]

@@ -1484,7 +1484,7 @@ module fse_tb;
 
     // Every core register back at its default
     ahb_check(ADDR_CTRL, 32'h0, 32'hF, "CTRL after core reset");
-    expect_status(32'h0, BIST_BITS, "STATUS after core reset");
+    expect_status(32'h1 << ST_PROFILE_OVER, BIST_BITS, "STATUS after core reset");
     ahb_check(ADDR_SETS, 32'h0, 32'hFFFF_FFFF, "SETS after core reset");
     check_lane_registers("lane registers after core reset", 1);
     check_profile("profile table kept through a core reset");
@@ -1640,7 +1640,7 @@ module fse_tb;
     start = cycle;
     while (cycle - start < 2500) begin
       read_status(status);
-      if (status & BIST_BITS) begin
+      if (status & BIST_BITS & ~(32'h1 << ST_PROFILE_OVER)) begin
         fail($sformatf("TAP request replayed after a core reset: STATUS %08h", status));
         break;
       end
@@ -1680,11 +1680,17 @@ module fse_tb;
     wait_lanes_idle("after reset");
     ahb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     ahb_check(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reset value");
-    ahb_check(ADDR_STATUS, 32'h0000_001F, 32'h0000_03FF, "STATUS reset value");
+    ahb_check(ADDR_STATUS, 32'h0000_011F, 32'h0000_03FF, "STATUS reset value");
     ahb_check(ADDR_BIST_CTRL, 32'h0, 32'hFFFF_FFFF, "BIST_CTRL reads 0");
     ahb_check(ADDR_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL reset value");
     ahb_check(ADDR_SETS, 32'h0, 32'hFFFF_FFFF, "SETS reset value");
     check_lane_registers("lane register reset value", 1);
+
+    // PROFILE_OVERWRITTEN starts set and clears only by its W1C
+    ahb_write(ADDR_STATUS, 32'h0, "STATUS write of zeros keeps PROFILE_OVERWRITTEN");
+    expect_status(32'h1 << ST_PROFILE_OVER, BIST_BITS, "PROFILE_OVERWRITTEN after a write of zeros");
+    ahb_write(ADDR_STATUS, 32'h1 << ST_PROFILE_OVER, "clear PROFILE_OVERWRITTEN");
+    expect_status(32'h0, BIST_BITS, "PROFILE_OVERWRITTEN cleared by its W1C");
 
     // Read-only registers ignore writes and answer OKAY
     ahb_write(ADDR_ID, 32'h1234_5678, "write to ID");
