@@ -34,6 +34,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# The SRAMs' Liberty gives the read data load limit in farads where the
+# library's unit is the picofarad. The pins are held to 64 fF, where the
+# delay tables end.
+set_max_capacitance 0.064 [get_pins -hierarchical -filter "direction == output" */A_DOUT*]
+
 # -------------------------------------------------------------------- port budgets
 source /opt/signoff/sdc.tcl
 set core   [at_mean_arrival clk]

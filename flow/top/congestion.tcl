@@ -1,14 +1,13 @@
 # =============================================================================
-# congestion.tcl : global route of the placed top and wires at each cut
+# congestion.tcl : wires of the global routes at each cut
 # =============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
-load_stage $build_dir/6_place.odb
+set ::clock_tree_built 1
+load_stage $build_dir/8_global_route.odb
 apply_routing_settings
 file mkdir $build_dir/reports
-
-global_route -congestion_iterations 50 -verbose
 
 # -------------------------------------------------------------------- cuts
 # The wires that cross each cut are counted against its usable tracks: the

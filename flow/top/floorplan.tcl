@@ -95,7 +95,7 @@ set profile_sram [lindex [find_instances RM_IHPSG13_1P_256x64_c2_bm_bist] 0]
 set result_sram  [lindex [find_instances RM_IHPSG13_1P_256x32_c2_bm_bist] 0]
 set profile_width [microns [[$profile_sram getMaster] getWidth]]
 set result_width  [microns [[$result_sram getMaster] getWidth]]
-set profile_x [snap_down [expr {$west_x + $lane_width - $profile_width}] $site_width]
+set profile_x [snap_down [expr {$west_x + $lane_width - $profile_foot_gap - $profile_width}] $site_width]
 set result_x  [snap_down [expr {$core_right - $result_width}] $site_width]
 place_macro -macro_name [$profile_sram getName] -location [list $profile_x $core_bottom] -orientation MX -exact
 place_macro -macro_name [$result_sram getName]  -location [list $result_x $core_bottom]  -orientation MX -exact
@@ -110,14 +110,16 @@ foreach sram [list $profile_sram $result_sram] {
     create_blockage -region [list $x1 $core_bottom $x2 $y2]
 }
 
-# The channels carry the north lanes' wires, the clock trunk and the supply
-# trunks, so they take repeaters only. The horizontal channel's west mouth
-# stays open for the port registers of cameras 0 and 1, which enter there.
+# The vertical channel's tracks are kept for the north lanes' wires, which
+# a repeater there would draw down from TopMetal1, so it takes no cell but
+# the clock trunk's. The horizontal channel takes repeaters only, and its
+# west mouth stays open for the slices of cameras 0 and 1.
 set vertical_channel [list [expr {$west_x + $lane_width}] $south_y $east_x $core_top]
+create_blockage -region $vertical_channel
 set channel_bottom   [expr {$south_y + $lane_height}]
 set west_channel     [list [expr {$west_x + $channel_mouth}] $channel_bottom [expr {$west_x + $lane_width}] $north_y]
 set east_channel     [list $east_x $channel_bottom $east_right $north_y]
-foreach channel [list $vertical_channel $west_channel $east_channel] {
+foreach channel [list $west_channel $east_channel] {
     create_blockage -region $channel -max_density [expr {round(100 * $channel_density)}]
 }
 

@@ -13,8 +13,8 @@ file mkdir $build_dir/reports
 global_placement -incremental -density $place_density -routability_driven
 
 # The detailed placer takes every placement blockage as full, so the
-# channels' partial blockages go once the global placement has kept the
-# logic out. Repeaters can then stand in the channels.
+# horizontal channel's partial blockages go once the global placement has
+# kept the logic out. Repeaters can then stand there.
 foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }

@@ -97,6 +97,9 @@ foreach {left right} $columns {
     }
     foreach gap $gaps {
         lassign $gap x1 x2
+        # signal corridor beside the vertical channel, but for the straps
+        # that feed round the keep-out
+        if {$gap ni $beside_keepout && min(abs($x1 - $west_right), abs($x2 - $east_left)) < $signal_corridor} continue
         set width [on_grid [expr {$gap in $beside_keepout ? min($keepout_strap_width, $x2 - $x1) : $strap1_width}]]
         if {$x2 - $x1 < $width} continue
         set net [lindex {VDD VSS} [expr {$net_index % 2}]]

@@ -132,7 +132,8 @@ foreach {bit clock} $chain_clocks {
 
 # -------------------------------------------------------------------- lane chains
 # Each lane's four chains pass straight from scan_in[4k+j] to scan_out[4k+j].
-# The input may reach the lane through buffers that placement put in.
+# The input may reach the lane through buffers and inverter pairs that
+# placement put in.
 proc source_port {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
@@ -140,7 +141,7 @@ proc source_port {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
             set driver [$iterm getInst]
-            if {[regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
                 set next [[$driver findITerm A] getNet]
             }
         }

@@ -20,12 +20,17 @@ set thread_count [setting_from_env TOP_THREADS     8]
 
 # -------------------------------------------------------------------- kit
 # Cells and technology come from the flow platform, as sign-off reads them.
-# SRAM views come from the platform where it has them, else from the kit.
+# SRAM views come from the build's mended copies, then the platform where it
+# has them, else from the kit. Every stage times the slow and fast corners.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef     $platform_dir/lef/sg13g2_tech.lef
 set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
-set cell_lib     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set corners      {slow fast}
+set cell_lib(slow)    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast)    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
 set sram_names   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set rc_script    $platform_dir/setRC.tcl
 set site_name    CoreSite
@@ -35,7 +40,9 @@ set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # The die holds the margins, the 2 x 2 lane cluster with its channels, and
 # the top's band along the south edge. Every length is in microns. The band
 # holds the road profile SRAM (118.78 um tall) with a 40 um strip for logic
-# at its pins, and the top's cells fill it to about half.
+# at its pins, and the top's cells fill it to about half. The SRAM ends
+# short of the vertical channel's foot, where the wires of the whole band
+# gather, so that the band has its full height there.
 set margin              60.0
 set channel_max         50.0
 set band_height         160.0
@@ -43,6 +50,7 @@ set keepout_size        200.0
 set keepout_from_west   0.40
 set keepout_from_north  [expr {1.0 / 3.0}]
 set sram_halo           10.0
+set profile_foot_gap    300.0
 set lane_halo           2.0
 
 # lane placement: corner of the cluster and orientation
@@ -51,19 +59,20 @@ set lane_corner(u_lane1) {east north MY}
 set lane_corner(u_lane2) {west south R0}
 set lane_corner(u_lane3) {east south MY}
 
-# The channels take repeaters only, so the placer sees them at this
-# density. The horizontal channel's west mouth is left open over this
-# length for the slices of cameras 0 and 1, whose pins enter there.
+# The horizontal channel takes repeaters only, so the placer sees it at
+# this density. Its west mouth is left open over this length for the slices
+# of cameras 0 and 1, whose pins enter there.
 set channel_density     0.25
 set channel_mouth       400.0
 
 # -------------------------------------------------------------------- routing
+# TopMetal1 keeps all its tracks, since only the wires that cross the lanes
+# use it.
 set signal_layers        Metal2-TopMetal1
-set layer_adjustments    {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-# The vertical channel keeps a tenth more of its Metal2 and Metal4 tracks
-# for the clock trunk and the repeaters' pins, which sends more of the north
-# lanes' wires to TopMetal1 over the south lanes.
-set channel_adjustments  {Metal2 0.75 Metal4 0.25}
+set layer_adjustments    {Metal2 0.50 Metal3 0.30 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
+# The vertical channel holds no cell but the clock trunk's, so its Metal2
+# and Metal4 need no tracks for pin access and get a small adjustment.
+set channel_adjustments  {Metal2 0.10 Metal4 0.10}
 set pin_layer_vertical   Metal4
 set pin_layer_horizontal Metal3
 
@@ -77,6 +86,12 @@ set channel_strap_width 16.0
 set trunk_gap           5.0
 set keepout_strap_width 12.0
 
+# The north lanes' pins span 320 um from the vertical channel. Within this
+# distance of the channel the top runs no TopMetal1 strap of its own over
+# the lanes, so that the north lanes' wires come down over the south lanes
+# there.
+set signal_corridor     350.0
+
 # -------------------------------------------------------------------- placement
 set place_density       0.60
 set port_depth          120.0
@@ -89,9 +104,40 @@ set region_modules(north_cameras) {g_cam[0] g_cam[1]}
 set region_depth(north_cameras)   $channel_mouth
 set setup_margin        0.0
 
+# -------------------------------------------------------------------- clock tree
+# The core clock reaches the lanes over a trunk of its own up the vertical
+# channel. It forks halfway between the two rows of lane clock pins, so both
+# rows see the same cells and wire. The tree builder clocks the top's own
+# registers, and the earlier of the two sides is then delayed at its root
+# until the top's registers meet the middle of the lanes' insertion delay.
+set trunk_cell          sg13g2_buf_16
+set tap_cell            sg13g2_buf_8
+set trunk_segment       300.0
+set tree_cluster_size   8
+set tree_max_skew       0.20
+set balance_cells       {sg13g2_dlygate4sd3_1 sg13g2_buf_4}
+set balance_corner      slow
+set hold_margin         0.10
+
+# -------------------------------------------------------------------- global route
+# Setup is repaired on the global routes with some slack in hand, since the
+# detailed routes run longer.
+set route_congestion_rounds 50
+set route_setup_margin  0.10
+set antenna_cell        sg13g2_antennanp
+set antenna_ratio_margin 20
+
+# -------------------------------------------------------------------- detailed route
+# A route that does not close ends at the iteration or time limit, and the
+# stage then stops on the markers left. Fill is plain, since decap cells
+# beside some cells break the Metal1 spacing rule.
+set route_iterations    64
+set route_time_limit    5400
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # -------------------------------------------------------------------- procedures
 proc sram_view {name kind suffix} {
-    foreach folder [list $::platform_dir $::kit_dir] {
+    foreach folder [list $::build_dir/kit $::platform_dir $::kit_dir] {
         if {[file exists $folder/$kind/$name$suffix]} { return $folder/$kind/$name$suffix }
     }
     error "no $kind view of $name"
@@ -105,9 +151,12 @@ proc read_abstracts {} {
 }
 
 proc read_timing_views {} {
-    read_liberty $::cell_lib
-    foreach name $::sram_names { read_liberty [sram_view $name lib _slow_1p08V_125C.lib] }
-    read_liberty $::lane_views/${::lane_master}_slow.lib
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        read_liberty -corner $corner $::cell_lib($corner)
+        foreach name $::sram_names { read_liberty -corner $corner [sram_view $name lib _$::sram_corner($corner).lib] }
+        read_liberty -corner $corner $::lane_views/${::lane_master}_$corner.lib
+    }
 }
 
 # Reads an SDC and stops on any query that matches nothing.
@@ -129,8 +178,25 @@ proc read_checked_sdc {path} {
     if {$failed} { error "$path: $message" }
 }
 
+# An input port that drives nothing is no endpoint, but the timer lists it
+# as an unconstrained one once its delay counts from a register's clock
+# pin. Such ports alone are let pass.
 proc stop_unless_constrained {} {
-    if {![check_setup -verbose]} { error "unconstrained endpoints or ports, see check_setup above" }
+    with_output_to_variable report { set clean [check_setup -verbose] }
+    puts -nonewline $report
+    if {$clean} return
+    set faults {}
+    set kind ""
+    foreach line [split $report \n] {
+        if {[regexp {^Warning: There (?:are|is) [0-9]+ (.*)\.$} $line -> kind] || [string trim $line] eq ""} continue
+        if {[regexp {^\[(INFO|WARNING) } $line]} continue
+        set name [string trim $line]
+        set port [[ord::get_db_block] findBTerm $name]
+        if {[string match "unconstrained endpoint*" $kind] && $port ne "NULL" && [$port getIoType] eq "INPUT"
+            && ([$port getNet] eq "NULL" || ![llength [[$port getNet] getITerms]])} continue
+        lappend faults "$kind: $name"
+    }
+    if {[llength $faults]} { error "unconstrained endpoints or ports: [lrange $faults 0 9]" }
 }
 
 proc box_of {object} {
@@ -256,6 +322,66 @@ proc apply_routing_settings {} {
     foreach {layer adjustment} $::channel_adjustments {
         set_global_routing_region_adjustment $channel -layer $layer -adjustment $adjustment
     }
+}
+
+# ---- clock figures
+# Shortest and longest clock tree paths inside the lane, from its view
+proc lane_tree_paths {corner} {
+    set file [open $::lane_views/${::lane_master}_$corner.lib]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach kind {min max} {
+        if {![regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*values\\(\"(\[-0-9.eE\]+)\"" $text -> value]} {
+            error "the lane's $corner view has no ${kind}_clock_tree_path"
+        }
+        lappend values $value
+    }
+    return $values
+}
+
+# Rising clock arrival at a pin, midway between early and late
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.eE]+):([-0-9.eE]+)} $text -> early late]} {
+        error "no clock arrival at $pin: $text"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Core clock across the hierarchy: the top's registers and SRAMs, and each
+# lane's registers at its pin's arrival plus its own tree's span.
+proc report_clock_tree_figures {path} {
+    set lines {}
+    foreach corner $::corners {
+        set top {}
+        foreach pin [all_registers -rise_clock clk -clock_pins] {
+            if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] getName] eq $::lane_master} continue
+            lappend top [clock_arrival $pin $corner]
+        }
+        lassign [lane_tree_paths $corner] inner_min inner_max
+        set lanes {}
+        foreach name $::lane_names {
+            set arrival [clock_arrival $name/clk $corner]
+            lappend lanes [expr {$arrival + $inner_min}] [expr {$arrival + $inner_max}]
+        }
+        set all [concat $top $lanes]
+        lappend lines [format "%s: top registers %.3f to %.3f ns (mean %.3f), lane registers %.3f to %.3f ns, insertion %.3f ns, skew %.3f ns" \
+            $corner [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] [expr {[tcl::mathop::+ {*}$top] / [llength $top]}] \
+            [tcl::mathfunc::min {*}$lanes] [tcl::mathfunc::max {*}$lanes] \
+            [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+        with_output_to_variable text {
+            report_clock_latency -scenes $corner -include_internal_latency -digits 3
+            report_clock_skew -scenes $corner -include_internal_latency -digits 3
+        }
+        append details $text
+    }
+    set file [open $path w]
+    puts $file "core clock across the hierarchy (flat targets: insertion 5.1 ns, skew 0.7 ns)"
+    puts $file [join $lines \n]
+    puts $file $details
+    close $file
+    puts [join $lines \n]
 }
 
 proc save_stage {name} {

@@ -7,9 +7,9 @@
 # its script, the sections of flow/top/settings.tcl that it reads, and the
 # constraints, netlist or lane views it takes.
 
-.PHONY: top top-synth top-floorplan top-scan top-grid top-global top-stitch top-place top-congestion top-image ci-top clean-top
+.PHONY: top top-synth top-floorplan top-scan top-grid top-global top-stitch top-place top-cts top-groute top-droute top-filler top-final top-congestion top-image ci-top clean-top
 
-top: top-place top-congestion
+top: top-final top-congestion
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -21,9 +21,18 @@ TOP_FLOW      := flow/top
 TOP_SETTINGS  := $(TOP_FLOW)/settings.tcl
 TOP_SDC       := constraints/fse_top.func.sdc constraints/fse_top.shift.sdc
 TOP_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TOP_LANE      := $(LANE_VIEWS)/fse_lane.lef $(LANE_VIEWS)/fse_lane_slow.lib
+TOP_LANE      := $(LANE_VIEWS)/fse_lane.lef $(LANE_VIEWS)/fse_lane_slow.lib $(LANE_VIEWS)/fse_lane_fast.lib
 export TOP_BUILD_DIR = $(TOP_BUILD)
 export LANE_VIEWS
+
+# The road profile SRAM's Liberty has the read data load limit of the lane's
+# SRAMs, in farads, and gets the same run-time mend.
+TOP_SRAM_LIBS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(TOP_BUILD)/kit/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(corner).lib)
+
+$(TOP_BUILD)/kit/lib/%.lib: $(PLATFORM)/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+	@grep -q 'max_capacitance : 0.064' $@ || { echo "$@: no read data limit to mend"; rm $@; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -53,6 +62,18 @@ $(TOP_BUILD)/stamps/stitch: FORCE
 	$(call top_stamp,$(TOP_FLOW)/scan_stitch.tcl,)
 $(TOP_BUILD)/stamps/place: FORCE
 	$(call top_stamp,$(TOP_FLOW)/place.tcl,routing placement)
+$(TOP_BUILD)/stamps/cts: FORCE
+	$(call top_stamp,$(TOP_FLOW)/clock_tree.tcl $(TOP_SDC) $(TOP_LANE),routing placement clock tree)
+$(TOP_BUILD)/stamps/groute: FORCE
+	$(call top_stamp,$(TOP_FLOW)/global_route.tcl $(TOP_SDC) $(TOP_LANE),routing clock tree global route)
+$(TOP_BUILD)/stamps/droute: FORCE
+	$(call top_stamp,$(TOP_FLOW)/detail_route.tcl,routing global route detailed route)
+$(TOP_BUILD)/stamps/filler: FORCE
+	$(call top_stamp,$(TOP_FLOW)/filler.tcl,detailed route)
+$(TOP_BUILD)/stamps/final: FORCE
+	$(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_SDC),)
+$(TOP_BUILD)/stamps/gds: FORCE
+	$(call top_stamp,$(LANE_FLOW)/merge_gds.py,)
 $(TOP_BUILD)/stamps/congestion: FORCE
 	$(call top_stamp,$(TOP_FLOW)/congestion.tcl,routing)
 $(TOP_BUILD)/stamps/image: FORCE
@@ -69,7 +90,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth
 	@if cmp -s $(TOP_BUILD)/synth_new/synth.v $@; then touch $@; else cp $(TOP_BUILD)/synth_new/synth.v $@; fi
 	@cp $(TOP_BUILD)/synth_new/synth_*.rpt $(TOP_BUILD)/synth_new/synth.log $(TOP_BUILD)/logs/
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_LANE) $(TOP_BUILD)/stamps/floorplan | $(TOP_BUILD)/logs
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_LANE) $(TOP_SRAM_LIBS) $(TOP_BUILD)/stamps/floorplan | $(TOP_BUILD)/logs
 	$(call layout,$(TOP_BUILD)/logs/1_floorplan.log,$(TOP_FLOW)/floorplan.tcl)
 
 $(TOP_BUILD)/2_scan_swap.odb: $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/stamps/scan | $(TOP_BUILD)/logs
@@ -87,7 +108,37 @@ $(TOP_BUILD)/5_scan_stitch.odb: $(TOP_BUILD)/4_global_place.odb $(TOP_BUILD)/sta
 $(TOP_BUILD)/6_place.odb: $(TOP_BUILD)/5_scan_stitch.odb $(TOP_BUILD)/stamps/place | $(TOP_BUILD)/logs
 	$(call layout,$(TOP_BUILD)/logs/6_place.log,$(TOP_FLOW)/place.tcl)
 
-$(TOP_BUILD)/reports/congestion.rpt: $(TOP_BUILD)/6_place.odb $(TOP_BUILD)/stamps/congestion | $(TOP_BUILD)/logs
+$(TOP_BUILD)/7_clock_tree.odb: $(TOP_BUILD)/6_place.odb $(TOP_BUILD)/stamps/cts | $(TOP_BUILD)/logs
+	$(call layout,$(TOP_BUILD)/logs/7_clock_tree.log,$(TOP_FLOW)/clock_tree.tcl)
+
+$(TOP_BUILD)/8_global_route.odb: $(TOP_BUILD)/7_clock_tree.odb $(TOP_BUILD)/stamps/groute | $(TOP_BUILD)/logs
+	$(call layout,$(TOP_BUILD)/logs/8_global_route.log,$(TOP_FLOW)/global_route.tcl)
+
+$(TOP_BUILD)/9_detail_route.odb: $(TOP_BUILD)/8_global_route.odb $(TOP_BUILD)/stamps/droute | $(TOP_BUILD)/logs
+	$(call layout,$(TOP_BUILD)/logs/9_detail_route.log,$(TOP_FLOW)/detail_route.tcl)
+
+$(TOP_BUILD)/10_filler.odb: $(TOP_BUILD)/9_detail_route.odb $(TOP_BUILD)/stamps/filler | $(TOP_BUILD)/logs
+	$(call layout,$(TOP_BUILD)/logs/10_filler.log,$(TOP_FLOW)/filler.tcl)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/10_filler.odb $(TOP_BUILD)/stamps/final | $(TOP_BUILD)/logs
+	$(call layout,$(TOP_BUILD)/logs/final.log,$(TOP_FLOW)/final.tcl)
+
+# The GDS merges the routed DEF with the layouts of the cells, the SRAMs and
+# the routed lane. KLayout finds the files from the DEF's folder, so their
+# paths are absolute.
+TOP_KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LANE_GDS      ?= $(LANE_BUILD)/final.gds
+TOP_LEFS      := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+                 $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TOP_KIT)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+                 $(LANE_VIEWS)/fse_lane.lef
+TOP_LAYOUTS   := $(PLATFORM)/gds/sg13g2_stdcell.gds \
+                 $(PLATFORM)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(TOP_KIT)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+                 $(LANE_GDS)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(LANE_GDS) $(TOP_BUILD)/stamps/gds
+	$(call merge_gds,$(TOP_BUILD)/logs/gds.log,$(TOP_BUILD)/final.def,$(abspath $(TOP_LEFS)),$(abspath $(TOP_LAYOUTS)),$(PLATFORM)/sg13g2.map,$@)
+
+$(TOP_BUILD)/reports/congestion.rpt: $(TOP_BUILD)/8_global_route.odb $(TOP_BUILD)/stamps/congestion | $(TOP_BUILD)/logs
 	$(call layout,$(TOP_BUILD)/logs/congestion.log,$(TOP_FLOW)/congestion.tcl)
 
 # The picture is committed, so it is written only on request.
@@ -104,6 +155,11 @@ top-grid:       $(TOP_BUILD)/3_power_grid.odb
 top-global:     $(TOP_BUILD)/4_global_place.odb
 top-stitch:     $(TOP_BUILD)/5_scan_stitch.odb
 top-place:      $(TOP_BUILD)/6_place.odb
+top-cts:        $(TOP_BUILD)/7_clock_tree.odb
+top-groute:     $(TOP_BUILD)/8_global_route.odb
+top-droute:     $(TOP_BUILD)/9_detail_route.odb
+top-filler:     $(TOP_BUILD)/10_filler.odb
+top-final:      $(TOP_BUILD)/final.gds
 top-congestion: $(TOP_BUILD)/reports/congestion.rpt
 top-image:      doc/images/fse_top_place.png
 
