@@ -98,14 +98,14 @@ proc crossing_nets {layer direction position span} {
 }
 
 set report [open $build_dir/reports/congestion.rpt w]
-puts $report [format "%-26s %-10s %6s %7s %6s" cut layer wires usable share]
+puts $report [format "%-26s %-10s %6s %7s %6s %9s" cut layer wires usable share overflow]
 foreach {name direction position span layers} $cuts {
     foreach layer_name $layers {
         set layer  [$tech findLayer $layer_name]
         set wires  [crossing_nets $layer $direction $position $span]
         set usable [usable_tracks $layer $direction $position $span]
         set share  [expr {$usable > 0 ? 100.0 * $wires / $usable : 0.0}]
-        puts $report [format "%-26s %-10s %6d %7d %5.1f%%" $name $layer_name $wires $usable $share]
+        puts $report [format "%-26s %-10s %6d %7d %5.1f%% %9d" $name $layer_name $wires $usable $share [expr {max(0, $wires - $usable)}]]
     }
 }
 set north_wires 0

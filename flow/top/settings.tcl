@@ -325,14 +325,15 @@ proc apply_routing_settings {} {
 }
 
 # ---- clock figures
-# Shortest and longest clock tree paths inside the lane, from its view
+# Shortest and longest clock tree paths inside the lane, from its view. A
+# table by the clock's slew gives its first value, that of a sharp edge.
 proc lane_tree_paths {corner} {
     set file [open $::lane_views/${::lane_master}_$corner.lib]
     set text [read $file]
     close $file
     set values {}
     foreach kind {min max} {
-        if {![regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*values\\(\"(\[-0-9.eE\]+)\"" $text -> value]} {
+        if {![regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*values\\(\"(\[-0-9.eE\]+)" $text -> value]} {
             error "the lane's $corner view has no ${kind}_clock_tree_path"
         }
         lappend values $value
