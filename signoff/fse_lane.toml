@@ -53,3 +53,9 @@ input_pct  = [0, 60]
 output_pct = [0, 60]
 driver     = "sg13g2_buf_4"
 load_ff    = 20
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["cam_tdata[4]", "cam_tdata[5]", "prof_rdata[3]", "prof_rdata[4]", "prof_rdata[5]"]
+reason = "the scoring uses the disparity in quarter pixels, so its two finest bits are not read, and the profile entry's three reserved bits are ignored"
