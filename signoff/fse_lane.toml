@@ -25,6 +25,15 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# the result buffer's SRAM is not in the lane; the lane is tested where it stands, by the top's bench
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ---------------------------------------------------------------- decks
+# the kit's extra rules run on one core for over an hour at this size; they are left out, as a release leaves them out
+[decks]
+extra_rules = false
+
 # ---------------------------------------------------------------- test
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

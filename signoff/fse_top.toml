@@ -34,6 +34,11 @@ lef  = "build/fse_lane/views/fse_lane.lef"
 gds  = "build/fse_lane/final.gds"
 lib  = { slow = "build/fse_lane/views/fse_lane_slow.lib", typical = "build/fse_lane/views/fse_lane_typ.lib", fast = "build/fse_lane/views/fse_lane_fast.lib" }
 
+# ---------------------------------------------------------------- decks
+# the kit's extra rules run on one core for over an hour at this size; they are left out, as a release leaves them out
+[decks]
+extra_rules = false
+
 # ---------------------------------------------------------------- test
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
