@@ -149,6 +149,30 @@ global_connect
 puts [format "clock trunk: %d cells, root at %.1f %.1f, fork at %.1f, taps at %.1f and %.1f" \
     [llength $trunk_cells] $root_x $root_y $fork_y $south_tap_y $north_tap_y]
 
+# -------------------------------------------------------------------- mouth branch
+# The slices of cameras 0 and 1 stand in their region at the horizontal
+# channel's mouth, 1.1 mm above the band. Their registers hang on a branch
+# cell of their own there. Mixed with the band's registers, they drew tree
+# cells into the channel and sent the band's clock 2.5 mm round.
+set mouth [lindex [lmap region [$block getRegions] { if {[$region getName] eq $mouth_region} { set region } else continue }] 0]
+if {$mouth eq ""} { error "no region $mouth_region" }
+set mouth_box [lindex [$mouth getBoundaries] 0]
+set branch [odb::dbInst_create $block [$db findMaster $mouth_cell] clock_mouth_branch]
+[$branch findITerm A] connect $clock_net
+set mouth_net [trunk_net clock_mouth]
+[$branch findITerm X] connect $mouth_net
+set moved 0
+foreach inst [$mouth getRegionInsts] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] ne $clock_net} continue
+    $pin disconnect
+    $pin connect $mouth_net
+    incr moved
+}
+$branch setLocation [expr {([$mouth_box xMin] + [$mouth_box xMax]) / 2}] [expr {([$mouth_box yMin] + [$mouth_box yMax]) / 2}]
+$branch setPlacementStatus PLACED
+puts "mouth branch: $moved registers"
+
 # -------------------------------------------------------------------- trees
 # The trunk's root stays off the clock while the trees are built, so that
 # the tree builder sees only the top's own registers and SRAMs.

@@ -114,6 +114,8 @@ set trunk_cell          sg13g2_buf_16
 set tap_cell            sg13g2_buf_8
 set trunk_segment       300.0
 set tree_cluster_size   8
+set mouth_region        north_cameras
+set mouth_cell          sg13g2_buf_8
 set tree_max_skew       0.20
 set balance_cells       {sg13g2_dlygate4sd3_1 sg13g2_buf_4}
 set balance_corner      slow
@@ -121,9 +123,13 @@ set hold_margin         0.10
 
 # -------------------------------------------------------------------- global route
 # Setup is repaired on the global routes with some slack in hand, since the
-# detailed routes run longer.
+# detailed routes run longer. Hold gets a wider margin than at the tree,
+# because the input ports' budgets count from a register that sign-off picks
+# again on its own extraction, and at the fast corner the camera port
+# registers are clocked up to 0.15 ns after it.
 set route_congestion_rounds 50
 set route_setup_margin  0.10
+set route_hold_margin   0.20
 set antenna_cell        sg13g2_antennanp
 set antenna_ratio_margin 20
 
