@@ -613,31 +613,33 @@ def run_profile():
     # Rows now rise from the near bins to the far ones, so every bin is written before the
     # bins above it. With profile A, written the other way, a row entry that also takes
     # another bin's row is overwritten in one of the two orders and shows in the records.
-    third = Phase(device, "p2: profile C written (row y on bin y, near rows first), 1 frame, "
-                  "boundaries on the near bins")
+    # Each camera's obstacles run diagonally, so its boundary visits nearly every bin.
+    third = Phase(device, "p2: profile C written (row y on bin y, near rows first), 1 frame of 64 rows x 64 "
+                  "samples, each camera's obstacles on a diagonal through every bin")
     profiles_c = [ladder_profile(rows, 63, 0, 0) for camera in range(CAMERAS)]
+    diagonals = [lambda c: c, lambda c: 63 - c, lambda c: (c + 32) % 64, lambda c: (95 - c) % 64]
     third.program([regs] * CAMERAS)
     third.program_profile(profiles_c, rows)
     third.enable()
     for camera in range(CAMERAS):
-        obstacles = [disparity and disparity + 3 for disparity in obstacle_walk(rng, 1, 44, open_rate=0.05)]
-        third.streams[camera].extend(scene_frame(rng, profiles_c[camera], rows, PROFILE_ROW_LENGTH, obstacles, **scene))
+        obstacles = [((63 - diagonals[camera](c)) << 4) + 11 for c in range(model.COLUMNS)]
+        third.streams[camera].extend(scene_frame(rng, profiles_c[camera], rows, 64, obstacles, **scene))
     third.finish()
 
-    check_near_rows(third)
+    check_row_entries(third)
     return [first, second, third]
 
 
-def check_near_rows(phase):
-    near = set()
-    for records in phase.records:
+def check_row_entries(phase):
+    for camera, records in enumerate(phase.records):
+        bins = set()
         for field in map(model.decode_output_record, records):
-            if field["row_valid"] and field["bin"] < 32:
+            if field["row_valid"]:
                 if field["row"] != field["bin"]:
                     raise RuntimeError("profile p2 record on bin %d shows row %d" % (field["bin"], field["row"]))
-                near.add(field["bin"])
-    if len(near) < 24:
-        raise RuntimeError("profile p2 reaches only %d of the bins 0 to 31" % len(near))
+                bins.add(field["bin"])
+        if len(bins) < 60:
+            raise RuntimeError("profile p2 reaches only %d bins with camera %d" % (len(bins), camera))
 
 
 def check_profile_change(first, second, profiles_a, profiles_b):

@@ -23,6 +23,11 @@ module fse_tb;
   localparam int AHB_TIMEOUT    = 400;
   localparam int MAX_FAILURES   = 6;
 
+  localparam int KILOSAMPLE_LIMIT = 2000;
+  localparam int DRAIN_LIMIT      = 1700;
+  localparam int SWEEP_CYCLES     = 512;
+  localparam int STALL_CYCLES     = 2500;
+
   localparam logic [15:0] ADDR_ID        = 16'h0000;
   localparam logic [15:0] ADDR_CTRL      = 16'h0004;
   localparam logic [15:0] ADDR_STATUS    = 16'h0008;
@@ -1264,6 +1269,14 @@ module fse_tb;
     end
     $display("FIGURE kilosample_cycles %0d", worst_rate);
     $display("FIGURE drain_cycles %0d", worst_drain);
+    if (worst_rate > KILOSAMPLE_LIMIT) begin
+      fail($sformatf("%0d cycles per 1,000 samples with the source always valid, at most %0d allowed",
+                     worst_rate, KILOSAMPLE_LIMIT));
+    end
+    if (worst_drain > DRAIN_LIMIT) begin
+      fail($sformatf("%0d cycles from a frame's last sample to its packet, at most %0d allowed", worst_drain,
+                     DRAIN_LIMIT));
+    end
   endtask
 
   // ===========================================================================
@@ -1290,6 +1303,9 @@ module fse_tb;
     if (test_name == "reset_tap" && phase == 0) begin
       tap_reset_in_traffic();
     end
+    if (test_name == "backpressure" && phase == 0) begin
+      result_stall();
+    end
   endtask
 
   task automatic at_mark(input int phase, input int mark_event);
@@ -1297,6 +1313,10 @@ module fse_tb;
       bist_refused_in_frame();
     end else if (test_name == "reset_core" && phase == 0) begin
       core_reset_in_frame();
+    end else if (test_name == "enable" && phase == 0 && mark_event == 0) begin
+      disable_in_pass();
+    end else if (test_name == "enable" && phase == 0 && mark_event == 1) begin
+      disable_in_frame();
     end else begin
       $display("note: mark %0d of phase p%0d has no action in test %s", mark_event, phase, test_name);
     end
@@ -1654,6 +1674,71 @@ module fse_tb;
   endtask
 
   // ===========================================================================
+  // Result stream stall
+  // ===========================================================================
+
+  // res_tready stays low until every stream has ended and the last frames'
+  // forward passes are over. Each camera's second set then waits in its lane
+  // until the first has been read out, with no record lost.
+  task automatic result_stall();
+    logic [31:0] status;
+    backpressure = 256;
+    while (!all_cameras_done()) begin
+      @(posedge clk);
+    end
+    repeat (STALL_CYCLES) @(posedge clk);
+    read_status(status);
+    if (status[3:0] !== 4'h0 || status[ST_RESULT_EMPTY]) begin
+      fail($sformatf("result stream stalled: STATUS %08h, expected every lane held with its records and the buffer in use",
+                     status));
+    end
+    for (int camera = 0; camera < 4; camera++) begin
+      if (exp_seen[camera] != 0) begin
+        fail($sformatf("camera %0d: %0d records sent while res_tready was low", camera, exp_seen[camera]));
+      end
+    end
+    backpressure = 102;
+  endtask
+
+  // ===========================================================================
+  // Camera enable scenarios
+  // ===========================================================================
+
+  // Mark 0: every camera has sent the last sample of its first frame
+  task automatic disable_in_pass();
+    logic [31:0] status;
+    ahb_write(ADDR_CTRL, 32'h3, "disable cameras 2 and 3 during their forward pass");
+    read_status(status);
+    if (status[3:2] !== 2'b00) begin
+      fail($sformatf("lanes 2 and 3 idle straight after their frame (STATUS %08h), expected the forward pass", status));
+    end
+  endtask
+
+  // Mark 1: cameras 0 and 1 stand in row 8 of their second frame
+  task automatic disable_in_frame();
+    logic [31:0] status;
+    longint      start;
+    for (int camera = 2; camera < 4; camera++) begin
+      if (exp_seen[camera] != 64) begin
+        fail($sformatf("camera %0d: %0d records of the frame whose pass ran while disabled, expected 64", camera,
+                       exp_seen[camera]));
+      end
+    end
+    ahb_write(ADDR_CTRL, 32'h0, "disable cameras 0 and 1 in mid-frame");
+    start = cycle;
+    read_status(status);
+    if (status[1:0] !== 2'b00) begin
+      fail($sformatf("lanes 0 and 1 idle straight after a disable in mid-frame (STATUS %08h), expected a sweep", status));
+    end
+    wait_lanes_idle("after a disable in mid-frame");
+    if (cycle - start < SWEEP_CYCLES) begin
+      fail($sformatf("lanes idle %0d cycles after a disable in mid-frame, a sweep takes %0d", cycle - start,
+                     SWEEP_CYCLES));
+    end
+    ahb_write(ADDR_CTRL, 32'hF, "enable every camera");
+  endtask
+
+  // ===========================================================================
   // Register test
   // ===========================================================================
 
@@ -1919,7 +2004,7 @@ module fse_tb;
       "bist":       watchdog_cycles = 55000;
       "reset_core": watchdog_cycles = 45000;
       "random":     watchdog_cycles = 45000;
-      "profile":    watchdog_cycles = 40000;
+      "profile":    watchdog_cycles = 55000;
       default:      watchdog_cycles = 30000;
     endcase
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
@@ -1931,7 +2016,8 @@ module fse_tb;
 
     case (test_name)
       "regs": test_regs();
-      "sustained", "virus", "bist", "reset_core", "reset_ahb", "reset_tap", "backpressure", "profile", "random":
+      "sustained", "virus", "bist", "reset_core", "reset_ahb", "reset_tap", "backpressure", "profile", "random",
+      "enable":
         run_case();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
