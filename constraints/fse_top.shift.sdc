@@ -109,10 +109,8 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay [expr {$shift_period / 2}] -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
-# Each lane synchronizes its reset input again, so the core reset is an
-# asynchronous input there.
-set_max_delay $shift_period -ignore_clock_latency -to [get_pins u_lane*/rst_n]
-set_false_path -hold -to [get_pins u_lane*/rst_n]
+# The lanes' reset inputs need no bound here: test_mode holds them inactive,
+# so no path reaches them.
 
 # -------------------------------------------------------------------- crossings
 # The functional crossings stay in place while shifting. Their synchronizers
