@@ -45,7 +45,7 @@ set core_bottom [microns [[$block getCoreArea] yMin]]
 set port_box   [box_of [lindex [$clock_port getBPins] 0]]
 set root_x     [microns [expr {([lindex $port_box 0] + [lindex $port_box 2]) / 2}]]
 
-# Each tap stands a row below its pin row, the fork halfway between them.
+# Each tap stands two rows below its pin row, the fork halfway between them.
 set south_tap_y [expr {$south_row - 2 * $row_height}]
 set north_tap_y [expr {$north_row - 2 * $row_height}]
 set fork_y      [expr {($south_tap_y + $north_tap_y) / 2}]
@@ -53,8 +53,8 @@ set root_y      [expr {$core_bottom + $row_height}]
 
 # -------------------------------------------------------------------- trunk
 # Cells and nets are made by hand. Once the trunk is balanced they are kept
-# from the repairs, which would otherwise buffer it again.
-# Each cell stands on a legal site next to its point, centred on the trunk.
+# from the repairs, which would otherwise buffer it again. Each cell stands
+# on a legal site next to its point, centred on the trunk.
 proc trunk_cell {name master x y} {
     set master [$::db findMaster $master]
     set inst [odb::dbInst_create $::block $master $name]
