@@ -118,7 +118,11 @@ set_max_delay [expr {$tap_period / 2}] -ignore_clock_latency -from [get_ports tr
 set_false_path -hold -from [get_ports trst_n]
 
 # Each lane synchronizes its reset input again, so the synchronized core
-# reset is an asynchronous input there, bounded like rst_n.
+# reset is an asynchronous input there, bounded like rst_n. The hold check is
+# dropped because the lane's rst_n reaches nothing but its own reset
+# synchronizer, which the lane's crossing check proves (scheme reset).
+# Although both ends run on clk, a hold miss here could only shorten the
+# reset's release by a cycle, and the second synchronizer absorbs it.
 set_max_delay $core_period -ignore_clock_latency -to [get_pins u_lane*/rst_n]
 set_false_path -hold -to [get_pins u_lane*/rst_n]
 
