@@ -16,12 +16,12 @@ the first full integration gave::
 
 The throughput figures of the two runs that measure them are listed below.
 
-==================  ======================  ==================  ========
-Run                 kilosample_cycles       drain_cycles        Limit
-==================  ======================  ==================  ========
-``+test=sustained``  1,998                  1,623               2,000 / 1,700
-``+test=virus``      1,984                  1,623               2,000 / 1,700
-==================  ======================  ==================  ========
+===================  =================  ============  =============
+Run                  kilosample_cycles  drain_cycles  Limit
+===================  =================  ============  =============
+``+test=sustained``  1,998              1,623         2,000 / 1,700
+``+test=virus``      1,984              1,623         2,000 / 1,700
+===================  =================  ============  =============
 
 The drain figure is measured to the first record of the camera's packet at
 the output, so it includes any wait behind another camera's packet and bounds
