@@ -218,3 +218,5 @@ clean-lane:
 -include flow/top/top.mk
 
 -include ci.mk
+
+-include flat.mk
