@@ -1,0 +1,23 @@
+# ==============================================================================
+# flat.mk    Flat checks across the lane and the top
+# ==============================================================================
+
+# The checks judge the layouts and sign-off reports that exist and build
+# nothing, so they name no stage as a prerequisite. Sign-off writes its
+# parasitics and reports under build/signoff/NAME unless told otherwise.
+FLAT_BUILD        ?= build/flatchecks
+FLAT_TOP_SIGNOFF  ?= build/signoff/fse_top
+FLAT_LANE_SIGNOFF ?= build/signoff/fse_lane
+
+.PHONY: flat-checks flat-timing
+
+flat-checks: flat-timing
+
+# ------------------------------------------------------------------------------
+# Flat timing and core clock
+# ------------------------------------------------------------------------------
+
+flat-timing:
+	python3 scripts/flat_timing.py --top-netlist $(TOP_BUILD)/final.v --lane-netlist $(LANE_BUILD)/final.v \
+	    --top-parasitics $(FLAT_TOP_SIGNOFF)/parasitics --lane-parasitics $(FLAT_LANE_SIGNOFF)/parasitics \
+	    --threads $(THREADS) --out $(FLAT_BUILD)/flat_timing
