@@ -819,7 +819,67 @@ def run_random(seed):
         phase.streams = [stream for _, _, stream in lanes]
         base = shared
         phases.append(phase.finish())
+
+    phase = Phase(device, "p2: columns scored alone (free jumps, dear moves, no ground cost), one-hot confidences, "
+                  "each record on its column's lowest empty bin, a frame cut in mid-row, then two frames")
+    phase.program([lone_column_registers()] * CAMERAS)
+    phase.program_profile(camera_profiles(16, tolerances=(0, 1, 2, 3)), 16)
+    phase.enable()
+    for stream in phase.streams:
+        partial = lone_column_frame(rng)
+        cut = 64 * rng.randint(1, 12) + rng.randint(2, 60)
+        stream.extend(partial[:cut])
+        stream.extend(lone_column_frame(rng))
+        stream.extend(lone_column_frame(rng))
+    phases.append(phase.finish())
     return phases
+
+
+# ------------------------------------------------------------------------------
+# Columns scored alone
+# ------------------------------------------------------------------------------
+ONE_HOT = (1, 2, 4, 8)
+
+
+def lone_column_registers():
+    """A free jump and dear moves make each column's boundary its own cheapest bin."""
+    regs = small_frame_registers()
+    for i in range(16):
+        regs[model.GROUND_BASE + i] = 0
+    for i in range(32):
+        regs[model.OBSTACLE_BASE + i] = 255
+    for band in range(model.BANDS):
+        for k in range(5):
+            regs[model.TRANS_BASE + 6 * band + k] = 255
+        regs[model.TRANS_BASE + 6 * band + 5] = 0
+    return regs
+
+
+def lone_column_frame(rng, rows=16):
+    """Every column takes one sample on each of the bins 0 to 15, and one of them, the hole,
+    has confidence 0. The hole is then the column's boundary, and a sample below it that
+    moves or loses its confidence, or the hole's sample gaining one, moves the boundary."""
+    orders = []
+    holes = []
+    for _ in range(model.COLUMNS):
+        hole = rng.randint(rows - 5, rows - 1)
+        order = list(range(rows))
+        rng.shuffle(order)
+        # The first row's samples wait in the camera slice while a cut frame's banks are
+        # swept, so each lies below the hole with confidence 2, whose one bit it can lose.
+        if order[0] >= hole:
+            below = next(y for y in range(rows) if order[y] < hole)
+            order[0], order[below] = order[below], order[0]
+        orders.append(order)
+        holes.append(hole)
+    samples = []
+    for y in range(rows):
+        for x in range(model.COLUMNS):
+            bin_index = orders[x][y]
+            confidence = 0 if bin_index == holes[x] else (2 if y == 0 else rng.choice(ONE_HOT))
+            disparity = ((63 - bin_index) << 4) | rng.randint(0, 15)
+            samples.append((tdata(disparity, confidence), int(x == model.COLUMNS - 1), int(x == 0 and y == 0)))
+    return samples
 
 
 # ------------------------------------------------------------------------------

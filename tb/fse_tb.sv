@@ -2003,7 +2003,7 @@ module fse_tb;
       "regs":       watchdog_cycles = 80000;
       "bist":       watchdog_cycles = 55000;
       "reset_core": watchdog_cycles = 45000;
-      "random":     watchdog_cycles = 45000;
+      "random":     watchdog_cycles = 60000;
       "profile":    watchdog_cycles = 55000;
       default:      watchdog_cycles = 30000;
     endcase
