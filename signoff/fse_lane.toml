@@ -1,7 +1,7 @@
 # ============================================================================
 # fse_lane.toml : sign-off configuration of the lane partition
 # ============================================================================
-include = "signoff/fse_lane.limits.toml"
+include = ["signoff/fse_lane.limits.toml", "signoff/fse_lane.sources.toml"]
 design  = "designs/fse_lane.json"
 
 [files]

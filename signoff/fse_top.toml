@@ -1,7 +1,7 @@
 # ============================================================================
 # fse_top.toml : sign-off configuration of the top level
 # ============================================================================
-include = "signoff/fse_top.limits.toml"
+include = ["signoff/fse_top.limits.toml", "signoff/fse_top.sources.toml"]
 design  = "design.json"
 
 [files]

@@ -7,7 +7,7 @@
 # its script, the sections of flow/top/settings.tcl that it reads, and the
 # constraints, netlist or lane views it takes.
 
-.PHONY: top top-synth top-floorplan top-scan top-grid top-global top-stitch top-place top-cts top-groute top-droute top-filler top-final top-congestion top-image ci-top clean-top
+.PHONY: power-sources top top-synth top-floorplan top-scan top-grid top-global top-stitch top-place top-cts top-groute top-droute top-filler top-final top-congestion top-image ci-top clean-top
 
 top: top-final top-congestion
 
@@ -170,3 +170,9 @@ ci-top: top-global
 
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# The grid stage writes both levels' supply feed points; the sign-off
+# configurations read the committed copies.
+power-sources: $(TOP_BUILD)/3_power_grid.odb
+	cp $(TOP_BUILD)/fse_top.sources.toml signoff/fse_top.sources.toml
+	cp $(TOP_BUILD)/fse_lane.sources.toml signoff/fse_lane.sources.toml
