@@ -24,4 +24,5 @@ R04  2026-12-20  top    placement      +2.04   0       n/r      0.1%      n/r  2
 R05  2026-12-20  both   RTL bench      n/r     n/r     n/r      n/r       n/r  n/r            `r05_bench_rtl.rst`
 R06  2026-12-20  lane   GDS            +0.90   0       +0.07    0         0    862,252        `r06_lane_route.rst`
 R07  2026-12-20  top    GDS            +0.84   0       +0.07    751 tr.   0    band 49.8%     `r07_top_route.rst`
+R08  2026-12-20  lane   sign-off       +0.746  0       +0.058   0         0    468,866 cells  `r08_lane_signoff.rst`
 ===  ==========  =====  =============  ======  ======  =======  ========  ===  =============  ========================
