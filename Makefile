@@ -220,3 +220,5 @@ clean-lane:
 -include ci.mk
 
 -include flat.mk
+
+-include checks.mk
