@@ -9,9 +9,9 @@ FLAT_BUILD        ?= build/flatchecks
 FLAT_TOP_SIGNOFF  ?= build/signoff/fse_top
 FLAT_LANE_SIGNOFF ?= build/signoff/fse_lane
 
-.PHONY: flat-checks flat-timing
+.PHONY: flat-checks flat-timing ir-budget
 
-flat-checks: flat-timing
+flat-checks: flat-timing ir-budget
 
 # ------------------------------------------------------------------------------
 # Flat timing and core clock
@@ -21,3 +21,10 @@ flat-timing:
 	python3 scripts/flat_timing.py --top-netlist $(TOP_BUILD)/final.v --lane-netlist $(LANE_BUILD)/final.v \
 	    --top-parasitics $(FLAT_TOP_SIGNOFF)/parasitics --lane-parasitics $(FLAT_LANE_SIGNOFF)/parasitics \
 	    --threads $(THREADS) --out $(FLAT_BUILD)/flat_timing
+
+# ------------------------------------------------------------------------------
+# IR budget
+# ------------------------------------------------------------------------------
+
+ir-budget:
+	python3 scripts/ir_budget.py --top $(FLAT_TOP_SIGNOFF)/report.json --lane $(FLAT_LANE_SIGNOFF)/report.json
