@@ -89,20 +89,28 @@ xcheck:
 # ------------------------------------------------------------------------------
 
 # The top's testbench, run bist, on the routed top with the routed lane in
-# every instance and the kit's SRAM models. Only a last line of BENCH PASS
-# passes. The simulator's own report lines start with a dash.
+# every instance and the kit's SRAM models, from random flops and memories
+# and from all ones. Only a last line of BENCH PASS passes. The simulator's
+# own report lines start with a dash.
 bist-netlist: $(SIM_BUILD)/cells.v $(SIM_BUILD)/lane_final.v $(SIM_BUILD)/top_final.v
 	@rm -rf $(SIM_BUILD)/bist && mkdir -p $(SIM_BUILD)/bist
+	@date +%s > $(SIM_BUILD)/bist/build.start
 	$(VERILATE) --top-module fse_tb -Mdir $(SIM_BUILD)/bist/obj tb/fse_tb.sv $(SIM_BUILD)/top_final.v \
 	    $(SIM_BUILD)/lane_final.v $(SIM_MODELS) $(SIM_SRAMS) > $(SIM_BUILD)/bist/build.log 2>&1 \
 	    || { grep -A3 '%Error' $(SIM_BUILD)/bist/build.log | head -20; echo "FAIL bist-netlist: no simulation build"; exit 1; }
-	@start=$$(date +%s); status=0; \
-	$(SIM_BUILD)/bist/obj/Vfse_tb +test=bist +period_ns=8.333 $(SIM_START) > $(SIM_BUILD)/bist/run.log 2>&1 || status=$$?; \
-	seconds=$$(($$(date +%s) - start)); \
-	grep -E 'BENCH (PASS|FAIL)|%Error|Assertion' $(SIM_BUILD)/bist/run.log | head -20; \
-	last=$$(grep -v '^- ' $(SIM_BUILD)/bist/run.log | tail -n 1); \
-	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_BUILD)/bist/run.log; then \
-	    echo "PASS bist-netlist: +test=bist ends in BENCH PASS on the routed netlists, $$seconds s"; \
-	else \
-	    echo "FAIL bist-netlist: +test=bist on the routed netlists, exit $$status, last line '$$last', $$seconds s"; exit 1; \
-	fi
+	@echo "bist-netlist: simulation built in $$(($$(date +%s) - $$(cat $(SIM_BUILD)/bist/build.start))) s"
+	@failed=0; \
+	for start in "random:+verilator+rand+reset+2 +verilator+seed+$(SIM_SEED)" "all-ones:+verilator+rand+reset+1"; do \
+	    name=$${start%%:*}; log=$(SIM_BUILD)/bist/run_$$name.log; \
+	    begin=$$(date +%s); status=0; \
+	    $(SIM_BUILD)/bist/obj/Vfse_tb +test=bist +period_ns=8.333 $${start#*:} > $$log 2>&1 || status=$$?; \
+	    seconds=$$(($$(date +%s) - begin)); \
+	    grep -E 'BENCH (PASS|FAIL)|%Error|Assertion' $$log | head -20; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "PASS bist-netlist, $$name start: BENCH PASS on the routed netlists, run in $$seconds s"; \
+	    else \
+	        echo "FAIL bist-netlist, $$name start: exit $$status, last line '$$last', run in $$seconds s"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0

@@ -92,7 +92,7 @@ class Module:
 
 
 class Cells:
-    """Pin directions and widths of the kit's cells, read from the Liberty models."""
+    """Pin directions and widths of the cells and macros, from their models."""
 
     def __init__(self, models, modules):
         self.pins = {}
@@ -103,9 +103,6 @@ class Cells:
                 self.pins[match.group(1)] = dict(header.ports, **body.ports)
         for module in modules:
             self.pins[module.name] = module.ports
-
-    def known(self, cell):
-        return cell in self.pins
 
     def pin_width(self, cell, pin):
         if cell not in self.pins:
