@@ -70,8 +70,10 @@ proc trunk_cell {name master x y} {
     return $inst
 }
 
+# A net named like the cell that drives it breaks the parasitics: a SPEF node
+# such as clock_trunk_0:24 then reads as pin 24 of that cell.
 proc trunk_net {name} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_out]
     $net setSigType CLOCK
     return $net
 }
