@@ -41,6 +41,8 @@ BIST_CYCLES = 10 * 512 + SWEEP_CYCLES
 KIND_SAMPLE = 0
 KIND_MARK = 2
 KIND_END = 3
+# not written: where another camera's mark event falls in a stream that does not stop
+KIND_EVENT = -1
 
 
 # ------------------------------------------------------------------------------
@@ -80,22 +82,17 @@ class Stream:
     def mark(self):
         self.entries.append((0, KIND_MARK, 0, 0, 0))
 
+    def event(self):
+        self.entries.append((0, KIND_EVENT, 0, 0, 0))
+
     def samples(self):
         return [(tdata, tlast, tuser) for _, kind, tuser, tlast, tdata in self.entries if kind == KIND_SAMPLE]
-
-    def segments(self):
-        """Samples between marks, one list per segment."""
-        segments = [[]]
-        for _, kind, tuser, tlast, tdata in self.entries:
-            if kind == KIND_MARK:
-                segments.append([])
-            elif kind == KIND_SAMPLE:
-                segments[-1].append((tdata, tlast, tuser))
-        return segments
 
     def lines(self):
         lines = []
         for idle, kind, tuser, tlast, tdata in self.entries + [(0, KIND_END, 0, 0, 0)]:
+            if kind == KIND_EVENT:
+                continue
             lines.append("%06x" % ((idle << 20) | (kind << 18) | (tuser << 17) | (tlast << 16) | tdata))
         return lines
 
@@ -188,28 +185,30 @@ class Phase:
         return self
 
     def camera_results(self, camera, regs, profile):
-        """Frames completed by one camera, with the enable writes at the marks applied."""
+        """Frames completed by one camera, with the enable writes of each mark event applied."""
         if self.mark_writes is None:
             return model.camera_results(self.streams[camera].samples(), regs, profile)
-        segments = self.streams[camera].segments()
-        if len(segments) != len(self.mark_writes) + 1:
-            raise RuntimeError("camera %d has %d marks for %d mark events" % (camera, len(segments) - 1,
-                                                                            len(self.mark_writes)))
         bit = 1 << camera
         enabled = self.enable_mask & bit
         lane = model.LaneStream(regs, profile)
         results = []
-        for number, segment in enumerate(segments):
-            for tdata, tlast, tuser in segment:
+        event = 0
+        for _, kind, tuser, tlast, tdata in self.streams[camera].entries:
+            if kind == KIND_SAMPLE:
                 if enabled:
                     result = lane.feed(tdata, tlast, tuser)
                     if result is not None:
                         results.append(result)
-            if number < len(self.mark_writes):
-                # a cleared bit drops the open frame, and the lane then waits for a start of frame
-                if any(not (value & bit) for value in self.mark_writes[number]):
-                    lane = model.LaneStream(regs, profile)
-                enabled = self.mark_writes[number][-1] & bit
+                continue
+            if event == len(self.mark_writes):
+                raise RuntimeError("camera %d meets more mark events than the %d written" % (camera, event))
+            # a cleared bit drops the open frame, and the lane then waits for a start of frame
+            if any(not (value & bit) for value in self.mark_writes[event]):
+                lane = model.LaneStream(regs, profile)
+            enabled = self.mark_writes[event][-1] & bit
+            event += 1
+        if event != len(self.mark_writes):
+            raise RuntimeError("camera %d meets %d of the %d mark events" % (camera, event, len(self.mark_writes)))
         return results
 
     def write_files(self, folder):
@@ -526,7 +525,7 @@ def run_backpressure():
 # ------------------------------------------------------------------------------
 ENABLE_MARK_WRITES = [
     [0x3],          # cameras 2 and 3 disabled while their forward pass runs
-    [0x0, 0xF],     # cameras 0 and 1 disabled in mid-frame, then every camera enabled
+    [0x0, 0xF],     # cameras 0 and 1 disabled while their second frame streams, then every camera enabled
 ]
 
 
@@ -534,33 +533,43 @@ def run_enable():
     rng = random.Random(1212)
     device = Device()
     phase = Phase(device, "p0: every camera ends frame 1 at mark 0, where cameras 2 and 3 are disabled during their "
-                  "forward pass (frame 1 still sent) and then stream half a frame that is discarded; cameras 0 and "
-                  "1 stop in row 8 of frame 2 at mark 1, where they are disabled (frame 2 dropped) and every "
-                  "camera is enabled again; the rest of the rows without a start of frame are discarded, then "
-                  "frame 3 is sent")
+                  "forward pass (frame 1 still sent), then stream half a frame that is discarded and stop at mark "
+                  "1; there cameras 0 and 1 are disabled while frame 2 streams (frame 2 dropped, its rest "
+                  "discarded) and every camera is enabled again before frame 3")
     profiles = camera_profiles(16, tolerances=(3, 1, 2, 1))
     phase.program([small_frame_registers()] * CAMERAS)
     phase.program_profile(profiles, 16)
     phase.enable()
     phase.mark_writes = ENABLE_MARK_WRITES
-    cut = 8 * 64 + 5
     for camera, frames in enumerate(scene_frames(rng, profiles, 16, 3)):
         stream = phase.streams[camera]
         stream.extend(frames[0])
         stream.mark()
         if camera < 2:
-            stream.extend(frames[1][:cut])
+            stream.extend(frames[1][:1])
+            stream.event()
+            stream.extend(frames[1][1:])
         else:
-            stream.extend(frames[1][:6 * 64])
-        stream.mark()
-        stream.extend(frames[1][cut:])
+            stream.extend(frames[1][:8 * 64])
+            stream.mark()
+            stream.extend(frames[1][14 * 64:])
         stream.extend(frames[2])
     phase.finish()
 
     sets = [len(records) // 64 for records in phase.records]
     if sets != [2] * CAMERAS:
         raise RuntimeError("enable p0 expects %s result sets, not two per camera" % sets)
-    return [phase]
+
+    # A frame of one row of one sample ends with its first sample
+    single = Phase(device, "p1: frames of a single sample (ROWS_M1 0), three per camera")
+    regs = small_frame_registers(1)
+    single.program([regs] * CAMERAS)
+    single.enable()
+    for stream in single.streams:
+        for _ in range(3):
+            stream.sample(tdata(rng.randint(0, 1023), rng.randint(1, 15)), 1, 1)
+    single.finish()
+    return [phase, single]
 
 
 # ------------------------------------------------------------------------------

@@ -672,6 +672,79 @@ module fse_tb;
     captured = value[16:0];
   endtask
 
+  // IR and DR scans that pass through the pause states, and scans that leave
+  // their capture without a shift
+  task automatic tap_pause_check();
+    logic [3:0]  captured;
+    logic [31:0] value;
+    logic [63:0] shifted;
+    logic        ignored;
+
+    // IDCODE loaded by an IR scan paused after two bits, then paused again before Update-IR
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      tap_step(bit_index == 1 || bit_index == 3, IR_IDCODE[bit_index], captured[bit_index]);
+      if (bit_index == 1) begin
+        tap_step(1'b0, 1'b0, ignored);
+        tap_step(1'b0, 1'b0, ignored);
+        tap_step(1'b1, 1'b0, ignored);
+        tap_step(1'b0, 1'b0, ignored);
+      end
+    end
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    if (captured !== IR_CAPTURE) begin
+      fail($sformatf("IR scan through Pause-IR shifted out %b, expected %b", captured, IR_CAPTURE));
+    end
+
+    // IDCODE read in two halves around Pause-DR, ending through Pause-DR and Exit2-DR
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      tap_step(bit_index == 15 || bit_index == 31, 1'b0, value[bit_index]);
+      if (bit_index == 15) begin
+        tap_step(1'b0, 1'b0, ignored);
+        tap_step(1'b0, 1'b0, ignored);
+        tap_step(1'b1, 1'b0, ignored);
+        tap_step(1'b0, 1'b0, ignored);
+      end
+    end
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    if (value !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE read through Pause-DR shifted out %08h, expected %08h", value, IDCODE_VALUE));
+    end
+
+    // A DR scan without a shift leaves IDCODE in place
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_check_idcode("IDCODE after a DR scan without a shift");
+
+    // An IR scan without a shift loads the captured 0101, an unused code that acts as BYPASS
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_dr(64'h1, 8, shifted);
+    if (shifted[7:0] !== 8'h02) begin
+      fail($sformatf("IR scan without a shift: shifted out %02h for 01, expected BYPASS", shifted[7:0]));
+    end
+    tap_select(IR_IDCODE, "IDCODE select");
+  endtask
+
   task automatic tap_bypass_check(input string what);
     logic [63:0] pattern;
     logic [63:0] value;
@@ -1641,6 +1714,21 @@ module fse_tb;
     tap_select(IR_IDCODE, "IDCODE select");
   endtask
 
+  // The bridge sees the core reset two hclk edges after it asserts, so a read
+  // whose address is taken at the second edge meets it in its data phase
+  task automatic core_reset_under_read();
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    assert_core_reset();
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    ahb_aligned_at = $realtime;
+    ahb_expect_error(ADDR_ID, 1'b0, 32'h0, HSIZE_WORD, "AHB read whose data phase meets a core reset");
+    repeat (30) @(posedge clk);
+    #(2.7);
+    rst_n = 1'b1;
+  endtask
+
   task automatic tap_request_then_core_reset();
     logic [16:0] captured;
     logic [31:0] status;
@@ -1653,7 +1741,7 @@ module fse_tb;
     expect_status(32'h1 << ST_BIST_REFUSED, BIST_BITS, "BIST by TAP while enabled is refused");
     ahb_write(ADDR_CTRL, 32'h0, "disable cameras");
     wait_lanes_idle("before the core reset");
-    pulse_core_reset(30);
+    core_reset_under_read();
     wait_core_ready("after the core reset");
 
     // With the lanes idle and disabled a replayed request would now start
@@ -1714,7 +1802,8 @@ module fse_tb;
     end
   endtask
 
-  // Mark 1: cameras 0 and 1 stand in row 8 of their second frame
+  // Mark 1: cameras 2 and 3 wait after a discarded half frame, while cameras 0
+  // and 1 stream their second frame
   task automatic disable_in_frame();
     logic [31:0] status;
     longint      start;
@@ -1722,6 +1811,12 @@ module fse_tb;
       if (exp_seen[camera] != 64) begin
         fail($sformatf("camera %0d: %0d records of the frame whose pass ran while disabled, expected 64", camera,
                        exp_seen[camera]));
+      end
+    end
+    for (int camera = 0; camera < 2; camera++) begin
+      if (frame_count[camera] != 2 || cam_done[camera]) begin
+        fail($sformatf("camera %0d is not inside its second frame at the disable (%0d frames started)", camera,
+                       frame_count[camera]));
       end
     end
     ahb_write(ADDR_CTRL, 32'h0, "disable cameras 0 and 1 in mid-frame");
@@ -1736,6 +1831,11 @@ module fse_tb;
                      SWEEP_CYCLES));
     end
     ahb_write(ADDR_CTRL, 32'hF, "enable every camera");
+    for (int camera = 0; camera < 2; camera++) begin
+      if (frame_count[camera] != 2) begin
+        fail($sformatf("camera %0d started its third frame before it was enabled again", camera));
+      end
+    end
   endtask
 
   // ===========================================================================
@@ -1919,6 +2019,7 @@ module fse_tb;
     end
     tap_select(IR_IDCODE, "IDCODE select");
     tap_check_idcode("IDCODE after IR write");
+    tap_pause_check();
   endtask
 
   logic [15:0] unmapped [8];
