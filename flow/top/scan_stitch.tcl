@@ -58,10 +58,11 @@ proc order_by_location {flops start} {
     return $order
 }
 
-# A chain may not end on a synchronizer's first stage, a flip-flop whose D
-# comes straight from a port, a tie cell, a lane or a register of another
-# clock. Buffers and inverters that placement put in on the way are looked
-# through.
+# A chain may not end on a synchronizer's first stage. It ends on the last
+# flip-flop whose D comes from another flip-flop of its own clock through
+# buffers and inverters alone. A flip-flop behind other logic is passed
+# over, because a first stage can sit behind gates of another clock (the
+# TAP's status synchronizer takes the core's status so).
 proc first_stage {flop domain} {
     set net [[$flop findITerm D] getNet]
     if {$net eq "NULL"} { return 1 }
@@ -72,11 +73,10 @@ proc first_stage {flop domain} {
             if {![$iterm isOutputSignal]} continue
             set driver [$iterm getInst]
             set master [[$driver getMaster] getName]
-            if {[regexp {^sg13g2_tie} $master] || [[$driver getMaster] isBlock]} { return 1 }
-            if {[scan_flop $driver] && $driver ni $domain} { return 1 }
+            if {[scan_flop $driver]} { return [expr {$driver ni $domain}] }
             if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} { set next [[$driver findITerm A] getNet] }
         }
-        if {$next eq "NULL"} { return 0 }
+        if {$next eq "NULL"} { return 1 }
         set net $next
     }
 }
