@@ -54,13 +54,15 @@ set die_height       [expr {2 * $lane_height + $channel_width + $band_height + 2
 # keep-out hole
 # The chip's keep-out is centred 40% in from the die's west edge and a third
 # of the way down from its north edge. u_lane0 is the north-west lane, above
-# the band, the south lane and the horizontal channel.
+# the band, the south lane and the horizontal channel. The centre is put on
+# the 5 nm manufacturing grid, since the straps cut at the hole take their
+# ends from it.
 set lane0_x          $die_margin
 set lane0_y          [expr {$die_margin + $band_height + $lane_height + $channel_width}]
 set hole_size        200.0
 set hole_halo        10.0
-set hole_centre_x    [expr {0.4 * $die_width - $lane0_x}]
-set hole_centre_y    [expr {2.0 / 3.0 * $die_height - $lane0_y}]
+set hole_centre_x    [expr {round((0.4 * $die_width - $lane0_x) / 0.005) * 0.005}]
+set hole_centre_y    [expr {round((2.0 / 3.0 * $die_height - $lane0_y) / 0.005) * 0.005}]
 set hole_top_layer   TopMetal1
 
 # SRAMs
