@@ -30,8 +30,8 @@ set sram_folders [list $build_dir/kit $platform $::env(PDK_ROOT)/ihp-sg13g2/libs
 # 48,400 um2. The core is the outline less 4.8 um at the sides and one row
 # at top and bottom, in whole sites and rows: core 1500.96 x 1088.64 um,
 # outline 1510.56 x 1096.20 um, 52.0% used. The outline was sized against a
-# 190 um band (die 1.25:1). With the 160 um band below, the die is
-# 3191.12 x 2522.40 um, 1.265:1.
+# 190 um band (die 1.25:1). With the 150 um band below, the die is
+# 3191.12 x 2512.40 um, 1.270:1.
 set core_sites       3127
 set core_rows        288
 set site_width       0.48
@@ -47,7 +47,7 @@ set lane_height      [expr {$core_rows * $row_height + 2 * $core_margin_y}]
 # the margins.
 set die_margin       60.0
 set channel_width    50.0
-set band_height      160.0
+set band_height      150.0
 set die_width        [expr {2 * $lane_width + $channel_width + 2 * $die_margin}]
 set die_height       [expr {2 * $lane_height + $channel_width + $band_height + 2 * $die_margin}]
 

@@ -81,8 +81,10 @@ foreach name $lane_names {
 # -------------------------------------------------------------------- SRAMs
 # Both SRAMs sit on the band's south side, mirrored so that their pins face
 # north into the band. The road profile ends at the foot of the vertical
-# channel, leaving the clock entry below the channel free, and the result
-# buffer ends at the band's east end beside the res_ pins.
+# channel, leaving the clock entry below the channel free. The result buffer
+# stops one port region and its halo short of the band's east end, so that
+# the result port registers stand between it and their pins at the band's
+# full height. The rows above the buffer are too few for them.
 proc find_instances {master_name} {
     set found {}
     foreach inst [$::block getInsts] {
@@ -96,7 +98,7 @@ set result_sram  [lindex [find_instances RM_IHPSG13_1P_256x32_c2_bm_bist] 0]
 set profile_width [microns [[$profile_sram getMaster] getWidth]]
 set result_width  [microns [[$result_sram getMaster] getWidth]]
 set profile_x [snap_down [expr {$west_x + $lane_width - $profile_foot_gap - $profile_width}] $site_width]
-set result_x  [snap_down [expr {$core_right - $result_width}] $site_width]
+set result_x  [snap_down [expr {$core_right - $port_depth - $sram_halo - $result_width}] $site_width]
 place_macro -macro_name [$profile_sram getName] -location [list $profile_x $core_bottom] -orientation MX -exact
 place_macro -macro_name [$result_sram getName]  -location [list $result_x $core_bottom]  -orientation MX -exact
 
@@ -140,9 +142,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 
 # -------------------------------------------------------------------- pins
 # Cameras 0 and 1 enter at the mouth of the horizontal channel, cameras 2 and
-# 3 at the band. The result stream leaves east, above its SRAM. The bus, TAP and
-# test pins lie west of the road profile SRAM, and the core clock and reset
-# below the vertical channel.
+# 3 at the band. The result stream leaves the east edge past its SRAM. The bus,
+# TAP and test pins lie west of the road profile SRAM, and the core clock and
+# reset below the vertical channel.
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -159,7 +161,6 @@ proc camera_ports {cameras} {
     port_names $patterns
 }
 set band_top      $south_y
-set result_top    [expr {[microns [[$result_sram getBBox] yMax]] + $sram_halo}]
 set channel_mouth [list [expr {$south_y + $lane_height}] $north_y]
 set south_pins_x  [list [expr {$core_left + 20}] [expr {$profile_x - 20}]]
 set clock_pins_x  [list [expr {$west_x + $lane_width}] $east_x]
@@ -169,7 +170,7 @@ set_io_pin_constraint -group -order -pin_names [camera_ports {0 1}] \
 set_io_pin_constraint -group -order -pin_names [camera_ports {2 3}] \
     -region left:$core_bottom-$band_top
 set_io_pin_constraint -group -order -pin_names [port_names {res_tdata[*] res_tvalid res_tlast res_tready}] \
-    -region right:$result_top-$band_top
+    -region right:$core_bottom-$band_top
 set_io_pin_constraint -group -order -pin_names [port_names {clk rst_n}] \
     -region bottom:[join $clock_pins_x -]
 set_io_pin_constraint -group -order -region bottom:[join $south_pins_x -] -pin_names [port_names {

@@ -39,13 +39,16 @@ set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # -------------------------------------------------------------------- floorplan
 # The die holds the margins, the 2 x 2 lane cluster with its channels, and
 # the top's band along the south edge. Every length is in microns. The band
-# holds the road profile SRAM (118.78 um tall) with a 40 um strip for logic
-# at its pins, and the top's cells fill it to about half. The SRAM ends
-# short of the vertical channel's foot, where the wires of the whole band
-# gather, so that the band has its full height there.
+# is sized for the specification's 52%. The top's cells and SRAMs take about
+# 233,000 um2 at placement and 245,000 um2 once routed, so over the core's
+# width of 3,071 um a 150 um band is 50.7% used at placement and 53.3% at
+# the end. Both SRAMs (118.78 um tall) keep 31 um of rows in front of their
+# pins. The road profile SRAM ends short of the vertical channel's foot,
+# where the wires of the whole band gather, so that the band has its full
+# height there.
 set margin              60.0
 set channel_max         50.0
-set band_height         160.0
+set band_height         150.0
 set keepout_size        200.0
 set keepout_from_west   0.40
 set keepout_from_north  [expr {1.0 / 3.0}]
