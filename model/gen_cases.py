@@ -636,7 +636,40 @@ def run_profile():
     third.finish()
 
     check_row_entries(third)
-    return [first, second, third]
+
+    # Every bin of every column holds one sample. Two bins, one near and one in the far band,
+    # hold a weaker one and tie as the cheapest, so the path takes the near one, until the last
+    # column keeps only the far one. The boundary then runs along the far bin through every
+    # column, a path that the last column's far groups take from a bin that is not the previous
+    # column's minimum, against a previous minimum above zero.
+    fourth = Phase(device, "p3: no ground cost, two equally cheap bins per column, the last column keeps only "
+                   "the far one, so every record takes the far bin")
+    for i in range(16):
+        regs[model.GROUND_BASE + i] = 0
+        regs[model.OBSTACLE_BASE + i] = 255
+        regs[model.OBSTACLE_BASE + 16 + i] = 255
+    fourth.program([regs] * CAMERAS)
+    fourth.enable()
+    for camera, (near, far) in enumerate(((10, 60), (3, 52), (20, 56), (30, 63))):
+        fourth.streams[camera].extend(two_gap_frame(rows, near, far))
+    fourth.finish()
+
+    for camera, (near, far) in enumerate(((10, 60), (3, 52), (20, 56), (30, 63))):
+        bins = {model.decode_output_record(record)["bin"] for record in fourth.records[camera]}
+        if bins != {far}:
+            raise RuntimeError("profile p3 camera %d boundaries on bins %s, not on %d alone" % (camera, sorted(bins), far))
+    return [first, second, third, fourth]
+
+
+def two_gap_frame(rows, near, far):
+    samples = []
+    for y in range(rows):
+        for x in range(model.COLUMNS):
+            bin_index = (x + y) % 64
+            gap = bin_index == far or (bin_index == near and x < model.COLUMNS - 1)
+            samples.append((tdata(((63 - bin_index) << 4) | 5, 1 if gap else 2), int(x == model.COLUMNS - 1),
+                            int(x == 0 and y == 0)))
+    return samples
 
 
 def check_row_entries(phase):

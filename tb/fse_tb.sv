@@ -2105,7 +2105,7 @@ module fse_tb;
       "bist":       watchdog_cycles = 55000;
       "reset_core": watchdog_cycles = 45000;
       "random":     watchdog_cycles = 60000;
-      "profile":    watchdog_cycles = 55000;
+      "profile":    watchdog_cycles = 75000;
       default:      watchdog_cycles = 30000;
     endcase
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
