@@ -40,8 +40,8 @@ set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # The die holds the margins, the 2 x 2 lane cluster with its channels, and
 # the top's band along the south edge. Every length is in microns. The band
 # is sized for the specification's 52%. The top's cells and SRAMs take about
-# 233,000 um2 at placement and 245,000 um2 once routed, so over the core's
-# width of 3,071 um a 150 um band is 50.7% used at placement and 53.3% at
+# 233,000 um2 at placement and 246,000 um2 once routed, so over the core's
+# width of 3,071 um a 150 um band is 50.5% used at placement and 53.5% at
 # the end. Both SRAMs (118.78 um tall) keep 31 um of rows in front of their
 # pins. The road profile SRAM ends short of the vertical channel's foot,
 # where the wires of the whole band gather, so that the band has its full
