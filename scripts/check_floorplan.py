@@ -29,7 +29,12 @@ CHANNEL_MAX = 50.0
 ASPECT_RATIO = 1.25
 ASPECT_TOLERANCE = 0.02
 
-SRAM_CLEARANCE = 40.0
+# Logic rows in front of an SRAM's pin edge. The lane's 40 um are the halos
+# of the plan's lane floorplan. The top's SRAMs have no halo of their own:
+# their pins face the band's logic, whose height is set by the utilization
+# target (150 um less the SRAM's 118.78 um); 25 um keeps six rows of cells
+# and the routing over them, which the routed top of 31 um showed enough.
+SRAM_CLEARANCE = {"lane": 40.0, "top": 25.0}
 # An SRAM pin edge faces logic when standard cells lie within this depth.
 LOGIC_DEPTH = 80.0
 
@@ -1195,10 +1200,11 @@ def check_macros(report, level):
         edge, edges = sram_pin_edge(level, name)
         if len(edges) > 1:
             facing.append("%s pins also on %s" % (name, listing(sorted(e for e in edges if e != edge))))
-        strip = front_strip(component.box, edge, SRAM_CLEARANCE)
+        clearance = SRAM_CLEARANCE[level.name]
+        strip = front_strip(component.box, edge, clearance)
         blocking = [other for other in others if other != name and overlaps(design.components[other].box, strip)]
         if blocking:
-            faults.append("%s faces %s within %.0f um" % (name, listing(blocking), SRAM_CLEARANCE))
+            faults.append("%s faces %s within %.0f um" % (name, listing(blocking), clearance))
         if not contains(core, strip):
             faults.append("%s faces the core edge" % name)
         deep = front_strip(component.box, edge, LOGIC_DEPTH)
