@@ -29,6 +29,7 @@ module fse_state_unit (
   logic [15:0] window_sum;
   logic [3:0]  window_code;
   logic [17:0] window_pick;
+  logic [1:0]  pick_index;
   logic [14:0] jump_path;
   logic [7:0]  jump_held;
   logic [15:0] excess;
@@ -85,11 +86,14 @@ module fse_state_unit (
   // The data cost is added here, so that the previous minimum, which arrives
   // last, meets only two parallel subtractions and an 8-bit compare.
   assign window_pick = lowest_of_three(third_value[0], third_value[1], third_value[2]);
+  assign pick_index  = (window_pick[17:16] == 2'd2) ? third_index[2]
+                     : (window_pick[17:16] == 2'd1) ? third_index[1]
+                     : third_index[0];
 
   always_ff @(posedge clk) begin
     window_min  <= window_pick[15:0];
     window_sum  <= window_pick[15:0] + {2'd0, data_cost};
-    window_code <= 4'd3 * {2'd0, window_pick[17:16]} + {2'd0, third_index[window_pick[17:16]]};
+    window_code <= 4'd3 * {2'd0, window_pick[17:16]} + {2'd0, pick_index};
     jump_path   <= {1'b0, data_cost} + {7'd0, jump_cost};
     jump_held   <= jump_cost;
   end

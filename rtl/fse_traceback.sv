@@ -46,6 +46,7 @@ module fse_traceback (
 
   walk_state_t state;
   logic [5:0]  walk_column;
+  logic [5:0]  previous_column;
   logic [5:0]  walk_bin;
   logic        emit_owed;
   logic        record_free;
@@ -87,7 +88,8 @@ module fse_traceback (
   // ---------------------------------------------------------------------------
 
   assign code     = bp_rdata[4*walk_bin[3:0] +: 4];
-  assign jump_bin = min_bins[6*(walk_column - 6'd1) +: 6];
+  assign previous_column = walk_column - 6'd1;
+  assign jump_bin        = min_bins[6*previous_column +: 6];
   assign next_bin = (code == 4'd9) ? jump_bin : walk_bin + 6'(code) - 6'd4;
 
   assign record_free = !rec_valid || rec_ready;
