@@ -60,11 +60,9 @@ cp -r "$stages" "$work/in/stages"
 # Proof
 # ------------------------------------------------------------------------------
 
-# The reference reads past the end of two arrays (SV-276) and writes x there,
-# so an x may take any value, which needs free registers (mode replace).
-# control_rule is off because the reset-high bits that synthesis stores
-# inverted have no partner of their own, so glitches on clocks and clears
-# are not looked for. Scan is held off.
+# The reset-high bits that synthesis stores inverted have no partner of their
+# own, so registers are left free (mode replace) and control_rule is off:
+# glitches on clocks and clears are not looked for. Scan is held off.
 liberty_list=$(printf "'%s', " "${libraries[@]}")
 cat > "$work/job.yaml" <<EOF
 input_paths:
@@ -75,7 +73,6 @@ verilog_design2_top: 'fse_lane'
 liberty_files: [${liberty_list%, }]
 mode: replace
 control_rule: off
-golden_x: dont_care
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
