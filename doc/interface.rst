@@ -69,7 +69,7 @@ scan_in                in    19     shift   scan chain inputs (section 7)
 scan_out               out   19     shift   scan chain outputs
 =====================  ====  =====  ======  ==================================================
 
-In functional operation ``test_mode`` a nd ``scan_en`` must be 0 and
+In functional operation ``test_mode`` and ``scan_en`` must be 0 and
 ``scan_in`` is ignored.
 
 2.2 Pin timing
@@ -109,7 +109,9 @@ sample every two cycles holds on average.
 ----------------------
 
 A sample carries the disparity in ``tdata[15:4]`` (unsigned, 1/16 pixel) and
-the confidence in ``tdata[3:0]``, where 0 marks an invalid sample. ``tlast``
+the confidence in ``tdata[3:0]``, where 0 marks an invalid sample. The scoring
+uses the disparity in quarter pixels, so ``tdata[5:4]`` never changes a
+result. ``tlast``
 ends an image row, and ``tuser`` marks the first sample of a frame. A frame has
 ROWS_M1 + 1 rows. Samples beyond column 63 of a row (x >> COL_SHIFT > 63) are
 accepted and discarded. The complete frame rules, including cut frames, surplus
@@ -364,17 +366,26 @@ failing SRAM's BIST_FAIL bit is set, the result buffer is empty, and each lane
 sweeps its cost image for 512 cycles, with ``tready`` low, before it accepts
 samples again. The profile table then holds zeros and must be rewritten.
 
-The scan chains are listed below. Every chain shifts on the rising edge of its
-clock with ``scan_en`` high and ``test_mode`` high.
+The scan chains are listed below with their lengths in the routed layouts
+(R03 for the lane, R04 and ``make scan-shift-top`` for the top). Each chain
+holds the flip-flops of one clock. ``scan_en`` and ``test_mode`` must both be
+high while shifting.
 
-================  ==========  ====================================
-Chain bits        Clock       Contents
-================  ==========  ====================================
-[4k+3:4k]         clk         lane k, four chains
-[16]              clk         top, core domain
-[17]              hclk        top, AHB domain
-[18]              tck         top, TAP domain
-================  ==========  ====================================
+================  ==========  ==============  =====================================
+Chain bits        Clock       Flip-flops      Contents
+================  ==========  ==============  =====================================
+[4k+3:4k]         clk         1,157 or 1,158  lane k, four chains
+[16]              clk         893             top, core domain
+[17]              hclk        91              top, AHB domain
+[18]              tck         83              top, TAP domain
+================  ==========  ==============  =====================================
+
+Every chain shifts on the rising edge of its clock, with one exception. The
+first flip-flop of the ``tck`` chain is the TAP's ``tdo`` register, which is
+clocked on the falling edge. After each rising edge it holds the same bit as
+the next flip-flop, so a bit takes 82 ``tck`` cycles from ``scan_in[18]`` to
+``scan_out[18]``, not 83. The lane's first chain holds 1,157 flip-flops and
+its other three 1,158 each.
 
 8 Resets
 ========
