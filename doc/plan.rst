@@ -330,12 +330,15 @@ Interface Specification, section 3.2.
 7.3 Profile requests
 --------------------
 
-The lane needs row y's entry before it accepts the row's first sample. Row 0's
-entry is requested when the lane sees the waiting ``tuser`` sample, and the
-sample is held until the reply arrives (about 8 cycles a frame). A table
-rewritten while the lane is idle therefore applies to the whole next frame. Row
-y+1's entry is requested while row y streams, so rows never stall at the
-sustained rate.
+The lane needs row y's entry before it accepts the row's first sample. Row
+y+1's entry is requested when row y's first sample is taken, so rows never stall
+at the sustained rate. Row 0's entry is requested as soon as the lane sees a
+``tuser`` sample waiting on its port, also while the previous frame's forward
+pass or traceback still runs. The sample is held until the lane is idle and the
+entry has arrived, about 8 cycles when the lane was idle already. A table
+rewritten before the frame's ``tuser`` sample reaches the lane therefore applies
+to the whole frame. The lane has one request outstanding at a time, and it
+discards an entry fetched for a start that clearing its enable bit withdrew.
 
 The top serves one lane request a cycle, round-robin over the lanes whose
 ``prof_req`` is high and not yet served. It reads the row's 64-bit word and
@@ -381,38 +384,38 @@ fan-out of m[c-1] to the units would add. From 5 units the pass needs more than
 one cost word a cycle, so it reads both banks in every cycle and leaves the
 clear to a 512-cycle sweep after the last column.
 
-The forward-pass unit bench (13 random cost images and transition tables at each
-setting, all matching the reference model) measured the periods and spans
-below, with the forward pass counted from its start to its last backpointer
-word. The drain columns add the estimates of section 13.2 to the measured
-forward pass, for four synchronized cameras. At four units the top-level bench
-measured 1,623 cycles to the first record sent. The other drain figures are
-estimates.
+The column periods and spans below were measured by the forward-pass unit
+bench (``tb/unit/fse_viterbi_run.sh``, 13 random cost images and transition
+tables at each setting, all matching the reference model), with the forward
+pass counted from its start to its last backpointer word. The lane drain was
+measured by the lane unit bench (``tb/unit/fse_lane_run.sh``) at commit
+63d9699, from the last accepted sample to the 64th record acknowledged, with
+the records taken at once. That bench passes at every setting from 2 to 8.
 
-====  ======  ========  ======  ========  =======  ==============  ================
-U     Groups  Column    Span    Forward   Clear    Last record     First record
-              period                               written         sent (bench)
-====  ======  ========  ======  ========  =======  ==============  ================
-2     32      34        37      2,184     in pass  2,454           2,649
-3     22      24        27      1,544     in pass  1,814           2,009
-4     16      18        21      1,160     in pass  1,430           1,625
-5     13      15        18      968       sweep    1,238           1,433
-6     11      13        16      840       sweep    1,110           1,305
-7     10      12        15      776       sweep    1,046           1,241
-8     8       10        13      648       sweep    918             1,113
-====  ======  ========  ======  ========  =======  ==============  ================
+====  ======  ========  ======  ========  =======  ==============
+U     Groups  Column    Span    Forward   Clear    Lane drain
+              period                               (unit bench)
+====  ======  ========  ======  ========  =======  ==============
+2     32      34        37      2,184     in pass  2,383
+3     22      24        27      1,544     in pass  1,743
+4     16      18        21      1,160     in pass  1,359
+5     13      15        18      968       sweep    1,167
+6     11      13        16      840       sweep    1,039
+7     10      12        15      776       sweep    975
+8     8       10        13      648       sweep    847
+====  ======  ========  ======  ========  =======  ==============
 
 The span runs from a column's first predecessor read to its registered minimum,
 ``ceil(64 / U) + 5`` cycles, which is 21 at four units against the 22 that the
-specification allows. Values of 2 and 3 miss the 1,700-cycle drain limit and
-are accepted only as sizes. Above 4 the lane becomes idle 512 cycles after the
-last column instead of after the traceback, which lengthens the least gap
-between frames but not the drain. The unit bench drives the forward pass alone,
-so the sweep above four units is not covered by it.
+specification allows. A single lane misses the 1,700-cycle drain limit at 2 and
+3 units, so those values are accepted only as sizes. Above 4 the lane becomes
+idle 512 cycles after the last column instead of after the traceback, which
+lengthens the least gap between frames but not the drain. At four units the
+top-level bench measured 1,623 cycles for the last of four synchronized
+cameras (R05).
 
-The lane's size follows the setting. Syntheses of the lane RTL at each value up
-to 6 gave the counts below (cells without buffers and SRAMs). Values 7 and 8
-were not synthesized.
+The lane's size follows the setting. The syntheses of R01 gave the counts below
+(cells without buffers and SRAMs). Values 7 and 8 were not synthesized there.
 
 ====  ==========  ===========  ==================
 U     Cells       Flip-flops   Area with SRAMs
@@ -490,13 +493,19 @@ after the acknowledge, and the top ignores that lane's ``rec_valid`` in the cycl
 after its acknowledge. The lane has 132 pins, of which 57 are shared, 73
 are per lane and 2 are tied.
 
+A register write takes effect at the second edge after the ``cfg_wr`` cycle.
+The lane synchronizes ``rst_n`` again, so a register access in the first two
+cycles after its ``rst_n`` rises is lost. The lane never reads
+``cam_tdata[5:4]`` or ``prof_rdata[5:3]``, because the scoring uses the
+disparity in quarter pixels and the entry's reserved bits are ignored.
+
 8.2 Port budgets
 ----------------
 
 Each port path runs from a register in one block to a register in the other,
 so its period is shared between the lane and the top. The top's side is the
 longer one. Its longest wires run from the band to a north lane's pins, about
-1.25 mm up the vertical channel and 0.3 mm along the band, and from a camera
+1.15 mm up the vertical channel and 0.3 mm along the band, and from a camera
 slice at the west edge to the lane's pins next to the channel, about 1.5 mm.
 The lane's side is a port register next to its pin. The estimates for the slow
 corner are given below, for a path into the lane and a path out of it.
@@ -543,14 +552,39 @@ hclk     80 MHz     12.5 ns       40 ns           AHB slave side of the bridge
 tck      20 MHz     50 ns         40 ns           JTAG TAP
 =======  =========  ============  ==============  ===============================
 
-The core clock enters at the south edge below the vertical channel. Its trunk
-runs up the channel to the lanes' clock pins, which sit on each lane's south
-edge next to the channel, and the top balances its own registers against the
-lanes' insertion delay. The core clock's insertion delay must stay within
-5.1 ns and its skew within 0.7 ns, flat across both levels. Register arrays with
-a shared enable (path costs by group, MINBIN, the bin-to-row table and the
-register files) are clocked through ``sg13g2_slgcp_1`` gates, whose test enable
-is ``scan_en``.
+The core clock enters at the south edge below the vertical channel and reaches
+the lanes over a trunk of its own. A root buffer (``sg13g2_buf_16``) next to the
+``clk`` pin drives repeaters of the same cell, at most 300 um apart, up the
+channel's centre line to a fork halfway between the two rows of lane clock
+pins. Equal branches run down and up from the fork to one ``sg13g2_buf_8`` tap
+for each pair of lanes, two rows below its row of pins. The trunk's cells are
+the only cells in the vertical channel. The tree builder clocks the top's own
+registers and SRAMs, in clusters of 8 with a skew bound of 0.2 ns. The 124
+registers of the camera 0 and 1 slices, at the mouth of the horizontal channel,
+hang on a branch cell of their own there, so that the band's tree stays in the
+band.
+
+A lane's registers are clocked their own tree's insertion delay after the
+lane's ``clk`` pin, which the lane's timing view gives as its shortest and
+longest clock tree paths. Delay cells at the root of the earlier side bring the
+top's mean register arrival to the lanes' pin arrival plus the middle of that
+span, at the slow corner. In R07 the lanes' registers were 1.34 ns later than
+the top's before this step, and three delay cells brought them within 0.03 ns.
+
+The lane's own tree has 774 buffers in 9 levels, with a latency of 1.56 to
+1.67 ns and a skew of 115 ps. It clocks the SRAMs about 0.9 ns ahead of their
+capture registers, so the cost banks' read path keeps its margin (R06). Across
+both levels the band rebuild (commit a448147) gave an insertion delay of
+2.225 ns and a skew of 0.293 ns at the slow corner, from the flow's own
+extraction, against the flat limits of 5.1 ns and 0.7 ns. ``make flat-timing``
+measures both over every register and SRAM clock pin from the sign-off
+parasitics of both levels.
+
+Register arrays with a shared enable (path costs by group, MINBIN, the
+bin-to-row table and the register files) are clocked through
+``sg13g2_slgcp_1`` gates, and so are the result buffer's output stage and the
+AHB bridge's held address and data. Every gate takes ``scan_en`` on its test
+enable.
 
 9.2 Crossings
 -------------
@@ -647,151 +681,184 @@ trst_n      The TAP enters Test-Logic-Reset with IDCODE selected. A BIST run
 10.1 Sizes
 ----------
 
-The outline was first estimated from the cell counts of the requirements. It
-was redone from the first lane synthesis (``STATE_UNITS`` = 4), and it is frozen
-with the RTL. Utilization counts standard cells and SRAMs over the placeable
-area, which is the lane's core less its hole, and the top's band. Channels and
-margins carry routing, repeaters, port registers and power. Both sets of
-figures are given below.
+The lane's outline is derived from its synthesis at four state units (R03),
+which gave 364,149 um2 of standard cells with 4,631 flip-flops. The scan swap
+makes each flip-flop 14.5 um2 larger. Utilization counts standard cells and
+SRAMs over the placeable area, which is the lane's core less its hole, and for
+the top its band. Channels and margins carry routing, repeaters, port registers
+and power. The lane's derivation is given below.
 
-=========================  ==========================  ==================================
-Item                       First estimate              First lane synthesis
-=========================  ==========================  ==================================
-lane cells                 about 16,000                17,635 without buffers, of which
-                                                       4,538 flip-flops
-lane cell area             4,000 x 63.5 + 12,000 x     356,983 + 4,538 x 14.5
-                           9.5 = 368,000 um2           = 422,800 um2, flip-flops counted
-                                                       at their scan version
-lane SRAMs                 2 x 784.48 x 191.34 +       393,385 um2
-                           784.48 x 118.78
-                           = 393,385 um2
-placeable area at 52%      1,464,200 um2               1,569,600 um2
-core with the hole         1,512,600 um2               1,618,000 um2
-lane outline               1,460 x 1,036 um (1.41:1)   1,505.28 x 1,092.42 um (1.38:1)
-top SRAMs                  784.48 x 118.78 + 416.64    142,670 um2
-                           x 118.78 = 142,670 um2
-top band                   190 um, 563,000 um2 at 52%  190 um
-die                        about 3,090 x 2,470 um      3,180.48 x 2,545.28 um (1.25:1),
-                                                       8.10 mm2
-=========================  ==========================  ==================================
+================================  ================================================
+Item                              Value
+================================  ================================================
+cell area at scan size            364,149 + 4,631 x 14.5 = 431,400 um2
+SRAMs                             2 x 784.48 x 191.34 + 784.48 x 118.78
+                                  = 393,385 um2
+placeable area at 52%             (431,400 + 393,385) / 0.52 = 1,586,100 um2
+core, with the hole and halo      1,586,100 + 220 x 220 = 1,634,500 um2
+core                              3,127 sites x 288 rows, 1,500.96 x 1,088.64 um
+lane outline                      1,510.56 x 1,096.20 um (1.378:1)
+================================  ================================================
 
-The flip-flop count (4,538 against the 4,000 estimated) is the main reason for
-the larger lane. The die holds two lanes and a 50 um channel in each direction,
-the 190 um band and 60 um margins, so for a lane of W x H its width is
-2W + 170 um and its height 2H + 360 um, and the 1.25:1 outline needs
-W = 1.25 H + 140 um. The lane's core is its outline less ten sites (4.80 um) at
-each side and one row (3.78 um) at top and bottom. Solving
-(W - 9.60) (H - 7.56) = 1,618,000 um2 in whole sites and rows gives a core of
-3,116 sites by 287 rows (1,495.68 x 1,084.86 um) and the outline above, at 51.9%
-utilization. The first lane floorplan measured 48.0% before the scan swap, and
-the first lane placement about 53% after repair.
+The core is the outline less ten sites (4.80 um) at each side and one row
+(3.78 um) at top and bottom. The die holds two lanes and a 50 um channel in
+each direction, the top's band along the south edge and 60 um margins. The
+outline was solved in whole sites and rows from (W - 9.60) (H - 7.56) =
+1,634,500 um2 and W = 1.25 H + 140 um, which makes the die 1.25:1 with the
+first band estimate of 190 um. The lane was kept when the band became 150 um,
+so the die is 1.270:1. The band rebuild (commit a448147) filled the lane to
+53.3% after placement and repair.
 
-The top snaps the vertical channel to the site grid (49.92 um) and the
-horizontal channel to 49.955 um, so that the north lanes sit exactly 13
-TopMetal2 pitches (87.875 um) above the south lanes and every lane copy has the
-same offset to the TopMetal2 straps. The core starts at (60.00, 60.48) um, and
-the lanes are placed as below, with their origins in die coordinates.
+The band is sized for 52% from the top's own cells and SRAMs, which the band
+rebuild placed at 232,758 um2 and routed at 246,224 um2 over the core's width
+of 3,071.04 um. At 52% these need 146 and 154 um. The band is 150 um, 50.5%
+used at placement and 53.5% once routed. Both top SRAMs are 118.78 um tall,
+which leaves 31.22 um of the band in front of their pins, the first 10 um of it
+their halo.
 
-==========  ===========  ===========  =====================
+The die is given below, in die coordinates.
+
+========================  ================================================
+Item                      Value
+========================  ================================================
+die                       3,191.04 x 2,512.825 um (1.270:1), 8.02 mm2
+core                      (60.00, 60.48) to (3,131.04, 2,453.22) um
+band                      y = 60.48 to 210.48 um, the core's full width
+vertical channel          49.92 um, x = 1,570.56 to 1,620.48 um
+horizontal channel        49.945 um, y = 1,306.68 to 1,356.625 um
+TopMetal2 pitch           88.165 um
+========================  ================================================
+
+The vertical channel is snapped to the site grid. The horizontal channel is
+narrowed from 50 um until the north lanes stand exactly 13 TopMetal2 pitches
+above the south lanes, with the pitch on the 5 nm grid, so that the straps
+cross every lane copy at the same points. The lanes are placed as below.
+
+==========  ===========  ===========  ========================
 Instance    Position     Orientation  Origin, um
-==========  ===========  ===========  =====================
-u_lane0     north-west   R0           (60.00, 1,392.855)
-u_lane1     north-east   MY           (1,615.20, 1,392.855)
-u_lane2     south-west   R0           (60.00, 250.48)
-u_lane3     south-east   MY           (1,615.20, 250.48)
-==========  ===========  ===========  =====================
+==========  ===========  ===========  ========================
+u_lane0     north-west   R0           (60.00, 1,356.625)
+u_lane1     north-east   MY           (1,620.48, 1,356.625)
+u_lane2     south-west   R0           (60.00, 210.48)
+u_lane3     south-east   MY           (1,620.48, 210.48)
+==========  ===========  ===========  ========================
 
-The band was sized from the first estimate, (142,670 + about 150,000) / 0.52 =
-563,000 um2, 190 um over a length of about 3,060 um. The first top synthesis
-gave 3,729 cells and 1,067 flip-flops, about a third of the estimate, and the
-first top placement filled the band to 40.4% (234,977 um2 of cells and SRAMs
-over 581,491 um2) against the 52% that the specification asks. At 52% the same
-content needs a band of about 150 um. The band height is therefore open until
-the outline is frozen, since it also sets the die's 1.25:1 ratio.
-
-10.2 Placement
---------------
-
-The lanes form a 2 x 2 cluster with 50 um channels. Every lane's signal pins and
-its clock pin sit on its south edge next to the vertical channel, so the south
-lanes connect straight into the band and only the north lanes' signals come
-down. The 132 pins lie at a 1.92 um pitch, alternately on Metal2 and Metal4,
-from x = 1,486.08 um (the clock) westward to 1,167.36 um in lane coordinates,
-with a 9.6 um gap between interfaces. From the channel end they are ordered
-clock, reset, camera, profile, records, register bus with the status pins, BIST
-bus, then test and scan.
-
-Inside a lane the three SRAMs stand in one column along the west edge, never
-rotated by 90 degrees. Cost bank 0 (R0) lies along the north edge with its pins
-facing south, and cost bank 1 (MX) faces it across a cost band of 200 um with
-40 um halos, which holds the evaluator's read-modify-write, the forward pass's
-prefetch and the state units. The traceback SRAM (R0) lies back to back with
-bank 1, 40 um away, and faces the port band of about 217 um along the south
-edge, which holds the traceback walk, the evaluator's front end, the column
-sequencer and the port registers next to the pins. A logic column of about
-666 um east of the SRAMs spans the full height and holds the hole. Every SRAM's
-pin edge faces a logic band, never another SRAM across a halo alone. With
-784 um SRAMs in a 1,496 um core any two of them overlap in x, so this is as far
-as the rule can be held. The state units first lay between the banks and the
-traceback SRAM, with the banks back to back. The evaluator's read-modify-write
-then straddled the two banks' pins 500 um apart, and the first lane placement
-went from +0.89 ns of setup slack at placement to -0.69 ns after global
-routing. With both banks facing one band it held +0.99 ns at both.
-
-The top's cells and SRAMs lie in the band along the south edge, next to the
-AHB, TAP and test pins. The top's SRAMs sit at the band's south side, flipped
-(MX) so that their pins face north into the band's logic. The road-profile table
-ends at the west edge of the vertical channel, and the result buffer sits at
-the band's east end below the ``res_`` pins. The camera and result port
-registers are held in regions 120 um deep at their pin groups, which keeps them
-within about 165 um of their pins. The vertical channel takes only repeaters (a
-partial placement blockage of 25%). The horizontal channel carries cameras 0
-and 1 and a few other wires, and also holds the north lanes' interface cells.
-Pin sides are given in the Integration Notes, section 3.
+10.2 Keep-out
+-------------
 
 The chip's process and thermal monitor needs a 200 x 200 um keep-out centred
-40% of the width from the west edge and a third of the height down from the
-north edge, at (1,272.19, 1,696.85) um. No arrangement of four equal lanes with
-50 um channels leaves top area there, since the point lies inside the
+40% of the die's width from its west edge and a third of its height down from
+its north edge, at (1,276.42, 1,675.22) um. No arrangement of four equal lanes
+with 50 um channels leaves top area there, since the point lies inside the
 north-west lane, and a spine of top area through it would have to be about
 0.2 W + 200 um wide, about 0.8 mm2 more than the top needs. Every lane
 therefore carries a 200 x 200 um hole with a 10 um halo at the position that
-lands on the keep-out in ``u_lane0``. The keep-out spans (1,112.19, 204.00) to
-(1,312.19, 404.00) um in ``u_lane0``'s frame, and the hole with its halo
-(1,102.22, 194.14) to (1,322.22, 414.14) um, which leaves about 9.9 um on every
-side. The hole holds no cells, SRAMs or straps below TopMetal2 and is a routing
-obstruction on every layer up to TopMetal1. In the other three lanes it is
-unused, about 145,000 um2 in total.
+lands on the keep-out in ``u_lane0``. In the other three lanes it is unused,
+about 145,000 um2 in total.
 
-10.3 Wire count at each cut
+The positions are listed below. The keep-out is widened outward to the 5 nm
+grid. The lane takes the hole's position from its own arithmetic of the die
+(3,191.12 x 2,512.40 um) and puts its centre on the 5 nm grid, because the
+TopMetal1 straps cut at the hole take their ends from it.
+
+===================================  ================================================
+Item                                 Position, um
+===================================  ================================================
+keep-out, die coordinates            (1,176.415, 1,575.215) to (1,376.420, 1,775.220)
+keep-out, ``u_lane0`` coordinates    (1,116.42, 218.59) to (1,316.42, 418.59)
+hole centre, lane coordinates        (1,216.45, 318.735)
+hole                                 (1,116.45, 218.735) to (1,316.45, 418.735)
+hole with its halo                   (1,106.45, 208.735) to (1,326.45, 428.735)
+===================================  ================================================
+
+The keep-out lies inside the hole and its halo with at least 9.86 um to spare on
+every side. The hole and its halo hold no cells or SRAMs, are a routing
+obstruction on every layer from Metal1 to TopMetal1, and cut the lane's
+TopMetal1 straps. Rows stop one row height clear of the halo. The top adds a
+placement blockage and routing obstructions from Metal1 to TopMetal1 over the
+keep-out itself, so only its TopMetal2 straps cross it.
+
+10.3 Placement
+--------------
+
+The lanes form a 2 x 2 cluster. The west lanes are placed R0 and the east lanes
+MY, so every lane's signal pins and clock pin sit on its south edge next to the
+vertical channel. The south lanes connect straight into the band, and only the
+north lanes' signals come down.
+
+Inside a lane the three SRAMs stand in one column along the west edge of the
+core, never rotated by 90 degrees, with 40 um halos. Cost bank 0 (R0, at
+y = 899.64 um) lies along the north edge with its pins facing south. Cost bank
+1 (MX, at y = 427.14 um) faces it across a cost band of 200 um, which holds the
+evaluator's read-modify-write and the forward pass's prefetch. The traceback
+SRAM (R0, at y = 264.60 um) lies back to back with bank 1 and faces the port
+band of 220.82 um along the south edge, which holds the traceback walk, the
+evaluator's front end, the column sequencer and the port registers. The logic
+column east of the SRAMs spans the full height, holds the state units with the
+cost band, and contains the hole. Every SRAM's pin edge faces a logic band. Both
+banks face one band because the evaluator's read-modify-write reaches both,
+and with their pins 500 um apart the lane missed setup by 0.69 ns on the global
+routes (R02).
+
+The top's SRAMs sit on the band's south side, mirrored (MX) so that their pins
+face north into the band's logic, with 10 um halos. The road-profile table
+stands at (485.76, 60.48) um and ends at x = 1,270.24 um, 300.32 um short of the
+vertical channel, so that the band has its full height at the channel's foot,
+where the wires of the whole band gather. The result buffer stands at
+(2,584.32, 60.48) um and ends at x = 3,000.96 um, 130.08 um short of the core's
+east end, which is one result port region and its halo. The ``res_`` port
+registers then stand between the buffer and their pins at the band's full
+height, since the rows above the buffer are too few for them.
+
+The port registers of cameras 2 and 3 and of the result stream are held in
+regions 120 um deep at their pin groups. The slices of cameras 0 and 1 are held
+whole, with the logic that serves only them and the lanes' camera pins, in one
+region 400 um deep at the mouth of the horizontal channel, where their pins
+enter.
+
+The vertical channel takes no cell but the clock trunk's. Its placement
+blockage is cut round each trunk cell, because a repeater there would draw the
+north lanes' wires down from TopMetal1 onto the channel's Metal2 and Metal4. The
+horizontal channel is open to repeaters. During global placement it carries a
+25% blockage outside its 400 um west mouth, which keeps the band's logic out,
+and the blockage is removed before detailed placement, since the detailed
+placer takes every blockage as full.
+
+Over the lanes the top runs no TopMetal1 strap of its own within 350 um of the
+vertical channel, apart from the widened pair beside the keep-out (section
+11.1). The north lanes' pins span 320 um from the channel, and their wires come
+down over the south lanes in this signal corridor.
+
+The lane routes signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1.
+The global router's capacity adjustments are listed below.
+
+==========  ======  ======  ==========================
+Layer       Lane    Top     Top, vertical channel
+==========  ======  ======  ==========================
+Metal2      0.65    0.50    0.10
+Metal3      0.50    0.30    0.30
+Metal4      0.15    0.15    0.10
+Metal5      0.15    0.15    0.15
+TopMetal1           0.0     0.0
+==========  ======  ======  ==========================
+
+10.4 Pins
+---------
+
+The lane's 132 pins lie on its south edge at a 1.92 um pitch, alternately on
+Metal2 and Metal4, from x = 1,491.36 um (the clock) westward to 1,172.64 um in
+lane coordinates, with a gap of 9.6 um between interfaces. From the channel end
+they are ordered as follows: ``clk``, ``rst_n``, the camera stream, the profile
+request and reply, the record port, the register bus with ``cfg_rdata``,
+``cfg_enable``, ``lane_idle`` and ``lane_id``, the BIST bus with ``bist_fail``,
+and then ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``. The top's pin
+sides, spans and orders are given in the Integration Notes, section 3.
+
+10.5 Wire count at each cut
 ---------------------------
 
 The north lanes' signals reach the band through three cuts: the foot of the
 vertical channel, the horizontal channel and TopMetal1 over each south lane.
-The usable tracks of each cut follow from the layer pitches of the technology
-LEF and the global-route adjustments of the router (0.65 on Metal2, 0.5 on
-Metal3 and 0.15 above), as below.
-
-======================  =============  =========  ======  ==========  ========
-Cut                     Layer          Width      Pitch   Tracks      Usable
-======================  =============  =========  ======  ==========  ========
-channel foot            Metal2         49.92 um   0.48    104         36
-channel foot            Metal4         49.92 um   0.48    104         88
-horizontal channel      Metal3         49.955 um  0.42    118         59
-horizontal channel      Metal5         49.955 um  0.42    118         100
-over a south lane       TopMetal1      1,505 um   3.28    see text    259
-======================  =============  =========  ======  ==========  ========
-
-The flow's copy of the technology LEF lists a TopMetal1 pitch of 2.28 um, but
-its width and spacing of 1.64 um each allow a wire only every 3.28 um, as the
-kit's technology LEF gives, and the count uses that. Over a south lane TopMetal1
-is shared with power. The lane's 29 straps of 5 um
-stand 50 um apart and leave gaps of 45 um, and the top puts one 6 um strap of
-its own in the middle of each gap, which leaves about ten signal tracks a gap,
-about 304 over the lane. The lane's hole is an obstruction on TopMetal1 in every
-copy and removes about 45 of them. Of the remaining 259, about 37 lie east of the
-hole next to the lane pins and the rest west of it.
-
 From the lane ports of section 8.1, the wires that serve the north lanes are
 listed below. A shared signal crosses each cut once and branches where the two
 north lanes' pins face each other across the channel. The lane number is tied
@@ -811,51 +878,39 @@ other per-lane signals, per north lane      53      TopMetal1 over the
 ==========================================  ======  ======================
 
 The per-lane group is the profile request (9), register read data (8), enable
-(1), idle (1), record port (23), fail flags (3) and scan (8). The load on each cut
-is then as below.
+(1), idle (1), record port (23), fail flags (3) and scan (8). The channel's foot
+has 104 tracks on each of Metal2 and Metal4 at the 0.48 um pitch, 93 of each
+after the adjustment. The horizontal channel has 118 tracks on each of Metal3
+and Metal5 at 0.42 um, 83 and 101 after adjustment. TopMetal1 can carry a wire
+only every 3.28 um (1.64 um width and spacing), although the flow's technology
+LEF lists a pitch of 2.28 um. Over a south lane it is shared with the lane's 29
+straps, the top's straps outside the corridor and the hole.
 
-================================  ======  ======  =====  ==================================
-Cut                               Wires   Usable  Load   Wires counted
-================================  ======  ======  =====  ==================================
-channel foot                      59      124     48%    shared buses, test controls,
-                                                         reset, clock
-horizontal channel, centre        79      159     50%    shared buses and clock to
-                                                         ``u_lane0``, camera 1
-horizontal channel, west end      48      159     30%    cameras 0 and 1, their slices'
-                                                         clock, reset and scan
-TopMetal1 over a south lane       53      259     20%    per-lane signals of the north
-                                                         lane above, 37 east of the hole
-                                                         and 16 west of it
-================================  ======  ======  =====  ==================================
-
-Sending every north-lane signal down the channel would need
-59 + 2 x 53 = 165 tracks against 124, which is why the per-lane signals must
-take TopMetal1. The wires from pins above the hole's span jog along the
-horizontal channel to the nearest free TopMetal1 gap.
-
-The first top placement's global route counted the cuts as below, with a tenth
-of the channel foot's Metal2 and Metal4 tracks kept for the clock trunk. Its
-TopMetal1 figures use the flow LEF's 2.28 um pitch, so their usable counts are
-about 1.4 times too high.
+The band rebuild (commit a448147) counted the wires on its global routes as
+below, against the usable tracks as the cut report counts them. The TopMetal1
+counts use the 2.28 um pitch, so they overstate that layer's room by about 1.44
+times.
 
 ====================================  =========  ======  ======
 Cut                                   Layer      Wires   Usable
 ====================================  =========  ======  ======
-channel foot                          Metal2     20      26
-channel foot                          Metal4     73      78
-channel foot                          TopMetal1  4       14
-horizontal channel, west              Metal3     36      59
-horizontal channel, west              Metal5     42      101
-TopMetal1 over ``u_lane2``            TopMetal1  37      433
-TopMetal1 over ``u_lane3``            TopMetal1  38      441
+channel foot                          Metal2     42      93
+channel foot                          Metal4     71      93
+channel foot                          TopMetal1  3       31
+horizontal channel, west              Metal3     18      83
+horizontal channel, west              Metal5     32      101
+TopMetal1 over ``u_lane2``            TopMetal1  26      525
+TopMetal1 over ``u_lane3``            TopMetal1  27      540
 ====================================  =========  ======  ======
 
-No global-route cell was over capacity beyond 0.1% of the die, and the tightest
-stood at 113% near the channel crossing. The router sent 93 wires down the
-channel foot on Metal2 and Metal4 (89% of 104) where this count plans 59, and
-about 37 rather than 53 over each south lane. The foot therefore fits, but with
-little margin. Holding the per-lane groups to TopMetal1 would bring it back to
-about half, and the pin order is frozen only after that.
+Of the 209 nets that reach the north lanes, the router sends about half of the
+per-lane wires down the channel rather than over the south lanes. The foot therefore carries
+113 wires on Metal2 and Metal4 where the count above plans 59, in 61% of its
+tracks, and about 27 rather than 53 cross each south lane. The detailed route
+closes with no marker. The global router still reports 1,325 tracks of overflow
+after repair, all in the vertical channel, because its own capacity there
+counts the via stacks from the channel's TopMetal1 trunks down to the Metal1
+rails.
 
 11 Power grid and IR drop
 =========================
@@ -863,38 +918,70 @@ about half, and the pin order is frozen only after that.
 11.1 Grid
 ---------
 
-Signals route Metal1 to Metal5 in a lane and up to TopMetal1 at the top.
-TopMetal2 carries only power. The grid of each level is described below.
+Signals route up to Metal5 in a lane and up to TopMetal1 at the top. TopMetal2
+carries only power. The lane's grid is listed below.
 
-======  ========================================================================
-Level   Grid
-======  ========================================================================
-lane    Metal1 rails of 0.44 um. TopMetal1 straps of 5 um at a 50 um pitch,
-        alternately VDD and VSS, with VDD on the lane's vertical centre line,
-        over the whole height and cut at the hole. These straps are the lane's
-        supply pins. Via stacks from Metal1 to TopMetal1 at every crossing.
-        Metal5 straps of 4 um at a 24 um pitch over the SRAMs, crossing their
-        Metal4 supply pins and joined up to TopMetal1.
-top     A ring in the margins, 23.5 um a rail, on TopMetal1 at the west and
-        east and on TopMetal2 at the north and south. TopMetal2 strap pairs of
-        16 um across the die at a pitch of 87.875 um. One TopMetal1 strap of
-        6 um in every free gap between the lanes' straps, 12 um in the two gaps
-        beside the keep-out, and two 16 um TopMetal1 trunks in the vertical
-        channel. TopVia2 from the TopMetal2 straps down to the lanes' TopMetal1
-        pins. Metal5 straps over the top's SRAMs, joined up to TopMetal1.
-======  ========================================================================
+==========  ====================================================================
+Part        Lane grid
+==========  ====================================================================
+rails       Metal1, 0.44 um, along every row
+straps      TopMetal1, 5 um, VDD at x = 55.28 + 100 k um (k = 0 to 14) and VSS
+            at 105.28 + 100 k um (k = 0 to 13), over the full height and cut at
+            the hole, which cuts three VSS and two VDD straps. They are
+            symmetric about the lane's centre line (x = 755.28 um) and are the
+            lane's supply pins.
+vias        stacks from Metal1 to TopMetal1 at every crossing of a rail and a
+            strap
+SRAMs       Metal5 straps of 4 um at a 24 um pitch across the SRAMs' Metal4
+            supply pins, joined up to TopMetal1
+==========  ====================================================================
 
-The lane's straps are symmetric about its vertical centre line, so the MY copies
-match, and they leave 45 um gaps in which the top runs its own TopMetal1 straps
-and the north lanes' signals. The top's TopMetal1 straps stop at the keep-out,
-which cuts those feeding ``u_lane0``, so the straps beside it are widened. The
-lanes sit at the same offset to the TopMetal2 pitch, with the VDD straps at
-lane-local y = 21.97 + 87.875 k um and the VSS straps at 65.91 + 87.875 k um
-(k = 0 to 12), so every copy is fed at the same points, and those points are the
-lane's own supply sources in sign-off. VDD and VSS each enter at six TopMetal2
-taps on the ring, three on the north edge and three on the south edge, above
-the widest TopMetal1 straps in the two margins and the vertical channel. Their
-positions are listed in the Integration Notes, section 5.
+The lane's straps leave 45 um gaps, in which the top runs its own TopMetal1
+straps and the north lanes' signals. The top's grid is listed below.
+
+==========  ====================================================================
+Part        Top grid
+==========  ====================================================================
+ring        in the margins, 23.5 um a rail, 5 um apart and 4 um from the core,
+            TopMetal1 at the west and east and TopMetal2 at the north and south,
+            VDD outside
+rails       Metal1, 0.44 um, along the top's rows, joined to TopMetal1 by stacks
+            two cuts wide, which leave the channels' Metal2 to Metal5 tracks
+            mostly free
+straps      TopMetal1, 6 um, over the core's full height in the middle of each
+            free gap between the lanes' straps, at least 4 um clear of them,
+            alternately VDD and VSS, none in the signal corridor within 350 um
+            of the vertical channel
+keep-out    TopMetal1, 12 um, in the two gaps on each side of the keep-out, one
+            of each supply, clear of the keep-out and of ``u_lane0``'s hole.
+            Straps that would cross the keep-out stop at it.
+channel     two TopMetal1 trunks of 16 um, 5 um apart, VDD centred at
+            x = 1,585.02 um and VSS at 1,606.02 um
+TopMetal2   pairs of 16 um straps across the die at a pitch of 88.165 um, 28.08
+            um apart, VDD a quarter pitch above each lane's south edge
+vias        TopVia2 from TopMetal2 to the ring, the top's TopMetal1 straps and
+            the lanes' TopMetal1 pins
+SRAMs       Metal5 straps of 2 um at a 20 um pitch across the SRAMs' Metal4
+            supply pins, joined up to TopMetal1
+==========  ====================================================================
+
+VDD and VSS each enter at six TopMetal2 taps on the ring, three on the north
+edge and three on the south edge, above the widest TopMetal1 straps: the west
+side of the ring, the vertical channel's trunk and the east side of the ring.
+The VDD taps lie on the outer ring and the VSS taps on the inner one. Their
+positions, which are the top's supply sources in sign-off, are listed in the
+Integration Notes, section 5.
+
+Every lane copy sits at the same offset to the TopMetal2 pitch, and the lane's
+straps are symmetric about its centre line, so the top's TopMetal2 straps cross
+the lane's TopMetal1 straps at the same points in all four copies, the mirrored
+ones included. In lane coordinates the VDD rows lie at y = 22.04 + 88.165 k um
+(k = 0 to 12) and the VSS rows at 66.12 + 88.165 k um (k = 0 to 11). The points
+where a row crosses a strap of its own net are the lane's supply sources in
+sign-off: 191 for VDD (15 straps by 13 rows, less 4 at the hole) and 159 for
+VSS (14 straps by 12 rows, less 9 at the hole). The top's grid stage writes both
+levels' sources, and ``make power-sources`` copies them into the sign-off
+configuration.
 
 11.2 IR budget
 --------------
@@ -919,15 +1006,20 @@ total                                           2.0%            1.6%
 
 Sign-off models each lane at the top as a macro drawing its own run's power at
 its pins, so the top's metal carries all the current from the taps to the
-lanes. The power-virus power is estimated at 130 to 160 mW, about 90% of it in
-the lanes (the SRAMs' Liberty energies give about 17 mW a lane in the forward
-phase, and clocking 16,000 scan flip-flops about 41 mW). At 160 mW and 1.2 V
-each rail carries about 133 mA, 22 mA a tap, and 1.3% is 15.6 mV. With
-TopMetal1 trunks only in the margins and the channel the top would drop 0.9 to
-1.5% at that power, so the TopMetal1 straps over the lanes are
-needed. A lane's own drop, from its TopMetal1 feed points through the via stacks
-to the rails, is under 0.15% by hand estimate, half its share. These figures
-are estimates until the first routed layouts are analysed.
+lanes. The lane drew 25.86 mW under the power-virus workload in its first whole
+sign-off run (R08), so the four lanes draw about 103 mW. The top's own power has
+not been measured. The first estimate was 130 to 160 mW in all, about 90% of it
+in the lanes. At 160 mW and 1.2 V each rail carries about 133 mA, 22 mA a tap,
+and 1.3% is 15.6 mV. With TopMetal1 trunks only in the margins and the channel
+the top would drop 0.9 to 1.5% at that power, so the TopMetal1 straps over the
+lanes are needed. The signal corridor leaves some of them out next to the
+channel.
+
+In R08 the lane dropped 0.098% (1.18 mV), with each rail fed over all its
+TopMetal1 pin shapes, before the feed points above were in its configuration.
+Neither the lane's drop from its feed points nor the top's drop from its taps
+has been run yet. ``make ir-budget`` adds the worst drop per rail of the two
+levels from their sign-off reports and holds the sum to 1.6%.
 
 The power-virus workload (section 13.3) must draw at least 1.3 times the
 standard-cell power of the sustained workload.
@@ -938,18 +1030,36 @@ standard-cell power of the sustained workload.
 12.1 Scan
 ---------
 
-The design is full scan, and chains never mix clock domains. Each lane has four
-chains on ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``, and the top adds one
-chain for each of its domains, on bit 16 (``clk``), bit 17 (``hclk``) and bit 18
-(``tck``). The chains are stitched by location after the first global placement,
-so ``scan_out`` is tied low in the RTL. A chain never ends on a synchronizer's
-first stage. In scan shift all three clocks run at 25 MHz (40 ns) and
-``scan_en`` selects the shift path. Clock gates take ``scan_en`` on their test
-enable, and ``test_mode`` holds every internal reset inactive. A lane chain holds
-about 1,135 flip-flops (4,538 in four chains, first lane synthesis), so loading
-one pattern takes about 45 us at 25 MHz. The first top placement stitched 893
-flip-flops into the top's ``clk`` chain, 91 into its ``hclk`` chain and 83 into
-its ``tck`` chain, so the lane chains set the shift time.
+The design is full scan, and chains never mix clock domains. In scan shift all
+three clocks run at 25 MHz (40 ns) and ``scan_en`` selects the shift path. Clock
+gates take ``scan_en`` on their test enable, and ``test_mode`` holds every
+internal reset inactive. The chains are stitched by location after the first
+global placement, so ``scan_out`` is tied low in the RTL. The chains as built
+are listed below (R03 for the lane, R04 for the top, and the same lengths in
+the routed netlists that ``make scan-shift-lane`` and ``make scan-shift-top``
+shift).
+
+=========  ======  =====  ==============================  ====================
+Level      Chains  Clock  Flip-flops                      Ports
+=========  ======  =====  ==============================  ====================
+lane k     4       clk    1,157, 1,158, 1,158 and 1,158   bits 4k to 4k + 3
+top        1       clk    893                             bit 16
+top        1       hclk   91                              bit 17
+top        1       tck    83                              bit 18
+=========  ======  =====  ==============================  ====================
+
+A lane divides its 4,631 flip-flops into four chains of equal length, each
+ordered by location. The top gives each clock one chain and puts the
+falling-edge flip-flops first, so that each holds a bit of its own. The only
+such flip-flop is the TAP's ``tdo`` register, at the head of the ``tck`` chain.
+After each rising edge it holds the same bit as the next flip-flop, so that
+chain shifts in 82 cycles, as ``make scan-shift-top`` measured.
+
+A chain never ends on a synchronizer's first stage. The top ends each chain on a
+flip-flop whose data input comes from another flip-flop of the same clock
+through buffers and inverters alone. The lane swaps the last two flip-flops of
+a chain whose last one is a first stage. Loading one pattern takes 1,158 shift
+cycles, 46 us at 25 MHz, set by the lane chains.
 
 12.2 Memory BIST
 ----------------
@@ -962,10 +1072,11 @@ mode at 120 MHz, over addresses 0 to 511. The 256-word memories skip addresses
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
-which is 10 x 512 = 5,120 cycles. With ``bist_en`` set two idle cycles before the
-march, a drain of at least four cycles after it, and two idle cycles after
-``bist_en`` is cleared, a run takes about 5,130 cycles (43 us). The lanes then
-sweep their cost banks for 512 cycles.
+which is 10 x 512 = 5,120 cycles. The controller raises ``bist_en`` and leaves
+the bus idle for two cycles before the march, keeps ``bist_en`` high for four
+drain cycles after it, and waits two idle cycles after clearing it, so
+BIST_BUSY is high for 5,129 cycles (43 us). Each lane then sweeps its cost banks
+and is idle again about 516 cycles after ``bist_en`` falls at its port.
 
 Each SRAM wrapper carries a small collar. It drives the macro's BIST pins from
 the shared bus (address, read and write strobes and a background bit written to
@@ -995,7 +1106,7 @@ streams and the evaluator's read and write fall on alternate cycles. The bench
 prints ``FIGURE kilosample_cycles N`` for the worst lane, over a whole frame with
 the source always valid, as ``1000 * (t_last - t_first) / (samples - 1)`` with
 the times of the first and last accepted samples. The goal is at most 2,000.
-The first passing runs of the top-level bench printed 1,998 for
+The first passing runs of the top-level bench (R05) printed 1,998 for
 ``+test=sustained`` (frames of 1,024 samples) and 1,984 for ``+test=virus``
 (frames of 128). Both lie two cycles a frame below one sample every two cycles,
 because the times are taken at the pins, where the camera slice transfers a
@@ -1012,26 +1123,28 @@ records take at least 256 cycles, and writes go ahead of reads.
 ==========================================================  ==============
 Step                                                        Cycles
 ==========================================================  ==============
-last sample to forward start                                about 10
+last sample to forward start (measured)                     7
 forward pass, 64 columns at 18 cycles (measured)            1,160
 traceback and 256 record writes                             about 260
-last camera's 64th record written                           about 1,430
+last camera's 64th record written                           about 1,427
 wait behind three earlier packets of 64 records             192
 output register to ``res_tdata``                            about 3
-last camera's first record sent                             about 1,625
+last camera's first record sent                             about 1,622
 ==========================================================  ==============
 
-The traceback takes 192 cycles for one lane (three a column, measured in the
-unit bench), and the four lanes' records are written in about 256 cycles, since
-the buffer takes one a cycle. The specification's limit is 1,700 cycles from a
-frame's last sample to its 64th record in the result buffer. The bench prints ``FIGURE drain_cycles N`` for the worst camera, from its
+The lane starts its forward pass 7 cycles after its last sample, once the
+evaluator's pipeline has drained, and its traceback takes 192 cycles (three a
+column), both measured in the unit benches. The four lanes' records are written
+in about 256 cycles, since the buffer takes one a cycle. The specification's
+limit is 1,700 cycles from a frame's last sample to its 64th record in the
+result buffer. The bench prints ``FIGURE drain_cycles N`` for the worst camera, from its
 frame's last accepted sample to the first record of its packet on ``res_`` with
 ``res_tready`` held high. This includes the wait behind other cameras' packets,
 so it bounds the specification's figure from above. The goal of at most 1,700
 on the bench figure holds for a column period of at most 19 cycles at four
 units, and the measured period is 18. The first passing runs of the top-level
-bench printed 1,623 for both ``+test=sustained`` and ``+test=virus``, against
-the 1,625 estimated above. A design that waits for each minimum before starting
+bench printed 1,623 for both ``+test=sustained`` and ``+test=virus`` (R05),
+against the 1,622 estimated above. A design that waits for each minimum before starting
 the next column misses both.
 
 13.3 Workloads
@@ -1051,11 +1164,23 @@ Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV and a setup
 uncertainty of 3% of each period, and hold also at the fast corner with 50 ps of
 uncertainty. The pin budgets are given in the Interface Specification, section
 2.2, and the lane port budgets in section 8.2. Logic between registers is kept
-to about 6.5 ns at the slow corner, about a 16-bit add and a compare. The lane
-placement with both banks facing the cost band (ideal clocks) held +0.99 ns of
-setup slack at placement and after global routing, bound by the 512x64 read path
-(6.76 ns clock-to-output into the pin register). The macro's clock must
-therefore not arrive later than its capture registers' clock, since a late
-macro clock costs that slack one for one. The next paths are the state units'
-window compare and add, at about +1.0 ns at placement. The first top placement
-closed with +2.04 ns in the functional mode.
+to about 6.5 ns at the slow corner, about a 16-bit add and a compare.
+
+The lane's worst setup path is the 512x64 read path, the macro's clock-to-output
+of 6.76 ns straight into the capture register at its pins, followed by the
+state units' data-cost, window compare and candidate paths about 0.1 to 0.3 ns
+behind it (R06). A macro clocked later than its capture registers loses that
+slack one for one, so the lane's tree clocks the SRAMs about 0.9 ns early. The
+latest figures of each level are listed below.
+
+===============================================  ==========  ==========  ==============================
+Run                                              Setup, ns   Hold, ns    Scope
+===============================================  ==========  ==========  ==============================
+lane, first whole sign-off (R08)                 +0.746      +0.058      band of 160 um
+lane, band rebuild (commit a448147)              +0.976      +0.043      sign-off timing checks only
+top, band rebuild (commit a448147)               +1.197      +0.140      sign-off timing and clock
+                                                                         checks only
+===============================================  ==========  ==========  ==============================
+
+The lane's worst hold in R06 was at the SRAMs' BIST pins at the fast corner.
+The top's whole sign-off run has not been made yet.
