@@ -493,7 +493,11 @@ after the acknowledge, and the top ignores that lane's ``rec_valid`` in the cycl
 after its acknowledge. The lane has 132 pins, of which 57 are shared, 73
 are per lane and 2 are tied.
 
-A register write takes effect at the second edge after the ``cfg_wr`` cycle.
+The lane raises ``cam_tready`` at most every other cycle, so it never takes
+samples in consecutive cycles. Outside a frame it takes only a sample that it
+has already seen waiting on its port, so the top's slice must hold
+``cam_tvalid`` and the sample until the transfer, as AXI4-Stream requires. A
+register write takes effect at the second edge after the ``cfg_wr`` cycle.
 The lane synchronizes ``rst_n`` again, so a register access in the first two
 cycles after its ``rst_n`` rises is lost. The lane never reads
 ``cam_tdata[5:4]`` or ``prof_rdata[5:3]``, because the scoring uses the
@@ -1090,8 +1094,9 @@ every wrapper checks the rule.
 
 A run starts only while the engine is disabled and idle (every enable bit 0,
 every lane idle, the result buffer empty). A start at any other time is refused
-and flagged. The run overwrites the road-profile table, so a status bit marks
-the table as overwritten from the start of the run until software clears it.
+and flagged. The run overwrites the road-profile table, so a status bit
+(PROFILE_OVERWRITTEN) marks the table as overwritten from the start of the run
+until software clears it. Every core reset also sets it (section 9.3).
 
 13 Budgets
 ==========
@@ -1111,7 +1116,9 @@ The first passing runs of the top-level bench (R05) printed 1,998 for
 (frames of 128). Both lie two cycles a frame below one sample every two cycles,
 because the times are taken at the pins, where the camera slice transfers a
 frame's first sample only after the lane has taken it but later samples up to
-two ahead of the lane.
+two ahead of the lane. For the same reason the pins can transfer two samples in
+consecutive cycles at the start of a row, and the rate of one sample every two
+cycles holds at the pins on average only.
 
 13.2 Drain
 ----------
