@@ -91,7 +91,8 @@ wrappers            ``fse_sram_*``, ``fse_clock_gate``,       SRAM macros with t
 Every SRAM, clock gate and synchronizer is reached through its wrapper. Every
 SRAM read is registered directly at the macro's output pins inside the wrapper,
 with no logic between ``A_DOUT`` and that register, because the 512x64 macro's
-clock-to-output is 6.3 to 6.7 ns at the slow corner (its Liberty). The wrapper
+clock-to-output takes most of the period at the slow corner (6.76 ns on the
+lane's worst path in R03). The wrapper
 ties ``A_DLY`` to 1, as the SRAM datasheet of the kit recommends in its signal
 list.
 
@@ -1026,7 +1027,8 @@ has been run yet. ``make ir-budget`` adds the worst drop per rail of the two
 levels from their sign-off reports and holds the sum to 1.6%.
 
 The power-virus workload (section 13.3) must draw at least 1.3 times the
-standard-cell power of the sustained workload.
+standard-cell power of the sustained workload. No run has measured the ratio
+yet.
 
 12 Test
 =======
