@@ -176,3 +176,34 @@ clean-top:
 power-sources: $(TOP_BUILD)/3_power_grid.odb
 	cp $(TOP_BUILD)/fse_top.sources.toml signoff/fse_top.sources.toml
 	cp $(TOP_BUILD)/fse_lane.sources.toml signoff/fse_lane.sources.toml
+
+# ------------------------------------------------------------------------------
+# Views for chip integration
+# ------------------------------------------------------------------------------
+
+# The chip reads the top as an abstract and one timing view a corner, all
+# written from the routed top, each corner in a session of its own.
+.PHONY: top-views
+
+TOP_VIEWS     := $(TOP_BUILD)/views
+TOP_CORNERS   := slow typ fast
+TOP_TYP_SRAM  := $(TOP_BUILD)/kit/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+
+$(TOP_BUILD)/stamps/views: FORCE
+	$(call top_stamp,$(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/timing_view.tcl,)
+
+# The views' constraints leave out the input drivers, since the clock
+# ports' driver would be counted into every arc.
+$(TOP_VIEWS)/fse_top.views.sdc: constraints/fse_top.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+	@grep -q '^ *set_driving_cell' $< || { echo "$@: no driver line to leave out"; rm $@; exit 1; }
+
+$(TOP_VIEWS)/fse_top.lef: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/views | $(TOP_BUILD)/logs
+	$(call layout,$(TOP_BUILD)/logs/views_abstract.log,$(TOP_FLOW)/abstract.tcl)
+
+$(TOP_VIEWS)/fse_top_%.lib: $(TOP_BUILD)/final.odb $(TOP_VIEWS)/fse_top.views.sdc $(TOP_BUILD)/stamps/views \
+                            $(LANE_VIEWS)/fse_lane_%.lib $(TOP_SRAM_LIBS) $(TOP_TYP_SRAM) | $(TOP_BUILD)/logs
+	TOP_VIEW_CORNER=$* $(call layout,$(TOP_BUILD)/logs/views_$*.log,$(TOP_FLOW)/timing_view.tcl)
+
+top-views: $(TOP_VIEWS)/fse_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/fse_top_$(corner).lib)
