@@ -1,0 +1,141 @@
+# ==============================================================================
+# signoff.mk    Whole sign-off, IR maps and hand-off views
+# ==============================================================================
+
+# The sign-off command writes each level's run to build/signoff/NAME, where
+# the top's levels check looks for the lane's run. The IR maps and the
+# hand-off read the runs named here, which may be other runs of the same
+# layouts.
+SIGNOFF_LANE  ?= build/signoff/fse_lane
+SIGNOFF_TOP   ?= build/signoff/fse_top
+HANDOFF       ?= build/handoff
+IR_MAP_DIR    ?= doc/images
+
+.PHONY: signoff signoff-lane signoff-top ir-maps handoff
+
+# ------------------------------------------------------------------------------
+# Sign-off runs
+# ------------------------------------------------------------------------------
+
+# $(call signoff_level,CONFIG,LOG): one whole run in the command's own
+# folder, passed on SIGNOFF PASS alone
+define signoff_level
+	@mkdir -p $(dir $(2))
+	@status=0; signoff run $(1) -j $(THREADS) > $(2) 2>&1 || status=$$?; \
+	grep -E '^(FAIL|ERROR) ' $(2); \
+	verdict=$$(tail -n 1 $(2)); echo "$$verdict"; \
+	case "$$verdict" in "SIGNOFF PASS"*) test $$status -eq 0 ;; *) exit 1 ;; esac
+endef
+
+signoff-lane:
+	$(call signoff_level,signoff/fse_lane.toml,build/signoff/fse_lane.log)
+
+signoff-top:
+	$(call signoff_level,signoff/fse_top.toml,build/signoff/fse_top.log)
+
+# ------------------------------------------------------------------------------
+# IR maps
+# ------------------------------------------------------------------------------
+
+# The IR check solves both rails at the typical corner, so VDD is drawn
+# against 1.2 V and VSS against 0 V. Every map whose results exist is drawn
+# before a missing one fails the target.
+# $(call ir_map,LEVEL,RUN,NET,SUPPLY)
+ir_map = if [ -f $(2)/ir/$(3).voltage.csv ]; then \
+	    echo "ir_$(1)_$(3).png from $(2)"; \
+	    python3 scripts/ir_map.py $(2)/ir/$(3).voltage.csv $(4) $(IR_MAP_DIR)/ir_$(1)_$(3).png || failed=1; \
+	else \
+	    echo "FAIL ir_map: $(2)/ir/$(3).voltage.csv is missing"; failed=1; \
+	fi;
+
+ir-maps:
+	@failed=0; \
+	$(call ir_map,lane,$(SIGNOFF_LANE),VDD,1.2) \
+	$(call ir_map,lane,$(SIGNOFF_LANE),VSS,0) \
+	$(call ir_map,top,$(SIGNOFF_TOP),VDD,1.2) \
+	$(call ir_map,top,$(SIGNOFF_TOP),VSS,0) \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each level's views are gathered from its build and its sign-off run into
+# $(HANDOFF)/NAME: GDS, abstract, timing views, netlist, SPEF and the SDC of
+# each mode. The SPEF is sign-off's own extraction, one file a corner, since
+# the flow extracts at nominal values alone. A view older than the layout it
+# came from counts as missing. The netlist is written from the final
+# database without fill cells. Every file that exists is gathered before a
+# missing one fails the target, and manifest.txt gives each file's source.
+HANDOFF_SPEF  := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+# record NAME SOURCE: a line of the manifest
+# take SOURCE NAME [LAYOUT]: copies SOURCE to NAME unless it is missing or
+# older than LAYOUT
+handoff_take = \
+	record() { echo "$$(sha256sum < $(HANDOFF)/$$1 | cut -c1-64)  $$1  $$2" >> $(HANDOFF)/manifest.txt; }; \
+	take() { \
+	    if [ ! -f "$$1" ]; then echo "FAIL handoff: $$1 is missing"; failed=1; \
+	    elif [ -n "$$3" ] && [ "$$3" -nt "$$1" ]; then echo "FAIL handoff: $$1 is older than $$3"; failed=1; \
+	    else cp "$$1" $(HANDOFF)/$$2 && record $$2 $$1; fi; \
+	};
+
+# $(call handoff_level,NAME,BUILD,VIEWS,RUN)
+handoff_level = \
+	take $(2)/final.gds $(1)/$(1).gds $(2)/final.odb; \
+	take $(3)/$(1).lef $(1)/$(1).lef $(2)/final.odb; \
+	for corner in slow typ fast; do take $(3)/$(1)_$$corner.lib $(1)/$(1)_$$corner.lib $(2)/final.odb; done; \
+	for corner in $(HANDOFF_SPEF); do take $(4)/parasitics/$${corner\#*:}.spef $(1)/$(1)_$${corner%%:*}.spef $(2)/final.def; done; \
+	for mode in func shift; do take constraints/$(1).$$mode.sdc $(1)/$(1).$$mode.sdc; done; \
+	if [ -f $(2)/final.odb ]; then \
+	    NETLIST_DATABASE=$(2)/final.odb NETLIST_OUT=$(HANDOFF)/$(1)/$(1).v \
+	    $(PNR) -log $(HANDOFF)/logs/$(1)_netlist.log scripts/handoff_netlist.tcl > /dev/null 2>&1 \
+	    && record $(1)/$(1).v "written from $(2)/final.odb" \
+	    || { grep Error $(HANDOFF)/logs/$(1)_netlist.log; echo "FAIL handoff: no netlist of $(1)"; failed=1; }; \
+	else \
+	    echo "FAIL handoff: $(2)/final.odb is missing, so is the netlist"; failed=1; \
+	fi;
+
+handoff:
+	@rm -rf $(HANDOFF)/fse_lane $(HANDOFF)/fse_top $(HANDOFF)/logs $(HANDOFF)/manifest.txt
+	@mkdir -p $(HANDOFF)/fse_lane $(HANDOFF)/fse_top $(HANDOFF)/logs && : > $(HANDOFF)/manifest.txt
+	@failed=0; $(handoff_take) \
+	$(call handoff_level,fse_lane,$(LANE_BUILD),$(LANE_VIEWS),$(SIGNOFF_LANE)) \
+	$(call handoff_level,fse_top,$(TOP_BUILD),$(TOP_VIEWS),$(SIGNOFF_TOP)) \
+	echo "hand-off: $$(wc -l < $(HANDOFF)/manifest.txt) files in $(HANDOFF), listed in $(HANDOFF)/manifest.txt"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------------------
+
+# Both levels are built to GDS, the top on the lane's views, and each is
+# signed off whole, one after the other. The project's own checks, the IR
+# maps and the hand-off follow. Every step runs whatever the steps before
+# it left, so a level that fails sign-off still gets the other checks, and
+# the target fails at the end if any step failed. The later steps read the
+# runs in the command's own folders.
+SIGNOFF_STEPS := lane-final top-final top-views signoff-lane signoff-top \
+                 scan-shift xcheck bist-netlist flat-timing ir-budget power-ratio \
+                 ir-maps handoff
+SIGNOFF_READS := SIGNOFF_LANE=build/signoff/fse_lane SIGNOFF_TOP=build/signoff/fse_top \
+                 FLAT_LANE_SIGNOFF=build/signoff/fse_lane FLAT_TOP_SIGNOFF=build/signoff/fse_top
+
+signoff:
+	@summary=""; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step $(SIGNOFF_READS); then \
+	        result=passed; \
+	    else \
+	        result=FAILED; failed=$$((failed + 1)); \
+	    fi; \
+	    line="$$step: $$result in $$(($$(date +%s) - start)) s"; \
+	    case $$step in signoff-lane) log=build/signoff/fse_lane.log ;; signoff-top) log=build/signoff/fse_top.log ;; *) log="" ;; esac; \
+	    if [ -n "$$log" ] && [ -f $$log ] && [ $$(stat -c %Y $$log) -ge $$start ]; then line="$$line, $$(tail -n 1 $$log)"; fi; \
+	    echo "$$line"; \
+	    summary="$$summary$$line\n"; \
+	done; \
+	echo; printf '%b' "$$summary"; \
+	echo "$$(($(words $(SIGNOFF_STEPS)) - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
