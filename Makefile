@@ -222,3 +222,5 @@ clean-lane:
 -include flat.mk
 
 -include checks.mk
+
+-include signoff.mk
