@@ -38,22 +38,25 @@ signoff-top:
 # ------------------------------------------------------------------------------
 
 # The IR check solves both rails at the typical corner, so VDD is drawn
-# against 1.2 V and VSS against 0 V. Every map whose results exist is drawn
-# before a missing one fails the target.
-# $(call ir_map,LEVEL,RUN,NET,SUPPLY)
-ir_map = if [ -f $(2)/ir/$(3).voltage.csv ]; then \
+# against 1.2 V and VSS against 0 V. Results older than the layout they
+# came from count as missing. Every map whose results exist is drawn before
+# a missing one fails the target.
+# $(call ir_map,LEVEL,RUN,NET,SUPPLY,LAYOUT)
+ir_map = if [ ! -f $(2)/ir/$(3).voltage.csv ]; then \
+	    echo "FAIL ir_map: $(2)/ir/$(3).voltage.csv is missing"; failed=1; \
+	elif [ $(5) -nt $(2)/ir/$(3).voltage.csv ]; then \
+	    echo "FAIL ir_map: $(2)/ir/$(3).voltage.csv is older than $(5)"; failed=1; \
+	else \
 	    echo "ir_$(1)_$(3).png from $(2)"; \
 	    python3 scripts/ir_map.py $(2)/ir/$(3).voltage.csv $(4) $(IR_MAP_DIR)/ir_$(1)_$(3).png || failed=1; \
-	else \
-	    echo "FAIL ir_map: $(2)/ir/$(3).voltage.csv is missing"; failed=1; \
 	fi;
 
 ir-maps:
 	@failed=0; \
-	$(call ir_map,lane,$(SIGNOFF_LANE),VDD,1.2) \
-	$(call ir_map,lane,$(SIGNOFF_LANE),VSS,0) \
-	$(call ir_map,top,$(SIGNOFF_TOP),VDD,1.2) \
-	$(call ir_map,top,$(SIGNOFF_TOP),VSS,0) \
+	$(call ir_map,lane,$(SIGNOFF_LANE),VDD,1.2,$(LANE_BUILD)/final.def) \
+	$(call ir_map,lane,$(SIGNOFF_LANE),VSS,0,$(LANE_BUILD)/final.def) \
+	$(call ir_map,top,$(SIGNOFF_TOP),VDD,1.2,$(TOP_BUILD)/final.def) \
+	$(call ir_map,top,$(SIGNOFF_TOP),VSS,0,$(TOP_BUILD)/final.def) \
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
