@@ -14,15 +14,17 @@ stage does not report the figure yet.
 
 The runs are listed below.
 
-===  ==========  =====  =============  ======  ======  =======  ========  ===  =============  ========================
-Run  Date        Level  Stage reached  WNS ns  TNS ns  Hold ns  Overflow  DRC  Area um2       Record
-===  ==========  =====  =============  ======  ======  =======  ========  ===  =============  ========================
-R01  2026-12-20  lane   synthesis      n/r     n/r     n/r      n/r       n/r  see record     `r01_lane_size.rst`
-R02  2026-12-20  lane   global route   -0.69   n/r     n/r      0         n/r  n/r            `r02_lane_floorplan.rst`
-R03  2026-12-20  lane   placement      +0.99   0       n/r      0, probe  n/r  364,149 cells  `r03_lane_floorplan.rst`
-R04  2026-12-20  top    placement      +2.04   0       n/r      0.1%      n/r  218,973 cells  `r04_top_band.rst`
-R05  2026-12-20  both   RTL bench      n/r     n/r     n/r      n/r       n/r  n/r            `r05_bench_rtl.rst`
-R06  2026-12-20  lane   GDS            +0.90   0       +0.07    0         0    862,252        `r06_lane_route.rst`
-R07  2026-12-20  top    GDS            +0.84   0       +0.07    751 tr.   0    band 49.8%     `r07_top_route.rst`
-R08  2026-12-20  lane   sign-off       +0.746  0       +0.058   0         0    468,866 cells  `r08_lane_signoff.rst`
-===  ==========  =====  =============  ======  ======  =======  ========  ===  =============  ========================
+===  ==========  =====  =============  ======  ======  =======  =========  ===  =============  ========================
+Run  Date        Level  Stage reached  WNS ns  TNS ns  Hold ns  Overflow   DRC  Area um2       Record
+===  ==========  =====  =============  ======  ======  =======  =========  ===  =============  ========================
+R01  2026-12-20  lane   synthesis      n/r     n/r     n/r      n/r        n/r  see record     `r01_lane_size.rst`
+R02  2026-12-20  lane   global route   -0.69   n/r     n/r      0          n/r  n/r            `r02_lane_floorplan.rst`
+R03  2026-12-20  lane   placement      +0.99   0       n/r      0, probe   n/r  364,149 cells  `r03_lane_floorplan.rst`
+R04  2026-12-20  top    placement      +2.04   0       n/r      0.1%       n/r  218,973 cells  `r04_top_band.rst`
+R05  2026-12-20  both   RTL bench      n/r     n/r     n/r      n/r        n/r  n/r            `r05_bench_rtl.rst`
+R06  2026-12-20  lane   GDS            +0.90   0       +0.07    0          0    862,252        `r06_lane_route.rst`
+R07  2026-12-20  top    GDS            +0.84   0       +0.07    751 tr.    0    band 49.8%     `r07_top_route.rst`
+R08  2026-12-20  lane   sign-off       +0.746  0       +0.058   0          0    468,866 cells  `r08_lane_signoff.rst`
+R09  2026-12-20  both   GDS            +1.188  0       +0.149   1,325 tr.  0    band 53.5%     `r09_band.rst`
+R10  2026-12-20  lane   sign-off PASS  +0.881  0       +0.027   0          0    469,206 cells  `r10_lane_signoff.rst`
+===  ==========  =====  =============  ======  ======  =======  =========  ===  =============  ========================
