@@ -8,6 +8,7 @@ module fse_col_seq #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_in_n,
   input  logic [1:0]  lane_id,
 
   // camera port
@@ -453,7 +454,7 @@ module fse_col_seq #(
   // ---------------------------------------------------------------------------
 
   a_take_even: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_in_n)
     take |-> even_cycle
   );
 

@@ -6,6 +6,7 @@
 module fse_cost_image (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_in_n,
 
   // sample evaluator, one access a cycle
   input  logic        eval_req,
@@ -80,6 +81,7 @@ module fse_cost_image (
     fse_sram_512x64 u_bank (
       .clk       (clk),
       .rst_n     (rst_n),
+      .rst_in_n  (rst_in_n),
       .req       (req),
       .we        (we),
       .addr      (row),

@@ -65,6 +65,9 @@ module fse_lane #(
   // Reset
   // ---------------------------------------------------------------------------
 
+  // The units' assertions also wait for rst_n as it enters the lane. Started
+  // from random state, the synchronized reset can read high until the first
+  // clock edge, while the units still hold values from before the reset.
   fse_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -256,6 +259,7 @@ module fse_lane #(
   ) u_col_seq (
     .clk          (clk),
     .rst_n        (rst_int_n),
+    .rst_in_n     (rst_n),
     .lane_id      (lane_id_q),
     .cam_tdata    (cam_tdata),
     .cam_tvalid   (cam_tvalid),
@@ -305,6 +309,7 @@ module fse_lane #(
   fse_sample_eval u_sample_eval (
     .clk            (clk),
     .rst_n          (rst_int_n),
+    .rst_in_n       (rst_n),
     .scan_en        (scan_en),
     .take           (take),
     .take_data      (take_data),
@@ -342,6 +347,7 @@ module fse_lane #(
   fse_cost_image u_cost_image (
     .clk        (clk),
     .rst_n      (rst_int_n),
+    .rst_in_n   (rst_n),
     .eval_req   (eval_req),
     .eval_we    (eval_we),
     .eval_word  (eval_word),
@@ -378,6 +384,7 @@ module fse_lane #(
   ) u_viterbi (
     .clk        (clk),
     .rst_n      (rst_int_n),
+    .rst_in_n   (rst_n),
     .scan_en    (scan_en),
     .start      (vit_start),
     .busy       (),
@@ -407,6 +414,7 @@ module fse_lane #(
   fse_traceback u_traceback (
     .clk       (clk),
     .rst_n     (rst_int_n),
+    .rst_in_n  (rst_n),
     .scan_en   (scan_en),
     .bp_we     (bp_we),
     .bp_addr   (bp_addr),

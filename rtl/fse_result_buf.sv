@@ -236,6 +236,7 @@ module fse_result_buf (
   fse_sram_256x32 u_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .rst_in_n  (rst_n),
     .req       (access),
     .we        (access_write),
     .addr      (access_addr),

@@ -134,6 +134,7 @@ module fse_road_profile (
   fse_sram_256x64 u_table (
     .clk       (clk),
     .rst_n     (rst_n),
+    .rst_in_n  (rst_n),
     .req       (access),
     .we        (access_write),
     .addr      (access_row),

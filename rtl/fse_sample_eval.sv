@@ -6,6 +6,7 @@
 module fse_sample_eval (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_in_n,
   input  logic         scan_en,
 
   // sample taken into the frame, on even cycles only
@@ -352,7 +353,7 @@ module fse_sample_eval (
   // ---------------------------------------------------------------------------
 
   a_read_write_apart: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_in_n)
     !(s2_valid && write_pending)
   );
 

@@ -6,6 +6,7 @@
 module fse_sram_256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_in_n,
   input  logic        req,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -116,7 +117,7 @@ module fse_sram_256x32 (
   // ---------------------------------------------------------------------------
 
   a_bist_en_quiet: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_in_n)
     (bist_mode != bist_mode_prev) |->
       (!macro_men && !macro_bist_men && !$past(macro_men) && !$past(macro_bist_men))
   );

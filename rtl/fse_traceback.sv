@@ -6,6 +6,7 @@
 module fse_traceback (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_in_n,
   input  logic         scan_en,
 
   // backpointer writes from the forward pass
@@ -68,6 +69,7 @@ module fse_traceback (
   fse_sram_256x64 u_backpointers (
     .clk       (clk),
     .rst_n     (rst_n),
+    .rst_in_n  (rst_in_n),
     .req       (bp_we || (state == READ)),
     .we        (bp_we),
     .addr      (bp_we ? bp_addr : {walk_column, walk_bin[5:4]}),

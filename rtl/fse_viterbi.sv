@@ -8,6 +8,7 @@ module fse_viterbi #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_in_n,
   input  logic         scan_en,
 
   input  logic         start,
@@ -212,7 +213,7 @@ module fse_viterbi #(
       end
 
       a_clear_free: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || !rst_in_n)
         (fetch && (fetch_block[0] == 1'(k))) |-> !(cim_req[k] && !cim_we[k])
       );
     end
@@ -710,18 +711,18 @@ module fse_viterbi #(
   end
 
   a_write_after_reads: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_in_n)
     path_write |->
       (!issue_active || (issue_column != back_column) || (int'(issue_step) >= int'(last_reader)))
   );
 
   a_read_after_write: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_in_n)
     !early_read
   );
 
   a_minimum_ready: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_in_n)
     (stage_valid[4] && (stage_group[4] == '0)) |-> (!stage_valid[5] && !stage_valid[6])
   );
 

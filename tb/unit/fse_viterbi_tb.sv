@@ -59,6 +59,7 @@ module fse_viterbi_tb;
   ) u_viterbi (
     .clk        (clk),
     .rst_n      (rst_n),
+    .rst_in_n   (rst_n),
     .scan_en    (1'b0),
     .start      (forward_start),
     .busy       (forward_busy),
@@ -79,6 +80,7 @@ module fse_viterbi_tb;
   fse_traceback u_traceback (
     .clk       (clk),
     .rst_n     (rst_n),
+    .rst_in_n  (rst_n),
     .scan_en   (1'b0),
     .bp_we     (bp_we),
     .bp_addr   (bp_addr),
