@@ -22,6 +22,7 @@ module fse_mbist (
   input  logic        clear_refused,
   input  logic        clear_overwritten,
   output logic        busy,
+  output logic        busy_q,
   output logic        done,
   output logic        refused,
   output logic        profile_overwritten,
@@ -145,6 +146,16 @@ module fse_mbist (
   end
 
   assign busy = (state != IDLE);
+
+  // The TAP synchronizes the status, so it takes busy from a flop of its own
+  // rather than from the state decode, which can glitch between states.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= busy;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Sequence

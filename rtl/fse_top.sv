@@ -131,6 +131,7 @@ module fse_top (
   logic        bist_clr;
   logic [13:0] bist_fail;
   logic        bist_busy;
+  logic        bist_busy_q;
   logic        bist_done;
   logic        bist_refused;
   logic        bist_start;
@@ -492,6 +493,7 @@ module fse_top (
     .clear_refused       (clear_refused),
     .clear_overwritten   (clear_overwritten),
     .busy                (bist_busy),
+    .busy_q              (bist_busy_q),
     .done                (bist_done),
     .refused             (bist_refused),
     .profile_overwritten (profile_overwritten),
@@ -512,7 +514,7 @@ module fse_top (
     .tdo          (tdo),
     .core_rst_n   (core_rst_n),
     .bist_request (tap_request),
-    .bist_status  ({bist_refused, bist_done, bist_busy, bist_fail})
+    .bist_status  ({bist_refused, bist_done, bist_busy_q, bist_fail})
   );
 
 endmodule
