@@ -78,6 +78,7 @@
       "+test=reset_tap",
       "+test=backpressure",
       "+test=profile",
+      "+test=enable",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -57,6 +57,7 @@
       "+test=reset_tap",
       "+test=backpressure",
       "+test=profile",
+      "+test=enable",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -126,3 +126,42 @@ output_ns = [0.0, 5.6]
 [[timing.macro_pin]]
 name   = ["*u_macro/A_DOUT*"]
 reason = "the kit's SRAM Liberty states the read data load limit as 6.4e-14 in a library whose unit is the picofarad, so the pins read a limit of zero; they are held to the constraints' 64 fF, where the delay tables end"
+
+# every handshake and status crossing enters a two-flop synchronizer from one flip-flop
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_bridge.request", "u_ahb_regs.answer", "u_jtag_tap.bist_request", "u_mbist.busy_q", "u_mbist.done", "u_mbist.refused", "u_lane*.bist_fail", "u_result_buf.u_buffer.bist_fail", "u_road_profile.u_table.bist_fail"]
+reason = "the request and answer toggles of the AHB and TAP handshakes, and the BIST status bits, which change only at the start and end of a run"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_bridge.request_write", "u_ahb_bridge.request_addr", "u_ahb_bridge.request_wdata"]
+reason = "the transfer's direction, address and data stay held from the request toggle until the answer returns, and the core takes them only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.answer_rdata", "u_ahb_regs.answer_error"]
+reason = "the answer's read data and error flag stay held from the answer toggle until the next request, and the bridge takes them only on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+reason = "the fabric reset enters the core domain through its own reset synchronizer, which clears the core side of the AHB handshake"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.settled"]
+reason = "the synchronized core reset enters the hclk and tck domains through reset synchronizers of their own, which clear their sides of the handshakes"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+to     = ["u_mbist.u_tap_reset.*"]
+reason = "the TAP reset enters the core domain through its own reset synchronizer, which clears the core side of the TAP's BIST request"
+
+# trst_n resets the TAP directly, as IEEE 1149.1 defines; its release is bounded to half a TCK period by the
+# constraints, and the controller leaves Test-Logic-Reset only on a TCK edge with TMS low
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "the test reset clears the TAP's own flip-flops directly, as IEEE 1149.1 requires; its release is timed to half a TCK period, and the TAP holds Test-Logic-Reset until a TCK edge with TMS low"
