@@ -146,6 +146,7 @@ reason = "the answer's read data and error flag stay held from the answer toggle
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
+to     = ["u_ahb_regs.u_fabric_reset.*"]
 reason = "the fabric reset enters the core domain through its own reset synchronizer, which clears the core side of the AHB handshake"
 
 [[crossing]]
