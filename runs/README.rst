@@ -27,4 +27,6 @@ R07  2026-12-20  top    GDS            +0.84   0       +0.07    751 tr.    0    
 R08  2026-12-20  lane   sign-off       +0.746  0       +0.058   0          0    468,866 cells  `r08_lane_signoff.rst`
 R09  2026-12-20  both   GDS            +1.188  0       +0.149   1,325 tr.  0    band 53.5%     `r09_band.rst`
 R10  2026-12-20  lane   sign-off PASS  +0.881  0       +0.027   0          0    469,206 cells  `r10_lane_signoff.rst`
+R11  2026-12-20  lane   sign-off PASS  +0.881  0       +0.027   0          0    469,206 cells  `r12_top_signoff.rst`
+R12  2026-12-20  top    sign-off       +0.793  0       +0.040   1,325 tr.  0    118,092 cells  `r12_top_signoff.rst`
 ===  ==========  =====  =============  ======  ======  =======  =========  ===  =============  ========================
