@@ -9,9 +9,9 @@ FLAT_BUILD        ?= build/flatchecks
 FLAT_TOP_SIGNOFF  ?= build/signoff/fse_top
 FLAT_LANE_SIGNOFF ?= build/signoff/fse_lane
 
-.PHONY: flat-checks flat-timing ir-budget
+.PHONY: flat-checks flat-timing ir-budget power-ratio
 
-flat-checks: flat-timing ir-budget
+flat-checks: flat-timing ir-budget power-ratio
 
 # ------------------------------------------------------------------------------
 # Flat timing and core clock
@@ -28,3 +28,14 @@ flat-timing:
 
 ir-budget:
 	python3 scripts/ir_budget.py --top $(FLAT_TOP_SIGNOFF)/report.json --lane $(FLAT_LANE_SIGNOFF)/report.json
+
+# ------------------------------------------------------------------------------
+# Power ratio
+# ------------------------------------------------------------------------------
+
+# Both workloads run on the routed netlists, and their activity is weighed
+# with the typical parasitics of both levels.
+power-ratio:
+	python3 scripts/power_ratio.py --top-netlist $(TOP_BUILD)/final.v --lane-netlist $(LANE_BUILD)/final.v \
+	    --top-parasitics $(FLAT_TOP_SIGNOFF)/parasitics --lane-parasitics $(FLAT_LANE_SIGNOFF)/parasitics \
+	    --threads $(THREADS) --out $(FLAT_BUILD)/power_ratio
