@@ -474,7 +474,8 @@ def run_reset_core():
     # The core reset restores the default tables, so this setup writes only rows and geometry.
     device.core_reset()
     second = Phase(device, "p1: registers at their defaults after the core reset, setup re-programs frame size "
-                   "and profile, 10 samples without tuser, then 2 frames, frame field from 0")
+                   "and profile, 10 samples without tuser, then 2 frames, frame field from 0, and a third frame "
+                   "that stops at a mark in row 5 of every camera, where a core reset with clk stopped drops it")
     profiles = camera_profiles(16, tolerances=(1, 2, 2, 3))
     second.program([small_frame_registers()] * CAMERAS)
     second.program_profile(profiles, 16)
@@ -484,7 +485,24 @@ def run_reset_core():
         second.streams[camera].extend(lead)
         for samples in frames:
             second.streams[camera].extend(samples)
-    return [first, second.finish()]
+
+    # A third frame stops at a mark in row 5, where the core reset with clk stopped drops it.
+    rng = random.Random(515)
+    for camera, frames in enumerate(scene_frames(rng, profiles, 16, 1)):
+        second.streams[camera].extend(frames[0][:5 * 64 + 33])
+        second.streams[camera].mark()
+    second.finish()
+
+    device.core_reset()
+    third = Phase(device, "p2: registers at their defaults after the core reset with clk stopped, setup "
+                  "re-programs frame size and profile, one frame, frame field from 0")
+    profiles = camera_profiles(16, tolerances=(3, 3, 1, 2))
+    third.program([small_frame_registers()] * CAMERAS)
+    third.program_profile(profiles, 16)
+    third.enable()
+    for camera, frames in enumerate(scene_frames(rng, profiles, 16, 1)):
+        third.streams[camera].extend(frames[0])
+    return [first, second, third.finish()]
 
 
 def run_frames(seed, info, frames, gap_rate=0.0, stagger=False):

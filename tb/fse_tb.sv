@@ -180,12 +180,21 @@ module fse_tb;
   // Clocks
   // ===========================================================================
 
+  // Set by a test to stop clk low at the end of its current period
+  bit clk_hold;
+  bit clk_held;
+
   // Unrelated start offsets, all after the resets first assert at 1 ns, so
   // that no edge meets a design that has not been reset
   initial begin
     clk = 1'b0;
     #(5.9);
     forever begin
+      if (clk_hold) begin
+        clk_held = 1'b1;
+        wait (!clk_hold);
+        clk_held = 1'b0;
+      end
       clk = 1'b1;
       #(clk_period / 2.0);
       clk = 1'b0;
@@ -1386,6 +1395,8 @@ module fse_tb;
       bist_refused_in_frame();
     end else if (test_name == "reset_core" && phase == 0) begin
       core_reset_in_frame();
+    end else if (test_name == "reset_core" && phase == 1) begin
+      core_reset_clock_stopped();
     end else if (test_name == "enable" && phase == 0 && mark_event == 0) begin
       disable_in_pass();
     end else if (test_name == "enable" && phase == 0 && mark_event == 1) begin
@@ -1581,6 +1592,98 @@ module fse_tb;
     ahb_check(ADDR_SETS, 32'h0, 32'hFFFF_FFFF, "SETS after core reset");
     check_lane_registers("lane registers after core reset", 1);
     check_profile("profile table kept through a core reset");
+  endtask
+
+  function automatic void check_ports_quiet(input string what);
+    for (int camera = 0; camera < 4; camera++) begin
+      if (cam_tready[camera] !== 1'b0) begin
+        fail($sformatf("%s: cam%0d_tready is %b, expected 0", what, camera, cam_tready[camera]));
+      end
+    end
+    if (res_tvalid !== 1'b0) begin
+      fail($sformatf("%s: res_tvalid is %b, expected 0", what, res_tvalid));
+    end
+  endfunction
+
+  // Core reset with clk stopped while hclk and tck run. No clk edge falls
+  // between the stop and the restart, so the checks in between see the
+  // asynchronous assertion alone.
+  task automatic core_reset_clock_stopped();
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    logic [3:0]  ready_before;
+
+    // Frames 1 and 2 are out, frame 3 is open in every lane
+    wait_records("frames ahead of the core reset with clk stopped");
+    ahb_check(ADDR_STATUS, 32'h0, 32'hF, "LANE_IDLE with a frame open in every lane");
+    ahb_check(ADDR_CTRL, 32'hF, 32'hF, "CTRL before the core reset with clk stopped");
+
+    // Stop clk after an edge that leaves a camera port ready, so that the
+    // reset has a ready to clear
+    for (int wait_cycle = 0; wait_cycle < 64; wait_cycle++) begin
+      @(posedge clk);
+      #(CLK_DRIVE);
+      if (cam_tready[0] || cam_tready[1] || cam_tready[2] || cam_tready[3]) begin
+        break;
+      end
+    end
+    clk_hold = 1'b1;
+    wait (clk_held);
+    for (int camera = 0; camera < 4; camera++) begin
+      ready_before[camera] = cam_tready[camera];
+    end
+    $display("clk stopped: camK_tready %b before the core reset [%0.1f ns, clk cycle %0d]", ready_before, $realtime,
+             cycle);
+    if (ready_before == 4'h0) begin
+      $display("note: no camera port was ready when clk stopped");
+    end
+
+    // A write that waits for the stopped core when rst_n falls
+    fork
+      ahb_transfer(lane_addr(2, 10), 1'b1, 32'h0000_005A, HSIZE_WORD, rdata, error, aborted);
+      begin
+        wait (ahb_in_data_phase);
+        repeat (3) @(posedge hclk);
+        #(2.0);
+        assert_core_reset();
+        stalled_valid = 1'b0;
+        in_packet     = 1'b0;
+      end
+    join
+    if (!error || aborted) begin
+      fail($sformatf("AHB write in flight at a core reset with clk stopped: expected ERROR, got %s",
+                     aborted ? "no response" : "OKAY"));
+    end
+    check_ports_quiet("core reset with clk stopped");
+    ahb_expect_error(ADDR_ID, 1'b0, 32'h0, HSIZE_WORD, "AHB read during a core reset with clk stopped");
+    ahb_expect_error(ADDR_CTRL, 1'b1, 32'hF, HSIZE_WORD, "AHB write during a core reset with clk stopped");
+
+    // Release with clk still stopped, after at least two tck periods. The core
+    // domain stays in reset until its synchronizer sees clk.
+    repeat (3) @(posedge tck);
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    rst_n = 1'b1;
+    ahb_aligned_at = $realtime;
+    ahb_expect_error(ADDR_ID, 1'b0, 32'h0, HSIZE_WORD,
+                     "AHB read in the first hclk cycle after rst_n release, clk stopped");
+    repeat (20) @(posedge hclk);
+    ahb_expect_error(ADDR_ID, 1'b0, 32'h0, HSIZE_WORD, "AHB read after rst_n release, clk still stopped");
+    check_ports_quiet("rst_n released, clk still stopped");
+
+    // Restart
+    clk_hold = 1'b0;
+    $display("clk restarted [%0.1f ns, clk cycle %0d]", $realtime, cycle);
+    wait_core_ready("after the core reset with clk stopped");
+
+    // Every core register back at its default
+    ahb_check(ADDR_CTRL, 32'h0, 32'hF, "CTRL after the core reset with clk stopped");
+    expect_status(32'h1 << ST_PROFILE_OVER, BIST_BITS, "STATUS after the core reset with clk stopped");
+    ahb_check(ADDR_SETS, 32'h0, 32'hFFFF_FFFF, "SETS after the core reset with clk stopped");
+    ahb_check(ADDR_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL after the core reset with clk stopped");
+    check_lane_registers("lane registers after the core reset with clk stopped", 1);
+    check_profile("profile table kept through a core reset with clk stopped");
   endtask
 
   task automatic check_profile(input string what);
@@ -2042,6 +2145,8 @@ module fse_tb;
     tdo_check      = 1'b0;
     ahb_in_data_phase = 1'b0;
     force_seq      = 1'b0;
+    clk_hold       = 1'b0;
+    clk_held       = 1'b0;
     ahb_aligned_at = -1.0;
     backpressure   = 0;
     tms            = 1'b1;
@@ -2103,7 +2208,7 @@ module fse_tb;
     case (test_name)
       "regs":       watchdog_cycles = 80000;
       "bist":       watchdog_cycles = 55000;
-      "reset_core": watchdog_cycles = 45000;
+      "reset_core": watchdog_cycles = 60000;
       "random":     watchdog_cycles = 60000;
       "profile":    watchdog_cycles = 75000;
       default:      watchdog_cycles = 30000;
