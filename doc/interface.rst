@@ -401,7 +401,9 @@ is served normally. IDCODE can be read straight after ``trst_n`` is released.
 After ``rst_n`` is released, AHB transfers get ERROR until the core's reset
 synchronizer has released the core domain, a few cycles later, and the camera
 ports accept samples once the sweep has ended. ``rst_n`` must be held low for at
-least 100 ns, two ``tck`` periods (Specification, section 9.2).
+least 100 ns, two ``tck`` periods (Specification, section 9.2). It acts at once,
+also while ``clk`` is stopped: the camera ports drop ``tready`` and
+``res_tvalid`` falls without a ``clk`` edge.
 
 9 Concurrent requests
 =====================
