@@ -4,7 +4,7 @@
 
 CI_BUILD   := build/ci
 CI_THREADS := 8
-CI_CHECKS  := lock,design,bench,mutants
+CI_CHECKS  := lock,design,bench,coverage,mutants
 CI_STEPS   := ci-model ci-lane-function ci-top-function ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan
 
 .PHONY: ci $(CI_STEPS)
