@@ -11,6 +11,7 @@ FLAT_LANE_SIGNOFF ?= build/signoff/fse_lane
 
 .PHONY: flat-checks flat-timing ir-budget power-ratio
 
+# make -k flat-checks runs every check whatever the others give.
 flat-checks: flat-timing ir-budget power-ratio
 
 # ------------------------------------------------------------------------------
