@@ -64,11 +64,11 @@ DR-5     With every lane signal leaving toward the       serious   Lane pins sit
                                                                    own straps. The wires of each cut are
                                                                    counted before the pin order is frozen.
 
-DR-6     About 130 to 160 mW of power-virus power, 90%   serious   The top runs TopMetal1 straps over the      lane: R08 (0.098%, each rail fed over all its
-         of it in the lanes, reaches them through top              lanes too, outside the signal corridor of   pins, before its feed points were configured).
-         metal alone. With TopMetal1 trunks only in the            DR-5, and stops them at the keep-out. The   Top: top sign-off run (pending), and with it the
-         margins and the channel the top drops 0.9 to              limit at the measured power is split as     sum of both levels in ``make ir-budget``
-         1.5% against a share of 1.0%.                             1.3% for the top and 0.3% for the lane.
+DR-6     About 130 to 160 mW of power-virus power, 90%   serious   The top runs TopMetal1 straps over the      lane: R10 (0.064%, fed at its TopMetal2
+         of it in the lanes, reaches them through top              lanes too, outside the signal corridor of   crossings). Top: R12 (0.460% from the six
+         metal alone. With TopMetal1 trunks only in the            DR-5, and stops them at the keep-out. The   taps a rail), and the sum of both levels in
+         margins and the channel the top drops 0.9 to              limit at the measured power is split as     ``make ir-budget`` (0.63% at 1.25 times the
+         1.5% against a share of 1.0%.                             1.3% for the top and 0.3% for the lane.     power, R12)
 
 DR-7     With reads on even cycles and writes on odd     minor     A sample's write follows its read by three  ``+test=sustained`` and ``+test=virus``
          ones, a write two cycles after its read falls             cycles, and one pending write is forwarded  (kilosample_cycles at most 2,000, R05), hazard
@@ -101,8 +101,8 @@ DR-11    After a core reset, or after surplus rows that  serious   Samples are a
          so the camera stayed blocked.
 
 DR-12    A reset of one domain cleared flip-flops of     serious   The other domain's reset enters through a   ``+test=reset_core``, ``+test=reset_ahb``,
-         the other, running domain asynchronously,                 reset synchronizer on the own clock. It     ``+test=reset_tap``. The top's crossing check: top
-         which could make a false request pulse there.             blocks the request strobe at once and       sign-off run (pending)
+         the other, running domain asynchronously,                 reset synchronizer on the own clock. It     ``+test=reset_tap``. The top's crossing check:
+         which could make a false request pulse there.             blocks the request strobe at once and       R12 (10 of 10 items)
                                                                    clears the own toggle only as a
                                                                    synchronous clear at the next own edge.
                                                                    Address and data holding flip-flops have
