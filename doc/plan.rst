@@ -1011,24 +1011,32 @@ total                                           2.0%            1.6%
 
 Sign-off models each lane at the top as a macro drawing its own run's power at
 its pins, so the top's metal carries all the current from the taps to the
-lanes. The lane drew 25.86 mW under the power-virus workload in its first whole
-sign-off run (R08), so the four lanes draw about 103 mW. The top's own power has
-not been measured. The first estimate was 130 to 160 mW in all, about 90% of it
-in the lanes. At 160 mW and 1.2 V each rail carries about 133 mA, 22 mA a tap,
-and 1.3% is 15.6 mV. With TopMetal1 trunks only in the margins and the channel
-the top would drop 0.9 to 1.5% at that power, so the TopMetal1 straps over the
-lanes are needed. The signal corridor leaves some of them out next to the
-channel.
+lanes. Under the power-virus workload each lane draws 25.87 mW (R10) and the
+whole design 110.26 mW (R12), against a first estimate of 130 to 160 mW. At
+110 mW and 1.2 V each rail carries about 92 mA, 15 mA a tap. With TopMetal1
+trunks only in the margins and the channel the top would drop 0.9 to 1.5% at
+the estimated power, so the TopMetal1 straps over the lanes are needed; the
+signal corridor leaves some of them out next to the channel.
 
-In R08 the lane dropped 0.098% (1.18 mV), with each rail fed over all its
-TopMetal1 pin shapes, before the feed points above were in its configuration.
-Neither the lane's drop from its feed points nor the top's drop from its taps
-has been run yet. ``make ir-budget`` adds the worst drop per rail of the two
-levels from their sign-off reports and holds the sum to 1.6%.
+The measured drops are listed below (typical corner, sign-off's static
+analysis).
+
+========  ====================  ====================  ========================
+Rail      Lane, from its        Top, from its six     Sum at the measured power
+          feed points (R10)     taps (R12)            (1.25 times the power)
+========  ====================  ====================  ========================
+VDD       0.034%                0.460%                0.494% (0.617%)
+VSS       0.064%                0.438%                0.502% (0.627%)
+========  ====================  ====================  ========================
+
+``make ir-budget`` adds the worst drop per rail of the two levels from their
+sign-off reports and holds the sum to 1.6% at the measured power.
 
 The power-virus workload (section 13.3) must draw at least 1.3 times the
-standard-cell power of the sustained workload. No run has measured the ratio
-yet.
+standard-cell power of the sustained workload. ``make power-ratio`` measures
+both on the routed netlists at the typical corner, each averaged over its whole
+bench run with the SRAMs left out: 60.13 mW against 46.83 mW, 1.284 times, so
+the target is not met yet.
 
 12 Test
 =======
