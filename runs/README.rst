@@ -29,4 +29,5 @@ R09  2026-12-20  both   GDS            +1.188  0       +0.149   1,325 tr.  0    
 R10  2026-12-20  lane   sign-off PASS  +0.881  0       +0.027   0          0    469,206 cells  `r10_lane_signoff.rst`
 R11  2026-12-20  lane   sign-off PASS  +0.881  0       +0.027   0          0    469,206 cells  `r12_top_signoff.rst`
 R12  2026-12-20  top    sign-off       +0.793  0       +0.040   1,325 tr.  0    118,092 cells  `r12_top_signoff.rst`
+R13  2026-12-20  both   own checks     +0.861  0       +0.027   n/r        n/r  n/r            `r13_own_checks.rst`
 ===  ==========  =====  =============  ======  ======  =======  =========  ===  =============  ========================
