@@ -160,8 +160,11 @@ class Phase:
             self.clear_profile_overwritten()
         self.write(CTRL_ADDRESS, mask)
 
-    def finish(self):
-        """Runs the model over every camera's samples and advances the frame fields."""
+    def finish(self, lost_frames=0):
+        """Runs the model over every camera's samples and advances the frame fields.
+
+        lost_frames: completed frames at the end of every camera's stream whose
+        forward pass or traceback a core reset cuts, so they give no records."""
         device = self.device
         self.lane_regs = [list(regs) for regs in device.regs]
         self.records = []
@@ -175,6 +178,10 @@ class Phase:
                     raise RuntimeError("camera %d streams with profile rows %s unwritten" % (camera, missing[:4]))
             profile = [entry[camera] if entry[camera] is not None else 0 for entry in device.profile]
             results = self.camera_results(camera, regs, profile)
+            if lost_frames:
+                if len(results) < lost_frames:
+                    raise RuntimeError("camera %d completes %d frames, fewer than the %d lost" % (camera, len(results), lost_frames))
+                results = results[:-lost_frames]
             records = []
             for number, result in enumerate(results):
                 frame = (device.frames[camera] + number) % 512
@@ -495,14 +502,29 @@ def run_reset_core():
 
     device.core_reset()
     third = Phase(device, "p2: registers at their defaults after the core reset with clk stopped, setup "
-                  "re-programs frame size and profile, one frame, frame field from 0")
+                  "re-programs frame size and profile, one frame, frame field from 0, then a second frame "
+                  "that completes and stops at a mark after its last sample, where a core reset with clk "
+                  "running, held through the forward pass, drops it")
     profiles = camera_profiles(16, tolerances=(3, 3, 1, 2))
     third.program([small_frame_registers()] * CAMERAS)
     third.program_profile(profiles, 16)
     third.enable()
-    for camera, frames in enumerate(scene_frames(rng, profiles, 16, 1)):
+    for camera, frames in enumerate(scene_frames(rng, profiles, 16, 2)):
         third.streams[camera].extend(frames[0])
-    return [first, second, third.finish()]
+        third.streams[camera].extend(frames[1])
+        third.streams[camera].mark()
+    third.finish(lost_frames=1)
+
+    device.core_reset()
+    fourth = Phase(device, "p3: registers at their defaults after the core reset in the forward pass, setup "
+                   "re-programs frame size and profile, one frame, frame field from 0")
+    profiles = camera_profiles(16, tolerances=(2, 1, 3, 3))
+    fourth.program([small_frame_registers()] * CAMERAS)
+    fourth.program_profile(profiles, 16)
+    fourth.enable()
+    for camera, frames in enumerate(scene_frames(rng, profiles, 16, 1)):
+        fourth.streams[camera].extend(frames[0])
+    return [first, second, third, fourth.finish()]
 
 
 def run_frames(seed, info, frames, gap_rate=0.0, stagger=False):

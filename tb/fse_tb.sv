@@ -18,6 +18,8 @@ module fse_tb;
 
   localparam int STALL_LIMIT    = 8000;
   localparam int RECORD_TIMEOUT = 20000;
+  // Forward pass of 64 columns at 22 cycles a column (STATE_UNITS = 4)
+  localparam int FORWARD_PASS_CYCLES = 64 * 22;
   localparam int IDLE_TIMEOUT   = 20000;
   localparam int BIST_TIMEOUT   = 14000;
   localparam int AHB_TIMEOUT    = 400;
@@ -182,6 +184,8 @@ module fse_tb;
 
   // Set by a test to stop clk low at the end of its current period
   bit clk_hold;
+  // Set: every SRAM holds a cell stuck at 0 (fse_tb_sram_fault below)
+  bit sram_fault;
   bit clk_held;
 
   // Unrelated start offsets, all after the resets first assert at 1 ns, so
@@ -1397,6 +1401,8 @@ module fse_tb;
       core_reset_in_frame();
     end else if (test_name == "reset_core" && phase == 1) begin
       core_reset_clock_stopped();
+    end else if (test_name == "reset_core" && phase == 2) begin
+      core_reset_in_pass();
     end else if (test_name == "enable" && phase == 0 && mark_event == 0) begin
       disable_in_pass();
     end else if (test_name == "enable" && phase == 0 && mark_event == 1) begin
@@ -1411,6 +1417,7 @@ module fse_tb;
       bist_by_ahb();
     end
     if (test_name == "bist" && phase == 1) begin
+      bist_with_faults();
       bist_by_tap();
     end
     if (test_name == "reset_tap" && phase == 0) begin
@@ -1517,6 +1524,38 @@ module fse_tb;
     ahb_check(ADDR_CTRL, 32'h0, 32'hF, {what, ": CTRL unchanged by the refused write"});
     ahb_write(ADDR_CTRL, 32'h0, {what, ": CTRL write of zero during BIST"});
     expect_status(32'h1 << ST_BIST_BUSY, 32'h1 << ST_BIST_BUSY, {what, ": still busy"});
+  endtask
+
+  // A run over SRAMs that each hold a cell stuck at 0 must set every
+  // BIST_FAIL flag and BIST_FAILED. The next run, by the TAP over good SRAMs,
+  // must clear them at its start (Interface Specification, section 5.3).
+  task automatic bist_with_faults();
+    logic [31:0] status;
+    longint      start;
+    ahb_write(ADDR_CTRL, 32'h0, "disable cameras");
+    wait_lanes_idle("before BIST over faulty SRAMs");
+    sram_fault = 1'b1;
+    ahb_write(ADDR_BIST_CTRL, 32'h1, "BIST start over faulty SRAMs");
+    start = cycle;
+    forever begin
+      repeat (200) @(posedge clk);
+      read_status(status);
+      if (!status[ST_BIST_BUSY]) begin
+        break;
+      end
+      if (cycle - start > BIST_TIMEOUT) begin
+        fail($sformatf("BIST over faulty SRAMs: BIST_BUSY still set after %0d cycles", BIST_TIMEOUT));
+        break;
+      end
+    end
+    sram_fault = 1'b0;
+    if (!status[ST_BIST_DONE] || !status[ST_BIST_FAILED]) begin
+      fail($sformatf("BIST over faulty SRAMs: STATUS %08h at the end, expected BIST_DONE and BIST_FAILED", status));
+    end
+    ahb_check(ADDR_BIST_FAIL, 32'h3FFF, 32'hFFFF_FFFF, "BIST over faulty SRAMs: BIST_FAIL");
+    ahb_write(ADDR_STATUS, 32'h1 << ST_BIST_DONE, "clear BIST_DONE");
+    expect_status(32'h1 << ST_BIST_FAILED | 32'h1 << ST_PROFILE_OVER, BIST_BITS,
+                  "BIST_FAILED stays until the next run");
   endtask
 
   task automatic bist_by_tap();
@@ -1684,6 +1723,38 @@ module fse_tb;
     ahb_check(ADDR_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL after the core reset with clk stopped");
     check_lane_registers("lane registers after the core reset with clk stopped", 1);
     check_profile("profile table kept through a core reset with clk stopped");
+  endtask
+
+  // Core reset with clk running, from the forward pass of a completed frame
+  // until well past the time that the pass and its traceback would take. The
+  // frame gives no records (Interface Specification, section 4.1), so no
+  // record of it may reach the result stream after the release, and the next
+  // phase's frame must come out whole.
+  task automatic core_reset_in_pass();
+    logic [31:0] status;
+
+    // The frame ahead of it is out, and the last one has just closed
+    wait_records("frame ahead of the core reset in the forward pass");
+    repeat (40) @(posedge clk);
+    read_status(status);
+    if (status[3:0] != 4'h0) begin
+      fail($sformatf("LANE_IDLE %04b after a completed frame, expected every lane busy in its forward pass", status[3:0]));
+    end
+
+    // Held with clk running for longer than the forward pass and traceback
+    pulse_core_reset(FORWARD_PASS_CYCLES + 600);
+    check_ports_quiet("core reset in the forward pass, first cycle after release");
+    wait_core_ready("after the core reset in the forward pass");
+
+    // Nothing of the cut frame follows, and every core register is back at its default
+    repeat (200) @(posedge clk);
+    if (res_tvalid !== 1'b0) begin
+      fail("res_tvalid high after the core reset in the forward pass, whose frame gives no records");
+    end
+    ahb_check(ADDR_CTRL, 32'h0, 32'hF, "CTRL after the core reset in the forward pass");
+    expect_status(32'h1 << ST_PROFILE_OVER, BIST_BITS, "STATUS after the core reset in the forward pass");
+    ahb_check(ADDR_SETS, 32'h0, 32'hFFFF_FFFF, "SETS after the core reset in the forward pass");
+    check_lane_registers("lane registers after the core reset in the forward pass", 1);
   endtask
 
   task automatic check_profile(input string what);
@@ -2232,3 +2303,23 @@ module fse_tb;
   end
 
 endmodule
+
+// =============================================================================
+// Fault in the SRAM models
+// =============================================================================
+
+// Bound into the kit's SRAM model: while fse_tb.sram_fault is set, the cell
+// at word 3, bit 0 of every SRAM reads 0 whatever was written, a stuck-at-0
+// fault that the BIST's march finds. The model writes on the rising edge, so
+// the cell is cleared at each falling edge.
+module fse_tb_sram_fault (
+  input logic clk
+);
+  always @(negedge clk) begin
+    if (fse_tb.sram_fault) begin
+      SRAM_1P_behavioral_bm_bist.memory[3][0] = 1'b0;
+    end
+  end
+endmodule
+
+bind SRAM_1P_behavioral_bm_bist fse_tb_sram_fault u_sram_fault (.clk(CLK_MUX));
