@@ -382,19 +382,25 @@ def virus_registers():
     return regs
 
 
+VIRUS_FRAMES = 16
+
+
 def run_virus():
     # A near sample (d 4095) scores dear ground and free obstacle in bin 0, a road sample (d 1008)
     # the reverse, so column minima swing between bin 0 and the far band every column.
+    # The forward pass and traceback fill about five sixths of each frame's time. The register
+    # and table setup ahead of the streams draws less than half the streaming power, so the
+    # run streams 16 frames to keep the setup to about a twentieth of it.
     device = Device()
-    phase = Phase(device, "p0: frame-synchronized cameras, 6 frames of 2 rows x 64 samples, "
-                  "columns alternate near and far data so path costs and minima flip every column")
+    phase = Phase(device, "p0: frame-synchronized cameras, %d frames of 2 rows x 64 samples, "
+                  "columns alternate near and far data so path costs and minima flip every column" % VIRUS_FRAMES)
     phase.program([virus_registers()] * CAMERAS)
     profile = [model.profile_entry(252, 7)] * 2 + [0] * (model.ROWS - 2)
     phase.program_profile([profile] * CAMERAS, 2)
     phase.enable()
     near = tdata(4095, 15)
     road = tdata(1008, 15)
-    for frame in range(6):
+    for frame in range(VIRUS_FRAMES):
         samples = []
         for y in range(2):
             for x in range(64):
