@@ -260,7 +260,7 @@ proc check_supplies {args} {
 # SRAMs' clock pins take the wider margin as hold uncertainty while the
 # repair runs.
 proc repair_hold {} {
-    set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+    set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK || name == A_BIST_CLK"]
     set_clock_uncertainty -hold $::sram_hold_uncertainty $sram_clocks
     repair_timing -hold -hold_margin $::hold_margin
     unset_clock_uncertainty -hold $sram_clocks

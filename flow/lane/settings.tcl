@@ -149,9 +149,11 @@ set cts_max_skew     0.15
 set cts_setup_margin 0.2
 
 # hold margins
-# The SRAMs' clock pins take the constraints' 0.05 ns of hold uncertainty
-# and 0.1 ns more.
-set hold_margin      0.03
+# The SRAMs' clock pins, of both their ports, take the constraints' 0.05 ns
+# of hold uncertainty and 0.1 ns more. A margin of 0.03 ns left the BIST
+# address into a cost bank +0.027 ns at the fast corner in sign-off (R10), and
+# flat timing reads hold inside a partition a few ps worse than alone.
+set hold_margin      0.06
 set sram_hold_uncertainty 0.15
 
 # ------------------------------------------------------------------------------
