@@ -39,6 +39,15 @@ lib  = { slow = "build/fse_lane/views/fse_lane_slow.lib", typical = "build/fse_l
 [decks]
 extra_rules = false
 
+# ---------------------------------------------------------------- extra bench
+# the main bench with a stuck-at-0 cell bound into every SRAM model: a BIST run
+# over faulty SRAMs must set every fail flag, and the next run over good ones
+# must clear them, which no run over good SRAMs can show
+[[extra_bench]]
+top      = "fse_tb"
+files    = ["tb/fse_tb.sv", "tb/fse_sram_fault.sv"]
+plusargs = ["+test=bist +sram_fault_run"]
+
 # ---------------------------------------------------------------- test
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

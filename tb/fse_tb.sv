@@ -184,8 +184,11 @@ module fse_tb;
 
   // Set by a test to stop clk low at the end of its current period
   bit clk_hold;
-  // Set: every SRAM holds a cell stuck at 0 (fse_tb_sram_fault below)
+  // Set: every SRAM holds a cell stuck at 0. Only the bench with the fault
+  // module bound into the SRAM model (tb/fse_sram_fault.sv) has the fault;
+  // +sram_fault_run asks for the BIST run over faulty SRAMs.
   bit sram_fault;
+  bit sram_fault_run;
   bit clk_held;
 
   // Unrelated start offsets, all after the resets first assert at 1 ns, so
@@ -1417,7 +1420,9 @@ module fse_tb;
       bist_by_ahb();
     end
     if (test_name == "bist" && phase == 1) begin
-      bist_with_faults();
+      if (sram_fault_run) begin
+        bist_with_faults();
+      end
       bist_by_tap();
     end
     if (test_name == "reset_tap" && phase == 0) begin
@@ -2265,6 +2270,7 @@ module fse_tb;
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    sram_fault_run = $test$plusargs("sram_fault_run");
     case_name = test_name == "random" ? $sformatf("random%0d", seed) : test_name;
     lfsr = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
     if (lfsr == 32'h0) begin
@@ -2278,8 +2284,9 @@ module fse_tb;
     // About twice each run's own length
     case (test_name)
       "regs":       watchdog_cycles = 80000;
-      "bist":       watchdog_cycles = 55000;
-      "reset_core": watchdog_cycles = 60000;
+      "bist":       watchdog_cycles = 60000;
+      "reset_core": watchdog_cycles = 90000;
+      "virus":      watchdog_cycles = 60000;
       "random":     watchdog_cycles = 60000;
       "profile":    watchdog_cycles = 75000;
       default:      watchdog_cycles = 30000;
@@ -2303,23 +2310,3 @@ module fse_tb;
   end
 
 endmodule
-
-// =============================================================================
-// Fault in the SRAM models
-// =============================================================================
-
-// Bound into the kit's SRAM model: while fse_tb.sram_fault is set, the cell
-// at word 3, bit 0 of every SRAM reads 0 whatever was written, a stuck-at-0
-// fault that the BIST's march finds. The model writes on the rising edge, so
-// the cell is cleared at each falling edge.
-module fse_tb_sram_fault (
-  input logic clk
-);
-  always @(negedge clk) begin
-    if (fse_tb.sram_fault) begin
-      SRAM_1P_behavioral_bm_bist.memory[3][0] = 1'b0;
-    end
-  end
-endmodule
-
-bind SRAM_1P_behavioral_bm_bist fse_tb_sram_fault u_sram_fault (.clk(CLK_MUX));
