@@ -9,7 +9,7 @@ fse_lane,exceptions,8
 fse_lane,hold_slack_ns,0.027371
 fse_lane,max_delays_ns,8.333
 fse_lane,period_ns,8.333
-fse_lane,power_mw,25.8728
+fse_lane,power_mw,27.2265
 fse_lane,setup_slack_ns,0.881255
 fse_lane,synth_cells,18228
 fse_lane,timed_endpoints,20917
@@ -24,7 +24,7 @@ fse_top,exceptions,30
 fse_top,hold_slack_ns,0.039754
 fse_top,max_delays_ns,93.333
 fse_top,period_ns,8.333
-fse_top,power_mw,110.255
+fse_top,power_mw,115.62
 fse_top,setup_slack_ns,0.792506
 fse_top,synth_cells,3664
 fse_top,timed_endpoints,5966
