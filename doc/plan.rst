@@ -1108,6 +1108,14 @@ and flagged. The run overwrites the road-profile table, so a status bit
 (PROFILE_OVERWRITTEN) marks the table as overwritten from the start of the run
 until software clears it. Every core reset also sets it (section 9.3).
 
+The good SRAMs never fail, so an extra bench runs the BIST once over faulty
+ones: the main bench with ``tb/fse_sram_fault.sv``, whose module, bound into the
+kit's SRAM model, holds bit 0 of word 3 of every SRAM at 0 for one AHB-started
+run (``+test=bist +sram_fault_run``). That run must end with BIST_FAILED and all
+14 BIST_FAIL flags set, and the TAP-started run that follows over good SRAMs
+must clear them at its start. The main bench itself never reaches into the
+design.
+
 13 Budgets
 ==========
 
@@ -1169,10 +1177,13 @@ the next column misses both.
 
 The bench's sustained run streams three frames of 16 rows by 64 samples to all
 four cameras, with the source always valid and the frames synchronized. It
-measures throughput and drain. The power-virus run streams six
+measures throughput and drain. The power-virus run streams sixteen
 frame-synchronized frames of 2 rows by 64 samples, with data that flips path
 costs and column minima every column, and its activity drives the power and IR
-analysis.
+analysis. Each frame keeps the forward pass and traceback busy for about five
+sixths of its time. The register and table setup ahead of the streams draws
+less than half the streaming power, so the frame count sets how much the setup
+dilutes the run's average (section 11.2).
 
 13.4 Timing targets
 -------------------
