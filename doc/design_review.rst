@@ -64,11 +64,11 @@ DR-5     With every lane signal leaving toward the       serious   Lane pins sit
                                                                    own straps. The wires of each cut are
                                                                    counted before the pin order is frozen.
 
-DR-6     About 130 to 160 mW of power-virus power, 90%   serious   The top runs TopMetal1 straps over the      lane: R10 (0.064%, fed at its TopMetal2
-         of it in the lanes, reaches them through top              lanes too, outside the signal corridor of   crossings). Top: R12 (0.460% from the six
+DR-6     About 130 to 160 mW of power-virus power, 90%   serious   The top runs TopMetal1 straps over the      lane: R15 (0.066%, fed at its TopMetal2
+         of it in the lanes, reaches them through top              lanes too, outside the signal corridor of   crossings). Top: R15 (0.457% from the six
          metal alone. With TopMetal1 trunks only in the            DR-5, and stops them at the keep-out. The   taps a rail), and the sum of both levels in
-         margins and the channel the top drops 0.9 to              limit at the measured power is split as     ``make ir-budget`` (0.63% at 1.25 times the
-         1.5% against a share of 1.0%.                             1.3% for the top and 0.3% for the lane.     power, R12)
+         margins and the channel the top drops 0.9 to              limit at the measured power is split as     ``make ir-budget`` (0.62% at 1.25 times the
+         1.5% against a share of 1.0%.                             1.3% for the top and 0.3% for the lane.     power, R15)
 
 DR-7     With reads on even cycles and writes on odd     minor     A sample's write follows its read by three  ``+test=sustained`` and ``+test=virus``
          ones, a write two cycles after its read falls             cycles, and one pending write is forwarded  (kilosample_cycles at most 2,000, R05), hazard

@@ -113,10 +113,9 @@ VSS    44.250, 1,606.020, 3,146.790            44.730, 2,468.970
 The block's IR-drop limit is 1.3% per rail from these taps at its own
 power-virus power, and each lane adds at most 0.3%, as derived in the
 Specification, section 11.2. The chip grid must hold its own drop to the taps
-within the chip's budget. Each lane drew 25.86 mW under the power-virus
-workload in its own sign-off run (R08), about 103 mW for the four. The top's own
-power has not been measured, and the first estimate for the whole block was 130
-to 160 mW.
+within the chip's budget. Each lane drew 27.23 mW under the power-virus
+workload in its own sign-off run, and the whole block 115.62 mW (R15), against
+a first estimate of 130 to 160 mW.
 
 6 Scan and memory BIST
 ======================

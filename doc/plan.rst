@@ -1011,9 +1011,9 @@ total                                           2.0%            1.6%
 
 Sign-off models each lane at the top as a macro drawing its own run's power at
 its pins, so the top's metal carries all the current from the taps to the
-lanes. Under the power-virus workload each lane draws 25.87 mW (R10) and the
-whole design 110.26 mW (R12), against a first estimate of 130 to 160 mW. At
-110 mW and 1.2 V each rail carries about 92 mA, 15 mA a tap. With TopMetal1
+lanes. Under the power-virus workload each lane draws 27.23 mW and the whole
+design 115.62 mW (R15), against a first estimate of 130 to 160 mW. At 116 mW
+and 1.2 V each rail carries about 96 mA, 16 mA a tap. With TopMetal1
 trunks only in the margins and the channel the top would drop 0.9 to 1.5% at
 the estimated power, so the TopMetal1 straps over the lanes are needed; the
 signal corridor leaves some of them out next to the channel.
@@ -1023,10 +1023,10 @@ analysis).
 
 ========  ====================  ====================  ========================
 Rail      Lane, from its        Top, from its six     Sum at the measured power
-          feed points (R10)     taps (R12)            (1.25 times the power)
+          feed points (R15)     taps (R15)            (1.25 times the power)
 ========  ====================  ====================  ========================
-VDD       0.034%                0.460%                0.494% (0.617%)
-VSS       0.064%                0.438%                0.502% (0.627%)
+VDD       0.035%                0.457%                0.492% (0.615%)
+VSS       0.066%                0.414%                0.480% (0.600%)
 ========  ====================  ====================  ========================
 
 ``make ir-budget`` adds the worst drop per rail of the two levels from their
@@ -1035,8 +1035,10 @@ sign-off reports and holds the sum to 1.6% at the measured power.
 The power-virus workload (section 13.3) must draw at least 1.3 times the
 standard-cell power of the sustained workload. ``make power-ratio`` measures
 both on the routed netlists at the typical corner, each averaged over its whole
-bench run with the SRAMs left out: 60.13 mW against 46.83 mW, 1.284 times, so
-the target is not met yet.
+bench run with the SRAMs left out: 63.30 mW against 46.66 mW, 1.356 times
+(R15). The first virus, of six frames, reached 1.284 times: its register and
+table setup, at less than half the streaming power, took a tenth of its run
+(R14).
 
 12 Test
 =======
@@ -1208,7 +1210,17 @@ lane, first whole sign-off (R08)                 +0.746      +0.058      band of
 lane, band rebuild (commit a448147)              +0.976      +0.043      sign-off timing checks only
 top, band rebuild (commit a448147)               +1.197      +0.140      sign-off timing and clock
                                                                          checks only
+lane, whole sign-off (R10)                       +0.881      +0.027      SIGNOFF PASS
+top, whole sign-off (R12)                        +0.793      +0.040      all but mutants
+lane, ``make signoff`` from a clean checkout      +0.901      +0.047      SIGNOFF PASS
+(R15)
+top, ``make signoff`` from a clean checkout       +0.888      +0.139      SIGNOFF PASS
+(R15)
+both, flat across the hierarchy (R15)            +0.901      +0.047      own check, every mode and
+                                                                         corner
 ===============================================  ==========  ==========  ==============================
 
-The lane's worst hold in R06 was at the SRAMs' BIST pins at the fast corner.
-The top's whole sign-off run has not been made yet.
+The lane's worst hold in R06 and R10 was at the SRAMs' BIST pins at the fast
+corner, whose clock pin the flow's hold repair then left out of its extra
+uncertainty. From R15 on, both clock pins of each SRAM take it, with a margin
+of 0.06 ns (R14).

@@ -106,3 +106,21 @@ take it, with a margin of 0.06 ns, since flat timing reads hold inside a
 partition a few ps worse than alone. The flow's final report went from +0.05 ns
 (the BIST pins worst) to +0.06 ns on every hold group; sign-off's figure is
 in R15.
+
+Extra DRC rules and density on the lane
+=======================================
+
+The kit's extra DRC rules and its density rules, which sign-off leaves out
+(``[decks] extra_rules = false``, density off), ran once on the lane's GDS of
+these layouts, through a copy of ``signoff/fse_lane.toml`` with both switched
+on and ``--only drc`` (59 minutes, the extra rules on one core). The extra
+rules gave no marker (``Number of DRC errors for maximum rule set: 0``). The
+density rules failed, since neither level draws metal fill::
+
+    FAIL  drc          3 of 16 items passed, 3559 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+            fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+            fail rule/M1Fil.h: 3 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+
+and likewise for Metal2 to Metal5 and TopMetal1 and TopMetal2 (33 markers, all
+minimum density). Fill is not drawn; this stays open (README, section 2).
