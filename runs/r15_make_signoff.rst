@@ -136,8 +136,8 @@ adjustments leave (``Final congestion report``, all of it with free tracks
 underneath, most on Metal2 and Metal4 in the vertical channel); detailed
 routing then closed with no violation, as at both levels since R09. The
 lane's global routing ended one track over.
-The lane's extra DRC rules
-==========================
+The kit's extra DRC rules
+=========================
 
 The kit's extra DRC rules ran once more on this run's lane GDS, through a copy
 of ``signoff/fse_lane.toml`` with ``extra_rules = true`` and ``--only drc``
@@ -146,5 +146,11 @@ of ``signoff/fse_lane.toml`` with ``extra_rules = true`` and ``--only drc``
     PASS  drc          3 of 3 items passed, 2925 s
             note: density was not checked
 
-with ``Number of DRC errors for maximum rule set: 0``. The top's extra rules
-were not run. The density rules fail for want of metal fill (R14).
+with ``Number of DRC errors for maximum rule set: 0``. The same on the top's
+GDS, whose lanes are black boxes there, took 10 minutes::
+
+    PASS  drc          3 of 3 items passed, 616 s
+            note: black boxes, not checked inside: fse_lane (passed in build/signoff/fse_lane/report.json)
+            note: density was not checked
+
+The density rules fail for want of metal fill (R14).
