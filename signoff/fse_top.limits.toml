@@ -66,3 +66,7 @@ max = 1700
 [[goal]]
 figure = "bench_max_kilosample_cycles"
 max = 2000
+
+[[goal]]
+figure = "die_area_um2"
+max = 8018600
