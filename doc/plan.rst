@@ -835,17 +835,21 @@ vertical channel, apart from the widened pair beside the keep-out (section
 down over the south lanes in this signal corridor.
 
 The lane routes signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1.
-The global router's capacity adjustments are listed below.
+The global router's capacity adjustments are listed below. The top's cells
+stand only in the band and as a few buffers in the channels, and their pins are
+reached on Metal2 and Metal3, so the top reserves a tenth of those two layers
+and none of the others. Each value holds over the whole die, since the router
+applies a region's adjustment to what the layer's has left (run record R16).
 
-==========  ======  ======  ==========================
-Layer       Lane    Top     Top, vertical channel
-==========  ======  ======  ==========================
-Metal2      0.65    0.50    0.10
-Metal3      0.50    0.30    0.30
-Metal4      0.15    0.15    0.10
-Metal5      0.15    0.15    0.15
-TopMetal1           0.0     0.0
-==========  ======  ======  ==========================
+==========  ======  ======
+Layer       Lane    Top
+==========  ======  ======
+Metal2      0.65    0.10
+Metal3      0.50    0.10
+Metal4      0.15    0.0
+Metal5      0.15    0.0
+TopMetal1           0.0
+==========  ======  ======
 
 10.4 Pins
 ---------
@@ -891,31 +895,28 @@ only every 3.28 um (1.64 um width and spacing), although the flow's technology
 LEF lists a pitch of 2.28 um. Over a south lane it is shared with the lane's 29
 straps, the top's straps outside the corridor and the hole.
 
-The band rebuild (commit a448147) counted the wires on its global routes as
-below, against the usable tracks as the cut report counts them. The TopMetal1
-counts use the 2.28 um pitch, so they overstate that layer's room by about 1.44
-times.
+The top's global routes of run record R16 cross the cuts as below, against the
+usable tracks as the cut report counts them. The TopMetal1 counts use the
+2.28 um pitch, so they overstate that layer's room by about 1.44 times.
 
 ====================================  =========  ======  ======
 Cut                                   Layer      Wires   Usable
 ====================================  =========  ======  ======
-channel foot                          Metal2     42      93
-channel foot                          Metal4     71      93
-channel foot                          TopMetal1  3       31
-horizontal channel, west              Metal3     18      83
-horizontal channel, west              Metal5     32      101
-TopMetal1 over ``u_lane2``            TopMetal1  26      525
-TopMetal1 over ``u_lane3``            TopMetal1  27      540
+channel foot                          Metal2     58      93
+channel foot                          Metal4     67      104
+channel foot                          TopMetal1  1       31
+horizontal channel, west              Metal3     29      107
+horizontal channel, west              Metal5     25      118
+TopMetal1 over ``u_lane2``            TopMetal1  24      525
+TopMetal1 over ``u_lane3``            TopMetal1  20      540
 ====================================  =========  ======  ======
 
-Of the 209 nets that reach the north lanes, the router sends about half of the
-per-lane wires down the channel rather than over the south lanes. The foot therefore carries
-113 wires on Metal2 and Metal4 where the count above plans 59, in 61% of its
-tracks, and about 27 rather than 53 cross each south lane. The detailed route
-closes with no marker. The global router still reports 1,325 tracks of overflow
-after repair, all in the vertical channel, because its own capacity there
-counts the via stacks from the channel's TopMetal1 trunks down to the Metal1
-rails.
+Of the 208 nets that reach the north lanes, the router sends most of the
+per-lane wires down the channel rather than over the south lanes. The foot
+therefore carries 125 wires on Metal2 and Metal4 where the count above plans
+59, in 63% of its tracks, and about 22 rather than 53 cross each south lane.
+The global route ends with no overflow and the detailed route with no marker
+(run record R16).
 
 11 Power grid and IR drop
 =========================
@@ -966,8 +967,9 @@ TopMetal2   pairs of 16 um straps across the die at a pitch of 88.165 um, 28.08
             um apart, VDD a quarter pitch above each lane's south edge
 vias        TopVia2 from TopMetal2 to the ring, the top's TopMetal1 straps and
             the lanes' TopMetal1 pins
-SRAMs       Metal5 straps of 2 um at a 20 um pitch across the SRAMs' Metal4
-            supply pins, joined up to TopMetal1
+SRAMs       Metal5 straps of 2 um at a 40 um pitch across the SRAMs' Metal4
+            supply pins, joined up to TopMetal1, which cross each supply pin
+            three times and leave Metal5 over the SRAMs to the band's wires
 ==========  ====================================================================
 
 VDD and VSS each enter at six TopMetal2 taps on the ring, three on the north

@@ -32,4 +32,5 @@ R12  2026-12-20  top    sign-off       +0.793  0       +0.040   1,325 tr.  0    
 R13  2026-12-20  both   own checks     +0.861  0       +0.027   n/r        n/r  n/r            `r13_own_checks.rst`
 R14  2026-12-20  both   bench, power   +0.881  0       +0.027   n/r        n/r  n/r            `r14_bench_virus.rst`
 R15  2026-12-20  both   sign-off PASS  +0.888  0       +0.047   2,155 adj  0    73,714 cells   `r15_make_signoff.rst`
+R16  2026-12-20  top    sign-off part  +1.107  0       +0.124   0          0    6,736 placed   `r16_global_route.rst`
 ===  ==========  =====  =============  ======  ======  =======  =========  ===  =============  ========================

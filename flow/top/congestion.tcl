@@ -75,9 +75,6 @@ proc usable_tracks {layer direction position span} {
     }
     set adjustment 0.0
     if {[dict exists $::layer_adjustments [$layer getName]]} { set adjustment [dict get $::layer_adjustments [$layer getName]] }
-    if {$direction eq "horizontal" && [dict exists $::channel_adjustments [$layer getName]] && $low >= $::west_right && $high <= $::east_left} {
-        set adjustment [dict get $::channel_adjustments [$layer getName]]
-    }
     expr {int(floor(($high - $low - $blocked) / double($pitch) * (1.0 - $adjustment)))}
 }
 

@@ -75,6 +75,29 @@ global_route -end_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
 detailed_placement
 global_connect
+
+# The repairs and diodes are routed incrementally, which keeps the earlier
+# routes and leaves the overflow that the new cells bring (58 tracks after
+# the lane diodes). Every net is then routed afresh, without weighting nets
+# by their slack: with over 1 ns of setup slack after repair, the weighting
+# bought no timing and drew critical nets into the band's top row, one track
+# over. The router keeps its congestion markers in the database and writes
+# them out again even where a later route leaves none, so the earlier
+# routes' markers go first.
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+set final_report $build_dir/reports/global_route_final_congestion.rpt
+file delete -force $final_report
+global_route -congestion_iterations $route_congestion_rounds -allow_congestion -verbose \
+    -critical_nets_percentage 0 -congestion_report_file $final_report
+
+# The new routes run longer in places, so slew and load are repaired on them.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+
 set violations [check_antennas -report_file $build_dir/reports/global_route_antennas.rpt]
 puts "antenna check on the global routes: $violations nets break the rule"
 

@@ -160,7 +160,7 @@ add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
 # SRAM straps on Metal5 across their Metal4 supply pins
 define_pdn_grid -name srams -macro -cells $sram_names -grid_over_boundary -halo 2
-add_pdn_stripe -grid srams -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0 -spacing 4.0
+add_pdn_stripe -grid srams -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset 5.0 -spacing 4.0
 add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 

@@ -69,13 +69,16 @@ set channel_density     0.25
 set channel_mouth       400.0
 
 # -------------------------------------------------------------------- routing
-# TopMetal1 keeps all its tracks, since only the wires that cross the lanes
-# use it.
+# The top's cells stand only in the band, at about half its area, and as a
+# few repeaters and clock buffers in the channels. Their pins are reached on
+# Metal2 and Metal3, which keep nine tracks in ten for that. Metal4, Metal5
+# and TopMetal1 hold no standard cell's pin, and the grid's via stacks on
+# them are obstructions that the router sees, so they keep every track. The router
+# cuts a region's adjustment from what the layer's has left and rounds each
+# gcell down (a region given 0.0 lost a track on every edge, and one of 0.22
+# on Metal3 cut 26 tracks to 2), so each layer has one value over the die.
 set signal_layers        Metal2-TopMetal1
-set layer_adjustments    {Metal2 0.50 Metal3 0.30 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
-# The vertical channel holds no cell but the clock trunk's, so its Metal2
-# and Metal4 need no tracks for pin access and get a small adjustment.
-set channel_adjustments  {Metal2 0.10 Metal4 0.10}
+set layer_adjustments    {Metal2 0.10 Metal3 0.10 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set pin_layer_vertical   Metal4
 set pin_layer_horizontal Metal3
 
@@ -88,6 +91,13 @@ set strap1_space_min    4.0
 set channel_strap_width 16.0
 set trunk_gap           5.0
 set keepout_strap_width 12.0
+
+# Metal5 over the SRAMs is the band's only horizontal layer there, and it
+# carries the wires that leave the road-profile SRAM's 400 pins and pass
+# along the band. Straps at 40 um cross each SRAM supply pin three times
+# and leave seven tracks in eight free.
+set sram_strap_width    2.0
+set sram_strap_pitch    40.0
 
 # The north lanes' pins span 320 um from the vertical channel. Within this
 # distance of the channel the top runs no TopMetal1 strap of its own over
@@ -320,16 +330,6 @@ proc apply_routing_settings {} {
     set_routing_layers -signal $::signal_layers -clock $::signal_layers
     foreach {layer adjustment} $::layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
-    }
-    set block [ord::get_db_block]
-    set boxes [lmap name $::lane_names { box_of [$block findInst $name] }]
-    set west_right [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 2 }]]
-    set east_left  [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 0 }]]
-    set bottom     [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
-    set top        [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
-    set channel [lmap value [list $west_right $bottom $east_left $top] { to_microns $value }]
-    foreach {layer adjustment} $::channel_adjustments {
-        set_global_routing_region_adjustment $channel -layer $layer -adjustment $adjustment
     }
 }
 
