@@ -428,9 +428,12 @@ U     Cells       Flip-flops   Area with SRAMs
 6     22,570      5,385        831,694 um2
 ====  ==========  ===========  ==================
 
-At the planned 4 units the lane is 10% over the estimate of about 16,000 cells.
-Two units come nearest the estimate but miss the drain limit, so the design
-keeps 4.
+Two units come nearest the specification's estimate of about 16,000 cells, but
+a single lane then drains in 2,383 cycles against the limit of 1,700. Three
+units also miss the limit and need more cells than four, since three-bin groups
+do not align with the four-bin cost words. Four units is therefore the setting
+nearest the estimate that meets the drain limit, and the design keeps it. The
+lane as built is compared with its estimate in section 10.1.
 
 8 Lane ports
 ============
@@ -686,6 +689,81 @@ trst_n      The TAP enters Test-Logic-Reset with IDCODE selected. A BIST run
 10.1 Sizes
 ----------
 
+The cell counts of both levels are compared below with the specification's
+estimates. They are the cells of each level's synthesized netlist without
+SRAMs, buffers and tie cells, as sign-off counts them, in the netlists that R15
+signed off. The total counts the lane four times.
+
+=======  ============  ======  ==========  ==========
+Level    Estimate      Built   Difference  Flip-flops
+=======  ============  ======  ==========  ==========
+lane     about 16,000  17,555  +9.7%       4,631
+top      about 12,000  3,494   -71%        1,068
+total    about 76,000  73,714  -3.0%       19,592
+=======  ============  ======  ==========  ==========
+
+Both levels hold the function of section 2 and nothing else. No logic was added
+to bring the top nearer its estimate, and none was taken out of the lane.
+``STATE_UNITS`` stays at 4, the setting nearest the estimate that meets the
+drain limit (section 7.5).
+
+The split of each level's cells over its units is given in the two tables
+below. The netlists are flat, so every combinational cell was assigned to the
+unit whose flip-flops, SRAM pins or output ports it drives, and shared equally
+where it drives several units. Logic that drives only lane ports is assigned to
+the unit that feeds it. Figures are rounded to tens.
+
+==============================  ======  ==========  =============================================
+Lane unit                       Cells   Flip-flops  Content
+==============================  ======  ==========  =============================================
+state units (four)              8,540   1,100       window candidates, transition adds, minimum
+                                                    tree and jump compare of each unit
+forward pass, other             2,110   800         prefetch, data cost, column minimum and the
+                                                    64 minimum bins
+path costs                      1,000   960         64 costs of 15 bits, updated in place
+sample evaluator                2,190   750         table lookups, read-modify-write and the
+                                                    bin-to-row table
+traceback                       1,340   110         backpointer selection, bin-to-row lookup and
+                                                    the records
+lane registers                  790     590         74 registers with a clock gate each
+ports and register read-back    690     70          port registers and the 74-way read
+                                                    multiplexer
+column sequencer                450     110         phases, rows, profile requests
+cost-image access               440     140         bank arbitration and the sweep
+==============================  ======  ==========  =============================================
+
+The lane is 9.7% over its estimate. Its flip-flops are 4,631 against the
+first estimate of about 4,000, and most of the difference lies in the state
+units' pipelines (1,100 against about 650). Its other cells are 12,924 against
+about 12,000, more than half of them in the four state units, whose nine
+candidates each take an adder and a place in the minimum tree.
+
+=======================  ======  ==========  =============================================
+Top unit                 Cells   Flip-flops  Content
+=======================  ======  ==========  =============================================
+result buffer            1,240   388         write arbitration, set queue, four-record
+                                             output FIFO, frame and set counters
+camera slices (four)     880     248         port registers and a two-sample skid buffer
+                                             each, about 220 cells a camera
+road-profile table       390     120         lane arbitration, access and reply registers,
+                                             field selection
+register file            330     97          decode, CTRL, status and read multiplexer
+AHB bridge               200     91          AHB-Lite state machine, held address and
+                                             data, read data
+JTAG TAP                 270     83          state machine, instruction and data
+                                             registers, status synchronizer
+memory BIST              180     39          March C- sequencer, acceptance and status
+other                    10      2           core reset synchronizer
+=======================  ======  ==========  =============================================
+
+The top holds 29% of its estimate because its function is small in cells. Both
+of its tables are SRAMs. The 74 registers of each lane, about 790 cells, and
+each lane's BIST collars are counted in the lanes. One BIST sequencer serves all
+14 SRAMs, and the register file crosses to the core with a single handshake.
+The lanes' excess of 6,220 cells (four times 1,555) makes up most of the top's
+shortfall of 8,506, so the total stands 3.0% under its estimate of about
+76,000.
+
 The lane's outline is derived from its synthesis at four state units (R03),
 which gave 364,149 um2 of standard cells with 4,631 flip-flops. The scan swap
 makes each flip-flop 14.5 um2 larger. Utilization counts standard cells and
@@ -707,12 +785,12 @@ lane outline                      1,510.56 x 1,096.20 um (1.378:1)
 
 The core is the outline less ten sites (4.80 um) at each side and one row
 (3.78 um) at top and bottom. The die holds two lanes and a 50 um channel in
-each direction, the top's band along the south edge and 60 um margins. The
-outline was solved in whole sites and rows from (W - 9.60) (H - 7.56) =
-1,634,500 um2 and W = 1.25 H + 140 um, which makes the die 1.25:1 with the
-first band estimate of 190 um. The lane was kept when the band became 150 um,
-so the die is 1.270:1. The band rebuild (commit a448147) filled the lane to
-53.3% after placement and repair.
+each direction, the top's band along the south edge and 60 um margins, so a die
+of 1.25:1 needs 2 W + 170 = 1.25 (2 H + 50 + 190 + 120) with the first band
+estimate of 190 um, which is W = 1.25 H + 140 um. The outline was solved in
+whole sites and rows from that and (W - 9.60) (H - 7.56) = 1,634,500 um2. The
+band rebuild (commit a448147) filled the lane to 53.3% after placement and
+repair.
 
 The band is sized for 52% from the top's own cells and SRAMs, which the band
 rebuild placed at 232,758 um2 and routed at 246,224 um2 over the core's width
@@ -733,6 +811,29 @@ vertical channel          49.92 um, x = 1,570.56 to 1,620.48 um
 horizontal channel        49.945 um, y = 1,306.68 to 1,356.625 um
 TopMetal2 pitch           88.165 um
 ========================  ================================================
+
+The die's width and height add up from its parts as below.
+
+====================  ======================  ======================
+Part                  Width, um               Height, um
+====================  ======================  ======================
+margins               60.00 + 60.00           60.48 + 60.00
+lanes                 2 x 1,510.56            2 x 1,096.20
+channel               49.92                   49.945
+band                                          150.00
+die                   3,191.04                2,512.825
+====================  ======================  ======================
+
+The die is 1.270:1 where the specification asks for about 1.25:1. With the
+band of 190 um that the lane was solved for, the same lanes give a die 2,552.825
+um tall, 1.2500:1. R09 cut the band to 150 um, since the top's cells and two
+SRAMs fill only about 151 um of it at 52%, and kept the lane, so the die lost
+40 um of height. A die of 1.25:1 with the 150 um band needs W = 1.25 H + 115.3 um.
+Solved at the same core area, that is a lane of 3,096 sites by 291 rows
+(1,495.68 x 1,107.54 um) and a die of 3,161.28 x 2,535.505 um, 1.247:1 and
+8.015 mm2 against the present 8.019 mm2. Only the shape would change, so the
+signed-off lane was kept, and the outline was frozen with the RTL at
+3,191.04 x 2,512.825 um.
 
 The vertical channel is snapped to the site grid. The horizontal channel is
 narrowed from 50 um until the north lanes stand exactly 13 TopMetal2 pitches
