@@ -10,150 +10,390 @@ ankerite-fse Integration Notes
 1 Design
 ========
 
-ankerite-fse is delivered as one hardened block, ``fse_top``, which contains
-four placed copies of the hardened lane ``fse_lane``. The chip sees only the
-top's pins, its abstract and its timing views. The ports are listed in the
-Interface Specification, section 2, and the floorplan is derived in the
-Specification, section 10.
+ankerite-fse is delivered as one hardened block, ``fse_top``, in IHP SG13G2.
+It contains four placed copies of the hardened lane ``fse_lane``, each with
+three SRAMs, and the top's own logic and two SRAMs in a band along the south
+edge. The chip sees the top's pins, its abstract, its timing views and its
+GDS. The lane's views are handed off too, for flat timing and for checks that
+look inside the top. The ports
+and registers are specified in the Interface Specification, and the floorplan
+is derived in the Specification, section 10. Figures below name the run that
+made them, and R15 is the ``make signoff`` run from a clean checkout that
+signed off both levels.
 
-2 Clocks and resets
-===================
+2 Outline and keep-out
+======================
 
-The chip must supply the clocks and resets below. The three clocks are
-asynchronous to each other, and all three run at 25 MHz in scan shift.
+The block is a rectangle of 3,191.04 x 2,512.825 um (8.02 mm2, 1.270:1). Its
+abstract is a LEF macro of class BLOCK with its origin at the south-west corner.
+It obstructs Metal1 to TopMetal2 over the whole outline, apart from the pins of
+section 3 and the supply pins of section 5, so the chip routes nothing across
+the block. The block routes signals up to TopMetal1. TopMetal2 carries only the
+block's own power straps.
 
-=========  ===========  ==========================================================
-Signal     Supply       Requirement
-=========  ===========  ==========================================================
-clk        120 MHz      core clock, free running while the block is in use
-hclk       80 MHz       clock of the AHB fabric that drives the slave
-tck        20 MHz       JTAG clock, which may stop, but must run through a core
-                        reset if the TAP has requested a BIST run since its own
-                        last reset
-rst_n      active low   asserted asynchronously, released at any time, synchronized
-                        inside, held low for at least 100 ns (two ``tck``
-                        periods)
-hresetn    active low   the fabric's reset, released on an ``hclk`` edge like the
-                        bus signals (timed as an ``hclk`` input)
-trst_n     active low   asserted and released asynchronously, as IEEE 1149.1
-                        defines it
-=========  ===========  ==========================================================
+The chip's process and thermal monitor takes a keep-out of 200 x 200 um,
+centred 40% of the block's width from its west edge and a third of its height
+down from its north edge. Widened outward to the 5 nm grid, it spans the area
+below in block coordinates.
 
-Each reset may be asserted alone. The effect of each is given in the
-Specification, section 9.3. The core clock's insertion delay inside the block is
-at most 5.1 ns, and the chip's clock tree balances the block's port registers
-against it. The measured delay is given in the Specification, section 9.1.
+=====================  ==================================================
+Item                   Position, um
+=====================  ==================================================
+keep-out               (1,176.415, 1,575.215) to (1,376.420, 1,775.220)
+lane hole with halo    (1,166.45, 1,565.36) to (1,386.45, 1,785.36)
+=====================  ==================================================
+
+The keep-out lies inside the hole that every lane carries, which in ``u_lane0``
+lands on it. The block places no cells, SRAMs, straps or signal wires there on
+any layer from Metal1 to TopMetal1, and only its TopMetal2 power straps cross
+the area. A read of the R15 GDS found shapes inside the keep-out on TopMetal2
+alone, apart from the boundary outlines of the lane and the top. The monitor and
+its wiring may therefore use every layer below TopMetal2 inside the keep-out.
+Note that the block's abstract does not show this opening. Its obstructions
+cover the keep-out too, so the chip's floorplan must cut them there before the
+monitor is placed.
 
 3 Pins
 ======
 
-The pins lie on Metal3 at the west and east edges and on Metal4 at the south
-edge, packed at the track pitch within a region for each group. Cameras 0 and 1
-enter at the mouth of the horizontal channel (y = 1,306.68 to 1,356.625 um),
-cameras 2 and 3 and the result stream at the band (y = 60.48 to 210.48 um). The
-bus, TAP and test pins lie west of the road-profile table (x = 80.00 to
-465.76 um), and the core clock and reset below the vertical channel
-(x = 1,570.56 to 1,620.48 um). The placed spans are listed below in block
-coordinates from the south-west corner, as the top's floorplan stage placed
-them at commit 63d9699. Within each group the pins follow the order given, each
-bus from bit 0 upward. The port budgets at the pins are given in the Interface
-Specification, section 2.2.
+The signal pins lie on Metal3 at the west and east edges and on Metal4 at the
+south edge, with none on the north edge. Each pin is a rectangle of 0.20 x
+0.72 um at the block's edge, the long side pointing inward. Pins are spaced at
+0.84 um on Metal3 and 0.96 um on Metal4. The spans below run from the first pin
+centre to the last, in block coordinates, as read from the top's final DEF of
+R15. Within each group the ports follow the order given, each bus from bit 0
+upward.
 
-=====  ==========================  ===================================================
-Side   Placed span, um             Ports, in order
-=====  ==========================  ===================================================
-west   y = 1,317.54 to 1,350.30    ``cam0_tdata``, ``cam0_tvalid``, ``cam0_tlast``,
-                                   ``cam0_tuser``, ``cam0_tready``, then camera 1
-                                   in the same order
-west   y = 160.86 to 193.62        camera 2, then camera 3, in the same order
-east   y = 155.82 to 184.38        ``res_tdata``, ``res_tvalid``, ``res_tlast``,
-                                   ``res_tready``
-south  x = 327.84 to 465.12        ``hclk``, ``hresetn``, ``ahb_hsel``,
-                                   ``ahb_hwrite``, ``ahb_hready``, ``ahb_htrans``,
-                                   ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``,
-                                   ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hrdata``,
-                                   ``ahb_hreadyout``, ``ahb_hresp``, ``tck``,
-                                   ``tms``, ``tdi``, ``tdo``, ``trst_n``,
-                                   ``test_mode``, ``scan_en``, ``scan_in``,
-                                   ``scan_out``
-south  x = 1,574.88 to 1,575.84    ``clk``, ``rst_n``
-=====  ==========================  ===================================================
+=====  =======  ==========================  ================================================
+Side   Layer    Placed span, um             Ports, in order
+=====  =======  ==========================  ================================================
+west   Metal3   y = 163.38 to 196.14        ``cam2_tdata``, ``cam2_tvalid``,
+                                            ``cam2_tlast``, ``cam2_tuser``, ``cam2_tready``,
+                                            then camera 3 in the same order
+west   Metal3   y = 1,321.74 to 1,354.50    camera 0, then camera 1, in the same order
+east   Metal3   y = 158.34 to 186.90        ``res_tdata``, ``res_tvalid``, ``res_tlast``,
+                                            ``res_tready``
+south  Metal4   x = 327.84 to 465.12        ``hclk``, ``hresetn``, ``ahb_hsel``,
+                                            ``ahb_hwrite``, ``ahb_hready``,
+                                            ``ahb_htrans``, ``ahb_hsize``,
+                                            ``ahb_hburst``, ``ahb_hprot``, ``ahb_haddr``,
+                                            ``ahb_hwdata``, ``ahb_hrdata``,
+                                            ``ahb_hreadyout``, ``ahb_hresp``, ``tck``,
+                                            ``tms``, ``tdi``, ``tdo``, ``trst_n``,
+                                            ``test_mode``, ``scan_en``, ``scan_in``,
+                                            ``scan_out``
+south  Metal4   x = 1,571.04 and 1,572.00   ``clk``, ``rst_n``
+=====  =======  ==========================  ================================================
 
-Signals route up to TopMetal1 in the block. TopMetal2 carries only power, so the
-chip may not route signals over the block on TopMetal2.
+Cameras 0 and 1 enter at the mouth of the horizontal channel between the lanes,
+and cameras 2 and 3 and the result stream at the band. The core clock and reset
+enter below the vertical channel, where the clock trunk starts. Every pin
+carries antenna figures in the abstract. The pin budgets are given in the
+Interface Specification, section 2.2.
 
-4 Keep-out
-==========
+Inside the block, each lane's 132 signal pins lie on its south edge next to the
+vertical channel, alternately on Metal2 and Metal4 at a 1.92 um pitch, and its
+supply pins are its TopMetal1 straps (Specification, sections 10.4 and 11.1).
+These matter only to a check that opens the top.
 
-The chip's process and thermal monitor sits in a 200 x 200 um keep-out centred
-40% of the block's width from its west edge and a third of its height down from
-its north edge. With the outline of 3,191.04 x 2,512.825 um it spans
-(1,176.415, 1,575.215) to (1,376.420, 1,775.220) um from the block's south-west
-corner, widened outward to the 5 nm grid. The block places no cells, SRAMs or
-straps below TopMetal2 there, and only its TopMetal2 power straps cross the
-area.
+4 Clocks, crossings and resets
+==============================
 
-5 Supply
-========
+4.1 Clocks
+----------
 
-VDD and VSS each enter at six TopMetal2 taps on the block's power ring, three on
-the north edge and three on the south edge, above the widest TopMetal1 straps in
-the two margins and the vertical channel. VDD lies on the outer ring and VSS on
-the inner one. The tap centres are listed below, from the block's south-west
-corner, as the band rebuild (commit a448147) placed them. They are the top's
-supply sources in sign-off.
+The chip must supply the three clocks below. They are asynchronous to each
+other, and all three run at 25 MHz in scan shift. The insertion delays are the
+mean clock arrival at each domain's port registers in the top's sign-off run
+(R15), to which the pin budgets of the Interface Specification refer.
 
-=====  ======================================  ===================
-Rail   x, um                                   y, um
-=====  ======================================  ===================
-VDD    15.750, 1,585.020, 3,175.290            16.230, 2,497.470
-VSS    44.250, 1,606.020, 3,146.790            44.730, 2,468.970
-=====  ======================================  ===================
+=======  =========  ===========================  ===========================  ==================================
+Clock    Frequency  Insertion at slow, typical,  Spread of the tree (slow)    Requirement
+                    fast corners, ns
+=======  =========  ===========================  ===========================  ==================================
+clk      120 MHz    2.475, 1.526, 0.998          2.389 to 2.698 ns flat over  free running while the block is in
+                                                 both levels, skew 0.308 ns   use
+hclk     80 MHz     0.618, 0.381, 0.244          0.540 to 0.664 ns            the AHB fabric's clock
+tck      20 MHz     0.524, 0.334, 0.227          0.469 to 0.534 ns            may stop, but must run through a
+                                                                              core reset if the TAP has requested
+                                                                              a BIST run since its own last reset
+=======  =========  ===========================  ===========================  ==================================
 
-The block's IR-drop limit is 1.3% per rail from these taps at its own
-power-virus power, and each lane adds at most 0.3%, as derived in the
-Specification, section 11.2. The chip grid must hold its own drop to the taps
-within the chip's budget. Each lane drew 27.23 mW under the power-virus
-workload in its own sign-off run, and the whole block 115.62 mW (R15), against
-a first estimate of 130 to 160 mW.
+The core clock's figures across the hierarchy come from flat timing of both
+levels' netlists with their sign-off parasitics (R15). Its insertion delay is
+2.698 ns at the latest sink and its skew 0.308 ns, against the specification's
+limits of 5.1 ns and 0.7 ns. The spreads of ``hclk`` and ``tck`` are those of
+the flow's final clock report of the same layout. The chip's clock tree
+balances the block's port registers against these delays.
+
+4.2 Crossings
+-------------
+
+The block's three clock domains meet only inside it, through the crossings
+below. Each is a two-flop synchronizer on a toggle or on a quasi-static level,
+with the data it qualifies held stable, so the chip needs no constraint between
+the clocks. Inside the block every crossing path is bounded to one core period.
+
+=================  ==========  ================================================
+Crossing           From, to    Signals
+=================  ==========  ================================================
+AHB request        hclk, clk   request toggle, with address, write flag and
+                               write data held
+AHB response       clk, hclk   answer toggle, with read data and error flag
+                               held
+BIST request       tck, clk    request toggle from Update-DR
+BIST status        clk, tck    refused, done, busy and fail flags
+resets             each pair   a reset synchronizer on the receiving clock
+=================  ==========  ================================================
+
+4.3 Resets
+----------
+
+The chip must supply the three resets below. Each is active low and asserted
+asynchronously.
+
+=========  ==================================================================
+Reset      Requirement
+=========  ==================================================================
+rst_n      released at any time, synchronized inside, held low for at least
+           100 ns (two ``tck`` periods) while ``tck`` runs
+hresetn    released on an ``hclk`` edge like the bus signals, timed as an
+           ``hclk`` input with the AHB budget
+trst_n     asserted and released asynchronously, as IEEE 1149.1 defines it.
+           The TAP leaves Test-Logic-Reset only at a ``tck`` rising edge with
+           ``tms`` low.
+=========  ==================================================================
+
+The three resets act independently and may come in any order. The effect of
+each alone is given in the Specification, section 9.3, and at the ports in the
+Interface Specification, section 8. At power-up all three are asserted with the
+clocks running. The order below brings the block into use.
+
+1. Release ``hresetn`` and ``trst_n``. The AHB slave serves a transfer from
+   the first ``hclk`` cycle after release, and IDCODE can be read at once.
+2. Release ``rst_n``. The core leaves reset a few ``clk`` edges later, and AHB
+   transfers get an ERROR response until about two ``clk`` and four ``hclk``
+   cycles after the release. A driver can retry a read of ID until it returns
+   0x4653_4501.
+3. Wait until STATUS.LANE_IDLE reads 0xF, about 520 core cycles after the
+   release, while each lane clears its cost image.
+4. Load the lane registers and the road-profile table, clear
+   STATUS.PROFILE_OVERWRITTEN and set CTRL.ENABLE.
+
+``test_mode`` holds every internal reset inactive, so it must be 0 in
+functional operation.
+
+5 Supply and IR drop
+====================
+
+5.1 Taps
+--------
+
+VDD and VSS each enter at six TopMetal2 taps on the block's power ring, three
+on the north edge and three on the south edge, above the widest TopMetal1
+straps in the two margins and the vertical channel. VDD lies on the outer ring
+and VSS on the inner one. Each tap is a square of 23.5 x 23.5 um, and its centre
+is one of the top's supply sources in sign-off. The abstract lists every
+TopMetal2 strap as a supply pin, but the drops below hold only for a chip grid
+that feeds the block at the taps.
+
+The taps and the current that each carries are listed below, at the power virus
+and at 1.25 times its power. The currents come from the top's sign-off IR run of
+R15 (typical corner, 1.2 V, power-virus activity, each lane a macro drawing its
+own run's power at its pins). For each tap, the currents of the grid resistors
+that leave its square were summed from the run's current files
+(``ir/VDD.current.csv`` and ``ir/VSS.current.csv``). The six taps of a rail
+add up to 96.35 mA, which is the run's 115.62 mW at 1.2 V. The drop is linear
+in the cell currents, so every tap current at 1.25 times the power is 1.25
+times its measured value.
+
+=====  ========================  ================  ================
+Rail   Tap centre, um            At the virus,     At 1.25 times,
+                                 mA                mA
+=====  ========================  ================  ================
+VDD    (15.750, 16.230)          12.89             16.11
+VDD    (15.750, 2,497.470)       17.11             21.38
+VDD    (1,585.020, 16.230)       15.97             19.96
+VDD    (1,585.020, 2,497.470)    21.51             26.89
+VDD    (3,175.290, 16.230)       12.54             15.67
+VDD    (3,175.290, 2,497.470)    16.34             20.43
+VSS    (44.250, 44.730)          13.44             16.80
+VSS    (44.250, 2,468.970)       15.75             19.68
+VSS    (1,606.020, 44.730)       16.58             20.72
+VSS    (1,606.020, 2,468.970)    20.02             25.02
+VSS    (3,146.790, 44.730)       14.35             17.93
+VSS    (3,146.790, 2,468.970)    16.22             20.28
+total  each rail                 96.35             120.44
+=====  ========================  ================  ================
+
+The busiest tap is VDD at the north end of the vertical channel, with 21.51 mA
+at the virus and 26.89 mA at 1.25 times. The north taps carry 57% of VDD's
+current and 54% of VSS's.
+
+5.2 IR budget
+-------------
+
+The specification allows 2% of static drop per rail from the taps to any cell,
+at 1.25 times the power-virus average power. The drops of the two levels add,
+and the limit is shared between them as below (Specification, section 11.2).
+
+==============================================  ==============  ===============
+Level                                           At 1.25 times   At the measured
+                                                                power
+==============================================  ==============  ===============
+top, taps to the lane pins and top cells        1.625%          1.3%
+lane, TopMetal2 crossings to the cells          0.375%          0.3%
+total                                           2.0%            1.6%
+==============================================  ==============  ===============
+
+The measured drops of R15 are listed below. The lane drew 27.23 mW in its own
+run and the whole block 115.62 mW.
+
+========  =============  =============  ==========================  ==============
+Rail      Lane           Top            Sum at the measured power   Sum at 1.25
+                                                                    times
+========  =============  =============  ==========================  ==============
+VDD       0.035%         0.457%         0.492%                      0.615%
+VSS       0.066%         0.414%         0.480%                      0.600%
+========  =============  =============  ==========================  ==============
+
+The chip's own grid must deliver the tap voltages within the chip's budget,
+which lies outside these figures. The block's figures assume that the six taps
+of a rail stand at one voltage.
 
 6 Scan and memory BIST
 ======================
 
-The block has 19 scan chains, each in one clock domain, listed with their
-lengths in the Interface Specification, section 7. The chip's scan controller
-drives ``scan_en`` and ``test_mode`` and shifts every chain at 25 MHz with all
-three clocks running. The ``tck`` chain's first flip-flop takes the falling
-edge, so that chain shifts in 82 cycles. ``test_mode`` must be 0 in functional
-operation, since it holds the block's resets inactive.
+6.1 Scan
+--------
 
-The memory BIST needs no chip connection beyond the AHB slave or the JTAG TAP.
-The chip's TAP chain reaches the block's TAP through ``tdi`` and ``tdo``, with
-the instruction codes of the Interface Specification, section 6.
+The block has 19 scan chains, each in one clock domain, which the flow stitched
+by location after placement. Their lengths, from the scan stitch logs of the
+R15 layouts, are listed below.
 
-7 Hand-off views
-================
+================  ==========  ==============  =================================
+Chain bits        Clock       Flip-flops      Contents
+================  ==========  ==============  =================================
+[4k+3:4k]         clk         1,157 or 1,158  lane k, four chains
+[16]              clk         894             top, core domain
+[17]              hclk        91              top, AHB domain
+[18]              tck         83              top, TAP domain
+================  ==========  ==============  =================================
 
-The hand-off views and the make targets that build them from a clean checkout
-are listed below. The block is not signed off, and the top's whole sign-off run
-has not been made yet.
+The chip's scan controller holds ``test_mode`` and ``scan_en`` high while it
+shifts, with all three clocks at 25 MHz, and takes ``scan_en`` low to capture.
+The ``tck`` chain's first flip-flop is the TAP's ``tdo`` register, clocked on
+the falling edge, so that chain shifts a bit through in 82 cycles. A pattern
+loads in 1,158 cycles (46 us), set by the lane chains. The sign-off
+configurations declare ``scan_in`` and ``scan_out`` as ports inserted at
+layout, with ``scan_en`` and ``test_mode`` held at 0 in the functional checks.
+The scan pins' budgets are 10% of the chain's clock period in the functional
+mode and 40% in shift. A shift through every chain of the routed netlists
+passed in R15. No test patterns are generated with the block.
 
-=================  ==========================================================  ======================
-View               Contents                                                    Built by
-=================  ==========================================================  ======================
-GDS                the top with the four lanes merged, for the chip's          ``make top-final``
-                   assembly
-LEF                abstract of the lane, read by the top                       ``make lane-final``
-Liberty            timing of the lane at the slow, typical and fast corners    ``make lane-final``
-netlist            the routed top and lane netlists, scan stitched             ``make top-final``
-SPEF               parasitics of the top and the lane from the flow's          ``make top-final``
-                   extraction
-SDC                constraints by mode (functional and scan shift)             committed
-IR maps            static drop of both rails under the power-virus workload,   sign-off run and a
-                   drawn from the sign-off command's IR results                drawing script
-BIST simulation    the memory BIST bench run on the routed netlists            ``make bist-netlist``
-=================  ==========================================================  ======================
+6.2 Memory BIST
+---------------
 
-The top's own abstract (pins and obstructions up to TopMetal1, TopMetal2 power
-straps) and its Liberty views are not built yet. The IR maps of the top wait for
-its whole sign-off run. The lane's IR drop was analysed in R08.
+The memory BIST tests all 14 SRAMs with March C- and needs no chip connection
+beyond the AHB slave or the JTAG TAP. It starts only while every CTRL.ENABLE bit
+is 0, every lane is idle and the result buffer is empty.
+
+- By AHB, write 1 to BIST_CTRL (0x000C), then read STATUS until BIST_BUSY is 0
+  and BIST_DONE is 1, and read BIST_FAIL (0x0010).
+- By the TAP, load the MBIST instruction (0b1000) and shift a 17-bit data
+  register with bit 0 set, which starts the run at Update-DR. Capture-DR then
+  shows BUSY in bit 14, DONE in bit 15 and the fail flags in bits 13 to 0.
+
+A run takes 5,129 core cycles (43 us at 120 MHz), after which each lane clears
+its cost image in about 516 cycles. The run leaves the road-profile table at
+zero and sets STATUS.PROFILE_OVERWRITTEN, so the table must be rewritten
+before a camera is enabled. The rules for requests that meet are given in the
+Interface Specification, section 9. The BIST ran on the routed netlists of R15
+from a random start and from all ones and passed.
+
+7 Fill and density
+==================
+
+The kit's density rules are met by fill drawn in the GDS alone at both levels,
+in the lane's top cell and in the top's, on the kit's filler layers. The lane's
+TopMetal1 and TopMetal2 fill lies in zones that the lane's abstract declares as
+obstructions, so that the top's straps and wires keep clear of them. Sign-off
+extraction does not see the fill. The figures follow in the release run record.
+
+8 Timing views
+==============
+
+The block's timing views are Liberty models of the top and of the lane at the
+three corners below, each written in a session of its own, since a session
+with several corners loaded gives the fast view the slow clock-to-output. They
+are written from the functional constraints without their driver lines, so
+that no driving cell is counted into the arcs.
+
+=========  =========  ============  ========================================
+Corner     Supply     Temperature   Files
+=========  =========  ============  ========================================
+slow       1.08 V     125 C         ``fse_top_slow.lib``, ``fse_lane_slow.lib``
+typical    1.20 V     25 C          ``fse_top_typ.lib``, ``fse_lane_typ.lib``
+fast       1.32 V     -40 C         ``fse_top_fast.lib``, ``fse_lane_fast.lib``
+=========  =========  ============  ========================================
+
+The SPEF of each level is sign-off's own extraction, one file a corner. The
+constraints come as one SDC per mode, ``func`` (functional, memory BIST
+included) and ``shift`` (scan shift). Timing was signed off at the slow corner
+with 5% OCV and 3% setup uncertainty, and hold also at the fast corner with
+50 ps.
+
+9 Hand-off
+==========
+
+``make handoff`` gathers each level's views from its build and its sign-off run
+into one folder a level, and writes a manifest with each file's checksum and
+source. The set is listed below.
+
+=====================  ==============================================================
+View                   Contents
+=====================  ==============================================================
+databases              the routed database of each level
+DEF                    the final layout of each level
+GDS                    each level with its fill, the top with the four lanes merged
+LEF                    the abstract of each level
+Liberty                each level at the slow, typical and fast corners
+netlist                each level's routed netlist, scan stitched, without fill cells
+SPEF                   each level at the three corners, from sign-off's extraction
+SDC                    each level's constraints for the functional and shift modes
+IR maps                static drop of VDD and VSS under the power virus, at both
+                       levels
+BIST log               the memory BIST simulation on the final netlists
+manifest               checksum and source of every file
+=====================  ==============================================================
+
+10 Qualifications
+=================
+
+The qualifications below are known and stand with the hand-off.
+
+- The top meets its mutant bar (85%) only with an extra bench that runs the
+  memory BIST over faulty SRAMs, 26 of 30 mutants caught. By the main bench
+  alone it catches 25 of 30 (83.3%), and a release run judges the main bench
+  alone. The four survivors, and why no run within the specification reaches
+  them, are given in run record R14.
+- The kit's extra DRC rules are left out of the whole sign-off runs. They ran
+  once on each level's R15 layout and were clean.
+- The Liberty views are written from the flow's own extraction at nominal
+  values, while the SPEF is sign-off's at each corner. The flow read the top's
+  worst setup slack at the slow corner as +1.492 ns, where sign-off read
+  +0.888 ns (R15), so the views' arcs can be optimistic. Timing across the
+  block's boundary should be signed off flat, with the netlists and SPEF of
+  both levels.
+- The lane's abstract gives no gate area for 20 of its input pins, so the
+  top's antenna check does not count the gates behind them (the top's final
+  flow log, R15). The kit's stricter antenna deck has not been run on the
+  merged GDS.
+- The top's global routing ended 2,155 tracks over the capacity that the layer
+  adjustments leave, nearly all in the vertical channel, and the lane's one
+  track over. Detailed routing closed with no violation at both levels.
+- The IR figures are at the typical corner, and the top counts each lane as a
+  macro drawing its own run's power at its pins.
+- The block has 73,714 cells against about 76,000, and its outline is 1.270:1
+  against about 1.25:1 (Specification, section 10.1).
+- The block's abstract obstructs the keep-out (section 2).
