@@ -343,9 +343,13 @@ Bits        Field           Meaning
 In Update-DR, a shifted-in bit 0 of 1 requests a BIST run under the rules of
 section 7. The other bits are ignored. The status is synchronized from the core
 domain, so a run started in one Update-DR shows as busy in a Capture-DR a few
-``tck`` cycles later. A request made while the core domain is in reset is
-ignored, and REFUSED then reads 1 until the next request or until the TAP passes
-through Test-Logic-Reset, even though STATUS.BIST_REFUSED is not set.
+``tck`` cycles later. Each bit is synchronized on its own, so a Capture-DR that
+samples the status within about four core cycles of a run's start or end can
+show some bits before the change and others after it (section 9.1). A run has
+ended, and FAIL is valid, when DONE reads 1 with BUSY 0. A request made while
+the core domain is in reset is ignored, and REFUSED then reads 1 until the next
+request or until the TAP passes through Test-Logic-Reset, even though
+STATUS.BIST_REFUSED is not set.
 
 7 Test and memory BIST
 ======================
@@ -367,7 +371,8 @@ sweeps its cost image for 512 cycles, with ``tready`` low, before it accepts
 samples again. The profile table then holds zeros and must be rewritten.
 
 The scan chains are listed below with their lengths in the routed layouts
-(R03 for the lane, R04 and ``make scan-shift-top`` for the top). Each chain
+of R15, as the flow's scan stitch logs give them and as ``make scan-shift``
+shifted through them. Each chain
 holds the flip-flops of one clock. ``scan_en`` and ``test_mode`` must both be
 high while shifting.
 
@@ -375,7 +380,7 @@ high while shifting.
 Chain bits        Clock       Flip-flops      Contents
 ================  ==========  ==============  =====================================
 [4k+3:4k]         clk         1,157 or 1,158  lane k, four chains
-[16]              clk         893             top, core domain
+[16]              clk         894             top, core domain
 [17]              hclk        91              top, AHB domain
 [18]              tck         83              top, TAP domain
 ================  ==========  ==============  =====================================
@@ -390,65 +395,213 @@ its other three 1,158 each.
 8 Resets
 ========
 
-The three resets act independently, and the effect of each alone is given in
-the Specification, section 9.3. No port accepts a transfer while the logic
-behind it is in reset. While ``rst_n`` is asserted every ``camK_tready`` and
-``res_tvalid`` is low and every AHB transfer gets ERROR. While ``hresetn`` is
-asserted ``ahb_hreadyout`` is high and ``ahb_hresp`` is low, and no transfer is
-taken. While ``trst_n`` is asserted the TAP is held in Test-Logic-Reset. An AHB
-transfer may start in the first ``hclk`` cycle after ``hresetn`` is released and
-is served normally. IDCODE can be read straight after ``trst_n`` is released.
-After ``rst_n`` is released, AHB transfers get ERROR until the core's reset
-synchronizer has released the core domain, a few cycles later, and the camera
-ports accept samples once the sweep has ended. ``rst_n`` must be held low for at
-least 100 ns, two ``tck`` periods (Specification, section 9.2). It acts at once,
-also while ``clk`` is stopped: the camera ports drop ``tready`` and
-``res_tvalid`` falls without a ``clk`` edge.
+The three resets act independently, and the effect of each alone on the
+design's state is given in the Specification, section 9.3. No port accepts a
+transfer while the logic behind it is in reset. The outcome at the ports is
+given below for each reset asserted alone, for a transfer in flight when it
+asserts, and for a transfer in the first cycle after it is released.
+
+==========  ==========================  ==========================  ==========================
+Reset       While asserted              Transfer in flight          First cycle after release
+==========  ==========================  ==========================  ==========================
+rst_n       Every ``camK_tready`` and   A camera sample that was    AHB transfers get ERROR
+            ``res_tvalid`` is low, at   not transferred stays with  until the core domain is
+            once and also while         its source. A packet on     out of reset, about two
+            ``clk`` is stopped. Every   the result stream stops     ``clk`` and four ``hclk``
+            AHB transfer gets ERROR.    without ``res_tlast``, and  cycles after the release,
+            The TAP works, but a BIST   its other records are       and are then served. The
+            request from it is          lost. An AHB transfer ends  camera ports stay low
+            ignored and shows as        with ERROR. A register      until the lane's sweep has
+            REFUSED in its MBIST        write that the core had     ended, about 520 ``clk``
+            register.                   taken is lost with every    cycles, and samples
+                                        other register, but a       without ``tuser`` are then
+                                        profile-table write may     discarded until a frame
+                                        have been made, so the      starts. ``res_tvalid``
+                                        table must be checked or    stays low until a set of
+                                        rewritten, as               64 records is complete.
+                                        PROFILE_OVERWRITTEN says.
+hresetn     ``ahb_hreadyout`` is high   The transfer is abandoned   A transfer is served
+            and ``ahb_hresp`` low, and  without a response. A       normally, provided
+            no transfer is taken. The   write that the core has     ``hresetn`` was low across
+            core, the streams and the   already taken is carried    a rising edge of ``hclk``
+            TAP run on, and every core  out, otherwise it has no    (below).
+            register keeps its value.   effect. Which of the two
+                                        happens is free.
+trst_n      The TAP is held in          A shift is abandoned, and   The TAP leaves
+            Test-Logic-Reset with       no Update-IR or Update-DR   Test-Logic-Reset at the
+            IDCODE selected, and        takes place. A BIST         first ``tck`` rising edge
+            ``tdo`` is low. The core    request that the core has   with ``tms`` low, and
+            and AHB run on.             not yet judged is dropped   IDCODE can be read at
+                                        and never replayed. A run   once.
+                                        already accepted runs on.
+==========  ==========================  ==========================  ==========================
+
+``hresetn`` must stay low across at least one rising edge of ``hclk``, that is,
+it may be released no earlier than the second rising edge after it asserts. The
+register file answers a request by copying the request toggle when its access
+ends. A shorter pulse that asserts within about one core cycle after the core
+has decoded a lane-register read (0x1000 to 0x19FF) can therefore let the
+transfer started in the first ``hclk`` cycle after release end with that read's
+answer, OKAY and the read's data, without being carried out. A reset of ``tck``
+alone needs no minimum length, since the core side blocks at once.
+
+``rst_n`` must be held low for at least 100 ns, two ``tck`` periods, while
+``tck`` runs (Specification, section 9.2). It acts at once, also while ``clk``
+is stopped, and the core domain stays in reset after its release until ``clk``
+has run for two edges.
 
 9 Concurrent requests
 =====================
 
 Where two requests can meet on one address or resource, the outcome is given
-below, or the order is stated to be free.
+below, or the order is stated to be free. The register file serves one AHB
+access at a time, from its decode to its answer. Every other request on the
+core side is judged in a cycle between two accesses or in cycles of its own,
+which fixes most of the outcomes. The outcomes of a reset during a transfer are
+given in section 8.
+
+9.1 Memory BIST
+---------------
+
+The requests that can meet on the memory BIST are listed below.
+
+===============================  =============================================================
+Requests                         Outcome
+===============================  =============================================================
+AHB and TAP start requests       A TAP request is judged only in a cycle in which the register
+                                 file is between accesses, and an AHB request in the decode
+                                 cycle of its BIST_CTRL write, so the two are never judged in
+                                 the same cycle. The first one judged starts a run if section
+                                 7 allows it, and the second is then refused because a run is
+                                 in progress. Which of the two is judged first is free.
+TAP start while an AHB start is  An AHB start is pending from its address phase until the
+pending                          register file decodes it. A TAP request that reaches the core
+                                 while the register file is idle is judged first, and the AHB
+                                 request is refused. If the register file is already serving
+                                 the AHB write or another access, the TAP request waits until
+                                 that access ends, so the AHB request is judged first and the
+                                 TAP request is refused.
+Start while a run is in          Refused, from either side and whichever side started the run.
+progress                         The run continues.
+Refused request                  Sets STATUS.BIST_REFUSED and has no other effect. An AHB
+                                 request gets OKAY in any case.
+AHB read of STATUS or BIST_FAIL  The read is decoded in a cycle of its own, so it shows the
+while the TAP starts a run       status wholly before or wholly after the start. A read decoded
+                                 in the first three core cycles after a start shows
+                                 BIST_BUSY with the previous run's fail flags and BIST_FAILED,
+                                 since the lanes clear their flags a few cycles after the
+                                 start.
+TAP Capture-DR while AHB starts  The bits are synchronized one by one. A capture within about
+or ends a run                    four core cycles of the start can show DONE and BUSY both 0,
+                                 or BUSY with the previous run's FAIL flags. A capture at the
+                                 end can show DONE and BUSY both 1. DONE with BUSY 0 is
+                                 final.
+BIST start against traffic       Refused while any camera is enabled, any lane is busy or a
+                                 record waits (section 7). Traffic is not disturbed.
+CTRL write and a TAP start       A CTRL write is an access, so a TAP request is judged before
+                                 or after it, never during it. After a write of a nonzero
+                                 ENABLE the TAP request is refused.
+ENABLE or profile access during  ERROR, no effect (section 5.1). A write of zero to ENABLE is
+a run                            accepted.
+===============================  =============================================================
+
+9.2 Road-profile table
+----------------------
+
+The requests that can meet on the road-profile table are listed below.
 
 ===============================  =============================================================
 Requests                         Outcome
 ===============================  =============================================================
 AHB access and a lane's row      The table has one port. An AHB access in the same cycle
-request on the profile table     goes first, and the lane is served in a later cycle, so its
+request                          goes first, and the lane is served in a later cycle, so its
                                  read returns the table after the write. Lanes with requests
                                  pending are served round-robin, one a cycle.
-Records of four lanes into the   One write a cycle, round-robin over the lanes with a record
-result buffer                    waiting, ahead of any read. Each camera has its own 64
-                                 words, so records never mix. Packets follow the rules of
-                                 section 4.1.
-BIST request against traffic     Refused while any camera is enabled, any lane is busy or a
-                                 record waits (section 7). Traffic is not disturbed and
-                                 BIST_REFUSED is set.
-AHB and TAP BIST requests        Each is judged when it reaches the core. A TAP request is
-together                         judged only between register accesses, so the two are never
-                                 judged in the same cycle. The first accepted starts a run,
-                                 and the other is then refused. Which of the two comes first
-                                 is free.
-AHB access during a core reset   ERROR, with no effect on any register, also for a transfer
-                                 in flight when the reset asserts.
-``hresetn`` during an AHB        The transfer is abandoned without a response. A write that
-transfer                         the core has already taken is carried out, otherwise it has
-                                 no effect. Which of the two happens is free.
-Profile rewrite against a frame  A row uses the entry that the table held when the lane read
-in flight                        it. Row 0 is read when the frame's ``tuser`` sample arrives
-                                 and row y + 1 while row y streams, so a rewrite during a
-                                 frame applies from a row that depends on timing. A rewrite
-                                 while the lane is idle applies to the whole next frame.
-Register write against a frame   The write takes effect in the cycle it reaches the lane.
-in flight                        Scoring tables apply from the next sample scored, TRANS and
-                                 JUMP from the next group computed, and ROWS_M1 and GEOM from
-                                 the next sample counted. The frame's records then mix both
-                                 settings, so writes belong in idle time.
-CTRL.ENABLE cleared during a     A frame being accumulated is dropped and gives no records.
-frame                            A forward pass or traceback already running completes and
-                                 its packet is sent.
-ENABLE or profile access during  ERROR, no effect (section 5.1).
-a BIST run
+Profile write against a frame    Each row's entry is read once a frame. Row 0 is read as soon
+in flight                        as the frame's ``tuser`` sample waits at the lane, also while
+                                 the previous frame's forward pass, traceback or sweep still
+                                 runs. Row y + 1 is read a few cycles after the lane takes row
+                                 y's first sample. A write changes the table about three
+                                 core cycles after the register file decodes it, before its
+                                 OKAY, and a row read after that uses the new entry. With the
+                                 lane taking row y when the write lands, rows y + 2 and above
+                                 use the new entry in this frame, rows up to y use it from
+                                 the next frame, and row y + 1 uses it in this frame only if
+                                 its read comes after the write, which depends on timing.
+                                 Row 0 of the next frame uses the new entry only if the write
+                                 lands before that frame's ``tuser`` sample reaches the lane.
+Profile write while the lane is  A write whose OKAY has been seen while the lane is idle and
+idle                             no ``tuser`` sample waits applies to the whole next frame.
+Two cameras in one word          A write replaces both 16-bit entries of its word and leaves
+                                 the other word of the row unchanged. To change one camera's
+                                 entry, software writes the other camera's entry unchanged
+                                 with it. A lane read of the other word is not affected.
+===============================  =============================================================
+
+9.3 Result buffer and streams
+-----------------------------
+
+The requests that can meet on the result buffer and the streams are listed
+below.
+
+===============================  =============================================================
+Requests                         Outcome
+===============================  =============================================================
+Records of four lanes            One write a cycle, round-robin over the lanes with a record
+                                 waiting, ahead of any read. Each camera has its own 64 words,
+                                 so records never mix. Packets follow the rules of section
+                                 4.1.
+Back-pressure on ``res_tready``  Up to five records of the packet being read leave the
+against a lane's next set        buffer, into the output register and a four-record stage, and
+                                 the rest of its set stays in the buffer. Sets of other
+                                 cameras that complete meanwhile wait in order. A camera's
+                                 next set is not acknowledged until the last record of its
+                                 previous set has left the buffer, so that lane stays in its
+                                 traceback with its first record waiting, its LANE_IDLE bit
+                                 at 0. Its camera port then accepts and discards samples
+                                 without ``tuser`` and holds the next frame's ``tuser``
+                                 sample with ``tready`` low. No record is lost, and the
+                                 other lanes go on while their own previous sets have left.
+SETS read and a packet's last    SETS counts a packet two core cycles after its last record
+transfer                         is transferred, and a read shows the count of its decode
+                                 cycle. The order is free.
+===============================  =============================================================
+
+9.4 Registers
+-------------
+
+The requests that can meet on the registers are listed below.
+
+===============================  =============================================================
+Requests                         Outcome
+===============================  =============================================================
+Lane register write against a    The write takes effect in the cycle it reaches the lane.
+frame in flight                  Scoring tables apply from the next sample scored, TRANS and
+                                 JUMP from the next group computed, and GEOM from the next
+                                 sample counted. The frame's records then mix both settings,
+                                 so writes belong in idle time.
+ROWS_M1 written during a frame   It applies from the next row end. A value below the row in
+                                 progress lets the frame run on, its rows counted modulo 256,
+                                 until a row numbered ROWS_M1 ends.
+Broadcast and per-lane writes    Both write the same registers, in the order of their AHB
+                                 transfers. A read of the broadcast window returns lane 0's
+                                 register.
+W1C of BIST_DONE in the cycle    The clear wins, so BIST_DONE stays 0 although the run has
+in which a run ends              ended, and BIST_BUSY reads 0. Software need not clear
+                                 BIST_DONE before a run, since an accepted run clears it.
+W1C of BIST_REFUSED or           Never in the same cycle as the set, which comes from a BIST
+PROFILE_OVERWRITTEN against      request judged in a cycle of its own, so the order of the
+their set                        requests decides. A core reset sets PROFILE_OVERWRITTEN
+                                 whatever else happens.
+STATUS flags seen by the TAP     BIST_DONE and BIST_REFUSED are the MBIST register's DONE and
+                                 REFUSED, so a W1C over AHB clears them for the TAP too. A
+                                 REFUSED that the TAP set for a request during a core reset
+                                 stays until its next request or Test-Logic-Reset.
+CTRL.ENABLE cleared during a     A frame being accumulated is dropped and gives no records,
+frame                            and the lane sweeps its cost image, with ``tready`` low,
+                                 before it is idle. A forward pass or traceback already
+                                 running completes and its packet is sent.
+CTRL.ENABLE set during a         Samples are discarded until a ``tuser`` sample starts a
+camera's stream                  frame.
 Camera ``tuser`` during a sweep  Held until the sweep ends, then the frame starts.
 ===============================  =============================================================
