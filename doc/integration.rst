@@ -367,6 +367,9 @@ BIST log               the memory BIST simulation on the final netlists
 manifest               checksum and source of every file
 =====================  ==============================================================
 
+The hand-off of R15 held 22 files, the GDS without fill, LEF, Liberty, netlist,
+SPEF and SDC of each level. The release run record lists the full set.
+
 10 Qualifications
 =================
 
