@@ -158,7 +158,8 @@ Reset      Requirement
 rst_n      released at any time, synchronized inside, held low for at least
            100 ns (two ``tck`` periods) while ``tck`` runs
 hresetn    released on an ``hclk`` edge like the bus signals, timed as an
-           ``hclk`` input with the AHB budget
+           ``hclk`` input with the AHB budget, and held low across at least
+           one rising edge of ``hclk`` (Interface Specification, section 8)
 trst_n     asserted and released asynchronously, as IEEE 1149.1 defines it.
            The TAP leaves Test-Logic-Reset only at a ``tck`` rising edge with
            ``tms`` low.
