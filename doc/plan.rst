@@ -638,8 +638,12 @@ request and flagging it as refused.
 The TAP clears its request toggle at the first ``tck`` edge after the core reset
 asserts. ``rst_n`` must therefore stay low for at least two ``tck`` periods
 (100 ns) while ``tck`` runs, or a TAP request made before the reset could be
-taken again after it. A reset of ``hclk`` or ``tck`` alone needs no minimum
-length, since the core side blocks at once.
+taken again after it. A reset of ``tck`` alone needs no minimum length, since
+the core side blocks at once. ``hresetn`` must stay low across at least one
+rising edge of ``hclk``: a shorter pulse that asserts just after the core has
+decoded a lane-register read can let the first transfer after release end with
+that read's answer without being carried out (Interface Specification,
+section 8).
 
 9.3 Resets
 ----------
@@ -1162,7 +1166,7 @@ shift).
 Level      Chains  Clock  Flip-flops                      Ports
 =========  ======  =====  ==============================  ====================
 lane k     4       clk    1,157, 1,158, 1,158 and 1,158   bits 4k to 4k + 3
-top        1       clk    893                             bit 16
+top        1       clk    894                             bit 16
 top        1       hclk   91                              bit 17
 top        1       tck    83                              bit 18
 =========  ======  =====  ==============================  ====================
