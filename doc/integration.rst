@@ -26,9 +26,9 @@ signed off both levels.
 
 The block is a rectangle of 3,191.04 x 2,512.825 um (8.02 mm2, 1.270:1). Its
 abstract is a LEF macro of class BLOCK with its origin at the south-west corner.
-It obstructs Metal1 to TopMetal2 over the whole outline, apart from the pins of
-section 3 and the supply pins of section 5, so the chip routes nothing across
-the block. The block routes signals up to TopMetal1. TopMetal2 carries only the
+It obstructs Metal1 to TopMetal2 over the whole outline but the keep-out below
+TopMetal2, apart from the pins of section 3 and the supply pins of section 5,
+so the chip routes nothing across the block. The block routes signals up to TopMetal1. TopMetal2 carries only the
 block's own power straps.
 
 The chip's process and thermal monitor takes a keep-out of 200 x 200 um,
@@ -49,9 +49,9 @@ any layer from Metal1 to TopMetal1, and only its TopMetal2 power straps cross
 the area. A read of the R15 GDS found shapes inside the keep-out on TopMetal2
 alone, apart from the boundary outlines of the lane and the top. The monitor and
 its wiring may therefore use every layer below TopMetal2 inside the keep-out.
-Note that the block's abstract does not show this opening. Its obstructions
-cover the keep-out too, so the chip's floorplan must cut them there before the
-monitor is placed.
+The block's abstract shows this opening: its obstructions on Metal1 to
+TopMetal1 are four rectangles round the keep-out, and only TopMetal2 is
+obstructed over it.
 
 3 Pins
 ======

@@ -15,6 +15,42 @@ file mkdir $views
 set lef $views/$design_name.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
+# The keep-out holds nothing of the block below TopMetal2, so the chip may
+# place its monitor there: each layer's outline obstruction below TopMetal2
+# is cut into four rectangles round it.
+lassign [lmap value [keepout_box] { to_microns $value }] keepout_left keepout_bottom keepout_right keepout_top
+set file [open $lef]
+set text [read $file]
+close $file
+set area [[ord::get_db_block] getDieArea]
+lassign [lmap value [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] { to_microns $value }] die_left die_bottom die_right die_top
+set around [list \
+    [list $die_left $die_bottom $die_right $keepout_bottom] \
+    [list $die_left $keepout_top $die_right $die_top] \
+    [list $die_left $keepout_bottom $keepout_left $keepout_top] \
+    [list $keepout_right $keepout_bottom $die_right $keepout_top]]
+set cut 0
+set lines {}
+set layer ""
+set section ""
+foreach line [split $text \n] {
+    set words [string map {; ""} [string trim $line]]
+    if {[lindex $words 0] eq "OBS"} { set section obstruction }
+    if {[lindex $words 0] eq "END" && $section eq "obstruction"} { set section "" }
+    if {$section eq "obstruction" && [lindex $words 0] eq "LAYER"} { set layer [lindex $words 1] }
+    if {$section eq "obstruction" && [lindex $words 0] eq "RECT" && $layer ne "TopMetal2"
+        && [lindex $words 1] == $die_left && [lindex $words 2] == $die_bottom
+        && [lindex $words 3] == $die_right && [lindex $words 4] == $die_top} {
+        foreach box $around { lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$box] }
+        incr cut
+        continue
+    }
+    lappend lines $line
+}
+set file [open $lef w]
+puts -nonewline $file [join $lines \n]
+close $file
+
 # -------------------------------------------------------------------- read back
 set file [open $lef]
 set lines [split [read $file] \n]
@@ -48,6 +84,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
         lappend faults "[$layer getName] is not blocked"
     }
 }
+if {$cut != [llength $blocked] - 1} { lappend faults "the keep-out is opened on $cut layers, not on all [expr {[llength $blocked] - 1}] below TopMetal2" }
 foreach {name kind} {VDD POWER VSS GROUND} {
     if {![dict exists $use $name] || [dict get $use $name] ne $kind} {
         lappend faults "no $kind pin $name"
