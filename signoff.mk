@@ -60,53 +60,38 @@ ir-maps:
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
-# Hand-off views
+# Hand-off set
 # ------------------------------------------------------------------------------
 
-# Each level's views are gathered from its build and its sign-off run into
-# $(HANDOFF)/NAME: GDS, abstract, timing views, netlist, SPEF and the SDC of
-# each mode. The SPEF is sign-off's own extraction, one file a corner, since
-# the flow extracts at nominal values alone. A view older than the layout it
-# came from counts as missing. The netlist is written from the final
-# database without fill cells. Every file that exists is gathered before a
-# missing one fails the target, and manifest.txt gives each file's source.
-HANDOFF_SPEF  := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+# Each level's set is gathered from its final database, its views and its
+# sign-off run into $(HANDOFF)/NAME: the database as final.odb and DEF, the
+# GDS, the abstract, the timing views, the netlist, the SPEF of each corner
+# and the SDC of each mode. The SPEF is sign-off's own extraction, since the
+# flow extracts at nominal values alone. The project's part in
+# $(HANDOFF)/project holds the power-virus IR maps of both rails at both
+# levels, drawn here by make ir-maps from the voltage files that go with
+# them, and the logs of the memory BIST on the routed netlists. A file older
+# than the layout or run it came from counts as missing, and every file that
+# exists is gathered before a missing one fails the target. manifest.tsv
+# gives each file's level, size, SHA-256, commit and source.
+HANDOFF_MAPS  := $(HANDOFF)/logs/ir_maps
 
-# record NAME SOURCE: a line of the manifest
-# take SOURCE NAME [LAYOUT]: copies SOURCE to NAME unless it is missing or
-# older than LAYOUT
-handoff_take = \
-	record() { echo "$$(sha256sum < $(HANDOFF)/$$1 | cut -c1-64)  $$1  $$2" >> $(HANDOFF)/manifest.txt; }; \
-	take() { \
-	    if [ ! -f "$$1" ]; then echo "FAIL handoff: $$1 is missing"; failed=1; \
-	    elif [ -n "$$3" ] && [ "$$3" -nt "$$1" ]; then echo "FAIL handoff: $$1 is older than $$3"; failed=1; \
-	    else cp "$$1" $(HANDOFF)/$$2 && record $$2 $$1; fi; \
-	};
-
-# $(call handoff_level,NAME,BUILD,VIEWS,RUN)
-handoff_level = \
-	take $(2)/final.gds $(1)/$(1).gds $(2)/final.odb; \
-	take $(3)/$(1).lef $(1)/$(1).lef $(2)/final.odb; \
-	for corner in slow typ fast; do take $(3)/$(1)_$$corner.lib $(1)/$(1)_$$corner.lib $(2)/final.odb; done; \
-	for corner in $(HANDOFF_SPEF); do take $(4)/parasitics/$${corner\#*:}.spef $(1)/$(1)_$${corner%%:*}.spef $(2)/final.def; done; \
-	for mode in func shift; do take constraints/$(1).$$mode.sdc $(1)/$(1).$$mode.sdc; done; \
+# $(call handoff_netlist,NAME,BUILD): the netlist of the final database,
+# without fill cells
+handoff_netlist = \
 	if [ -f $(2)/final.odb ]; then \
 	    NETLIST_DATABASE=$(2)/final.odb NETLIST_OUT=$(HANDOFF)/$(1)/$(1).v \
 	    $(PNR) -log $(HANDOFF)/logs/$(1)_netlist.log scripts/handoff_netlist.tcl > /dev/null 2>&1 \
-	    && record $(1)/$(1).v "written from $(2)/final.odb" \
-	    || { grep Error $(HANDOFF)/logs/$(1)_netlist.log; echo "FAIL handoff: no netlist of $(1)"; failed=1; }; \
-	else \
-	    echo "FAIL handoff: $(2)/final.odb is missing, so is the netlist"; failed=1; \
+	    || { grep Error $(HANDOFF)/logs/$(1)_netlist.log; rm -f $(HANDOFF)/$(1)/$(1).v; }; \
 	fi;
 
 handoff:
-	@rm -rf $(HANDOFF)/fse_lane $(HANDOFF)/fse_top $(HANDOFF)/logs $(HANDOFF)/manifest.txt
-	@mkdir -p $(HANDOFF)/fse_lane $(HANDOFF)/fse_top $(HANDOFF)/logs && : > $(HANDOFF)/manifest.txt
-	@failed=0; $(handoff_take) \
-	$(call handoff_level,fse_lane,$(LANE_BUILD),$(LANE_VIEWS),$(SIGNOFF_LANE)) \
-	$(call handoff_level,fse_top,$(TOP_BUILD),$(TOP_VIEWS),$(SIGNOFF_TOP)) \
-	echo "hand-off: $$(wc -l < $(HANDOFF)/manifest.txt) files in $(HANDOFF), listed in $(HANDOFF)/manifest.txt"; \
-	test $$failed -eq 0
+	@rm -rf $(HANDOFF)/fse_lane $(HANDOFF)/fse_top $(HANDOFF)/project $(HANDOFF)/logs $(HANDOFF)/manifest.txt $(HANDOFF)/manifest.tsv
+	@mkdir -p $(HANDOFF)/fse_lane $(HANDOFF)/fse_top $(HANDOFF)/project $(HANDOFF_MAPS)
+	@$(call handoff_netlist,fse_lane,$(LANE_BUILD)) $(call handoff_netlist,fse_top,$(TOP_BUILD)) true
+	@-$(MAKE) --no-print-directory ir-maps IR_MAP_DIR=$(HANDOFF_MAPS) SIGNOFF_LANE=$(SIGNOFF_LANE) SIGNOFF_TOP=$(SIGNOFF_TOP)
+	python3 scripts/handoff.py --out $(HANDOFF) --lane-build $(LANE_BUILD) --top-build $(TOP_BUILD) \
+	    --lane-signoff $(SIGNOFF_LANE) --top-signoff $(SIGNOFF_TOP) --ir-maps $(HANDOFF_MAPS) --bist $(SIM_BUILD)/bist
 
 # ------------------------------------------------------------------------------
 # Whole sign-off
