@@ -9,10 +9,10 @@ FLAT_BUILD        ?= build/flatchecks
 FLAT_TOP_SIGNOFF  ?= build/signoff/fse_top
 FLAT_LANE_SIGNOFF ?= build/signoff/fse_lane
 
-.PHONY: flat-checks flat-timing ir-budget power-ratio
+.PHONY: flat-checks flat-timing boundary-timing ir-budget power-ratio
 
 # make -k flat-checks runs every check whatever the others give.
-flat-checks: flat-timing ir-budget power-ratio
+flat-checks: flat-timing boundary-timing ir-budget power-ratio
 
 # ------------------------------------------------------------------------------
 # Flat timing and core clock
@@ -22,6 +22,20 @@ flat-timing:
 	python3 scripts/flat_timing.py --top-netlist $(TOP_BUILD)/final.v --lane-netlist $(LANE_BUILD)/final.v \
 	    --top-parasitics $(FLAT_TOP_SIGNOFF)/parasitics --lane-parasitics $(FLAT_LANE_SIGNOFF)/parasitics \
 	    --threads $(THREADS) --out $(FLAT_BUILD)/flat_timing
+
+# ------------------------------------------------------------------------------
+# Lane boundary on the lane's view and flat
+# ------------------------------------------------------------------------------
+
+# The worst boundary paths at the top on the lane's timing view, timed again
+# flat with sign-off's parasitics of both levels. A third session times them
+# flat with the lane's own extraction, which its views were written with, to
+# part the extraction from the view.
+boundary-timing:
+	python3 scripts/boundary_timing.py --top-netlist $(TOP_BUILD)/final.v --lane-netlist $(LANE_BUILD)/final.v \
+	    --lane-database $(LANE_BUILD)/final.odb --lane-views $(LANE_VIEWS) --lane-logs $(LANE_BUILD)/logs \
+	    --top-parasitics $(FLAT_TOP_SIGNOFF)/parasitics --lane-parasitics $(FLAT_LANE_SIGNOFF)/parasitics \
+	    --view-parasitics $(LANE_BUILD)/final.spef --threads $(THREADS) --out $(FLAT_BUILD)/boundary_timing
 
 # ------------------------------------------------------------------------------
 # IR budget
