@@ -6,7 +6,7 @@
 # BIST runs take the routed netlists that the lane and top flows leave, and
 # never start those flows.
 
-.PHONY: sim-checks scan-shift scan-shift-lane scan-shift-top xcheck bist-netlist
+.PHONY: sim-checks scan-shift scan-shift-lane scan-shift-top xcheck bist-netlist lane-pins
 
 sim-checks: scan-shift xcheck bist-netlist
 
@@ -114,3 +114,13 @@ bist-netlist: $(SIM_BUILD)/cells.v $(SIM_BUILD)/lane_final.v $(SIM_BUILD)/top_fi
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Lane abstract against its GDS
+# ------------------------------------------------------------------------------
+
+# Every pin shape of the lane's abstract must lie on the GDS pin shapes of a
+# net labelled with its name, and every piece of GDS metal under the
+# abstract's obstructions or pins.
+lane-pins:
+	python3 scripts/lane_pins.py --lef $(LANE_VIEWS)/fse_lane.lef --gds $(LANE_BUILD)/final.gds
