@@ -9,7 +9,7 @@ FLAT_BUILD        ?= build/flatchecks
 FLAT_TOP_SIGNOFF  ?= build/signoff/fse_top
 FLAT_LANE_SIGNOFF ?= build/signoff/fse_lane
 
-.PHONY: flat-checks flat-timing boundary-timing ir-budget power-ratio
+.PHONY: flat-checks flat-timing boundary-timing boundary-trial ir-budget power-ratio
 
 # make -k flat-checks runs every check whatever the others give.
 flat-checks: flat-timing boundary-timing ir-budget power-ratio
@@ -28,14 +28,29 @@ flat-timing:
 # ------------------------------------------------------------------------------
 
 # The worst boundary paths at the top on the lane's timing view, timed again
-# flat with sign-off's parasitics of both levels. A third session times them
-# flat with the lane's own extraction, which its views were written with, to
-# part the extraction from the view.
+# flat with sign-off's parasitics of both levels.
 boundary-timing:
 	python3 scripts/boundary_timing.py --top-netlist $(TOP_BUILD)/final.v --lane-netlist $(LANE_BUILD)/final.v \
 	    --lane-database $(LANE_BUILD)/final.odb --lane-views $(LANE_VIEWS) --lane-logs $(LANE_BUILD)/logs \
 	    --top-parasitics $(FLAT_TOP_SIGNOFF)/parasitics --lane-parasitics $(FLAT_LANE_SIGNOFF)/parasitics \
-	    --view-parasitics $(LANE_BUILD)/final.spef --threads $(THREADS) --out $(FLAT_BUILD)/boundary_timing
+	    --threads $(THREADS) --out $(FLAT_BUILD)/boundary_timing
+
+# A trial of the same check on lane views written from sign-off's
+# parasitics, in a folder of its own. It leaves the flow's views as they are.
+TRIAL_VIEWS   := $(FLAT_BUILD)/lane_views_signoff
+TRIAL_SPEF    := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+boundary-trial:
+	@mkdir -p $(TRIAL_VIEWS)
+	@for corner in $(TRIAL_SPEF); do \
+	    TRIAL_CORNER=$${corner%%:*} TRIAL_VIEWS=$(TRIAL_VIEWS) TRIAL_SPEF=$(FLAT_LANE_SIGNOFF)/parasitics/$${corner#*:}.spef \
+	    $(PNR) -log $(TRIAL_VIEWS)/views_$${corner%%:*}.log scripts/lane_views_signoff.tcl > /dev/null 2>&1 \
+	    || { grep -i error $(TRIAL_VIEWS)/views_$${corner%%:*}.log; exit 1; }; \
+	done
+	python3 scripts/boundary_timing.py --top-netlist $(TOP_BUILD)/final.v --lane-netlist $(LANE_BUILD)/final.v \
+	    --lane-database $(LANE_BUILD)/final.odb --lane-views $(TRIAL_VIEWS) --lane-logs $(TRIAL_VIEWS) \
+	    --top-parasitics $(FLAT_TOP_SIGNOFF)/parasitics --lane-parasitics $(FLAT_LANE_SIGNOFF)/parasitics \
+	    --threads $(THREADS) --out $(FLAT_BUILD)/boundary_trial
 
 # ------------------------------------------------------------------------------
 # IR budget

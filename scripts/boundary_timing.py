@@ -41,9 +41,6 @@ def arguments():
     parser.add_argument("--lane-logs", default="build/fse_lane/logs", help="folder of the views' session logs")
     parser.add_argument("--top-parasitics", default="build/signoff/fse_top/parasitics")
     parser.add_argument("--lane-parasitics", default="build/signoff/fse_lane/parasitics")
-    parser.add_argument("--view-parasitics", default="",
-                        help="the lane's parasitics that its views were timed with; when given, a third session "
-                             "times the paths flat with them, to part extraction from the view")
     parser.add_argument("--sdc", default="constraints/fse_top.func.sdc")
     parser.add_argument("--out", default="build/flatchecks/boundary_timing")
     parser.add_argument("--threads", type=int, default=4, help="threads for all sessions together")
@@ -105,7 +102,7 @@ def check_views(verdicts, args):
 
 
 # --------------------------------------------------------------------- sessions
-def start(args, kind, corner, threads, lane_spef=None):
+def start(args, kind, corner, threads):
     folder = pathlib.Path(args.out) / f"{kind}_{corner}"
     folder.mkdir(parents=True, exist_ok=True)
     spef = f"{CORNERS[corner]}.spef"
@@ -116,7 +113,7 @@ def start(args, kind, corner, threads, lane_spef=None):
                        BOUNDARY_LANE_LIB=str(pathlib.Path(args.lane_views) / f"fse_lane_{corner}.lib"),
                        FLAT_TOP_NETLIST=args.top_netlist, FLAT_LANE_NETLIST=args.lane_netlist,
                        FLAT_TOP_SPEF=str(pathlib.Path(args.top_parasitics) / spef),
-                       FLAT_LANE_SPEF=lane_spef or str(pathlib.Path(args.lane_parasitics) / spef),
+                       FLAT_LANE_SPEF=str(pathlib.Path(args.lane_parasitics) / spef),
                        FLAT_SDC=args.sdc)
     log = open(folder / "sta.log", "w")
     command = ["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(HERE / "boundary_timing.tcl")]
@@ -126,7 +123,7 @@ def start(args, kind, corner, threads, lane_spef=None):
 def run(verdicts, args, sessions, threads):
     """Run the sessions side by side; the timed paths of each, keyed by session."""
     began = time.time()
-    running = [(key, *start(args, *key, threads, lane_spef)) for key, lane_spef in sessions]
+    running = [(key, *start(args, *key, threads)) for key in sessions]
     found = {}
     for key, process, folder, log in running:
         try:
@@ -154,35 +151,28 @@ def run(verdicts, args, sessions, threads):
 
 
 # --------------------------------------------------------------------- table
-def compare(verdicts, args, corner, view, flat, split):
+def compare(verdicts, corner, view, flat):
     rows = []
     for key, (view_slack, start_pin, end_pin) in view.items():
         flat_slack, flat_start, flat_end = flat.get(key, (None, "-", "-"))
-        split_slack = split.get(key, (None,))[0] if split is not None else None
-        rows.append((key, view_slack, flat_slack, split_slack, start_pin, end_pin, flat_start, flat_end))
+        rows.append((key, view_slack, flat_slack, start_pin, end_pin, flat_start, flat_end))
 
     for check in ("setup", "hold"):
         chosen = sorted((row for row in rows if row[0][0] == check), key=lambda row: row[1])
         if len(chosen) < PATHS:
             verdicts.judge(False, f"{check} {corner} paths", f"{len(chosen)} boundary paths on the view, {PATHS} wanted")
         print(f"\n{check} at the {corner} corner, slack in ns, differences in ps (view less flat)")
-        heading = f"{'lane pin':24s} {'from (view)':34s} {'to (flat)':40s} {'view':>8s} {'flat':>8s} {'diff':>7s}"
-        if split is not None:
-            heading += f" {'extract':>8s} {'view':>7s}"
-        print(heading)
+        print(f"{'lane pin':24s} {'from (view)':36s} {'to (flat)':42s} {'view':>8s} {'flat':>8s} {'diff':>7s}")
         worst = None
-        for key, view_slack, flat_slack, split_slack, start_pin, end_pin, flat_start, flat_end in chosen:
+        for key, view_slack, flat_slack, start_pin, end_pin, flat_start, flat_end in chosen:
             pin = key[3].replace(",", " ")
             source = start_pin.rsplit("/", 1)[0] if "/" in start_pin and not start_pin.startswith("u_lane") else start_pin
             if flat_slack is None:
-                print(f"{pin:24s} {source:34s} {'not found flat':40s} {view_slack:8.4f}")
+                print(f"{pin:24s} {source:36s} {'not found flat':42s} {view_slack:8.4f}")
                 verdicts.judge(False, f"{check} {corner} {pin}", "the path is not found flat")
                 continue
             difference = 1000 * (view_slack - flat_slack)
-            line = f"{pin:24s} {source:34s} {flat_end:40s} {view_slack:8.4f} {flat_slack:8.4f} {difference:+7.1f}"
-            if split is not None and split_slack is not None:
-                line += f" {1000 * (split_slack - flat_slack):+8.1f} {1000 * (view_slack - split_slack):+7.1f}"
-            print(line)
+            print(f"{pin:24s} {source:36s} {flat_end:42s} {view_slack:8.4f} {flat_slack:8.4f} {difference:+7.1f}")
             if worst is None or abs(difference) > abs(worst[0]):
                 worst = (difference, pin)
         if worst is not None:
@@ -202,8 +192,6 @@ def main():
         for folder, netlist in ((args.top_parasitics, args.top_netlist), (args.lane_parasitics, args.lane_netlist)):
             if older(f"{folder}/{name}.spef", netlist):
                 verdicts.judge(False, "inputs", f"{folder}/{name}.spef is missing or older than {netlist}")
-    if args.view_parasitics and older(args.view_parasitics, args.lane_netlist):
-        verdicts.judge(False, "inputs", f"{args.view_parasitics} is missing or older than {args.lane_netlist}")
     check_views(verdicts, args)
     if verdicts.failed:
         print(f"{verdicts.passed} passed, {verdicts.failed} failed")
@@ -211,17 +199,10 @@ def main():
 
     began = time.time()
     threads = max(1, args.threads // len(CORNERS))
-    views = run(verdicts, args, [(("view", corner), None) for corner in CORNERS], threads)
-    flats = run(verdicts, args, [(("flat", corner), None) for corner in CORNERS], threads)
-    splits = {}
-    if args.view_parasitics:
-        splits = run(verdicts, args, [(("split", corner), args.view_parasitics) for corner in CORNERS], threads)
-
+    views = run(verdicts, args, [("view", corner) for corner in CORNERS], threads)
+    flats = run(verdicts, args, [("flat", corner) for corner in CORNERS], threads)
     for corner in CORNERS:
-        compare(verdicts, args, corner, views[("view", corner)], flats[("flat", corner)],
-                splits.get(("split", corner)) if args.view_parasitics else None)
-    if args.view_parasitics:
-        print(f"\nextract: flat with {args.view_parasitics} less flat with sign-off's; view: the view less the former")
+        compare(verdicts, corner, views[("view", corner)], flats[("flat", corner)])
     print(f"\nsessions took {time.time() - began:.0f} s; paths in {args.out}/KIND_CORNER/paths.rpt")
     print(f"{verdicts.passed} passed, {verdicts.failed} failed")
     return 1 if verdicts.failed else 0
