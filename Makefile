@@ -91,7 +91,7 @@ $(LANE_BUILD)/stamps/final: FORCE
 $(LANE_BUILD)/stamps/gds: FORCE
 	$(call stamp,$(LANE_FLOW)/merge_gds.py,none)
 $(LANE_BUILD)/stamps/views: FORCE
-	$(call stamp,$(LANE_FLOW)/abstract.tcl $(LANE_FLOW)/timing_view.tcl $(LANE_COMMON),none,$(LANE_VIEW_STAGE))
+	$(call stamp,$(LANE_FLOW)/abstract.tcl $(LANE_FLOW)/timing_view.tcl $(LANE_FLOW)/extract.tcl $(LANE_COMMON),none,$(LANE_VIEW_STAGE))
 $(LANE_BUILD)/stamps/image: FORCE
 	$(call stamp,$(LANE_FLOW)/image.tcl,none)
 
@@ -147,7 +147,16 @@ $(LANE_VIEWS)/fse_lane.views.sdc: constraints/fse_lane.func.sdc
 $(LANE_VIEWS)/fse_lane.lef: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb $(LANE_BUILD)/stamps/views
 	$(call layout,$(LANE_BUILD)/logs/views_abstract.log,$(LANE_FLOW)/abstract.tcl)
 
-$(LANE_VIEWS)/fse_lane_%.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb $(LANE_VIEWS)/fse_lane.views.sdc $(LANE_BUILD)/stamps/views $(LANE_SRAM_LIBS)
+# The routed lane's parasitics for its views are extracted in OpenROAD, as
+# sign-off extracts them, from the final DEF.
+EXTRACTOR     := openroad -exit -no_init -no_splash -threads 1
+
+$(LANE_VIEWS)/extracted.spef: $(LANE_BUILD)/final.odb $(LANE_FLOW)/extract.tcl
+	@mkdir -p $(@D)
+	$(EXTRACTOR) -log $(LANE_BUILD)/logs/views_extract.log $(LANE_FLOW)/extract.tcl > /dev/null 2>&1 || { tail -20 $(LANE_BUILD)/logs/views_extract.log; rm -f $@; exit 1; }
+	@grep -q '^parasitics: ' $(LANE_BUILD)/logs/views_extract.log || { echo "$@: the extraction did not finish"; rm -f $@; exit 1; }
+
+$(LANE_VIEWS)/fse_lane_%.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb $(LANE_VIEWS)/fse_lane.views.sdc $(LANE_BUILD)/stamps/views $(LANE_SRAM_LIBS) $(if $(filter final,$(LANE_VIEW_STAGE)),$(LANE_VIEWS)/extracted.spef)
 	LANE_VIEW_CORNER=$* $(call layout,$(LANE_BUILD)/logs/views_$*.log,$(LANE_FLOW)/timing_view.tcl)
 
 lane-views: $(LANE_VIEWS)/fse_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/fse_lane_$(corner).lib)

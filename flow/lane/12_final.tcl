@@ -25,7 +25,10 @@ write_verilog $build_dir/final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+foreach corner {slow fast} {
+    write_corner_spef $build_dir/final.spef $corner $build_dir/final_$corner.spef
+    read_spef -corner $corner $build_dir/final_$corner.spef
+}
 
 check_constraints
 report_stage_timing 12_final

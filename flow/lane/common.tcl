@@ -67,7 +67,51 @@ proc open_stage {name {corners slow}} {
 # estimated wires, then its extraction rules, which estimates follow.
 proc set_wire_values {} {
     source $::platform/setRC.tcl
+    restore_cut_resistance $::platform/lef/sg13g2_tech.lef
     set_extraction_rules_file $::platform/rcx_patterns.rules
+}
+
+# The platform's wire values give the cut layers a tenth of the resistance
+# that the technology LEF gives them (2 against 20 ohms a Via1 cut), and the
+# extraction reads each cut's resistance from the database. The LEF's values,
+# which sign-off extracts with, are put back.
+proc restore_cut_resistance {lef} {
+    set file [open $lef]
+    set lines [split [read $file] \n]
+    close $file
+    set layer ""
+    set cut 0
+    set restored 0
+    foreach line $lines {
+        if {![regexp {^\s*(\w+)\s+([^\s;]+)} $line -> key value]} continue
+        switch -- $key {
+            LAYER { set layer $value; set cut 0 }
+            TYPE  { set cut [expr {$value eq "CUT"}] }
+            RESISTANCE {
+                if {$cut && [string is double -strict $value]} {
+                    [[ord::get_db_tech] findLayer $layer] setResistance $value
+                    incr restored
+                }
+            }
+            END   { set layer ""; set cut 0 }
+        }
+    }
+    if {!$restored} { error "no cut resistance in $lef" }
+}
+
+# Parasitics of one corner: the extraction's SPEF with its capacitance unit
+# scaled by the corner's factor
+proc write_corner_spef {extracted corner path} {
+    set file [open $extracted]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^\*C_UNIT ([0-9.eE+-]+) (\w+)$} $text line value unit]} {
+        error "$extracted has no capacitance unit"
+    }
+    set scaled [format "*C_UNIT %g %s" [expr {$value * $::rc_scale($corner)}] $unit]
+    set file [open $path w]
+    puts -nonewline $file [string map [list $line $scaled] $text]
+    close $file
 }
 
 proc save_stage {name} {

@@ -174,6 +174,15 @@ set antenna_diode        sg13g2_antennanp
 set antenna_ratio_margin 20
 
 # ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# The slow corner is timed at the interconnect's maximum capacitance, 1.12
+# times the extraction's, and the fast corner at its minimum, 0.88 times,
+# as sign-off times them.
+array set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 

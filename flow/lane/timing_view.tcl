@@ -21,10 +21,13 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# The routed lane is extracted. Earlier stages estimate from the placement.
+# The routed lane's parasitics come from the extraction step, at the
+# corner's interconnect capacitance. Earlier stages estimate from the
+# placement.
 set_wire_values
 if {$stage eq "final"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    write_corner_spef $views/extracted.spef $corner $views/parasitics_$corner.spef
+    read_spef $views/parasitics_$corner.spef
 } else {
     estimate_parasitics -placement
 }

@@ -16,10 +16,14 @@ save_stage final
 write_verilog $build_dir/final.v
 
 # -------------------------------------------------------------------- parasitics
-# The timer sees the extracted values once they are read back.
+# The timer sees the extracted values once they are read back, each corner
+# at its own interconnect capacitance.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+foreach corner $corners {
+    write_corner_spef $build_dir/final.spef $corner $build_dir/final_$corner.spef
+    read_spef -corner $corner $build_dir/final_$corner.spef
+}
 report_parasitic_annotation
 
 # -------------------------------------------------------------------- reports

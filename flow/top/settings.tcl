@@ -154,6 +154,12 @@ set route_iterations    64
 set route_time_limit    5400
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# -------------------------------------------------------------------- parasitics
+# The slow corner is timed at the interconnect's maximum capacitance, 1.12
+# times the extraction's, and the fast corner at its minimum, 0.88 times,
+# as sign-off times them.
+array set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+
 # -------------------------------------------------------------------- procedures
 proc sram_view {name kind suffix} {
     foreach folder [list $::build_dir/kit $::platform_dir $::kit_dir] {
@@ -297,7 +303,36 @@ proc load_stage {checkpoint} {
     read_checked_sdc $::func_sdc
     stop_unless_constrained
     source $::rc_script
+    restore_cut_resistance $::tech_lef
     set_dont_use $::dont_use
+}
+
+# The platform's wire values give the cut layers a tenth of the resistance
+# that the technology LEF gives them (2 against 20 ohms a Via1 cut), and the
+# extraction reads each cut's resistance from the database. The LEF's values,
+# which sign-off extracts with, are put back.
+proc restore_cut_resistance {lef} {
+    set file [open $lef]
+    set lines [split [read $file] \n]
+    close $file
+    set layer ""
+    set cut 0
+    set restored 0
+    foreach line $lines {
+        if {![regexp {^\s*(\w+)\s+([^\s;]+)} $line -> key value]} continue
+        switch -- $key {
+            LAYER { set layer $value; set cut 0 }
+            TYPE  { set cut [expr {$value eq "CUT"}] }
+            RESISTANCE {
+                if {$cut && [string is double -strict $value]} {
+                    [[ord::get_db_tech] findLayer $layer] setResistance $value
+                    incr restored
+                }
+            }
+            END   { set layer ""; set cut 0 }
+        }
+    }
+    if {!$restored} { error "no cut resistance in $lef" }
 }
 
 proc to_microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
@@ -392,6 +427,21 @@ proc report_clock_tree_figures {path} {
     puts $file $details
     close $file
     puts [join $lines \n]
+}
+
+# Parasitics of one corner: the extraction's SPEF with its capacitance unit
+# scaled by the corner's factor
+proc write_corner_spef {extracted corner path} {
+    set file [open $extracted]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^\*C_UNIT ([0-9.eE+-]+) (\w+)$} $text line value unit]} {
+        error "$extracted has no capacitance unit"
+    }
+    set scaled [format "*C_UNIT %g %s" [expr {$value * $::rc_scale($corner)}] $unit]
+    set file [open $path w]
+    puts -nonewline $file [string map [list $line $scaled] $text]
+    close $file
 }
 
 proc save_stage {name} {

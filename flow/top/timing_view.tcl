@@ -30,8 +30,10 @@ set_propagated_clock [all_clocks]
 stop_unless_constrained
 
 # -------------------------------------------------------------------- parasitics
-# The flow's extraction of the final database
-read_spef $build_dir/final.spef
+# The extraction step's parasitics, at the corner's interconnect
+# capacitance
+write_corner_spef $views/extracted.spef $corner $views/parasitics_$corner.spef
+read_spef $views/parasitics_$corner.spef
 report_parasitic_annotation
 
 # -------------------------------------------------------------------- view

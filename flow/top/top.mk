@@ -190,7 +190,7 @@ TOP_CORNERS   := slow typ fast
 TOP_TYP_SRAM  := $(TOP_BUILD)/kit/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 
 $(TOP_BUILD)/stamps/views: FORCE
-	$(call top_stamp,$(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/timing_view.tcl,)
+	$(call top_stamp,$(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/timing_view.tcl $(TOP_FLOW)/extract.tcl,)
 
 # The views' constraints leave out the input drivers, since the clock
 # ports' driver would be counted into every arc.
@@ -202,8 +202,15 @@ $(TOP_VIEWS)/fse_top.views.sdc: constraints/fse_top.func.sdc
 $(TOP_VIEWS)/fse_top.lef: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/views | $(TOP_BUILD)/logs
 	$(call layout,$(TOP_BUILD)/logs/views_abstract.log,$(TOP_FLOW)/abstract.tcl)
 
+# The routed top's parasitics are extracted in OpenROAD, as sign-off
+# extracts them, from the final DEF.
+$(TOP_VIEWS)/extracted.spef: $(TOP_BUILD)/final.odb $(TOP_FLOW)/extract.tcl | $(TOP_BUILD)/logs
+	@mkdir -p $(@D)
+	$(EXTRACTOR) -log $(TOP_BUILD)/logs/views_extract.log $(TOP_FLOW)/extract.tcl > /dev/null 2>&1 || { tail -20 $(TOP_BUILD)/logs/views_extract.log; rm -f $@; exit 1; }
+	@grep -q '^parasitics: ' $(TOP_BUILD)/logs/views_extract.log || { echo "$@: the extraction did not finish"; rm -f $@; exit 1; }
+
 $(TOP_VIEWS)/fse_top_%.lib: $(TOP_BUILD)/final.odb $(TOP_VIEWS)/fse_top.views.sdc $(TOP_BUILD)/stamps/views \
-                            $(LANE_VIEWS)/fse_lane_%.lib $(TOP_SRAM_LIBS) $(TOP_TYP_SRAM) | $(TOP_BUILD)/logs
+                            $(TOP_VIEWS)/extracted.spef $(LANE_VIEWS)/fse_lane_%.lib $(TOP_SRAM_LIBS) $(TOP_TYP_SRAM) | $(TOP_BUILD)/logs
 	TOP_VIEW_CORNER=$* $(call layout,$(TOP_BUILD)/logs/views_$*.log,$(TOP_FLOW)/timing_view.tcl)
 
 top-views: $(TOP_VIEWS)/fse_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/fse_top_$(corner).lib)
