@@ -530,7 +530,113 @@ def run_reset_core():
     fourth.enable()
     for camera, frames in enumerate(scene_frames(rng, profiles, 16, 1)):
         fourth.streams[camera].extend(frames[0])
-    return [first, second, third, fourth.finish()]
+    phases = [first, second, third, fourth.finish()]
+
+    # One core reset at each step of the column period, in the forward pass of a frame
+    # that completes after the one before it has been sent
+    for step in range(COLUMN_PERIOD):
+        if step:
+            device.core_reset()
+        phase = Phase(device, "p%d: registers at their defaults after the previous phase's core reset (p4: as p3 "
+                      "left them), frames of two rows of 64 samples whose columns are scored alone, one frame, "
+                      "then a second that completes and stops at a mark, where a core reset at step %d of the "
+                      "column period drops it in its forward pass" % (len(phases), step))
+        phase.program([free_jump_registers()] * CAMERAS)
+        phase.program_profile([[model.profile_entry(240, 7)] * 2 + [0] * (model.ROWS - 2)] * CAMERAS, 2)
+        phase.enable()
+        for stream in phase.streams:
+            stream.extend(two_row_frame(rng))
+            stream.extend(two_row_frame(rng))
+            stream.mark()
+        phases.append(phase.finish(lost_frames=1))
+
+    device.core_reset()
+    last = Phase(device, "p%d: registers at their defaults after the last of those resets, one frame whose "
+                 "columns 0 to 7 take a full-confidence sample on every bin at the dearest ground cost, "
+                 "so that path costs pass 2^14 in the far band" % len(phases))
+    last.program([dear_ground_registers(rng)] * CAMERAS)
+    last.program_profile([[model.profile_entry(rng.randint(0, 1023), 7) for _ in range(DEAR_ROWS)]
+                          + [0] * (model.ROWS - DEAR_ROWS) for _ in range(CAMERAS)], DEAR_ROWS)
+    last.enable()
+    for camera in range(CAMERAS):
+        last.streams[camera].extend(dear_ground_frame(camera))
+    phases.append(last.finish())
+    check_dear_ground(last)
+    return phases
+
+
+# ------------------------------------------------------------------------------
+# Core resets in the column loop
+# ------------------------------------------------------------------------------
+COLUMN_PERIOD = 18
+
+
+def free_jump_registers():
+    """Two-row frames whose columns are scored alone. With a free jump each column's boundary
+    is its own cheapest bin, and with a ground of 240 and tolerance shift 7 every sample on bins
+    0 to 5 is road, which adds obstacle cost on its own bin and no ground cost."""
+    regs = small_frame_registers(2)
+    for band in range(model.BANDS):
+        regs[model.TRANS_BASE + 6 * band + 5] = 0
+    return regs
+
+
+def two_row_frame(rng):
+    """Each column samples two of its bins 0 to 5, so that its lowest empty bin, which is its
+    boundary with the registers above, is 0, 1 or 2."""
+    pairs = []
+    for _ in range(model.COLUMNS):
+        boundary = rng.randint(0, 2)
+        filled = [0, 1] if boundary == 2 else [1 - boundary, rng.randint(2, 5)]
+        rng.shuffle(filled)
+        pairs.append(filled)
+    samples = []
+    for y in range(2):
+        for x in range(model.COLUMNS):
+            disparity = ((63 - pairs[x][y]) << 4) | rng.randint(0, 15)
+            samples.append((tdata(disparity, rng.randint(1, 15)), int(x == model.COLUMNS - 1),
+                            int(x == 0 and y == 0)))
+    return samples
+
+
+# ------------------------------------------------------------------------------
+# Path costs near their 15-bit limit
+# ------------------------------------------------------------------------------
+DEAR_ROWS = 8
+
+
+def dear_ground_registers(rng):
+    """Every ground index at 255, obstacles spread, so that a column whose 64 bins each hold a
+    full-confidence sample has D[b] = O[b] + 255 b. The far band's dearest jump lifts its path
+    costs past 2^14."""
+    regs = small_frame_registers(DEAR_ROWS)
+    regs[model.GEOM_INDEX] = model.geom_value(3, 0)
+    for i in range(16):
+        regs[model.GROUND_BASE + i] = 255
+    for i in range(32):
+        regs[model.OBSTACLE_BASE + i] = rng.randint(0, 255)
+    regs[model.TRANS_BASE + 6 * 3 + 5] = 255
+    return regs
+
+
+def dear_ground_frame(camera):
+    """Rows of 64 samples, eight to a column, so that columns 0 to 7 meet every bin once over
+    the eight rows."""
+    samples = []
+    for y in range(DEAR_ROWS):
+        for x in range(model.COLUMNS):
+            column, place = x >> 3, x & 7
+            bin_index = (8 * y + place + 9 * column + 5 * camera) % model.BINS
+            disparity = ((63 - bin_index) << 4) + 8
+            samples.append((tdata(disparity, 15), int(x == model.COLUMNS - 1), int(x == 0 and y == 0)))
+    return samples
+
+
+def check_dear_ground(phase):
+    for camera in range(CAMERAS):
+        highest = max(max(column) for column in phase.results[camera][0].path_costs)
+        if highest < 1 << 14:
+            raise RuntimeError("camera %d path costs reach only %d" % (camera, highest))
 
 
 def run_frames(seed, info, frames, gap_rate=0.0, stagger=False):

@@ -29,6 +29,11 @@ module fse_tb;
   localparam int DRAIN_LIMIT      = 1700;
   localparam int SWEEP_CYCLES     = 512;
   localparam int STALL_CYCLES     = 2500;
+  // A core reset in the column loop falls this many cycles, plus its step,
+  // after the last sample, well inside the 1,160-cycle forward pass and after
+  // the 256 records of the frame ahead have left
+  localparam int RESET_STEP_LEAD  = 300;
+  localparam int RESET_STEP_HOLD  = 16;
 
   localparam logic [15:0] ADDR_ID        = 16'h0000;
   localparam logic [15:0] ADDR_CTRL      = 16'h0004;
@@ -1406,6 +1411,8 @@ module fse_tb;
       core_reset_clock_stopped();
     end else if (test_name == "reset_core" && phase == 2) begin
       core_reset_in_pass();
+    end else if (test_name == "reset_core" && phase >= 4) begin
+      core_reset_in_column(phase - 4);
     end else if (test_name == "enable" && phase == 0 && mark_event == 0) begin
       disable_in_pass();
     end else if (test_name == "enable" && phase == 0 && mark_event == 1) begin
@@ -1760,6 +1767,39 @@ module fse_tb;
     expect_status(32'h1 << ST_PROFILE_OVER, BIST_BITS, "STATUS after the core reset in the forward pass");
     ahb_check(ADDR_SETS, 32'h0, 32'hFFFF_FFFF, "SETS after the core reset in the forward pass");
     check_lane_registers("lane registers after the core reset in the forward pass", 1);
+  endtask
+
+  // Core reset at one step of the column period, in the forward pass of the
+  // frame that has just closed. The pass's stage registers have no reset, so
+  // each step leaves them holding a different group, and the next phase's
+  // frame must still come out whole.
+  task automatic core_reset_in_column(input int step);
+    longint last;
+    longint target;
+    last = 0;
+    for (int camera = 0; camera < 4; camera++) begin
+      if (last_accept[camera] > last) begin
+        last = last_accept[camera];
+      end
+    end
+    target = last + RESET_STEP_LEAD + step;
+    wait_records("frame ahead of the core reset in the column loop");
+    if (cycle >= target) begin
+      fail($sformatf("core reset at step %0d: the frame ahead was out only at clk cycle %0d, after the reset's cycle %0d",
+                     step, cycle, target));
+    end
+    while (cycle < target) begin
+      @(posedge clk);
+    end
+    $display("core reset at step %0d of the column period, %0d cycles after the last sample [clk cycle %0d]", step,
+             target - last, cycle);
+    #(3.1);
+    assert_core_reset();
+    repeat (RESET_STEP_HOLD) @(posedge clk);
+    #(2.7);
+    rst_n = 1'b1;
+    check_ports_quiet($sformatf("core reset at step %0d of the column period, first cycle after release", step));
+    wait_core_ready($sformatf("after the core reset at step %0d of the column period", step));
   endtask
 
   task automatic check_profile(input string what);
@@ -2285,7 +2325,7 @@ module fse_tb;
     case (test_name)
       "regs":       watchdog_cycles = 80000;
       "bist":       watchdog_cycles = 60000;
-      "reset_core": watchdog_cycles = 90000;
+      "reset_core": watchdog_cycles = 180000;
       "virus":      watchdog_cycles = 60000;
       "random":     watchdog_cycles = 60000;
       "profile":    watchdog_cycles = 75000;
