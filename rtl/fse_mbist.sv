@@ -57,6 +57,7 @@ module fse_mbist (
   logic        tap_taken;
   logic        tap_start;
   logic        requested;
+  logic        enable_clear_q;
   logic        accept;
   logic        refuse;
 
@@ -110,10 +111,23 @@ module fse_mbist (
   // Acceptance
   // ---------------------------------------------------------------------------
 
+  // A lane reads ENABLE through its port register, so in the cycle after
+  // ENABLE clears it can still take a frame start while its idle flag reads
+  // idle. A run is therefore accepted only once ENABLE has been clear for two
+  // cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_clear_q <= 1'b0;
+    end else begin
+      enable_clear_q <= (enable == 4'd0);
+    end
+  end
+
   assign requested = ahb_start || tap_start;
   assign accept    = requested
                   && (state == IDLE)
                   && (enable == 4'd0)
+                  && enable_clear_q
                   && (lane_idle == 4'hF)
                   && result_empty;
   assign refuse    = requested && !accept;
