@@ -355,8 +355,11 @@ STATUS.BIST_REFUSED is not set.
 ======================
 
 A BIST run is requested by writing 1 to BIST_CTRL.START or by the MBIST
-instruction's Update-DR. It is accepted only when every CTRL.ENABLE bit is 0,
-every LANE_IDLE bit is 1, RESULT_EMPTY is 1 and no run is in progress.
+instruction's Update-DR. It is accepted only when every CTRL.ENABLE bit has
+been 0 for at least two ``clk`` cycles, every LANE_IDLE bit is 1, RESULT_EMPTY
+is 1 and no run is in progress. The two cycles are needed because each lane
+reads ENABLE through a port register and can still take a frame start in the
+cycle after ENABLE clears.
 Otherwise it is refused, STATUS.BIST_REFUSED is set, and traffic continues
 unchanged. An AHB request that is refused still gets OKAY. A TAP request is
 judged between two register accesses, so it never meets a CTRL write or a
@@ -500,7 +503,8 @@ BIST start against traffic       Refused while any camera is enabled, any lane i
                                  record waits (section 7). Traffic is not disturbed.
 CTRL write and a TAP start       A CTRL write is an access, so a TAP request is judged before
                                  or after it, never during it. After a write of a nonzero
-                                 ENABLE the TAP request is refused.
+                                 ENABLE the TAP request is refused, and so is a request judged
+                                 in the first cycle after a write that clears ENABLE.
 ENABLE or profile access during  ERROR, no effect (section 5.1). A write of zero to ENABLE is
 a run                            accepted.
 ===============================  =============================================================

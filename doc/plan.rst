@@ -1211,9 +1211,12 @@ is a register that follows ``bist_en``, ``A_MEN`` and ``A_BIST_MEN`` are forced
 low in the cycle before and the cycle after it changes, and an assertion in
 every wrapper checks the rule.
 
-A run starts only while the engine is disabled and idle (every enable bit 0,
-every lane idle, the result buffer empty). A start at any other time is refused
-and flagged. The run overwrites the road-profile table, so a status bit
+A run starts only while the engine is disabled and idle (every enable bit 0
+for at least two cycles, every lane idle, the result buffer empty). A start at
+any other time is refused and flagged. The enable bits must have been clear for
+two cycles because each lane registers its enable at its port, so in the cycle
+after they clear a lane can still take a frame start while its idle flag reads
+idle. The run overwrites the road-profile table, so a status bit
 (PROFILE_OVERWRITTEN) marks the table as overwritten from the start of the run
 until software clears it. Every core reset also sets it (section 9.3).
 
