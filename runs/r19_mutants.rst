@@ -158,8 +158,11 @@ that the probe printed, the first four and the last four, were all zero.
 This is the only path found to survivor 21, and on it the design already
 breaks the rule, so no passing test can use it. It needs three events in one
 core cycle. A fix would judge ENABLE and LANE_IDLE as the lanes see them, a
-cycle later, or hold a TAP request for a cycle after any CTRL write. The RTL is
-frozen, so this stays open, and no test covers it.
+cycle later, or hold a TAP request for a cycle after any CTRL write. The RTL was
+frozen when this run was made, and no test covered it then. The fault was
+later mended in the RTL (commit f9bda48: a run is accepted only once ENABLE has
+been clear for two core cycles), with a bench phase at the ports that fails on
+the earlier RTL (run record R21).
 
 The effect of the runs is summarized below.
 
@@ -174,6 +177,5 @@ core resets in a forward pass          1                   19
 highest path cost in the bench         1,632               16,521
 =====================================  ==================  ==================
 
-The top's mutant bar at a release stays unmet by the main bench alone. The
-weakness above is not covered by any test, and neither the gate-level runs nor
+The top's mutant bar at a release stays unmet by the main bench alone. Neither the gate-level runs nor
 coverage were repeated with the longer ``+test=reset_core``.
