@@ -33,6 +33,10 @@ LANE_FLOW     := flow/lane
 LANE_COMMON   := $(LANE_FLOW)/common.tcl
 LANE_SETTINGS := $(LANE_FLOW)/settings.tcl
 
+# The lane's metal fill zones keep clear of the top's grid, whose numbers
+# the fill stage reads from the top's settings.
+TOP_GRID_SETTINGS := flow/top/settings.tcl
+
 # The SRAMs' Liberty gives the read data's load limit in farads (6.4e-14)
 # where the library's unit is the picofarad, so every read data pin reads a
 # limit of zero. The flow reads run-time copies with 64 fF, the top of the
@@ -85,11 +89,13 @@ $(LANE_BUILD)/stamps/antennas: FORCE
 $(LANE_BUILD)/stamps/detail: FORCE
 	$(call stamp,$(LANE_FLOW)/10_detail_route.tcl $(LANE_COMMON) constraints/fse_lane.func.sdc,Global route|Antennas|Detailed route)
 $(LANE_BUILD)/stamps/fill: FORCE
-	$(call stamp,$(LANE_FLOW)/11_fill.tcl $(LANE_COMMON),Fill)
+	$(call stamp,$(LANE_FLOW)/11_fill.tcl $(LANE_COMMON) $(TOP_GRID_SETTINGS),Fill)
 $(LANE_BUILD)/stamps/final: FORCE
 	$(call stamp,$(LANE_FLOW)/12_final.tcl $(LANE_COMMON) constraints/fse_lane.func.sdc,none)
 $(LANE_BUILD)/stamps/gds: FORCE
 	$(call stamp,$(LANE_FLOW)/merge_gds.py,none)
+$(LANE_BUILD)/stamps/metal_fill: FORCE
+	$(call stamp,$(METAL_FILL),none)
 $(LANE_BUILD)/stamps/views: FORCE
 	$(call stamp,$(LANE_FLOW)/abstract.tcl $(LANE_FLOW)/timing_view.tcl $(LANE_COMMON),none,$(LANE_VIEW_STAGE))
 $(LANE_BUILD)/stamps/image: FORCE
@@ -180,8 +186,25 @@ endef
 LANE_LEFS     := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach master,$(LANE_SRAMS),$(PLATFORM)/lef/$(master).lef)
 LANE_LAYOUTS  := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach master,$(LANE_SRAMS),$(PLATFORM)/gds/$(master).gds)
 
-$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb $(LANE_BUILD)/stamps/gds
+$(LANE_BUILD)/merged.gds: $(LANE_BUILD)/final.odb $(LANE_BUILD)/stamps/gds
 	$(call merge_gds,$(LANE_BUILD)/logs/gds.log,$(LANE_BUILD)/final.def,$(LANE_LEFS),$(LANE_LAYOUTS),$(PLATFORM)/sg13g2.map,$@)
+
+# ------------------------------------------------------------------------------
+# Metal fill
+# ------------------------------------------------------------------------------
+
+# Fill is drawn into the merged GDS alone, which keeps the name final.gds
+# that sign-off and the top read; the database has no fill shapes. The fill
+# stage's plan holds the hole and the TopMetal1 and TopMetal2 zones that the
+# abstract blocks: $(call metal_fill,LOG,GDS,PLAN,OUT)
+METAL_FILL    := flow/fill/metal_fill.py
+FILL_PYTHON   ?= python3
+define metal_fill
+	$(FILL_PYTHON) $(METAL_FILL) --source $(2) --plan $(3) --out $(4) --threads $(THREADS) > $(1) 2>&1 || { tail -20 $(1); rm -f $(4); exit 1; }
+endef
+
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/merged.gds $(LANE_BUILD)/stamps/metal_fill
+	$(call metal_fill,$(LANE_BUILD)/logs/metal_fill.log,$<,$(LANE_BUILD)/fill_plan.json,$@)
 
 # The picture is committed, so it is written only on request.
 doc/images/fse_lane_place.png: $(LANE_BUILD)/6_place.odb $(LANE_BUILD)/stamps/image

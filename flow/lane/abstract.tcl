@@ -14,16 +14,25 @@ file mkdir $views
 # ------------------------------------------------------------------------------
 
 # Every layer that the lane uses is blocked over the whole outline. The
-# top's own straps and wires run on TopMetal1 between the lane's straps,
-# so that layer's blockage is cut back to the hole and its halo.
+# top's own straps and wires run on TopMetal1 and TopMetal2 over the lane,
+# so those layers are blocked only by the database's own obstructions: the
+# hole and its halo, and the metal fill zones.
 write_abstract_lef -bloat_occupied_layers $views/fse_lane.bloated.lef
 
 set file [open $views/fse_lane.bloated.lef]
 set lines [split [read $file] \n]
 close $file
 
-set scale [[ord::get_db_block] getDbUnitsPerMicron]
-set hole [lmap value [hole_box $hole_halo] {format %.3f [expr {double($value) / $scale}]}]
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+set top_obstructions {TopMetal1 {} TopMetal2 {}}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    if {[dict exists $top_obstructions $layer]} {
+        dict lappend top_obstructions $layer [lmap value [box_of $box] {format %.3f [expr {double($value) / $scale}]}]
+    }
+}
 
 set kept {}
 set section ""
@@ -34,7 +43,13 @@ foreach line $lines {
     if {[lindex $words 0] eq "OBS"} {
         set section obstruction
     } elseif {$section eq "obstruction" && [lindex $words 0] eq "END"} {
-        lappend kept "    LAYER $hole_top_layer ;" "     RECT  $hole ;"
+        dict for {top_layer boxes} $top_obstructions {
+            if {![llength $boxes]} continue
+            lappend kept "    LAYER $top_layer ;"
+            foreach box $boxes {
+                lappend kept "     RECT  $box ;"
+            }
+        }
         set section ""
         set layer ""
     } elseif {$section eq "obstruction" && [lindex $words 0] eq "LAYER"} {
@@ -51,12 +66,31 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
         error "stage stopped: the abstract leaves $layer open"
     }
 }
-if {"TopMetal2" in $blocked || [lsearch -glob $lines "*LAYER TopMetal2*"] >= 0} {
-    error "stage stopped: the lane reaches TopMetal2"
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                error "stage stopped: the lane draws TopMetal2 on [$net getName]"
+            }
+        }
+    }
+}
+foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+                error "stage stopped: the lane has a TopMetal2 pin ([$port getName])"
+            }
+        }
+    }
 }
 
 set file [open $views/fse_lane.lef w]
 puts -nonewline $file [join $kept \n]
 close $file
 file delete $views/fse_lane.bloated.lef
-puts "Abstract: $views/fse_lane.lef from $stage, blocked [join $blocked {, }], $hole_top_layer only over the hole ($hole)"
+set hole [lmap value [hole_box $hole_halo] {format %.3f [expr {double($value) / $scale}]}]
+if {$hole ni [dict get $top_obstructions $hole_top_layer]} {
+    error "stage stopped: no $hole_top_layer obstruction over the hole ($hole)"
+}
+puts "Abstract: $views/fse_lane.lef from $stage, blocked [join $blocked {, }], [llength [dict get $top_obstructions TopMetal1]] TopMetal1 and [llength [dict get $top_obstructions TopMetal2]] TopMetal2 obstructions"

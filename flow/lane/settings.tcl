@@ -187,3 +187,8 @@ set route_time_limit 5400
 
 # Plain fill only, since decap cells beside some cells break Metal1 spacing.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# metal fill zones
+# TopMetal1 and TopMetal2 fill keeps clear of the top's straps and signal
+# corridor over the lane, whose places follow from the top's grid settings.
+set top_settings     flow/top/settings.tcl
