@@ -84,6 +84,10 @@ def boxes(values):
 
 
 keepouts = boxes(fill_plan.get("keepouts", []))
+for name in fill_plan.get("unfilled", []):
+    if name not in layers:
+        fail(f"the plan leaves {name} unfilled, which is not a fill layer")
+    del layers[name]
 zones = {name: boxes(values) for name, values in fill_plan.get("zones", {}).items()}
 for name in zones:
     if name not in layers:
@@ -123,7 +127,8 @@ def density(number):
     return shapes.merged().area() / outline.area()
 
 
-reported = {"GatPoly": 5, **{name: number for name, (number, *_) in layers.items()}}
+reported = {"GatPoly": 5, "Activ": 1, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+            "TopMetal1": 126, "TopMetal2": 134}
 
 
 # ------------------------------------------------------------------------------

@@ -80,7 +80,9 @@ foreach side [list $west $east] {
 # ------------------------------------------------------------------------------
 
 # Each gap outside the corridor holds a zone on each side of the top's
-# strap, a routing space clear of it. The hole and its halo stay out.
+# strap, as far from it as the top keeps its straps from the lane's. The
+# top's grid drops its straps over the lanes where a zone stands only one
+# or two routing spaces away. The hole and its halo stay out.
 set zones(TopMetal1) {}
 foreach gap $gaps {
     lassign $gap x0 x1
@@ -90,7 +92,7 @@ foreach gap $gaps {
     foreach centre_wide $wide {
         if {abs($centre_wide - $centre) < 0.01} { set strap $grid(keepout_strap_width) }
     }
-    set reserved [expr {$strap / 2 + $space(TopMetal1)}]
+    set reserved [expr {$strap / 2 + $grid(strap1_space_min)}]
     foreach {zone_x0 zone_x1} [list $x0 [expr {$centre - $reserved}] [expr {$centre + $reserved}] $x1] {
         if {$zone_x1 - $zone_x0 < 2 * $space(TopMetal1)} continue
         if {$zone_x1 <= $hole_x0 || $zone_x0 >= $hole_x1} {
@@ -127,34 +129,40 @@ for {set centre $first_vdd} {$centre - $reserved < $height} {set centre [expr {$
         lappend bands [list [expr {$strap_centre - $reserved}] [expr {$strap_centre + $reserved}]]
     }
 }
-set zones(TopMetal2) {}
+set rows {}
 set bottom 0.0
 foreach band [lsort -real -index 0 $bands] {
     lassign $band y0 y1
     if {$y0 - $bottom >= 2 * $space(TopMetal2)} {
-        lappend zones(TopMetal2) [list 0.0 $bottom $width [expr {min($y0, $height)}]]
+        lappend rows [list $bottom [expr {min($y0, $height)}]]
     }
     set bottom [expr {max($bottom, $y1)}]
 }
 if {$height - $bottom >= 2 * $space(TopMetal2)} {
-    lappend zones(TopMetal2) [list 0.0 $bottom $width $height]
+    lappend rows [list $bottom $height]
 }
+
+set zones(TopMetal2) [lmap row $rows { list 0.0 {*}[linsert $row 1 $width] }]
 
 # ------------------------------------------------------------------------------
 # Zones as obstructions
 # ------------------------------------------------------------------------------
 
-# The zones are routing obstructions in the database, so that the abstract
-# blocks them for the top's router and grid, and the fill plan hands them
-# to the GDS fill with the hole, which keeps all fill below TopMetal2 out.
+# The TopMetal1 zones are routing obstructions in the database, so that the
+# abstract blocks them for the top's router and grid. The TopMetal2 zones
+# are not: with obstructions over most of the lane on that layer, the top's
+# grid puts no via on any lane pin and fails. The top has no TopMetal2 but
+# its grid, and its fill stage checks those straps against the zones in the
+# fill plan, which hands all zones to the GDS fill with the hole, which keeps
+# all fill below TopMetal2 out.
 proc json_boxes {boxes} {
     join [lmap box $boxes { format {[%.3f, %.3f, %.3f, %.3f]} {*}$box }] ", "
 }
 foreach layer {TopMetal1 TopMetal2} {
     set zones($layer) [lmap box $zones($layer) { lmap value $box { on_grid $value } }]
-    foreach box $zones($layer) {
-        odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lmap value $box { expr {round($value * $scale)} }]
-    }
+}
+foreach box $zones(TopMetal1) {
+    odb::dbObstruction_create $block [$tech findLayer TopMetal1] {*}[lmap value $box { expr {round($value * $scale)} }]
 }
 set file [open $build_dir/fill_plan.json w]
 puts $file "{\"keepouts\": \[[json_boxes [list [list $hole_x0 $hole_y0 $hole_x1 $hole_y1]]]\],"
