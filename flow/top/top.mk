@@ -7,7 +7,7 @@
 # its script, the sections of flow/top/settings.tcl that it reads, and the
 # constraints, netlist or lane views it takes.
 
-.PHONY: power-sources top top-synth top-floorplan top-scan top-grid top-global top-stitch top-place top-cts top-groute top-droute top-filler top-final top-congestion top-image ci-top clean-top
+.PHONY: power-sources top top-synth top-floorplan top-scan top-grid top-global top-stitch top-place top-cts top-groute top-droute top-filler top-fill-zones top-final top-congestion top-image ci-top clean-top
 
 top: top-final top-congestion
 
@@ -74,6 +74,10 @@ $(TOP_BUILD)/stamps/final: FORCE
 	$(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_SDC),)
 $(TOP_BUILD)/stamps/gds: FORCE
 	$(call top_stamp,$(LANE_FLOW)/merge_gds.py,)
+$(TOP_BUILD)/stamps/fill_zones: FORCE
+	$(call top_stamp,$(TOP_FLOW)/fill_zones.tcl,)
+$(TOP_BUILD)/stamps/metal_fill: FORCE
+	$(call top_stamp,$(METAL_FILL),)
 $(TOP_BUILD)/stamps/congestion: FORCE
 	$(call top_stamp,$(TOP_FLOW)/congestion.tcl,routing)
 $(TOP_BUILD)/stamps/image: FORCE
@@ -135,8 +139,22 @@ TOP_LAYOUTS   := $(PLATFORM)/gds/sg13g2_stdcell.gds \
                  $(PLATFORM)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(TOP_KIT)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
                  $(LANE_GDS)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(LANE_GDS) $(TOP_BUILD)/stamps/gds
+$(TOP_BUILD)/merged.gds: $(TOP_BUILD)/final.odb $(LANE_GDS) $(TOP_BUILD)/stamps/gds
 	$(call merge_gds,$(TOP_BUILD)/logs/gds.log,$(TOP_BUILD)/final.def,$(abspath $(TOP_LEFS)),$(abspath $(TOP_LAYOUTS)),$(PLATFORM)/sg13g2.map,$@)
+
+# ------------------------------------------------------------------------------
+# Metal fill
+# ------------------------------------------------------------------------------
+
+# The fill stage stops when a top wire on TopMetal1 or TopMetal2 comes within
+# a routing space of a lane's fill zone, and writes the plan of the top's own
+# fill: every layer outside the lanes, nothing below TopMetal2 in the
+# keep-out. The lanes enter the merge with their own fill, as final.gds.
+$(TOP_BUILD)/fill_plan.json: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/fill_zones | $(TOP_BUILD)/logs
+	$(call layout,$(TOP_BUILD)/logs/fill_zones.log,$(TOP_FLOW)/fill_zones.tcl)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/merged.gds $(TOP_BUILD)/fill_plan.json $(TOP_BUILD)/stamps/metal_fill
+	$(call metal_fill,$(TOP_BUILD)/logs/metal_fill.log,$<,$(TOP_BUILD)/fill_plan.json,$@)
 
 $(TOP_BUILD)/reports/congestion.rpt: $(TOP_BUILD)/8_global_route.odb $(TOP_BUILD)/stamps/congestion | $(TOP_BUILD)/logs
 	$(call layout,$(TOP_BUILD)/logs/congestion.log,$(TOP_FLOW)/congestion.tcl)
@@ -159,6 +177,7 @@ top-cts:        $(TOP_BUILD)/7_clock_tree.odb
 top-groute:     $(TOP_BUILD)/8_global_route.odb
 top-droute:     $(TOP_BUILD)/9_detail_route.odb
 top-filler:     $(TOP_BUILD)/10_filler.odb
+top-fill-zones: $(TOP_BUILD)/fill_plan.json
 top-final:      $(TOP_BUILD)/final.gds
 top-congestion: $(TOP_BUILD)/reports/congestion.rpt
 top-image:      doc/images/fse_top_place.png
