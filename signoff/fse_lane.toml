@@ -32,8 +32,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # ---------------------------------------------------------------- decks
 # the kit's extra rules are left out of the whole run, as a release leaves them out at this size; they take
 # 49 minutes on one core here, ran once with --only drc on the layout of R15 and were clean
+# the density rules read the GDS with its metal fill
 [decks]
 extra_rules = false
+density     = true
 
 # ---------------------------------------------------------------- test
 [[inserted]]

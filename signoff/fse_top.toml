@@ -37,8 +37,10 @@ lib  = { slow = "build/fse_lane/views/fse_lane_slow.lib", typical = "build/fse_l
 # ---------------------------------------------------------------- decks
 # the kit's extra rules are left out of the whole run, as a release leaves them out at this size; they ran
 # once with --only drc on the layouts of R15 (10 minutes, the lanes as black boxes) and were clean
+# the density rules read the GDS with its metal fill
 [decks]
 extra_rules = false
+density     = true
 
 # ---------------------------------------------------------------- extra bench
 # the main bench with a stuck-at-0 cell bound into every SRAM model: a BIST run
