@@ -169,6 +169,7 @@ def fill_layer(name):
     layer = index[name]
     target = layout.layer(number, FILLER)
     scratch = layout.create_cell("FILL_SCRATCH")
+    trial = layout.create_cell("FILL_TRIAL")
     masters = []
     for width, height in tiles:
         master = layout.create_cell(f"FILL_{name}_{width}x{height}")
@@ -209,16 +210,21 @@ def fill_layer(name):
                     for box in fit(polygon.bbox(), *fitted[name], space):
                         scratch.shapes(target).insert(box)
                 free -= rectangles
+            # The footprints hold half a fill space round each tile. The free
+            # area grown by that much can close a gap across a narrow wire,
+            # so only tiles that lie inside the free area itself are kept.
             for master, footprint in masters:
                 if free.is_empty():
                     break
                 free.merge()
-                placed_before = scratch.child_instances()
-                scratch.fill_region(free.sized(units(space) // 2), master.cell_index(), footprint, None)
-                if scratch.child_instances() == placed_before:
-                    continue
-                placed = db.Region(scratch.begin_shapes_rec_overlapping(target, tile.enlarged(step, step)))
+                trial.fill_region(free.sized(units(space) // 2), master.cell_index(), footprint, None)
+                placed = db.Region(trial.begin_shapes_rec(target)).inside(free)
+                trial.clear()
+                scratch.shapes(target).insert(placed)
                 free -= placed.sized(units(space))
+            tile_fill = db.Region(scratch.begin_shapes_rec_overlapping(target, tile))
+            if not (tile_fill & (drawn.sized(units(to_drawn) - 1) + blocked)).is_empty():
+                raise RuntimeError(f"{name} fill within {to_drawn} um of a drawn shape near {tile}")
     shapes = db.Region(scratch.begin_shapes_rec(target))
     return name, [(box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in shapes.each())]
 
