@@ -44,8 +44,11 @@ with open(options.plan) as file:
 # name: (GDS layer, tile sizes (x, y) by pass, space between tiles, space to
 # drawn shapes, minimum spacing of the routing layer)
 FILLER = 22
+# Metal tiles go from the kit's fill size down to squares of the fill's
+# minimum width (1 um, M1Fil.a1 of the extra rules), the small ones at the minimum
+# space between fill shapes (M1Fil.b), which reach between routed wires.
 metal_tiles = [(rules["MFil_size_x"], rules["MFil_size_y"]), (rules["MFil_size_y"], rules["MFil_size_x"]),
-               (rules["MFil_a_w"], rules["MFil_a_w"])]
+               (rules["MFil_a_w"], rules["MFil_a_w"], rules["MFil_c"]), (1.0, 1.0, rules["MFil_c"])]
 layers = {
     "Activ":     (1, [(rules["AFil_a"], rules["AFil_a"]), (rules["AFil_size_x"], rules["AFil_size_y"]),
                       (rules["AFil_a1"] * 2, rules["AFil_a1"] * 2)],
@@ -171,11 +174,12 @@ def fill_layer(name):
     scratch = layout.create_cell("FILL_SCRATCH")
     trial = layout.create_cell("FILL_TRIAL")
     masters = []
-    for width, height in tiles:
+    for width, height, *tile_space in tiles:
+        tile_space = tile_space[0] if tile_space else space
         master = layout.create_cell(f"FILL_{name}_{width}x{height}")
-        half = units(space) // 2
+        half = units(tile_space) // 2
         master.shapes(target).insert(db.Box(half, half, half + units(width), half + units(height)))
-        masters.append((master, db.Box(0, 0, units(width) + 2 * half, units(height) + 2 * half)))
+        masters.append((master, db.Box(0, 0, units(width) + 2 * half, units(height) + 2 * half), tile_space))
     blocked = macros[name].sized(units(to_drawn))
     if name in below_top:
         blocked += keepouts.sized(units(to_drawn))
@@ -213,15 +217,15 @@ def fill_layer(name):
             # The footprints hold half a fill space round each tile. The free
             # area grown by that much can close a gap across a narrow wire,
             # so only tiles that lie inside the free area itself are kept.
-            for master, footprint in masters:
+            for master, footprint, tile_space in masters:
                 if free.is_empty():
                     break
                 free.merge()
-                trial.fill_region(free.sized(units(space) // 2), master.cell_index(), footprint, None)
+                trial.fill_region(free.sized(units(tile_space) // 2), master.cell_index(), footprint, None)
                 placed = db.Region(trial.begin_shapes_rec(target)).inside(free)
                 trial.clear()
                 scratch.shapes(target).insert(placed)
-                free -= placed.sized(units(space))
+                free -= placed.sized(units(tile_space))
             tile_fill = db.Region(scratch.begin_shapes_rec_overlapping(target, tile))
             if not (tile_fill & (drawn.sized(units(to_drawn) - 1) + blocked)).is_empty():
                 raise RuntimeError(f"{name} fill within {to_drawn} um of a drawn shape near {tile}")
