@@ -45,9 +45,10 @@ with open(options.plan) as file:
 # drawn shapes, minimum spacing of the routing layer)
 FILLER = 22
 # Metal tiles go from the kit's fill size down to squares of the fill's
-# minimum width (1 um, M1Fil.a1 of the extra rules), the small ones at the minimum
-# space between fill shapes (M1Fil.b), which reach between routed wires.
-metal_tiles = [(rules["MFil_size_x"], rules["MFil_size_y"]), (rules["MFil_size_y"], rules["MFil_size_x"]),
+# minimum width (1 um, M1Fil.a1 of the extra rules), all at the minimum
+# space between fill shapes (M1Fil.b, as far as the space to drawn metal),
+# since the kit's wider tile space leaves Metal2 and Metal3 under 35%.
+metal_tiles = [(rules["MFil_size_x"], rules["MFil_size_y"], rules["MFil_c"]), (rules["MFil_size_y"], rules["MFil_size_x"], rules["MFil_c"]),
                (rules["MFil_a_w"], rules["MFil_a_w"], rules["MFil_c"]), (1.0, 1.0, rules["MFil_c"])]
 layers = {
     "Activ":     (1, [(rules["AFil_a"], rules["AFil_a"]), (rules["AFil_size_x"], rules["AFil_size_y"]),
