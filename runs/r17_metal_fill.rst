@@ -107,15 +107,25 @@ worst case, since floating fill couples less::
 Setup loses 66 ps and hold at the fast corner 15 ps. The sign-off hold of
 +0.047 ns (R15) would keep about +0.03 ns.
 
+Sign-off
+========
+
+``signoff run signoff/fse_lane.toml --only drc,lvs --out build/so_lane_drc``
+with ``[decks] density = true`` passed on the filled lane, the density rules
+and their 800 um windows included::
+
+    PASS  drc          3 of 3 items passed, 752 s
+    PASS  lvs          11 of 11 items passed, 836 s
+
+The kit's density deck in that run gave the lane's figures of the table to
+the hundredth (``Metal2 Density % = 39.90%  [Min = 35.00%,  Max = 60.00%]``).
+
 Not run or open
 ===============
 
-* ``signoff run ... --only drc`` with the density rules ran at the lane on
-  an earlier fill only, and its result is not recorded here; on this fill
-  it had not ended when this record was written. The top's ``--only drc``,
-  ``--only lvs`` and ``--only routing`` and ``--only power,ir`` at both
-  levels have not run.
-* The window rules (800 um windows, at least 25%, at most 75% for Metal1 to
-  Metal5) were not measured by the fill script; the tiles at 0.42 um space
-  fill open areas to about 76%.
+* The top's ``--only drc,lvs,routing`` had not ended when this record was
+  written.
+* ``--only power,ir`` has not run at either level. The top's grid is the
+  same as in R15, shape for shape, and the lane's layout is unchanged but for
+  the obstructions.
 * The top was not timed with fill.
