@@ -41,9 +41,11 @@ with open(options.plan) as file:
 # Layers and rules
 # ------------------------------------------------------------------------------
 
-# name: (GDS layer, tile sizes (x, y) by pass, space between tiles, space to
-# drawn shapes, minimum spacing of the routing layer)
 FILLER = 22
+
+# name: (GDS layer, tiles (x, y[, space]) by pass, space between tiles where a
+# tile names none and at tile borders, space to drawn shapes, minimum
+# spacing of the routing layer)
 # Metal tiles go from the kit's fill size down to squares of the fill's
 # minimum width (1 um, M1Fil.a1 of the extra rules), all at the minimum
 # space between fill shapes (M1Fil.b, as far as the space to drawn metal),
