@@ -103,9 +103,9 @@ handoff:
 # it left, so a level that fails sign-off still gets the other checks, and
 # the target fails at the end if any step failed. The later steps read the
 # runs in the command's own folders.
-SIGNOFF_STEPS := lane-final top-final top-views signoff-lane signoff-top \
-                 scan-shift xcheck bist-netlist flat-timing ir-budget power-ratio \
-                 ir-maps handoff
+SIGNOFF_STEPS := lane-final top-final top-views lane-pins signoff-lane signoff-top \
+                 scan-shift xcheck bist-netlist flat-timing boundary-timing ir-budget \
+                 power-ratio ir-maps handoff
 SIGNOFF_READS := SIGNOFF_LANE=build/signoff/fse_lane SIGNOFF_TOP=build/signoff/fse_top \
                  FLAT_LANE_SIGNOFF=build/signoff/fse_lane FLAT_TOP_SIGNOFF=build/signoff/fse_top
 

@@ -70,15 +70,18 @@ set channel_mouth       400.0
 
 # -------------------------------------------------------------------- routing
 # The top's cells stand only in the band, at about half its area, and as a
-# few repeaters and clock buffers in the channels. Their pins are reached on
-# Metal2 and Metal3, which keep nine tracks in ten for that. Metal4, Metal5
-# and TopMetal1 hold no standard cell's pin, and the grid's via stacks on
-# them are obstructions that the router sees, so they keep every track. The router
+# few repeaters and clock buffers in the channels. Their pins are reached
+# from Metal1 on Metal2, which keeps nine tracks in ten for that. The layers
+# above hold no standard cell's pin, and the grid's via stacks on them are
+# obstructions that the router sees, so they keep every track. The tightest
+# places left are horizontal: the band's rows above the road-profile SRAM,
+# where its pins escape, and the junction of the two channels, where the
+# north-west lane's wires turn west to its pins. The router
 # cuts a region's adjustment from what the layer's has left and rounds each
 # gcell down (a region given 0.0 lost a track on every edge, and one of 0.22
 # on Metal3 cut 26 tracks to 2), so each layer has one value over the die.
 set signal_layers        Metal2-TopMetal1
-set layer_adjustments    {Metal2 0.10 Metal3 0.10 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set layer_adjustments    {Metal2 0.10 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set pin_layer_vertical   Metal4
 set pin_layer_horizontal Metal3
 
