@@ -33,6 +33,7 @@ R13  2026-12-20  both   own checks     +0.861  0       +0.027   n/r        n/r  
 R14  2026-12-20  both   bench, power   +0.881  0       +0.027   n/r        n/r  n/r            `r14_bench_virus.rst`
 R15  2026-12-20  both   sign-off PASS  +0.888  0       +0.047   2,155 adj  0    73,714 cells   `r15_make_signoff.rst`
 R16  2026-12-20  top    sign-off part  +1.107  0       +0.124   0          0    6,736 placed   `r16_global_route.rst`
+R17  2026-12-20  both   metal fill     n/r     n/r     n/r      n/r        0    n/r            `r17_metal_fill.rst`
 R18  2026-12-20  both   views check    n/r     n/r     n/r      n/r        n/r  n/r            `r18_lane_views.rst`
 R19  2026-12-20  top    mutants        n/r     n/r     n/r      n/r        n/r  n/r            `r19_mutants.rst`
 R20  2026-12-20  lane   sign-off part  +0.863  0       +0.076   0          0    22,293 placed  `r20_views_extraction.rst`

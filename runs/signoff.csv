@@ -1,31 +1,31 @@
 name,figure,value
 fse_lane,bench_drain_cycles,1623
 fse_lane,bench_kilosample_cycles,1984
-fse_lane,cell_area_um2,469206
+fse_lane,cell_area_um2,467721
 fse_lane,core_area_um2,1.63401e+06
 fse_lane,die_area_um2,1.65588e+06
 fse_lane,excepted_endpoints,8
 fse_lane,exceptions,8
-fse_lane,hold_slack_ns,0.027371
+fse_lane,hold_slack_ns,0.076041
 fse_lane,max_delays_ns,8.333
 fse_lane,period_ns,8.333
 fse_lane,power_mw,27.2265
-fse_lane,setup_slack_ns,0.881255
+fse_lane,setup_slack_ns,0.862824
 fse_lane,synth_cells,18228
 fse_lane,timed_endpoints,20917
 fse_lane,wire_length_um,1.5605e+06
 fse_top,bench_drain_cycles,1623
 fse_top,bench_kilosample_cycles,1984
-fse_top,cell_area_um2,118092
+fse_top,cell_area_um2,114062
 fse_top,core_area_um2,7.3482e+06
 fse_top,die_area_um2,8.01853e+06
 fse_top,excepted_endpoints,548
 fse_top,exceptions,30
-fse_top,hold_slack_ns,0.039754
+fse_top,hold_slack_ns,0.036103
 fse_top,max_delays_ns,93.333
 fse_top,period_ns,8.333
 fse_top,power_mw,115.62
-fse_top,setup_slack_ns,0.792506
+fse_top,setup_slack_ns,1.28811
 fse_top,synth_cells,3664
 fse_top,timed_endpoints,5966
 fse_top,wire_length_um,970372
