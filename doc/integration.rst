@@ -316,10 +316,35 @@ from a random start and from all ones and passed.
 ==================
 
 The kit's density rules are met by fill drawn in the GDS alone at both levels,
-in the lane's top cell and in the top's, on the kit's filler layers. The lane's
-TopMetal1 and TopMetal2 fill lies in zones that the lane's abstract declares as
-obstructions, so that the top's straps and wires keep clear of them. Sign-off
-extraction does not see the fill. The figures follow in the release run record.
+on the kit's filler datatype, in the lane's top cell and in the top's. The
+databases hold no fill, so the sign-off extraction and the SPEF do not see it.
+Fill keeps the kit's spaces to wires, pins, straps and SRAMs, and nothing is
+drawn below TopMetal2 in the lane's hole or in the keep-out. The lane fills
+every ruled layer, TopMetal1 and TopMetal2 only in zones clear of the top's
+straps and of the signal corridor beside the vertical channel. Its TopMetal1
+zones are obstructions in its abstract; its TopMetal2 zones lie between the
+top's TopMetal2 pairs, and the top's flow stops if any of its wires comes near
+one. The top fills its own area below TopMetal1, outside the lanes and the
+keep-out. The global densities of run record R17 are listed below (minimum
+35% for Activ and Metal1 to Metal5, 25% for the top metals, 15% for GatPoly).
+
+==========  ==========  ==========
+Layer       Lane        Top
+==========  ==========  ==========
+Activ       35.16%      36.65%
+GatPoly     21.04%      19.27%
+Metal1      47.86%      50.26%
+Metal2      39.90%      43.66%
+Metal3      40.52%      43.96%
+Metal4      46.93%      49.77%
+Metal5      53.91%      54.93%
+TopMetal1   31.07%      40.16%
+TopMetal2   31.60%      63.46%
+==========  ==========  ==========
+
+A chip that adds its own fill must keep it off the block's outline. With its
+fill taken as a grounded net, the lane's setup slack fell by 66 ps and its
+fast-corner hold slack by 15 ps in the flow's timing (R17).
 
 8 Timing views
 ==============
@@ -328,7 +353,11 @@ The block's timing views are Liberty models of the top and of the lane at the
 three corners below, each written in a session of its own, since a session
 with several corners loaded gives the fast view the slow clock-to-output. They
 are written from the functional constraints without their driver lines, so
-that no driving cell is counted into the arcs.
+that no driving cell is counted into the arcs, and from the same extraction as
+the sign-off SPEF, at the interconnect's maximum capacitance (1.12 times) at
+the slow corner and its minimum (0.88 times) at the fast one. On the lane's
+ten worst boundary paths of each kind, timing on the lane's views and flat
+timing with both levels' SPEF agree within 1.1 ps (run record R20).
 
 =========  =========  ============  ========================================
 Corner     Supply     Temperature   Files
@@ -380,24 +409,18 @@ The qualifications below are known and stand with the hand-off.
   memory BIST over faulty SRAMs, 26 of 30 mutants caught. By the main bench
   alone it catches 25 of 30 (83.3%), and a release run judges the main bench
   alone. The four survivors, and why no run within the specification reaches
-  them, are given in run record R14.
+  them, are given in run records R14 and R19.
 - The kit's extra DRC rules are left out of the whole sign-off runs. They ran
   once on each level's R15 layout and were clean.
-- The Liberty views are written from the flow's own extraction at nominal
-  values, while the SPEF is sign-off's at each corner. The flow read the top's
-  worst setup slack at the slow corner as +1.492 ns, where sign-off read
-  +0.888 ns (R15), so the views' arcs can be optimistic. Timing across the
-  block's boundary should be signed off flat, with the netlists and SPEF of
-  both levels.
-- The lane's abstract gives no gate area for 20 of its input pins, so the
-  top's antenna check does not count the gates behind them (the top's final
-  flow log, R15). The kit's stricter antenna deck has not been run on the
-  merged GDS.
-- The top's global routing ended 2,155 tracks over the capacity that the layer
-  adjustments leave, nearly all in the vertical channel, and the lane's one
-  track over. Detailed routing closed with no violation at both levels.
+- The lane's abstract gives no gate area for five of its input pins, which
+  the top's antenna check notes for each of the four lanes. They are the
+  lane's unread inputs (``cam_tdata[4]``, ``cam_tdata[5]`` and
+  ``prof_rdata[5:3]``), with no gate behind them. The kit's stricter antenna
+  deck has not been run on the merged GDS.
+- ``hresetn`` must stay low across at least one rising edge of ``hclk``
+  (Interface Specification, section 8): a shorter pulse can let the next
+  transfer end with OKAY without being carried out.
 - The IR figures are at the typical corner, and the top counts each lane as a
   macro drawing its own run's power at its pins.
 - The block has 73,714 cells against about 76,000, and its outline is 1.270:1
   against about 1.25:1 (Specification, section 10.1).
-- The block's abstract obstructs the keep-out (section 2).
