@@ -422,5 +422,5 @@ The qualifications below are known and stand with the hand-off.
   transfer end with OKAY without being carried out.
 - The IR figures are at the typical corner, and the top counts each lane as a
   macro drawing its own run's power at its pins.
-- The block has 73,714 cells against about 76,000, and its outline is 1.270:1
+- The block has 73,729 cells against about 76,000, and its outline is 1.270:1
   against about 1.25:1 (Specification, section 10.1).

@@ -695,15 +695,15 @@ trst_n      The TAP enters Test-Logic-Reset with IDCODE selected. A BIST run
 
 The cell counts of both levels are compared below with the specification's
 estimates. They are the cells of each level's synthesized netlist without
-SRAMs, buffers and tie cells, as sign-off counts them, in the netlists that R15
-signed off. The total counts the lane four times.
+SRAMs, buffers and tie cells, as sign-off counts them, in the netlists of the
+release run R22. The total counts the lane four times.
 
 =======  ============  ======  ==========  ==========
 Level    Estimate      Built   Difference  Flip-flops
 =======  ============  ======  ==========  ==========
 lane     about 16,000  17,555  +9.7%       4,631
-top      about 12,000  3,494   -71%        1,068
-total    about 76,000  73,714  -3.0%       19,592
+top      about 12,000  3,509   -71%        1,069
+total    about 76,000  73,729  -3.0%       19,593
 =======  ============  ======  ==========  ==========
 
 Both levels hold the function of section 2 and nothing else. No logic was added
@@ -715,7 +715,9 @@ The split of each level's cells over its units is given in the two tables
 below. The netlists are flat, so every combinational cell was assigned to the
 unit whose flip-flops, SRAM pins or output ports it drives, and shared equally
 where it drives several units. Logic that drives only lane ports is assigned to
-the unit that feeds it. Figures are rounded to tens.
+the unit that feeds it. Figures are rounded to tens, and the top's split is that
+of R15's netlist (3,494 cells), before the BIST acceptance fix added one
+flip-flop and 15 cells.
 
 ==============================  ======  ==========  =============================================
 Lane unit                       Cells   Flip-flops  Content
@@ -765,7 +767,7 @@ of its tables are SRAMs. The 74 registers of each lane, about 790 cells, and
 each lane's BIST collars are counted in the lanes. One BIST sequencer serves all
 14 SRAMs, and the register file crosses to the core with a single handshake.
 The lanes' excess of 6,220 cells (four times 1,555) makes up most of the top's
-shortfall of 8,506, so the total stands 3.0% under its estimate of about
+shortfall of 8,491, so the total stands 3.0% under its estimate of about
 76,000.
 
 The lane's outline is derived from its synthesis at four state units (R03),
