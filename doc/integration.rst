@@ -18,8 +18,8 @@ GDS. The lane's views are handed off too, for flat timing and for checks that
 look inside the top. The ports
 and registers are specified in the Interface Specification, and the floorplan
 is derived in the Specification, section 10. Figures below name the run that
-made them, and R15 is the ``make signoff`` run from a clean checkout that
-signed off both levels.
+made them. R22 is the release run, in which ``make signoff`` from a clean
+checkout signed off both levels.
 
 2 Outline and keep-out
 ======================
@@ -46,8 +46,9 @@ lane hole with halo    (1,166.45, 1,565.36) to (1,386.45, 1,785.36)
 The keep-out lies inside the hole that every lane carries, which in ``u_lane0``
 lands on it. The block places no cells, SRAMs, straps or signal wires there on
 any layer from Metal1 to TopMetal1, and only its TopMetal2 power straps cross
-the area. A read of the R15 GDS found shapes inside the keep-out on TopMetal2
-alone, apart from the boundary outlines of the lane and the top. The monitor and
+the area. A read of the top's GDS of R22, fill included, found shapes inside
+the keep-out on TopMetal2 alone (the top's straps and the lane's TopMetal2
+fill), apart from the boundary outlines of the lane and the top. The monitor and
 its wiring may therefore use every layer below TopMetal2 inside the keep-out.
 The block's abstract shows this opening: its obstructions on Metal1 to
 TopMetal1 are four rectangles round the keep-out, and only TopMetal2 is
@@ -61,7 +62,7 @@ south edge, with none on the north edge. Each pin is a rectangle of 0.20 x
 0.72 um at the block's edge, the long side pointing inward. Pins are spaced at
 0.84 um on Metal3 and 0.96 um on Metal4. The spans below run from the first pin
 centre to the last, in block coordinates, as read from the top's final DEF of
-R15. Within each group the ports follow the order given, each bus from bit 0
+R22. Within each group the ports follow the order given, each bus from bit 0
 upward.
 
 =====  =======  ==========================  ================================================
@@ -70,8 +71,8 @@ Side   Layer    Placed span, um             Ports, in order
 west   Metal3   y = 163.38 to 196.14        ``cam2_tdata``, ``cam2_tvalid``,
                                             ``cam2_tlast``, ``cam2_tuser``, ``cam2_tready``,
                                             then camera 3 in the same order
-west   Metal3   y = 1,321.74 to 1,354.50    camera 0, then camera 1, in the same order
-east   Metal3   y = 158.34 to 186.90        ``res_tdata``, ``res_tvalid``, ``res_tlast``,
+west   Metal3   y = 1,320.06 to 1,352.82    camera 0, then camera 1, in the same order
+east   Metal3   y = 163.38 to 191.94        ``res_tdata``, ``res_tvalid``, ``res_tlast``,
                                             ``res_tready``
 south  Metal4   x = 327.84 to 465.12        ``hclk``, ``hresetn``, ``ahb_hsel``,
                                             ``ahb_hwrite``, ``ahb_hready``,
@@ -105,24 +106,25 @@ These matter only to a check that opens the top.
 The chip must supply the three clocks below. They are asynchronous to each
 other, and all three run at 25 MHz in scan shift. The insertion delays are the
 mean clock arrival at each domain's port registers in the top's sign-off run
-(R15), to which the pin budgets of the Interface Specification refer.
+(R22), to which the pin budgets of the Interface Specification refer.
 
 =======  =========  ===========================  ===========================  ==================================
 Clock    Frequency  Insertion at slow, typical,  Spread of the tree (slow)    Requirement
                     fast corners, ns
 =======  =========  ===========================  ===========================  ==================================
-clk      120 MHz    2.475, 1.526, 0.998          2.389 to 2.698 ns flat over  free running while the block is in
-                                                 both levels, skew 0.308 ns   use
-hclk     80 MHz     0.618, 0.381, 0.244          0.540 to 0.664 ns            the AHB fabric's clock
-tck      20 MHz     0.524, 0.334, 0.227          0.469 to 0.534 ns            may stop, but must run through a
+clk      120 MHz    2.283, 1.417, 0.923          2.193 to 2.515 ns flat over  free running while the block is in
+                                                 both levels, skew 0.322 ns   use
+hclk     80 MHz     0.806, 0.492, 0.309          0.778 to 0.928 ns            the AHB fabric's clock
+tck      20 MHz     0.867, 0.534, 0.346          0.818 to 0.915 ns            may stop, but must run through a
                                                                               core reset if the TAP has requested
                                                                               a BIST run since its own last reset
 =======  =========  ===========================  ===========================  ==================================
 
 The core clock's figures across the hierarchy come from flat timing of both
-levels' netlists with their sign-off parasitics (R15). Its insertion delay is
-2.698 ns at the latest sink and its skew 0.308 ns, against the specification's
-limits of 5.1 ns and 0.7 ns. The spreads of ``hclk`` and ``tck`` are those of
+levels' netlists with their sign-off parasitics (R22). Its insertion delay is
+2.515 ns at the latest sink and its skew 0.322 ns at the slow corner, and
+1.117 ns and 0.238 ns at the fast corner, against the specification's limits
+of 5.1 ns and 0.7 ns. The spreads of ``hclk`` and ``tck`` are those of
 the flow's final clock report of the same layout. The chip's clock tree
 balances the block's port registers against these delays.
 
@@ -200,11 +202,11 @@ that feeds the block at the taps.
 
 The taps and the current that each carries are listed below, at the power virus
 and at 1.25 times its power. The currents come from the top's sign-off IR run of
-R15 (typical corner, 1.2 V, power-virus activity, each lane a macro drawing its
+R22 (typical corner, 1.2 V, power-virus activity, each lane a macro drawing its
 own run's power at its pins). For each tap, the currents of the grid resistors
-that leave its square were summed from the run's current files
+that leave its TopMetal2 square were summed from the run's current files
 (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``). The six taps of a rail
-add up to 96.35 mA, which is the run's 115.62 mW at 1.2 V. The drop is linear
+add up to 95.96 mA, which is the run's 115.15 mW at 1.2 V. The drop is linear
 in the cell currents, so every tap current at 1.25 times the power is 1.25
 times its measured value.
 
@@ -212,23 +214,23 @@ times its measured value.
 Rail   Tap centre, um            At the virus,     At 1.25 times,
                                  mA                mA
 =====  ========================  ================  ================
-VDD    (15.750, 16.230)          12.89             16.11
+VDD    (15.750, 16.230)          12.84             16.05
 VDD    (15.750, 2,497.470)       17.11             21.38
-VDD    (1,585.020, 16.230)       15.97             19.96
-VDD    (1,585.020, 2,497.470)    21.51             26.89
-VDD    (3,175.290, 16.230)       12.54             15.67
-VDD    (3,175.290, 2,497.470)    16.34             20.43
-VSS    (44.250, 44.730)          13.44             16.80
-VSS    (44.250, 2,468.970)       15.75             19.68
-VSS    (1,606.020, 44.730)       16.58             20.72
-VSS    (1,606.020, 2,468.970)    20.02             25.02
-VSS    (3,146.790, 44.730)       14.35             17.93
-VSS    (3,146.790, 2,468.970)    16.22             20.28
-total  each rail                 96.35             120.44
+VDD    (1,585.020, 16.230)       15.71             19.64
+VDD    (1,585.020, 2,497.470)    21.50             26.87
+VDD    (3,175.290, 16.230)       12.48             15.60
+VDD    (3,175.290, 2,497.470)    16.33             20.41
+VSS    (44.250, 44.730)          13.43             16.79
+VSS    (44.250, 2,468.970)       15.70             19.62
+VSS    (1,606.020, 44.730)       16.46             20.57
+VSS    (1,606.020, 2,468.970)    19.95             24.94
+VSS    (3,146.790, 44.730)       14.26             17.82
+VSS    (3,146.790, 2,468.970)    16.17             20.21
+total  each rail                 95.96             119.95
 =====  ========================  ================  ================
 
-The busiest tap is VDD at the north end of the vertical channel, with 21.51 mA
-at the virus and 26.89 mA at 1.25 times. The north taps carry 57% of VDD's
+The busiest tap is VDD at the north end of the vertical channel, with 21.50 mA
+at the virus and 26.87 mA at 1.25 times. The north taps carry 57% of VDD's
 current and 54% of VSS's.
 
 5.2 IR budget
@@ -247,15 +249,15 @@ lane, TopMetal2 crossings to the cells          0.375%          0.3%
 total                                           2.0%            1.6%
 ==============================================  ==============  ===============
 
-The measured drops of R15 are listed below. The lane drew 27.23 mW in its own
-run and the whole block 115.62 mW.
+The measured drops of R22 are listed below. The lane drew 27.09 mW in its own
+run and the whole block 115.15 mW.
 
 ========  =============  =============  ==========================  ==============
 Rail      Lane           Top            Sum at the measured power   Sum at 1.25
                                                                     times
 ========  =============  =============  ==========================  ==============
-VDD       0.035%         0.457%         0.492%                      0.615%
-VSS       0.066%         0.414%         0.480%                      0.600%
+VDD       0.039%         0.503%         0.542%                      0.678%
+VSS       0.074%         0.431%         0.506%                      0.633%
 ========  =============  =============  ==========================  ==============
 
 The chip's own grid must deliver the tap voltages within the chip's budget,
@@ -270,13 +272,13 @@ of a rail stand at one voltage.
 
 The block has 19 scan chains, each in one clock domain, which the flow stitched
 by location after placement. Their lengths, from the scan stitch logs of the
-R15 layouts, are listed below.
+R22 layouts, are listed below.
 
 ================  ==========  ==============  =================================
 Chain bits        Clock       Flip-flops      Contents
 ================  ==========  ==============  =================================
 [4k+3:4k]         clk         1,157 or 1,158  lane k, four chains
-[16]              clk         894             top, core domain
+[16]              clk         895             top, core domain
 [17]              hclk        91              top, AHB domain
 [18]              tck         83              top, TAP domain
 ================  ==========  ==============  =================================
@@ -290,7 +292,7 @@ configurations declare ``scan_in`` and ``scan_out`` as ports inserted at
 layout, with ``scan_en`` and ``test_mode`` held at 0 in the functional checks.
 The scan pins' budgets are 10% of the chain's clock period in the functional
 mode and 40% in shift. A shift through every chain of the routed netlists
-passed in R15. No test patterns are generated with the block.
+passed in R22. No test patterns are generated with the block.
 
 6.2 Memory BIST
 ---------------
@@ -309,7 +311,7 @@ A run takes 5,129 core cycles (43 us at 120 MHz), after which each lane clears
 its cost image in about 516 cycles. The run leaves the road-profile table at
 zero and sets STATUS.PROFILE_OVERWRITTEN, so the table must be rewritten
 before a camera is enabled. The rules for requests that meet are given in the
-Interface Specification, section 9. The BIST ran on the routed netlists of R15
+Interface Specification, section 9. The BIST ran on the routed netlists of R22
 from a random start and from all ones and passed.
 
 7 Fill and density
@@ -357,7 +359,7 @@ that no driving cell is counted into the arcs, and from the same extraction as
 the sign-off SPEF, at the interconnect's maximum capacitance (1.12 times) at
 the slow corner and its minimum (0.88 times) at the fast one. On the lane's
 ten worst boundary paths of each kind, timing on the lane's views and flat
-timing with both levels' SPEF agree within 1.1 ps (run record R20).
+timing with both levels' SPEF agree within 1.7 ps (R22).
 
 =========  =========  ============  ========================================
 Corner     Supply     Temperature   Files
@@ -397,8 +399,8 @@ BIST log               the memory BIST simulation on the final netlists
 manifest               checksum and source of every file
 =====================  ==============================================================
 
-The hand-off of R15 held 22 files, the GDS without fill, LEF, Liberty, netlist,
-SPEF and SDC of each level. The release run record lists the full set.
+The hand-off of R22 held 36 files, 13 a level and 10 for the project, with
+``manifest.tsv`` beside them. The release run record lists the full set.
 
 10 Qualifications
 =================
@@ -410,8 +412,11 @@ The qualifications below are known and stand with the hand-off.
   alone it catches 25 of 30 (83.3%), and a release run judges the main bench
   alone. The four survivors, and why no run within the specification reaches
   them, are given in run records R14 and R19.
-- The kit's extra DRC rules are left out of the whole sign-off runs. They ran
-  once on each level's R15 layout and were clean.
+- The kit's extra DRC rules are left out of the lane's whole sign-off run,
+  since the lane has over 10,000 cells. They ran once on the lane's R15 layout
+  and were clean, and the lane's R22 layout has not been checked with them. The
+  top, with 6,252 cells of its own, ran them in its sign-off run of R22 and
+  passed, with the lanes taken as black boxes.
 - The lane's abstract gives no gate area for five of its input pins, which
   the top's antenna check notes for each of the four lanes. They are the
   lane's unread inputs (``cam_tdata[4]``, ``cam_tdata[5]`` and
@@ -422,5 +427,5 @@ The qualifications below are known and stand with the hand-off.
   transfer end with OKAY without being carried out.
 - The IR figures are at the typical corner, and the top counts each lane as a
   macro drawing its own run's power at its pins.
-- The block has 73,729 cells against about 76,000, and its outline is 1.270:1
+- The block has 73,729 cells (R22) against about 76,000, and its outline is 1.270:1
   against about 1.25:1 (Specification, section 10.1).
