@@ -409,14 +409,15 @@ The qualifications below are known and stand with the hand-off.
 
 - The top meets its mutant bar (85%) only with an extra bench that runs the
   memory BIST over faulty SRAMs, 26 of 30 mutants caught. By the main bench
-  alone it catches 25 of 30 (83.3%), and a release run judges the main bench
-  alone. The four survivors, and why no run within the specification reaches
-  them, are given in run records R14 and R19.
+  alone it catches 25 of 30 (83.3%), and the release run of the sign-off
+  command, which judges the main bench alone, fails the top on this bar (R22).
+  The four survivors, and why no run within the specification reaches them,
+  are given in run records R14 and R19.
 - The kit's extra DRC rules are left out of the lane's whole sign-off run,
-  since the lane has over 10,000 cells. They ran once on the lane's R15 layout
-  and were clean, and the lane's R22 layout has not been checked with them. The
-  top, with 6,252 cells of its own, ran them in its sign-off run of R22 and
-  passed, with the lanes taken as black boxes.
+  since the lane has over 10,000 cells. They ran on the lane's R22 layout, fill
+  included, in a run of their own and were clean. The top, with 6,252 cells of
+  its own, ran them in its sign-off runs of R22 and passed, with the lanes taken
+  as black boxes.
 - The lane's abstract gives no gate area for five of its input pins, which
   the top's antenna check notes for each of the four lanes. They are the
   lane's unread inputs (``cam_tdata[4]``, ``cam_tdata[5]`` and

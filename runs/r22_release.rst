@@ -102,12 +102,30 @@ Release runs
     PASS  drc          3 of 3 items passed, 968 s
     SIGNOFF PASS fse_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-TOPRELEASE
+``signoff run signoff/fse_top.toml --release`` failed on one bar, the mutants
+caught by the main bench alone, as expected; every other check passed,
+drc with the density and extra rules included (2,008 s)::
+
+    FAIL  mutants      1 of 2 items passed, 1316 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    PASS  drc          3 of 3 items passed, 2003 s
+    SIGNOFF FAIL fse_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+The whole run above passed the same bar with the extra bench (26 of 30,
+86.7%), which a release does not count. The four survivors are those of R14
+and R19.
 
 The kit's extra rules at the lane
 =================================
 
-LANEEXTRA
+The lane's whole runs leave the kit's extra rules out, as a release does over
+10,000 cells. A copy of the lane's configuration with ``extra_rules = true``
+ran ``--only drc`` on the release layout, fill included, and passed in 3,325 s::
+
+    PASS  drc          3 of 3 items passed, 3321 s
+
+The top's drc ran the extra rules in both of its runs, with the lanes as
+black boxes.
 
 Figures
 =======
@@ -172,5 +190,6 @@ Not run
 
 The shift mode and the typical corner were not part of the boundary check.
 The gate-level runs of the bench were not repeated with the bench phases that
-the commit after the tag adds (R21). ``make ci`` ran on the landed commit, not
-on dfb962c.
+the commit after the tag adds (R21). ``make ci`` ran once in a fresh clone of
+the tagged commit with those phases merged (8 passed, 0 failed, 1,067 s), not on
+dfb962c alone.
