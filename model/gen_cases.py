@@ -447,7 +447,24 @@ def run_bist():
         for camera, frames in enumerate(scene_frames(rng, profiles, 16, 1)):
             phase.streams[camera].extend(frames[0])
         phases.append(phase.finish())
+
+    # Each trial is a mark and a one-sample frame. The testbench sets a frame's sample against
+    # a CTRL write of zero and a TAP start, so a trial gives its frame's 64 records or none.
+    race = Phase(device, "p3: camera 0 alone, frames of one sample (ROWS_M1 0), %d trials each of a mark and "
+                 "a frame, whose sample the testbench sets against a CTRL write of zero and a TAP BIST start; "
+                 "a trial gives 64 records or none, so the records are an upper bound" % RACE_TRIALS)
+    race.program([small_frame_registers(1)] * CAMERAS)
+    race.enable(0x1)
+    value = tdata(4 * model.profile_ground(device.profile[0][0]) + 40, 15)
+    for _ in range(RACE_TRIALS):
+        race.streams[0].mark()
+        race.streams[0].sample(value, 1, 1)
+    race.streams[0].mark()
+    phases.append(race.finish())
     return phases
+
+
+RACE_TRIALS = 12
 
 
 def run_regs():
@@ -721,7 +738,29 @@ def run_enable():
         for _ in range(3):
             stream.sample(tdata(rng.randint(0, 1023), rng.randint(1, 15)), 1, 1)
     single.finish()
-    return [phase, single]
+
+    # The testbench sets every enable bit while the first frame streams, in row 4 or 5
+    late = Phase(device, "p2: every camera disabled at the start, one frame streamed while disabled, every camera "
+                 "enabled while its rows stream, the rest of that frame discarded, then one frame")
+    profiles = camera_profiles(16, tolerances=(2, 3, 0, 1))
+    late.program([small_frame_registers()] * CAMERAS)
+    late.program_profile(profiles, 16)
+    late.enable(0x0)
+    late.mark_writes = [[0xF]]
+    for camera, frames in enumerate(scene_frames(rng, profiles, 16, 2)):
+        stream = late.streams[camera]
+        stream.extend(frames[0][:LATE_ENABLE_SAMPLE])
+        stream.event()
+        stream.extend(frames[0][LATE_ENABLE_SAMPLE:])
+        stream.extend(frames[1])
+    late.finish()
+    if [len(records) for records in late.records] != [64] * CAMERAS:
+        raise RuntimeError("enable p2 expects one set per camera")
+    return [phase, single, late]
+
+
+# samples that every camera has sent before the testbench sets its enable bit
+LATE_ENABLE_SAMPLE = 320
 
 
 # ------------------------------------------------------------------------------

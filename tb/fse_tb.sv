@@ -34,6 +34,8 @@ module fse_tb;
   // the 256 records of the frame ahead have left
   localparam int RESET_STEP_LEAD  = 300;
   localparam int RESET_STEP_HOLD  = 16;
+  // Samples that every camera sends before the enable in mid-frame
+  localparam int LATE_ENABLE_SAMPLE = 320;
 
   localparam logic [15:0] ADDR_ID        = 16'h0000;
   localparam logic [15:0] ADDR_CTRL      = 16'h0004;
@@ -225,15 +227,39 @@ module fse_tb;
     end
   end
 
+  // Set by a test during a low phase: the next rising edge of tck comes this
+  // much later, which moves the TAP's edges against clk and hclk for good
+  real tck_delay;
+
   initial begin
     tck = 1'b0;
+    tck_delay = 0.0;
     #(12.3);
     forever begin
       tck = 1'b1;
       #(25.0);
       tck = 1'b0;
       #(25.0);
+      if (tck_delay > 0.0) begin
+        #(tck_delay);
+        tck_delay = 0.0;
+      end
     end
+  end
+
+  realtime clk_edge_at;
+
+  longint  clk_edge_count;
+
+  always @(posedge clk) begin
+    clk_edge_at = $realtime;
+    clk_edge_count++;
+  end
+
+  realtime hclk_edge_at;
+
+  always @(posedge hclk) begin
+    hclk_edge_at = $realtime;
   end
 
   longint cycle;
@@ -916,6 +942,11 @@ module fse_tb;
   logic [31:0] stalled_data;
   logic        stalled_last;
   bit     reset_seen;
+  // Set from a STATUS read that shows BIST_BUSY until one that shows it clear
+  bit     bist_running;
+  longint records_taken;
+  // Camera 0 leaves its marks only when a trial lets it go
+  bit     race_hold;
 
   // Backpressure, as a fraction of 256 cycles with res_tready low
   int          backpressure;
@@ -992,6 +1023,10 @@ module fse_tb;
         stalled_data  = res_tdata;
         stalled_last  = res_tlast;
         if (res_tvalid && res_tready) begin
+          records_taken++;
+          if (bist_running) begin
+            fail($sformatf("record %s sent while BIST_BUSY reads 1", record_text(res_tdata)));
+          end
           check_record(res_tdata, res_tlast);
         end
       end
@@ -1235,7 +1270,7 @@ module fse_tb;
 
   task automatic release_marks();
     for (int camera = 0; camera < 4; camera++) begin
-      if (cam_at_mark[camera]) begin
+      if (cam_at_mark[camera] && !(race_hold && camera == 0)) begin
         cam_release[camera] = 1'b1;
       end
     end
@@ -1400,11 +1435,16 @@ module fse_tb;
     if (test_name == "backpressure" && phase == 0) begin
       result_stall();
     end
+    if (test_name == "enable" && phase == 2) begin
+      enable_in_stream();
+    end
   endtask
 
   task automatic at_mark(input int phase, input int mark_event);
     if (test_name == "bist" && phase == 0) begin
       bist_refused_in_frame();
+    end else if (test_name == "bist" && phase == 3) begin
+      enable_race_trial(mark_event);
     end else if (test_name == "reset_core" && phase == 0) begin
       core_reset_in_frame();
     end else if (test_name == "reset_core" && phase == 1) begin
@@ -1517,6 +1557,13 @@ module fse_tb;
     if (captured[16:14] !== 3'b001) begin
       fail($sformatf("MBIST capture while BIST runs: %05h, expected BUSY only", captured));
     end
+
+    // A TAP start during the AHB-started run is refused, and the run goes on
+    tap_mbist(1'b1, captured);
+    repeat (30) @(posedge clk);
+    expect_status((32'h1 << ST_BIST_BUSY) | (32'h1 << ST_BIST_REFUSED) | (32'h1 << ST_PROFILE_OVER), BIST_BITS,
+                  "TAP start during an AHB-started run");
+    ahb_write(ADDR_STATUS, 32'h1 << ST_BIST_REFUSED, "clear BIST_REFUSED");
     tap_select(IR_IDCODE, "IDCODE select");
     wait_bist_done("BIST by AHB");
     ahb_write(ADDR_STATUS, 32'h1 << ST_BIST_DONE, "clear BIST_DONE");
@@ -1581,6 +1628,26 @@ module fse_tb;
       fail($sformatf("MBIST capture before a start while idle: %05h, expected clear", captured));
     end
     start = cycle;
+
+    // An AHB start during the TAP-started run is refused, and the run goes on
+    repeat (30) @(posedge clk);
+    ahb_write(ADDR_BIST_CTRL, 32'h1, "AHB BIST start during a TAP-started run");
+    expect_status((32'h1 << ST_BIST_BUSY) | (32'h1 << ST_BIST_REFUSED) | (32'h1 << ST_PROFILE_OVER), BIST_BITS,
+                  "AHB start during a TAP-started run");
+    ahb_write(ADDR_STATUS, 32'h1 << ST_BIST_REFUSED, "clear BIST_REFUSED");
+
+    // trst_n alone during the run, which runs on
+    @(negedge tck);
+    #(5.0);
+    trst_n = 1'b0;
+    tms = 1'b1;
+    repeat (2) @(negedge tck);
+    #(5.0);
+    trst_n = 1'b1;
+    tap_reset();
+    expect_status((32'h1 << ST_BIST_BUSY) | (32'h1 << ST_PROFILE_OVER), BIST_BITS, "TAP-started run after trst_n");
+    tap_check_idcode("IDCODE after trst_n during a TAP-started run");
+    tap_select(IR_MBIST, "MBIST select after trst_n");
     forever begin
       repeat (20) @(posedge tck);
       tap_mbist(1'b0, captured);
@@ -1598,6 +1665,156 @@ module fse_tb;
     tap_select(IR_IDCODE, "IDCODE select");
     wait_bist_done("BIST by TAP");
     ahb_write(ADDR_STATUS, 32'h1 << ST_BIST_DONE, "clear BIST_DONE");
+  endtask
+
+  // ===========================================================================
+  // ENABLE cleared against a TAP start
+  // ===========================================================================
+
+  // Each trial clears ENABLE by AHB while camera 0 offers a one-sample frame
+  // and the TAP gives its BIST start. The camera's release and the Update-DR
+  // edge are placed against a reference clk edge just after the CTRL write's
+  // data is taken. The trials step the camera over two cycles, the TAP edge
+  // over three, and the reference over both cycle parities, since a lane
+  // opens a frame only on alternate cycles. This moves the frame start
+  // across the cycles around the write's decode, and the TAP request from the
+  // decode cycle to two cycles after it.
+  localparam int RACE_CAMERA_LEAD = 10;
+  localparam int RACE_TAP_CYCLES  = 0;
+
+  int      race_frames;
+  int      race_refused;
+  int      race_accepted;
+  longint  race_records_at_start;
+  logic [31:0] race_profile_word;
+
+  // The MBIST register with START shifted in, left in Update-DR, so that the
+  // next rising edge of tck sends the request
+  task automatic tap_mbist_arm();
+    logic ignored;
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    for (int bit_index = 0; bit_index < 17; bit_index++) begin
+      tap_step(bit_index == 16, bit_index == 0, ignored);
+    end
+    tap_step(1'b1, 1'b0, ignored);
+  endtask
+
+  // The bridge takes the write data on the hclk edge after the address edge.
+  // That data edge is chosen to fall 1 to 5.1 ns after a clk edge, whichever
+  // way the two clocks have drifted (1 ps every 25 ns), and so that its next
+  // clk edge, the reference, has the parity of the clk edge count asked for.
+  // The Update-DR edge falls in mid-cycle, a whole number of cycles from the
+  // reference.
+  task automatic race_launch(input int parity, input int camera_lead, input int tap_cycles);
+    realtime fall;
+    realtime data_edge;
+    realtime reference;
+    realtime release_at;
+    longint  reference_count;
+    real     phase;
+
+    @(negedge tck);
+    fall = $realtime;
+    data_edge = hclk_edge_at;
+    forever begin
+      data_edge += 12.5;
+      if (data_edge < fall + 200.0) begin
+        continue;
+      end
+      reference = clk_edge_at;
+      reference_count = clk_edge_count;
+      while (reference <= data_edge) begin
+        reference += clk_period;
+        reference_count++;
+      end
+      phase = data_edge - (reference - clk_period);
+      if (phase >= 1.0 && phase < 5.1 && reference_count % 2 == parity) begin
+        break;
+      end
+    end
+    release_at = reference - camera_lead * clk_period;
+    #(TCK_DRIVE);
+    tms = 1'b0;
+    tck_delay = reference + (tap_cycles + 0.5) * clk_period - fall - 25.0;
+    race_records_at_start = records_taken;
+
+    fork
+      begin
+        #(data_edge - 25.0 - $realtime - 0.5);
+        ahb_write(ADDR_CTRL, 32'h0, "CTRL write of zero against a TAP start");
+      end
+      begin
+        while (clk_edge_at < release_at - 0.5) begin
+          @(posedge clk);
+        end
+        cam_release[0] = 1'b1;
+        wait (!cam_at_mark[0]);
+      end
+      @(posedge tck);
+    join
+  endtask
+
+  // Judges the trial before, then starts the next one
+  task automatic enable_race_trial(input int trial);
+    logic [31:0] status;
+    int          camera_lead;
+    int          tap_cycles;
+    if (trial == 0) begin
+      race_frames   = 0;
+      race_refused  = 0;
+      race_accepted = 0;
+      race_profile_word = profile_shadow[0];
+      race_hold     = 1'b1;
+      tap_select(IR_MBIST, "MBIST select");
+    end else begin
+      read_status(status);
+      if (status[ST_BIST_BUSY]) begin
+        bist_running = 1'b1;
+        race_accepted++;
+        wait_bist_done($sformatf("trial %0d: BIST started against the CTRL write", trial - 1));
+        bist_running = 1'b0;
+        if (records_taken != race_records_at_start) begin
+          fail($sformatf("trial %0d: %0d records sent between a BIST start that was accepted and its end", trial - 1,
+                         records_taken - race_records_at_start));
+        end
+        ahb_write(profile_addr(0, 0), race_profile_word, "profile row 0 after the BIST run");
+        ahb_write(ADDR_STATUS, (32'h1 << ST_BIST_DONE) | (32'h1 << ST_PROFILE_OVER), "clear BIST_DONE");
+      end else if (status[ST_BIST_REFUSED]) begin
+        race_refused++;
+        ahb_write(ADDR_STATUS, 32'h1 << ST_BIST_REFUSED, "clear BIST_REFUSED");
+      end else begin
+        fail($sformatf("trial %0d: STATUS %08h after a TAP start, expected BIST_BUSY or BIST_REFUSED", trial - 1, status));
+      end
+      wait_lanes_idle($sformatf("trial %0d", trial - 1));
+      if (exp_seen[0] % 64 != 0) begin
+        fail($sformatf("trial %0d: %0d records of camera 0, not whole packets", trial - 1, exp_seen[0]));
+      end
+      $display("race trial %0d: BIST %0s, %0d packets so far [clk cycle %0d]", trial - 1,
+               status[ST_BIST_BUSY] ? "accepted" : "refused", exp_seen[0] / 64, cycle);
+    end
+
+    if (trial == cam_marks[0] - 1) begin
+      exp_count[0] = exp_seen[0];
+      race_frames = exp_seen[0] / 64;
+      $display("race: %0d trials, %0d frames sent, %0d starts refused, %0d accepted", trial, race_frames,
+               race_refused, race_accepted);
+      if (race_frames == 0 || race_accepted == 0) begin
+        fail($sformatf("race: the trials sent %0d frames and started %0d runs, so they missed the write",
+                       race_frames, race_accepted));
+      end
+      race_hold = 1'b0;
+      cam_release[0] = 1'b1;
+      tap_select(IR_IDCODE, "IDCODE select");
+      return;
+    end
+
+    ahb_write(ADDR_CTRL, 32'h1, "enable camera 0");
+    tap_mbist_arm();
+    camera_lead = RACE_CAMERA_LEAD + trial % 2;
+    tap_cycles  = RACE_TAP_CYCLES + trial / 4;
+    race_launch(trial % 4 < 2, camera_lead, tap_cycles);
   endtask
 
   // ===========================================================================
@@ -1744,6 +1961,9 @@ module fse_tb;
   // phase's frame must come out whole.
   task automatic core_reset_in_pass();
     logic [31:0] status;
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
 
     // The frame ahead of it is out, and the last one has just closed
     wait_records("frame ahead of the core reset in the forward pass");
@@ -1753,8 +1973,25 @@ module fse_tb;
       fail($sformatf("LANE_IDLE %04b after a completed frame, expected every lane busy in its forward pass", status[3:0]));
     end
 
-    // Held with clk running for longer than the forward pass and traceback
-    pulse_core_reset(FORWARD_PASS_CYCLES + 600);
+    // Held with clk running for longer than the forward pass and traceback.
+    // It falls on a profile write to a row that no frame uses, which ends with
+    // ERROR whether or not the table took it.
+    ahb_write(profile_addr(255, 0), 32'h1E2D_3C4B, "profile write ahead of a core reset");
+    fork
+      ahb_transfer(profile_addr(255, 0), 1'b1, 32'h6978_8796, HSIZE_WORD, rdata, error, aborted);
+      begin
+        wait (ahb_in_data_phase);
+        @(posedge clk);
+        #(3.1);
+        assert_core_reset();
+      end
+    join
+    if (!error || aborted) begin
+      fail($sformatf("profile write in flight at a core reset: expected ERROR, got %s", aborted ? "no response" : "OKAY"));
+    end
+    repeat (FORWARD_PASS_CYCLES + 600) @(posedge clk);
+    #(2.7);
+    rst_n = 1'b1;
     check_ports_quiet("core reset in the forward pass, first cycle after release");
     wait_core_ready("after the core reset in the forward pass");
 
@@ -1767,6 +2004,12 @@ module fse_tb;
     expect_status(32'h1 << ST_PROFILE_OVER, BIST_BITS, "STATUS after the core reset in the forward pass");
     ahb_check(ADDR_SETS, 32'h0, 32'hFFFF_FFFF, "SETS after the core reset in the forward pass");
     check_lane_registers("lane registers after the core reset in the forward pass", 1);
+    ahb_read(profile_addr(255, 0), rdata, "profile row 255 after a core reset cut its write");
+    if (rdata !== 32'h1E2D_3C4B && rdata !== 32'h6978_8796) begin
+      fail($sformatf("profile row 255 half 0 reads %08h after a core reset cut its write, expected 1e2d3c4b or 69788796",
+                     rdata));
+    end
+    profile_shadow[510] = rdata;
   endtask
 
   // Core reset at one step of the column period, in the forward pass of the
@@ -1875,6 +2118,35 @@ module fse_tb;
     ahb_aligned_at = $realtime;
     ahb_write(probe, value, "AHB write in the first hclk cycle after hresetn release");
     ahb_check(probe, value, 32'hFFFF_FFFF, "AHB read straight after hresetn release");
+    if (row >= 0) begin
+      ahb_write(profile_addr(row, 1), 32'h0F1E_2D3C, "profile write ahead of a cut one");
+    end
+
+    // hresetn alone during a write to a row that no frame uses, which is
+    // carried out or has no effect
+    if (row >= 0) begin
+      fork
+        ahb_transfer(profile_addr(row, 1), 1'b1, 32'h5A3C_0F96, HSIZE_WORD, rdata, error, aborted);
+        begin
+          wait (ahb_in_data_phase);
+          #(2.0);
+          hresetn = 1'b0;
+        end
+      join
+      if (!aborted) begin
+        fail("AHB write ended although hresetn fell in its data phase");
+      end
+      repeat (2) @(posedge hclk);
+      #(HCLK_DRIVE);
+      hresetn = 1'b1;
+      ahb_aligned_at = $realtime;
+      ahb_read(profile_addr(row, 1), rdata, "AHB read in the first hclk cycle after hresetn cut a write");
+      if (profile_known[2 * row + 1] && rdata !== profile_shadow[2 * row + 1] && rdata !== 32'h5A3C_0F96) begin
+        fail($sformatf("profile row %0d half 1 reads %08h after hresetn cut its write, expected %08h or 5a3c0f96",
+                       row, rdata, profile_shadow[2 * row + 1]));
+      end
+      profile_shadow[2 * row + 1] = rdata;
+    end
 
     // Core registers untouched by the bus reset
     ahb_check(ADDR_CTRL, {28'h0, ctrl_shadow}, 32'hF, "CTRL after hresetn");
@@ -2053,6 +2325,24 @@ module fse_tb;
     for (int camera = 0; camera < 2; camera++) begin
       if (frame_count[camera] != 2) begin
         fail($sformatf("camera %0d started its third frame before it was enabled again", camera));
+      end
+    end
+  endtask
+
+  // Every camera is disabled while its first frame starts, and is enabled
+  // in mid-frame. The rest of that frame is discarded, and only the next
+  // frame, which starts with tuser, gives records.
+  task automatic enable_in_stream();
+    for (int camera = 0; camera < 4; camera++) begin
+      while (cam_accepted[camera] < LATE_ENABLE_SAMPLE && !cam_done[camera]) begin
+        @(posedge clk);
+      end
+    end
+    ahb_write(ADDR_CTRL, 32'hF, "enable every camera in mid-frame");
+    for (int camera = 0; camera < 4; camera++) begin
+      if (frame_count[camera] != 1 || cam_accepted[camera] >= 16 * 64) begin
+        fail($sformatf("camera %0d: the enable landed outside its first frame (%0d samples accepted)", camera,
+                       cam_accepted[camera]));
       end
     end
   endtask
@@ -2260,6 +2550,10 @@ module fse_tb;
     stalled_valid  = 1'b0;
     tdo_check      = 1'b0;
     ahb_in_data_phase = 1'b0;
+    bist_running   = 1'b0;
+    race_hold      = 1'b0;
+    clk_edge_count = 0;
+    records_taken  = 0;
     force_seq      = 1'b0;
     clk_hold       = 1'b0;
     clk_held       = 1'b0;
@@ -2324,7 +2618,7 @@ module fse_tb;
     // About twice each run's own length
     case (test_name)
       "regs":       watchdog_cycles = 80000;
-      "bist":       watchdog_cycles = 60000;
+      "bist":       watchdog_cycles = 120000;
       "reset_core": watchdog_cycles = 180000;
       "virus":      watchdog_cycles = 60000;
       "random":     watchdog_cycles = 60000;
