@@ -579,6 +579,17 @@ def run_reset_core():
         last.streams[camera].extend(dear_ground_frame(camera))
     phases.append(last.finish())
     check_dear_ground(last)
+
+    packet = Phase(device, "p%d: one frame of two rows per camera and a mark after it, where the testbench asserts "
+                   "a core reset once 32 records of the first packet have left, so that packet stops without "
+                   "tlast and the others are lost; the records are an upper bound" % len(phases))
+    packet.program([free_jump_registers()] * CAMERAS)
+    packet.program_profile([[model.profile_entry(240, 7)] * 2 + [0] * (model.ROWS - 2)] * CAMERAS, 2)
+    packet.enable()
+    for stream in packet.streams:
+        stream.extend(two_row_frame(rng))
+        stream.mark()
+    phases.append(packet.finish())
     return phases
 
 

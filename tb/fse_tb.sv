@@ -34,6 +34,9 @@ module fse_tb;
   // the 256 records of the frame ahead have left
   localparam int RESET_STEP_LEAD  = 300;
   localparam int RESET_STEP_HOLD  = 16;
+  localparam int RESET_STEPS      = 18;
+  // Records of the first packet that leave before the core reset that cuts it
+  localparam int RESET_PACKET_RECORDS = 32;
   // Samples that every camera sends before the enable in mid-frame
   localparam int LATE_ENABLE_SAMPLE = 320;
 
@@ -1451,8 +1454,10 @@ module fse_tb;
       core_reset_clock_stopped();
     end else if (test_name == "reset_core" && phase == 2) begin
       core_reset_in_pass();
-    end else if (test_name == "reset_core" && phase >= 4) begin
+    end else if (test_name == "reset_core" && phase >= 4 && phase < 4 + RESET_STEPS) begin
       core_reset_in_column(phase - 4);
+    end else if (test_name == "reset_core" && phase == 5 + RESET_STEPS) begin
+      core_reset_in_packet();
     end else if (test_name == "enable" && phase == 0 && mark_event == 0) begin
       disable_in_pass();
     end else if (test_name == "enable" && phase == 0 && mark_event == 1) begin
@@ -1707,7 +1712,8 @@ module fse_tb;
   // clk edge, the reference, has the parity of the clk edge count asked for.
   // The Update-DR edge falls in mid-cycle, a whole number of cycles from the
   // reference.
-  task automatic race_launch(input int parity, input int camera_lead, input int tap_cycles);
+  task automatic race_launch(input int parity, input int camera_lead, input int tap_cycles, input logic [15:0] addr,
+                             input logic [31:0] data);
     realtime fall;
     realtime data_edge;
     realtime reference;
@@ -1743,9 +1749,9 @@ module fse_tb;
     fork
       begin
         #(data_edge - 25.0 - $realtime - 0.5);
-        ahb_write(ADDR_CTRL, 32'h0, "CTRL write of zero against a TAP start");
+        ahb_write(addr, data, "AHB write against a TAP start");
       end
-      begin
+      if (camera_lead >= 0) begin
         while (clk_edge_at < release_at - 0.5) begin
           @(posedge clk);
         end
@@ -1754,6 +1760,31 @@ module fse_tb;
       end
       @(posedge tck);
     join
+  endtask
+
+  // An AHB start and a TAP start together, with every lane idle and disabled.
+  // The TAP request reaches the core a cycle before the BIST_CTRL write is
+  // decoded, while the AHB start is pending. One run starts, and the other
+  // request is refused.
+  task automatic bist_start_race();
+    logic [31:0] status;
+    ahb_write(ADDR_CTRL, 32'h0, "disable camera 0");
+    wait_lanes_idle("before AHB and TAP starts together");
+    tap_mbist_arm();
+    race_launch(1, -1, -1, ADDR_BIST_CTRL, 32'h1);
+    read_status(status);
+    if (!status[ST_BIST_BUSY] || !status[ST_BIST_REFUSED]) begin
+      fail($sformatf("AHB and TAP starts together: STATUS %08h, expected BIST_BUSY and BIST_REFUSED", status));
+    end
+    bist_running = 1'b1;
+    wait_bist_done("AHB and TAP starts together");
+    bist_running = 1'b0;
+    if (records_taken != race_records_at_start) begin
+      fail("records sent during the run started by AHB and TAP together");
+    end
+    expect_status((32'h1 << ST_BIST_DONE) | (32'h1 << ST_BIST_REFUSED) | (32'h1 << ST_PROFILE_OVER), BIST_BITS,
+                  "one run after AHB and TAP starts together");
+    ahb_write(ADDR_STATUS, (32'h1 << ST_BIST_DONE) | (32'h1 << ST_BIST_REFUSED), "clear BIST_DONE and BIST_REFUSED");
   endtask
 
   // Judges the trial before, then starts the next one
@@ -1804,6 +1835,7 @@ module fse_tb;
         fail($sformatf("race: the trials sent %0d frames and started %0d runs, so they missed the write",
                        race_frames, race_accepted));
       end
+      bist_start_race();
       race_hold = 1'b0;
       cam_release[0] = 1'b1;
       tap_select(IR_IDCODE, "IDCODE select");
@@ -1814,7 +1846,7 @@ module fse_tb;
     tap_mbist_arm();
     camera_lead = RACE_CAMERA_LEAD + trial % 2;
     tap_cycles  = RACE_TAP_CYCLES + trial / 4;
-    race_launch(trial % 4 < 2, camera_lead, tap_cycles);
+    race_launch(trial % 4 < 2, camera_lead, tap_cycles, ADDR_CTRL, 32'h0);
   endtask
 
   // ===========================================================================
@@ -2045,6 +2077,40 @@ module fse_tb;
     wait_core_ready($sformatf("after the core reset at step %0d of the column period", step));
   endtask
 
+  // A core reset while a packet is on the result stream. The packet stops
+  // without res_tlast, and nothing of it or of the other sets follows.
+  task automatic core_reset_in_packet();
+    int seen;
+    forever begin
+      @(posedge clk);
+      seen = 0;
+      for (int camera = 0; camera < 4; camera++) begin
+        seen += exp_seen[camera];
+      end
+      if (seen >= RESET_PACKET_RECORDS) begin
+        break;
+      end
+    end
+    #(3.1);
+    if (!res_tvalid || !in_packet) begin
+      fail("core reset in a packet: no packet on the result stream when rst_n falls");
+    end
+    $display("core reset with %0d records of the first packet sent [clk cycle %0d]", seen, cycle);
+    assert_core_reset();
+    for (int camera = 0; camera < 4; camera++) begin
+      exp_count[camera] = exp_seen[camera];
+    end
+    repeat (RESET_STEP_HOLD) @(posedge clk);
+    #(2.7);
+    rst_n = 1'b1;
+    check_ports_quiet("core reset in a packet, first cycle after release");
+    wait_core_ready("after the core reset in a packet");
+    repeat (SWEEP_CYCLES + 200) @(posedge clk);
+    if (res_tvalid !== 1'b0) begin
+      fail("res_tvalid high after a core reset cut the packet on the result stream");
+    end
+  endtask
+
   task automatic check_profile(input string what);
     for (int word = 0; word < 512; word++) begin
       if (profile_known[word]) begin
@@ -2248,6 +2314,36 @@ module fse_tb;
     tap_mbist(1'b0, captured);
     if (captured[16:14] !== 3'b000) begin
       fail($sformatf("MBIST capture after the core reset: %05h, expected clear", captured));
+    end
+
+    // trst_n 3 ns after the edge that sends a start, with every lane idle and
+    // disabled: the request has not been judged, so it is dropped for good
+    wait_lanes_idle("before a TAP start cut by trst_n");
+    tap_mbist_arm();
+    @(negedge tck);
+    #(TCK_DRIVE);
+    tms = 1'b0;
+    @(posedge tck);
+    #(3.0);
+    trst_n = 1'b0;
+    tms = 1'b1;
+    repeat (2) @(negedge tck);
+    #(5.0);
+    trst_n = 1'b1;
+    tap_reset();
+    start = cycle;
+    while (cycle - start < 2500) begin
+      read_status(status);
+      if (status & BIST_BITS & ~(32'h1 << ST_PROFILE_OVER)) begin
+        fail($sformatf("TAP start cut by trst_n was carried out or replayed: STATUS %08h", status));
+        break;
+      end
+      repeat (100) @(posedge clk);
+    end
+    tap_select(IR_MBIST, "MBIST select");
+    tap_mbist(1'b0, captured);
+    if (captured[16:14] !== 3'b000) begin
+      fail($sformatf("MBIST capture after trst_n cut a start: %05h, expected clear", captured));
     end
     tap_select(IR_IDCODE, "IDCODE select");
   endtask
