@@ -37,5 +37,6 @@ R17  2026-12-20  both   metal fill     n/r     n/r     n/r      n/r        0    
 R18  2026-12-20  both   views check    n/r     n/r     n/r      n/r        n/r  n/r            `r18_lane_views.rst`
 R19  2026-12-20  top    mutants        n/r     n/r     n/r      n/r        n/r  n/r            `r19_mutants.rst`
 R20  2026-12-20  lane   sign-off part  +0.863  0       +0.076   0          0    22,293 placed  `r20_views_extraction.rst`
+R21  2026-12-20  top    RTL bench      n/r     n/r     n/r      n/r        n/r  n/r            `r21_collisions.rst`
 R22  2026-12-20  both   sign-off PASS  +0.863  0       +0.036   0          0    73,729 cells   `r22_release.rst`
 ===  ==========  =====  =============  ======  ======  =======  =========  ===  =============  ========================
