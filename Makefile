@@ -249,6 +249,8 @@ clean-lane:
 
 -include flow/top/top.mk
 
+-include eco.mk
+
 -include ci.mk
 
 -include flat.mk
