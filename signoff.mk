@@ -66,8 +66,12 @@ ir-maps:
 # Each level's set is gathered from its final database, its views and its
 # sign-off run into $(HANDOFF)/NAME: the database as final.odb and DEF, the
 # GDS, the abstract, the timing views, the netlist, the SPEF of each corner
-# and the SDC of each mode. The SPEF is sign-off's own extraction, since the
-# flow extracts at nominal values alone. The project's part in
+# and the SDC of each mode at each corner. The SPEF is sign-off's own
+# extraction, since the flow extracts at nominal values alone. The SDC is
+# generated from the constraints that the run timed, with its port delays
+# counted from the clock arrivals that the run measured, and each is read
+# back in OpenSTA on the set's netlist and SPEF, where every port path must
+# keep its sign-off slack within 1 ps. The project's part in
 # $(HANDOFF)/project holds the power-virus IR maps of both rails at both
 # levels, drawn here by make ir-maps from the voltage files that go with
 # them, and the logs of the memory BIST on the routed netlists. A file older
@@ -89,9 +93,18 @@ handoff:
 	@rm -rf $(HANDOFF)/fse_lane $(HANDOFF)/fse_top $(HANDOFF)/project $(HANDOFF)/logs $(HANDOFF)/manifest.txt $(HANDOFF)/manifest.tsv
 	@mkdir -p $(HANDOFF)/fse_lane $(HANDOFF)/fse_top $(HANDOFF)/project $(HANDOFF_MAPS)
 	@$(call handoff_netlist,fse_lane,$(LANE_BUILD)) $(call handoff_netlist,fse_top,$(TOP_BUILD)) true
+	@-python3 scripts/handoff_sdc.py --level fse_lane --signoff $(SIGNOFF_LANE) --out $(HANDOFF)/fse_lane
+	@-python3 scripts/handoff_sdc.py --level fse_top --signoff $(SIGNOFF_TOP) --out $(HANDOFF)/fse_top
 	@-$(MAKE) --no-print-directory ir-maps IR_MAP_DIR=$(HANDOFF_MAPS) SIGNOFF_LANE=$(SIGNOFF_LANE) SIGNOFF_TOP=$(SIGNOFF_TOP)
+	@failed=0; \
 	python3 scripts/handoff.py --out $(HANDOFF) --lane-build $(LANE_BUILD) --top-build $(TOP_BUILD) \
-	    --lane-signoff $(SIGNOFF_LANE) --top-signoff $(SIGNOFF_TOP) --ir-maps $(HANDOFF_MAPS) --bist $(SIM_BUILD)/bist
+	    --lane-signoff $(SIGNOFF_LANE) --top-signoff $(SIGNOFF_TOP) --ir-maps $(HANDOFF_MAPS) \
+	    --bist $(SIM_BUILD)/bist || failed=1; \
+	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --level fse_lane --signoff $(SIGNOFF_LANE) \
+	    --out $(HANDOFF)/logs/sdc_check || failed=1; \
+	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --level fse_top --signoff $(SIGNOFF_TOP) \
+	    --out $(HANDOFF)/logs/sdc_check || failed=1; \
+	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
 # Whole sign-off

@@ -348,8 +348,11 @@ A chip that adds its own fill must keep it off the block's outline. With its
 fill taken as a grounded net, the lane's setup slack fell by 66 ps and its
 fast-corner hold slack by 15 ps in the flow's timing (R17).
 
-8 Timing views
-==============
+8 Timing views and constraints
+==============================
+
+8.1 Timing views
+----------------
 
 The block's timing views are Liberty models of the top and of the lane at the
 three corners below, each written in a session of its own, since a session
@@ -369,11 +372,64 @@ typical    1.20 V     25 C          ``fse_top_typ.lib``, ``fse_lane_typ.lib``
 fast       1.32 V     -40 C         ``fse_top_fast.lib``, ``fse_lane_fast.lib``
 =========  =========  ============  ========================================
 
-The SPEF of each level is sign-off's own extraction, one file a corner. The
-constraints come as one SDC per mode, ``func`` (functional, memory BIST
-included) and ``shift`` (scan shift). Timing was signed off at the slow corner
-with 5% OCV and 3% setup uncertainty, and hold also at the fast corner with
-50 ps.
+The SPEF of each level is sign-off's own extraction, one file a corner. Timing
+was signed off at the slow corner with 5% OCV and 3% setup uncertainty, and
+hold also at the fast corner with 50 ps.
+
+8.2 Constraints
+---------------
+
+The constraints come as one SDC for each level, mode and corner, named
+``LEVEL.MODE.CORNER.sdc``, for the modes ``func`` (functional, memory BIST
+included) and ``shift`` (scan shift) and the corners ``slow``, ``typ`` and
+``fast``. Each file stands alone and is read with the netlist and the SPEF of
+its corner. It sets every clock as propagated, because its port delays hold
+only with the routed clock tree.
+
+Every port budget of the Interface Specification counts from the clock's
+arrival at the block's registers, not from its clock pin. In sign-off the
+budget was timed against the register whose arrival lies nearest the mean of
+the clock's registers, at its late arrival for setup and its early arrival for
+hold. The hand-off SDC writes these arrivals in as numbers, so that the port
+delays below give the same slack on a clock that is ideal up to the port. B is
+the budget (the SDC's -max or -min value before the arrival is added), and A
+the reference register's arrival.
+
+==================  ==========================  ==========================
+Constraint          -max                        -min
+==================  ==========================  ==========================
+input delay         B + A (late)                B + A (early)
+output delay        B - A (late)                B - A (early)
+==================  ==========================  ==========================
+
+Every -min budget is 0, so each input's -min delay equals the early arrival
+and each output's is its negative. The early and late arrivals are 0.95 and
+1.05 times the mean arrival, since the constraints derate every cell and net
+delay on the clock path by 5% each way. For example, at the top's slow corner
+a camera input has a -max delay of 3.3 + 2.3998 = 5.6998 ns, and the result
+stream's outputs a -max delay of 4.6 - 2.3998 = 2.2002 ns.
+
+The reference arrivals, midway between early and late, of the sign-off runs of
+R22 are listed below. They are the same in both modes.
+
+=======  =======  ==============  ==============  ==============
+Level    Clock    Slow, ns        Typical, ns     Fast, ns
+=======  =======  ==============  ==============  ==============
+top      clk      2.2855          1.4169          0.9227
+top      hclk     0.8066          0.4924          0.3113
+top      tck      0.8673          0.5342          0.3457
+lane     clk      1.4080          0.8959          0.6048
+=======  =======  ==============  ==============  ==============
+
+The top's figures lie within 3 ps of the mean insertion delays of section 4.1.
+``make handoff`` writes the SDC from the sign-off run that it hands off, and
+only when the constraint files of the checkout are those that the run timed.
+It then reads every file in OpenSTA on the hand-off netlist and SPEF and fails
+if any port path's slack differs from the run's by more than 1 ps. On the
+layouts and sign-off runs of R22, the files read without an error or warning,
+and the largest difference over all modes and corners was 0.054 ps, on 637
+port paths of the top and 248 of the lane in the functional mode at the slow
+corner.
 
 9 Hand-off
 ==========
@@ -393,6 +449,7 @@ Liberty                each level at the slow, typical and fast corners
 netlist                each level's routed netlist, scan stitched, without fill cells
 SPEF                   each level at the three corners, from sign-off's extraction
 SDC                    each level's constraints for the functional and shift modes
+                       at each corner, standing alone (section 8.2)
 IR maps                static drop of VDD and VSS under the power virus, at both
                        levels
 BIST log               the memory BIST simulation on the final netlists
@@ -400,7 +457,8 @@ manifest               checksum and source of every file
 =====================  ==============================================================
 
 The hand-off of R22 held 36 files, 13 a level and 10 for the project, with
-``manifest.tsv`` beside them. The release run record lists the full set.
+``manifest.tsv`` beside them. The release run record lists the full set. With
+an SDC for each mode at each corner, the set now holds 44 files, 17 a level.
 
 10 Qualifications
 =================

@@ -109,8 +109,6 @@ def gather_level(gathering, level, build, signoff):
         run = f"sign-off run {signoff}"
     for corner, name in CORNERS.items():
         gathering.take(level, f"{signoff}/parasitics/{name}.spef", f"{level}_{corner}.spef", run, [f"{build}/final.def"])
-    for mode in MODES:
-        gathering.take(level, f"constraints/{level}.{mode}.sdc", f"{level}.{mode}.sdc", "constraints of the checkout")
 
     # written by make handoff just before
     netlist = gathering.out / level / f"{level}.v"
@@ -118,6 +116,13 @@ def gather_level(gathering, level, build, signoff):
         gathering.record(level, f"{level}.v", f"written from {database} without fill cells, {stamp(netlist)}")
     else:
         gathering.fail(f"no netlist of {level} written from {database}")
+    for mode in MODES:
+        for corner in CORNERS:
+            name = f"{level}.{mode}.{corner}.sdc"
+            if (gathering.out / level / name).is_file():
+                gathering.record(level, name, f"generated from constraints/{level}.{mode}.sdc with the clock arrivals of {run}")
+            else:
+                gathering.fail(f"no SDC {name} generated from {signoff}")
     return run
 
 
