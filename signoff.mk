@@ -9,7 +9,7 @@
 SIGNOFF_LANE  ?= build/signoff/fse_lane
 SIGNOFF_TOP   ?= build/signoff/fse_top
 HANDOFF       ?= build/handoff
-IR_MAP_DIR    ?= doc/images
+IR_MAP_DIR    ?= build/ir_maps
 
 .PHONY: signoff signoff-lane signoff-top ir-maps handoff
 
@@ -40,7 +40,9 @@ signoff-top:
 # The IR check solves both rails at the typical corner, so VDD is drawn
 # against 1.2 V and VSS against 0 V. Results older than the layout they
 # came from count as missing. Every map whose results exist is drawn before
-# a missing one fails the target.
+# a missing one fails the target. The maps go under build/, so that a
+# sign-off leaves the work tree as it was; the pictures in doc/images are
+# copied from there by hand.
 # $(call ir_map,LEVEL,RUN,NET,SUPPLY,LAYOUT)
 ir_map = if [ ! -f $(2)/ir/$(3).voltage.csv ]; then \
 	    echo "FAIL ir_map: $(2)/ir/$(3).voltage.csv is missing"; failed=1; \
@@ -52,6 +54,7 @@ ir_map = if [ ! -f $(2)/ir/$(3).voltage.csv ]; then \
 	fi;
 
 ir-maps:
+	@mkdir -p $(IR_MAP_DIR)
 	@failed=0; \
 	$(call ir_map,lane,$(SIGNOFF_LANE),VDD,1.2,$(LANE_BUILD)/final.def) \
 	$(call ir_map,lane,$(SIGNOFF_LANE),VSS,0,$(LANE_BUILD)/final.def) \
