@@ -66,6 +66,12 @@ ir-maps:
 # Hand-off set
 # ------------------------------------------------------------------------------
 
+# The top is handed off from the ECO's build and its own sign-off run, the
+# lane from its release build and run.
+HANDOFF_TOP_BUILD   ?= build/eco
+HANDOFF_TOP_SIGNOFF ?= build/signoff/fse_top_eco1
+HANDOFF_BIST        ?= $(SIM_BUILD)/bist
+
 # Each level's set is gathered from its final database, its views and its
 # sign-off run into $(HANDOFF)/NAME: the database as final.odb and DEF, the
 # GDS, the abstract, the timing views, the netlist, the SPEF of each corner
@@ -95,17 +101,18 @@ handoff_netlist = \
 handoff:
 	@rm -rf $(HANDOFF)/fse_lane $(HANDOFF)/fse_top $(HANDOFF)/project $(HANDOFF)/logs $(HANDOFF)/manifest.txt $(HANDOFF)/manifest.tsv
 	@mkdir -p $(HANDOFF)/fse_lane $(HANDOFF)/fse_top $(HANDOFF)/project $(HANDOFF_MAPS)
-	@$(call handoff_netlist,fse_lane,$(LANE_BUILD)) $(call handoff_netlist,fse_top,$(TOP_BUILD)) true
+	@$(call handoff_netlist,fse_lane,$(LANE_BUILD)) $(call handoff_netlist,fse_top,$(HANDOFF_TOP_BUILD)) true
 	@-python3 scripts/handoff_sdc.py --level fse_lane --signoff $(SIGNOFF_LANE) --out $(HANDOFF)/fse_lane
-	@-python3 scripts/handoff_sdc.py --level fse_top --signoff $(SIGNOFF_TOP) --out $(HANDOFF)/fse_top
-	@-$(MAKE) --no-print-directory ir-maps IR_MAP_DIR=$(HANDOFF_MAPS) SIGNOFF_LANE=$(SIGNOFF_LANE) SIGNOFF_TOP=$(SIGNOFF_TOP)
+	@-python3 scripts/handoff_sdc.py --level fse_top --signoff $(HANDOFF_TOP_SIGNOFF) --out $(HANDOFF)/fse_top
+	@-$(MAKE) --no-print-directory ir-maps IR_MAP_DIR=$(HANDOFF_MAPS) SIGNOFF_LANE=$(SIGNOFF_LANE) \
+	    SIGNOFF_TOP=$(HANDOFF_TOP_SIGNOFF) TOP_BUILD=$(HANDOFF_TOP_BUILD)
 	@failed=0; \
-	python3 scripts/handoff.py --out $(HANDOFF) --lane-build $(LANE_BUILD) --top-build $(TOP_BUILD) \
-	    --lane-signoff $(SIGNOFF_LANE) --top-signoff $(SIGNOFF_TOP) --ir-maps $(HANDOFF_MAPS) \
-	    --bist $(SIM_BUILD)/bist || failed=1; \
+	python3 scripts/handoff.py --out $(HANDOFF) --lane-build $(LANE_BUILD) --top-build $(HANDOFF_TOP_BUILD) \
+	    --lane-signoff $(SIGNOFF_LANE) --top-signoff $(HANDOFF_TOP_SIGNOFF) --ir-maps $(HANDOFF_MAPS) \
+	    --bist $(HANDOFF_BIST) || failed=1; \
 	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --level fse_lane --signoff $(SIGNOFF_LANE) \
 	    --out $(HANDOFF)/logs/sdc_check || failed=1; \
-	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --level fse_top --signoff $(SIGNOFF_TOP) \
+	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --level fse_top --signoff $(HANDOFF_TOP_SIGNOFF) \
 	    --out $(HANDOFF)/logs/sdc_check || failed=1; \
 	test $$failed -eq 0
 

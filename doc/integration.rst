@@ -436,7 +436,10 @@ corner.
 
 ``make handoff`` gathers each level's views from its build and its sign-off run
 into one folder a level, and writes a manifest with each file's checksum and
-source. The set is listed below.
+source. The lane comes from its release build and run. The top comes from the
+build and sign-off run of ECO 1 (``build/eco`` and
+``build/signoff/fse_top_eco1``, set by ``HANDOFF_TOP_BUILD`` and
+``HANDOFF_TOP_SIGNOFF``). The set is listed below.
 
 =====================  ==============================================================
 View                   Contents

@@ -18,20 +18,26 @@ CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32
 MODES = ("func", "shift")
 RAILS = ("VDD", "VSS")
 
-# the stage before the final one at each level
-BEFORE_FINAL = {"fse_lane": "11_fill.odb", "fse_top": "10_filler.odb"}
-
 
 def arguments():
     parser = argparse.ArgumentParser(description="Gather the hand-off set of both levels.")
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--lane-build", default="build/fse_lane")
-    parser.add_argument("--top-build", default="build/fse_top")
+    parser.add_argument("--top-build", default="build/eco")
     parser.add_argument("--lane-signoff", default="build/signoff/fse_lane")
-    parser.add_argument("--top-signoff", default="build/signoff/fse_top")
+    parser.add_argument("--top-signoff", default="build/signoff/fse_top_eco1")
     parser.add_argument("--ir-maps", required=True, help="folder of the maps that make ir-maps drew for this set")
     parser.add_argument("--bist", default="build/simchecks/bist", help="folder of the BIST run on the routed netlists")
     return parser.parse_args()
+
+
+def checkpoints(build):
+    """What the final database must be newer than: every other database of its build, and the final stamp where
+    the flow writes one. The ECO names its stages its own way."""
+    found = sorted(str(path) for path in pathlib.Path(build).glob("*.odb") if path.name != "final.odb")
+    if os.path.exists(f"{build}/stamps/final"):
+        found.append(f"{build}/stamps/final")
+    return found
 
 
 def stamp(path):
@@ -92,7 +98,10 @@ class Gathering:
 def gather_level(gathering, level, build, signoff):
     database = f"{build}/final.odb"
     stage = f"stage final of {build}, {stamp(database)}" if os.path.exists(database) else "stage final"
-    gathering.take(level, database, f"{level}.odb", stage, [f"{build}/stamps/final", f"{build}/{BEFORE_FINAL[level]}"])
+    earlier = checkpoints(build)
+    if os.path.exists(database) and not earlier:
+        gathering.fail(f"{database} cannot be dated: {build} holds no other database")
+    gathering.take(level, database, f"{level}.odb", stage, earlier)
     gathering.take(level, f"{build}/final.def", f"{level}.def", stage, [database])
     gathering.take(level, f"{build}/final.gds", f"{level}.gds", "GDS merge of the final database", [database])
     gathering.take(level, f"{build}/views/{level}.lef", f"{level}.lef", "abstract of the final database", [database])
