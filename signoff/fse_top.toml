@@ -35,11 +35,10 @@ gds  = "build/fse_lane/final.gds"
 lib  = { slow = "build/fse_lane/views/fse_lane_slow.lib", typical = "build/fse_lane/views/fse_lane_typ.lib", fast = "build/fse_lane/views/fse_lane_fast.lib" }
 
 # ---------------------------------------------------------------- decks
-# the kit's extra rules are left out of the whole run, as a release leaves them out at this size; they ran
-# once with --only drc on the layouts of R15 (10 minutes, the lanes as black boxes) and were clean
-# the density rules read the GDS with its metal fill
+# the kit's extra rules run in every run, release included, since the top has under 10,000 cells of its own
+# (6,252 in R22), the lanes taken as black boxes; the density rules read the GDS with its metal fill
 [decks]
-extra_rules = false
+extra_rules = true
 density     = true
 
 # ---------------------------------------------------------------- extra bench
