@@ -12,31 +12,38 @@ setup uncertainty. Before the clock tree, clocks are ideal and parasitics are
 estimated from placement. Hold is given once a tree exists. "n/r" means the
 stage does not report the figure yet.
 
+A run's area, where it has one, stands in one of five columns, the others left
+empty: the standard-cell area (Cell um2), the standard cells and SRAMs together
+(Cell+SRAM um2), the share of the top's band that cells and SRAMs take (Band
+use %), the level's placed cells with buffers (Placed cells), or the cells
+without buffers and SRAMs (Logic cells), of all levels together for R15 and
+R22.
+
 The runs are listed below.
 
-===  ==========  =====  =============  ======  ======  =======  =========  ===  =============  ========================
-Run  Date        Level  Stage reached  WNS ns  TNS ns  Hold ns  Overflow   DRC  Area um2       Record
-===  ==========  =====  =============  ======  ======  =======  =========  ===  =============  ========================
-R01  2026-12-20  lane   synthesis      n/r     n/r     n/r      n/r        n/r  see record     `r01_lane_size.rst`
-R02  2026-12-20  lane   global route   -0.69   n/r     n/r      0          n/r  n/r            `r02_lane_floorplan.rst`
-R03  2026-12-20  lane   placement      +0.99   0       n/r      0, probe   n/r  364,149 cells  `r03_lane_floorplan.rst`
-R04  2026-12-20  top    placement      +2.04   0       n/r      0.1%       n/r  218,973 cells  `r04_top_band.rst`
-R05  2026-12-20  both   RTL bench      n/r     n/r     n/r      n/r        n/r  n/r            `r05_bench_rtl.rst`
-R06  2026-12-20  lane   GDS            +0.90   0       +0.07    0          0    862,252        `r06_lane_route.rst`
-R07  2026-12-20  top    GDS            +0.84   0       +0.07    751 tr.    0    band 49.8%     `r07_top_route.rst`
-R08  2026-12-20  lane   sign-off       +0.746  0       +0.058   0          0    468,866 cells  `r08_lane_signoff.rst`
-R09  2026-12-20  both   GDS            +1.188  0       +0.149   1,325 tr.  0    band 53.5%     `r09_band.rst`
-R10  2026-12-20  lane   sign-off PASS  +0.881  0       +0.027   0          0    469,206 cells  `r10_lane_signoff.rst`
-R11  2026-12-20  lane   sign-off PASS  +0.881  0       +0.027   0          0    469,206 cells  `r12_top_signoff.rst`
-R12  2026-12-20  top    sign-off       +0.793  0       +0.040   1,325 tr.  0    118,092 cells  `r12_top_signoff.rst`
-R13  2026-12-20  both   own checks     +0.861  0       +0.027   n/r        n/r  n/r            `r13_own_checks.rst`
-R14  2026-12-20  both   bench, power   +0.881  0       +0.027   n/r        n/r  n/r            `r14_bench_virus.rst`
-R15  2026-12-20  both   sign-off PASS  +0.888  0       +0.047   2,155 adj  0    73,714 cells   `r15_make_signoff.rst`
-R16  2026-12-20  top    sign-off part  +1.107  0       +0.124   0          0    6,736 placed   `r16_global_route.rst`
-R17  2026-12-20  both   metal fill     n/r     n/r     n/r      n/r        0    n/r            `r17_metal_fill.rst`
-R18  2026-12-20  both   views check    n/r     n/r     n/r      n/r        n/r  n/r            `r18_lane_views.rst`
-R19  2026-12-20  top    mutants        n/r     n/r     n/r      n/r        n/r  n/r            `r19_mutants.rst`
-R20  2026-12-20  lane   sign-off part  +0.863  0       +0.076   0          0    22,293 placed  `r20_views_extraction.rst`
-R21  2026-12-20  top    RTL bench      n/r     n/r     n/r      n/r        n/r  n/r            `r21_collisions.rst`
-R22  2026-12-20  both   sign-off PASS  +0.863  0       +0.036   0          0    73,729 cells   `r22_release.rst`
-===  ==========  =====  =============  ======  ======  =======  =========  ===  =============  ========================
+===  ==========  =====  =============  ======  ======  =======  =========  ===  ========  =============  ==========  ============  ===========  ==========================
+Run  Date        Level  Stage reached  WNS ns  TNS ns  Hold ns  Overflow   DRC  Cell um2  Cell+SRAM um2  Band use %  Placed cells  Logic cells  Record
+===  ==========  =====  =============  ======  ======  =======  =========  ===  ========  =============  ==========  ============  ===========  ==========================
+R01  2026-12-20  lane   synthesis      n/r     n/r     n/r      n/r        n/r                                                     see record   `r01_lane_size.rst`
+R02  2026-12-20  lane   global route   -0.69   n/r     n/r      0          n/r                                                                  `r02_lane_floorplan.rst`
+R03  2026-12-20  lane   placement      +0.99   0       n/r      0, probe   n/r  364,149                                                         `r03_lane_floorplan.rst`
+R04  2026-12-20  top    placement      +2.04   0       n/r      0.1%       n/r  218,973                                                         `r04_top_band.rst`
+R05  2026-12-20  both   RTL bench      n/r     n/r     n/r      n/r        n/r                                                                  `r05_bench_rtl.rst`
+R06  2026-12-20  lane   GDS            +0.90   0       +0.07    0          0              862,252                                               `r06_lane_route.rst`
+R07  2026-12-20  top    GDS            +0.84   0       +0.07    751 tr.    0                             49.8                                   `r07_top_route.rst`
+R08  2026-12-20  lane   sign-off       +0.746  0       +0.058   0          0    468,866                                                         `r08_lane_signoff.rst`
+R09  2026-12-20  both   GDS            +1.188  0       +0.149   1,325 tr.  0                             53.5                                   `r09_band.rst`
+R10  2026-12-20  lane   sign-off PASS  +0.881  0       +0.027   0          0    469,206                                                         `r10_lane_signoff.rst`
+R11  2026-12-20  lane   sign-off PASS  +0.881  0       +0.027   0          0    469,206                                                         `r12_top_signoff.rst`
+R12  2026-12-20  top    sign-off       +0.793  0       +0.040   1,325 tr.  0    118,092                                                         `r12_top_signoff.rst`
+R13  2026-12-20  both   own checks     +0.861  0       +0.027   n/r        n/r                                                                  `r13_own_checks.rst`
+R14  2026-12-20  both   bench, power   +0.881  0       +0.027   n/r        n/r                                                                  `r14_bench_virus.rst`
+R15  2026-12-20  both   sign-off PASS  +0.888  0       +0.047   2,155 adj  0                                                       73,714       `r15_make_signoff.rst`
+R16  2026-12-20  top    sign-off part  +1.107  0       +0.124   0          0                                         6,736                      `r16_global_route.rst`
+R17  2026-12-20  both   metal fill     n/r     n/r     n/r      n/r        0                                                                    `r17_metal_fill.rst`
+R18  2026-12-20  both   views check    n/r     n/r     n/r      n/r        n/r                                                                  `r18_lane_views.rst`
+R19  2026-12-20  top    mutants        n/r     n/r     n/r      n/r        n/r                                                                  `r19_mutants.rst`
+R20  2026-12-20  lane   sign-off part  +0.863  0       +0.076   0          0                                         22,293                     `r20_views_extraction.rst`
+R21  2026-12-20  top    RTL bench      n/r     n/r     n/r      n/r        n/r                                                                  `r21_collisions.rst`
+R22  2026-12-20  both   sign-off PASS  +0.863  0       +0.036   0          0                                                       73,729       `r22_release.rst`
+===  ==========  =====  =============  ======  ======  =======  =========  ===  ========  =============  ==========  ============  ===========  ==========================
