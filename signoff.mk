@@ -9,7 +9,7 @@
 SIGNOFF_LANE  ?= build/signoff/fse_lane
 SIGNOFF_TOP   ?= build/signoff/fse_top
 HANDOFF       ?= build/handoff
-IR_MAP_DIR    ?= doc/images
+IR_MAP_DIR    ?= build/ir_maps
 
 .PHONY: signoff signoff-lane signoff-top ir-maps handoff
 
@@ -40,7 +40,9 @@ signoff-top:
 # The IR check solves both rails at the typical corner, so VDD is drawn
 # against 1.2 V and VSS against 0 V. Results older than the layout they
 # came from count as missing. Every map whose results exist is drawn before
-# a missing one fails the target.
+# a missing one fails the target. The maps go under build/, so that a
+# sign-off leaves the work tree as it was; the pictures in doc/images are
+# copied from there by hand.
 # $(call ir_map,LEVEL,RUN,NET,SUPPLY,LAYOUT)
 ir_map = if [ ! -f $(2)/ir/$(3).voltage.csv ]; then \
 	    echo "FAIL ir_map: $(2)/ir/$(3).voltage.csv is missing"; failed=1; \
@@ -52,6 +54,7 @@ ir_map = if [ ! -f $(2)/ir/$(3).voltage.csv ]; then \
 	fi;
 
 ir-maps:
+	@mkdir -p $(IR_MAP_DIR)
 	@failed=0; \
 	$(call ir_map,lane,$(SIGNOFF_LANE),VDD,1.2,$(LANE_BUILD)/final.def) \
 	$(call ir_map,lane,$(SIGNOFF_LANE),VSS,0,$(LANE_BUILD)/final.def) \
@@ -63,11 +66,21 @@ ir-maps:
 # Hand-off set
 # ------------------------------------------------------------------------------
 
+# The top is handed off from the ECO's build and its own sign-off run, the
+# lane from its release build and run.
+HANDOFF_TOP_BUILD   ?= build/eco
+HANDOFF_TOP_SIGNOFF ?= build/signoff/fse_top_eco1
+HANDOFF_BIST        ?= $(SIM_BUILD)/bist
+
 # Each level's set is gathered from its final database, its views and its
 # sign-off run into $(HANDOFF)/NAME: the database as final.odb and DEF, the
 # GDS, the abstract, the timing views, the netlist, the SPEF of each corner
-# and the SDC of each mode. The SPEF is sign-off's own extraction, since the
-# flow extracts at nominal values alone. The project's part in
+# and the SDC of each mode at each corner. The SPEF is sign-off's own
+# extraction, since the flow extracts at nominal values alone. The SDC is
+# generated from the constraints that the run timed, with its port delays
+# counted from the clock arrivals that the run measured, and each is read
+# back in OpenSTA on the set's netlist and SPEF, where every port path must
+# keep its sign-off slack within 1 ps. The project's part in
 # $(HANDOFF)/project holds the power-virus IR maps of both rails at both
 # levels, drawn here by make ir-maps from the voltage files that go with
 # them, and the logs of the memory BIST on the routed netlists. A file older
@@ -88,10 +101,20 @@ handoff_netlist = \
 handoff:
 	@rm -rf $(HANDOFF)/fse_lane $(HANDOFF)/fse_top $(HANDOFF)/project $(HANDOFF)/logs $(HANDOFF)/manifest.txt $(HANDOFF)/manifest.tsv
 	@mkdir -p $(HANDOFF)/fse_lane $(HANDOFF)/fse_top $(HANDOFF)/project $(HANDOFF_MAPS)
-	@$(call handoff_netlist,fse_lane,$(LANE_BUILD)) $(call handoff_netlist,fse_top,$(TOP_BUILD)) true
-	@-$(MAKE) --no-print-directory ir-maps IR_MAP_DIR=$(HANDOFF_MAPS) SIGNOFF_LANE=$(SIGNOFF_LANE) SIGNOFF_TOP=$(SIGNOFF_TOP)
-	python3 scripts/handoff.py --out $(HANDOFF) --lane-build $(LANE_BUILD) --top-build $(TOP_BUILD) \
-	    --lane-signoff $(SIGNOFF_LANE) --top-signoff $(SIGNOFF_TOP) --ir-maps $(HANDOFF_MAPS) --bist $(SIM_BUILD)/bist
+	@$(call handoff_netlist,fse_lane,$(LANE_BUILD)) $(call handoff_netlist,fse_top,$(HANDOFF_TOP_BUILD)) true
+	@-python3 scripts/handoff_sdc.py --level fse_lane --signoff $(SIGNOFF_LANE) --out $(HANDOFF)/fse_lane
+	@-python3 scripts/handoff_sdc.py --level fse_top --signoff $(HANDOFF_TOP_SIGNOFF) --out $(HANDOFF)/fse_top
+	@-$(MAKE) --no-print-directory ir-maps IR_MAP_DIR=$(HANDOFF_MAPS) SIGNOFF_LANE=$(SIGNOFF_LANE) \
+	    SIGNOFF_TOP=$(HANDOFF_TOP_SIGNOFF) TOP_BUILD=$(HANDOFF_TOP_BUILD)
+	@failed=0; \
+	python3 scripts/handoff.py --out $(HANDOFF) --lane-build $(LANE_BUILD) --top-build $(HANDOFF_TOP_BUILD) \
+	    --lane-signoff $(SIGNOFF_LANE) --top-signoff $(HANDOFF_TOP_SIGNOFF) --ir-maps $(HANDOFF_MAPS) \
+	    --bist $(HANDOFF_BIST) || failed=1; \
+	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --level fse_lane --signoff $(SIGNOFF_LANE) \
+	    --out $(HANDOFF)/logs/sdc_check || failed=1; \
+	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --level fse_top --signoff $(HANDOFF_TOP_SIGNOFF) \
+	    --out $(HANDOFF)/logs/sdc_check || failed=1; \
+	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
 # Whole sign-off
