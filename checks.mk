@@ -14,6 +14,8 @@ SIM_BUILD     ?= build/simchecks
 LANE_NETLIST  ?= $(LANE_BUILD)/final.v
 TOP_NETLIST   ?= $(TOP_BUILD)/final.v
 SIM_SEED      ?= 1
+SIM_BENCH     ?= tb/fse_tb.sv
+XCHECK_RTL    ?= rtl
 
 # ------------------------------------------------------------------------------
 # Models
@@ -82,7 +84,7 @@ scan-shift-top: $(SIM_BUILD)/cells.v $(SIM_BUILD)/lane_final.v $(SIM_BUILD)/top_
 # ------------------------------------------------------------------------------
 
 xcheck:
-	tools/xcheck.sh $(SIM_BUILD)/xcheck
+	tools/xcheck.sh $(SIM_BUILD)/xcheck $(XCHECK_RTL)
 
 # ------------------------------------------------------------------------------
 # Memory BIST on the routed netlists
@@ -95,7 +97,7 @@ xcheck:
 bist-netlist: $(SIM_BUILD)/cells.v $(SIM_BUILD)/lane_final.v $(SIM_BUILD)/top_final.v
 	@rm -rf $(SIM_BUILD)/bist && mkdir -p $(SIM_BUILD)/bist
 	@date +%s > $(SIM_BUILD)/bist/build.start
-	$(VERILATE) --top-module fse_tb -Mdir $(SIM_BUILD)/bist/obj tb/fse_tb.sv $(SIM_BUILD)/top_final.v \
+	$(VERILATE) --top-module fse_tb -Mdir $(SIM_BUILD)/bist/obj $(SIM_BENCH) $(SIM_BUILD)/top_final.v \
 	    $(SIM_BUILD)/lane_final.v $(SIM_MODELS) $(SIM_SRAMS) > $(SIM_BUILD)/bist/build.log 2>&1 \
 	    || { grep -A3 '%Error' $(SIM_BUILD)/bist/build.log | head -20; echo "FAIL bist-netlist: no simulation build"; exit 1; }
 	@echo "bist-netlist: simulation built in $$(($$(date +%s) - $$(cat $(SIM_BUILD)/bist/build.start))) s"

@@ -5,7 +5,7 @@
 CI_BUILD   := build/ci
 CI_THREADS := 8
 CI_CHECKS  := lock,design,bench,coverage,mutants
-CI_STEPS   := ci-model ci-lane-function ci-top-function ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan
+CI_STEPS   := ci-model ci-lane-function ci-top-function ci-eco-function ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan
 
 .PHONY: ci $(CI_STEPS)
 
@@ -57,6 +57,11 @@ ci-lane-function:
 
 ci-top-function:
 	$(call signoff_partial,$(CI_BUILD)/top_function,signoff/fse_top.toml --only $(CI_CHECKS))
+
+# ECO 1's patches are applied to a copy of the sources, and its own
+# configuration's bench runs on the patched RTL.
+ci-eco-function: eco-src
+	$(call signoff_partial,$(CI_BUILD)/eco_function,signoff/fse_top_eco1.toml --only lock,design,bench)
 
 # Placement includes global placement, its checks and the scan stitch.
 ci-lane-flow: lane-place

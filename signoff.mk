@@ -11,7 +11,7 @@ SIGNOFF_TOP   ?= build/signoff/fse_top
 HANDOFF       ?= build/handoff
 IR_MAP_DIR    ?= build/ir_maps
 
-.PHONY: signoff signoff-lane signoff-top ir-maps handoff
+.PHONY: signoff signoff-lane signoff-top signoff-eco ir-maps handoff
 
 # ------------------------------------------------------------------------------
 # Sign-off runs
@@ -120,29 +120,39 @@ handoff:
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
-# Both levels are built to GDS, the top on the lane's views, and each is
-# signed off whole, one after the other. The project's own checks, the IR
-# maps and the hand-off follow. Every step runs whatever the steps before
+# The lane and the released top are built to GDS, the top on the lane's
+# views, and ECO 1 is made on the released top's database. The lane and the
+# changed top are each signed off whole, one after the other; the released
+# top's own configuration is not run here. The project's own checks, the IR
+# maps and the hand-off follow, all on the changed top, its patched RTL and
+# bench, in folders of their own. Every step runs whatever the steps before
 # it left, so a level that fails sign-off still gets the other checks, and
-# the target fails at the end if any step failed. The later steps read the
-# runs in the command's own folders.
-SIGNOFF_STEPS := lane-final top-final top-views lane-pins signoff-lane signoff-top \
-                 scan-shift xcheck bist-netlist flat-timing boundary-timing ir-budget \
-                 power-ratio ir-maps handoff
-SIGNOFF_READS := SIGNOFF_LANE=build/signoff/fse_lane SIGNOFF_TOP=build/signoff/fse_top \
-                 FLAT_LANE_SIGNOFF=build/signoff/fse_lane FLAT_TOP_SIGNOFF=build/signoff/fse_top
+# the target fails at the end if any step failed.
+SIGNOFF_BUILDS := lane-final top-final eco
+SIGNOFF_STEPS  := $(SIGNOFF_BUILDS) lane-pins signoff-lane signoff-eco \
+                  scan-shift xcheck bist-netlist flat-timing boundary-timing ir-budget \
+                  power-ratio ir-maps handoff
+SIGNOFF_READS  := SIGNOFF_LANE=build/signoff/fse_lane SIGNOFF_TOP=build/signoff/fse_top_eco1 \
+                  FLAT_LANE_SIGNOFF=build/signoff/fse_lane FLAT_TOP_SIGNOFF=build/signoff/fse_top_eco1 \
+                  TOP_BUILD=$(ECO_BUILD) TOP_NETLIST=$(ECO_BUILD)/final.v SIM_BUILD=$(ECO_BUILD)/simchecks \
+                  SIM_BENCH=$(ECO_SRC)/tb/fse_tb.sv XCHECK_RTL=$(ECO_SRC)/rtl FLAT_BUILD=$(ECO_BUILD)/flatchecks \
+                  HANDOFF_BIST=$(ECO_BUILD)/simchecks/bist
+
+signoff-eco: $(ECO_BUILD)/design.json
+	$(call signoff_level,signoff/fse_top_eco1.toml,build/signoff/fse_top_eco1.log)
 
 signoff:
 	@summary=""; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step $(SIGNOFF_READS); then \
+	    case " $(SIGNOFF_BUILDS) " in *" $$step "*) reads="" ;; *) reads="$(SIGNOFF_READS)" ;; esac; \
+	    if $(MAKE) --no-print-directory $$step $$reads; then \
 	        result=passed; \
 	    else \
 	        result=FAILED; failed=$$((failed + 1)); \
 	    fi; \
 	    line="$$step: $$result in $$(($$(date +%s) - start)) s"; \
-	    case $$step in signoff-lane) log=build/signoff/fse_lane.log ;; signoff-top) log=build/signoff/fse_top.log ;; *) log="" ;; esac; \
+	    case $$step in signoff-lane) log=build/signoff/fse_lane.log ;; signoff-eco) log=build/signoff/fse_top_eco1.log ;; *) log="" ;; esac; \
 	    if [ -n "$$log" ] && [ -f $$log ] && [ $$(stat -c %Y $$log) -ge $$start ]; then line="$$line, $$(tail -n 1 $$log)"; fi; \
 	    echo "$$line"; \
 	    summary="$$summary$$line\n"; \
