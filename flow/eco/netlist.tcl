@@ -42,6 +42,36 @@ proc attach {inst pin net} {
     lappend ::touched [$net getName]
 }
 
+# A new flip-flop takes its neighbour's clock leaf net, or, where that leaf
+# buffer already drives the library's fanout limit, the leaf of the same
+# clock with room to spare whose buffer is nearest the neighbour.
+proc sinks {net} {
+    llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+}
+
+proc leaf_for {neighbour} {
+    set net [[$neighbour findITerm CLK] getNet]
+    if {[sinks $net] < $::eco_clock_fanout} { return $net }
+    if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
+        error "[$neighbour getName] is clocked by [$net getName], which is no leaf of the tree"
+    }
+    set box [$neighbour getBBox]
+    set best "NULL"
+    set best_distance Inf
+    foreach candidate [[ord::get_db_block] getNets] {
+        if {![string match "clknet_leaf_*_$root" [$candidate getName]]} continue
+        if {[sinks $candidate] >= $::eco_clock_fanout} continue
+        foreach iterm [$candidate getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [[$iterm getInst] getBBox]
+            set distance [expr {abs([$driver xMin] - [$box xMin]) + abs([$driver yMin] - [$box yMin])}]
+            if {$distance < $best_distance} { set best $candidate; set best_distance $distance }
+        }
+    }
+    if {$best eq "NULL"} { error "no leaf of $root has room for another flip-flop" }
+    return $best
+}
+
 set file [open $eco_edits]
 set edits [split [string trim [read $file]] \n]
 close $file
@@ -66,7 +96,7 @@ foreach edit $edits {
         }
         clock {
             lassign $fields kind name pin neighbour
-            attach [find_inst $name] $pin [[[find_inst $neighbour] findITerm CLK] getNet]
+            attach [find_inst $name] $pin [leaf_for [find_inst $neighbour]]
             dict set neighbour_of $name $neighbour
         }
         near {

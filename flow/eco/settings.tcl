@@ -16,3 +16,6 @@ set eco_edits       [setting_from_env ECO_EDITS $build_dir/edits.tsv]
 # touch cells and nets that the change does not reach. The new paths meet
 # hold by 0.15 ns or more before routing.
 set eco_hold_margin -0.001
+
+# The library's fanout limit, which binds the clock tree's leaf buffers too.
+set eco_clock_fanout 8
