@@ -122,3 +122,54 @@ DR-15    The bin-to-row table kept rows from an earlier  minor     The VALID bit
          frame's profile, so a bin that the current                start, the record carries row_valid, and
          profile does not reach showed an old row.                 the last row that maps to a bin wins.
 =======  ==============================================  ========  ==========================================  ==================================================
+
+2 Review of ECO 1
+=================
+
+ECO 1 changes the AHB request handshake across a reset of the fabric domain
+alone (Specification, section 9.2). Release 1.0 needed ``hresetn`` low across a
+rising edge of ``hclk``: a shorter pulse asserted just after the core decoded
+a lane-register read let the next transfer end with OKAY and that read's data
+without being carried out. The change adds a ready flag to the register file,
+which the bridge waits for before it raises a request. Because it changes a
+crossing protocol it was reviewed before layout by an engineer who took no part
+in it, with the requirements, the specification and the patch. The review
+worked pulse lengths from a runt to many cycles at every phase of a transfer,
+together with core resets, power-up and test mode, edge by edge, and ran a unit
+bench of its own that resolves each synchronizer's first stage at random. It
+found no functional fault in the change, and reported the points below.
+
+=======  ==============================================  ========  ==========================================  ==================================================
+Finding  Failing case                                    Severity  Fix                                         Covered by
+=======  ==============================================  ========  ==========================================  ==================================================
+DR-16    The ready flag is a new crossing from ``clk``   medium    The ECO's sign-off configuration lists      R24 (sign-off's crossing check of the changed top)
+         to ``hclk``, which no entry of the top's                  ``u_ahb_regs.ready`` with the other
+         sign-off configuration names, so the                      handshake synchronizers.
+         crossing check would refuse it in both
+         modes.
+
+DR-17    No bench run tells release 1.0 from the         medium    A bench phase pulses ``hresetn`` for less   ``+test=reset_short`` (fails on 1.0, passes on
+         change. ``+test=reset_ahb`` holds ``hresetn``             than an ``hclk`` period after a lane read   1.1, R23); ``tb/unit/fse_ahb_reset_run.sh``
+         low for several ``hclk`` cycles. On 1.0 a                 at a sweep of offsets and starts a          through ``make eco-unit`` (fails on 1.0, passes on
+         lane read at 0x1204, with ``hresetn``                     transfer in the first cycle after release.  1.1, R23)
+         asserted 0.1 ns after the fifth ``hclk``                  The review's unit bench joins the ECO.
+         edge after its address phase and released
+         5.5 ns later, makes an ID read in the first
+         cycle after release end OKAY with the lane
+         byte 0x000000C0.
+
+DR-18    The specification still described release       minor     Interface Specification, section 8, and     R24 (``make scan-shift`` on the changed top)
+         1.0: the rule that ``hresetn`` span a rising              Specification, sections 9.2 and 9.3, state
+         edge, the first transfer after release                    the new behaviour and the 3 ns minimum.
+         served at once, and top chains of 895 and                 The chain tables give 896 and 93.
+         91 flip-flops, now 896 and 93.
+
+DR-19    For up to three ``clk`` edges after             low       Accepted and stated in the Specification,   ``tb/unit/fse_ahb_reset_run.sh`` (held address and
+         ``hresetn`` a stale pending toggle lets the               section 9.2. Gating the capture with the    data stable from the request toggle to the capture
+         register file capture the bridge's held                   asynchronously cleared flag would bring     that starts the access, R23)
+         registers while the bridge takes a new                    back the race between the state register
+         address into them, so the capture can go                  and the capture that the change removed.
+         metastable. No access starts from it,
+         because none starts without the flag and a
+         start captures again at its own edge.
+=======  ==============================================  ========  ==========================================  ==================================================

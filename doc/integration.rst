@@ -160,8 +160,8 @@ Reset      Requirement
 rst_n      released at any time, synchronized inside, held low for at least
            100 ns (two ``tck`` periods) while ``tck`` runs
 hresetn    released on an ``hclk`` edge like the bus signals, timed as an
-           ``hclk`` input with the AHB budget, and held low across at least
-           one rising edge of ``hclk`` (Interface Specification, section 8)
+           ``hclk`` input with the AHB budget, and held low for at least
+           3 ns (Interface Specification, section 8)
 trst_n     asserted and released asynchronously, as IEEE 1149.1 defines it.
            The TAP leaves Test-Logic-Reset only at a ``tck`` rising edge with
            ``tms`` low.
@@ -172,8 +172,9 @@ each alone is given in the Specification, section 9.3, and at the ports in the
 Interface Specification, section 8. At power-up all three are asserted with the
 clocks running. The order below brings the block into use.
 
-1. Release ``hresetn`` and ``trst_n``. The AHB slave serves a transfer from
-   the first ``hclk`` cycle after release, and IDCODE can be read at once.
+1. Release ``hresetn`` and ``trst_n``. The AHB slave takes a transfer from
+   the first ``hclk`` cycle after release and serves it once the core side is
+   ready, with a few wait states, and IDCODE can be read at once.
 2. Release ``rst_n``. The core leaves reset a few ``clk`` edges later, and AHB
    transfers get an ERROR response until about two ``clk`` and four ``hclk``
    cycles after the release. A driver can retry a read of ID until it returns
@@ -271,15 +272,16 @@ of a rail stand at one voltage.
 --------
 
 The block has 19 scan chains, each in one clock domain, which the flow stitched
-by location after placement. Their lengths, from the scan stitch logs of the
-R22 layouts, are listed below.
+by location after placement, and ECO 1 added its three new flip-flops to the
+top's chains. Their lengths in the routed netlists of release 1.1, as
+``make scan-shift`` shifted through them (R24), are listed below.
 
 ================  ==========  ==============  =================================
 Chain bits        Clock       Flip-flops      Contents
 ================  ==========  ==============  =================================
 [4k+3:4k]         clk         1,157 or 1,158  lane k, four chains
-[16]              clk         895             top, core domain
-[17]              hclk        91              top, AHB domain
+[16]              clk         896             top, core domain
+[17]              hclk        93              top, AHB domain
 [18]              tck         83              top, TAP domain
 ================  ==========  ==============  =================================
 
@@ -484,9 +486,6 @@ The qualifications below are known and stand with the hand-off.
   lane's unread inputs (``cam_tdata[4]``, ``cam_tdata[5]`` and
   ``prof_rdata[5:3]``), with no gate behind them. The kit's stricter antenna
   deck has not been run on the merged GDS.
-- ``hresetn`` must stay low across at least one rising edge of ``hclk``
-  (Interface Specification, section 8): a shorter pulse can let the next
-  transfer end with OKAY without being carried out.
 - The IR figures are at the typical corner, and the top counts each lane as a
   macro drawing its own run's power at its pins.
 - The block has 73,729 cells (R22) against about 76,000, and its outline is 1.270:1

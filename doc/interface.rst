@@ -45,7 +45,7 @@ res_tlast              out   1      clk     last record of a packet (column 63)
 res_tready             in    1      clk     record accepted when high with res_tvalid
 hclk                   in    1              AHB clock, 80 MHz
 hresetn                in    1      hclk    AHB reset, active low, asserted asynchronously,
-                                            released on an ``hclk`` edge
+                                            released on an ``hclk`` edge, at least 3 ns
 ahb_hsel               in    1      hclk    slave select
 ahb_haddr              in    16     hclk    byte address
 ahb_htrans             in    2      hclk    transfer type
@@ -374,8 +374,8 @@ sweeps its cost image for 512 cycles, with ``tready`` low, before it accepts
 samples again. The profile table then holds zeros and must be rewritten.
 
 The scan chains are listed below with their lengths in the routed layouts
-of R15, as the flow's scan stitch logs give them and as ``make scan-shift``
-shifted through them. Each chain
+of release 1.1 (R24), as ``make scan-shift`` shifted through them. ECO 1
+added one flip-flop to chain [16] and two to chain [17]. Each chain
 holds the flip-flops of one clock. ``scan_en`` and ``test_mode`` must both be
 high while shifting.
 
@@ -383,8 +383,8 @@ high while shifting.
 Chain bits        Clock       Flip-flops      Contents
 ================  ==========  ==============  =====================================
 [4k+3:4k]         clk         1,157 or 1,158  lane k, four chains
-[16]              clk         894             top, core domain
-[17]              hclk        91              top, AHB domain
+[16]              clk         896             top, core domain
+[17]              hclk        93              top, AHB domain
 [18]              tck         83              top, TAP domain
 ================  ==========  ==============  =====================================
 
@@ -423,13 +423,15 @@ rst_n       Every ``camK_tready`` and   A camera sample that was    AHB transfer
                                         table must be checked or    stays low until a set of
                                         rewritten, as               64 records is complete.
                                         PROFILE_OVERWRITTEN says.
-hresetn     ``ahb_hreadyout`` is high   The transfer is abandoned   A transfer is served
-            and ``ahb_hresp`` low, and  without a response. A       normally, provided
-            no transfer is taken. The   write that the core has     ``hresetn`` was low across
-            core, the streams and the   already taken is carried    a rising edge of ``hclk``
-            TAP run on, and every core  out, otherwise it has no    (below).
-            register keeps its value.   effect. Which of the two
-                                        happens is free.
+hresetn     ``ahb_hreadyout`` is high   The transfer is abandoned   A transfer is taken and
+            and ``ahb_hresp`` low, and  without a response. A       held with
+            no transfer is taken. The   write that the core has     ``ahb_hreadyout`` low until
+            core, the streams and the   already taken is carried    the core side is ready
+            TAP run on, and every core  out, otherwise it has no    (below), then carried out
+            register keeps its value.   effect. Which of the two    and answered with its own
+                                        happens is free. An access  data.
+                                        under way in the core ends
+                                        unanswered.
 trst_n      The TAP is held in          A shift is abandoned, and   The TAP leaves
             Test-Logic-Reset with       no Update-IR or Update-DR   Test-Logic-Reset at the
             IDCODE selected, and        takes place. A BIST         first ``tck`` rising edge
@@ -439,14 +441,26 @@ trst_n      The TAP is held in          A shift is abandoned, and   The TAP leav
                                         already accepted runs on.
 ==========  ==========================  ==========================  ==========================
 
-``hresetn`` must stay low across at least one rising edge of ``hclk``, that is,
-it may be released no earlier than the second rising edge after it asserts. The
-register file answers a request by copying the request toggle when its access
-ends. A shorter pulse that asserts within about one core cycle after the core
-has decoded a lane-register read (0x1000 to 0x19FF) can therefore let the
-transfer started in the first ``hclk`` cycle after release end with that read's
-answer, OKAY and the read's data, without being carried out. A reset of ``tck``
-alone needs no minimum length, since the core side blocks at once.
+From release 1.1 (ECO 1) a pulse on ``hresetn`` may have any length from
+3 ns up and any phase against a transfer. The core side clears its ready flag
+at once, lets an access that is under way finish without answering it, and
+sets the flag again two ``clk`` edges after the release, or when that access
+ends if it ends later. The AHB slave takes the first transfer after release in
+the usual way and holds it with ``ahb_hreadyout`` low until it has seen the
+flag, two ``hclk`` edges later. That transfer therefore gets a few ``hclk``
+cycles of wait states more than usual, and more after a lane-register read
+(0x1000 to 0x19FF) that the reset caught in the core; the longest transfer
+seen in the unit bench's random runs took 14 ``hclk`` cycles (R23). The
+transfer then runs as any other: a read returns its own register's value and a
+write is carried out once. The 3 ns cover the flip-flops' reset pulse and the
+path from ``hresetn`` through the core side's reset synchronizer and ready flag
+to the slave's synchronizer, which takes up to 2.7 ns at the slow corner (R24),
+since the flag must be clear there before the slave comes out of reset.
+Release 1.0 needed ``hresetn`` low across a rising edge of ``hclk``, since a
+shorter pulse asserted just after the core decoded a lane-register read could
+let the next transfer end with OKAY and that read's data without being carried
+out. A reset of ``tck`` alone needs no minimum length, since the core side
+blocks at once.
 
 ``rst_n`` must be held low for at least 100 ns, two ``tck`` periods, while
 ``tck`` runs (Specification, section 9.2). It acts at once, also while ``clk``

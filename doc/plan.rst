@@ -608,6 +608,7 @@ AHB request        hclk, clk   request toggle, with address, write flag and
                                write data held
 AHB response       clk, hclk   answer toggle, with read data and the error
                                flag held
+core ready         clk, hclk   ready flag of the register file (level)
 BIST request       tck, clk    request toggle from Update-DR
 BIST status        clk, tck    refused, done, busy and fail flags (levels)
 core reset         clk, hclk   reset synchronizer on ``hclk``
@@ -639,11 +640,26 @@ The TAP clears its request toggle at the first ``tck`` edge after the core reset
 asserts. ``rst_n`` must therefore stay low for at least two ``tck`` periods
 (100 ns) while ``tck`` runs, or a TAP request made before the reset could be
 taken again after it. A reset of ``tck`` alone needs no minimum length, since
-the core side blocks at once. ``hresetn`` must stay low across at least one
-rising edge of ``hclk``: a shorter pulse that asserts just after the core has
-decoded a lane-register read can let the first transfer after release end with
-that read's answer without being carried out (Interface Specification,
-section 8).
+the core side blocks at once.
+
+The AHB handshake also survives a fabric reset of any phase and length, from
+release 1.1 (ECO 1). The register file keeps a ready flag, which its copy of
+``hresetn`` clears at once and which is set at a ``clk`` edge where no access
+runs. While the flag is clear the answer toggle is held clear and no access
+starts, so an access that the reset caught finishes unanswered. The bridge
+takes the first transfer after ``hresetn`` as usual but raises its request
+only once its two-flop copy of the flag is set, and its copy restarts clear
+with every ``hresetn``. By then the core's answer toggle has been clear for at
+least two ``clk`` edges and its copy of the bridge's cleared request toggle has
+settled, so no answer from before the reset can meet the new request. The
+register file takes address and data from the held registers whenever a request
+is pending and no access runs, whether or not the flag is set. In the few
+``clk`` cycles after ``hresetn`` that capture can see the bridge's registers
+change and go metastable, but nothing reads it before a start, which always
+takes a fresh capture at its own edge. ``hresetn`` must be low for at least
+3 ns, so that the cleared flag reaches the bridge's synchronizer before that
+synchronizer leaves reset (Interface Specification, section 8). Release 1.0
+had no ready flag and needed ``hresetn`` low across a rising edge of ``hclk``.
 
 9.3 Resets
 ----------
@@ -678,9 +694,11 @@ rst_n       Every core register returns to its default, the lanes drop any
 hresetn     The AHB slave returns to its idle state with HREADYOUT high and
             OKAY. A transfer in flight is abandoned. A write that the core has
             already taken is still carried out, and any other has no effect.
-            Core registers otherwise keep their values, and traffic on the
-            camera and result streams continues. A transfer in the first
-            ``hclk`` cycle after release is served normally.
+            An access under way in the core ends without an answer. Core
+            registers otherwise keep their values, and traffic on the camera
+            and result streams continues. A transfer in the first ``hclk``
+            cycle after release is taken and held with wait states until the
+            core side is ready, then served normally.
 trst_n      The TAP enters Test-Logic-Reset with IDCODE selected. A BIST run
             already started continues, and a request that had not reached the
             core is dropped, never replayed later. IDCODE can be read straight
@@ -1160,16 +1178,17 @@ three clocks run at 25 MHz (40 ns) and ``scan_en`` selects the shift path. Clock
 gates take ``scan_en`` on their test enable, and ``test_mode`` holds every
 internal reset inactive. The chains are stitched by location after the first
 global placement, so ``scan_out`` is tied low in the RTL. The chains as built
-are listed below (R03 for the lane, R04 for the top, and the same lengths in
-the routed netlists that ``make scan-shift-lane`` and ``make scan-shift-top``
-shift).
+are listed below (R03 for the lane, and for the top the lengths in the routed
+netlist of release 1.1, R24, as ``make scan-shift-lane`` and
+``make scan-shift-top`` shift them). ECO 1 put its three new flip-flops into
+the chains of their clocks.
 
 =========  ======  =====  ==============================  ====================
 Level      Chains  Clock  Flip-flops                      Ports
 =========  ======  =====  ==============================  ====================
 lane k     4       clk    1,157, 1,158, 1,158 and 1,158   bits 4k to 4k + 3
-top        1       clk    894                             bit 16
-top        1       hclk   91                              bit 17
+top        1       clk    896                             bit 16
+top        1       hclk   93                              bit 17
 top        1       tck    83                              bit 18
 =========  ======  =====  ==============================  ====================
 
