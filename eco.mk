@@ -153,3 +153,16 @@ eco-route:   $(ECO_BUILD)/9_detail_route.odb
 eco-final:   $(ECO_BUILD)/final.gds
 eco-views:   $(ECO_VIEWS)/fse_top.lef $(foreach corner,$(TOP_CORNERS),$(ECO_VIEWS)/fse_top_$(corner).lib)
 eco:         eco-final eco-views
+
+# ------------------------------------------------------------------------------
+# Unit bench of the AHB handshake across hresetn
+# ------------------------------------------------------------------------------
+
+# The bench comes from the patched copy. ECO_UNIT_RTL=rtl runs it on the
+# released RTL, which must fail.
+ECO_UNIT_RTL  ?= $(ECO_SRC)/rtl
+
+.PHONY: eco-unit
+
+eco-unit: $(ECO_BUILD)/design.json
+	UNIT_BUILD=$(abspath $(ECO_BUILD))/unit/$(subst /,_,$(ECO_UNIT_RTL)) sh $(ECO_SRC)/tb/unit/fse_ahb_reset_run.sh $(ECO_UNIT_RTL)
