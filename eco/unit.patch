@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/unit/fse_ahb_reset_tb.sv
-@@ -0,0 +1,855 @@
+@@ -0,0 +1,878 @@
 +// =============================================================================
 +// fse_ahb_reset_tb.sv
 +// AHB bridge and register file across hresetn pulses
@@ -15,6 +15,7 @@
 +  localparam int          ENABLE_KEY = 5000;
 +  localparam int          TABLE_KEY  = 1000;
 +  localparam int          HANG_LIMIT = 400;
++  localparam realtime     HCLK_PERIOD = 12.5;
 +
 +  int  seed;
 +  int  transfers;
@@ -44,7 +45,7 @@
 +  logic clk  = 1'b0;
 +  logic hclk = 1'b0;
 +
-+  always #6.25 hclk = !hclk;
++  always #(HCLK_PERIOD / 2) hclk = !hclk;
 +
 +  always begin
 +    #(4.1665 + ($urandom % 1000) * 0.0002 - 0.1);
@@ -345,11 +346,29 @@
 +    set_candidate(ENABLE_KEY, 32'd0);
 +  end
 +
++  // The bridge decides a transfer's response at the hclk edge before the
++  // one at which the master takes it, so a read that completes within one
++  // hclk period of a core reset may still return the value from before it.
++  // The core cannot take a write in that time, since its reset lasts longer.
 +  always @(negedge core_rst_n) begin
 +    if ($realtime > 1) begin
 +      core_reset_count++;
++      foreach (candidates[key]) begin
++        if ((key < TABLE_KEY) || (key == ENABLE_KEY)) begin
++          add_candidate(key, default_of(key));
++        end
++      end
++      #(HCLK_PERIOD + 0.1);
 +      core_reset_model();
 +    end
++  end
++
++  // A request that the bridge raises after the core's reset has ended can
++  // still be carried out, even if its transfer is then cut off
++  realtime core_release_time = 0.0;
++
++  always @(posedge core_rst_n) begin
++    core_release_time = $realtime;
 +  end
 +
 +  // ---------------------------------------------------------------------------
@@ -577,6 +596,7 @@
 +    logic [31:0] rdata;
 +    int          result;
 +    int          resets_before;
++    realtime     start_time;
 +    int          pick;
 +
 +    pick  = $urandom % 100;
@@ -600,6 +620,7 @@
 +    end
 +
 +    resets_before = core_reset_count;
++    start_time    = $realtime;
 +    transfer(address, write, wdata, rdata, result);
 +    if (result == 0) begin
 +      okay_count++;
@@ -617,6 +638,8 @@
 +      // a write cut off by a reset may still have landed
 +      if (write && (key_of(address) >= 0)) begin
 +        if ((core_reset_count == resets_before) || ((key_of(address) >= TABLE_KEY) && (key_of(address) != ENABLE_KEY))) begin
++          expect_write(address, wdata, 1'b0, 1'b0);
++        end else if (launch_open && (launch_time > start_time) && (launch_time > core_release_time)) begin
 +          expect_write(address, wdata, 1'b0, 1'b0);
 +        end
 +      end
