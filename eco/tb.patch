@@ -174,11 +174,18 @@
    // Result stream stall
    // ===========================================================================
  
-@@ -2730,6 +2897,7 @@
+@@ -2730,8 +2897,12 @@
  
      case (test_name)
        "regs": test_regs();
+-      "sustained", "virus", "bist", "reset_core", "reset_ahb", "reset_tap", "backpressure", "profile", "random",
+-      "enable":
 +      "reset_short": test_reset_short();
-       "sustained", "virus", "bist", "reset_core", "reset_ahb", "reset_tap", "backpressure", "profile", "random",
-       "enable":
++      "reset_ahb": begin
++        test_reset_short();
++        run_case();
++      end
++      "sustained", "virus", "bist", "reset_core", "reset_tap", "backpressure", "profile", "random", "enable":
          run_case();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase

@@ -1,1 +1,0 @@
-+test=reset_short
