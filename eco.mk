@@ -166,3 +166,16 @@ ECO_UNIT_RTL  ?= $(ECO_SRC)/rtl
 
 eco-unit: $(ECO_BUILD)/design.json
 	UNIT_BUILD=$(abspath $(ECO_BUILD))/unit/$(subst /,_,$(ECO_UNIT_RTL)) sh $(ECO_SRC)/tb/unit/fse_ahb_reset_run.sh $(ECO_UNIT_RTL)
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# The cells that the ECO added and removed, drawn into the build; a copy of
+# the picture is committed by hand with the run's record.
+.PHONY: eco-image
+
+eco-image: $(ECO_BUILD)/final.odb
+	@mkdir -p $(ECO_BUILD)/images
+	python3 scripts/eco_map.py $(TOP_BUILD)/final.def $(ECO_BUILD)/final.def $(ECO_BUILD)/images/eco_cells.png \
+	    $(foreach lef,$(ECO_LEFS),--lef $(lef))
