@@ -125,11 +125,12 @@ handoff:
 # changed top are each signed off whole, one after the other; the released
 # top's own configuration is not run here. The project's own checks, the IR
 # maps and the hand-off follow, all on the changed top, its patched RTL and
-# bench, in folders of their own. Every step runs whatever the steps before
+# bench, in folders of their own, with the ECO's unit bench of the AHB
+# handshake. Every step runs whatever the steps before
 # it left, so a level that fails sign-off still gets the other checks, and
 # the target fails at the end if any step failed.
 SIGNOFF_BUILDS := lane-final top-final eco
-SIGNOFF_STEPS  := $(SIGNOFF_BUILDS) lane-pins signoff-lane signoff-eco \
+SIGNOFF_STEPS  := $(SIGNOFF_BUILDS) lane-pins signoff-lane signoff-eco eco-unit \
                   scan-shift xcheck bist-netlist flat-timing boundary-timing ir-budget \
                   power-ratio ir-maps handoff
 SIGNOFF_READS  := SIGNOFF_LANE=build/signoff/fse_lane SIGNOFF_TOP=build/signoff/fse_top_eco1 \
