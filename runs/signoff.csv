@@ -29,3 +29,18 @@ fse_top,setup_slack_ns,1.28811
 fse_top,synth_cells,3664
 fse_top,timed_endpoints,5966
 fse_top,wire_length_um,970372
+fse_top_eco1,bench_drain_cycles,1623
+fse_top_eco1,bench_kilosample_cycles,1984
+fse_top_eco1,cell_area_um2,114472
+fse_top_eco1,core_area_um2,7.3482e+06
+fse_top_eco1,die_area_um2,8.01853e+06
+fse_top_eco1,excepted_endpoints,552
+fse_top_eco1,exceptions,30
+fse_top_eco1,hold_slack_ns,0.038741
+fse_top_eco1,max_delays_ns,93.333
+fse_top_eco1,period_ns,8.333
+fse_top_eco1,power_mw,115.164
+fse_top_eco1,setup_slack_ns,1.27723
+fse_top_eco1,synth_cells,3667
+fse_top_eco1,timed_endpoints,5986
+fse_top_eco1,wire_length_um,964787
