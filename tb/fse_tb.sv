@@ -254,7 +254,12 @@ module fse_tb;
 
   longint  clk_edge_count;
 
+  realtime clk_period_seen;
+
   always @(posedge clk) begin
+    if (clk_edge_count > 0) begin
+      clk_period_seen = $realtime - clk_edge_at;
+    end
     clk_edge_at = $realtime;
     clk_edge_count++;
   end
@@ -1437,6 +1442,7 @@ module fse_tb;
     end
     if (test_name == "backpressure" && phase == 0) begin
       result_stall();
+      sets_read_race();
     end
     if (test_name == "enable" && phase == 2) begin
       enable_in_stream();
@@ -1477,8 +1483,13 @@ module fse_tb;
       end
       bist_by_tap();
     end
+    if (test_name == "bist" && phase == 3) begin
+      bist_collisions();
+    end
     if (test_name == "reset_tap" && phase == 0) begin
       tap_request_then_core_reset();
+      tap_request_in_core_reset();
+      trst_across_judgement();
     end
     if ((test_name == "sustained" || test_name == "virus") && phase == 0) begin
       print_figures();
@@ -1847,6 +1858,286 @@ module fse_tb;
     camera_lead = RACE_CAMERA_LEAD + trial % 2;
     tap_cycles  = RACE_TAP_CYCLES + trial / 4;
     race_launch(trial % 4 < 2, camera_lead, tap_cycles, ADDR_CTRL, 32'h0);
+  endtask
+
+  // ===========================================================================
+  // Requests placed against an access's decode
+  // ===========================================================================
+
+  localparam int BIST_RUN_CYCLES = 5129;
+
+  // Set by timed_access: the first clk edge after the data edge. The access is
+  // decoded in the clk cycle that starts two periods later, and a BIST start
+  // that it makes is taken at the edge that ends that cycle.
+  realtime     timed_reference;
+  logic [16:0] timed_capture;
+
+  function automatic realtime next_clk_edge(input realtime after);
+    return clk_edge_at + $floor((after - clk_edge_at) / clk_period_seen + 1.0) * clk_period_seen;
+  endfunction
+
+  // An AHB access whose data edge is the first hclk edge at least 150 ns ahead
+  // whose reference falls gap_low to gap_high ns after it. With tck_cycles given,
+  // the tck low phase from the next falling edge is stretched so that the
+  // following rising edge, with tms at tck_tms, falls that many clk periods
+  // after the reference. A tms of 1 there leaves Run-Test/Idle for an MBIST
+  // capture, which is then completed.
+  task automatic timed_access(input logic [15:0] addr, input bit write, input logic [31:0] wdata,
+                              input real gap_low, input real gap_high, input bit with_tck, input real tck_cycles,
+                              input logic tck_tms, output logic [31:0] rdata, input string what);
+    realtime fall;
+    realtime data_edge;
+    realtime reference;
+    bit      found;
+    bit      error;
+    bit      aborted;
+
+    if (with_tck) begin
+      @(negedge tck);
+    end
+    fall = $realtime;
+    data_edge = hclk_edge_at;
+    found = 1'b0;
+    for (int step = 0; step < 64 && !found; step++) begin
+      data_edge += 12.5;
+      if (data_edge < fall + 150.0) begin
+        continue;
+      end
+      reference = next_clk_edge(data_edge);
+      found = reference - data_edge >= gap_low && reference - data_edge < gap_high;
+    end
+    if (!found) begin
+      fail($sformatf("%s: no hclk edge in 64 gives the clk phase asked for", what));
+      return;
+    end
+    timed_reference = reference;
+
+    fork
+      begin
+        #(data_edge - 25.0 - $realtime - 0.5);
+        ahb_transfer(addr, write, wdata, HSIZE_WORD, rdata, error, aborted);
+        if (error || aborted) begin
+          fail($sformatf("%s: AHB %s %04h expected OKAY, got %s", what, write ? "write" : "read", addr,
+                         aborted ? "no response" : "ERROR"));
+        end
+      end
+      if (with_tck) begin
+        #(TCK_DRIVE);
+        tms = tck_tms;
+        tck_delay = reference + tck_cycles * clk_period_seen - fall - 25.0;
+        @(posedge tck);
+        if (tck_tms) begin
+          tap_mbist_from_select(timed_capture);
+        end
+      end
+    join
+  endtask
+
+  // An AHB access whose reference is the clk edge at the given time
+  task automatic access_at_reference(input logic [15:0] addr, input bit write, input logic [31:0] wdata,
+                                     input realtime reference, input string what);
+    realtime data_edge;
+    logic [31:0] rdata;
+    bit      error;
+    bit      aborted;
+
+    data_edge = hclk_edge_at + 12.5 * $floor((reference - hclk_edge_at) / 12.5);
+    if (reference - data_edge < 0.3 || reference - data_edge > clk_period_seen - 0.3
+        || data_edge < $realtime + 30.0) begin
+      fail($sformatf("%s: the reference at %0.1f ns follows no hclk edge in time", what, reference));
+      return;
+    end
+    #(data_edge - 25.0 - $realtime - 0.5);
+    ahb_transfer(addr, write, wdata, HSIZE_WORD, rdata, error, aborted);
+    if (error || aborted) begin
+      fail($sformatf("%s: AHB %s %04h expected OKAY, got %s", what, write ? "write" : "read", addr,
+                     aborted ? "no response" : "ERROR"));
+    end
+  endtask
+
+  // The rest of an MBIST capture from Select-DR-Scan back to Run-Test/Idle
+  task automatic tap_mbist_from_select(output logic [16:0] captured);
+    logic        ignored;
+    logic [16:0] value;
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    for (int bit_index = 0; bit_index < 17; bit_index++) begin
+      tap_step(bit_index == 16, 1'b0, value[bit_index]);
+    end
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    captured = value;
+  endtask
+
+  // A core reset ends a run that a trial has started
+  task automatic end_run_by_reset(input string what);
+    pulse_core_reset(16);
+    wait_core_ready(what);
+    for (int word = 0; word < 512; word++) begin
+      profile_known[word] = 1'b0;
+    end
+    wait_lanes_idle(what);
+  endtask
+
+  localparam logic [31:0] FLAG_CLEARS = (32'h1 << ST_BIST_DONE) | (32'h1 << ST_BIST_REFUSED) | (32'h1 << ST_PROFILE_OVER);
+
+  // AHB and TAP starts together, the TAP request reaching the core in the
+  // BIST_CTRL write's decode cycle, one cycle later and two. The write's start
+  // is judged first, so one run starts and the TAP request is refused.
+  task automatic bist_start_after_decode();
+    logic [31:0] rdata;
+    logic [31:0] status;
+    for (int tap_cycles = 0; tap_cycles < 3; tap_cycles += 2) begin
+      ahb_write(ADDR_STATUS, FLAG_CLEARS, "clear the BIST flags");
+      tap_mbist_arm();
+      timed_access(ADDR_BIST_CTRL, 1'b1, 32'h1, 1.0, 7.0, 1'b1, tap_cycles + 0.5, 1'b0, rdata,
+                   $sformatf("AHB start with the TAP start %0d cycles after its decode", tap_cycles));
+      read_status(status);
+      if (!status[ST_BIST_BUSY] || !status[ST_BIST_REFUSED]) begin
+        fail($sformatf("AHB start with the TAP start %0d cycles after its decode: STATUS %08h, expected BIST_BUSY and BIST_REFUSED",
+                       tap_cycles, status));
+      end
+      end_run_by_reset("after AHB and TAP starts together");
+    end
+  endtask
+
+  // STATUS read while the TAP starts a run, the TAP request placed from a
+  // cycle before the read's decode to the decode cycle. The read shows the
+  // status wholly before the start (BIST_BUSY and PROFILE_OVERWRITTEN clear) or
+  // wholly after it (both set).
+  task automatic status_read_against_tap_start();
+    logic [31:0] status;
+    logic [31:0] later;
+    for (int tap_cycles = -1; tap_cycles < 1; tap_cycles++) begin
+      ahb_write(ADDR_STATUS, FLAG_CLEARS, "clear the BIST flags");
+      tap_mbist_arm();
+      timed_access(ADDR_STATUS, 1'b0, 32'h0, 1.0, 7.0, 1'b1, tap_cycles + 0.5, 1'b0, status,
+                   $sformatf("STATUS read with a TAP start %0d cycles from its decode", tap_cycles));
+      if ((status & BIST_BITS) != 32'h0 && (status & BIST_BITS) != ((32'h1 << ST_BIST_BUSY) | (32'h1 << ST_PROFILE_OVER))) begin
+        fail($sformatf("STATUS read with a TAP start %0d cycles from its decode shows %08h, neither wholly before nor wholly after the start",
+                       tap_cycles, status));
+      end
+      read_status(later);
+      if (!later[ST_BIST_BUSY]) begin
+        fail($sformatf("TAP start %0d cycles from a STATUS read's decode: no run (STATUS %08h)", tap_cycles, later));
+      end
+      $display("STATUS read with a TAP start %0d cycles from its decode: %08h, %0s the start", tap_cycles, status,
+               status[ST_BIST_BUSY] ? "after" : "before");
+      end_run_by_reset("after a TAP start against a STATUS read");
+    end
+  endtask
+
+  // A TAP start whose request is taken at a clk edge chosen so that the run's
+  // last edge is preceded by an hclk edge less than a clk period before the
+  // reference that an access decoded in the run's last cycle needs. The tck
+  // edge that leaves Update-DR falls half a clk period after the edge three
+  // periods ahead of the start, so the request is seen two edges later and
+  // taken at the next one. Returns the run's last edge.
+  task automatic tap_start_placed(output realtime end_edge);
+    realtime fall;
+    realtime start_edge;
+    realtime reference;
+    realtime hclk_before;
+    bit      found;
+
+    tap_mbist_arm();
+    @(negedge tck);
+    fall = $realtime;
+    start_edge = next_clk_edge(fall + 150.0);
+    found = 1'b0;
+    for (int step = 0; step < 3 && !found; step++) begin
+      reference = start_edge + (BIST_RUN_CYCLES - 3) * clk_period_seen;
+      hclk_before = hclk_edge_at + 12.5 * $floor((reference - 0.3 - hclk_edge_at) / 12.5);
+      found = reference - hclk_before >= 0.3 && reference - hclk_before < clk_period_seen - 0.3;
+      if (!found) begin
+        start_edge += clk_period_seen;
+      end
+    end
+    if (!found) begin
+      fail("TAP start placed against the run's end: no start edge in three gives an hclk edge ahead of the end");
+    end
+    end_edge = start_edge + BIST_RUN_CYCLES * clk_period_seen;
+    #(TCK_DRIVE);
+    tms = 1'b0;
+    tck_delay = start_edge - 2.5 * clk_period_seen - fall - 25.0;
+    @(posedge tck);
+  endtask
+
+  // TAP captures of the MBIST register against an AHB start and a run's end.
+  // Each capture samples the status two tck edges before its Capture-DR, and
+  // that edge is placed in the clk cycle between the change of DONE and that
+  // of BUSY. At the start DONE and BUSY may read both 0, never both 1, and at
+  // the end both 1, never both 0. A last run, started by the TAP, ends in the
+  // cycle in which a W1C of BIST_DONE is decoded, and the clear wins.
+  task automatic bist_edges_seen_by_tap();
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic [16:0] captured;
+    realtime     end_edge;
+
+    ahb_write(ADDR_STATUS, FLAG_CLEARS, "clear the BIST flags");
+
+    // Run captured at its end
+    timed_access(ADDR_BIST_CTRL, 1'b1, 32'h1, 0.3, 8.0, 1'b0, 0.0, 1'b0, rdata, "BIST start by AHB");
+    end_edge = timed_reference + (3 + BIST_RUN_CYCLES) * clk_period_seen;
+    bist_running = 1'b1;
+    @(negedge tck);
+    #(TCK_DRIVE);
+    tms = 1'b1;
+    tck_delay = end_edge + 0.5 * clk_period_seen - $realtime + TCK_DRIVE - 25.0;
+    @(posedge tck);
+    tap_mbist_from_select(captured);
+    $display("MBIST capture at the end of a run: DONE %0d BUSY %0d", captured[15], captured[14]);
+    if (captured[15:14] === 2'b00 || captured[16] || captured[13:0] !== 14'h0) begin
+      fail($sformatf("MBIST capture at the end of a run: %05h, expected DONE or BUSY without REFUSED or FAIL", captured));
+    end
+    tap_mbist(1'b0, captured);
+    if (captured[16:14] !== 3'b010) begin
+      fail($sformatf("MBIST capture after the end of a run: %05h, expected DONE alone", captured));
+    end
+    bist_running = 1'b0;
+    wait_bist_done("BIST started by AHB and captured by the TAP at its end");
+    wait_lanes_idle("after a run captured at its end");
+
+    // Run captured at its start, with DONE still set from the one before
+    timed_access(ADDR_BIST_CTRL, 1'b1, 32'h1, 0.3, 8.0, 1'b1, 3.5, 1'b1, rdata, "BIST start by AHB with DONE set");
+    captured = timed_capture;
+    $display("MBIST capture at the start of a run: DONE %0d BUSY %0d", captured[15], captured[14]);
+    if (captured[15:14] === 2'b11 || captured[16] || captured[13:0] !== 14'h0) begin
+      fail($sformatf("MBIST capture at the start of a run: %05h, expected DONE and BUSY not both set, without REFUSED or FAIL",
+                     captured));
+    end
+    read_status(status);
+    if (!status[ST_BIST_BUSY] || status[ST_BIST_DONE]) begin
+      fail($sformatf("BIST start by AHB with DONE set: STATUS %08h, expected BIST_BUSY without BIST_DONE", status));
+    end
+    end_run_by_reset("after a run captured at its start");
+
+    // W1C of BIST_DONE decoded in the cycle that ends at the run's last edge
+    ahb_write(ADDR_STATUS, FLAG_CLEARS, "clear the BIST flags");
+    tap_start_placed(end_edge);
+    bist_running = 1'b1;
+    access_at_reference(ADDR_STATUS, 1'b1, 32'h1 << ST_BIST_DONE, end_edge - 3 * clk_period_seen,
+                        "W1C of BIST_DONE in the cycle a run ends");
+    bist_running = 1'b0;
+    read_status(status);
+    if (status[ST_BIST_BUSY] || status[ST_BIST_DONE] || !status[ST_PROFILE_OVER]) begin
+      fail($sformatf("W1C of BIST_DONE in the cycle a run ends: STATUS %08h, expected BIST_BUSY and BIST_DONE clear",
+                     status));
+    end
+    ahb_check(ADDR_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL after a run whose DONE was cleared as it ended");
+    profile_cleared();
+    wait_lanes_idle("after a run whose DONE was cleared as it ended");
+    tap_select(IR_IDCODE, "IDCODE select");
+  endtask
+
+  task automatic bist_collisions();
+    ahb_write(ADDR_CTRL, 32'h0, "disable every camera");
+    tap_select(IR_MBIST, "MBIST select");
+    wait_lanes_idle("before the BIST collisions");
+    bist_start_after_decode();
+    status_read_against_tap_start();
+    bist_edges_seen_by_tap();
   endtask
 
   // ===========================================================================
@@ -2346,6 +2637,165 @@ module fse_tb;
       fail($sformatf("MBIST capture after trst_n cut a start: %05h, expected clear", captured));
     end
     tap_select(IR_IDCODE, "IDCODE select");
+  endtask
+
+  // A TAP start made while the core is in reset is ignored. The MBIST register
+  // shows REFUSED until Test-Logic-Reset, STATUS does not, and no run starts
+  // once the core is out of reset with every lane idle and disabled.
+  task automatic tap_request_in_core_reset();
+    logic [16:0] captured;
+    logic [31:0] status;
+    longint      start;
+
+    wait_lanes_idle("before a TAP start during a core reset");
+    tap_select(IR_MBIST, "MBIST select");
+    @(posedge clk);
+    #(3.1);
+    assert_core_reset();
+    tap_mbist(1'b1, captured);
+    repeat (2) @(posedge tck);
+    @(posedge clk);
+    #(2.7);
+    rst_n = 1'b1;
+    wait_core_ready("after a TAP start during a core reset");
+    wait_lanes_idle("after a TAP start during a core reset");
+
+    start = cycle;
+    while (cycle - start < 600) begin
+      read_status(status);
+      if (status & BIST_BITS & ~(32'h1 << ST_PROFILE_OVER)) begin
+        fail($sformatf("TAP start during a core reset: STATUS %08h after the release, expected no run and no BIST_REFUSED",
+                       status));
+        break;
+      end
+      repeat (50) @(posedge clk);
+    end
+    for (int capture = 0; capture < 2; capture++) begin
+      tap_mbist(1'b0, captured);
+      if (captured[16:14] !== 3'b100) begin
+        fail($sformatf("MBIST capture %0d after a TAP start during a core reset: %05h, expected REFUSED only", capture,
+                       captured));
+      end
+    end
+    tap_reset();
+    tap_select(IR_MBIST, "MBIST select after Test-Logic-Reset");
+    tap_mbist(1'b0, captured);
+    if (captured[16:14] !== 3'b000) begin
+      fail($sformatf("MBIST capture after Test-Logic-Reset: %05h, expected REFUSED cleared", captured));
+    end
+    tap_select(IR_IDCODE, "IDCODE select");
+  endtask
+
+  // trst_n placed at steps after the tck edge that sends a start, with every
+  // lane idle and disabled. The core judges the request one to two clk cycles
+  // after that edge, so the steps fall on both sides of the judgement. A
+  // request that was judged runs on, one that was not is dropped for good.
+  localparam int  TRST_TRIALS = 6;
+  localparam real TRST_FIRST  = 12.0;
+  localparam real TRST_STEP   = 3.0;
+
+  task automatic trst_across_judgement();
+    logic [31:0] status;
+    int          accepted;
+    int          dropped;
+    real         delay;
+    longint      start;
+    bit          replayed;
+
+    accepted = 0;
+    dropped  = 0;
+    for (int trial = 0; trial < TRST_TRIALS; trial++) begin
+      delay = TRST_FIRST + TRST_STEP * trial;
+      wait_lanes_idle($sformatf("before trst_n %0.1f ns after a TAP start", delay));
+      ahb_write(ADDR_STATUS, 32'h1 << ST_PROFILE_OVER, "clear PROFILE_OVERWRITTEN");
+      tap_select(IR_MBIST, "MBIST select");
+      tap_mbist_arm();
+      @(negedge tck);
+      #(TCK_DRIVE);
+      tms = 1'b0;
+      @(posedge tck);
+      #(delay);
+      trst_n = 1'b0;
+      tms = 1'b1;
+      repeat (2) @(negedge tck);
+      #(5.0);
+      trst_n = 1'b1;
+      tap_reset();
+
+      read_status(status);
+      if (status[ST_BIST_REFUSED]) begin
+        fail($sformatf("trst_n %0.1f ns after a TAP start: STATUS %08h, expected no BIST_REFUSED", delay, status));
+      end
+      if (status[ST_BIST_BUSY]) begin
+        accepted++;
+        repeat (200) @(posedge clk);
+        expect_status((32'h1 << ST_BIST_BUSY) | (32'h1 << ST_PROFILE_OVER), BIST_BITS,
+                      $sformatf("run judged before trst_n %0.1f ns after its TAP start", delay));
+        pulse_core_reset(16);
+        wait_core_ready("after a core reset that ends a run");
+      end else begin
+        dropped++;
+        replayed = 1'b0;
+        start = cycle;
+        while (cycle - start < 200 && !replayed) begin
+          read_status(status);
+          replayed = (status & BIST_BITS & ~(32'h1 << ST_PROFILE_OVER)) != 0;
+          repeat (20) @(posedge clk);
+        end
+        if (replayed) begin
+          fail($sformatf("TAP start dropped by trst_n %0.1f ns after it was carried out later: STATUS %08h", delay,
+                         status));
+        end
+      end
+      $display("trst_n %0.1f ns after a TAP start: run %0s [clk cycle %0d]", delay,
+               status[ST_BIST_BUSY] ? "runs on" : "dropped", cycle);
+    end
+    if (accepted == 0 || dropped == 0) begin
+      fail($sformatf("trst_n after a TAP start: %0d runs went on and %0d requests were dropped, so the steps missed the judgement",
+                     accepted, dropped));
+    end
+    tap_select(IR_IDCODE, "IDCODE select");
+  endtask
+
+  // ===========================================================================
+  // SETS against a packet's last transfer
+  // ===========================================================================
+
+  // SETS is read back to back while packets leave. Each read must show, for
+  // every camera, at least the packets that had ended before its address
+  // phase and at most those that had ended by its response.
+  task automatic sets_read_race();
+    logic [31:0] data;
+    int          sent_before [4];
+    int          sent_after  [4];
+    int          value;
+    int          straddled;
+    int          reads;
+
+    straddled = 0;
+    reads = 0;
+    while (!records_complete()) begin
+      for (int camera = 0; camera < 4; camera++) begin
+        sent_before[camera] = sets_sent[camera];
+      end
+      ahb_read(ADDR_SETS, data, "SETS while packets leave");
+      reads++;
+      for (int camera = 0; camera < 4; camera++) begin
+        sent_after[camera] = sets_sent[camera];
+        value = int'(data[8 * camera +: 8]);
+        if (sent_after[camera] != sent_before[camera]) begin
+          straddled++;
+        end
+        if (value < sent_before[camera] % 256 || value > sent_after[camera] % 256) begin
+          fail($sformatf("SETS camera %0d reads %0d, expected %0d to %0d from the packets sent around the read", camera,
+                         value, sent_before[camera], sent_after[camera]));
+        end
+      end
+    end
+    $display("SETS read %0d times while packets left, %0d packet ends during a read", reads, straddled);
+    if (straddled == 0) begin
+      fail("no packet ended during a SETS read");
+    end
   endtask
 
   // ===========================================================================
