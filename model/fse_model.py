@@ -378,7 +378,7 @@ class LaneStream:
         if tlast:
             if self.row == rows_m1(self.regs):
                 return self._finish_frame()
-            self._take_row(self.row + 1)
+            self._take_row((self.row + 1) % ROWS)
         return None
 
 

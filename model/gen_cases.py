@@ -112,6 +112,8 @@ class Phase:
         self.enable_mask = 0xF
         # CTRL values that the testbench writes at each mark, in order, or None
         self.mark_writes = None
+        # AHB writes (address, data) that the testbench makes at each mark, listed in marks.hex, or None
+        self.mark_ahb = None
         self.profile_written = False
         self.profile_cleared = False
         self.lead_cycles = 0 if device.swept else SWEEP_CYCLES
@@ -167,6 +169,7 @@ class Phase:
         forward pass or traceback a core reset cuts, so they give no records."""
         device = self.device
         self.lane_regs = [list(regs) for regs in device.regs]
+        self.profile_before = [list(entry) for entry in device.profile]
         self.records = []
         self.results = []
         for camera in range(CAMERAS):
@@ -189,10 +192,15 @@ class Phase:
             device.frames[camera] = (device.frames[camera] + len(results)) % 512
             self.records.append(records)
             self.results.append(results)
+        for writes in self.mark_ahb or []:
+            for address, data in writes:
+                device_write(device, address, data)
         return self
 
     def camera_results(self, camera, regs, profile):
         """Frames completed by one camera, with the enable writes of each mark event applied."""
+        if self.mark_ahb is not None:
+            return self.camera_results_written(camera, regs, profile)
         if self.mark_writes is None:
             return model.camera_results(self.streams[camera].samples(), regs, profile)
         bit = 1 << camera
@@ -218,6 +226,25 @@ class Phase:
             raise RuntimeError("camera %d meets %d of the %d mark events" % (camera, event, len(self.mark_writes)))
         return results
 
+    def camera_results_written(self, camera, regs, profile):
+        """Frames completed by one camera, with the register and table writes of each mark event applied
+        to the lane from the next sample on. Every accepted sample has been scored before a write lands."""
+        lane = model.LaneStream(regs, profile)
+        results = []
+        event = 0
+        for _, kind, tuser, tlast, tdata in self.streams[camera].entries:
+            if kind == KIND_SAMPLE:
+                result = lane.feed(tdata, tlast, tuser)
+                if result is not None:
+                    results.append(result)
+                continue
+            for address, data in self.mark_ahb[event]:
+                lane_write(lane, camera, address, data)
+            event += 1
+        if event != len(self.mark_ahb):
+            raise RuntimeError("camera %d meets %d of the %d mark events" % (camera, event, len(self.mark_ahb)))
+        return results
+
     def write_files(self, folder):
         os.makedirs(folder)
         setup = ["%04x%08x" % (address, data) for address, data in self.writes]
@@ -227,9 +254,48 @@ class Phase:
             write_hex(os.path.join(folder, "cam%d.hex" % camera), self.streams[camera].lines())
         write_hex(os.path.join(folder, "expect.hex"), ["%08x" % record for records in self.records for record in records])
         write_hex(os.path.join(folder, "counts.hex"), ["%08x" % len(records) for records in self.records])
+        if self.mark_ahb is not None:
+            write_hex(os.path.join(folder, "marks.hex"), ["%02x%04x%08x" % (event, address, data)
+                                                          for event, writes in enumerate(self.mark_ahb)
+                                                          for address, data in writes])
         with open(os.path.join(folder, "info.txt"), "w") as handle:
             handle.write(HEADER + "\n")
             handle.write(self.info + "\n")
+
+
+def write_target(address):
+    """('profile', row, half), ('lane', lane or None for every lane, index), or None."""
+    if PROFILE_BASE <= address < PROFILE_BASE + 8 * model.ROWS:
+        return ("profile", (address - PROFILE_BASE) >> 3, (address >> 2) & 1)
+    if LANE_BASE <= address < BROADCAST_BASE:
+        return ("lane", (address - LANE_BASE) // LANE_STRIDE, (address % LANE_STRIDE) >> 2)
+    if BROADCAST_BASE <= address < BROADCAST_BASE + LANE_STRIDE:
+        return ("lane", None, (address - BROADCAST_BASE) >> 2)
+    return None
+
+
+def lane_write(lane, camera, address, data):
+    target = write_target(address)
+    if target is None or target[0] == "lane" and target[2] == model.GEOM_INDEX:
+        raise RuntimeError("mark write to %04x is neither a profile entry nor a scoring, transition or row register"
+                           % address)
+    if target[0] == "profile":
+        _, row, half = target
+        if camera // 2 == half:
+            lane.profile[row] = (data >> (16 * (camera % 2))) & 0xFFFF
+    elif target[1] is None or target[1] == camera:
+        lane.regs[target[2]] = data & 0xFF
+
+
+def device_write(device, address, data):
+    kind, first, second = write_target(address)
+    if kind == "profile":
+        device.profile[first][2 * second] = data & 0xFFFF
+        device.profile[first][2 * second + 1] = (data >> 16) & 0xFFFF
+    else:
+        for lane in range(CAMERAS):
+            if first is None or first == lane:
+                device.regs[lane][second] = data & 0xFF
 
 
 def lane_cycles(regs, entries):
@@ -860,7 +926,109 @@ def run_profile():
         bins = {model.decode_output_record(record)["bin"] for record in fourth.records[camera]}
         if bins != {far}:
             raise RuntimeError("profile p3 camera %d boundaries on bins %s, not on %d alone" % (camera, sorted(bins), far))
-    return [first, second, third, fourth]
+    return [first, second, third, fourth, writes_in_frame(device)]
+
+
+# Row in which every camera stops at its mark, after half of its samples
+MARK_ROW = 8
+WRAP_ROWS_M1 = 4
+LONG_ROWS_M1 = 20
+
+
+def writes_in_frame(device):
+    # Every camera stops in the middle of row 8 of its first frame. There the testbench rewrites
+    # profile rows 2 and 11 of every camera, lane 0's ground table, lane 1's transition and jump
+    # costs, lane 2's ROWS_M1 to 4 (below the row in progress, so the frame runs on through row
+    # 255 and ends at row 4) and lane 3's ROWS_M1 to 20. Row 9, whose entry the lane has already
+    # read, is left alone, since its outcome depends on timing.
+    rng = random.Random(1313)
+    phase = Phase(device, "p4: writes at a mark in row %d of the first frame: profile rows 2 and 11, lane 0 ground "
+                  "table, lane 1 transitions and jumps, lane 2 ROWS_M1 %d (frame runs on through row 255), lane 3 "
+                  "ROWS_M1 %d; then one frame with the new settings" % (MARK_ROW, WRAP_ROWS_M1, LONG_ROWS_M1))
+    regs = small_frame_registers(16)
+    profiles = camera_profiles(16, tolerances=(2, 2, 3, 3))
+    for camera in range(CAMERAS):
+        for row in range(16, model.ROWS):
+            if camera < 2:
+                profiles[camera][row] = device.profile[row][camera]
+            else:
+                profiles[camera][row] = model.profile_entry((7 * row + 40 * camera) % 1024, row % 4)
+    phase.program([regs] * CAMERAS)
+    phase.program_profile(profiles, model.ROWS)
+    phase.enable()
+
+    writes = []
+    for row, shift in ((2, 96), (MARK_ROW + 3, -64)):
+        for half in range(2):
+            entries = [model.profile_entry((model.profile_ground(profiles[camera][row]) + shift) % 1024,
+                                           model.profile_tolerance(profiles[camera][row]))
+                       for camera in (2 * half, 2 * half + 1)]
+            writes.append((PROFILE_BASE + 8 * row + 4 * half, (entries[1] << 16) | entries[0]))
+    for i in range(16):
+        writes.append((LANE_BASE + 4 * (model.GROUND_BASE + i), 0 if i < 2 else 255))
+    for band in range(model.BANDS):
+        for k, value in enumerate((0, 30, 60, 90, 120, 10)):
+            writes.append((LANE_BASE + LANE_STRIDE + 4 * (model.TRANS_BASE + 6 * band + k), value))
+    writes.append((LANE_BASE + 2 * LANE_STRIDE + 4 * model.ROWS_M1_INDEX, WRAP_ROWS_M1))
+    writes.append((LANE_BASE + 3 * LANE_STRIDE + 4 * model.ROWS_M1_INDEX, LONG_ROWS_M1))
+    phase.mark_ahb = [writes]
+
+    after = [list(entry) for entry in profiles]
+    for address, data in writes:
+        target = write_target(address)
+        if target[0] == "profile":
+            after[2 * target[2]][target[1]] = data & 0xFFFF
+            after[2 * target[2] + 1][target[1]] = data >> 16
+    for camera in range(CAMERAS):
+        obstacles = obstacle_walk(rng, 1, 15)
+        first = scene_frame(rng, profiles[camera], 16, 64, obstacles)
+        stream = phase.streams[camera]
+        stream.extend(first[:MARK_ROW * 64 + 32])
+        stream.mark()
+        stream.extend(first[MARK_ROW * 64 + 32:(MARK_ROW + 1) * 64])
+        if camera == 2:
+            for row in list(range(MARK_ROW + 1, model.ROWS)) + list(range(WRAP_ROWS_M1 + 1)):
+                stream.extend(scene_row(rng, after[camera][row], row, 1, obstacles)[:1])
+            rows_next = WRAP_ROWS_M1 + 1
+        elif camera == 3:
+            for row in range(MARK_ROW + 1, LONG_ROWS_M1 + 1):
+                stream.extend(scene_row(rng, after[camera][row], row, 64, obstacles))
+            rows_next = LONG_ROWS_M1 + 1
+        else:
+            stream.extend(first[(MARK_ROW + 1) * 64:])
+            rows_next = 16
+        stream.extend(scene_frame(rng, after[camera], rows_next, 64, obstacles))
+    phase.finish()
+    check_writes_in_frame(phase)
+    return phase
+
+
+def check_writes_in_frame(phase):
+    """The writes must change every camera's records, and for every camera but lane 1's, whose transition
+    costs act only in the forward pass, they must give other records if made before the frame."""
+    saved = phase.mark_ahb
+    for camera in range(CAMERAS):
+        regs = phase.lane_regs[camera]
+        profile = [entry[camera] if entry[camera] is not None else 0 for entry in phase.profile_before]
+        actual = phase.results[camera]
+        phase.mark_ahb = [[]]
+        unwritten = phase.camera_results_written(camera, regs, profile)
+        early = model.LaneStream(regs, profile)
+        for address, data in saved[0]:
+            lane_write(early, camera, address, data)
+        early_results = []
+        for tdata, tlast, tuser in phase.streams[camera].samples():
+            result = early.feed(tdata, tlast, tuser)
+            if result is not None:
+                early_results.append(result)
+        phase.mark_ahb = saved
+        bins = [result.bins for result in actual]
+        if [result.bins for result in unwritten] == bins:
+            raise RuntimeError("profile p4 camera %d gives the same boundaries without the writes" % camera)
+        if camera != 1 and [result.bins for result in early_results] == bins \
+                and [result.row_table for result in early_results] == [result.row_table for result in actual]:
+            raise RuntimeError("profile p4 camera %d gives the same records with the writes made before the frame"
+                               % camera)
 
 
 def two_gap_frame(rows, near, far):

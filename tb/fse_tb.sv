@@ -14,6 +14,7 @@ module fse_tb;
   localparam int CAM_DEPTH   = 16384;
   localparam int EXP_DEPTH   = 8192;
   localparam int SETUP_DEPTH = 2048;
+  localparam int MARK_DEPTH  = 256;
   localparam int MAX_FRAMES  = 64;
 
   localparam int STALL_LIMIT    = 8000;
@@ -326,6 +327,8 @@ module fse_tb;
   logic [32:0] exp_mem   [EXP_DEPTH];
   logic [48:0] setup_mem [SETUP_DEPTH];
   logic [32:0] count_mem [8];
+  // Writes at the mark events: event, address, data
+  logic [56:0] mark_mem  [MARK_DEPTH];
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -1129,6 +1132,9 @@ module fse_tb;
     for (int index = 0; index < 8; index++) begin
       count_mem[index] = 33'h1_0000_0000;
     end
+    for (int index = 0; index < MARK_DEPTH; index++) begin
+      mark_mem[index] = 57'h100_0000_0000_0000;
+    end
     foreach (exp_count[camera]) begin
       if (!file_exists($sformatf("%s/cam%0d.hex", dir, camera))) begin
         fail($sformatf("missing case file %s/cam%0d.hex", dir, camera));
@@ -1142,6 +1148,12 @@ module fse_tb;
     $readmemh({dir, "/expect.hex"}, exp_mem, 0);
     for (int camera = 0; camera < 4; camera++) begin
       $readmemh($sformatf("%s/cam%0d.hex", dir, camera), cam_mem, camera * CAM_DEPTH);
+    end
+    if (file_exists({dir, "/marks.hex"})) begin
+      $readmemh({dir, "/marks.hex"}, mark_mem, 0);
+      if (!mark_mem[MARK_DEPTH - 1][56]) begin
+        fail($sformatf("%s/marks.hex is longer than the bench's %0d entries", dir, MARK_DEPTH - 1));
+      end
     end
 
     // Counts and expected records
@@ -1449,7 +1461,24 @@ module fse_tb;
     end
   endtask
 
+  // Writes that the case lists for a mark event, made while every camera waits
+  task automatic mark_writes(input int phase, input int mark_event, output bit any);
+    any = 1'b0;
+    for (int index = 0; index < MARK_DEPTH && !mark_mem[index][56]; index++) begin
+      if (int'(mark_mem[index][55:48]) == mark_event) begin
+        ahb_write(mark_mem[index][47:32], mark_mem[index][31:0],
+                  $sformatf("p%0d mark %0d write %0d", phase, mark_event, index));
+        any = 1'b1;
+      end
+    end
+  endtask
+
   task automatic at_mark(input int phase, input int mark_event);
+    bit listed;
+    mark_writes(phase, mark_event, listed);
+    if (listed) begin
+      return;
+    end
     if (test_name == "bist" && phase == 0) begin
       bist_refused_in_frame();
     end else if (test_name == "bist" && phase == 3) begin
