@@ -1509,6 +1509,7 @@ module fse_tb;
     if (test_name == "bist" && phase == 1) begin
       if (sram_fault_run) begin
         bist_with_faults();
+        fail_flags_at_tap_start();
       end
       bist_by_tap();
     end
@@ -2157,6 +2158,36 @@ module fse_tb;
     ahb_check(ADDR_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL after a run whose DONE was cleared as it ended");
     profile_cleared();
     wait_lanes_idle("after a run whose DONE was cleared as it ended");
+    tap_select(IR_IDCODE, "IDCODE select");
+  endtask
+
+  // After the run over faulty SRAMs, a TAP start over good ones is placed a
+  // cycle before a STATUS read's decode. The read shows the new run with the
+  // previous run's BIST_FAILED, and a read a few cycles later shows the flags
+  // that the lanes have cleared at the start.
+  task automatic fail_flags_at_tap_start();
+    logic [31:0] status;
+    logic [31:0] flags;
+    ahb_write(ADDR_STATUS, FLAG_CLEARS, "clear the BIST flags");
+    wait_lanes_idle("before a TAP start after the run over faulty SRAMs");
+    tap_select(IR_MBIST, "MBIST select");
+    tap_mbist_arm();
+    timed_access(ADDR_STATUS, 1'b0, 32'h0, 1.0, 7.0, 1'b1, -0.5, 1'b0, status,
+                 "STATUS read in the first cycle of a TAP-started run");
+    if (!status[ST_BIST_BUSY] || !status[ST_BIST_FAILED]) begin
+      fail($sformatf("STATUS read in the first cycle of a TAP-started run: %08h, expected BIST_BUSY with the previous run's BIST_FAILED",
+                     status));
+    end
+    ahb_read(ADDR_BIST_FAIL, flags, "BIST_FAIL early in a TAP-started run");
+    read_status(status);
+    if (flags !== 32'h0 || !status[ST_BIST_BUSY] || status[ST_BIST_FAILED]) begin
+      fail($sformatf("early in a TAP-started run: BIST_FAIL %08h and STATUS %08h, expected the flags cleared while BIST_BUSY",
+                     flags, status));
+    end
+    bist_running = 1'b1;
+    wait_bist_done("TAP-started run after the run over faulty SRAMs");
+    bist_running = 1'b0;
+    ahb_write(ADDR_STATUS, 32'h1 << ST_BIST_DONE, "clear BIST_DONE");
     tap_select(IR_IDCODE, "IDCODE select");
   endtask
 
