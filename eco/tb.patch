@@ -1,6 +1,6 @@
 --- a/tb/fse_tb.sv
 +++ b/tb/fse_tb.sv
-@@ -2349,6 +2349,173 @@
+@@ -2859,6 +2859,173 @@
    endtask
  
    // ===========================================================================
@@ -174,7 +174,7 @@
    // Result stream stall
    // ===========================================================================
  
-@@ -2730,8 +2897,12 @@
+@@ -3240,8 +3407,12 @@
  
      case (test_name)
        "regs": test_regs();
