@@ -46,4 +46,6 @@ R19  2026-12-20  top    mutants        n/r     n/r     n/r      n/r        n/r  
 R20  2026-12-20  lane   sign-off part  +0.863  0       +0.076   0          0                                         22,293                     `r20_views_extraction.rst`
 R21  2026-12-20  top    RTL bench      n/r     n/r     n/r      n/r        n/r                                                                  `r21_collisions.rst`
 R22  2026-12-20  both   sign-off PASS  +0.863  0       +0.036   0          0                                                       73,729       `r22_release.rst`
+R23  2026-12-20  top    RTL bench      n/r     n/r     n/r      n/r        n/r                                                                  `r23_bench.rst`
+R24  2026-12-20  top    ECO sign-off   +1.277  0       +0.039   0          0    114,472                                                         `r24_eco.rst`
 ===  ==========  =====  =============  ======  ======  =======  =========  ===  ========  =============  ==========  ============  ===========  ==========================
