@@ -148,11 +148,11 @@ DR-16    The ready flag is a new crossing from ``clk``   medium    The ECO's sig
          crossing check would refuse it in both
          modes.
 
-DR-17    No bench run tells release 1.0 from the         medium    A bench phase pulses ``hresetn`` for less   ``+test=reset_short`` (fails on 1.0, passes on
-         change. ``+test=reset_ahb`` holds ``hresetn``             than an ``hclk`` period after a lane read   1.1, R23); ``tb/unit/fse_ahb_reset_run.sh``
-         low for several ``hclk`` cycles. On 1.0 a                 at a sweep of offsets and starts a          through ``make eco-unit`` (fails on 1.0, passes on
-         lane read at 0x1204, with ``hresetn``                     transfer in the first cycle after release.  1.1, R23)
-         asserted 0.1 ns after the fifth ``hclk``                  The review's unit bench joins the ECO.
+DR-17    No bench run tells release 1.0 from the         medium    A bench phase pulses ``hresetn`` for less   ``+test=reset_ahb`` and ``+test=reset_short``
+         change. ``+test=reset_ahb`` holds ``hresetn``             than an ``hclk`` period after a lane read   (fail on 1.0, pass on 1.1, R23);
+         low for several ``hclk`` cycles. On 1.0 a                 at a sweep of offsets and starts a          ``tb/unit/fse_ahb_reset_run.sh`` through
+         lane read at 0x1204, with ``hresetn``                     transfer in the first cycle after release.  ``make eco-unit`` (fails on 1.0, passes on 1.1,
+         asserted 0.1 ns after the fifth ``hclk``                  The review's unit bench joins the ECO.      R23)
          edge after its address phase and released
          5.5 ns later, makes an ID read in the first
          cycle after release end OKAY with the lane
