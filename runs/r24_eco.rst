@@ -52,6 +52,14 @@ released endpoints at +0.042 ns with twelve buffers. The changed nets were
 routed incrementally from the released routes, and the top flow's own filler,
 final, fill and view stages then ran in ``build/eco``.
 
+The cells that the ECO added and removed are drawn below (``make
+eco-image``): released cells grey, SRAMs dark blue, removed cells light blue,
+new gates red and new flip-flops orange. The bridge's logic sits west of the
+road-profile SRAM and the register file's east of it.
+
+.. image:: images/r24_eco_cells.png
+   :width: 700
+
 Three problems were found and mended on the way:
 
 - A structural comparison of the cones: 475 changed. Values: 14.
@@ -129,6 +137,16 @@ reads of the ECO (patched RTL and bench, the ECO's netlist and runs)::
     PASS rail VSS: top 0.432% + lane 0.074% = 0.506% at the measured power (at most 1.6%), 0.633% at 1.25 times (at most 2%)
 
 Flat hold at the fast corner is +0.039 ns, against the released +0.036 ns.
+The power-virus ratio is 1.362 (62.847 mW against 46.135 mW), and
+``make handoff`` took the top from the ECO's build and run. The IR maps of the
+changed top under the power virus are below (VDD, then VSS); they match
+R22's.
+
+.. image:: images/r24_ir_top_VDD.png
+   :width: 340
+
+.. image:: images/r24_ir_top_VSS.png
+   :width: 340
 
 The path from ``hresetn`` through the core side's reset synchronizer and
 ready flag to the bridge's synchronizer takes 2.67 ns at the slow corner and
