@@ -18,8 +18,12 @@ GDS. The lane's views are handed off too, for flat timing and for checks that
 look inside the top. The ports
 and registers are specified in the Interface Specification, and the floorplan
 is derived in the Specification, section 10. Figures below name the run that
-made them. R22 is the release run, in which ``make signoff`` from a clean
-checkout signed off both levels.
+made them. R22 is the release run of release 1.0, in which ``make signoff``
+from a clean checkout signed off both levels. Release 1.1 is ECO 1 on the
+released top (run records R24 and R25): it changes the AHB bridge and register
+file alone, 39 cells added and 19 removed, with ports, pins, outline, placement
+and clock tree kept, so the top's figures of R22 hold for it unless a section
+gives R24's or R25's. The hand-off set comes from the changed top.
 
 2 Outline and keep-out
 ======================
@@ -473,7 +477,8 @@ The qualifications below are known and stand with the hand-off.
 - The top meets its mutant bar (85%) only with an extra bench that runs the
   memory BIST over faulty SRAMs, 26 of 30 mutants caught. By the main bench
   alone it catches 25 of 30 (83.3%), and the release run of the sign-off
-  command, which judges the main bench alone, fails the top on this bar (R22).
+  command, which judges the main bench alone, fails the top on this bar (R22,
+  and for the changed top R25).
   The four survivors, and why no run within the specification reaches them,
   are given in run records R14 and R19.
 - The kit's extra DRC rules are left out of the lane's whole sign-off run,
@@ -488,5 +493,8 @@ The qualifications below are known and stand with the hand-off.
   deck has not been run on the merged GDS.
 - The IR figures are at the typical corner, and the top counts each lane as a
   macro drawing its own run's power at its pins.
-- The block has 73,729 cells (R22) against about 76,000, and its outline is 1.270:1
-  against about 1.25:1 (Specification, section 10.1).
+- The block has 73,729 cells (R22; the ECO added 39 and removed 19) against
+  about 76,000, and its outline is 1.270:1 against about 1.25:1
+  (Specification, section 10.1).
+- ``hresetn`` must be low for at least 3 ns (Interface Specification,
+  section 8).
