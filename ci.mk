@@ -5,6 +5,7 @@
 CI_BUILD   := build/ci
 CI_THREADS := 8
 CI_CHECKS  := lock,design,bench,coverage,mutants
+CI_ECO_CHECKS := lock,design,bench
 CI_STEPS   := ci-model ci-lane-function ci-top-function ci-eco-function ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan
 
 .PHONY: ci $(CI_STEPS)
@@ -61,7 +62,7 @@ ci-top-function:
 # ECO 1's patches are applied to a copy of the sources, and its own
 # configuration's bench runs on the patched RTL.
 ci-eco-function: eco-src
-	$(call signoff_partial,$(CI_BUILD)/eco_function,signoff/fse_top_eco1.toml --only lock,design,bench)
+	$(call signoff_partial,$(CI_BUILD)/eco_function,signoff/fse_top_eco1.toml --only $(CI_ECO_CHECKS))
 
 # Placement includes global placement, its checks and the scan stitch.
 ci-lane-flow: lane-place
