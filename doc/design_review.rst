@@ -132,8 +132,10 @@ rising edge of ``hclk``: a shorter pulse asserted just after the core decoded
 a lane-register read let the next transfer end with OKAY and that read's data
 without being carried out. The change adds a ready flag to the register file,
 which the bridge waits for before it raises a request. Because it changes a
-crossing protocol it was reviewed before layout by an engineer who took no part
-in it, with the requirements, the specification and the patch. The review
+crossing protocol it was reviewed by an engineer who took no part in it, with
+the requirements, the specification and the patch, before the layout that was
+signed off; trial runs of the ECO's flow ran beside the review, and the RTL
+did not change after it. The review
 worked pulse lengths from a runt to many cycles at every phase of a transfer,
 together with core resets, power-up and test mode, edge by edge, and ran a unit
 bench of its own that resolves each synchronizer's first stage at random. It
