@@ -1,6 +1,6 @@
 --- a/tb/fse_tb.sv
 +++ b/tb/fse_tb.sv
-@@ -2859,6 +2859,173 @@
+@@ -2951,6 +2951,173 @@
    endtask
  
    // ===========================================================================
@@ -174,7 +174,7 @@
    // Result stream stall
    // ===========================================================================
  
-@@ -3240,8 +3407,12 @@
+@@ -3332,8 +3499,12 @@
  
      case (test_name)
        "regs": test_regs();

@@ -438,16 +438,40 @@ module fse_tb;
   bit      ahb_in_data_phase;
   bit      force_seq;
 
+  // Every transfer is driven by the one process below, and the task hands it
+  // over and waits. Inlined at each call, the transfer made the simulator's
+  // code for the stimulus too large to compile in reasonable time.
+  logic [15:0] ahb_request_addr;
+  bit          ahb_request_write;
+  logic [31:0] ahb_request_wdata;
+  logic [2:0]  ahb_request_size;
+  bit          ahb_request_pending;
+  logic [31:0] ahb_result_rdata;
+  bit          ahb_result_error;
+  bit          ahb_result_aborted;
+
   // A transfer starts at an hclk edge plus HCLK_DRIVE. A caller that has just
   // released hresetn or rst_n there has its address sampled at the next edge.
   task automatic ahb_transfer(input logic [15:0] addr, input bit write, input logic [31:0] wdata,
                               input logic [2:0] size, output logic [31:0] rdata, output bit error,
                               output bit aborted);
+    ahb_request_addr    = addr;
+    ahb_request_write   = write;
+    ahb_request_wdata   = wdata;
+    ahb_request_size    = size;
+    ahb_request_pending = 1'b1;
+    wait (!ahb_request_pending);
+    rdata   = ahb_result_rdata;
+    error   = ahb_result_error;
+    aborted = ahb_result_aborted;
+  endtask
+
+  task automatic ahb_drive();
     int  waited;
     bit  error_first;
-    rdata   = 32'h0;
-    error   = 1'b0;
-    aborted = 1'b0;
+    ahb_result_rdata   = 32'h0;
+    ahb_result_error   = 1'b0;
+    ahb_result_aborted = 1'b0;
     if ($realtime != ahb_aligned_at) begin
       @(posedge hclk);
       #(HCLK_DRIVE);
@@ -456,16 +480,16 @@ module fse_tb;
     // Address phase
     ahb_hsel   = 1'b1;
     ahb_htrans = force_seq ? 2'b11 : HTRANS_NONSEQ;
-    ahb_haddr  = addr;
-    ahb_hwrite = write;
-    ahb_hsize  = size;
+    ahb_haddr  = ahb_request_addr;
+    ahb_hwrite = ahb_request_write;
+    ahb_hsize  = ahb_request_size;
     ahb_hburst = 3'b000;
     ahb_hprot  = 4'b0011;
     waited = 0;
     forever begin
       @(posedge hclk);
       if (!hresetn) begin
-        aborted = 1'b1;
+        ahb_result_aborted = 1'b1;
         break;
       end
       if (ahb_hready) begin
@@ -473,51 +497,53 @@ module fse_tb;
       end
       waited++;
       if (waited > AHB_TIMEOUT) begin
-        fail($sformatf("AHB address phase at %04h never taken (HREADY low for %0d hclk cycles)", addr, waited));
-        aborted = 1'b1;
+        fail($sformatf("AHB address phase at %04h never taken (HREADY low for %0d hclk cycles)",
+                       ahb_request_addr, waited));
+        ahb_result_aborted = 1'b1;
         break;
       end
     end
 
     // Data phase
-    if (!aborted) begin
+    if (!ahb_result_aborted) begin
       ahb_in_data_phase = 1'b1;
       #(HCLK_DRIVE);
       ahb_hsel   = 1'b0;
       ahb_htrans = HTRANS_IDLE;
-      ahb_hwdata = write ? wdata : 32'h0;
+      ahb_hwdata = ahb_request_write ? ahb_request_wdata : 32'h0;
       error_first = 1'b0;
       waited = 0;
       forever begin
         @(posedge hclk);
         if (!hresetn) begin
-          aborted = 1'b1;
+          ahb_result_aborted = 1'b1;
           break;
         end
         if (ahb_hreadyout) begin
           if (ahb_hresp && !error_first) begin
             fail($sformatf("AHB %s %04h: ERROR response in one cycle (HREADYOUT high in its first cycle)",
-                           write ? "write" : "read", addr));
+                           ahb_request_write ? "write" : "read", ahb_request_addr));
           end
           if (!ahb_hresp && error_first) begin
             fail($sformatf("AHB %s %04h: HRESP fell in the second cycle of an ERROR response",
-                           write ? "write" : "read", addr));
+                           ahb_request_write ? "write" : "read", ahb_request_addr));
           end
-          error = ahb_hresp;
-          rdata = ahb_hrdata;
+          ahb_result_error = ahb_hresp;
+          ahb_result_rdata = ahb_hrdata;
           break;
         end
         if (error_first) begin
           fail($sformatf("AHB %s %04h: HREADYOUT still low in the second cycle of an ERROR response",
-                         write ? "write" : "read", addr));
+                         ahb_request_write ? "write" : "read", ahb_request_addr));
         end
         if (ahb_hresp) begin
           error_first = 1'b1;
         end
         waited++;
         if (waited > AHB_TIMEOUT) begin
-          fail($sformatf("AHB %s %04h: HREADYOUT low for %0d hclk cycles", write ? "write" : "read", addr, waited));
-          aborted = 1'b1;
+          fail($sformatf("AHB %s %04h: HREADYOUT low for %0d hclk cycles", ahb_request_write ? "write" : "read",
+                         ahb_request_addr, waited));
+          ahb_result_aborted = 1'b1;
           break;
         end
       end
@@ -528,10 +554,18 @@ module fse_tb;
     ahb_hsel   = 1'b0;
     ahb_htrans = HTRANS_IDLE;
     ahb_aligned_at = $realtime;
-    if (write && !error && !aborted && size == HSIZE_WORD) begin
-      shadow_write(addr, wdata);
+    if (ahb_request_write && !ahb_result_error && !ahb_result_aborted && ahb_request_size == HSIZE_WORD) begin
+      shadow_write(ahb_request_addr, ahb_request_wdata);
     end
   endtask
+
+  initial begin : ahb_driver
+    forever begin
+      wait (ahb_request_pending);
+      ahb_drive();
+      ahb_request_pending = 1'b0;
+    end
+  end
 
   task automatic ahb_write(input logic [15:0] addr, input logic [31:0] data, input string what);
     logic [31:0] rdata;
@@ -663,13 +697,35 @@ module fse_tb;
 
   bit tdo_check;
 
+  // The TAP is driven by one process, as the AHB is, and for the same reason
+  localparam int TAP_STEP = 0;
+  localparam int TAP_IR   = 1;
+  localparam int TAP_DR   = 2;
+
+  int          tap_request_kind;
+  logic        tap_request_tms;
+  logic        tap_request_tdi;
+  logic [63:0] tap_request_data;
+  int          tap_request_length;
+  bit          tap_request_pending;
+  logic [63:0] tap_result;
+
+  task automatic tap_request(input int kind, input logic tms_value, input logic tdi_value,
+                             input logic [63:0] data, input int length, output logic [63:0] result);
+    tap_request_kind    = kind;
+    tap_request_tms     = tms_value;
+    tap_request_tdi     = tdi_value;
+    tap_request_data    = data;
+    tap_request_length  = length;
+    tap_request_pending = 1'b1;
+    wait (!tap_request_pending);
+    result = tap_result;
+  endtask
+
   task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
-    @(negedge tck);
-    #(TCK_DRIVE);
-    tms = tms_value;
-    tdi = tdi_value;
-    @(posedge tck);
-    tdo_value = tdo;
+    logic [63:0] result;
+    tap_request(TAP_STEP, tms_value, tdi_value, 64'h0, 0, result);
+    tdo_value = result[0];
   endtask
 
   task automatic tap_reset();
@@ -682,30 +738,66 @@ module fse_tb;
 
   // From Run-Test/Idle back to Run-Test/Idle
   task automatic tap_ir(input logic [3:0] instruction, output logic [3:0] captured);
-    logic ignored;
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    for (int bit_index = 0; bit_index < 4; bit_index++) begin
-      tap_step(bit_index == 3, instruction[bit_index], captured[bit_index]);
-    end
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
+    logic [63:0] result;
+    tap_request(TAP_IR, 1'b0, 1'b0, {60'h0, instruction}, 4, result);
+    captured = result[3:0];
   endtask
 
   task automatic tap_dr(input logic [63:0] shift_in, input int length, output logic [63:0] shift_out);
+    tap_request(TAP_DR, 1'b0, 1'b0, shift_in, length, shift_out);
+  endtask
+
+  task automatic tap_drive_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    @(negedge tck);
+    #(TCK_DRIVE);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_drive_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    logic ignored;
+    tap_drive_step(1'b1, 1'b0, ignored);
+    tap_drive_step(1'b1, 1'b0, ignored);
+    tap_drive_step(1'b0, 1'b0, ignored);
+    tap_drive_step(1'b0, 1'b0, ignored);
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      tap_drive_step(bit_index == 3, instruction[bit_index], captured[bit_index]);
+    end
+    tap_drive_step(1'b1, 1'b0, ignored);
+    tap_drive_step(1'b0, 1'b0, ignored);
+  endtask
+
+  task automatic tap_drive_dr(input logic [63:0] shift_in, input int length, output logic [63:0] shift_out);
     logic ignored;
     shift_out = 64'h0;
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
+    tap_drive_step(1'b1, 1'b0, ignored);
+    tap_drive_step(1'b0, 1'b0, ignored);
+    tap_drive_step(1'b0, 1'b0, ignored);
     for (int bit_index = 0; bit_index < length; bit_index++) begin
-      tap_step(bit_index == length - 1, shift_in[bit_index], shift_out[bit_index]);
+      tap_drive_step(bit_index == length - 1, shift_in[bit_index], shift_out[bit_index]);
     end
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
+    tap_drive_step(1'b1, 1'b0, ignored);
+    tap_drive_step(1'b0, 1'b0, ignored);
   endtask
+
+  initial begin : tap_driver
+    logic [3:0] captured;
+    forever begin
+      wait (tap_request_pending);
+      tap_result = 64'h0;
+      case (tap_request_kind)
+        TAP_STEP: tap_drive_step(tap_request_tms, tap_request_tdi, tap_result[0]);
+        TAP_IR: begin
+          tap_drive_ir(tap_request_data[3:0], captured);
+          tap_result[3:0] = captured;
+        end
+        default: tap_drive_dr(tap_request_data, tap_request_length, tap_result);
+      endcase
+      tap_request_pending = 1'b0;
+    end
+  end
 
   task automatic tap_select(input logic [3:0] instruction, input string what);
     logic [3:0] captured;
