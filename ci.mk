@@ -3,26 +3,65 @@
 # ==============================================================================
 
 CI_BUILD   := build/ci
-CI_THREADS := 8
+CI_LOGS    := $(CI_BUILD)/steps
 CI_CHECKS  := lock,design,bench,coverage,mutants
 CI_ECO_CHECKS := lock,design,bench
 CI_STEPS   := ci-model ci-lane-function ci-top-function ci-eco-function ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan
 
 .PHONY: ci $(CI_STEPS)
 
-# Every step runs whatever the one before it gave, and the last line counts
-# them. A step that fails fails the whole target.
+# ------------------------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------------------------
+
+# The groups run side by side, and each runs its steps one after another.
+# The top's function checks are the longest step and set the time, so they
+# have a group of their own at normal priority. The other two groups run at
+# a lower priority, so that they take only the cores that the top's group
+# leaves idle: a sign-off run at eight threads peaks at 12 cores. The lane
+# flow and the steps that read its placement share a group, so that nothing
+# else builds the lane meanwhile, and the top's synthesis is built there too.
+CI_GROUP_TOP  := ci-top-function
+CI_GROUP_LANE := ci-lane-function
+CI_GROUP_REST := ci-model ci-eco-function ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan
+CI_NICE       := 10
+
+ifneq ($(sort $(CI_STEPS)),$(sort $(CI_GROUP_TOP) $(CI_GROUP_LANE) $(CI_GROUP_REST)))
+$(error ci.mk: the groups do not hold exactly the steps of CI_STEPS)
+endif
+
+# sign-off threads
+CI_THREADS := 7
+ci-top-function: CI_THREADS := 8
+
+# Each step writes its output and its result line to files of its own, and
+# these are printed in the order of CI_STEPS once every group has ended. A
+# step that failed, or left no result, fails the whole target.
 ci:
-	@mkdir -p $(CI_BUILD)
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@run_group() { \
+	    niceness=$$1; shift; \
+	    for step in "$$@"; do \
+	        start=$$(date +%s); \
+	        if nice -n $$niceness $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
+	        echo "$$step: $$result in $$(($$(date +%s) - start)) s" > $(CI_LOGS)/$$step.result; \
+	    done; \
+	}; \
+	run_group 0 $(CI_GROUP_TOP) & \
+	run_group $(CI_NICE) $(CI_GROUP_LANE) & \
+	run_group $(CI_NICE) $(CI_GROUP_REST) & \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); result=passed; \
-	    else \
-	        failed=$$((failed + 1)); result=FAILED; \
-	    fi; \
-	    echo "$$step: $$result in $$(($$(date +%s) - start)) s"; \
+	    cat $(CI_LOGS)/$$step.log 2>/dev/null; \
+	    line=$$(cat $(CI_LOGS)/$$step.result 2>/dev/null); \
+	    case "$$line" in \
+	        "$$step: passed in "*) passed=$$((passed + 1)) ;; \
+	        "") line="$$step: FAILED, no result"; failed=$$((failed + 1)) ;; \
+	        *) failed=$$((failed + 1)) ;; \
+	    esac; \
+	    echo "$$line"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
