@@ -18,9 +18,10 @@ CI_STEPS   := ci-model ci-lane-function ci-top-function ci-eco-function ci-lane-
 # The top's function checks are the longest step and set the time, so they
 # have a group of their own at normal priority. The other two groups run at
 # a lower priority, so that they take only the cores that the top's group
-# leaves idle: a sign-off run at eight threads peaks at 12 cores. The lane
-# flow and the steps that read its placement share a group, so that nothing
-# else builds the lane meanwhile, and the top's synthesis is built there too.
+# leaves idle, since one sign-off run at eight threads was seen to keep up
+# to 12 cores busy. The lane flow and the steps that read its placement
+# share a group, so that nothing else builds the lane meanwhile, and the
+# top's synthesis is built there too.
 CI_GROUP_TOP  := ci-top-function
 CI_GROUP_LANE := ci-lane-function
 CI_GROUP_REST := ci-model ci-eco-function ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan
