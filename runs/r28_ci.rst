@@ -13,6 +13,9 @@ steps are now run in three groups side by side, with every check kept. Both
 runs below were made as CI runs, from a fresh clone with an empty build
 folder and an empty home folder (``HOME=$(mktemp -d) make ci``), on the
 15-core, 47 GB machine: before at commit f1cdae9, after at commit da4bad9.
+A third run, at commit 21fe397, has the bench's own fix as well (one
+process drives the AHB and one the TAP, commit 0a45b0a), which shortens
+every build of the bench.
 
 Cause
 =====
@@ -29,8 +32,11 @@ takes about 110 s over, while the rest of the model compiles in parallel.
 Each function run makes three to five such builds (the bench, coverage and
 the mutants' benches). In a scratch copy, the bench's tasks were marked as
 not to be inlined, and the simulator refused them, since they read and write
-the bench's module variables. Splitting that function would need the bench's
-state moved into a class. That change to the released bench was not made.
+the bench's module variables. The function was later made smaller at its
+cause, the AHB transfer and the TAP step inlined at each of several hundred
+calls: both now run in a driver process of their own, which the tasks hand
+their transfers to (commit 0a45b0a, described with the routed-netlist build
+in R26).
 
 Fix
 ===
@@ -59,20 +65,20 @@ Results
 The step times before and after are given below. The whole is the wall time
 of ``make ci``.
 
-======================  ==========  ==========
-Step                    Before, s   After, s
-======================  ==========  ==========
-``ci-model``            1           2
-``ci-lane-function``    412         480
-``ci-top-function``     777         746
-``ci-eco-function``     259         299
-``ci-lane-flow``        17          20
-``ci-lane-equiv``       9           10
-``ci-lane-early``       36          35
-``ci-top-early``        14          14
-``ci-lane-floorplan``   4           4
-whole                   1,529       746
-======================  ==========  ==========
+======================  ==========  ==========  =====================
+Step                    Before, s   After, s    With bench drivers, s
+======================  ==========  ==========  =====================
+``ci-model``            1           2           1
+``ci-lane-function``    412         480         533
+``ci-top-function``     777         746         517
+``ci-eco-function``     259         299         138
+``ci-lane-flow``        17          20          26
+``ci-lane-equiv``       9           10          19
+``ci-lane-early``       36          35          71
+``ci-top-early``        14          14          27
+``ci-lane-floorplan``   4           4           7
+whole                   1,529       746         534
+======================  ==========  ==========  =====================
 
 All nine steps passed in both runs, and every check reported the same items,
 notes and figures as before, for example the top's in the second run::
@@ -96,6 +102,19 @@ jobs took 2.4 cores on average and 7 at their peak, sampled every 30 s. From
 eight threads, which overlapped the last four and a half minutes, when only
 the top's function checks were still running.
 
+The third run (commit 21fe397) shared the machine with a whole ``make
+signoff`` at eight threads from its start to its end, which was building the
+top and the ECO's layout meanwhile; its steps are slower where they ran
+beside those builds, and the whole took 534 s. All nine steps passed with
+the same items and figures (``bench_kilosample_cycles=1984
+bench_drain_cycles=1623``, the top's mutants 83.3% by the main bench
+alone)::
+
+    PASS  bench        17 of 17 items passed, 127 s
+    PASS  coverage     3 of 3 items passed, 102 s
+    PASS  mutants      2 of 2 items passed, 516 s
+    9 passed, 0 failed
+
 A failing step was shown to fail the whole in a scratch clone, with a
 constraint on a port that does not exist (``set_case_analysis 0 [get_ports
 scan_enable_typo]``) added to the lane's functional constraints, and five of
@@ -116,8 +135,8 @@ lock check there had nothing to compare (N/A)::
 Open
 ====
 
-- The top's function checks still set CI's time. Nothing was done about the
-  bench's compile, about 110 s for each of their builds.
+- The top's and the lane's function checks set CI's time, about nine
+  minutes each.
 - ``.ci/run`` itself, with its package installs, was not run. Both
   measurements called ``make ci`` as it does.
 - Each figure comes from one run on a shared machine, and the margin to
