@@ -9,10 +9,10 @@ FLAT_BUILD        ?= build/flatchecks
 FLAT_TOP_SIGNOFF  ?= build/signoff/fse_top
 FLAT_LANE_SIGNOFF ?= build/signoff/fse_lane
 
-.PHONY: flat-checks flat-timing boundary-timing boundary-trial ir-budget power-ratio
+.PHONY: flat-checks flat-timing boundary-timing boundary-trial ir-budget power-ratio fill-timing
 
 # make -k flat-checks runs every check whatever the others give.
-flat-checks: flat-timing boundary-timing ir-budget power-ratio
+flat-checks: flat-timing boundary-timing ir-budget power-ratio fill-timing
 
 # ------------------------------------------------------------------------------
 # Flat timing and core clock
@@ -51,6 +51,19 @@ boundary-trial:
 	    --lane-database $(LANE_BUILD)/final.odb --lane-views $(TRIAL_VIEWS) --lane-logs $(TRIAL_VIEWS) \
 	    --top-parasitics $(FLAT_TOP_SIGNOFF)/parasitics --lane-parasitics $(FLAT_LANE_SIGNOFF)/parasitics \
 	    --threads $(THREADS) --out $(FLAT_BUILD)/boundary_trial
+
+# ------------------------------------------------------------------------------
+# Timing with metal fill
+# ------------------------------------------------------------------------------
+
+# Fill is drawn in the GDS alone, so sign-off and the checks above time
+# both levels without it. Each level is extracted again as the flow
+# extracts it, once as it is and once with the fill near its signal wires
+# added as grounded metal, and the top is timed on lane views from each
+# extraction and flat. A negative slack fails the target.
+fill-timing:
+	python3 scripts/fill_timing.py --top-build $(TOP_BUILD) --lane-build $(LANE_BUILD) --lane-views $(LANE_VIEWS) \
+	    --extractor "$(EXTRACTOR)" --pnr "$(PNR)" --threads $(THREADS) --out $(FLAT_BUILD)/fill_timing
 
 # ------------------------------------------------------------------------------
 # IR budget

@@ -131,8 +131,8 @@ handoff:
 # the target fails at the end if any step failed.
 SIGNOFF_BUILDS := lane-final top-final eco
 SIGNOFF_STEPS  := $(SIGNOFF_BUILDS) lane-pins signoff-lane signoff-eco eco-unit \
-                  scan-shift xcheck bist-netlist flat-timing boundary-timing ir-budget \
-                  power-ratio ir-maps handoff
+                  scan-shift xcheck bist-netlist flat-timing boundary-timing fill-timing \
+                  ir-budget power-ratio ir-maps handoff
 SIGNOFF_READS  := SIGNOFF_LANE=build/signoff/fse_lane SIGNOFF_TOP=build/signoff/fse_top_eco1 \
                   FLAT_LANE_SIGNOFF=build/signoff/fse_lane FLAT_TOP_SIGNOFF=build/signoff/fse_top_eco1 \
                   TOP_BUILD=$(ECO_BUILD) TOP_NETLIST=$(ECO_BUILD)/final.v SIM_BUILD=$(ECO_BUILD)/simchecks \
