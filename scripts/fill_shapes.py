@@ -94,6 +94,13 @@ def main():
     if layout.dbu != 0.001:
         fail(f"{args.gds} has a database unit of {layout.dbu} um, the DEF's is 0.001")
 
+    # The level's own fill stands in its top cell. A GDS without it, such as
+    # the merge before fill, would still show the lanes' fill from the top.
+    own = sum(top.shapes(index).size() for index in
+              (layout.find_layer(number, FILLER) for number, _ in METALS.values()) if index is not None)
+    if not own:
+        fail(f"the top cell {top.name} of {args.gds} holds no metal fill of its own on datatype {FILLER}")
+
     # signal wires
     wires = {name: db.Region() for name in METALS}
     count = 0
