@@ -350,9 +350,24 @@ TopMetal1   31.07%      40.16%
 TopMetal2   31.60%      63.46%
 ==========  ==========  ==========
 
-A chip that adds its own fill must keep it off the block's outline. With its
-fill taken as a grounded net, the lane's setup slack fell by 66 ps and its
-fast-corner hold slack by 15 ps in the flow's timing (R17).
+A chip that adds its own fill must keep it off the block's outline.
+
+The sign-off timing, the SPEF and the timing views of both levels are
+fill-free. ``make fill-timing`` extracts both levels again with their fill
+as grounded metal and times release 1.1 flat and on the lane's views, in both
+modes at the slow and fast corners (R27). Fill takes the flat setup slack
+from +0.863 to +0.591 ns at the slow corner, most of it inside the lanes'
+state units, and moves the worst hold slack at the fast corner from +0.039 to
++0.048 ns, while the lanes' own hold paths lose about 30 ps (worst +0.053 ns).
+With fill, an integrator can count on the margins below. They hold for
+grounded fill, which bounds floating fill.
+
+=====================  ==========  ==========
+Check                  No fill     Fill
+=====================  ==========  ==========
+setup, slow corner     +0.863 ns   +0.591 ns
+hold, fast corner      +0.039 ns   +0.048 ns
+=====================  ==========  ==========
 
 8 Timing views and constraints
 ==============================
