@@ -20,10 +20,13 @@ and registers are specified in the Interface Specification, and the floorplan
 is derived in the Specification, section 10. Figures below name the run that
 made them. R22 is the release run of release 1.0, in which ``make signoff``
 from a clean checkout signed off both levels. Release 1.1 is ECO 1 on the
-released top (run records R24 and R25): it changes the AHB bridge and register
+released top (run records R24 to R26): it changes the AHB bridge and register
 file alone, 39 cells added and 19 removed, with ports, pins, outline, placement
 and clock tree kept, so the top's figures of R22 hold for it unless a section
-gives R24's or R25's. The hand-off set comes from the changed top.
+gives R24's or R26's. R26 is the release run of release 1.1, in which ``make
+signoff`` from a clean checkout signed off the lane and the changed top and
+ran every own check and the hand-off. The hand-off set comes from the changed
+top.
 
 2 Outline and keep-out
 ======================
@@ -317,8 +320,8 @@ A run takes 5,129 core cycles (43 us at 120 MHz), after which each lane clears
 its cost image in about 516 cycles. The run leaves the road-profile table at
 zero and sets STATUS.PROFILE_OVERWRITTEN, so the table must be rewritten
 before a camera is enabled. The rules for requests that meet are given in the
-Interface Specification, section 9. The BIST ran on the routed netlists of R22
-from a random start and from all ones and passed.
+Interface Specification, section 9. The BIST ran on the routed netlists of R22,
+and of release 1.1 in R26, from a random start and from all ones and passed.
 
 7 Fill and density
 ==================
@@ -493,7 +496,7 @@ The qualifications below are known and stand with the hand-off.
   memory BIST over faulty SRAMs, 26 of 30 mutants caught. By the main bench
   alone it catches 25 of 30 (83.3%), and the release run of the sign-off
   command, which judges the main bench alone, fails the top on this bar (R22,
-  and for the changed top R25).
+  and for the changed top R25 and R26).
   The four survivors, and why no run within the specification reaches them,
   are given in run records R14 and R19.
 - The kit's extra DRC rules are left out of the lane's whole sign-off run,

@@ -49,6 +49,7 @@ R22  2026-12-20  both   sign-off PASS  +0.863  0       +0.036   0          0    
 R23  2026-12-20  top    RTL bench      n/r     n/r     n/r      n/r        n/r                                                                  `r23_bench.rst`
 R24  2026-12-20  top    ECO sign-off   +1.277  0       +0.039   0          0    114,472                                                         `r24_eco.rst`
 R25  2026-12-21  both   sign-off PASS  +0.863  0       +0.039   0          0                                                       73,695       `r25_release.rst`
+R26  2026-12-21  both   sign-off PASS  +0.863  0       +0.039   0          0                                                       73,695       `r26_release.rst`
 R27  2026-12-21  both   fill timing    +0.591  0       +0.048   n/r        n/r                                                                  `r27_fill_timing.rst`
 R28  2026-12-21  both   CI             n/r     n/r     n/r      n/r        n/r                                                                  `r28_ci.rst`
 ===  ==========  =====  =============  ======  ======  =======  =========  ===  ========  =============  ==========  ============  ===========  ==========================

@@ -9,11 +9,18 @@ R27 Timing of the changed top and flat design with fill
 Metal fill is drawn in each level's GDS alone (R17), so the sign-off
 command's extraction, the hand-off SPEF and ``make flat-timing`` all time
 both levels without it. ``make fill-timing`` now times release 1.1 with its
-fill. It ran once on the lane of R25 and the changed top of ECO 1::
+fill. It ran first on the working build of the lane of R25 and the changed
+top of ECO 1::
 
     make fill-timing TOP_BUILD=build/eco FLAT_BUILD=build/flatchecks_eco
 
-at eight threads, with the scripts of commit 970984b, in 667 s (11 min 7 s wall).
+at eight threads, with the scripts of commit 970984b, in 667 s (11 min 7 s
+wall). It ran again, at commit 7da0a91, on the build of the release run R26
+(the same layouts), with ``FLAT_BUILD=build/eco/flatchecks`` as ``make
+signoff`` sets it, and printed the same figures, fill counts and
+capacitances to the last digit; that run shared the machine with R26's
+``bist-netlist`` and ``flat-timing`` steps. The figures below are those of
+both runs.
 
 Method
 ======
@@ -142,4 +149,4 @@ Not run or open
 * The check of the reach against extraction with every shape was run by
   hand, outside the target.
 * The sign-off command's own extraction was not repeated with fill, and the
-  sign-off figures of R24 and R25 stay fill-free.
+  sign-off figures of R24, R25 and R26 stay fill-free.
