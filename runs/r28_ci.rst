@@ -15,7 +15,8 @@ folder and an empty home folder (``HOME=$(mktemp -d) make ci``), on the
 15-core, 47 GB machine: before at commit f1cdae9, after at commit da4bad9.
 A third run, at commit 21fe397, has the bench's own fix as well (one
 process drives the AHB and one the TAP, commit 0a45b0a), which shortens
-every build of the bench.
+every build of the bench. A fourth, at commit 01a3d51, had the machine to
+itself.
 
 Cause
 =====
@@ -65,20 +66,20 @@ Results
 The step times before and after are given below. The whole is the wall time
 of ``make ci``.
 
-======================  ==========  ==========  =====================
-Step                    Before, s   After, s    With bench drivers, s
-======================  ==========  ==========  =====================
-``ci-model``            1           2           1
-``ci-lane-function``    412         480         533
-``ci-top-function``     777         746         517
-``ci-eco-function``     259         299         138
-``ci-lane-flow``        17          20          26
-``ci-lane-equiv``       9           10          19
-``ci-lane-early``       36          35          71
-``ci-top-early``        14          14          27
-``ci-lane-floorplan``   4           4           7
-whole                   1,529       746         534
-======================  ==========  ==========  =====================
+======================  ==========  ==========  ===========  ===========
+Step                    Before, s   After, s    21fe397, s   01a3d51, s
+======================  ==========  ==========  ===========  ===========
+``ci-model``            1           2           1            1
+``ci-lane-function``    412         480         533          354
+``ci-top-function``     777         746         517          488
+``ci-eco-function``     259         299         138          88
+``ci-lane-flow``        17          20          26           24
+``ci-lane-equiv``       9           10          19           11
+``ci-lane-early``       36          35          71           44
+``ci-top-early``        14          14          27           18
+``ci-lane-floorplan``   4           4           7            5
+whole                   1,529       746         534          489
+======================  ==========  ==========  ===========  ===========
 
 All nine steps passed in both runs, and every check reported the same items,
 notes and figures as before, for example the top's in the second run::
@@ -115,6 +116,10 @@ alone)::
     PASS  mutants      2 of 2 items passed, 516 s
     9 passed, 0 failed
 
+The fourth run (commit 01a3d51, the documents and the fill-timing step after
+21fe397) had no other job beside it and took 489 s, again with nine steps
+passed and the same figures.
+
 A failing step was shown to fail the whole in a scratch clone, with a
 constraint on a port that does not exist (``set_case_analysis 0 [get_ports
 scan_enable_typo]``) added to the lane's functional constraints, and five of
@@ -135,8 +140,7 @@ lock check there had nothing to compare (N/A)::
 Open
 ====
 
-- The top's and the lane's function checks set CI's time, about nine
-  minutes each.
+- The top's function checks set CI's time, about eight minutes.
 - ``.ci/run`` itself, with its package installs, was not run. Both
   measurements called ``make ci`` as it does.
 - Each figure comes from one run on a shared machine, and the margin to
