@@ -89,7 +89,8 @@ power-ratio:
 
 # The kit's antenna rules, in a deck written at run time from the kit's own
 # with no credit for a diode that only a higher metal joins to the gate. A
-# control layout with an unprotected gate must fail first; then each
+# control layout with an unprotected gate, and one whose diode is joined
+# through Metal2, must fail first, the second not in the kit's deck; then each
 # level's GDS with its fill runs, the top's with the lanes merged, and any
 # marker fails. It is not a step of make signoff.
 ANTENNA_DECK  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc

@@ -14,9 +14,12 @@
 # the same layers as the ratio's metal. Each edit must match the kit's deck
 # exactly once, or the check fails.
 #
-# The deck first runs on a control layout drawn here, a gate with a
-# 100 x 100 um Metal1 plate and no diode, which must give markers of rule
-# Ant.b on Metal1. Then it runs on each level's GDS, and any marker fails.
+# The deck first runs on two control layouts drawn here. A gate under a
+# 100 x 100 um Metal1 plate with no diode must give a marker of rule Ant.b
+# on Metal1. A gate under a 30 x 30 um plate whose diode is joined only
+# through Metal2 must give one too, and the kit's deck, run unchanged where
+# it lies, none. Then the deck runs on each level's GDS, and any marker
+# fails.
 
 import argparse
 import concurrent.futures
@@ -40,7 +43,7 @@ EDITS = [
 ]
 
 # The control layout's layers (GDS layer, datatype) in the kit's layer map.
-ACTIV, GATPOLY, CONT, METAL1 = (1, 0), (5, 0), (6, 0), (8, 0)
+ACTIV, GATPOLY, CONT, METAL1, VIA1, METAL2 = (1, 0), (5, 0), (6, 0), (8, 0), (19, 0), (10, 0)
 
 
 class Failed(Exception):
@@ -67,7 +70,10 @@ def write_deck(kit_deck, out):
         stream.write(text)
 
 
-def write_control(out):
+def write_control(out, diode_above):
+    """A gate under a Metal1 plate: 100 x 100 um with no diode, or 30 x 30 um
+    (a ratio of about 6,900, under the rule's 20,000 with a diode) with a
+    1 x 1 um diode joined to the plate only through Metal2."""
     import klayout.db as db
     layout = db.Layout()
     layout.dbu = 0.001
@@ -81,7 +87,16 @@ def write_control(out):
     box(GATPOLY, 0.9, -1, 1.03, 3)
     box(GATPOLY, 0.7, 2, 1.3, 2.6)
     box(CONT, 0.92, 2.22, 1.08, 2.38)
-    box(METAL1, 0.5, 2, 100, 100)
+    if not diode_above:
+        box(METAL1, 0.5, 2, 100, 100)
+    else:
+        box(METAL1, 0.5, 2, 30, 30)
+        box(ACTIV, 40, 10, 41, 11)
+        box(CONT, 40.42, 10.42, 40.58, 10.58)
+        box(METAL1, 39.5, 9.5, 42, 12)
+        box(VIA1, 25, 10, 25.19, 10.19)
+        box(VIA1, 40, 11.5, 40.19, 11.69)
+        box(METAL2, 24.5, 9.5, 41, 12)
     layout.write(out)
 
 
@@ -137,16 +152,27 @@ def main():
     try:
         deck = os.path.join(args.out, "strict.drc")
         write_deck(args.kit_deck, deck)
-        control = os.path.join(args.out, "control.gds")
-        write_control(control)
-        markers, seconds = run_deck(args.klayout, deck, control, "antenna_control",
-                                    os.path.join(args.out, "control.lyrdb"), os.path.join(args.out, "control.log"),
-                                    args.threads)
-        if markers.get("Ant.b_Metal1", 0) < 1:
-            raise Failed("the control layout, a gate under a 100 x 100 um Metal1 plate, gives no Ant.b_Metal1 "
-                         "marker, so the deck would pass a fault")
-        print(f"PASS control: {sum(markers.values())} markers on a gate with no diode "
-              f"({markers['Ant.b_Metal1']} of Ant.b_Metal1), as it must")
+        for name, diode_above in (("control", False), ("control_above", True)):
+            control = os.path.join(args.out, f"{name}.gds")
+            write_control(control, diode_above)
+            markers, seconds = run_deck(args.klayout, deck, control, "antenna_control",
+                                        os.path.join(args.out, f"{name}.lyrdb"), os.path.join(args.out, f"{name}.log"),
+                                        args.threads)
+            if markers.get("Ant.b_Metal1", 0) < 1:
+                raise Failed(f"{control} gives no Ant.b_Metal1 marker, so the deck would pass a fault")
+            if not diode_above:
+                print(f"PASS control: {sum(markers.values())} markers on a gate with no diode "
+                      f"({markers['Ant.b_Metal1']} of Ant.b_Metal1), as it must")
+                continue
+            # The kit's deck, run where it lies, must pass the same layout,
+            # or the edits show nothing that it does not.
+            kit_markers, _ = run_deck(args.klayout, args.kit_deck, control, "antenna_control",
+                                      os.path.join(args.out, f"{name}_kit.lyrdb"),
+                                      os.path.join(args.out, f"{name}_kit.log"), args.threads)
+            if sum(kit_markers.values()):
+                raise Failed(f"the kit's deck also fails {control}, so the control shows no difference")
+            print(f"PASS control: a gate whose diode is joined through Metal2 gives {markers['Ant.b_Metal1']} "
+                  f"Ant.b_Metal1 marker here and none in the kit's deck")
     except Failed as error:
         print(f"FAIL control: {error}")
         return 1
