@@ -25,8 +25,9 @@ file alone, 39 cells added and 19 removed, with ports, pins, outline, placement
 and clock tree kept, so the top's figures of R22 hold for it unless a section
 gives R24's or R26's. R26 is the release run of release 1.1, in which ``make
 signoff`` from a clean checkout signed off the lane and the changed top and
-ran every own check and the hand-off. The hand-off set comes from the changed
-top.
+ran every own check and the hand-off. R29 repeated it from a clean checkout
+with the timing with metal fill as a step of its own, on identical layouts
+and with the same figures. The hand-off set comes from the changed top.
 
 2 Outline and keep-out
 ======================
@@ -358,9 +359,9 @@ A chip that adds its own fill must keep it off the block's outline.
 The sign-off timing, the SPEF and the timing views of both levels are
 fill-free. ``make fill-timing`` extracts both levels again with their fill
 as grounded metal and times release 1.1 flat and on the lane's views, in both
-modes at the slow and fast corners (R27). Fill takes the flat setup slack
-from +0.863 to +0.591 ns at the slow corner, most of it inside the lanes'
-state units, and moves the worst hold slack at the fast corner from +0.039 to
+modes at the slow and fast corners (R27, and again in R29). Fill takes the
+flat setup slack from +0.863 to +0.591 ns at the slow corner, most of it
+inside the lanes' state units, and moves the worst hold slack at the fast corner from +0.039 to
 +0.048 ns, while the lanes' own hold paths lose about 30 ps (worst +0.053 ns).
 With fill, an integrator can count on the margins below. They hold for
 grounded fill, which bounds floating fill.
@@ -507,8 +508,9 @@ The qualifications below are known and stand with the hand-off.
 - The lane's abstract gives no gate area for five of its input pins, which
   the top's antenna check notes for each of the four lanes. They are the
   lane's unread inputs (``cam_tdata[4]``, ``cam_tdata[5]`` and
-  ``prof_rdata[5:3]``), with no gate behind them. The kit's stricter antenna
-  deck has not been run on the merged GDS.
+  ``prof_rdata[5:3]``), with no gate behind them. The kit's antenna rules
+  with no credit for a diode that only a higher metal joins, run on both
+  levels' GDS with the lanes merged into the top, found no marker (R30).
 - The IR figures are at the typical corner, and the top counts each lane as a
   macro drawing its own run's power at its pins.
 - The block has 73,729 cells (R22; the ECO added 39 and removed 19) against

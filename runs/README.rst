@@ -52,5 +52,6 @@ R25  2026-12-21  both   sign-off PASS  +0.863  0       +0.039   0          0    
 R26  2026-12-21  both   sign-off PASS  +0.863  0       +0.039   0          0                                                       73,695       `r26_release.rst`
 R27  2026-12-21  both   fill timing    +0.591  0       +0.048   n/r        n/r                                                                  `r27_fill_timing.rst`
 R28  2026-12-21  both   CI             n/r     n/r     n/r      n/r        n/r                                                                  `r28_ci.rst`
+R29  2026-12-21  both   sign-off PASS  +0.863  0       +0.039   0          0                                                       73,695       `r29_release.rst`
 R30  2026-12-21  both   antennas       n/r     n/r     n/r      n/r        0                                                                    `r30_antenna_strict.rst`
 ===  ==========  =====  =============  ======  ======  =======  =========  ===  ========  =============  ==========  ============  ===========  ==========================
