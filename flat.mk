@@ -9,7 +9,7 @@ FLAT_BUILD        ?= build/flatchecks
 FLAT_TOP_SIGNOFF  ?= build/signoff/fse_top
 FLAT_LANE_SIGNOFF ?= build/signoff/fse_lane
 
-.PHONY: flat-checks flat-timing boundary-timing boundary-trial ir-budget power-ratio fill-timing antenna-strict
+.PHONY: flat-checks flat-timing boundary-timing boundary-trial ir-budget power-ratio fill-timing
 
 # make -k flat-checks runs every check whatever the others give.
 flat-checks: flat-timing boundary-timing ir-budget power-ratio fill-timing
@@ -82,20 +82,3 @@ power-ratio:
 	python3 scripts/power_ratio.py --top-netlist $(TOP_BUILD)/final.v --lane-netlist $(LANE_BUILD)/final.v \
 	    --top-parasitics $(FLAT_TOP_SIGNOFF)/parasitics --lane-parasitics $(FLAT_LANE_SIGNOFF)/parasitics \
 	    --threads $(THREADS) --out $(FLAT_BUILD)/power_ratio
-
-# ------------------------------------------------------------------------------
-# Antennas with no credit for a diode joined only above
-# ------------------------------------------------------------------------------
-
-# The kit's antenna rules, in a deck written at run time from the kit's own
-# with no credit for a diode that only a higher metal joins to the gate. A
-# control layout with an unprotected gate, and one whose diode is joined
-# through Metal2, must fail first, the second not in the kit's deck; then each
-# level's GDS with its fill runs, the top's with the lanes merged, and any
-# marker fails. It is not a step of make signoff.
-ANTENNA_DECK  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-
-antenna-strict:
-	python3 scripts/antenna_strict.py --kit-deck $(ANTENNA_DECK) --klayout $(KLAYOUT) --threads 2 \
-	    --level lane=$(LANE_BUILD)/final.gds:fse_lane --level top=$(TOP_BUILD)/final.gds:fse_top \
-	    --out $(FLAT_BUILD)/antenna_strict

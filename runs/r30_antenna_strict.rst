@@ -57,9 +57,15 @@ the rule's 200.
 What it does not show
 =====================
 
-The control has no diode at all, so it shows that the deck catches an
-unprotected gate, not that it withholds a diode's credit where the diode
-is joined only above: no control layout with such a diode was drawn. The
-check does not compare its figures with the kit's deck run unchanged; the
-sign-off command's ``drc`` check runs that deck and passed at both levels
-in R29.
+The second control has a diode joined to the plate only through Metal2, so
+the deck was seen to withhold that diode's credit where the kit's deck gives
+it. The check does not compare its figures with the kit's deck run unchanged
+on the levels' GDS; the sign-off command's ``drc`` check runs that deck and
+passed at both levels in R29.
+
+Withdrawn
+=========
+
+The check was withdrawn after this run, with ``scripts/antenna_strict.py``
+and its make target, because it was a variant of a check that the sign-off
+command makes, and antenna rules are judged by that command alone.
