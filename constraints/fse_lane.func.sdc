@@ -6,10 +6,17 @@
 # Clock
 # ------------------------------------------------------------------------------
 
+# Release 1.1's period and setup uncertainty, unless a speed grade names
+# its own in the environment.
 set period 8.333
+set setup_uncertainty 0.25
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set period $::env(CORE_PERIOD_NS)
+    set setup_uncertainty $::env(CORE_SETUP_UNCERTAINTY_NS)
+}
 
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # on-chip variation

@@ -97,7 +97,12 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # The lane synchronizes rst_n again, so its release is not timed to clk. A
 # bound of one functional period keeps the wire to the synchronizer short.
+# The functional period is release 1.1's unless a speed grade names its own.
+set core_period 8.333
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+}
 set_input_delay 0.0 -clock clk [get_ports rst_n]
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # Assertion is asynchronous and the synchronizer has no hold to keep.
 set_false_path -hold -from [get_ports rst_n]

@@ -3,7 +3,14 @@
 # =============================================================================
 
 # -------------------------------------------------------------------- clocks
+# The core period and its setup uncertainty are release 1.1's unless a speed
+# grade names its own in the environment.
 set core_period   8.333
+set core_setup    0.250
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+    set core_setup  $::env(CORE_SETUP_UNCERTAINTY_NS)
+}
 set fabric_period 12.5
 set tap_period    50.0
 
@@ -12,7 +19,7 @@ create_clock -name hclk -period $fabric_period [get_ports hclk]
 create_clock -name tck  -period $tap_period    [get_ports tck]
 
 # setup 3% of each period, hold 50 ps
-set_clock_uncertainty -setup 0.250 [get_clocks clk]
+set_clock_uncertainty -setup $core_setup [get_clocks clk]
 set_clock_uncertainty -setup 0.375 [get_clocks hclk]
 set_clock_uncertainty -setup 1.500 [get_clocks tck]
 set_clock_uncertainty -hold  0.050 [get_clocks {clk hclk tck}]
