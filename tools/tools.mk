@@ -43,6 +43,10 @@ endef
 PNR           := laypnr -exit -no_init -no_splash -threads $(THREADS)
 VIEWER        := openroad -exit -no_init -no_splash -threads $(THREADS)
 
+# Options of the layout tool's own that the flow's scripts take from procs
+# of this file, which common.tcl reads.
+LAYOUT_HOOKS  := tools/layout_hooks.tcl
+
 # $(call layout,LOG,SCRIPT): one stage, with its log
 define layout
 	$(PNR) -log $(1) $(2) > /dev/null 2>&1 || { grep -B2 -A12 'stage stopped\|Error' $(1) | tail -40; exit 1; }
