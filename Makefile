@@ -26,6 +26,19 @@ export LANE_BUILD
 # The lane's size is set by its state units, accepted from 2 to 8.
 STATE_UNITS   ?= 4
 
+# A speed grade sets the core period and its setup uncertainty, which the
+# constraints read from the environment. Release 1.1 leaves them unset.
+CORE_PERIOD_NS ?=
+CORE_SETUP_UNCERTAINTY_NS ?=
+ifneq ($(CORE_PERIOD_NS),)
+export CORE_PERIOD_NS CORE_SETUP_UNCERTAINTY_NS
+endif
+
+# A speed grade may add settings of its own after the lane's, in
+# LANE_GRADE_SETTINGS.
+LANE_GRADE_SETTINGS ?=
+export LANE_GRADE_SETTINGS
+
 # The lane's sources are those of its design description.
 LANE_RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fse_lane.json"))["files"]))')
 LANE_SDC      := constraints/fse_lane.func.sdc constraints/fse_lane.shift.sdc
@@ -57,7 +70,7 @@ $(LANE_BUILD)/kit/lib/%.lib: $(PLATFORM)/lib/%.lib
 
 # $(call settings_section,TITLES): the lines of the ruled sections of the
 # settings whose titles match, such as 'Clock tree|Global route'
-settings_section = awk -v name='$(1)' '/^\# -+$$/ { rule = !rule; next } rule { title = $$0; next } title ~ "^\# (" name ")$$"' $(LANE_SETTINGS)
+settings_section = awk -v name='$(1)' '/^\# -+$$/ { rule = !rule; next } rule { title = $$0; next } title ~ "^\# (" name ")$$"' $(LANE_SETTINGS) $(LANE_GRADE_SETTINGS)
 
 # $(call stamp,FILES,SECTIONS[,TEXT]): rewrite $@ only when the sum changes
 define stamp
@@ -67,7 +80,7 @@ define stamp
 endef
 
 $(LANE_BUILD)/stamps/synth: FORCE
-	$(call stamp,$(LANE_RTL) $(SYNTH_SCRIPT) $(LANE_SDC),none,$(STATE_UNITS))
+	$(call stamp,$(LANE_RTL) $(SYNTH_SCRIPT) $(LANE_SDC),none,$(STATE_UNITS) $(CORE_PERIOD_NS) $(CORE_SETUP_UNCERTAINTY_NS))
 $(LANE_BUILD)/stamps/floorplan: FORCE
 	$(call stamp,$(LANE_FLOW)/1_floorplan.tcl $(LANE_COMMON) $(LANE_SDC),Floorplan)
 $(LANE_BUILD)/stamps/scan: FORCE
@@ -81,7 +94,7 @@ $(LANE_BUILD)/stamps/stitch: FORCE
 $(LANE_BUILD)/stamps/place: FORCE
 	$(call stamp,$(LANE_FLOW)/6_place.tcl $(LANE_COMMON),Placement)
 $(LANE_BUILD)/stamps/cts: FORCE
-	$(call stamp,$(LANE_FLOW)/7_clock_tree.tcl $(LANE_COMMON) constraints/fse_lane.func.sdc,Clock tree)
+	$(call stamp,$(LANE_FLOW)/7_clock_tree.tcl $(LANE_COMMON) $(LAYOUT_HOOKS) constraints/fse_lane.func.sdc,Clock tree)
 $(LANE_BUILD)/stamps/route: FORCE
 	$(call stamp,$(LANE_FLOW)/8_global_route.tcl $(LANE_COMMON) constraints/fse_lane.func.sdc,Clock tree|Global route)
 $(LANE_BUILD)/stamps/antennas: FORCE
@@ -250,6 +263,8 @@ clean-lane:
 -include flow/top/top.mk
 
 -include eco.mk
+
+-include grade.mk
 
 -include ci.mk
 

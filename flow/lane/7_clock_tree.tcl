@@ -16,7 +16,16 @@ estimate_parasitics -placement
 
 # The cells' fanout limit of 8 binds the tree too, so no cluster of sinks
 # is larger. The skew bound keeps the tree from spending skew on paths.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set tree_options [list -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew]
+
+# An SRAM clock advance is given as a negative latency on the SRAM clock
+# pins, which the tree builds as skew and then removes.
+if {$sram_clock_advance > 0} {
+    set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK || name == A_BIST_CLK"]
+    set_clock_latency -$sram_clock_advance $sram_clocks
+    lappend tree_options {*}[latency_as_skew_options]
+}
+clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
 file mkdir $build_dir/reports
 report_cts -out_file $build_dir/reports/7_clock_tree_cts.txt

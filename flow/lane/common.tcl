@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] ../../tools/layout_hooks.tcl]
 
 # ------------------------------------------------------------------------------
 # Libraries

@@ -148,6 +148,11 @@ set cts_cluster_size 8
 set cts_max_skew     0.15
 set cts_setup_margin 0.2
 
+# SRAM clock advance
+# The tree may clock the SRAMs this much ahead of the registers, which the
+# read path into their capture registers gains and their inputs lose.
+set sram_clock_advance 0.0
+
 # hold margins
 # The SRAMs' clock pins, of both their ports, take the constraints' 0.05 ns
 # of hold uncertainty and 0.1 ns more. A margin of 0.03 ns left the BIST
@@ -201,3 +206,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # TopMetal1 and TopMetal2 fill keeps clear of the top's straps and signal
 # corridor over the lane, whose places follow from the top's grid settings.
 set top_settings     flow/top/settings.tcl
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# A speed grade's own settings follow and replace those above.
+if {[info exists ::env(LANE_GRADE_SETTINGS)] && $::env(LANE_GRADE_SETTINGS) ne ""} {
+    source $::env(LANE_GRADE_SETTINGS)
+}

@@ -177,7 +177,39 @@ set_io_pin_constraint -group -order -region bottom:[join $south_pins_x -] -pin_n
     hclk hresetn ahb_hsel ahb_hwrite ahb_hready ahb_htrans[*] ahb_hsize[*] ahb_hburst[*] ahb_hprot[*]
     ahb_haddr[*] ahb_hwdata[*] ahb_hrdata[*] ahb_hreadyout ahb_hresp
     tck tms tdi tdo trst_n test_mode scan_en scan_in[*] scan_out[*]}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$pins_from eq ""} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+    # Every signal pin of the released top's DEF is placed again as it stands
+    # there: one shape, placed upright, its size and centre in microns.
+    set file [open $pins_from]
+    set pins_text [read $file]
+    close $file
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $pins_text -> pins_section]} {
+        error "stage stopped: $pins_from has no PINS section"
+    }
+    set unit [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set placed {}
+    foreach entry [split [string map [list "\n    - " "\x01"] $pins_section] "\x01"] {
+        if {![regexp {^(\S+) \+ NET} [string trim $entry " -\n"] -> name] || [string match "*SPECIAL*" $entry]} continue
+        if {![regexp {\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+                $entry -> layer x0 y0 x1 y1 x y]} {
+            error "stage stopped: pin $name of $pins_from is not one upright shape"
+        }
+        place_pin -pin_name $name -layer $layer -pin_size [list [expr {($x1 - $x0) / $unit}] [expr {($y1 - $y0) / $unit}]] \
+            -location [list [expr {($x + ($x0 + $x1) / 2.0) / $unit}] [expr {($y + ($y0 + $y1) / 2.0) / $unit}]] \
+            -force_to_die_boundary
+        lappend placed $name
+    }
+    set missing {}
+    foreach port [get_ports *] {
+        if {[get_full_name $port] ni $placed} { lappend missing [get_full_name $port] }
+    }
+    if {[llength $missing]} {
+        error "stage stopped: $pins_from places no pin for [join $missing {, }]"
+    }
+    puts "Pins: [llength $placed] placed as in $pins_from"
+}
 
 # -------------------------------------------------------------------- supplies
 add_global_connection -net VDD -pin_pattern {^VDD$}      -power

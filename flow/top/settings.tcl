@@ -85,6 +85,10 @@ set layer_adjustments    {Metal2 0.10 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1
 set pin_layer_vertical   Metal4
 set pin_layer_horizontal Metal3
 
+# A speed grade that replaces a released top takes that top's pin shapes
+# from its final DEF, so that the two are interchangeable.
+set pins_from [setting_from_env TOP_PINS_FROM ""]
+
 # -------------------------------------------------------------------- grid
 set rail_width          0.44
 set strap2_pitch_target 90.0

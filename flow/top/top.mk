@@ -25,6 +25,10 @@ TOP_LANE      := $(LANE_VIEWS)/fse_lane.lef $(LANE_VIEWS)/fse_lane_slow.lib $(LA
 export TOP_BUILD_DIR = $(TOP_BUILD)
 export LANE_VIEWS
 
+# A speed grade places its pins as a released top's DEF has them.
+TOP_PINS_FROM ?=
+export TOP_PINS_FROM
+
 # The road profile SRAM's Liberty has the read data load limit of the lane's
 # SRAMs, in farads, and gets the same run-time mend.
 TOP_SRAM_LIBS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(TOP_BUILD)/kit/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(corner).lib)
@@ -51,7 +55,7 @@ endef
 $(TOP_BUILD)/stamps/synth: FORCE
 	$(call top_stamp,$(TOP_RTL) $(SYNTH_TOP_SCRIPT) $(TOP_SDC) $(wildcard $(TOP_LANE)),)
 $(TOP_BUILD)/stamps/floorplan: FORCE
-	$(call top_stamp,$(TOP_FLOW)/floorplan.tcl $(TOP_SDC) $(TOP_LANE),floorplan routing placement)
+	$(call top_stamp,$(TOP_FLOW)/floorplan.tcl $(TOP_SDC) $(TOP_LANE) $(TOP_PINS_FROM),floorplan routing placement)
 $(TOP_BUILD)/stamps/scan: FORCE
 	$(call top_stamp,$(TOP_FLOW)/scan_swap.tcl,)
 $(TOP_BUILD)/stamps/grid: FORCE
@@ -94,7 +98,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth
 	@if cmp -s $(TOP_BUILD)/synth_new/synth.v $@; then touch $@; else cp $(TOP_BUILD)/synth_new/synth.v $@; fi
 	@cp $(TOP_BUILD)/synth_new/synth_*.rpt $(TOP_BUILD)/synth_new/synth.log $(TOP_BUILD)/logs/
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_LANE) $(TOP_SRAM_LIBS) $(TOP_BUILD)/stamps/floorplan | $(TOP_BUILD)/logs
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_LANE) $(TOP_SRAM_LIBS) $(TOP_PINS_FROM) $(TOP_BUILD)/stamps/floorplan | $(TOP_BUILD)/logs
 	$(call layout,$(TOP_BUILD)/logs/1_floorplan.log,$(TOP_FLOW)/floorplan.tcl)
 
 $(TOP_BUILD)/2_scan_swap.odb: $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/stamps/scan | $(TOP_BUILD)/logs
