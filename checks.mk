@@ -17,6 +17,9 @@ SIM_SEED      ?= 1
 SIM_BENCH     ?= tb/fse_tb.sv
 XCHECK_RTL    ?= rtl
 
+# the core period of the simulations, release 1.1's unless a speed grade sets it
+CORE_PERIOD   := $(or $(CORE_PERIOD_NS),8.333)
+
 # ------------------------------------------------------------------------------
 # Models
 # ------------------------------------------------------------------------------
@@ -105,7 +108,7 @@ bist-netlist: $(SIM_BUILD)/cells.v $(SIM_BUILD)/lane_final.v $(SIM_BUILD)/top_fi
 	for start in "random:+verilator+rand+reset+2 +verilator+seed+$(SIM_SEED)" "all-ones:+verilator+rand+reset+1"; do \
 	    name=$${start%%:*}; log=$(SIM_BUILD)/bist/run_$$name.log; \
 	    begin=$$(date +%s); status=0; \
-	    $(SIM_BUILD)/bist/obj/Vfse_tb +test=bist +period_ns=8.333 $${start#*:} > $$log 2>&1 || status=$$?; \
+	    $(SIM_BUILD)/bist/obj/Vfse_tb +test=bist +period_ns=$(CORE_PERIOD) $${start#*:} > $$log 2>&1 || status=$$?; \
 	    seconds=$$(($$(date +%s) - begin)); \
 	    grep -E 'BENCH (PASS|FAIL)|%Error|Assertion' $$log | head -20; \
 	    last=$$(grep -v '^- ' $$log | tail -n 1); \

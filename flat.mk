@@ -81,4 +81,4 @@ ir-budget:
 power-ratio:
 	python3 scripts/power_ratio.py --top-netlist $(TOP_BUILD)/final.v --lane-netlist $(LANE_BUILD)/final.v \
 	    --top-parasitics $(FLAT_TOP_SIGNOFF)/parasitics --lane-parasitics $(FLAT_LANE_SIGNOFF)/parasitics \
-	    --threads $(THREADS) --out $(FLAT_BUILD)/power_ratio
+	    --period-ns $(CORE_PERIOD) --threads $(THREADS) --out $(FLAT_BUILD)/power_ratio

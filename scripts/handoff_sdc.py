@@ -17,6 +17,7 @@ MODES = ("func", "shift")
 ARRIVAL = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 DELAY = re.compile(r"^(\s*set_(input|output)_delay\s+)\{\*\}\$(\w+)(\s+)-(max|min)(\s+)(\[expr \{[^]]*\}\]|\S+)(\s+.*)$")
 DERATE = re.compile(r"^\s*set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+([0-9.]+)\s*$")
+GRADE = re.compile(r"^\s*if \{\[info exists ::env\((\w+)\)\]\} \{\s*$")
 
 
 class Failure(Exception):
@@ -50,7 +51,11 @@ def timed_sdc(session, report):
         raise Failure(f"{source} is missing")
     if recorded != hashlib.sha256(open(source, "rb").read()).hexdigest():
         raise Failure(f"{source} differs from the copy that {report} timed")
-    return source
+    listed = re.search(r"^set ::so::vars \[list (.*)\]$", text, re.M)
+    values = re.findall(r'"([^"]*)"', listed.group(1)) if listed else []
+    if len(values) % 2:
+        raise Failure(f"{session}: unparsed variable list")
+    return source, dict(zip(values[0::2], values[1::2]))
 
 
 def references(facts):
@@ -104,8 +109,35 @@ def aligned(block):
     return [" ".join(row[column].ljust(widths[column]) for column in range(4)) + " " + row[4] for row in block]
 
 
-def generate(level, mode, corner, source, facts, run):
-    lines = open(source).read().splitlines()
+def graded(lines, variables, source):
+    """The lines with each block that a speed grade's variable selects resolved: its body with the
+    run's value in place of the variable where the run set it, else nothing."""
+    out = []
+    block = None
+    for number, line in enumerate(lines, 1):
+        match = GRADE.match(line)
+        if match:
+            block = match.group(1)
+            if block in variables:
+                out.append(f"# {block} = {variables[block]} in the sign-off run")
+            continue
+        if block is not None:
+            if line.strip() == "}":
+                block = None
+            elif block in variables:
+                out.append(re.sub(r"\$::env\((\w+)\)", lambda name: variables[name.group(1)], line.strip()))
+            continue
+        out.append(line)
+    if block is not None:
+        raise Failure(f"{source}: unclosed block of {block}")
+    for line in out:
+        if "::env(" in line:
+            raise Failure(f"{source}: environment variable left unresolved: {line.strip()}")
+    return out
+
+
+def generate(level, mode, corner, source, facts, run, variables):
+    lines = graded(open(source).read().splitlines(), variables, source)
     early_factor, late_factor = derates(lines, source)
     found = references(facts)
     stamp = datetime.datetime.fromtimestamp(os.path.getmtime(facts), datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
@@ -184,8 +216,8 @@ def main():
             facts = os.path.join(session, "sta.tsv")
             target = os.path.join(args.out, f"{args.level}.{mode}.{corner}.sdc")
             try:
-                source = timed_sdc(os.path.join(session, "sta.tcl"), os.path.join(args.signoff, "report.json"))
-                text = generate(args.level, mode, corner, source, facts, args.signoff)
+                source, variables = timed_sdc(os.path.join(session, "sta.tcl"), os.path.join(args.signoff, "report.json"))
+                text = generate(args.level, mode, corner, source, facts, args.signoff, variables)
             except (Failure, OSError, ValueError) as error:
                 print(f"FAIL handoff_sdc: {error}")
                 if os.path.exists(target):
