@@ -6,7 +6,9 @@ CI_BUILD   := build/ci
 CI_LOGS    := $(CI_BUILD)/steps
 CI_CHECKS  := lock,design,bench,coverage,mutants
 CI_ECO_CHECKS := lock,design,bench
-CI_STEPS   := ci-model ci-lane-function ci-top-function ci-eco-function ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan
+CI_STEPS   := ci-model ci-lane-function ci-top-function ci-eco-function ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan \
+              ci-grade-lane-function ci-grade-top-function ci-grade-lane-flow ci-grade-lane-equiv ci-grade-lane-early \
+              ci-grade-top-early ci-grade-lane-floorplan
 
 .PHONY: ci $(CI_STEPS)
 
@@ -23,8 +25,9 @@ CI_STEPS   := ci-model ci-lane-function ci-top-function ci-eco-function ci-lane-
 # share a group, so that nothing else builds the lane meanwhile, and the
 # top's synthesis is built there too.
 CI_GROUP_TOP  := ci-top-function
-CI_GROUP_LANE := ci-lane-function
-CI_GROUP_REST := ci-model ci-eco-function ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan
+CI_GROUP_LANE := ci-lane-function ci-grade-lane-function ci-grade-top-function
+CI_GROUP_REST := ci-model ci-eco-function ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan \
+                 ci-grade-lane-flow ci-grade-lane-equiv ci-grade-lane-early ci-grade-top-early ci-grade-lane-floorplan
 CI_NICE       := 10
 
 ifneq ($(sort $(CI_STEPS)),$(sort $(CI_GROUP_TOP) $(CI_GROUP_LANE) $(CI_GROUP_REST)))
@@ -37,10 +40,12 @@ ci-top-function: CI_THREADS := 8
 
 # Each step writes its output and its result line to files of its own, and
 # these are printed in the order of CI_STEPS once every group has ended. A
-# step that failed, or left no result, fails the whole target.
+# step that failed, or left no result, fails the whole target. The patched
+# copy of the sources, which steps of two groups read, is written first.
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory eco-src > $(CI_LOGS)/eco-src.log 2>&1 || { cat $(CI_LOGS)/eco-src.log; exit 1; }
 	@run_group() { \
 	    niceness=$$1; shift; \
 	    for step in "$$@"; do \
@@ -119,3 +124,32 @@ ci-top-early: top-synth
 
 ci-lane-floorplan:
 	python3 scripts/check_floorplan.py --level lane --def $(LANE_BUILD)/place.def
+
+# ------------------------------------------------------------------------------
+# Steps of the 133 MHz grade
+# ------------------------------------------------------------------------------
+
+# The grade shares the RTL and bench of release 1.1's changed top, so its
+# coverage and mutants are those of release 1.1's configurations above, and
+# CI runs only its lock, design and bench checks, at the grade's period.
+ci-grade-lane-function: eco-src
+	$(call signoff_partial,$(CI_BUILD)/grade_lane_function,signoff/fse_lane_133.toml --only $(CI_ECO_CHECKS))
+
+ci-grade-top-function: eco-src
+	$(call signoff_partial,$(CI_BUILD)/grade_top_function,signoff/fse_top_133.toml --only $(CI_ECO_CHECKS))
+
+ci-grade-lane-flow:
+	$(MAKE) --no-print-directory grade-run TARGETS=lane-place
+
+ci-grade-lane-equiv:
+	tools/equiv_lane.sh $(GRADE_LANE_BUILD) $(CI_BUILD)/equiv_grade_lane
+
+ci-grade-lane-early:
+	$(call signoff_partial,$(CI_BUILD)/grade_lane_early,signoff/fse_lane_133.toml --early $(GRADE_LANE_BUILD)/place.def)
+
+ci-grade-top-early: eco-src
+	$(MAKE) --no-print-directory grade-run TARGETS=top-synth
+	$(call signoff_partial,$(CI_BUILD)/grade_top_early,signoff/fse_top_133.toml --early $(GRADE_TOP_BUILD)/synth.v)
+
+ci-grade-lane-floorplan:
+	python3 scripts/check_floorplan.py --level lane --def $(GRADE_LANE_BUILD)/place.def

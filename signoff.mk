@@ -120,19 +120,16 @@ handoff:
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
-# The lane and the released top are built to GDS, the top on the lane's
-# views, and ECO 1 is made on the released top's database. The lane and the
-# changed top are each signed off whole, one after the other; the released
-# top's own configuration is not run here. The project's own checks, the IR
-# maps and the hand-off follow, all on the changed top, its patched RTL and
-# bench, in folders of their own, with the ECO's unit bench of the AHB
-# handshake. Every step runs whatever the steps before
-# it left, so a level that fails sign-off still gets the other checks, and
-# the target fails at the end if any step failed.
-SIGNOFF_BUILDS := lane-final top-final eco
-SIGNOFF_STEPS  := $(SIGNOFF_BUILDS) lane-pins signoff-lane signoff-eco eco-unit \
-                  scan-shift xcheck bist-netlist flat-timing boundary-timing fill-timing \
-                  ir-budget power-ratio ir-maps handoff
+# Both grades are built from a clean checkout to GDS: release 1.1's lane,
+# released top and ECO 1, and the 133 MHz grade's lane and top. The
+# sign-off command then runs whole at release 1.1's lane and changed top and
+# at the grade's lane and top, one run at a time, and the project's own
+# checks run on both grades beside those runs, each on its grade's builds,
+# patched RTL and bench and in folders of its own. A step starts once the
+# steps that it reads have ended, whatever they gave, so a level that fails
+# sign-off still gets the other checks, and the target fails at the end if
+# any step failed. Each step's output is printed whole, in the order of the
+# list, once all have ended.
 SIGNOFF_READS  := SIGNOFF_LANE=build/signoff/fse_lane SIGNOFF_TOP=build/signoff/fse_top_eco1 \
                   FLAT_LANE_SIGNOFF=build/signoff/fse_lane FLAT_TOP_SIGNOFF=build/signoff/fse_top_eco1 \
                   TOP_BUILD=$(ECO_BUILD) TOP_NETLIST=$(ECO_BUILD)/final.v SIM_BUILD=$(ECO_BUILD)/simchecks \
@@ -142,22 +139,88 @@ SIGNOFF_READS  := SIGNOFF_LANE=build/signoff/fse_lane SIGNOFF_TOP=build/signoff/
 signoff-eco: $(ECO_BUILD)/design.json
 	$(call signoff_level,signoff/fse_top_eco1.toml,build/signoff/fse_top_eco1.log)
 
+# $(call signoff_step,NAME,TARGET,READS,AFTER): one step, which runs make
+# TARGET with READS once the steps AFTER have ended, and writes its output
+# and its result line to files of its own
+SIGNOFF_STEP_DIR := build/signoff/steps
+SIGNOFF_JOBS   := 3
+SIGNOFF_NICE   := 10
+
+define signoff_step
+SIGNOFF_STEPS += $(1)
+$(SIGNOFF_STEP_DIR)/$(1).result: $(foreach step,$(4),$(SIGNOFF_STEP_DIR)/$(step).result)
+	@mkdir -p $(SIGNOFF_STEP_DIR)
+	@start=$$$$(date +%s); \
+	case $(1) in signoff-*) niceness=0 ;; *) niceness=$(SIGNOFF_NICE) ;; esac; \
+	if nice -n $$$$niceness $(MAKE) --no-print-directory $(2) $(3) > $(SIGNOFF_STEP_DIR)/$(1).log 2>&1; then result=passed; else result=FAILED; fi; \
+	line="$(1): $$$$result in $$$$(($$$$(date +%s) - start)) s"; \
+	verdict=$$$$(grep -h '^SIGNOFF ' $(SIGNOFF_STEP_DIR)/$(1).log | tail -n 1); \
+	if [ -n "$$$$verdict" ]; then line="$$$$line, $$$$verdict"; fi; \
+	echo "$$$$line" > $$@; echo "$$$$line"
+endef
+
+SIGNOFF_STEPS :=
+
+# sources and builds
+$(eval $(call signoff_step,eco-src,eco-src,,))
+$(eval $(call signoff_step,lane-final,lane-final,,eco-src))
+$(eval $(call signoff_step,grade-lane,grade-lane,,eco-src))
+$(eval $(call signoff_step,top-final,top-final,,lane-final))
+$(eval $(call signoff_step,grade-top,grade-top,,grade-lane top-final))
+$(eval $(call signoff_step,eco,eco,,top-final))
+
+# sign-off runs, one after another
+$(eval $(call signoff_step,signoff-lane,signoff-lane,,lane-final))
+$(eval $(call signoff_step,signoff-eco,signoff-eco,,eco signoff-lane))
+$(eval $(call signoff_step,signoff-lane-133,signoff-lane-133,,grade-lane signoff-eco))
+$(eval $(call signoff_step,signoff-top-133,signoff-top-133,,grade-top signoff-lane-133))
+
+# release 1.1's own checks
+$(eval $(call signoff_step,lane-pins,lane-pins,$(SIGNOFF_READS),lane-final))
+$(eval $(call signoff_step,eco-unit,eco-unit,$(SIGNOFF_READS),eco))
+$(eval $(call signoff_step,scan-shift,scan-shift,$(SIGNOFF_READS),eco))
+$(eval $(call signoff_step,xcheck,xcheck,$(SIGNOFF_READS),eco))
+$(eval $(call signoff_step,bist-netlist,bist-netlist,$(SIGNOFF_READS),eco))
+$(eval $(call signoff_step,fill-timing,fill-timing,$(SIGNOFF_READS),eco))
+$(eval $(call signoff_step,flat-timing,flat-timing,$(SIGNOFF_READS),signoff-eco))
+$(eval $(call signoff_step,boundary-timing,boundary-timing,$(SIGNOFF_READS),signoff-eco))
+$(eval $(call signoff_step,ir-budget,ir-budget,$(SIGNOFF_READS),signoff-eco))
+$(eval $(call signoff_step,power-ratio,power-ratio,$(SIGNOFF_READS),signoff-eco))
+$(eval $(call signoff_step,ir-maps,ir-maps,$(SIGNOFF_READS),signoff-eco))
+$(eval $(call signoff_step,handoff,handoff,$(SIGNOFF_READS),signoff-eco bist-netlist))
+
+# the 133 MHz grade's own checks
+$(eval $(call signoff_step,lane-pins-133,lane-pins,$(GRADE_READS),grade-lane))
+$(eval $(call signoff_step,scan-shift-133,scan-shift,$(GRADE_READS),grade-top))
+$(eval $(call signoff_step,xcheck-133,xcheck,$(GRADE_READS),grade-top))
+$(eval $(call signoff_step,bist-netlist-133,bist-netlist,$(GRADE_READS),grade-top))
+$(eval $(call signoff_step,fill-timing-133,fill-timing,$(GRADE_READS),grade-top))
+$(eval $(call signoff_step,flat-timing-133,flat-timing,$(GRADE_READS),signoff-top-133))
+$(eval $(call signoff_step,boundary-timing-133,boundary-timing,$(GRADE_READS),signoff-top-133))
+$(eval $(call signoff_step,ir-budget-133,ir-budget,$(GRADE_READS),signoff-top-133))
+$(eval $(call signoff_step,power-ratio-133,power-ratio,$(GRADE_READS),signoff-top-133))
+$(eval $(call signoff_step,ir-maps-133,ir-maps,$(GRADE_READS),signoff-top-133))
+$(eval $(call signoff_step,handoff-133,handoff,$(GRADE_READS),signoff-top-133 bist-netlist-133))
+
+# The steps run three at a time. A sign-off run at eight threads was seen to
+# keep up to 12 cores busy, so the other steps run at a lower priority beside
+# the sign-off runs.
 signoff:
-	@summary=""; failed=0; \
+	@rm -rf $(SIGNOFF_STEP_DIR)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_STEP_DIR)/$(step).result)
+	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	    start=$$(date +%s); \
-	    case " $(SIGNOFF_BUILDS) " in *" $$step "*) reads="" ;; *) reads="$(SIGNOFF_READS)" ;; esac; \
-	    if $(MAKE) --no-print-directory $$step $$reads; then \
-	        result=passed; \
-	    else \
-	        result=FAILED; failed=$$((failed + 1)); \
-	    fi; \
-	    line="$$step: $$result in $$(($$(date +%s) - start)) s"; \
-	    case $$step in signoff-lane) log=build/signoff/fse_lane.log ;; signoff-eco) log=build/signoff/fse_top_eco1.log ;; *) log="" ;; esac; \
-	    if [ -n "$$log" ] && [ -f $$log ] && [ $$(stat -c %Y $$log) -ge $$start ]; then line="$$line, $$(tail -n 1 $$log)"; fi; \
-	    echo "$$line"; \
-	    summary="$$summary$$line\n"; \
+	    echo "==== $$step"; cat $(SIGNOFF_STEP_DIR)/$$step.log 2>/dev/null; \
 	done; \
-	echo; printf '%b' "$$summary"; \
-	echo "$$(($(words $(SIGNOFF_STEPS)) - failed)) passed, $$failed failed"; \
+	echo; \
+	for step in $(SIGNOFF_STEPS); do \
+	    line=$$(cat $(SIGNOFF_STEP_DIR)/$$step.result 2>/dev/null); \
+	    case "$$line" in \
+	        "$$step: passed in "*) passed=$$((passed + 1)) ;; \
+	        "") line="$$step: FAILED, no result"; failed=$$((failed + 1)) ;; \
+	        *) failed=$$((failed + 1)) ;; \
+	    esac; \
+	    echo "$$line"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
