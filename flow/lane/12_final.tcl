@@ -14,6 +14,18 @@ set_wire_values
 # Layout
 # ------------------------------------------------------------------------------
 
+# The scan stitch moves each scan output port off the net that drove it,
+# and that net keeps the port's name. The netlist writer gives such a net
+# a name of its own, so the layout's net is renamed the same way, and the
+# parasitics of the layout then name the nets of the netlist.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    set net [$block findNet [$port getName]]
+    if {$net ne "NULL" && $net ne [$port getNet]} {
+        $net rename "net_[string map {[ _ ] _} [$port getName]]"
+    }
+}
+
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
 save_stage final
