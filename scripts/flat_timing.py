@@ -17,6 +17,12 @@ HERE = pathlib.Path(__file__).resolve().parent
 INSERTION_LIMIT_NS = 5.1
 SKEW_LIMIT_NS = 0.7
 
+# The specification's shares of the skew limit: the spread of the registers
+# of both levels, and how far the SRAM clock pins may lead the earliest
+# register (Specification, section 14.5)
+REGISTER_SPREAD_NS = 0.40
+SRAM_ADVANCE_NS = 0.30
+
 # Sign-off's corner names, which name its parasitics files
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift")
@@ -35,6 +41,10 @@ def arguments():
     parser.add_argument("--out", default="build/flatchecks/flat_timing")
     parser.add_argument("--threads", type=int, default=8, help="threads for all sessions together")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
+    parser.add_argument("--register-spread-ns", type=float, default=REGISTER_SPREAD_NS,
+                        help="share of the skew for the registers' spread")
+    parser.add_argument("--sram-advance-ns", type=float, default=SRAM_ADVANCE_NS,
+                        help="share of the skew for the SRAMs' lead on the earliest register")
     return parser.parse_args()
 
 
@@ -144,6 +154,17 @@ def judge_session(verdicts, args, mode, corner, folder, figures, lists, notes):
                    f"{insertion:.3f} ns (at most {INSERTION_LIMIT_NS})")
     verdicts.judge(skew <= SKEW_LIMIT_NS, f"clock skew {corner}",
                    f"{skew:.3f} ns (at most {SKEW_LIMIT_NS}), sinks from {figures['earliest_all']:.3f} to {insertion:.3f} ns")
+
+    # shares of the skew
+    registers = [group for group in groups if group != "sram"]
+    earliest = min(figures[f"earliest_{group}"] for group in registers)
+    latest = max(figures[f"latest_{group}"] for group in registers)
+    verdicts.judge(latest - earliest <= args.register_spread_ns, f"clock register spread {corner}",
+                   f"{latest - earliest:.3f} ns (at most {args.register_spread_ns:g}), registers from {earliest:.3f} to {latest:.3f} ns")
+    lead = max(0.0, earliest - figures["earliest_sram"])
+    verdicts.judge(lead <= args.sram_advance_ns, f"clock SRAM advance {corner}",
+                   f"{lead:.3f} ns ahead of the earliest register (at most {args.sram_advance_ns:g}), "
+                   f"SRAM clock pins from {figures['earliest_sram']:.3f} to {figures['latest_sram']:.3f} ns")
 
 
 def main():
