@@ -63,3 +63,17 @@ GRADE_READS := CORE_PERIOD_NS=$(GRADE_PERIOD) CORE_SETUP_UNCERTAINTY_NS=$(GRADE_
                FLAT_BUILD=$(GRADE_TOP_BUILD)/flatchecks IR_MAP_DIR=build/ir_maps_133 \
                HANDOFF=build/handoff_133 HANDOFF_TOP_BUILD=$(GRADE_TOP_BUILD) \
                HANDOFF_TOP_SIGNOFF=$(GRADE_SIGNOFF_TOP) HANDOFF_BIST=$(GRADE_TOP_BUILD)/simchecks/bist
+
+.PHONY: grade-sim-checks grade-flat-checks grade-ir-maps grade-handoff
+
+grade-sim-checks:
+	$(MAKE) --no-print-directory sim-checks $(GRADE_READS)
+
+grade-flat-checks:
+	$(MAKE) --no-print-directory -k flat-checks $(GRADE_READS)
+
+grade-ir-maps:
+	$(MAKE) --no-print-directory ir-maps $(GRADE_READS)
+
+grade-handoff:
+	$(MAKE) --no-print-directory handoff $(GRADE_READS)
