@@ -140,8 +140,8 @@ signoff-eco: $(ECO_BUILD)/design.json
 	$(call signoff_level,signoff/fse_top_eco1.toml,build/signoff/fse_top_eco1.log)
 
 # $(call signoff_step,NAME,TARGET,READS,AFTER): one step, which runs make
-# TARGET with READS once the steps AFTER have ended, and writes its output
-# and its result line to files of its own
+# TARGET with READS once the steps AFTER have ended, one job at a time, and
+# writes its output and its result line to files of its own
 SIGNOFF_STEP_DIR := build/signoff/steps
 SIGNOFF_JOBS   := 3
 SIGNOFF_NICE   := 10
@@ -152,7 +152,7 @@ $(SIGNOFF_STEP_DIR)/$(1).result: $(foreach step,$(4),$(SIGNOFF_STEP_DIR)/$(step)
 	@mkdir -p $(SIGNOFF_STEP_DIR)
 	@start=$$$$(date +%s); \
 	case $(1) in signoff-*) niceness=0 ;; *) niceness=$(SIGNOFF_NICE) ;; esac; \
-	if nice -n $$$$niceness $(MAKE) --no-print-directory $(2) $(3) > $(SIGNOFF_STEP_DIR)/$(1).log 2>&1; then result=passed; else result=FAILED; fi; \
+	if nice -n $$$$niceness $(MAKE) -j 1 --no-print-directory $(2) $(3) > $(SIGNOFF_STEP_DIR)/$(1).log 2>&1; then result=passed; else result=FAILED; fi; \
 	line="$(1): $$$$result in $$$$(($$$$(date +%s) - start)) s"; \
 	verdict=$$$$(grep -h '^SIGNOFF ' $(SIGNOFF_STEP_DIR)/$(1).log | tail -n 1); \
 	if [ -n "$$$$verdict" ]; then line="$$$$line, $$$$verdict"; fi; \
