@@ -14,6 +14,21 @@ fse_lane,setup_slack_ns,0.862824
 fse_lane,synth_cells,18228
 fse_lane,timed_endpoints,20917
 fse_lane,wire_length_um,1.5605e+06
+fse_lane_133,bench_drain_cycles,1623
+fse_lane_133,bench_kilosample_cycles,1984
+fse_lane_133,cell_area_um2,470931
+fse_lane_133,core_area_um2,1.63401e+06
+fse_lane_133,die_area_um2,1.65588e+06
+fse_lane_133,excepted_endpoints,8
+fse_lane_133,exceptions,8
+fse_lane_133,hold_slack_ns,0.066076
+fse_lane_133,max_delays_ns,7.5
+fse_lane_133,period_ns,7.5
+fse_lane_133,power_mw,30.5897
+fse_lane_133,setup_slack_ns,0.275517
+fse_lane_133,synth_cells,18389
+fse_lane_133,timed_endpoints,20917
+fse_lane_133,wire_length_um,1.59128e+06
 fse_top,bench_drain_cycles,1623
 fse_top,bench_kilosample_cycles,1984
 fse_top,cell_area_um2,114062
@@ -29,6 +44,21 @@ fse_top,setup_slack_ns,1.28811
 fse_top,synth_cells,3664
 fse_top,timed_endpoints,5966
 fse_top,wire_length_um,970372
+fse_top_133,bench_drain_cycles,1623
+fse_top_133,bench_kilosample_cycles,1984
+fse_top_133,cell_area_um2,113077
+fse_top_133,core_area_um2,7.3482e+06
+fse_top_133,die_area_um2,8.01853e+06
+fse_top_133,excepted_endpoints,552
+fse_top_133,exceptions,30
+fse_top_133,hold_slack_ns,0.03241
+fse_top_133,max_delays_ns,92.5
+fse_top_133,period_ns,7.5
+fse_top_133,power_mw,129.935
+fse_top_133,setup_slack_ns,0.624012
+fse_top_133,synth_cells,3659
+fse_top_133,timed_endpoints,5986
+fse_top_133,wire_length_um,952861
 fse_top_eco1,bench_drain_cycles,1623
 fse_top_eco1,bench_kilosample_cycles,1984
 fse_top_eco1,cell_area_um2,114472
