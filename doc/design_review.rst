@@ -14,10 +14,13 @@ The specification was reviewed before any design work by engineers who took no
 part in writing it and had only the requirements and the specification. They
 worked concrete cases through it and reported only faults that they could show.
 Findings DR-1 to DR-10 come from the review of the first version, and DR-11 to
-DR-15 from a second review of its reset, BIST and output rules. Every finding
-held, and the specification was fixed before the RTL was written. The findings,
-their fixes and the test or run that covers each are listed below. Bench runs
-are named by their ``+test`` argument, unit benches by their run script, run
+DR-15 from a second review of its reset, BIST and output rules. Findings SG-1 to
+SG-3 come from a review of the speed grade's section of the specification
+(Specification, section 14), made against the requirements, the specification
+and the released repository. Every finding held and the specification was
+fixed. DR-1 to DR-15 were fixed before the RTL was written. The findings, their
+fixes and the test or run that covers each are listed below. Bench runs are
+named by their ``+test`` argument, unit benches by their run script, run
 records by their number in runs/, and the project's own checks by their make
 target. A finding whose covering run has not been made says so.
 
@@ -121,6 +124,40 @@ DR-14    The result buffer was one FIFO, so the records  serious   Each camera o
 DR-15    The bin-to-row table kept rows from an earlier  minor     The VALID bits are cleared at each frame    ``+test=profile``
          frame's profile, so a bin that the current                start, the record carries row_valid, and
          profile does not reach showed an old row.                 the last row that maps to a bin wins.
+
+SG-1     The grade's first plan gained the state units'  serious   R03's SRAM arrangement stays. The SRAMs     R31 (the grade lane's placement and global-route
+         0.3 ns by clustering them between the                     are clocked 0.25 ns ahead of their capture  runs with their worst paths, the SRAM advance and
+         cost-image banks and the traceback SRAM. That             registers, and setup is repaired to         the repair margins, R03's arrangement kept), and
+         is R02's arrangement, which missed setup by               margins 0.3 ns wider at every stage to      the grade's sign-off runs
+         0.69 ns at global route at 8.333 ns on the                cover the cost of metal fill
+         evaluator's write data to the banks, about                (Specification, sections 14.5 and 14.6).
+         1.50 ns at 7.5 ns. The released lane has no
+         room for it (bank 1 and the traceback SRAM
+         43.76 um apart, under two 40 um halos), and
+         the failing path lies inside u_viterbi.
+
+SG-2     The plan gave the 512x64 read path +0.43 ns at  serious   The read path is budgeted at about          ``make flat-timing`` on the grade (insertion, skew,
+         7.5 ns. R03's +0.99 ns at 8.333 ns with ideal             +0.18 ns with the macro and its capture     the registers' spread and the SRAMs' lead on the
+         clocks leaves about 0.33 ns to the capture                registers clocked together. The 0.7 ns      earliest register, each against its limit, R32),
+         side, so the path keeps about +0.18 ns. The               skew is shared as 0.40 ns of register       the grade's sign-off timing, and the SRAMs'
+         specification said the SRAMs are clocked                  spread, 0.30 ns of SRAM advance and no      input setup at the chosen advance (R31)
+         0.9 ns early, where R29 has them inside the               useful skew. The SRAMs' input setup (up to
+         2.193 to 2.515 ns spread of all sinks. The                0.97 ns on A_MEN) is checked at the chosen
+         skew limit counts the SRAM clock pins, so a               advance. The 0.9 ns figure is corrected in
+         0.9 ns advance alone breaks 0.7 ns, and useful            the Specification, sections 9.1 and 13.4.
+         skew takes from the same limit.
+
+SG-3     The period reached only the constraints. The    serious   The grade has its own design files at       The grade's bench runs at ``+period_ns=7.5`` (CI's
+         bench's +period_ns and the power workload come            7.5 ns. The power ratio, the BIST on the    ``ci-grade-lane-function`` and
+         from the design file's first clock, 8.333 ns,             routed netlists and the shift bound take    ``ci-grade-top-function`` steps), the grade's
+         so at 7.5 ns the virus would run 11% slow and             the grade's period. The constraints read    power and IR checks and ``make power-ratio`` at
+         the power and IR checks would fail at both                the period and the setup uncertainty from   7.5 ns, and the rebuild of release 1.1 with
+         levels. The power ratio, the routed-netlist               two variables, whose defaults are release   identical final DEFs (R34)
+         BIST and the lane's shift bound on rst_n also             1.1's literal 8.333 and 0.25 ns.
+         used 8.333 ns. A computed 3% uncertainty gives
+         0.24999 ns at 8.333 ns, under the locked
+         0.25 ns, and a default of 1000/120 exceeds the
+         locked 8.333 ns.
 =======  ==============================================  ========  ==========================================  ==================================================
 
 2 Review of ECO 1

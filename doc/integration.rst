@@ -518,3 +518,38 @@ The qualifications below are known and stand with the hand-off.
   (Specification, section 10.1).
 - ``hresetn`` must be low for at least 3 ns (Interface Specification,
   section 8).
+
+11 Speed grade of 133 MHz
+=========================
+
+Release 1.2 adds a grade of the block with the core clock at 7.5 ns
+(133.3 MHz). It is release 1.1's function implemented again from synthesis at
+both levels, and a drop-in replacement for release 1.1. Its outline, pins, pin
+order, keep-out, power grid and taps are those of sections 2, 3 and 5, and its
+other clocks, resets, crossings, scan chains and memory BIST are unchanged. Its
+targets are derived in the Specification, section 14.
+
+``make signoff`` writes the grade's hand-off set to ``build/handoff_133``, with
+the same file names as release 1.1's set in ``build/handoff`` (section 9). Its
+SDC sets ``clk`` at 7.5 ns with a setup uncertainty of 0.225 ns. The pin
+budgets of the Interface Specification, section 2.2, are the same in ns, and
+the SDC counts them from the grade's own clock arrivals, as section 8.2
+describes. Dynamic power is about 11% higher than release 1.1's, since the
+activity per cycle is the same.
+
+The core clock and the margins with metal fill are listed below. Release 1.1's
+figures are those of sections 4.1 and 7 (R22 and R27), and the grade's come
+from R32. The margins with fill are flat across both levels, timed as in
+section 7.
+
+================================================  ==============  ==============
+Figure                                            Release 1.1     133 MHz grade
+================================================  ==============  ==============
+``clk`` period                                    8.333 ns        7.5 ns
+``clk`` insertion delay, flat, slow corner        2.515 ns        2.436 ns
+``clk`` skew, flat, slow corner                   0.322 ns        0.350 ns
+``clk`` insertion delay, flat, fast corner        1.117 ns        1.073 ns
+``clk`` skew, flat, fast corner                   0.238 ns        0.230 ns
+setup with fill, slow corner                      +0.591 ns       +0.239 ns
+hold with fill, fast corner                       +0.048 ns       +0.039 ns
+================================================  ==============  ==============

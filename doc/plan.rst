@@ -580,13 +580,13 @@ span, at the slow corner. In R07 the lanes' registers were 1.34 ns later than
 the top's before this step, and three delay cells brought them within 0.03 ns.
 
 The lane's own tree has 774 buffers in 9 levels, with a latency of 1.56 to
-1.67 ns and a skew of 115 ps. It clocks the SRAMs about 0.9 ns ahead of their
-capture registers, so the cost banks' read path keeps its margin (R06). Across
-both levels the band rebuild (commit a448147) gave an insertion delay of
-2.225 ns and a skew of 0.293 ns at the slow corner, from the flow's own
-extraction, against the flat limits of 5.1 ns and 0.7 ns. ``make flat-timing``
-measures both over every register and SRAM clock pin from the sign-off
-parasitics of both levels.
+1.67 ns and a skew of 115 ps. It has no target of its own for the SRAMs and
+clocks them within the spread of the registers (R29). The SRAM clocks of the
+133 MHz grade are given in section 14.5. Across both levels the band rebuild
+(commit a448147) gave an insertion delay of 2.225 ns and a skew of 0.293 ns at
+the slow corner, from the flow's own extraction, against the flat limits of
+5.1 ns and 0.7 ns. ``make flat-timing`` measures both over every register and
+SRAM clock pin from the sign-off parasitics of both levels.
 
 Register arrays with a shared enable (path costs by group, MINBIN, the
 bin-to-row table and the register files) are clocked through
@@ -1331,8 +1331,10 @@ The lane's worst setup path is the 512x64 read path, the macro's clock-to-output
 of 6.76 ns straight into the capture register at its pins, followed by the
 state units' data-cost, window compare and candidate paths about 0.1 to 0.3 ns
 behind it (R06). A macro clocked later than its capture registers loses that
-slack one for one, so the lane's tree clocks the SRAMs about 0.9 ns early. The
-latest figures of each level are listed below.
+slack one for one. Release 1.1's tree clocks the SRAMs within the spread of the
+registers (section 9.1), and the 133 MHz grade clocks them ahead of their
+capture registers (section 14.5). The latest figures of each level are listed
+below.
 
 ===============================================  ==========  ==========  ==============================
 Run                                              Setup, ns   Hold, ns    Scope
@@ -1355,3 +1357,233 @@ The lane's worst hold in R06 and R10 was at the SRAMs' BIST pins at the fast
 corner, whose clock pin the flow's hold repair then left out of its extra
 uncertainty. From R15 on, both clock pins of each SRAM take it, with a margin
 of 0.06 ns (R14).
+
+14 Speed grade of 133 MHz
+=========================
+
+14.1 Grade
+----------
+
+Release 1.2 adds a faster grade of the same block. The grade is release 1.1's
+function, the RTL with the patch of ECO 1, implemented afresh from synthesis at
+both levels with ``clk`` at 7.5 ns (133.3 MHz). It is a drop-in replacement for
+release 1.1, with the same die and lane outlines, pins, pin order, keep-out,
+power grid and taps. Release 1.1 at 120 MHz stays as it is and builds
+unchanged.
+
+The grade has sign-off configurations of its own, ``signoff/fse_lane_133.toml``
+and ``signoff/fse_top_133.toml``, and builds in ``build/fse_lane_133`` and
+``build/fse_top_133``. Each configuration freezes the ports, pins, pin order and
+outline against release 1.1's final DEF of the same level. Everything inside
+the outline is implemented again.
+
+14.2 Targets
+------------
+
+The grade's targets are listed below against release 1.1's. Only the core
+period and its setup uncertainty change.
+
+================================================  ========================  ==============
+Target                                            120 MHz (release 1.1)     133 MHz grade
+================================================  ========================  ==============
+``clk`` period                                    8.333 ns                  7.5 ns
+``clk`` setup uncertainty                         0.25 ns                   0.225 ns
+``hclk``, ``tck`` and scan shift periods          12.5, 50 and 40 ns        unchanged
+hold uncertainty                                  50 ps                     unchanged
+core clock insertion delay, flat                  at most 5.1 ns            unchanged
+core clock skew, flat                             at most 0.7 ns            unchanged
+utilization, lane and top                         52%                       unchanged
+channels between the lanes                        at most 50 um             unchanged
+static IR drop per rail, at 1.25 times the        2%                        unchanged
+power-virus power
+power-virus power, against the sustained          at least 1.3 times        unchanged
+workload
+drain                                             at most 1,700 cycles      unchanged
+samples                                           at most 2,000 cycles      unchanged
+                                                  per 1,000
+================================================  ========================  ==============
+
+The setup uncertainty is 3% of the period, which is 0.225 ns at 7.5 ns. At
+8.333 ns the product is 0.24999 ns, and the constraints keep release 1.1's
+literal 0.25 ns.
+
+14.3 Port budgets and bounds
+----------------------------
+
+The pin budgets of the Interface Specification, section 2.2, stay the same in
+ns (camera streams 3.3 ns, result stream 4.6 ns, AHB-Lite 5.6 ns on ``hclk``).
+The core therefore keeps less of the period behind the pins, as listed below.
+
+==================  ======  ==========  ================  ================
+Pins                Clock   Budget      Left to the core  Left to the core
+                                        at 120 MHz        at 133 MHz
+==================  ======  ==========  ================  ================
+camera streams      clk     3.3 ns      5.033 ns          4.2 ns
+result stream       clk     4.6 ns      3.733 ns          2.9 ns
+AHB-Lite            hclk    5.6 ns      6.9 ns            6.9 ns
+==================  ======  ==========  ================  ================
+
+The lane's ports keep the rule of section 8.2, an input and an output delay of
+60% of the period on every port. That is 4.5 ns at 7.5 ns, against 5.0 ns at
+120 MHz, and 24 ns in scan shift as before. Every lane port stays registered
+inside the lane.
+
+The bounds below are a core period or a share of a period, and follow the
+grade's period.
+
+=================================================  ======================  ========  ========
+Bound                                              Rule                    120 MHz   133 MHz
+=================================================  ======================  ========  ========
+maximum delay of every clock-domain crossing,      one core period         8.333 ns  7.5 ns
+functional mode
+``rst_n`` at both levels, functional mode          one core period         8.333 ns  7.5 ns
+the lanes' reset inputs at the top, functional     one core period         8.333 ns  7.5 ns
+mode
+the lane's ``rst_n`` in scan shift                 one functional period   8.333 ns  7.5 ns
+top scan ports of the core chains, functional      10% of the chain's      0.833 ns  0.75 ns
+mode                                               clock
+=================================================  ======================  ========  ========
+
+The constraints take the core period and its setup uncertainty from the
+environment variables ``CORE_PERIOD_NS`` and ``CORE_SETUP_UNCERTAINTY_NS``,
+which the grade's sign-off configurations and builds set to 7.5 and 0.225 ns.
+Where they are not set, the constraints use release 1.1's literal 8.333 and
+0.25 ns, and release 1.1's timing is unchanged. The grade's design files give
+the bench's ``+period_ns`` and the power workload the same 7.5 ns, and the
+memory BIST on the routed netlists and ``make power-ratio`` run at it too.
+
+14.4 SRAM read path
+-------------------
+
+The 512x64 macro's clock-to-output is 6.42 ns in its slow Liberty at a light
+load, and 6.76 ns on the read path with the 5% late derate. R03 read +0.99 ns
+on this path at 8.333 ns with ideal clocks, which leaves about 0.33 ns to the
+capture side. The budget at both periods is given below, at the slow corner
+with the macro and its capture registers clocked together.
+
+=========================================  ================  ================
+Part of the path                           8.333 ns          7.5 ns
+=========================================  ================  ================
+clock-to-output with the late derate       6.76 ns           6.76 ns
+setup uncertainty                          0.25 ns           0.225 ns
+capture side                               about 0.33 ns     about 0.33 ns
+slack                                      +0.99 ns (R03)    about +0.18 ns
+=========================================  ================  ================
+
+The first run of the grade put the SRAM clock pins 0.10 ns behind their
+capture registers, and the path read +0.13 ns (R31). The grade therefore clocks
+its SRAMs ahead of their capture registers, within a share of the skew limit.
+
+14.5 Clock skew
+---------------
+
+In release 1.1, R29's flat clock put every SRAM clock pin inside the 2.193 to
+2.515 ns spread of all sinks (skew 0.322 ns), so the macros were at most
+0.32 ns early.
+
+The flat skew limit of 0.7 ns counts every sink, the SRAM clock pins included.
+The grade shares it as below, and the flat figures of R32 (slow corner,
+sign-off parasitics of both levels) stand beside each share.
+
+==================================================  ==========  ==========
+Share of the skew                                   Limit       R32
+==================================================  ==========  ==========
+spread of the registers of both levels              0.40 ns     0.240 ns
+SRAM clock advance ahead of the earliest register   0.30 ns     0.110 ns
+useful skew on the state units                      0 ns        none used
+skew over every sink                                0.70 ns     0.350 ns
+==================================================  ==========  ==========
+
+The grade's lane clocks its SRAMs 0.25 ns ahead of the registers. The advance
+is a setting of the grade's lane flow, given to the clock tree as a negative
+latency on the SRAM clock pins, which the tree builds as skew. The arrivals at
+the slow corner are listed below, at the lane alone and flat across both
+levels.
+
+==========================================  ======  ================  ====
+Sinks                                       Scope   Arrival, ns       Run
+==========================================  ======  ================  ====
+SRAM clock pins                             lane    1.128 to 1.168    R31
+capture registers of the read path          lane    1.348 to 1.394    R31
+top registers                               flat    2.196 to 2.436    R32
+lane registers                              flat    2.262 to 2.373    R32
+SRAM clock pins                             flat    2.086 to 2.200    R32
+==========================================  ======  ================  ====
+
+Flat, the insertion delay is 2.436 ns and the skew 0.350 ns at the slow corner,
+and 1.073 ns and 0.230 ns at the fast corner (R32), against the limits of
+5.1 ns and 0.7 ns. ``make flat-timing`` measures insertion and skew over every
+sink, lists each group's spread, and holds the insertion delay, the skew, the
+registers' spread and the SRAMs' lead on the earliest register to the limits
+above.
+
+An SRAM clocked early loses the same time at its inputs, and the slow Liberty
+gives ``A_MEN`` a setup of up to 0.97 ns. The inputs are therefore checked at
+the chosen advance. At the lane's sign-off layout they keep the setup slack
+below (R31).
+
+==============  ============
+SRAM input      Setup slack
+==============  ============
+``A_MEN``       +2.62 ns
+``A_BIST_MEN``  +2.20 ns
+``A_DIN``       +2.72 ns
+``A_ADDR``      +3.72 ns
+==============  ============
+
+14.6 State units
+----------------
+
+At 120 MHz the worst flat path, from ``issue_step`` to ``candidate`` inside
+``u_viterbi``, had +0.863 ns fill-free and +0.591 ns with metal fill (R27).
+Fill cost the lane's state units about 0.27 ns, and on that layout at 7.5 ns
+the path would keep about +0.06 ns fill-free and -0.21 ns with fill. The
+sign-off timing is fill-free, so the grade's lane flow repairs setup to margins
+that are wider by about the fill's cost, as listed below.
+
+======================  ==========  ==========
+Stage                   120 MHz     133 MHz
+======================  ==========  ==========
+placement               0.3 ns      0.6 ns
+after the clock tree    0.2 ns      0.5 ns
+global route            0.1 ns      0.4 ns
+======================  ==========  ==========
+
+The cost-image banks and the traceback SRAM keep R03's arrangement
+(section 10.3). R02's cluster of the state units between the banks and the
+traceback SRAM failed at global route. The slacks of the state units and of
+the read path on the grade's layouts are listed below, at the slow corner.
+
+============================================  ================================  ==========  ====
+Path                                          Scope                             Slack       Run
+============================================  ================================  ==========  ====
+``issue_step`` to ``candidate``               lane, final stage, fill-free      +0.50 ns    R31
+``issue_step[1]`` to ``candidate[4][14]``,    flat, with both levels' fill      +0.239 ns   R32
+third state unit of ``u_viterbi``
+512x64 read path                              flat, with both levels' fill      +0.268 ns   R32
+============================================  ================================  ==========  ====
+
+14.7 Timing with fill
+---------------------
+
+The grade's own target is a flat setup and hold slack of at least zero with
+both levels' metal fill, in both modes at the slow and fast corners.
+``make fill-timing`` measures it on the grade's builds, and the figures of R32
+are listed below.
+
+===============================================  ==========  ==========
+Check                                            No fill     Fill
+===============================================  ==========  ==========
+setup, flat, slow corner                         +0.276 ns   +0.239 ns
+hold, flat, fast corner                          +0.032 ns   +0.039 ns
+setup, top on the lane's views, slow corner      +0.624 ns   +0.513 ns
+===============================================  ==========  ==========
+
+14.8 Cycles and power
+---------------------
+
+The RTL is unchanged, so the cycle budgets of section 13 hold in cycles. The
+column step is that of section 7.5, and the bench at ``+period_ns=7.5``
+measures a drain of 1,623 cycles against 1,700 and 1,998 cycles per 1,000
+samples against 2,000. Dynamic power rises with the clock, by about 11%
+(8.333 / 7.5).
