@@ -54,4 +54,6 @@ R27  2026-12-21  both   fill timing    +0.591  0       +0.048   n/r        n/r  
 R28  2026-12-21  both   CI             n/r     n/r     n/r      n/r        n/r                                                                  `r28_ci.rst`
 R29  2026-12-21  both   sign-off PASS  +0.863  0       +0.039   0          0                                                       73,695       `r29_release.rst`
 R30  2026-12-21  both   antennas       n/r     n/r     n/r      n/r        0                                                                    `r30_antenna_strict.rst`
+R31  2026-12-21  lane   sign-off part  +0.276  0       +0.066   0          0                                                                    `r31_grade_lane.rst`
+R32  2026-12-21  top    sign-off part  +0.624  0       +0.032   0          0                                                                    `r32_grade_top.rst`
 ===  ==========  =====  =============  ======  ======  =======  =========  ===  ========  =============  ==========  ============  ===========  ==========================
