@@ -8,7 +8,8 @@ Runs
 
 Each run that decided something has a record beside this table. Figures are
 at the slow corner (1.08 V, 125 C) in the functional mode with 5% OCV and 3%
-setup uncertainty. Before the clock tree, clocks are ideal and parasitics are
+setup uncertainty. R31 to R33 are runs of the 133 MHz grade, whose core clock
+is at 7.5 ns. Before the clock tree, clocks are ideal and parasitics are
 estimated from placement. Hold is given once a tree exists. "n/r" means the
 stage does not report the figure yet.
 
@@ -56,4 +57,5 @@ R29  2026-12-21  both   sign-off PASS  +0.863  0       +0.039   0          0    
 R30  2026-12-21  both   antennas       n/r     n/r     n/r      n/r        0                                                                    `r30_antenna_strict.rst`
 R31  2026-12-21  lane   sign-off part  +0.276  0       +0.066   0          0                                                                    `r31_grade_lane.rst`
 R32  2026-12-21  top    sign-off part  +0.624  0       +0.032   0          0                                                                    `r32_grade_top.rst`
+R33  2026-12-21  both   sign-off FAIL  +0.276  0       +0.032   0          0                                                       74,883       `r33_grade_signoff.rst`
 ===  ==========  =====  =============  ======  ======  =======  =========  ===  ========  =============  ==========  ============  ===========  ==========================

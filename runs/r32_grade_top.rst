@@ -42,19 +42,19 @@ the second layout, and ``make flat-timing`` and ``make fill-timing`` ran on
 it with the sign-off parasitics of both levels. The figures are listed
 below, at the slow corner for setup and the fast corner for hold.
 
-===========================================  ============  ============
-Figure                                       First layout  Pins fixed
-===========================================  ============  ============
-setup, flow's final extraction               +0.494 ns     +0.659 ns
-hold, flow's final extraction                +0.053 ns     +0.036 ns
-setup, sign-off timing (lane views)          +0.510 ns     +0.624 ns
-hold, sign-off timing                        +0.048 ns     +0.032 ns
-``frozen``                                   FAIL, 37 pins PASS
-setup, flat, without fill                    n/r           +0.276 ns
-hold, flat, without fill                     n/r           +0.032 ns
-setup, flat, with both levels' fill          n/r           +0.239 ns
-hold, flat, with both levels' fill           n/r           +0.039 ns
-===========================================  ============  ============
+===========================================  =============  ============
+Figure                                       First layout   Pins fixed
+===========================================  =============  ============
+setup, flow's final extraction               +0.494 ns      +0.659 ns
+hold, flow's final extraction                +0.053 ns      +0.036 ns
+setup, sign-off timing (lane views)          +0.510 ns      +0.624 ns
+hold, sign-off timing                        +0.048 ns      +0.032 ns
+``frozen``                                   FAIL, 37 pins  PASS
+setup, flat, without fill                    n/r            +0.276 ns
+hold, flat, without fill                     n/r            +0.032 ns
+setup, flat, with both levels' fill          n/r            +0.239 ns
+hold, flat, with both levels' fill           n/r            +0.039 ns
+===========================================  =============  ============
 
 Flat, the core clock reaches its sinks as listed below at the slow corner::
 
