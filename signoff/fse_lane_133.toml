@@ -34,8 +34,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ---------------------------------------------------------------- decks
-# the kit's extra rules are left out of the whole run, as a release leaves them out at this size; they take
-# 49 minutes on one core here, ran once with --only drc on the layout of R15 and were clean
+# the kit's extra rules are left out of the whole run, as the released lane leaves them out at this size;
+# on the grade's lane they are run apart, with --only drc on the release run's layout, and its run record
+# gives the result
 # the density rules read the GDS with its metal fill
 [decks]
 extra_rules = false
