@@ -9,7 +9,8 @@ Runs
 Each run that decided something has a record beside this table. Figures are
 at the slow corner (1.08 V, 125 C) in the functional mode with 5% OCV and 3%
 setup uncertainty. R31 to R33 are runs of the 133 MHz grade, whose core clock
-is at 7.5 ns. Before the clock tree, clocks are ideal and parasitics are
+is at 7.5 ns; R34's row gives the grade's figures from a run that rebuilt
+release 1.1 as well. Before the clock tree, clocks are ideal and parasitics are
 estimated from placement. Hold is given once a tree exists. "n/r" means the
 stage does not report the figure yet.
 
@@ -58,4 +59,6 @@ R30  2026-12-21  both   antennas       n/r     n/r     n/r      n/r        0    
 R31  2026-12-21  lane   sign-off part  +0.276  0       +0.066   0          0                                                                    `r31_grade_lane.rst`
 R32  2026-12-21  top    sign-off part  +0.624  0       +0.032   0          0                                                                    `r32_grade_top.rst`
 R33  2026-12-21  both   sign-off FAIL  +0.276  0       +0.032   0          0                                                       74,883       `r33_grade_signoff.rst`
+R34  2026-12-21  both   sign-off PASS  +0.276  0       +0.032   0          0                                                       74,883       `r34_release.rst`
+R35  2026-12-21  both   CI             n/r     n/r     n/r      n/r        n/r                                                                  `r35_ci.rst`
 ===  ==========  =====  =============  ======  ======  =======  =========  ===  ========  =============  ==========  ============  ===========  ==========================
