@@ -39,6 +39,13 @@ endif
 LANE_GRADE_SETTINGS ?=
 export LANE_GRADE_SETTINGS
 
+# A build with spares adds the spare stage after the floorplan, and the scan
+# swap reads its database.
+LANE_SPARES   ?=
+export LANE_SPARES
+SPARE_CELLS   := flow/spare/spare_cells.tcl
+SPARE_SITES   := flow/spare/spare_sites.py
+
 # The lane's sources are those of its design description.
 LANE_RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fse_lane.json"))["files"]))')
 LANE_SDC      := constraints/fse_lane.func.sdc constraints/fse_lane.shift.sdc
@@ -83,18 +90,20 @@ $(LANE_BUILD)/stamps/synth: FORCE
 	$(call stamp,$(LANE_RTL) $(SYNTH_SCRIPT) $(LANE_SDC),none,$(STATE_UNITS) $(CORE_PERIOD_NS) $(CORE_SETUP_UNCERTAINTY_NS))
 $(LANE_BUILD)/stamps/floorplan: FORCE
 	$(call stamp,$(LANE_FLOW)/1_floorplan.tcl $(LANE_COMMON) $(LANE_SDC),Floorplan)
+$(LANE_BUILD)/stamps/spares: FORCE
+	$(call stamp,$(LANE_FLOW)/spares.tcl $(SPARE_CELLS) $(SPARE_SITES) $(LANE_COMMON),Floorplan|Spares)
 $(LANE_BUILD)/stamps/scan: FORCE
-	$(call stamp,$(LANE_FLOW)/2_scan_swap.tcl $(LANE_COMMON),Scan)
+	$(call stamp,$(LANE_FLOW)/2_scan_swap.tcl $(LANE_COMMON),Scan,$(LANE_SPARES))
 $(LANE_BUILD)/stamps/grid: FORCE
 	$(call stamp,$(LANE_FLOW)/3_power_grid.tcl $(LANE_COMMON),Power grid)
 $(LANE_BUILD)/stamps/global: FORCE
 	$(call stamp,$(LANE_FLOW)/4_global_place.tcl $(LANE_COMMON),Global placement)
 $(LANE_BUILD)/stamps/stitch: FORCE
-	$(call stamp,$(LANE_FLOW)/5_scan_stitch.tcl $(LANE_COMMON),Scan)
+	$(call stamp,$(LANE_FLOW)/5_scan_stitch.tcl $(LANE_COMMON) $(SPARE_CELLS),Scan)
 $(LANE_BUILD)/stamps/place: FORCE
 	$(call stamp,$(LANE_FLOW)/6_place.tcl $(LANE_COMMON),Placement)
 $(LANE_BUILD)/stamps/cts: FORCE
-	$(call stamp,$(LANE_FLOW)/7_clock_tree.tcl $(LANE_COMMON) $(LAYOUT_HOOKS) constraints/fse_lane.func.sdc,Clock tree)
+	$(call stamp,$(LANE_FLOW)/7_clock_tree.tcl $(LANE_COMMON) $(SPARE_CELLS) $(LAYOUT_HOOKS) constraints/fse_lane.func.sdc,Clock tree)
 $(LANE_BUILD)/stamps/route: FORCE
 	$(call stamp,$(LANE_FLOW)/8_global_route.tcl $(LANE_COMMON) constraints/fse_lane.func.sdc,Clock tree|Global route)
 $(LANE_BUILD)/stamps/antennas: FORCE
@@ -129,7 +138,10 @@ $(LANE_BUILD)/synth.v: $(LANE_BUILD)/stamps/synth
 $(LANE_BUILD)/1_floorplan.odb: $(LANE_BUILD)/synth.v $(LANE_BUILD)/stamps/floorplan $(LANE_SRAM_LIBS)
 	$(call layout,$(LANE_BUILD)/logs/1_floorplan.log,$(LANE_FLOW)/1_floorplan.tcl)
 
-$(LANE_BUILD)/2_scan_swap.odb: $(LANE_BUILD)/1_floorplan.odb $(LANE_BUILD)/stamps/scan
+$(LANE_BUILD)/1_spares.odb: $(LANE_BUILD)/1_floorplan.odb $(LANE_BUILD)/stamps/spares
+	$(call layout,$(LANE_BUILD)/logs/1_spares.log,$(LANE_FLOW)/spares.tcl)
+
+$(LANE_BUILD)/2_scan_swap.odb: $(if $(LANE_SPARES),$(LANE_BUILD)/1_spares.odb,$(LANE_BUILD)/1_floorplan.odb) $(LANE_BUILD)/stamps/scan
 	$(call layout,$(LANE_BUILD)/logs/2_scan_swap.log,$(LANE_FLOW)/2_scan_swap.tcl)
 
 $(LANE_BUILD)/3_power_grid.odb: $(LANE_BUILD)/2_scan_swap.odb $(LANE_BUILD)/stamps/grid
@@ -234,6 +246,7 @@ doc/images/fse_lane_place.png: $(LANE_BUILD)/6_place.odb $(LANE_BUILD)/stamps/im
 
 lane-synth:     $(LANE_BUILD)/synth.v
 lane-floorplan: $(LANE_BUILD)/1_floorplan.odb
+lane-spares:    $(LANE_BUILD)/1_spares.odb
 lane-scan:      $(LANE_BUILD)/2_scan_swap.odb
 lane-grid:      $(LANE_BUILD)/3_power_grid.odb
 lane-global:    $(LANE_BUILD)/4_global_place.odb
@@ -265,6 +278,8 @@ clean-lane:
 -include eco.mk
 
 -include grade.mk
+
+-include spare.mk
 
 -include ci.mk
 

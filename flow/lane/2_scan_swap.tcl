@@ -4,7 +4,12 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 1_floorplan
+# A build with spares takes the floorplan from the spare stage.
+set start 1_floorplan
+if {[info exists ::env(LANE_SPARES)] && $::env(LANE_SPARES) ne ""} {
+    set start 1_spares
+}
+open_stage $start
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -19,7 +24,7 @@ if {$enable eq "NULL"} {
 
 # The scan twin keeps the flop's name and every connection, so the register
 # still pairs with the RTL. Its master's pins differ, so a new instance takes
-# the place of the old one.
+# the place of the old one, and the place of a flop already fixed there.
 set flops {}
 foreach inst [$block getInsts] {
     if {[dict exists $scan_masters [[$inst getMaster] getName]]} {
@@ -37,6 +42,11 @@ foreach inst $flops {
         }
     }
     [$twin findITerm SCE] connect $enable
+    if {[$inst isPlaced]} {
+        $twin setOrient [$inst getOrient]
+        $twin setLocation {*}[$inst getLocation]
+        $twin setPlacementStatus [$inst getPlacementStatus]
+    }
     odb::dbInst_destroy $inst
     $twin rename $name
 }

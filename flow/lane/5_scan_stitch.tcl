@@ -217,4 +217,8 @@ puts "Scan stitch: [llength $chains] chains over $total flops"
 read_constraints constraints/fse_lane.func.sdc
 check_constraints
 
+# Spares, if any, are complete now and kept out of later changes.
+source [file join [file dirname [info script]] ../spare/spare_cells.tcl]
+hold_spares
+
 save_stage 5_scan_stitch

@@ -25,7 +25,10 @@ if {$sram_clock_advance > 0} {
     set_clock_latency -$sram_clock_advance $sram_clocks
     lappend tree_options {*}[latency_as_skew_options]
 }
+source [file join [file dirname [info script]] ../spare/spare_cells.tcl]
+free_spare_flops
 clock_tree_synthesis {*}$tree_options
+hold_spares
 set_propagated_clock [all_clocks]
 file mkdir $build_dir/reports
 report_cts -out_file $build_dir/reports/7_clock_tree_cts.txt

@@ -208,6 +208,34 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set top_settings     flow/top/settings.tcl
 
 # ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+
+# Sites are chosen so that every row of the logic column, the cost band and
+# the port band lies within the cluster reach of a cluster, and every row of
+# the state units' area within the group reach of a gate group. Rows are
+# sampled every step and every few rows, and each reach stays that far under
+# the floorplan check's 200 and 80 um, so a register between two samples is
+# covered too.
+set spare_cluster_reach      191.0
+set spare_cluster_sampling   {10.0 2}
+set spare_group_reach        72.0
+set spare_group_sampling     {8.0 2}
+set spare_candidate_step     9.6
+set spare_candidate_rows     1
+set spare_spacing            4.8
+
+# state units' area, from the SRAMs' east edge and the banks' outer edges:
+# west, east, south and north margins. The state units' flip-flops lay
+# within x 525 to 1364 um and y 312 to 1009 um in both grades' releases and
+# first spare layouts.
+set spare_state_margins      {270.0 130.0 140.0 70.0}
+
+# pin access: no spare under the signal pins, this far to each side and up
+set spare_pin_margin         10.0
+set spare_pin_depth          15.0
+
+# ------------------------------------------------------------------------------
 # Speed grade
 # ------------------------------------------------------------------------------
 

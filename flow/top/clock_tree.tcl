@@ -156,15 +156,28 @@ puts [format "clock trunk: %d cells, root at %.1f %.1f, fork at %.1f, taps at %.
 # channel's mouth, 1.1 mm above the band. Their registers hang on a branch
 # cell of their own there. Mixed with the band's registers, they drew tree
 # cells into the channel and sent the band's clock 2.5 mm round.
+# A spare cluster in the region hangs on the branch too. Spare flip-flops
+# are let go until the trees are built.
+source [file join [file dirname [info script]] ../spare/spare_cells.tcl]
+free_spare_flops
 set mouth [lindex [lmap region [$block getRegions] { if {[$region getName] eq $mouth_region} { set region } else continue }] 0]
 if {$mouth eq ""} { error "no region $mouth_region" }
 set mouth_box [lindex [$mouth getBoundaries] 0]
+set mouth_members [$mouth getRegionInsts]
+set reach [dbu 25]
+foreach inst [spare_instances] {
+    lassign [box_of $inst] x1 y1 x2 y2
+    if {[spare_flop $inst] && $x1 >= [$mouth_box xMin] - $reach && $x2 <= [$mouth_box xMax] + $reach
+        && $y1 >= [$mouth_box yMin] - $reach && $y2 <= [$mouth_box yMax] + $reach} {
+        lappend mouth_members $inst
+    }
+}
 set branch [odb::dbInst_create $block [$db findMaster $mouth_cell] clock_mouth_branch]
 [$branch findITerm A] connect $clock_net
 set mouth_net [trunk_net clock_mouth]
 [$branch findITerm X] connect $mouth_net
 set moved 0
-foreach inst [$mouth getRegionInsts] {
+foreach inst $mouth_members {
     set pin [$inst findITerm CLK]
     if {$pin eq "NULL" || [$pin getNet] ne $clock_net} continue
     $pin disconnect
@@ -179,6 +192,7 @@ puts "mouth branch: $moved registers"
 # The trunk's root stays off the clock while the trees are built, so that
 # the tree builder sees only the top's own registers and SRAMs.
 clock_tree_synthesis -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+hold_spares
 [$root findITerm A] connect $clock_net
 global_connect
 detailed_placement

@@ -177,4 +177,8 @@ check_supplies
 stop_unless_constrained
 puts "scan chains (clock flip-flops): $stitched"
 
+# Spares, if any, are complete now and kept out of later changes.
+source [file join [file dirname [info script]] ../spare/spare_cells.tcl]
+hold_spares
+
 save_stage 5_scan_stitch

@@ -4,7 +4,10 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
-load_stage $build_dir/1_floorplan.odb
+# A build with spares takes the floorplan from the spare stage.
+set start 1_floorplan
+if {[info exists ::env(TOP_SPARES)] && $::env(TOP_SPARES) ne ""} { set start 1_spares }
+load_stage $build_dir/$start.odb
 
 # -------------------------------------------------------------------- swap
 # Each flip-flop of the kit has a scan twin with the same pins plus SCD and

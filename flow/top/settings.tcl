@@ -68,6 +68,19 @@ set lane_corner(u_lane3) {east south MY}
 set channel_density     0.25
 set channel_mouth       400.0
 
+# -------------------------------------------------------------------- spares
+# Every row of the band and of the horizontal channel's west mouth lies
+# within the reach of a spare cluster. Rows are sampled every step and every
+# few rows, and the reach stays that far under the floorplan check's 300 um,
+# so a register between two samples is covered too. The clock trunk keeps a
+# margin on each side of the vertical channel's foot.
+set spare_reach          285.0
+set spare_sampling       {15.0 4}
+set spare_candidate_step 9.6
+set spare_spacing        4.8
+set spare_trunk_margin   10.0
+set spare_anchor_gap     40.0
+
 # -------------------------------------------------------------------- routing
 # The top's cells stand only in the band, at about half its area, and as a
 # few repeaters and clock buffers in the channels. Their pins are reached

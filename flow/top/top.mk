@@ -25,6 +25,11 @@ TOP_LANE      := $(LANE_VIEWS)/fse_lane.lef $(LANE_VIEWS)/fse_lane_slow.lib $(LA
 export TOP_BUILD_DIR = $(TOP_BUILD)
 export LANE_VIEWS
 
+# A build with spares adds the spare stage after the floorplan, and the scan
+# swap reads its database.
+TOP_SPARES    ?=
+export TOP_SPARES
+
 # A speed grade places its pins as a released top's DEF has them.
 TOP_PINS_FROM ?=
 export TOP_PINS_FROM
@@ -56,6 +61,8 @@ $(TOP_BUILD)/stamps/synth: FORCE
 	$(call top_stamp,$(TOP_RTL) $(SYNTH_TOP_SCRIPT) $(TOP_SDC) $(wildcard $(TOP_LANE)),)
 $(TOP_BUILD)/stamps/floorplan: FORCE
 	$(call top_stamp,$(TOP_FLOW)/floorplan.tcl $(TOP_SDC) $(TOP_LANE) $(TOP_PINS_FROM),floorplan routing placement)
+$(TOP_BUILD)/stamps/spares: FORCE
+	$(call top_stamp,$(TOP_FLOW)/spares.tcl $(SPARE_CELLS) $(SPARE_SITES),floorplan spares)
 $(TOP_BUILD)/stamps/scan: FORCE
 	$(call top_stamp,$(TOP_FLOW)/scan_swap.tcl,)
 $(TOP_BUILD)/stamps/grid: FORCE
@@ -63,11 +70,11 @@ $(TOP_BUILD)/stamps/grid: FORCE
 $(TOP_BUILD)/stamps/global: FORCE
 	$(call top_stamp,$(TOP_FLOW)/global_place.tcl,floorplan routing placement)
 $(TOP_BUILD)/stamps/stitch: FORCE
-	$(call top_stamp,$(TOP_FLOW)/scan_stitch.tcl,)
+	$(call top_stamp,$(TOP_FLOW)/scan_stitch.tcl $(SPARE_CELLS),)
 $(TOP_BUILD)/stamps/place: FORCE
 	$(call top_stamp,$(TOP_FLOW)/place.tcl,routing placement)
 $(TOP_BUILD)/stamps/cts: FORCE
-	$(call top_stamp,$(TOP_FLOW)/clock_tree.tcl $(TOP_SDC) $(TOP_LANE),routing placement clock tree)
+	$(call top_stamp,$(TOP_FLOW)/clock_tree.tcl $(SPARE_CELLS) $(TOP_SDC) $(TOP_LANE),routing placement clock tree)
 $(TOP_BUILD)/stamps/groute: FORCE
 	$(call top_stamp,$(TOP_FLOW)/global_route.tcl $(TOP_SDC) $(TOP_LANE),routing clock tree global route)
 $(TOP_BUILD)/stamps/droute: FORCE
@@ -101,7 +108,10 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_LANE) $(TOP_SRAM_LIBS) $(TOP_PINS_FROM) $(TOP_BUILD)/stamps/floorplan | $(TOP_BUILD)/logs
 	$(call layout,$(TOP_BUILD)/logs/1_floorplan.log,$(TOP_FLOW)/floorplan.tcl)
 
-$(TOP_BUILD)/2_scan_swap.odb: $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/stamps/scan | $(TOP_BUILD)/logs
+$(TOP_BUILD)/1_spares.odb: $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/stamps/spares | $(TOP_BUILD)/logs
+	$(call layout,$(TOP_BUILD)/logs/1_spares.log,$(TOP_FLOW)/spares.tcl)
+
+$(TOP_BUILD)/2_scan_swap.odb: $(if $(TOP_SPARES),$(TOP_BUILD)/1_spares.odb,$(TOP_BUILD)/1_floorplan.odb) $(TOP_BUILD)/stamps/scan | $(TOP_BUILD)/logs
 	$(call layout,$(TOP_BUILD)/logs/2_scan_swap.log,$(TOP_FLOW)/scan_swap.tcl)
 
 $(TOP_BUILD)/3_power_grid.odb: $(TOP_BUILD)/2_scan_swap.odb $(TOP_BUILD)/stamps/grid | $(TOP_BUILD)/logs
@@ -172,6 +182,7 @@ $(TOP_BUILD)/logs:
 
 top-synth:      $(TOP_BUILD)/synth.v
 top-floorplan:  $(TOP_BUILD)/1_floorplan.odb
+top-spares:     $(TOP_BUILD)/1_spares.odb
 top-scan:       $(TOP_BUILD)/2_scan_swap.odb
 top-grid:       $(TOP_BUILD)/3_power_grid.odb
 top-global:     $(TOP_BUILD)/4_global_place.odb
