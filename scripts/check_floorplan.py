@@ -56,6 +56,73 @@ ORIENT_NAMES = {"R0": "N", "R180": "S", "MY": "FN", "MX": "FS", "R90": "W", "R27
 UPRIGHT = ("N", "S", "FN", "FS")
 EPSILON = 1e-4
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# roles of a cluster and of a state-unit gate group, with their masters
+# The flip-flops are placed plain and the scan swap gives them their scan
+# twin under the same name.
+SPARE_CLUSTER = {
+    "flop0":   ("sg13g2_dfrbp_1", "sg13g2_sdfrbp_1"),
+    "flop1":   ("sg13g2_dfrbp_1", "sg13g2_sdfrbp_1"),
+    "inv0":    ("sg13g2_inv_2",),
+    "inv1":    ("sg13g2_inv_2",),
+    "buf0":    ("sg13g2_buf_4",),
+    "nand2_0": ("sg13g2_nand2_1",),
+    "nand2_1": ("sg13g2_nand2_1",),
+    "nor2_0":  ("sg13g2_nor2_1",),
+    "nor2_1":  ("sg13g2_nor2_1",),
+    "nand3_0": ("sg13g2_nand3_1",),
+    "xor2_0":  ("sg13g2_xor2_1",),
+    "mux2_0":  ("sg13g2_mux2_1",),
+    "a21oi_0": ("sg13g2_a21oi_1",),
+    "o21ai_0": ("sg13g2_o21ai_1",),
+    "tiehi":   ("sg13g2_tiehi",),
+    "tielo0":  ("sg13g2_tielo",),
+    "tielo1":  ("sg13g2_tielo",),
+    "tielo2":  ("sg13g2_tielo",),
+    "tielo3":  ("sg13g2_tielo",),
+}
+SPARE_GROUP = {
+    "inv0":    ("sg13g2_inv_2",),
+    "nand2_0": ("sg13g2_nand2_2",),
+    "tielo0":  ("sg13g2_tielo",),
+    "nor2_0":  ("sg13g2_nor2_2",),
+    "inv1":    ("sg13g2_inv_4",),
+    "buf0":    ("sg13g2_buf_4",),
+}
+SPARE_NAME = re.compile(r"^spare_([cg])(0|[1-9][0-9]*)_(\w+)$")
+SPARE_ROLES = {"c": SPARE_CLUSTER, "g": SPARE_GROUP}
+# Clock and scan inputs of a spare flip-flop are connected, every other input is tied.
+SPARE_UNTIED = ("CLK", "SCE", "SCD")
+
+# The Liberty's default_max_fanout holds for tie outputs too.
+SPARE_TIE_FANOUT = 8
+
+# Fewer spares leave too few gates for a metal-only fix, and more move the
+# utilization away from its target.
+SPARE_AREA_SHARE = (1.0, 3.0)
+
+# Manhattan reach from a functional flip-flop's centre to the nearest
+# cluster's box. A fix's wire to its spare grows with it: a NAND2 200 um away
+# adds about 0.6 ns, more than the state units' 0.24 ns of margin at 133 MHz,
+# so their flip-flops get gate groups within a shorter reach.
+SPARE_REACH = {"lane": 200.0, "top": 300.0}
+SPARE_GROUP_REACH = 80.0
+STATE_UNIT_PREFIX = "u_viterbi.g_unit["
+
+# Spares keep out of the SRAM halos and of the rows under the lane's signal
+# pins, which the routes to those pins need. The top's SRAMs stand on the
+# core's south edge, so their halo runs down to it.
+SPARE_SRAM_HALO = {"lane": 40.0, "top": 10.0}
+PIN_ACCESS_DEPTH = 15.0
+
+# The slices of cameras 0 and 1 stand at the horizontal channel's west mouth,
+# more than 1 mm from the band, so a cluster may stand there and nowhere else
+# in a channel.
+CHANNEL_MOUTH = 400.0
+
 
 class InputError(Exception):
     pass
@@ -419,11 +486,12 @@ class Library:
 # ------------------------------------------------------------------------------
 
 class Component:
-    def __init__(self, name, master, origin, orient):
+    def __init__(self, name, master, origin, orient, status):
         self.name = name
         self.master = master
         self.origin = origin
         self.orient = orient
+        self.status = status
         self.box = None
 
 
@@ -567,11 +635,13 @@ class Design:
         master = words[1]
         origin = None
         orient = None
+        status = None
         for index, word in enumerate(words):
             if word in ("PLACED", "FIXED", "COVER") and words[index - 1] == "+":
                 origin = (self.number(words[index + 2]), self.number(words[index + 3]))
                 orient = words[index + 5]
-        self.components[name] = Component(name, master, origin, orient)
+                status = word
+        self.components[name] = Component(name, master, origin, orient, status)
 
     def read_pin(self, words):
         name = unescape(words[0])
@@ -944,34 +1014,44 @@ def check_outline(report, level):
 # Utilization
 # ------------------------------------------------------------------------------
 
-def check_utilization(report, level):
+def check_utilization(report, level, spares=False):
     design = level.design
     sram_area = sum(level.library.macro(design.components[name].master).width
                     * level.library.macro(design.components[name].master).height for name in level.srams)
+
+    # standard-cell area counted and left out, by whether a cell is a spare
+    counted = {False: 0.0, True: 0.0}
+    left_out = {False: 0.0, True: 0.0}
     if level.name == "lane":
         core = level.lane_core()
         hole = level.hole()
         placeable = (core[2] - core[0]) * (core[3] - core[1]) - (hole[2] - hole[0]) * (hole[3] - hole[1])
-        cell_area = sum(master.width * master.height for _, _, master in level.standard_cells())
-        share = 100 * (cell_area + sram_area) / placeable
+        for name, _, master in level.standard_cells():
+            counted[spares and is_spare(name)] += master.width * master.height
         how = "over the core less the hole and its halo, %.0f um2" % placeable
     else:
         core = level.core()
         band_top = min(design.components[name].box[1] for name in level.lanes)
         placeable = (core[2] - core[0]) * (band_top - core[1])
-        cell_area = 0.0
-        channel_area = 0.0
-        for _, component, master in level.standard_cells():
-            if component.box[1] < band_top:
-                cell_area += master.width * master.height
-            else:
-                channel_area += master.width * master.height
-        share = 100 * (cell_area + sram_area) / placeable
+        for name, component, master in level.standard_cells():
+            area = counted if component.box[1] < band_top else left_out
+            area[spares and is_spare(name)] += master.width * master.height
         how = ("over the band, the core's width by %.2f um below the lanes, %.0f um2; cells count where their origin lies, "
-               "and %.0f um2 of cells in the channels are left out" % (band_top - core[1], placeable, channel_area))
+               "and %.0f um2 of cells in the channels are left out" % (band_top - core[1], placeable, left_out[False]))
+    cell_area = counted[False]
+    share = 100 * (cell_area + sram_area) / placeable
     passed = abs(share - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
-    report.line(passed, "utilization", "%.1f%% against %.0f%% +/- %.0f (standard cells %.0f um2 and SRAMs %.0f um2 %s)"
-                % (share, UTILIZATION_TARGET, UTILIZATION_TOLERANCE, cell_area, sram_area, how))
+    report.line(passed, "utilization", "%.1f%% against %.0f%% +/- %.0f (%s %.0f um2 and SRAMs %.0f um2 %s)"
+                % (share, UTILIZATION_TARGET, UTILIZATION_TOLERANCE, "the function's standard cells" if spares else "standard cells",
+                   cell_area, sram_area, how))
+    if not spares:
+        return
+
+    # The target is the function's, so the figure with the spares is only reported.
+    share = 100 * (cell_area + counted[True] + sram_area) / placeable
+    channels = ", and %.0f um2 of spares in the channels are left out" % left_out[True] if level.name == "top" else ""
+    report.line(True, "utilization.with_spares", "%.1f%% with the spares' %.0f um2 over the same area%s; "
+                "the target holds the function's cells alone" % (share, counted[True], channels))
 
 
 # ------------------------------------------------------------------------------
@@ -1362,8 +1442,37 @@ class ScanNetwork:
                         sinks.extend(self.scan_sinks(following, seen, inverted != flips))
         return sinks
 
+    def other_loads(self, net, seen=None):
+        """Loads of a net other than scan data inputs and scan_out ports, through buffers and inverters."""
+        seen = seen if seen is not None else set()
+        if net in seen:
+            return []
+        seen.add(net)
+        loads = []
+        for instance, pin in self.design.nets.get(net, []):
+            if instance == "PIN":
+                if self.design.pins.get(pin, {}).get("DIRECTION") != "INPUT" and not pin.startswith("scan_out["):
+                    loads.append("port " + pin)
+                continue
+            master = self.level.library.macro(self.master_name(instance))
+            if pin in master.pins and master.pins[pin].direction == "OUTPUT":
+                continue
+            if instance in self.flops and pin == "SCD":
+                continue
+            if (BUFFER_PATTERN.search(master.name) or INVERTER_PATTERN.search(master.name)) and pin == "A":
+                for output in self.outputs(instance):
+                    following = self.design.net_of.get((instance, output))
+                    if following:
+                        loads.extend(self.other_loads(following, seen))
+                continue
+            loads.append("%s/%s" % (instance, pin))
+        return loads
+
     def clock_root(self, instance):
-        net = self.design.net_of.get((instance, "CLK"))
+        return self.port_root(self.design.net_of.get((instance, "CLK")))
+
+    def port_root(self, net):
+        """Port behind a net, through buffers, inverters and clock gates."""
         for _ in range(64):
             if net is None:
                 return None
@@ -1634,6 +1743,327 @@ def check_layers(report, level):
 
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+def is_spare(name):
+    return name.startswith("spare_")
+
+
+def spare_label(key):
+    return "spare_%s%d" % key
+
+
+def is_tie(role):
+    return role.startswith("tie")
+
+
+def tie_net(key, role):
+    return "%s_%s" % (spare_label(key), "hi" if role == "tiehi" else "lo" + role[len("tielo"):])
+
+
+def master_area(master):
+    return master.width * master.height
+
+
+def spare_sets(level):
+    """Clusters and gate groups by kind and index, each a map of role to instance, and spare names of no known role."""
+    sets = {}
+    strays = []
+    for name in sorted(level.design.components):
+        if not is_spare(name):
+            continue
+        match = SPARE_NAME.match(name)
+        if match and match.group(3) in SPARE_ROLES[match.group(1)]:
+            sets.setdefault((match.group(1), int(match.group(2))), {})[match.group(3)] = name
+        else:
+            strays.append(name)
+    if not sets and not strays:
+        raise InputError("no cell named spare_* in %s" % level.design.path)
+    return sets, strays
+
+
+def spare_counts(sets):
+    clusters = sum(1 for key in sets if key[0] == "c")
+    return "%d clusters and %d gate groups" % (clusters, len(sets) - clusters)
+
+
+def spare_boxes(level, sets, kind):
+    return {spare_label(key): bounding(level.design.components[name].box for name in members.values())
+            for key, members in sets.items() if key[0] == kind}
+
+
+def function_cells(level):
+    return [(name, component, master) for name, component, master in level.standard_cells()
+            if not is_spare(name) and "WELLTAP" not in master.kind]
+
+
+def distance_to(point, box):
+    return max(box[0] - point[0], 0.0, point[0] - box[2]) + max(box[1] - point[1], 0.0, point[1] - box[3])
+
+
+def check_spare_names(report, level):
+    sets, strays = spare_sets(level)
+    cells = sum(len(members) for members in sets.values()) + len(strays)
+    detail = "; no cluster or group role: " + listing(strays) if strays else ", every name spare_c<k>_<role> or spare_g<k>_<role>"
+    report.line(not strays, "spares.names", "%d spare cells in %s%s" % (cells, spare_counts(sets), detail))
+
+
+def check_spare_content(report, level):
+    sets, _ = spare_sets(level)
+    design = level.design
+    faults = []
+    scan = 0
+    for key in sorted(sets):
+        roles = SPARE_ROLES[key[0]]
+        members = sets[key]
+        missing = [role for role in roles if role not in members]
+        changed = []
+        for role, name in sorted(members.items()):
+            master = design.components[name].master
+            if master not in roles[role]:
+                changed.append("%s as %s" % (role, master))
+            elif "SCD" in level.library.macro(master).pins:
+                scan += 1
+        if missing or changed:
+            faults.append(spare_label(key) + (" without " + " ".join(missing) if missing else "")
+                          + (" with " + " ".join(changed) if changed else ""))
+    report.line(not faults, "spares.content", "%d of %d clusters and groups differ from their plan, %s" % (
+        len(faults), len(sets), listing(faults, 3)) if faults else
+        "%s, each cluster with its %d cells and each group with its %d, on their masters (%d flip-flops scan-swapped)"
+        % (spare_counts(sets), len(SPARE_CLUSTER), len(SPARE_GROUP), scan))
+
+
+def check_spare_ties(report, level):
+    sets, _ = spare_sets(level)
+    design = level.design
+    faults = []
+    tied = 0
+    ties = 0
+    largest = 0
+    for key in sorted(sets):
+        members = sets[key]
+        roles = {name: role for role, name in members.items()}
+        for role, name in sorted(members.items()):
+            master = design.master_of(name)
+            if is_tie(role):
+                ties += 1
+                outputs = [pin.name for pin in master.pins.values() if pin.direction == "OUTPUT" and not pin.is_supply()]
+                net = design.net_of.get((name, outputs[0])) if outputs else None
+                if net is None:
+                    faults.append("%s drives nothing" % name)
+                    continue
+                if net != tie_net(key, role):
+                    faults.append("%s drives %s, not %s" % (name, net, tie_net(key, role)))
+                loads = [(instance, pin) for instance, pin in design.nets[net] if instance != name]
+                largest = max(largest, len(loads))
+                if len(loads) > SPARE_TIE_FANOUT:
+                    faults.append("%s drives %d inputs" % (net, len(loads)))
+                strangers = ["%s/%s" % load for load in loads if load[0] not in roles or load[1] in SPARE_UNTIED]
+                if strangers:
+                    faults.append("%s also ties %s" % (net, listing(strangers, 3)))
+                continue
+            for pin in master.pins.values():
+                if pin.direction != "INPUT" or pin.is_supply() or pin.name in SPARE_UNTIED:
+                    continue
+                tied += 1
+                wanted = "tiehi" if pin.name == "RESET_B" else "tielo"
+                net = design.net_of.get((name, pin.name))
+                driver = design.driver(net) if net else None
+                if net is None:
+                    faults.append("%s/%s is open" % (name, pin.name))
+                elif driver is None or not roles.get(driver[0], "").startswith(wanted):
+                    faults.append("%s/%s is on %s, driven by %s, not by a %s of %s" % (
+                        name, pin.name, net, "/".join(driver) if driver else "nothing", wanted, spare_label(key)))
+    report.line(not faults, "spares.ties", listing(faults, 4) if faults else
+                "%d tied inputs on ties of their own cluster or group, RESET_B high and the rest low; %d ties on their named nets, "
+                "at most %d loads each (largest %d)" % (tied, ties, SPARE_TIE_FANOUT, largest))
+
+
+def check_spare_outputs(report, level):
+    sets, _ = spare_sets(level)
+    design = level.design
+    network = ScanNetwork(level)
+    faults = []
+    open_outputs = 0
+    scan_outputs = 0
+    for key in sorted(sets):
+        for role, name in sorted(sets[key].items()):
+            if is_tie(role):
+                continue
+            for pin in network.outputs(name):
+                net = design.net_of.get((name, pin))
+                if role.startswith("flop") and pin == "Q":
+                    scan_outputs += 1
+                    loads = network.other_loads(net) if net else []
+                else:
+                    open_outputs += 1
+                    loads = ["%s/%s" % load for load in design.nets.get(net, []) if load != (name, pin)] if net else []
+                if loads:
+                    faults.append("%s/%s drives %s" % (name, pin, listing(loads, 3)))
+    report.line(not faults, "spares.outputs", listing(faults, 4) if faults else
+                "%d outputs open, %d flip-flop Q outputs drive only scan data inputs or scan_out ports" % (open_outputs, scan_outputs))
+
+
+def check_spare_fixed(report, level):
+    sets, strays = spare_sets(level)
+    names = sorted(strays + [name for members in sets.values() for name in members.values()])
+    loose = ["%s %s" % (name, level.design.components[name].status) for name in names
+             if level.design.components[name].status != "FIXED"]
+    report.line(not loose, "spares.fixed", "%d of %d spare cells FIXED%s"
+                % (len(names) - len(loose), len(names), "; not fixed: " + listing(loose) if loose else ""))
+
+
+def check_spare_area(report, level):
+    sets, strays = spare_sets(level)
+    design = level.design
+    names = strays + [name for members in sets.values() for name in members.values()]
+    spare_area = sum(master_area(design.master_of(name)) for name in names)
+    function_area = sum(master_area(master) for _, _, master in function_cells(level))
+    if not function_area:
+        raise InputError("no functional standard cell in %s" % design.path)
+    share = 100 * spare_area / function_area
+    low, high = SPARE_AREA_SHARE
+    report.line(low <= share <= high, "spares.area", "%.2f%% against %.0f%% to %.0f%% (spares %.0f um2 in %s, "
+                "the function's standard cells %.0f um2)" % (share, low, high, spare_area, spare_counts(sets), function_area))
+
+
+def coverage_line(report, name, flops, boxes, reach, what):
+    """Every flip-flop's centre within the reach of the nearest box, Manhattan."""
+    if not boxes:
+        raise InputError("no %s to reach the %s" % (what[0], what[1]))
+    if not flops:
+        raise InputError("no %s" % what[1])
+    far = []
+    worst = (-1.0, None, None)
+    for flop, box in flops:
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        distance, label = min((distance_to(centre, spare), label) for label, spare in boxes.items())
+        worst = max(worst, (distance, flop, label))
+        if distance > reach + EPSILON:
+            far.append(flop)
+    report.line(not far, name, "%d %s, %d %s%s; the worst, %s, is %.1f um from %s (at most %.0f um)"
+                % (len(boxes), what[0], len(flops), what[1], ", %d of them out of reach" % len(far) if far else "",
+                   worst[1], worst[0], worst[2], reach))
+
+
+def check_spare_coverage(report, level):
+    sets, _ = spare_sets(level)
+    flops = [(name, component.box) for name, component, master in function_cells(level)
+             if "CLK" in master.pins and not CLOCK_GATE_PATTERN.search(master.name)]
+    groups = spare_boxes(level, sets, "g")
+    coverage_line(report, "spares.coverage", flops, spare_boxes(level, sets, "c"), SPARE_REACH[level.name],
+                  ("clusters (and %d gate groups)" % len(groups), "functional flip-flops"))
+    if level.name != "lane":
+        return
+    state = [flop for flop in flops if flop[0].startswith(STATE_UNIT_PREFIX)]
+    coverage_line(report, "spares.coverage_state", state, groups, SPARE_GROUP_REACH,
+                  ("gate groups", "state-unit flip-flops"))
+
+
+def spare_keepouts(level):
+    """Areas that no spare may overlap, by name."""
+    design = level.design
+    halo = SPARE_SRAM_HALO[level.name]
+    zones = []
+    if level.name == "lane":
+        zones.append(("the hole and its halo", level.hole()))
+        for name in level.srams:
+            box = design.components[name].box
+            zones.append(("%s's %.0f um halo" % (name, halo), (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)))
+        pins = bounding(box for _, box in pin_places(level).values())
+        zones.append(("the pin-access strip", (pins[0], design.die[1], pins[2], design.die[1] + PIN_ACCESS_DEPTH)))
+        return zones
+
+    core = level.core()
+    zones.append(("the chip keep-out", level.chip_keepout()))
+    for name in level.srams:
+        box = design.components[name].box
+        zones.append(("%s's %.0f um halo" % (name, halo), (box[0] - halo, core[1], box[2] + halo, box[3] + halo)))
+    boxes = {}
+    for name in ("u_lane0", "u_lane1", "u_lane2", "u_lane3"):
+        if name not in design.components:
+            raise InputError("no lane %s" % name)
+        boxes[name] = design.components[name].box
+    west_left = min(boxes[name][0] for name in ("u_lane0", "u_lane2"))
+    west_right = max(boxes[name][2] for name in ("u_lane0", "u_lane2"))
+    east_left = min(boxes[name][0] for name in ("u_lane1", "u_lane3"))
+    south_top = max(boxes[name][3] for name in ("u_lane2", "u_lane3"))
+    north_bottom = min(boxes[name][1] for name in ("u_lane0", "u_lane1"))
+    zones.append(("the vertical channel", (west_right, core[1], east_left, core[3])))
+    zones.append(("the horizontal channel east of its mouth", (west_left + CHANNEL_MOUTH, south_top, design.die[2], north_bottom)))
+    return zones
+
+
+def check_spare_keepout(report, level):
+    sets, strays = spare_sets(level)
+    design = level.design
+    zones = spare_keepouts(level)
+    owners = {name: spare_label(key) for key, members in sets.items() for name in members.values()}
+    owners.update((name, name) for name in strays)
+    found = {}
+    for name, owner in owners.items():
+        for zone, box in zones:
+            if overlaps(design.components[name].box, box):
+                found.setdefault((owner, zone), []).append(name)
+    faults = ["%s in %s (%d cells)" % (owner, zone, len(cells)) for (owner, zone), cells in sorted(found.items())]
+    report.line(not faults, "spares.keepout", listing(faults, 4) if faults else "%s clear of %s" % (
+        spare_counts(sets), listing("%s %s" % (zone, box_text(box)) for zone, box in zones)))
+
+
+def check_spare_clocks(report, level):
+    sets, _ = spare_sets(level)
+    design = level.design
+    network = ScanNetwork(level)
+    chains = {}
+    for index in scan_ports(design, "scan_in"):
+        elements, _ = network.follow(index)
+        chains[index] = [element[1] for element in elements if element[0] == "flop"]
+    membership = {}
+    for index, flops in chains.items():
+        for flop in flops:
+            membership.setdefault(flop, []).append(index)
+    # A chain's clock is the planned one at the top, and that of its functional flip-flops in the lane.
+    planned = top_chain_clocks() if level.name == "top" else {}
+    chain_clocks = {index: planned.get(index) or listing(sorted({str(network.clock_root(flop)) for flop in flops
+                                                                 if not is_spare(flop)}))
+                    for index, flops in chains.items()}
+
+    faults = []
+    by_clock = {}
+    for key in sorted(sets):
+        if key[0] != "c":
+            continue
+        flops = [sets[key][role] for role in ("flop0", "flop1") if role in sets[key]]
+        if len(flops) != 2:
+            faults.append("%s has %d flip-flops" % (spare_label(key), len(flops)))
+        clocks = {}
+        for flop in flops:
+            root = network.clock_root(flop)
+            clocks[flop] = root
+            if design.pins.get(root, {}).get("DIRECTION") != "INPUT":
+                faults.append("%s clock traces to %s" % (flop, root or "no port"))
+                continue
+            enable = network.port_root(design.net_of.get((flop, "SCE")))
+            if enable != "scan_en":
+                faults.append("%s scan enable traces to %s" % (flop, enable or "no port"))
+            indexes = membership.get(flop, [])
+            if len(indexes) != 1:
+                faults.append("%s on %s" % (flop, "chains %s" % listing(indexes) if indexes else "no chain"))
+            elif chain_clocks[indexes[0]] != root:
+                faults.append("%s on %s, on chain %d of %s" % (flop, root, indexes[0], chain_clocks[indexes[0]]))
+        if len(set(clocks.values())) > 1:
+            faults.append("%s flip-flops on %s" % (spare_label(key), listing(sorted(root or "no port" for root in clocks.values()))))
+        elif clocks:
+            by_clock.setdefault(str(next(iter(clocks.values()))), []).append(spare_label(key))
+    if not by_clock and not faults:
+        raise InputError("no spare cluster in %s" % design.path)
+    report.line(not faults, "spares.clocks", listing(faults, 4) if faults else
+                "both flip-flops of every cluster on one clock port, on chains of that clock, scan_en on their scan enable: %s"
+                % ", ".join("%s %d" % (clock, len(labels)) for clock, labels in sorted(by_clock.items())))
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -1644,10 +2074,13 @@ def main():
         epilog="usage examples, from the repository root with FLOW_HOME and PDK_ROOT set:\n"
                "  python3 scripts/check_floorplan.py --level lane --def build/fse_lane/place.def\n"
                "  LANE_VIEWS=build/fse_lane/views python3 scripts/check_floorplan.py --level top --def build/fse_top/place.def\n"
+               "  python3 scripts/check_floorplan.py --level lane --def build/fse_lane_spare/place.def --spares\n"
                "The top reads the lane view that its flow reads, $LANE_VIEWS/fse_lane.lef.\n"
                "Exit 0 when every check passes, 1 on a failed check, 2 when an input cannot be read.")
     parser.add_argument("--level", choices=("lane", "top"), required=True)
     parser.add_argument("--def", dest="def_path", required=True, type=Path)
+    parser.add_argument("--spares", action="store_true",
+                        help="hold the spare cells to their rules, and count utilization on the function's cells")
     arguments = parser.parse_args()
 
     report = Report()
@@ -1658,12 +2091,22 @@ def main():
         return 2
 
     report.run("outline", check_outline, level)
-    report.run("utilization", check_utilization, level)
+    report.run("utilization", check_utilization, level, arguments.spares)
     report.run("keepout", check_keepout_lane if level.name == "lane" else check_keepout_top, level)
     report.run("pin_sides", check_pins_lane if level.name == "lane" else check_pins_top, level)
     report.run("macros", check_macros, level)
     report.run("chains", check_chains, level)
     report.run("layers", check_layers, level)
+    if arguments.spares:
+        report.run("spares.names", check_spare_names, level)
+        report.run("spares.content", check_spare_content, level)
+        report.run("spares.ties", check_spare_ties, level)
+        report.run("spares.outputs", check_spare_outputs, level)
+        report.run("spares.fixed", check_spare_fixed, level)
+        report.run("spares.area", check_spare_area, level)
+        report.run("spares.coverage", check_spare_coverage, level)
+        report.run("spares.keepout", check_spare_keepout, level)
+        report.run("spares.clocks", check_spare_clocks, level)
     if report.unreadable:
         return 2
     return 1 if report.failed else 0
