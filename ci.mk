@@ -6,7 +6,10 @@ CI_BUILD   := build/ci
 CI_LOGS    := $(CI_BUILD)/steps
 CI_CHECKS  := lock,design,bench,coverage,mutants
 CI_ECO_CHECKS := lock,design,bench
-CI_STEPS   := ci-model ci-lane-function ci-top-function ci-eco-function ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan \
+CI_STEPS   := ci-model ci-spare-lane-function ci-spare-top-function ci-spare-133-lane-function ci-spare-133-top-function \
+              ci-spare-lane-flow ci-spare-lane-equiv ci-spare-lane-floorplan ci-spare-lane-early ci-spare-top-early \
+              ci-spare-133-lane-early ci-spare-133-top-early \
+              ci-lane-function ci-top-function ci-eco-function ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan \
               ci-grade-lane-function ci-grade-top-function ci-grade-lane-flow ci-grade-lane-equiv ci-grade-lane-early \
               ci-grade-top-early ci-grade-lane-floorplan
 
@@ -17,26 +20,29 @@ CI_STEPS   := ci-model ci-lane-function ci-top-function ci-eco-function ci-lane-
 # ------------------------------------------------------------------------------
 
 # The groups run side by side, and each runs its steps one after another.
-# The top's function checks are the longest step and set the time, so they
-# have a group of their own at normal priority. The other two groups run at
-# a lower priority, so that they take only the cores that the top's group
-# leaves idle, since one sign-off run at eight threads was seen to keep up
-# to 12 cores busy. The lane flow and the steps that read its placement
-# share a group, so that nothing else builds the lane meanwhile, and the
-# top's synthesis is built there too.
-CI_GROUP_TOP  := ci-top-function
-CI_GROUP_LANE := ci-lane-function ci-grade-lane-function ci-grade-top-function
-CI_GROUP_REST := ci-model ci-eco-function ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan \
+# Release 1.3's top function checks, with coverage and mutants, are the
+# longest step and set the time, so they lead a group of their own at
+# normal priority. The other groups run at a lower priority, so that they
+# take only the cores that the top's group leaves idle, since one sign-off
+# run at eight threads was seen to keep up to 12 cores busy. Each flow and
+# the steps that read its placement share a group, so that nothing else
+# builds that folder meanwhile.
+CI_GROUP_TOP  := ci-spare-top-function ci-top-function ci-eco-function
+CI_GROUP_LANE := ci-spare-lane-function ci-spare-133-lane-function ci-spare-133-top-function \
+                 ci-lane-function ci-grade-lane-function ci-grade-top-function
+CI_GROUP_SPARE := ci-model ci-spare-lane-flow ci-spare-lane-equiv ci-spare-lane-floorplan ci-spare-lane-early \
+                 ci-spare-top-early ci-spare-133-lane-early ci-spare-133-top-early
+CI_GROUP_REST := ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan \
                  ci-grade-lane-flow ci-grade-lane-equiv ci-grade-lane-early ci-grade-top-early ci-grade-lane-floorplan
 CI_NICE       := 10
 
-ifneq ($(sort $(CI_STEPS)),$(sort $(CI_GROUP_TOP) $(CI_GROUP_LANE) $(CI_GROUP_REST)))
+ifneq ($(sort $(CI_STEPS)),$(sort $(CI_GROUP_TOP) $(CI_GROUP_LANE) $(CI_GROUP_SPARE) $(CI_GROUP_REST)))
 $(error ci.mk: the groups do not hold exactly the steps of CI_STEPS)
 endif
 
 # sign-off threads
 CI_THREADS := 7
-ci-top-function: CI_THREADS := 8
+ci-spare-top-function: CI_THREADS := 8
 
 # Each step writes its output and its result line to files of its own, and
 # these are printed in the order of CI_STEPS once every group has ended. A
@@ -56,6 +62,7 @@ ci:
 	}; \
 	run_group 0 $(CI_GROUP_TOP) & \
 	run_group $(CI_NICE) $(CI_GROUP_LANE) & \
+	run_group $(CI_NICE) $(CI_GROUP_SPARE) & \
 	run_group $(CI_NICE) $(CI_GROUP_REST) & \
 	wait; \
 	passed=0; failed=0; \
@@ -98,11 +105,14 @@ endef
 ci-model:
 	python3 -m unittest discover model
 
+# Releases 1.1 and 1.3 share the lane's RTL and the top's patched RTL and
+# bench, so coverage and mutants run once, on release 1.3's configurations,
+# and release 1.1's and 1.0's configurations run the lock, design and bench.
 ci-lane-function:
-	$(call signoff_partial,$(CI_BUILD)/lane_function,signoff/fse_lane.toml --only $(CI_CHECKS))
+	$(call signoff_partial,$(CI_BUILD)/lane_function,signoff/fse_lane.toml --only $(CI_ECO_CHECKS))
 
 ci-top-function:
-	$(call signoff_partial,$(CI_BUILD)/top_function,signoff/fse_top.toml --only $(CI_CHECKS))
+	$(call signoff_partial,$(CI_BUILD)/top_function,signoff/fse_top.toml --only $(CI_ECO_CHECKS))
 
 # ECO 1's patches are applied to a copy of the sources, and its own
 # configuration's bench runs on the patched RTL.
@@ -153,3 +163,46 @@ ci-grade-top-early: eco-src
 
 ci-grade-lane-floorplan:
 	python3 scripts/check_floorplan.py --level lane --def $(GRADE_LANE_BUILD)/place.def
+
+# ------------------------------------------------------------------------------
+# Steps of release 1.3
+# ------------------------------------------------------------------------------
+
+ci-spare-lane-function: eco-src
+	$(call signoff_partial,$(CI_BUILD)/spare_lane_function,signoff/fse_lane_spare.toml --only $(CI_CHECKS))
+
+ci-spare-top-function: eco-src
+	$(call signoff_partial,$(CI_BUILD)/spare_top_function,signoff/fse_top_spare.toml --only $(CI_CHECKS))
+
+ci-spare-133-lane-function: eco-src
+	$(call signoff_partial,$(CI_BUILD)/spare_133_lane_function,signoff/fse_lane_spare_133.toml --only $(CI_ECO_CHECKS))
+
+ci-spare-133-top-function: eco-src
+	$(call signoff_partial,$(CI_BUILD)/spare_133_top_function,signoff/fse_top_spare_133.toml --only $(CI_ECO_CHECKS))
+
+# Placement includes the spare stage, global placement with its checks and
+# the scan stitch.
+ci-spare-lane-flow:
+	$(MAKE) --no-print-directory spare-run TARGETS=lane-place
+
+ci-spare-lane-equiv:
+	tools/equiv_lane.sh $(SPARE_LANE_BUILD) $(CI_BUILD)/equiv_spare_lane
+
+ci-spare-lane-floorplan:
+	python3 scripts/check_floorplan.py --spares --level lane --def $(SPARE_LANE_BUILD)/place.def
+
+ci-spare-lane-early:
+	$(call signoff_partial,$(CI_BUILD)/spare_lane_early,signoff/fse_lane_spare.toml --early $(SPARE_LANE_BUILD)/place.def)
+
+# The other spare levels are judged early on their synthesized netlists.
+ci-spare-top-early: eco-src
+	$(MAKE) --no-print-directory spare-run TARGETS=top-synth
+	$(call signoff_partial,$(CI_BUILD)/spare_top_early,signoff/fse_top_spare.toml --early $(SPARE_TOP_BUILD)/synth.v)
+
+ci-spare-133-lane-early:
+	$(MAKE) --no-print-directory spare-133-run TARGETS=lane-synth
+	$(call signoff_partial,$(CI_BUILD)/spare_133_lane_early,signoff/fse_lane_spare_133.toml --early $(SPARE_LANE_133_BUILD)/synth.v)
+
+ci-spare-133-top-early: eco-src
+	$(MAKE) --no-print-directory spare-133-run TARGETS=top-synth
+	$(call signoff_partial,$(CI_BUILD)/spare_133_top_early,signoff/fse_top_spare_133.toml --early $(SPARE_TOP_133_BUILD)/synth.v)

@@ -89,6 +89,13 @@ HANDOFF_BIST        ?= $(SIM_BUILD)/bist
 # gives each file's level, size, SHA-256, commit and source.
 HANDOFF_MAPS  := $(HANDOFF)/logs/ir_maps
 
+# A release with spare cells adds each level's spare-cell list, written
+# from its routed netlist and final DEF: instance, cell, place, clock and
+# tied inputs.
+HANDOFF_SPARES ?=
+handoff_spares = \
+	python3 scripts/spare_list.py --netlist $(2)/final.v --def $(2)/final.def --out $(HANDOFF)/$(1)/$(1)_spares.tsv || failed=1;
+
 # $(call handoff_netlist,NAME,BUILD): the netlist of the final database,
 # without fill cells
 handoff_netlist = \
@@ -107,9 +114,10 @@ handoff:
 	@-$(MAKE) --no-print-directory ir-maps IR_MAP_DIR=$(HANDOFF_MAPS) SIGNOFF_LANE=$(SIGNOFF_LANE) \
 	    SIGNOFF_TOP=$(HANDOFF_TOP_SIGNOFF) TOP_BUILD=$(HANDOFF_TOP_BUILD)
 	@failed=0; \
+	$(if $(HANDOFF_SPARES),$(call handoff_spares,fse_lane,$(LANE_BUILD)) $(call handoff_spares,fse_top,$(HANDOFF_TOP_BUILD))) \
 	python3 scripts/handoff.py --out $(HANDOFF) --lane-build $(LANE_BUILD) --top-build $(HANDOFF_TOP_BUILD) \
 	    --lane-signoff $(SIGNOFF_LANE) --top-signoff $(HANDOFF_TOP_SIGNOFF) --ir-maps $(HANDOFF_MAPS) \
-	    --bist $(HANDOFF_BIST) || failed=1; \
+	    --bist $(HANDOFF_BIST) $(if $(HANDOFF_SPARES),--spares) || failed=1; \
 	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --level fse_lane --signoff $(SIGNOFF_LANE) \
 	    --out $(HANDOFF)/logs/sdc_check || failed=1; \
 	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --level fse_top --signoff $(HANDOFF_TOP_SIGNOFF) \
@@ -120,16 +128,15 @@ handoff:
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
-# Both grades are built from a clean checkout to GDS: release 1.1's lane,
-# released top and ECO 1, and the 133 MHz grade's lane and top. The
-# sign-off command then runs whole at release 1.1's lane and changed top and
-# at the grade's lane and top, one run at a time, and the project's own
-# checks run on both grades beside those runs, each on its grade's builds,
-# patched RTL and bench and in folders of its own. A step starts once the
-# steps that it reads have ended, whatever they gave, so a level that fails
-# sign-off still gets the other checks, and the target fails at the end if
-# any step failed. Each step's output is printed whole, in the order of the
-# list, once all have ended.
+# A whole run is a list of steps. Each step runs make TARGET with READS once
+# the steps that it reads have ended, whatever they gave, so a level that
+# fails sign-off still gets the other checks, and the run fails at the end
+# if any step failed. Each step's output is printed whole, in the order of
+# the list, once all have ended.
+SIGNOFF_STEP_DIR := build/signoff/steps
+SIGNOFF_JOBS   := 3
+SIGNOFF_NICE   := 10
+
 SIGNOFF_READS  := SIGNOFF_LANE=build/signoff/fse_lane SIGNOFF_TOP=build/signoff/fse_top_eco1 \
                   FLAT_LANE_SIGNOFF=build/signoff/fse_lane FLAT_TOP_SIGNOFF=build/signoff/fse_top_eco1 \
                   TOP_BUILD=$(ECO_BUILD) TOP_NETLIST=$(ECO_BUILD)/final.v SIM_BUILD=$(ECO_BUILD)/simchecks \
@@ -139,82 +146,34 @@ SIGNOFF_READS  := SIGNOFF_LANE=build/signoff/fse_lane SIGNOFF_TOP=build/signoff/
 signoff-eco: $(ECO_BUILD)/design.json
 	$(call signoff_level,signoff/fse_top_eco1.toml,build/signoff/fse_top_eco1.log)
 
-# $(call signoff_step,NAME,TARGET,READS,AFTER): one step, which runs make
-# TARGET with READS once the steps AFTER have ended, one job at a time, and
-# writes its output and its result line to files of its own
-SIGNOFF_STEP_DIR := build/signoff/steps
-SIGNOFF_JOBS   := 3
-SIGNOFF_NICE   := 10
-
+# $(call signoff_step,RUN,NAME,TARGET,READS,AFTER): one step of the run RUN,
+# which writes its output and its result line to files of its own
 define signoff_step
-SIGNOFF_STEPS += $(1)
-$(SIGNOFF_STEP_DIR)/$(1).result: $(foreach step,$(4),$(SIGNOFF_STEP_DIR)/$(step).result)
-	@mkdir -p $(SIGNOFF_STEP_DIR)
+$(1)_STEPS += $(2)
+$(SIGNOFF_STEP_DIR)/$(1)/$(2).result: $(foreach step,$(5),$(SIGNOFF_STEP_DIR)/$(1)/$(step).result)
+	@mkdir -p $(SIGNOFF_STEP_DIR)/$(1)
 	@start=$$$$(date +%s); \
-	case $(1) in signoff-*) niceness=0 ;; *) niceness=$(SIGNOFF_NICE) ;; esac; \
-	if nice -n $$$$niceness $(MAKE) -j 1 --no-print-directory $(2) $(3) > $(SIGNOFF_STEP_DIR)/$(1).log 2>&1; then result=passed; else result=FAILED; fi; \
-	line="$(1): $$$$result in $$$$(($$$$(date +%s) - start)) s"; \
-	verdict=$$$$(grep -h '^SIGNOFF ' $(SIGNOFF_STEP_DIR)/$(1).log | tail -n 1); \
+	case $(2) in signoff-*) niceness=0 ;; *) niceness=$(SIGNOFF_NICE) ;; esac; \
+	if nice -n $$$$niceness $(MAKE) -j 1 --no-print-directory $(3) $(4) > $(SIGNOFF_STEP_DIR)/$(1)/$(2).log 2>&1; then result=passed; else result=FAILED; fi; \
+	line="$(2): $$$$result in $$$$(($$$$(date +%s) - start)) s"; \
+	verdict=$$$$(grep -h '^SIGNOFF ' $(SIGNOFF_STEP_DIR)/$(1)/$(2).log | tail -n 1); \
 	if [ -n "$$$$verdict" ]; then line="$$$$line, $$$$verdict"; fi; \
 	echo "$$$$line" > $$@; echo "$$$$line"
 endef
 
-SIGNOFF_STEPS :=
-
-# sources and builds
-$(eval $(call signoff_step,eco-src,eco-src,,))
-$(eval $(call signoff_step,lane-final,lane-final,,eco-src))
-$(eval $(call signoff_step,grade-lane,grade-lane,,eco-src))
-$(eval $(call signoff_step,top-final,top-final,,lane-final))
-$(eval $(call signoff_step,grade-top,grade-top,,grade-lane top-final))
-$(eval $(call signoff_step,eco,eco,,top-final))
-
-# sign-off runs, one after another
-$(eval $(call signoff_step,signoff-lane,signoff-lane,,lane-final))
-$(eval $(call signoff_step,signoff-eco,signoff-eco,,eco signoff-lane))
-$(eval $(call signoff_step,signoff-lane-133,signoff-lane-133,,grade-lane signoff-eco))
-$(eval $(call signoff_step,signoff-top-133,signoff-top-133,,grade-top signoff-lane-133))
-
-# release 1.1's own checks
-$(eval $(call signoff_step,lane-pins,lane-pins,$(SIGNOFF_READS),lane-final))
-$(eval $(call signoff_step,eco-unit,eco-unit,$(SIGNOFF_READS),eco))
-$(eval $(call signoff_step,scan-shift,scan-shift,$(SIGNOFF_READS),eco))
-$(eval $(call signoff_step,xcheck,xcheck,$(SIGNOFF_READS),eco))
-$(eval $(call signoff_step,bist-netlist,bist-netlist,$(SIGNOFF_READS),eco))
-$(eval $(call signoff_step,fill-timing,fill-timing,$(SIGNOFF_READS),eco))
-$(eval $(call signoff_step,flat-timing,flat-timing,$(SIGNOFF_READS),signoff-eco))
-$(eval $(call signoff_step,boundary-timing,boundary-timing,$(SIGNOFF_READS),signoff-eco))
-$(eval $(call signoff_step,ir-budget,ir-budget,$(SIGNOFF_READS),signoff-eco))
-$(eval $(call signoff_step,power-ratio,power-ratio,$(SIGNOFF_READS),signoff-eco))
-$(eval $(call signoff_step,ir-maps,ir-maps,$(SIGNOFF_READS),signoff-eco))
-$(eval $(call signoff_step,handoff,handoff,$(SIGNOFF_READS),signoff-eco bist-netlist))
-
-# the 133 MHz grade's own checks
-$(eval $(call signoff_step,lane-pins-133,lane-pins,$(GRADE_READS),grade-lane))
-$(eval $(call signoff_step,scan-shift-133,scan-shift,$(GRADE_READS),grade-top))
-$(eval $(call signoff_step,xcheck-133,xcheck,$(GRADE_READS),grade-top))
-$(eval $(call signoff_step,bist-netlist-133,bist-netlist,$(GRADE_READS),grade-top))
-$(eval $(call signoff_step,fill-timing-133,fill-timing,$(GRADE_READS),grade-top))
-$(eval $(call signoff_step,flat-timing-133,flat-timing,$(GRADE_READS),signoff-top-133))
-$(eval $(call signoff_step,boundary-timing-133,boundary-timing,$(GRADE_READS),signoff-top-133))
-$(eval $(call signoff_step,ir-budget-133,ir-budget,$(GRADE_READS),signoff-top-133))
-$(eval $(call signoff_step,power-ratio-133,power-ratio,$(GRADE_READS),signoff-top-133))
-$(eval $(call signoff_step,ir-maps-133,ir-maps,$(GRADE_READS),signoff-top-133))
-$(eval $(call signoff_step,handoff-133,handoff,$(GRADE_READS),signoff-top-133 bist-netlist-133))
-
-# The steps run three at a time. A sign-off run at eight threads was seen to
-# keep up to 12 cores busy, so the other steps run at a lower priority beside
-# the sign-off runs.
-signoff:
-	@rm -rf $(SIGNOFF_STEP_DIR)
-	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_STEP_DIR)/$(step).result)
+# $(call signoff_run,RUN): every step of RUN, three at a time. A sign-off
+# run at eight threads was seen to keep up to 12 cores busy, so the other
+# steps run at a lower priority beside the sign-off runs.
+define signoff_run
+	@rm -rf $(SIGNOFF_STEP_DIR)/$(1)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(foreach step,$($(1)_STEPS),$(SIGNOFF_STEP_DIR)/$(1)/$(step).result)
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "==== $$step"; cat $(SIGNOFF_STEP_DIR)/$$step.log 2>/dev/null; \
+	for step in $($(1)_STEPS); do \
+	    echo "==== $$step"; cat $(SIGNOFF_STEP_DIR)/$(1)/$$step.log 2>/dev/null; \
 	done; \
 	echo; \
-	for step in $(SIGNOFF_STEPS); do \
-	    line=$$(cat $(SIGNOFF_STEP_DIR)/$$step.result 2>/dev/null); \
+	for step in $($(1)_STEPS); do \
+	    line=$$(cat $(SIGNOFF_STEP_DIR)/$(1)/$$step.result 2>/dev/null); \
 	    case "$$line" in \
 	        "$$step: passed in "*) passed=$$((passed + 1)) ;; \
 	        "") line="$$step: FAILED, no result"; failed=$$((failed + 1)) ;; \
@@ -224,3 +183,116 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+# ------------------------------------------------------------------------------
+# Release 1.3
+# ------------------------------------------------------------------------------
+
+# make signoff builds release 1.3 from a clean checkout to GDS: both grades'
+# lanes and tops with spare cells, and release 1.1's lane, released top and
+# changed top, whose pins the spare tops take and whose final DEFs the
+# [frozen] tables read. The sign-off command then runs whole at the four
+# spare levels, one run at a time, and each grade's own checks run beside
+# those runs on its builds, patched RTL and bench, in folders of its own.
+.PHONY: signoff signoff-1.2
+
+# sources and builds
+$(eval $(call signoff_step,R13,eco-src,eco-src,,))
+$(eval $(call signoff_step,R13,lane-final,lane-final,,eco-src))
+$(eval $(call signoff_step,R13,spare-lane,spare-lane,,eco-src))
+$(eval $(call signoff_step,R13,spare-lane-133,spare-lane-133,,eco-src))
+$(eval $(call signoff_step,R13,top-final,top-final,,lane-final))
+$(eval $(call signoff_step,R13,eco,eco,,top-final))
+$(eval $(call signoff_step,R13,spare-top,spare-top,,spare-lane top-final))
+$(eval $(call signoff_step,R13,spare-top-133,spare-top-133,,spare-lane-133 top-final))
+
+# sign-off runs, one after another
+$(eval $(call signoff_step,R13,signoff-lane-spare,signoff-lane-spare,,spare-lane lane-final))
+$(eval $(call signoff_step,R13,signoff-top-spare,signoff-top-spare,,spare-top eco signoff-lane-spare))
+$(eval $(call signoff_step,R13,signoff-lane-spare-133,signoff-lane-spare-133,,spare-lane-133 signoff-top-spare))
+$(eval $(call signoff_step,R13,signoff-top-spare-133,signoff-top-spare-133,,spare-top-133 signoff-lane-spare-133))
+
+# the 120 MHz revision's own checks
+$(eval $(call signoff_step,R13,floorplan-spare,spare-floorplan,,spare-top))
+$(eval $(call signoff_step,R13,lane-pins-spare,lane-pins,$(SPARE_READS),spare-lane))
+$(eval $(call signoff_step,R13,eco-unit,eco-unit,$(SPARE_READS),eco-src))
+$(eval $(call signoff_step,R13,scan-shift-spare,scan-shift,$(SPARE_READS),spare-top))
+$(eval $(call signoff_step,R13,xcheck-spare,xcheck,$(SPARE_READS),spare-top))
+$(eval $(call signoff_step,R13,bist-netlist-spare,bist-netlist,$(SPARE_READS),spare-top))
+$(eval $(call signoff_step,R13,fill-timing-spare,fill-timing,$(SPARE_READS),spare-top))
+$(eval $(call signoff_step,R13,flat-timing-spare,flat-timing,$(SPARE_READS),signoff-top-spare))
+$(eval $(call signoff_step,R13,boundary-timing-spare,boundary-timing,$(SPARE_READS),signoff-top-spare))
+$(eval $(call signoff_step,R13,ir-budget-spare,ir-budget,$(SPARE_READS),signoff-top-spare))
+$(eval $(call signoff_step,R13,power-ratio-spare,power-ratio,$(SPARE_READS),signoff-top-spare))
+$(eval $(call signoff_step,R13,ir-maps-spare,ir-maps,$(SPARE_READS),signoff-top-spare))
+$(eval $(call signoff_step,R13,handoff-spare,handoff,$(SPARE_READS) HANDOFF_SPARES=1,signoff-top-spare bist-netlist-spare))
+
+# the 133 MHz revision's own checks
+$(eval $(call signoff_step,R13,floorplan-spare-133,spare-floorplan-133,,spare-top-133))
+$(eval $(call signoff_step,R13,lane-pins-spare-133,lane-pins,$(SPARE_133_READS),spare-lane-133))
+$(eval $(call signoff_step,R13,scan-shift-spare-133,scan-shift,$(SPARE_133_READS),spare-top-133))
+$(eval $(call signoff_step,R13,xcheck-spare-133,xcheck,$(SPARE_133_READS),spare-top-133))
+$(eval $(call signoff_step,R13,bist-netlist-spare-133,bist-netlist,$(SPARE_133_READS),spare-top-133))
+$(eval $(call signoff_step,R13,fill-timing-spare-133,fill-timing,$(SPARE_133_READS),spare-top-133))
+$(eval $(call signoff_step,R13,flat-timing-spare-133,flat-timing,$(SPARE_133_READS),signoff-top-spare-133))
+$(eval $(call signoff_step,R13,boundary-timing-spare-133,boundary-timing,$(SPARE_133_READS),signoff-top-spare-133))
+$(eval $(call signoff_step,R13,ir-budget-spare-133,ir-budget,$(SPARE_133_READS),signoff-top-spare-133))
+$(eval $(call signoff_step,R13,power-ratio-spare-133,power-ratio,$(SPARE_133_READS),signoff-top-spare-133))
+$(eval $(call signoff_step,R13,ir-maps-spare-133,ir-maps,$(SPARE_133_READS),signoff-top-spare-133))
+$(eval $(call signoff_step,R13,handoff-spare-133,handoff,$(SPARE_133_READS) HANDOFF_SPARES=1,signoff-top-spare-133 bist-netlist-spare-133))
+
+signoff:
+	$(call signoff_run,R13)
+
+# ------------------------------------------------------------------------------
+# Release 1.2
+# ------------------------------------------------------------------------------
+
+# Release 1.2's whole run, R34's steps: release 1.1's lane, released top
+# and ECO 1, and the 133 MHz grade's lane and top, signed off at fse_lane,
+# fse_top_eco1, fse_lane_133 and fse_top_133 with both grades' own checks.
+
+# sources and builds
+$(eval $(call signoff_step,R12,eco-src,eco-src,,))
+$(eval $(call signoff_step,R12,lane-final,lane-final,,eco-src))
+$(eval $(call signoff_step,R12,grade-lane,grade-lane,,eco-src))
+$(eval $(call signoff_step,R12,top-final,top-final,,lane-final))
+$(eval $(call signoff_step,R12,grade-top,grade-top,,grade-lane top-final))
+$(eval $(call signoff_step,R12,eco,eco,,top-final))
+
+# sign-off runs, one after another
+$(eval $(call signoff_step,R12,signoff-lane,signoff-lane,,lane-final))
+$(eval $(call signoff_step,R12,signoff-eco,signoff-eco,,eco signoff-lane))
+$(eval $(call signoff_step,R12,signoff-lane-133,signoff-lane-133,,grade-lane signoff-eco))
+$(eval $(call signoff_step,R12,signoff-top-133,signoff-top-133,,grade-top signoff-lane-133))
+
+# release 1.1's own checks
+$(eval $(call signoff_step,R12,lane-pins,lane-pins,$(SIGNOFF_READS),lane-final))
+$(eval $(call signoff_step,R12,eco-unit,eco-unit,$(SIGNOFF_READS),eco))
+$(eval $(call signoff_step,R12,scan-shift,scan-shift,$(SIGNOFF_READS),eco))
+$(eval $(call signoff_step,R12,xcheck,xcheck,$(SIGNOFF_READS),eco))
+$(eval $(call signoff_step,R12,bist-netlist,bist-netlist,$(SIGNOFF_READS),eco))
+$(eval $(call signoff_step,R12,fill-timing,fill-timing,$(SIGNOFF_READS),eco))
+$(eval $(call signoff_step,R12,flat-timing,flat-timing,$(SIGNOFF_READS),signoff-eco))
+$(eval $(call signoff_step,R12,boundary-timing,boundary-timing,$(SIGNOFF_READS),signoff-eco))
+$(eval $(call signoff_step,R12,ir-budget,ir-budget,$(SIGNOFF_READS),signoff-eco))
+$(eval $(call signoff_step,R12,power-ratio,power-ratio,$(SIGNOFF_READS),signoff-eco))
+$(eval $(call signoff_step,R12,ir-maps,ir-maps,$(SIGNOFF_READS),signoff-eco))
+$(eval $(call signoff_step,R12,handoff,handoff,$(SIGNOFF_READS),signoff-eco bist-netlist))
+
+# the 133 MHz grade's own checks
+$(eval $(call signoff_step,R12,lane-pins-133,lane-pins,$(GRADE_READS),grade-lane))
+$(eval $(call signoff_step,R12,scan-shift-133,scan-shift,$(GRADE_READS),grade-top))
+$(eval $(call signoff_step,R12,xcheck-133,xcheck,$(GRADE_READS),grade-top))
+$(eval $(call signoff_step,R12,bist-netlist-133,bist-netlist,$(GRADE_READS),grade-top))
+$(eval $(call signoff_step,R12,fill-timing-133,fill-timing,$(GRADE_READS),grade-top))
+$(eval $(call signoff_step,R12,flat-timing-133,flat-timing,$(GRADE_READS),signoff-top-133))
+$(eval $(call signoff_step,R12,boundary-timing-133,boundary-timing,$(GRADE_READS),signoff-top-133))
+$(eval $(call signoff_step,R12,ir-budget-133,ir-budget,$(GRADE_READS),signoff-top-133))
+$(eval $(call signoff_step,R12,power-ratio-133,power-ratio,$(GRADE_READS),signoff-top-133))
+$(eval $(call signoff_step,R12,ir-maps-133,ir-maps,$(GRADE_READS),signoff-top-133))
+$(eval $(call signoff_step,R12,handoff-133,handoff,$(GRADE_READS),signoff-top-133 bist-netlist-133))
+
+signoff-1.2:
+	$(call signoff_run,R12)

@@ -28,6 +28,7 @@ def arguments():
     parser.add_argument("--top-signoff", default="build/signoff/fse_top_eco1")
     parser.add_argument("--ir-maps", required=True, help="folder of the maps that make ir-maps drew for this set")
     parser.add_argument("--bist", default="build/simchecks/bist", help="folder of the BIST run on the routed netlists")
+    parser.add_argument("--spares", action="store_true", help="each level's spare-cell list belongs to the set")
     return parser.parse_args()
 
 
@@ -95,7 +96,7 @@ class Gathering:
 
 
 # ------------------------------------------------------------------- levels
-def gather_level(gathering, level, build, signoff):
+def gather_level(gathering, level, build, signoff, spares):
     database = f"{build}/final.odb"
     stage = f"stage final of {build}, {stamp(database)}" if os.path.exists(database) else "stage final"
     earlier = checkpoints(build)
@@ -132,6 +133,14 @@ def gather_level(gathering, level, build, signoff):
                 gathering.record(level, name, f"generated from constraints/{level}.{mode}.sdc with the clock arrivals of {run}")
             else:
                 gathering.fail(f"no SDC {name} generated from {signoff}")
+
+    # written by make handoff just before, from the routed netlist and final DEF
+    if spares:
+        listing = gathering.out / level / f"{level}_spares.tsv"
+        if listing.is_file() and os.path.getmtime(listing) >= os.path.getmtime(f"{build}/final.def"):
+            gathering.record(level, listing.name, f"spare cells of {build}/final.v and final.def, {stamp(listing)}")
+        else:
+            gathering.fail(f"no spare-cell list of {level} written from {build}")
     return run
 
 
@@ -164,7 +173,7 @@ def main():
     runs = {}
     for level, build, signoff in (("fse_lane", args.lane_build, args.lane_signoff),
                                   ("fse_top", args.top_build, args.top_signoff)):
-        runs[level] = gather_level(gathering, level, build, signoff)
+        runs[level] = gather_level(gathering, level, build, signoff, args.spares)
     gather_project(gathering, args, runs)
     gathering.write()
 
