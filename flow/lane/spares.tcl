@@ -79,7 +79,7 @@ proc region_json {name kind reach sampling footprint boxes} {
         $name $kind [microns $reach] [microns $step] $rows $width $height [json_boxes $boxes]
 }
 puts $spec [format {{"dbu": %d, "site_width": %d, "row_height": %d, "candidate_step": %d, "candidate_rows": %d, "spacing": %d,
- "rows": %s, "blocked": %s, "regions": [%s, %s]}} \
+ "rows": %s, "no_cells": [], "blocked": %s, "regions": [%s, %s]}} \
     [$block getDbUnitsPerMicron] [$site getWidth] [$site getHeight] \
     [microns $spare_candidate_step] $spare_candidate_rows [microns $spare_spacing] \
     [json_boxes $rows] [json_boxes $blocked] \

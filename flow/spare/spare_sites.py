@@ -40,8 +40,9 @@ def on_rows(segments, x0, x1, y):
 # ------------------------------------------------------------------------------
 
 
-def demand_points(spec, region, blocked):
-    """Points along every row inside the region, where a register may be placed."""
+def demand_points(spec, region):
+    """Points along every row inside the region where a register may be
+    placed, keep-outs of the spares included."""
     step = region["demand_step"]
     height = spec["row_height"]
     levels = sorted({row[1] for row in spec["rows"]})
@@ -53,7 +54,7 @@ def demand_points(spec, region, blocked):
         y = y0 + height // 2
         x = x0 + step // 2
         while x < x1:
-            if inside((x, y), region["boxes"]) and not inside((x, y), blocked):
+            if inside((x, y), region["boxes"]) and not inside((x, y), spec["no_cells"]):
                 points.append((x, y))
             x += step
     return points
@@ -102,7 +103,7 @@ def reachable(sites, points, radius):
 
 
 def cover(spec, region, blocked):
-    points = demand_points(spec, region, blocked)
+    points = demand_points(spec, region)
     sites = candidate_sites(spec, region, blocked)
     if not points:
         raise SystemExit("region %s holds no row" % region["name"])
@@ -177,7 +178,7 @@ def grow(box, margin):
 
 def main():
     parser = argparse.ArgumentParser(description="Choose spare sites that cover each region's rows within a distance.")
-    parser.add_argument("spec", help="JSON: rows, blocked boxes and regions, in database units")
+    parser.add_argument("spec", help="JSON: rows, boxes without cells, boxes without spares and regions, in database units")
     parser.add_argument("out", help="chosen sites, one a line: kind name clock x y")
     arguments = parser.parse_args()
 

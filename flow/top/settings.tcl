@@ -74,8 +74,8 @@ set channel_mouth       400.0
 # few rows, and the reach stays that far under the floorplan check's 300 um,
 # so a register between two samples is covered too. The clock trunk keeps a
 # margin on each side of the vertical channel's foot.
-set spare_reach          285.0
-set spare_sampling       {15.0 4}
+set spare_reach          290.0
+set spare_sampling       {10.0 2}
 set spare_candidate_step 9.6
 set spare_spacing        4.8
 set spare_trunk_margin   10.0

@@ -53,12 +53,15 @@ proc pins_x {patterns} {
 # -------------------------------------------------------------------- keep-outs
 # No spare in the keep-out, an SRAM's halo, the vertical channel and the
 # clock trunk at its foot, or the horizontal channel past its west mouth.
+# Registers may stand anywhere else in the band, the clock trunk's margin
+# included, so only the SRAM halos are left out of the rows to cover.
 set halo [to_dbu $sram_halo]
-set blocked [list [keepout_box]]
+set no_cells {}
 foreach inst $srams {
     lassign [box_of $inst] x0 y0 x1 y1
-    lappend blocked [list [expr {$x0 - $halo}] $core_y0 [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+    lappend no_cells [list [expr {$x0 - $halo}] $core_y0 [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
 }
+set blocked [concat [list [keepout_box]] $no_cells]
 set trunk_margin [to_dbu $spare_trunk_margin]
 lappend blocked [list [expr {$channel_x0 - $trunk_margin}] $core_y0 [expr {$channel_x1 + $trunk_margin}] $core_y1]
 set mouth_x1 [expr {$west_x + [to_dbu $channel_mouth]}]
@@ -96,11 +99,11 @@ set rows [lmap row [$block getRows] { box_of $row }]
 file mkdir $build_dir/spares
 set spec [open $build_dir/spares/sites_in.json w]
 puts $spec [format {{"dbu": %d, "site_width": %d, "row_height": %d, "candidate_step": %d, "candidate_rows": 1, "spacing": %d,
- "rows": %s, "blocked": %s, "regions": [
+ "rows": %s, "no_cells": %s, "blocked": %s, "regions": [
   {"name": "band", "kind": "cluster", "radius": %d, "demand_step": %d, "demand_rows": %d, "width": %d, "rows": %d, "clock": "clk", "order": "sweep", "boxes": %s, "anchors": %s},
   {"name": "mouth", "kind": "cluster", "radius": %d, "demand_step": %d, "demand_rows": %d, "width": %d, "rows": %d, "clock": "clk", "order": "sweep", "boxes": %s}]}} \
     $dbu [$site getWidth] [$site getHeight] [to_dbu $spare_candidate_step] [to_dbu $spare_spacing] \
-    [json_boxes $rows] [json_boxes $blocked] \
+    [json_boxes $rows] [json_boxes $no_cells] [json_boxes $blocked] \
     [to_dbu $spare_reach] [to_dbu $step] $sampled_rows $cluster_width $cluster_rows [json_boxes [list $band]] [json_anchors $anchors] \
     [to_dbu $spare_reach] [to_dbu $step] $sampled_rows $cluster_width $cluster_rows [json_boxes [list $mouth]]]
 close $spec
