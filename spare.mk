@@ -104,3 +104,30 @@ SPARE_133_READS := CORE_PERIOD_NS=$(GRADE_PERIOD) CORE_SETUP_UNCERTAINTY_NS=$(GR
                    FLAT_BUILD=$(SPARE_TOP_133_BUILD)/flatchecks IR_MAP_DIR=build/ir_maps_spare_133 \
                    HANDOFF=build/handoff_spare_133 HANDOFF_TOP_BUILD=$(SPARE_TOP_133_BUILD) \
                    HANDOFF_TOP_SIGNOFF=build/signoff/fse_top_spare_133 HANDOFF_BIST=$(SPARE_TOP_133_BUILD)/simchecks/bist
+
+.PHONY: spare-sim-checks spare-flat-checks spare-ir-maps spare-handoff \
+        spare-133-sim-checks spare-133-flat-checks spare-133-ir-maps spare-133-handoff
+
+spare-sim-checks:
+	$(MAKE) --no-print-directory sim-checks $(SPARE_READS)
+
+spare-flat-checks:
+	$(MAKE) --no-print-directory -k flat-checks $(SPARE_READS)
+
+spare-ir-maps:
+	$(MAKE) --no-print-directory ir-maps $(SPARE_READS)
+
+spare-handoff:
+	$(MAKE) --no-print-directory handoff $(SPARE_READS) HANDOFF_SPARES=1
+
+spare-133-sim-checks:
+	$(MAKE) --no-print-directory sim-checks $(SPARE_133_READS)
+
+spare-133-flat-checks:
+	$(MAKE) --no-print-directory -k flat-checks $(SPARE_133_READS)
+
+spare-133-ir-maps:
+	$(MAKE) --no-print-directory ir-maps $(SPARE_133_READS)
+
+spare-133-handoff:
+	$(MAKE) --no-print-directory handoff $(SPARE_133_READS) HANDOFF_SPARES=1
