@@ -29,6 +29,36 @@ fse_lane_133,setup_slack_ns,0.275517
 fse_lane_133,synth_cells,18389
 fse_lane_133,timed_endpoints,20917
 fse_lane_133,wire_length_um,1.59128e+06
+fse_lane_spare,bench_drain_cycles,1623
+fse_lane_spare,bench_kilosample_cycles,1984
+fse_lane_spare,cell_area_um2,480591
+fse_lane_spare,core_area_um2,1.63401e+06
+fse_lane_spare,die_area_um2,1.65588e+06
+fse_lane_spare,excepted_endpoints,8
+fse_lane_spare,exceptions,8
+fse_lane_spare,hold_slack_ns,0.055551
+fse_lane_spare,max_delays_ns,8.333
+fse_lane_spare,period_ns,8.333
+fse_lane_spare,power_mw,27.828
+fse_lane_spare,setup_slack_ns,0.961934
+fse_lane_spare,synth_cells,18228
+fse_lane_spare,timed_endpoints,21029
+fse_lane_spare,wire_length_um,1.56689e+06
+fse_lane_spare_133,bench_drain_cycles,1623
+fse_lane_spare_133,bench_kilosample_cycles,1984
+fse_lane_spare_133,cell_area_um2,481593
+fse_lane_spare_133,core_area_um2,1.63401e+06
+fse_lane_spare_133,die_area_um2,1.65588e+06
+fse_lane_spare_133,excepted_endpoints,8
+fse_lane_spare_133,exceptions,8
+fse_lane_spare_133,hold_slack_ns,0.06222
+fse_lane_spare_133,max_delays_ns,7.5
+fse_lane_spare_133,period_ns,7.5
+fse_lane_spare_133,power_mw,30.6971
+fse_lane_spare_133,setup_slack_ns,0.265696
+fse_lane_spare_133,synth_cells,18389
+fse_lane_spare_133,timed_endpoints,21029
+fse_lane_spare_133,wire_length_um,1.62534e+06
 fse_top,bench_drain_cycles,1623
 fse_top,bench_kilosample_cycles,1984
 fse_top,cell_area_um2,114062
@@ -74,3 +104,33 @@ fse_top_eco1,setup_slack_ns,1.27723
 fse_top_eco1,synth_cells,3667
 fse_top_eco1,timed_endpoints,5986
 fse_top_eco1,wire_length_um,964787
+fse_top_spare,bench_drain_cycles,1623
+fse_top_spare,bench_kilosample_cycles,1984
+fse_top_spare,cell_area_um2,116321
+fse_top_spare,core_area_um2,7.3482e+06
+fse_top_spare,die_area_um2,8.01853e+06
+fse_top_spare,excepted_endpoints,552
+fse_top_spare,exceptions,30
+fse_top_spare,hold_slack_ns,0.040468
+fse_top_spare,max_delays_ns,93.333
+fse_top_spare,period_ns,8.333
+fse_top_spare,power_mw,118.144
+fse_top_spare,setup_slack_ns,1.07696
+fse_top_spare,synth_cells,3667
+fse_top_spare,timed_endpoints,6022
+fse_top_spare,wire_length_um,963734
+fse_top_spare_133,bench_drain_cycles,1623
+fse_top_spare_133,bench_kilosample_cycles,1984
+fse_top_spare_133,cell_area_um2,118351
+fse_top_spare_133,core_area_um2,7.3482e+06
+fse_top_spare_133,die_area_um2,8.01853e+06
+fse_top_spare_133,excepted_endpoints,552
+fse_top_spare_133,exceptions,30
+fse_top_spare_133,hold_slack_ns,0.052184
+fse_top_spare_133,max_delays_ns,92.5
+fse_top_spare_133,period_ns,7.5
+fse_top_spare_133,power_mw,130.621
+fse_top_spare_133,setup_slack_ns,0.711851
+fse_top_spare_133,synth_cells,3659
+fse_top_spare_133,timed_endpoints,6022
+fse_top_spare_133,wire_length_um,958357
