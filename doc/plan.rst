@@ -1587,3 +1587,479 @@ column step is that of section 7.5, and the bench at ``+period_ns=7.5``
 measures a drain of 1,623 cycles against 1,700 and 1,998 cycles per 1,000
 samples against 2,000. Dynamic power rises with the clock, by about 11%
 (8.333 / 7.5).
+
+15 Spare cells
+==============
+
+15.1 Release
+------------
+
+Releases 1.1 and 1.2 hold no spare cell, so any change to their logic needs a
+new set of base-layer masks. Release 1.3 is the next base revision of both
+grades. It is release 1.1's function, the RTL with the patch of ECO 1,
+implemented afresh from synthesis at 120 MHz and at 133 MHz with spare cells
+placed in both levels, so that a later fix can be made on the metal and via
+layers alone. Both revisions are drop-in replacements for release 1.1, with its
+outlines, pins, pin order, keep-out, power grid and taps, and the function is
+unchanged.
+
+Every target of release 1.1 holds at the 120 MHz revision and every target of
+release 1.2 at the 133 MHz revision, the flat timing with fill, the skew shares,
+IR drop, power ratio, scan shift, the four-state check and the BIST on the
+routed netlists included. Releases 1.1 and 1.2 build unchanged. The revision's
+configurations and build folders are listed below.
+
+======  ====================================  ========================================
+Level   120 MHz                               133 MHz
+======  ====================================  ========================================
+lane    ``signoff/fse_lane_spare.toml``,      ``signoff/fse_lane_spare_133.toml``,
+        ``build/fse_lane_spare``              ``build/fse_lane_spare_133``
+top     ``signoff/fse_top_spare.toml``,       ``signoff/fse_top_spare_133.toml``,
+        ``build/fse_top_spare``               ``build/fse_top_spare_133``
+======  ====================================  ========================================
+
+Each configuration includes the locked limits of its own name, which are release
+1.1's at 120 MHz and release 1.2's at 133 MHz. Its ``[frozen]`` table keeps the
+ports, pins, pin order and outline of release 1.1's final DEF of the same level
+and nothing else, since everything inside the outline is implemented again.
+``make spare`` and ``make spare-133`` build the two pairs. Each level's flow has
+one stage more than release 1.1's, the spare stage, between the floorplan and
+the scan swap.
+
+15.2 Cluster
+------------
+
+A cluster holds the cells that a small logic fix needs: two flip-flops with
+asynchronous reset, inverters, a buffer, NAND, NOR, XOR, multiplexer and
+AND-OR-invert gates, and tie cells of its own. Every cell of cluster k is named
+``spare_c<k>_<role>``. The cells are listed below with their widths in the kit's
+LEF, at a row height of 3.78 um.
+
+================  ======================================  =====  =====  ==========
+Roles             Cell                                    Drive  Row    Width, um
+================  ======================================  =====  =====  ==========
+flop0, flop1      ``sg13g2_dfrbp_1``,                     X1     lower  18.24 each
+                  ``sg13g2_sdfrbp_1`` after the scan
+                  swap
+tiehi             ``sg13g2_tiehi``                               lower  1.92
+tielo0            ``sg13g2_tielo``                               lower  1.92
+inv0, inv1        ``sg13g2_inv_2``                        X2     upper  1.92 each
+buf0              ``sg13g2_buf_4``                        X4     upper  3.84
+nand2_0, nand2_1  ``sg13g2_nand2_1``                      X1     upper  1.92 each
+nor2_0, nor2_1    ``sg13g2_nor2_1``                       X1     upper  1.92 each
+nand3_0           ``sg13g2_nand3_1``                      X1     upper  2.40
+xor2_0            ``sg13g2_xor2_1``                       X1     upper  3.84
+mux2_0            ``sg13g2_mux2_1``                       X1     upper  4.80
+a21oi_0           ``sg13g2_a21oi_1``                      X1     upper  2.40
+o21ai_0           ``sg13g2_o21ai_1``                      X1     upper  2.40
+tielo1 to tielo3  ``sg13g2_tielo``                               upper  1.92 each
+================  ======================================  =====  =====  ==========
+
+The cells abut in two rows. The lower row holds ``flop0``, ``tiehi``, ``tielo0``
+and ``flop1`` in that order and is 40.32 um long. The upper row holds the other
+fifteen cells, each tie near the gates it holds, and is 36.96 um long. A cluster
+therefore takes 40.32 x 7.56 um, and its 19 cells take 292.12 um2 after the scan
+swap (259.46 um2 as placed, with the plain flip-flops). The flip-flops are
+placed at the width of their scan twins, so the swap moves no cell.
+
+The library's fanout limit of 8 (``default_max_fanout`` in its Liberty) holds
+for tie outputs too. A cluster ties 27 inputs low and 2 high, so it has four
+``tielo`` cells with at most 8 loads each, connected as below.
+
+========  ==================  ==============================================  =====
+Tie       Net                 Inputs                                          Loads
+========  ==================  ==============================================  =====
+tiehi     ``spare_c<k>_hi``   RESET_B of flop0 and flop1                      2
+tielo0    ``spare_c<k>_lo0``  D of flop0 and flop1, A of inv0, inv1 and       8
+                              buf0, A, B and C of nand3_0
+tielo1    ``spare_c<k>_lo1``  A and B of nand2_0, nand2_1, nor2_0 and nor2_1  8
+tielo2    ``spare_c<k>_lo2``  A and B of xor2_0, A0, A1 and S of mux2_0, A1,  8
+                              A2 and B1 of a21oi_0
+tielo3    ``spare_c<k>_lo3``  A1, A2 and B1 of o21ai_0                        3
+========  ==================  ==============================================  =====
+
+15.3 Gate group
+---------------
+
+The state units' paths keep the least margin in the design, +0.239 ns with both
+levels' fill at 133 MHz (R32, section 14.6), and a gate taken from a cluster up
+to 200 um away would cost more than that (section 15.5). The state units
+therefore get gate groups of their own, each one row of six cells without
+flip-flops, all at two or four times drive. Every cell of group k is named
+``spare_g<k>_<role>``. The cells are listed below.
+
+========  ==================  =====  ==========
+Role      Cell                Drive  Width, um
+========  ==================  =====  ==========
+inv0      ``sg13g2_inv_2``    X2     1.92
+nand2_0   ``sg13g2_nand2_2``  X2     2.88
+tielo0    ``sg13g2_tielo``           1.92
+nor2_0    ``sg13g2_nor2_2``   X2     2.88
+inv1      ``sg13g2_inv_4``    X4     2.88
+buf0      ``sg13g2_buf_4``    X4     3.84
+========  ==================  =====  ==========
+
+The cells abut in the order listed. A group takes 16.32 x 3.78 um and 61.69 um2,
+and its ``tielo`` holds all seven inputs on the net ``spare_g<k>_lo0``.
+
+15.4 Spare area
+---------------
+
+The spares of each level take 1 to 3% of the area of its functional standard
+cells at placement, with the spares and tap cells left out. Fewer would leave
+too few gates for a fix, and more would move the utilization away from its
+target. The placed layouts of R29 and R34 give the limits below.
+
+=====  ==================  ====================  ==================================
+Level  Functional cells    1 to 3%               Clusters of 292.12 um2
+=====  ==================  ====================  ==================================
+lane   about 447,000 um2   4,470 to 13,410 um2   16 to 45, less one for every 4.7
+                                                 gate groups
+top    about 103,000 um2   1,030 to 3,090 um2    4 to 10
+=====  ==================  ====================  ==================================
+
+The utilization target of 52% (section 10.1) counts the function's cells alone,
+and the floorplan check reports the utilization with the spares beside it. The
+cell counts of section 10.1 and the ``cells`` ceiling are likewise the
+function's alone, and the spares never bring a count nearer its estimate. The
+spare stage prints its own share against the synthesized cells, before the scan
+swap and repair, which reads higher than the share at placement
+(3.36% of the 120 MHz lane's 362,871 um2 of synthesized cells, R36). The limits hold at placement.
+The spares as placed are listed below, with the utilization of section 10.1 at
+placement, by the floorplan check (R36; the release run R38 rebuilt the same
+layouts).
+
+=============  ==========  ==========  =================  ==========  =============  =============
+Level          Clusters    Gate        Spare area         Share       Utilization,   Utilization,
+                           groups                                     function       with spares
+=============  ==========  ==========  =================  ==========  =============  =============
+lane, 120 MHz  28          65          12,189 um2         2.70%       53.2%          54.0%
+lane, 133 MHz  28          65          12,189 um2         2.70%       53.3%          54.1%
+top, 120 MHz   9           none        2,629 um2          2.54%       50.6%          51.1%
+top, 133 MHz   9           none        2,629 um2          2.53%       50.7%          51.2%
+=============  ==========  ==========  =================  ==========  =============  =============
+
+15.5 Coverage
+-------------
+
+Every functional flip-flop has its centre within 200 um in the lane and 300 um
+at the top, Manhattan, of the bounding box of the nearest cluster. Every
+state-unit flip-flop (an instance within ``u_viterbi.g_unit[*]``) also has its
+centre within 80 um of the nearest gate group. A fix's wire to its spare grows
+with this distance and the number of spares falls with it, so each distance is
+set from its level's geometry.
+
+The lane is 1,510.56 x 1,096.20 um. Its SRAMs and their 40 um halos fill the
+core's west 829.28 um apart from the two bands between them, so its logic lies
+in the three areas below, in lane coordinates.
+
+=============  ============================================  ==================
+Area           Extent, um                                    Size, um
+=============  ============================================  ==================
+logic column   x 829.28 to 1,505.76 over the core's full     676.48 x 1,088.64
+               height, round the hole and its halo
+cost band      x 4.80 to 829.28, y 658.48 to 859.64          824.48 x 201.16
+port band      x 4.80 to 829.28, y 3.78 to 224.60            824.48 x 220.82
+=============  ============================================  ==================
+
+Both bands are about 200 um high. A cluster on a band's centre line is about
+95 um (cost band) and 105 um (port band) from the registers in the band's outer
+rows, so a reach of 200 um leaves it about 100 um along the band on each side,
+and four clusters on the centre line serve each band. A much smaller reach would
+need a second line in each band. In the logic column a cluster reaches a diamond
+of at most 2 x 200 x 200 = 80,000 um2, so its 688,000 um2 of rows round the hole
+need at least nine clusters, and more at its edges. The lane thus needs about 20
+clusters, which the limits of section 15.4 allow beside the gate groups. At
+200 um a fix draws up to about 400 um of wire, about 74 fF with its load, on
+which an X1 NAND2 takes about 0.6 ns more than next to its path (Design Review,
+SP-2) and the cluster's X4 buffer about 0.12 ns more.
+
+The top's cells stand in the band, 150 um high along the core's 3,071.04 um, and
+in the region of 400 x 49.945 um at the horizontal channel's west mouth,
+1,096.2 um above the band. A cluster at the band's mid-height is about 69 um
+from the registers in its outer rows. At 300 um it then reaches about 230 um
+along the band on each side, so about seven clusters serve the band and one the
+mouth. Three of the band's clusters stand where the AHB bridge, the register
+file and the TAP are, which takes one more (section 15.7), so the top holds
+nine of the ten that its limit allows. At 200 um the band would
+need eleven and the top twelve, over that limit. A fix at the full reach drives
+about 600 um of wire, about 110 fF, which the cluster's X4 buffer drives in
+about 0.18 ns more than a short one. The slices of cameras 0 and 1, with their
+124 registers, stand at the mouth out of reach of any cluster in the band, so
+the mouth takes a cluster of its own and is the one channel site that does
+(Design Review, SP-4).
+
+The gate groups' distance is set by the state units' margin. A fix from a gate
+80 um away draws about 160 um of wire, about 31 fF with its load. An X1 NAND2
+then adds about 0.24 ns, its slower edge at the next cell included, which is the
+whole margin. At the same distance the groups' X2 NAND2 and NOR2 add about 0.13
+and 0.16 ns, and their X4 inverter and buffer about 0.05 ns. The groups
+therefore hold X2 and X4 cells only, and one stands within 80 um of every
+state-unit flip-flop. The delays of this section are estimates from the slow
+Liberty for an input slew of 0.1 ns and a wire of 0.18 fF/um, as in finding
+SP-2 (400 um and its load about 74 fF).
+
+The spare stage samples the rows of each region at points a step apart along
+every second row, and chooses sites that reach every sample within a distance
+somewhat below the rule's. A register lies at most half a step along its row
+and one row across from a sample, so the stage's reach plus that offset stays
+within the rule, as listed below. Rows where no spare may stand but registers
+can, under the lane's signal pins and in the band at the foot of the vertical
+channel, are sampled like any other (R36).
+
+================  ========  ==================================  =========  ==========  =======
+Spares            Rule, um  Samples                             Reach, um  Offset, um  Sum, um
+================  ========  ==================================  =========  ==========  =======
+lane clusters     200       every 10 um along every second row  191        5 + 3.78    199.78
+lane gate groups  80        every 8 um along every second row   72         4 + 3.78    79.78
+top clusters      300       every 10 um along every second row  290        5 + 3.78    298.78
+================  ========  ==================================  =========  ==========  =======
+
+The floorplan check measures every register's distance on the placed layout.
+The worst distances that it measured are listed below (R36).
+
+=============  ================================  ========================================
+Level          Worst flip-flop, from a cluster   Worst state-unit flip-flop, from a group
+=============  ================================  ========================================
+lane, 120 MHz  196.8 um                          73.6 um
+lane, 133 MHz  197.4 um                          74.8 um
+top, 120 MHz   283.5 um                          no groups
+top, 133 MHz   283.5 um                          no groups
+=============  ================================  ========================================
+
+15.6 Connection
+---------------
+
+Spares join the netlist in the spare stage, before the scan swap, so every later
+stage handles their flip-flops like the function's. Each spare flip-flop is
+placed as a plain ``sg13g2_dfrbp_1`` with its clock pin on the clock net listed
+below for its cluster.
+
+=====  ==============================================  =====
+Level  Clusters                                        Clock
+=====  ==============================================  =====
+lane   every cluster                                   clk
+top    the AHB bridge's and the register file's, both  hclk
+       anchored (section 15.7)
+top    the TAP's, anchored                             tck
+top    every other cluster, the mouth's included       clk
+=====  ==============================================  =====
+
+The scan swap then makes each spare flip-flop an ``sg13g2_sdfrbp_1`` of the same
+name and place, with ``scan_en`` on its scan enable. The stitch puts it on a
+chain of its own clock, its Q driving the next flip-flop's scan input or a
+``scan_out`` port, and the clock tree takes its clock pin as an ordinary sink. A
+fix like ECO 1, with two flip-flops on ``hclk`` in the AHB bridge and one on
+``clk`` in the register file, can therefore take them from the bridge's cluster
+and from a ``clk`` cluster near the register file with no clock or scan rewiring
+(Design Review, SP-3).
+
+Every other input is tied within the cluster. Each flip-flop's RESET_B is held
+high by the cluster's ``tiehi``, and every data and logic input, the flip-flops'
+D included, is held low by one of its ``tielo`` cells (section 15.2). Outputs
+are left open, apart from the flip-flops' Q, so no spare drives a functional
+net.
+
+Spares are fixed at their sites from the spare stage on. From the scan stitch
+on, every spare cell and every tie net is marked don't-touch, so that no repair,
+resize, buffering or tie sharing changes them. The clock tree stage alone
+releases the flip-flops while it connects their clock pins to its leaves, and
+marks them again once the tree is built. At the top, the flip-flops of the
+cluster at the horizontal channel's mouth hang on the mouth branch of section
+9.1 with the registers of the camera 0 and 1 slices, so that the band's tree
+stays in the band.
+
+15.7 Placement
+--------------
+
+The spare stage finds the SRAMs, the hole, the pins, the lanes and the channels
+by query, chooses the sites and places every cluster and group before any
+functional cell is placed, so the placer works round them. The regions follow
+the data flow as below.
+
+=====  ========================  ========  ================================================
+Level  Region                    Spares    Logic in the region
+=====  ========================  ========  ================================================
+lane   logic column              clusters  state units, path costs, the rest of the forward
+                                           pass, round the hole
+lane   cost band                 clusters  the evaluator's read-modify-write, the forward
+                                           pass's prefetch
+lane   port band                 clusters  the traceback walk, the evaluator's front end,
+                                           the column sequencer, the port registers
+lane   state units' area         groups    the state units, across the logic column and the
+                                           cost band's east end
+top    band                      clusters  the AHB bridge and register file at the south
+                                           pins, the BIST, the TAP, the result buffer's
+                                           control, the profile access at the vertical
+                                           channel's foot
+top    horizontal channel's      clusters  the slices of cameras 0 and 1
+       west mouth
+=====  ========================  ========  ================================================
+
+The state units' area runs from 270 um west of bank 1's east edge to 130 um
+short of the core's east edge, and from 140 um below bank 1 to 70 um below the
+north edge of bank 0, which is (519.28, 287.14) to (1,375.76, 1,020.98) um in
+lane coordinates. The state-unit flip-flops of both grades' releases and of the
+first spare layouts lay within x 525 to 1,364 um and y 312 to 1,009 um (R36).
+
+No spare stands in the areas listed below. The floorplan check holds the same
+areas without the stage's 10 um margins at the pins and the channel.
+
+=====  ==========================================================================
+Level  Keep-out
+=====  ==========================================================================
+lane   the hole with its 10 um halo
+lane   every SRAM with its 40 um halo
+lane   the strip under the signal pins, 10 um beyond the outer pins and 15 um up
+       from the south edge, kept for the routes to the pins
+top    the chip keep-out
+top    every SRAM grown by 10 um at its sides and top, down to the core's south
+       edge
+top    the vertical channel with 10 um on each side, from the core's south edge
+       to its north edge, the clock trunk's column at the channel's foot included
+top    the horizontal channel beyond the first 400 um of its west mouth
+=====  ==========================================================================
+
+A site is a place on the site grid, every 9.6 um along a row, where the
+footprint lies on whole rows in their own orientations, clear of every keep-out
+and at least 4.8 um from another spare. At the top the stage first takes the
+anchored sites below, each the free site nearest its anchor at the band's
+mid-height.
+
+==========  =====  ============================================================
+Cluster     Clock  Anchor
+==========  =====  ============================================================
+bridge      hclk   the middle of the span of the AHB pins (``ahb_*``,
+                   ``hclk``, ``hresetn``)
+registers   hclk   40 um east of the road-profile SRAM's halo, at the register
+                   file
+tap         tck    40 um east of the clock trunk's column at the channel's foot
+==========  =====  ============================================================
+
+In the lane the stage then takes the site that reaches the most samples not yet
+reached (section 15.5), until every sample of the region is reached. The top's
+band and mouth are strips, which it sweeps from the west: of the sites that
+reach the westmost sample not yet reached, it takes the one that leaves the
+next such sample furthest east. At both levels it then drops any site that
+later ones have made redundant, apart from the anchored ones. The clusters
+that this cover adds take ``clk``. It gives few sites, though not a proven
+least number (R36).
+
+15.8 Metal-only fix
+-------------------
+
+A fix takes each cell it needs from the nearest cluster, or on a state-unit path
+from the nearest gate group, by function and drive. A flip-flop comes from a
+cluster on the clock of the logic that it joins. The spare-cell list of each
+level gives every spare's cell, place, clock and ties (Integration Notes,
+section 12).
+
+The fix changes only signal wires and vias from Metal1 up to the level's top
+signal layer, Metal5 in the lane and TopMetal1 at the top, with the metal fill
+of the changed layers drawn again. The layers below Metal1 (wells, implants,
+Activ, GatPoly and Cont) stay as released with every cell at its place, and so
+do TopMetal2 and the power grid. No cell can be added or resized, so a stronger
+drive than one spare gives comes from a stronger spare, such as a cluster's X4
+buffer.
+
+Each input that the fix uses is cut from its tie next to the pin. The tie nets
+are short and run inside their cluster or group on the lowest layers
+(Metal1 to Metal3; in the 120 MHz lane 155 of 205 tie nets reach Metal3, R36),
+so the cut is a short piece of low metal. The flow routes signals on Metal2
+and above, with Metal2 upright and Metal3 across, so a tie that holds gates
+along its row takes a Metal3 segment, and the router has no layer limit for
+single nets. The input is then connected to its new driver, the inputs that the
+fix does not use stay tied, and a tie that loses every load stays in place.
+
+A spare flip-flop's clock pin is already on a leaf of its clock's tree, so the
+tree and its skew stay as released. Its D is cut from its ``tielo`` and takes
+the fix's data. Its RESET_B is held high by the cluster's ``tiehi`` until a fix
+that needs a reset value cuts it and connects it to the reset of its domain. Its
+scan path stays as stitched, so its chain keeps its order and length, and Q
+takes the fix's loads beside the chain.
+
+The fix is an ECO on the released database of its level and is signed off with a
+configuration of its own. Its ``[frozen]`` table keeps the base layers (the same
+cells in the same places, fill cells included), the clock tree, the ports, the
+pins, the pin order and the outline against the released layout. Where a kept
+item would count the new connections of the spares that the fix uses, the table
+names them (``spare_*``) among its exceptions with a reason. The names of
+section 15.2 are fixed for this purpose.
+
+15.9 Checks
+-----------
+
+The checks that see the spares are listed below.
+
+======================================  ==========================================================
+Check                                   What it sees
+======================================  ==========================================================
+sign-off's equivalence checks, and the  the function with ``scan_en`` held at 0, in which no spare
+equivalence proof in CI                 reaches an output or a functional register, so the spares
+                                        are cells that drive nothing
+sign-off's netlist and electrical       cells that drive nothing in the functional mode, with tied
+checks                                  inputs, and ties of at most 8 loads
+scan shift (``make scan-shift`` on      the spare flip-flops, which shift in the chains of their
+each spare build)                       clocks like any other
+floorplan check                         the spare rules below, on the placed layout
+(``make spare-floorplan``)
+flat timing (``make flat-timing``)      the spare flip-flops as clock sinks, counted in the
+                                        insertion delay, the skew and the registers' spread
+IR drop and power                       the leakage of every spare and the clock power of the
+                                        flip-flops
+======================================  ==========================================================
+
+Any allowance that a sign-off check needs for the spares names ``spare_*`` with
+its reason. If a sign-off check counts the spares against a bar, their
+connection is changed, or the item stands with a ``tool:`` reason where the
+command is wrong. No check is worked round. Release 1.3's configurations hold
+no such allowance (R37).
+
+The floorplan check holds a placed layout with spares to the rules below. It
+reads the layout after placement and before the clock tree.
+
+==========  ======================================================================
+Rule        Held
+==========  ======================================================================
+names       every cell named ``spare_*`` is ``spare_c<k>_<role>`` or
+            ``spare_g<k>_<role>`` with a role of section 15.2 or 15.3
+content     each cluster holds exactly its 19 roles on their cells, a flip-flop as
+            either its plain cell or its scan twin, and each group its 6
+ties        every tied input is on a tie net of its own cluster or group, RESET_B
+            on the ``tiehi`` and every other input on a ``tielo``, with at most 8
+            loads a tie
+outputs     no spare output is loaded, apart from a flip-flop's Q, which drives
+            only scan inputs and ``scan_out`` ports
+placement   every spare is fixed
+area        the spares take 1 to 3% of the function's standard cells (section
+            15.4), and the utilization is printed with and without them
+coverage    the distances of section 15.5, with the worst flip-flop and its
+            distance printed
+keep-outs   no spare overlaps a keep-out of section 15.7
+clocks      both flip-flops of a cluster trace to one clock port, have ``scan_en``
+            on their scan enable, and stand on a chain of that clock
+==========  ======================================================================
+
+The check must fail on a top layout with a cluster moved into the vertical
+channel (keep-outs) and on one with a cluster's NAND3 removed (content).
+``scripts/spare_faults.py`` writes both layouts from a placed top and runs the
+check on them. Both fail on their rule (R36). The spare flip-flops lengthen
+the scan chains as below (R36).
+
+======  ==========  =====  ==============  ==============
+Level   Chains      Clock  120 MHz         133 MHz
+======  ==========  =====  ==============  ==============
+lane    4 a lane    clk    1,171 to 1,172  1,171 to 1,172
+top     bit 16      clk    908             908
+top     bit 17      hclk   97              97
+top     bit 18      tck    85              85
+======  ==========  =====  ==============  ==============
+
+The lane's clusters add 56 flip-flops to the function's 4,631, about 1% more
+clock sinks, and the top's 18 to its 1,072, and the combinational spares hold
+still on their ties. Their own share of the power is therefore about 1%. Each
+level was implemented afresh, though, and its tree and repairs differ from the
+release's, so the power under the virus moved by up to 3% (27.83 and 118.14 mW
+against 27.09 and 115.16 mW at 120 MHz, 30.70 and 130.62 mW against 30.59 and
+129.94 mW at 133 MHz) and the IR drop at 1.25 times by up to 0.05 points of
+VDD (R37).
