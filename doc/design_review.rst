@@ -17,12 +17,15 @@ Findings DR-1 to DR-10 come from the review of the first version, and DR-11 to
 DR-15 from a second review of its reset, BIST and output rules. Findings SG-1 to
 SG-3 come from a review of the speed grade's section of the specification
 (Specification, section 14), made against the requirements, the specification
-and the released repository. Every finding held and the specification was
-fixed. DR-1 to DR-15 were fixed before the RTL was written. The findings, their
-fixes and the test or run that covers each are listed below. Bench runs are
-named by their ``+test`` argument, unit benches by their run script, run
-records by their number in runs/, and the project's own checks by their make
-target. A finding whose covering run has not been made says so.
+and the released repository. Findings SP-1 to SP-4 come from a review of the
+spare-cell section (Specification, section 15), made in the same way before
+the spares were implemented, and SP-5 was found while they were implemented.
+Every finding held and the specification was fixed. DR-1 to DR-15 were fixed
+before the RTL was written. The findings, their fixes and the test or run that
+covers each are listed below. Bench runs are named by their ``+test`` argument,
+unit benches by their run script, run records by their number in runs/, and the
+project's own checks by their make target. A finding whose covering run has not
+been made says so.
 
 =======  ==============================================  ========  ==========================================  ==================================================
 Finding  Failing case                                    Severity  Fix                                         Covered by
@@ -158,6 +161,59 @@ SG-3     The period reached only the constraints. The    serious   The grade has
          0.24999 ns at 8.333 ns, under the locked
          0.25 ns, and a default of 1000/120 exceeds the
          locked 8.333 ns.
+
+SP-1     The specification's first spare-cell section    serious   Spares join the netlist before the scan     R36 and R37: ``make scan-shift`` through every
+         clocked the spare flip-flops from the nearest             swap as plain flip-flops with their clock   chain of the four spare levels,
+         leaf of the tree and tied every input low. The            pins on the level's clock net, so the swap  ``make flat-timing`` (the registers' spread and
+         lane's scan stitch groups the scan flip-flops             connects scan_en, the stitch chains them    the skew shares), sign-off's electrical and clock
+         by their clock root before any tree exists and            and the tree takes them as ordinary sinks.  checks, and the floorplan check's clock rule
+         stops on one that traces to no clock port, and            Only data and logic inputs are tied low
+         the top's stitch finds its flip-flops by clock            and resets high (Specification, section
+         and would have left the spares off every                  15.6).
+         chain. A leaf joined after the tree is built
+         takes a ninth sink against the fanout limit of
+         8, as an hclk leaf did in ECO 1, and at
+         133 MHz an SRAM leaf is 0.25 ns early, which
+         widens the registers' spread from 0.24 ns to
+         about 0.49 ns against its 0.40 ns share. A
+         tied scan enable makes every chain through a
+         spare shift out zeros.
+
+SP-2     No spare could serve a fix on the state units   serious   The state units get gate groups of their    R36 and R37: the floorplan check's coverage
+         at 133 MHz. A NAND2 from a cluster 200 um away            own at X2 and X4 drive, with every          figures at 200 and 80 um. R37: the 133 MHz
+         adds about 400 um of wire, about 74 fF with               state-unit flip-flop within 80 um of one.   lane's worst state-unit paths with the groups in
+         its load. The slow Liberty gives                          The 200 um reach stays for the rest of the  place
+         sg13g2_nand2_1 0.57 ns at 76 fF against                   lane (Specification, sections 15.3 and
+         0.10 ns at 7 fF, and its 0.70 ns output slew              15.5).
+         costs the next cell about 0.14 ns. The fix
+         adds about 0.6 ns where the issue_step to
+         candidate paths keep about +0.24 ns with fill.
+
+SP-3     Every spare flip-flop of the top was on clk.    serious   At the top the clusters at the AHB bridge   R36 and R37: the floorplan check's clock rule
+         ECO 1 added two flip-flops on hclk in the AHB             and the register file take hclk, the one    (clusters by clock, each flip-flop on a chain of
+         bridge and one on clk in the register file.               at the TAP tck and the rest clk, each       its clock) and ``make scan-shift-top``
+         Repeating such a fix would have moved two                 stitched into its own clock's chain
+         spares to an hclk leaf with room and from one             (Specification, sections 15.6 and 15.7).
+         clock's chain to another's, which is no
+         metal-only change.
+
+SP-4     The slices of cameras 0 and 1 stand in a        serious   The first 400 um of the horizontal          R36 and R37: the floorplan check's keep-out
+         region 400 um deep at the horizontal channel's            channel's west mouth is the one channel     and coverage rules at the top. R36: the same
+         west mouth (x 60 to 460 um, y 1,306.68 to                 site that takes a cluster. The rest of      check on a layout with a cluster moved into the
+         1,356.625 um). The specification put a cluster            both channels stays barred (Specification,  vertical channel (``scripts/spare_faults.py``),
+         there and also barred clusters from every                 section 15.7).                              where it must fail
+         channel. Without that cluster the slices' 124
+         flip-flops are at least 1,096 um from the band
+         against the 300 um reach, so the floorplan
+         check would fail on one rule or the other in
+         every build.
+
+SP-5     Found while the spares were implemented. The    medium    Each cluster has four tielo cells with at   R36 and R37: sign-off's electrical check at
+         specification gave each cluster one tielo,                most 8 loads each (Specification, section   the four spare levels and the floorplan check's
+         which would tie 27 inputs against the                     15.2).                                      tie rule (at most 8 loads a tie)
+         library's fanout limit of 8, a limit that
+         holds for tie outputs too, so sign-off's
+         electrical check would fail at every cluster.
 =======  ==============================================  ========  ==========================================  ==================================================
 
 2 Review of ECO 1
