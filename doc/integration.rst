@@ -553,3 +553,81 @@ Figure                                            Release 1.1     133 MHz grade
 setup with fill, slow corner                      +0.591 ns       +0.239 ns
 hold with fill, fast corner                       +0.048 ns       +0.039 ns
 ================================================  ==============  ==============
+
+12 Spare cells
+==============
+
+Release 1.3 is release 1.1's function at both grades, built again with spare
+cells in the lane and the top, so that a later fix can be made on the metal and
+via layers alone (Specification, section 15). Its outline, pins, pin order,
+keep-out, power grid and taps are those of sections 2, 3 and 5, and its clocks,
+resets and crossings those of section 4. Its scan chains are longer by the spare
+flip-flops.
+
+12.1 Spare-cell list
+--------------------
+
+The hand-off set of release 1.3 holds a spare-cell list for each level,
+``fse_lane_spares.tsv`` and ``fse_top_spares.tsv``, written from the routed
+netlist and the final DEF. It has a tab-separated line for every spare cell,
+with the columns below.
+
+============  ================================================================
+Column        Contents
+============  ================================================================
+instance      ``spare_c<k>_<role>`` in cluster k, or ``spare_g<k>_<role>`` in
+              the lane's gate group k beside the state units
+cell          the kit's cell, ``sg13g2_sdfrbp_1`` for a flip-flop
+x_um, y_um    lower-left corner, in the level's own coordinates
+orient        orientation
+clock         for a flip-flop, the clock port that its clock pin traces to
+              through the tree
+tied_inputs   each tied input with the tie cell that holds it
+tie_layers    the routing layers of those tie nets, Metal1 to Metal3
+============  ================================================================
+
+A cluster holds 19 cells on two rows: two flip-flops with asynchronous reset,
+two X2 inverters, an X4 buffer, two NAND2, two NOR2, a NAND3, an XOR2, a MUX2,
+an A21OI, an O21AI, a ``tiehi`` and four ``tielo``. A gate group holds an X2
+NAND2 and NOR2, X2 and X4 inverters, an X4 buffer and a ``tielo``. Every
+functional flip-flop stands within 200 um of a cluster in the lane and 300 um at
+the top, and every state-unit flip-flop within 80 um of a gate group. The lane's
+list is in lane coordinates and holds for all four copies.
+
+12.2 Making a fix
+-----------------
+
+A fix on release 1.3 is an ECO on the released database of the level that it
+changes, made in the steps below.
+
+1. Choose each cell that the fix needs from the nearest cluster, or for a
+   state-unit path from the nearest gate group, by function and drive. A
+   flip-flop must come from a cluster whose ``clock`` column names the clock
+   of the logic that it joins.
+2. Cut each input that the fix uses from its tie, next to the pin. The tie
+   nets are short and stay inside their cluster or group on Metal1 to Metal3,
+   as the list's ``tie_layers`` column gives for each. Cut a flip-flop's RESET_B from its ``tiehi`` and connect it to the
+   reset of its domain only where the fix needs a reset value.
+3. Connect the spare's inputs and outputs on the signal layers of its level,
+   Metal1 to Metal5 in the lane and Metal1 to TopMetal1 at the top, and draw
+   the metal fill of the changed layers again.
+4. Sign off the changed level with a configuration of its own. Its
+   ``[frozen]`` table keeps the base layers, the clock tree, the ports, pins,
+   pin order and outline against the released layout, and names the spares
+   whose new connections a kept item would count (``spare_*``) among its
+   exceptions, with a reason.
+
+The items below must stay as released.
+
+- Every cell and its place, fill and tap cells included, so that the base
+  layers are unchanged. No cell is added or resized, and a stronger drive
+  than one spare gives comes from a stronger spare.
+- The clock tree. A spare flip-flop's clock pin is already on a leaf of its
+  clock's tree.
+- The scan chains. A used flip-flop keeps its scan path, so every chain keeps
+  its order and length.
+- The power grid, TopMetal2, the pins and the outline.
+
+A fix in the lane changes all four copies, since they are one hardened block,
+and the lane's views are written again. A used cell keeps its ``spare_`` name,
+and the spare-cell list of the fixed layout shows its ties cut.
