@@ -10,7 +10,10 @@ Each run that decided something has a record beside this table. Figures are
 at the slow corner (1.08 V, 125 C) in the functional mode with 5% OCV and 3%
 setup uncertainty. R31 to R33 are runs of the 133 MHz grade, whose core clock
 is at 7.5 ns; R34's row gives the grade's figures from a run that rebuilt
-release 1.1 as well. Before the clock tree, clocks are ideal and parasitics are
+release 1.1 as well. R36 to R38 are runs of release 1.3, with spare cells
+at both grades: their rows give the worst setup of both grades (the 133 MHz
+lane's) and the worst hold of all four levels, and R37's cells are the
+133 MHz revision's, the function's alone. Before the clock tree, clocks are ideal and parasitics are
 estimated from placement. Hold is given once a tree exists. "n/r" means the
 stage does not report the figure yet.
 
@@ -61,4 +64,6 @@ R32  2026-12-21  top    sign-off part  +0.624  0       +0.032   0          0    
 R33  2026-12-21  both   sign-off FAIL  +0.276  0       +0.032   0          0                                                       74,883       `r33_grade_signoff.rst`
 R34  2026-12-21  both   sign-off PASS  +0.276  0       +0.032   0          0                                                       74,883       `r34_release.rst`
 R35  2026-12-21  both   CI             n/r     n/r     n/r      n/r        n/r                                                                  `r35_ci.rst`
+R36  2026-12-21  both   GDS, spares    +0.27   0       +0.044   0          0                                                                    `r36_spare_layouts.rst`
+R37  2026-12-21  both   sign-off PASS  +0.266  0       +0.040   0          0                                                       74,883       `r37_spare_signoff.rst`
 ===  ==========  =====  =============  ======  ======  =======  =========  ===  ========  =============  ==========  ============  ===========  ==========================

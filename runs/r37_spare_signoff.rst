@@ -105,7 +105,7 @@ power, lane / top                27.09 / 115.16 mW   27.83 / 118.14 mW   30.59 /
 IR at 1.25 times, VDD / VSS      0.678 / 0.633%      0.730 / 0.587%      0.586 / 0.614%      0.633 / 0.647%
 power ratio                      1.362               1.342               1.351               1.331
 cells, function alone            73,695              73,695              74,883              74,883
-spare cells, lane / top          none                884 / 171           none                884 / 171
+spare cells, lane / top          none                922 / 171           none                922 / 171
 ===============================  ==================  ==================  ==================  ==================
 
 The spares add 56 clock sinks to each lane and 18 to the top. The power and
