@@ -79,11 +79,13 @@ $(LANE_BUILD)/kit/lib/%.lib: $(PLATFORM)/lib/%.lib
 # settings whose titles match, such as 'Clock tree|Global route'
 settings_section = awk -v name='$(1)' '/^\# -+$$/ { rule = !rule; next } rule { title = $$0; next } title ~ "^\# (" name ")$$"' $(LANE_SETTINGS) $(LANE_GRADE_SETTINGS)
 
-# $(call stamp,FILES,SECTIONS[,TEXT]): rewrite $@ only when the sum changes
+# $(call stamp,FILES,SECTIONS[,TEXT]): rewrite $@ only when the sum changes.
+# Each make writes its sum to a file of its own, since parallel steps of CI
+# can look at the same stamp at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha1sum $(1); $(call settings_section,$(2)); echo '$(3)'; } | sha1sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha1sum $(1); $(call settings_section,$(2)); echo '$(3)'; } | sha1sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(LANE_BUILD)/stamps/synth: FORCE
