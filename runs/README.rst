@@ -12,8 +12,8 @@ setup uncertainty. R31 to R33 are runs of the 133 MHz grade, whose core clock
 is at 7.5 ns; R34's row gives the grade's figures from a run that rebuilt
 release 1.1 as well. R36 to R38 are runs of release 1.3, with spare cells
 at both grades: their rows give the worst setup of both grades (the 133 MHz
-lane's) and the worst hold of all four levels, and R37's cells are the
-133 MHz revision's, the function's alone. Before the clock tree, clocks are ideal and parasitics are
+lane's) and the worst hold of all four levels, and the cells of R37 and R38
+are the 133 MHz revision's, the function's alone. Before the clock tree, clocks are ideal and parasitics are
 estimated from placement. Hold is given once a tree exists. "n/r" means the
 stage does not report the figure yet.
 
@@ -66,4 +66,7 @@ R34  2026-12-21  both   sign-off PASS  +0.276  0       +0.032   0          0    
 R35  2026-12-21  both   CI             n/r     n/r     n/r      n/r        n/r                                                                  `r35_ci.rst`
 R36  2026-12-21  both   GDS, spares    +0.27   0       +0.044   0          0                                                                    `r36_spare_layouts.rst`
 R37  2026-12-21  both   sign-off PASS  +0.266  0       +0.040   0          0                                                       74,883       `r37_spare_signoff.rst`
+R38  2026-12-21  both   sign-off PASS  +0.266  0       +0.040   0          0                                                       74,883       `r38_release.rst`
+R39  2026-12-21  both   GDS, rebuilt   n/r     n/r     n/r      n/r        n/r                                                                  `r39_releases_unchanged.rst`
+R40  2026-12-21  both   CI             n/r     n/r     n/r      n/r        n/r                                                                  `r40_ci.rst`
 ===  ==========  =====  =============  ======  ======  =======  =========  ===  ========  =============  ==========  ============  ===========  ==========================
