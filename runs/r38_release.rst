@@ -183,8 +183,20 @@ Release bars
 
 After the whole run, ``signoff run --release`` ran at the four levels, one
 at a time at eight threads, each in a folder of its own:
+::
 
-@RELEASE_LINES@
+    fse_lane_spare: 703 s, SIGNOFF PASS fse_lane_spare: 31 passed; not applicable: rebuilt, levels, faults
+    fse_top_spare: 1,308 s, SIGNOFF FAIL fse_top_spare (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
+        FAIL  mutants      1 of 2 items passed, 963 s
+                fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    fse_lane_spare_133: 706 s, SIGNOFF PASS fse_lane_spare_133: 31 passed; not applicable: rebuilt, levels, faults
+    fse_top_spare_133: 1,324 s, SIGNOFF FAIL fse_top_spare_133 (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
+
+Both lanes pass the release bars. Both tops fail on one bar alone, the
+mutants that the main bench catches without the extra bench, 25 of 30
+(83.3%, bar 85%), as releases 1.1's and 1.2's tops do (R29, R34): the RTL and
+bench are theirs, and the survivors are the same (3, 14, 19, 20 and 21 by the
+main bench; README, section 2).
 
 The kit's extra rules
 =====================
