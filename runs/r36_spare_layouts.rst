@@ -44,12 +44,12 @@ Step  Stage                                           Clusters  Groups   Spare a
 ====  ==============================================  ========  =======  ==========  ============================
 1     groups of 10 cells, rows sampled every 15 um    31        80       3.7%        area over 3%
       and every fourth row, reach 185 um
-2     groups of 6 cells at X2 and X4, finer           26        61       2.52%       lane PASS at 120 MHz; 11
-      sampling (10 um, every second row), sites                                     state-unit flip-flops of the
-      made redundant by later ones dropped                                          133 MHz lane 82 to 112 um
-                                                                                    from a group
-3     state units' area reaching 140 um below bank    28        65       2.70%       PASS at both grades
-      1 in place of 80 um; rows under the spares'
+2     groups of 6 cells at X2 and X4, finer sampling  26        61       2.52%       lane PASS at 120 MHz; 11
+      (10 um, every second row), sites made                                          state-unit flip-flops of the
+      redundant by later ones dropped                                                133 MHz lane 82 to 112 um
+                                                                                     from a group
+3     state units' area reaching 140 um below bank 1  28        65       2.70%       PASS at both grades
+      in place of 80 um; rows under the spares'
       keep-outs sampled too
 ====  ==============================================  ========  =======  ==========  ============================
 
