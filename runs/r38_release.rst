@@ -202,13 +202,14 @@ The kit's extra rules
 =====================
 
 The lanes' whole runs leave the kit's extra DRC rules out (``extra_rules =
-false``, as at a release at this size). They ran apart on R36's 133 MHz spare
-lane, whose final DEF is this run's, with ``--only drc`` on a copy of its
-configuration with ``extra_rules = true``::
+false``, as at a release at this size). They ran apart on R36's spare lanes,
+whose final DEFs are this run's, with ``--only drc`` on a copy of each
+configuration with ``extra_rules = true``: the 133 MHz lane beside the whole
+run at two threads, the 120 MHz lane after the release bars at four::
 
-    PASS  drc          3 of 3 items passed, 2482 s
+    PASS  drc          3 of 3 items passed, 2482 s        (133 MHz)
+    PASS  drc          3 of 3 items passed, 876 s         (120 MHz)
     ... ran 862 KLayout rules, density; markers in ...
 
-KLayout's ``strmcmp`` found no difference between that layout's GDS and this
-run's. The extra rules were not run on the 120 MHz spare lane. The tops run
-them in their whole runs.
+KLayout's ``strmcmp`` found no difference between either layout's GDS and
+this run's. The tops run the extra rules in their whole runs.
