@@ -10,7 +10,9 @@
 
 ECO_BUILD     ?= build/eco
 ECO_SRC       := $(ECO_BUILD)/src
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+# ECO 1's own patches, named, so that a later ECO's patches in folders of
+# their own never reach releases 1.1 to 1.3
+ECO_PATCHES   := eco/rtl.patch eco/tb.patch eco/unit.patch
 
 # bench runs that only the patched sources pass
 ECO_BENCH_TESTS := $(strip $(shell cat eco/bench_tests 2>/dev/null))
