@@ -3,10 +3,12 @@
 # xcheck.sh    Four-state run of the top RTL in poppy
 # ==============================================================================
 
-# Arguments: work folder, and a folder that stands in for rtl/ (rtl if none).
+# Arguments: work folder, and folders that stand in for rtl/ and tb/ (rtl and
+# tb if none).
 set -u
 work=${1:?work folder}
 rtl=${2:-rtl}
+bench=${3:-tb}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
 
@@ -15,7 +17,7 @@ python3 -c 'import json, sys; print("\n".join(json.load(open("design.json"))["fi
     sed "s|^rtl/|$rtl/|" > "$work/files.f" || { echo "FAIL xcheck: no source list"; exit 1; }
 for file in tb/models/sg13g2_slgcp_1.v "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tb/fse_xcheck_tb.sv; do
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$bench/fse_xcheck_tb.sv"; do
     echo "$file" >> "$work/files.f"
 done
 while read -r file; do
