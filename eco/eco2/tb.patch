@@ -9,6 +9,17 @@
    localparam logic [31:0] IDCODE_VALUE = 32'h1F5E_0001;
  
    localparam int LANE_REGS = 74;
+@@ -3462,7 +3462,9 @@
+ 
+     // Options
+     test_name = "sustained";
+-    case_root = "tests/cases";
++    // ECO 2's cases stand in a copy of their own, since the released cases
++    // hold release 1.3's records; a plusarg would rename every run.
++    case_root = "build/eco2/cases";
+     seed = 1;
+     clk_period = 8.333;
+     void'($value$plusargs("test=%s", test_name));
 --- a/tb/fse_xcheck_tb.sv
 +++ b/tb/fse_xcheck_tb.sv
 @@ -27,7 +27,7 @@
@@ -31,6 +42,55 @@
    localparam logic [31:0] SETS_VALUE = 32'h1234_5678;
    localparam int          ENABLE_KEY = 5000;
    localparam int          TABLE_KEY  = 1000;
+--- /dev/null
++++ b/tb/unit/fse_sample_eval_run.sh
+@@ -0,0 +1,46 @@
++#!/bin/sh
++# ==============================================================================
++# fse_sample_eval_run.sh
++# Sample evaluator unit runs in the simulator
++# ==============================================================================
++
++# Arguments: the folder of the RTL under test, then the rules to check it
++# against (1.3, 1.4), 1.4 if none is given. UNIT_BUILD names the work folder.
++set -e
++root=$(cd "$(dirname "$0")/../.." && pwd)
++rtl=$(cd "${1:-$root/rtl}" && pwd)
++shift $(($# > 0 ? 1 : 0))
++rules=${*:-1.4}
++work=${UNIT_BUILD:-$root/build/unit/fse_sample_eval}
++sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
++
++rm -rf "$work"
++mkdir -p "$work"
++verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
++  --x-initial unique --x-assign unique \
++  --top-module fse_sample_eval_tb -Mdir "$work/obj" \
++  "$root/tb/unit/fse_sample_eval_tb.sv" \
++  "$rtl/fse_sample_eval.sv" "$rtl/fse_cost_image.sv" "$rtl/fse_sram_512x64.sv" "$rtl/fse_clock_gate.sv" \
++  "$root/tb/models/sg13g2_slgcp_1.v" \
++  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
++  > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 2; }
++
++# A rule passes only on its own RESULT PASS line
++failed=0
++for rule in $rules; do
++  "$work/obj/Vfse_sample_eval_tb" +rule="$rule" +verilator+rand+reset+2 +verilator+seed+7 > "$work/rule_$rule.log" 2>&1 || true
++  if grep -q '^RESULT PASS$' "$work/rule_$rule.log"; then
++    verdict=PASS
++  else
++    verdict=FAIL
++    failed=$((failed + 1))
++  fi
++  printf '%-4s rule of release %s on %s: %s\n' "$verdict" "$rule" "$rtl" \
++    "$(grep -m 1 '^samples:\|FAIL' "$work/rule_$rule.log")"
++done
++
++if [ "$failed" -gt 0 ]; then
++  echo "fse_sample_eval: $failed failing rules, logs in $work"
++  exit 1
++fi
++echo "fse_sample_eval: every rule passes"
 --- /dev/null
 +++ b/tb/unit/fse_sample_eval_tb.sv
 @@ -0,0 +1,453 @@
@@ -487,52 +547,3 @@
 +  end
 +
 +endmodule
---- /dev/null
-+++ b/tb/unit/fse_sample_eval_run.sh
-@@ -0,0 +1,46 @@
-+#!/bin/sh
-+# ==============================================================================
-+# fse_sample_eval_run.sh
-+# Sample evaluator unit runs in the simulator
-+# ==============================================================================
-+
-+# Arguments: the folder of the RTL under test, then the rules to check it
-+# against (1.3, 1.4), 1.4 if none is given. UNIT_BUILD names the work folder.
-+set -e
-+root=$(cd "$(dirname "$0")/../.." && pwd)
-+rtl=$(cd "${1:-$root/rtl}" && pwd)
-+shift $(($# > 0 ? 1 : 0))
-+rules=${*:-1.4}
-+work=${UNIT_BUILD:-$root/build/unit/fse_sample_eval}
-+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-+
-+rm -rf "$work"
-+mkdir -p "$work"
-+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-+  --x-initial unique --x-assign unique \
-+  --top-module fse_sample_eval_tb -Mdir "$work/obj" \
-+  "$root/tb/unit/fse_sample_eval_tb.sv" \
-+  "$rtl/fse_sample_eval.sv" "$rtl/fse_cost_image.sv" "$rtl/fse_sram_512x64.sv" "$rtl/fse_clock_gate.sv" \
-+  "$root/tb/models/sg13g2_slgcp_1.v" \
-+  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-+  > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 2; }
-+
-+# A rule passes only on its own RESULT PASS line
-+failed=0
-+for rule in $rules; do
-+  "$work/obj/Vfse_sample_eval_tb" +rule="$rule" +verilator+rand+reset+2 +verilator+seed+7 > "$work/rule_$rule.log" 2>&1 || true
-+  if grep -q '^RESULT PASS$' "$work/rule_$rule.log"; then
-+    verdict=PASS
-+  else
-+    verdict=FAIL
-+    failed=$((failed + 1))
-+  fi
-+  printf '%-4s rule of release %s on %s: %s\n' "$verdict" "$rule" "$rtl" \
-+    "$(grep -m 1 '^samples:\|FAIL' "$work/rule_$rule.log")"
-+done
-+
-+if [ "$failed" -gt 0 ]; then
-+  echo "fse_sample_eval: $failed failing rules, logs in $work"
-+  exit 1
-+fi
-+echo "fse_sample_eval: every rule passes"
