@@ -16,6 +16,7 @@ TOP_NETLIST   ?= $(TOP_BUILD)/final.v
 SIM_SEED      ?= 1
 SIM_BENCH     ?= tb/fse_tb.sv
 XCHECK_RTL    ?= rtl
+XCHECK_BENCH  ?= tb
 
 # the core period of the simulations, release 1.1's unless a speed grade sets it
 CORE_PERIOD   := $(or $(CORE_PERIOD_NS),8.333)
@@ -87,7 +88,7 @@ scan-shift-top: $(SIM_BUILD)/cells.v $(SIM_BUILD)/lane_final.v $(SIM_BUILD)/top_
 # ------------------------------------------------------------------------------
 
 xcheck:
-	tools/xcheck.sh $(SIM_BUILD)/xcheck $(XCHECK_RTL)
+	tools/xcheck.sh $(SIM_BUILD)/xcheck $(XCHECK_RTL) $(XCHECK_BENCH)
 
 # ------------------------------------------------------------------------------
 # Memory BIST on the routed netlists

@@ -8,6 +8,8 @@
 FLAT_BUILD        ?= build/flatchecks
 FLAT_TOP_SIGNOFF  ?= build/signoff/fse_top
 FLAT_LANE_SIGNOFF ?= build/signoff/fse_lane
+# the bench of the power runs, the released one unless an ECO brings its own
+POWER_BENCH       ?= tb/fse_tb.sv
 
 .PHONY: flat-checks flat-timing boundary-timing boundary-trial ir-budget power-ratio fill-timing
 
@@ -81,4 +83,4 @@ ir-budget:
 power-ratio:
 	python3 scripts/power_ratio.py --top-netlist $(TOP_BUILD)/final.v --lane-netlist $(LANE_BUILD)/final.v \
 	    --top-parasitics $(FLAT_TOP_SIGNOFF)/parasitics --lane-parasitics $(FLAT_LANE_SIGNOFF)/parasitics \
-	    --period-ns $(CORE_PERIOD) --threads $(THREADS) --out $(FLAT_BUILD)/power_ratio
+	    --period-ns $(CORE_PERIOD) --bench $(POWER_BENCH) --threads $(THREADS) --out $(FLAT_BUILD)/power_ratio
