@@ -283,6 +283,10 @@ clean-lane:
 
 -include spare.mk
 
+-include eco2.mk
+
+-include masks.mk
+
 -include ci.mk
 
 -include flat.mk
