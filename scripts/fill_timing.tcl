@@ -100,4 +100,34 @@ foreach {check delay} {setup max hold min} {
         -fields {capacitance slew input_pin} -digits 4 > $out/$check.rpt
 }
 
+# ------------------------------------------------------------------------------
+# Paths to named inputs
+# ------------------------------------------------------------------------------
+
+# An ECO names the inputs that its changed nets reach, one INSTANCE/PIN a line,
+# and their worst paths are reported apart. A name that matches no pin fails.
+if {[info exists ::env(FILL_THROUGH)] && $::env(FILL_THROUGH) ne "" && $view eq "flat"} {
+    set file [open $::env(FILL_THROUGH)]
+    set names [split [string trim [read $file]] \n]
+    close $file
+    set pins {}
+    foreach name $names {
+        set found [get_pins -quiet [string map {[ {\[} ] {\]}} $name]]
+        if {[llength $found] != 1} {
+            error "fill timing: $name matches [llength $found] pins"
+        }
+        lappend pins $found
+    }
+    foreach {check delay} {setup max hold min} {
+        set worst Inf
+        foreach pin $pins {
+            set slack [get_property $pin [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
+            if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+        }
+        figure named_${check}_wns $worst
+        report_checks -path_delay $delay -to $pins -group_path_count [llength $pins] -endpoint_path_count 1 \
+            -sort_by_slack -format full_clock_expanded -fields {capacitance slew input_pin} -digits 4 > $out/named_$check.rpt
+    }
+}
+
 puts "fill timing finished"
