@@ -6,7 +6,9 @@ CI_BUILD   := build/ci
 CI_LOGS    := $(CI_BUILD)/steps
 CI_CHECKS  := lock,design,bench,coverage,mutants
 CI_ECO_CHECKS := lock,design,bench
-CI_STEPS   := ci-model ci-spare-lane-function ci-spare-top-function ci-spare-133-lane-function ci-spare-133-top-function \
+CI_STEPS   := ci-model ci-eco2-lane-function ci-eco2-top-function ci-eco2-133-lane-function ci-eco2-133-top-function \
+              ci-eco2-lane-cones ci-eco2-lane-early ci-eco2-top-early ci-eco2-133-lane-early ci-eco2-133-top-early \
+              ci-spare-lane-function ci-spare-top-function ci-spare-133-lane-function ci-spare-133-top-function \
               ci-spare-lane-flow ci-spare-lane-equiv ci-spare-lane-floorplan ci-spare-lane-early ci-spare-top-early \
               ci-spare-133-lane-early ci-spare-133-top-early \
               ci-lane-function ci-top-function ci-eco-function ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan \
@@ -20,17 +22,19 @@ CI_STEPS   := ci-model ci-spare-lane-function ci-spare-top-function ci-spare-133
 # ------------------------------------------------------------------------------
 
 # The groups run side by side, and each runs its steps one after another.
-# Release 1.3's top function checks, with coverage and mutants, are the
+# Release 1.4's top function checks, with coverage and mutants, are the
 # longest step and set the time, so they lead a group of their own at
 # normal priority. The other groups run at a lower priority, so that they
 # take only the cores that the top's group leaves idle, since one sign-off
 # run at eight threads was seen to keep up to 12 cores busy. Each flow and
 # the steps that read its placement share a group, so that nothing else
 # builds that folder meanwhile.
-CI_GROUP_TOP  := ci-spare-top-function ci-top-function ci-eco-function
-CI_GROUP_LANE := ci-spare-lane-function ci-spare-133-lane-function ci-spare-133-top-function \
+CI_GROUP_TOP  := ci-eco2-top-function ci-top-function ci-eco-function
+CI_GROUP_LANE := ci-eco2-lane-function ci-eco2-133-lane-function ci-eco2-133-top-function \
+                 ci-spare-lane-function ci-spare-top-function ci-spare-133-lane-function ci-spare-133-top-function \
                  ci-lane-function ci-grade-lane-function ci-grade-top-function
 CI_GROUP_SPARE := ci-model ci-spare-lane-flow ci-spare-lane-equiv ci-spare-lane-floorplan ci-spare-lane-early \
+                 ci-eco2-lane-cones ci-eco2-lane-early ci-eco2-top-early ci-eco2-133-lane-early ci-eco2-133-top-early \
                  ci-spare-top-early ci-spare-133-lane-early ci-spare-133-top-early
 CI_GROUP_REST := ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan \
                  ci-grade-lane-flow ci-grade-lane-equiv ci-grade-lane-early ci-grade-top-early ci-grade-lane-floorplan
@@ -42,7 +46,7 @@ endif
 
 # sign-off threads
 CI_THREADS := 7
-ci-spare-top-function: CI_THREADS := 8
+ci-eco2-top-function: CI_THREADS := 8
 
 # Each step writes its output and its result line to files of its own, and
 # these are printed in the order of CI_STEPS once every group has ended. A
@@ -168,11 +172,14 @@ ci-grade-lane-floorplan:
 # Steps of release 1.3
 # ------------------------------------------------------------------------------
 
+# Release 1.3's coverage and mutants were signed off by R38, and ECO 2's RTL
+# and bench differ from them, so CI runs them on ECO 2's configurations and
+# keeps release 1.3's lock, design and bench.
 ci-spare-lane-function: eco-src
-	$(call signoff_partial,$(CI_BUILD)/spare_lane_function,signoff/fse_lane_spare.toml --only $(CI_CHECKS))
+	$(call signoff_partial,$(CI_BUILD)/spare_lane_function,signoff/fse_lane_spare.toml --only $(CI_ECO_CHECKS))
 
 ci-spare-top-function: eco-src
-	$(call signoff_partial,$(CI_BUILD)/spare_top_function,signoff/fse_top_spare.toml --only $(CI_CHECKS))
+	$(call signoff_partial,$(CI_BUILD)/spare_top_function,signoff/fse_top_spare.toml --only $(CI_ECO_CHECKS))
 
 ci-spare-133-lane-function: eco-src
 	$(call signoff_partial,$(CI_BUILD)/spare_133_lane_function,signoff/fse_lane_spare_133.toml --only $(CI_ECO_CHECKS))
@@ -206,3 +213,43 @@ ci-spare-133-lane-early:
 ci-spare-133-top-early: eco-src
 	$(MAKE) --no-print-directory spare-133-run TARGETS=top-synth
 	$(call signoff_partial,$(CI_BUILD)/spare_133_top_early,signoff/fse_top_spare_133.toml --early $(SPARE_TOP_133_BUILD)/synth.v)
+
+# ------------------------------------------------------------------------------
+# Steps of release 1.4
+# ------------------------------------------------------------------------------
+
+# ECO 2's sources and cases are written by the steps that read them, and
+# coverage and mutants run once, at 120 MHz.
+ci-eco2-lane-function: eco2-cases
+	$(call signoff_partial,$(CI_BUILD)/eco2_lane_function,signoff/fse_lane_eco2.toml --only $(CI_CHECKS))
+
+ci-eco2-top-function: eco2-cases
+	$(call signoff_partial,$(CI_BUILD)/eco2_top_function,signoff/fse_top_eco2.toml --only $(CI_CHECKS))
+
+ci-eco2-133-lane-function: eco2-cases
+	$(call signoff_partial,$(CI_BUILD)/eco2_133_lane_function,signoff/fse_lane_eco2_133.toml --only $(CI_ECO_CHECKS))
+
+ci-eco2-133-top-function: eco2-cases
+	$(call signoff_partial,$(CI_BUILD)/eco2_133_top_function,signoff/fse_top_eco2_133.toml --only $(CI_ECO_CHECKS))
+
+# The ECO's cone search and spare choice, on the spare lane that CI places
+# and its netlist, against ECO 2's synthesis.
+ci-eco2-lane-cones: build/fse_lane_eco2/synth.v
+	ECO2_PLACED=$(SPARE_LANE_BUILD) $(call layout,$(CI_BUILD)/eco2_placed.log,$(ECO2_FLOW)/placed.tcl)
+	python3 scripts/eco2_cones.py $(SPARE_LANE_BUILD)/place.v $(SPARE_LANE_BUILD)/synth.v build/fse_lane_eco2/synth.v \
+	    --def $(SPARE_LANE_BUILD)/place.def --liberty $(ECO2_LIBERTY) $(foreach lef,$(ECO2_LANE_LEFS),--lef $(lef)) \
+	    --edits $(CI_BUILD)/eco2_edits.tsv --report $(CI_BUILD)/eco2_cones.json
+
+# The ECO levels start from routed layouts, which CI does not build, so
+# they are judged early on ECO 2's synthesized netlists.
+ci-eco2-lane-early: build/fse_lane_eco2/synth.v
+	$(call signoff_partial,$(CI_BUILD)/eco2_lane_early,signoff/fse_lane_eco2.toml --early build/fse_lane_eco2/synth.v)
+
+ci-eco2-top-early: build/fse_top_eco2/synth.v
+	$(call signoff_partial,$(CI_BUILD)/eco2_top_early,signoff/fse_top_eco2.toml --early build/fse_top_eco2/synth.v)
+
+ci-eco2-133-lane-early: build/fse_lane_eco2_133/synth.v
+	$(call signoff_partial,$(CI_BUILD)/eco2_133_lane_early,signoff/fse_lane_eco2_133.toml --early build/fse_lane_eco2_133/synth.v)
+
+ci-eco2-133-top-early: build/fse_top_eco2_133/synth.v
+	$(call signoff_partial,$(CI_BUILD)/eco2_133_top_early,signoff/fse_top_eco2_133.toml --early build/fse_top_eco2_133/synth.v)
