@@ -186,16 +186,82 @@ define signoff_run
 endef
 
 # ------------------------------------------------------------------------------
+# Release 1.4
+# ------------------------------------------------------------------------------
+
+# make signoff builds release 1.3's layouts of both grades from a clean
+# checkout as ECO 2's start, with release 1.1's lane and released top whose
+# pins the spare tops take, makes ECO 2 at both grades, and runs the sign-off
+# command whole at the four ECO levels, one run at a time. Each grade's own
+# checks run beside those runs on its builds, ECO 2's sources and cases, in
+# folders of its own, and release 1.3's fill-aware flat timing of the same
+# inputs gives the changed paths' slack before the ECO.
+.PHONY: signoff signoff-1.3 signoff-1.2
+
+# sources and builds
+$(eval $(call signoff_step,R14,eco-src,eco-src,,))
+$(eval $(call signoff_step,R14,eco2-cases,eco2-cases,,eco-src))
+$(eval $(call signoff_step,R14,lane-final,lane-final,,eco-src))
+$(eval $(call signoff_step,R14,spare-lane,spare-lane,,eco-src))
+$(eval $(call signoff_step,R14,spare-lane-133,spare-lane-133,,eco-src))
+$(eval $(call signoff_step,R14,top-final,top-final,,lane-final))
+$(eval $(call signoff_step,R14,spare-top,spare-top,,spare-lane top-final))
+$(eval $(call signoff_step,R14,spare-top-133,spare-top-133,,spare-lane-133 top-final))
+$(eval $(call signoff_step,R14,eco2-lane,fse_lane_eco2,,spare-lane eco2-cases))
+$(eval $(call signoff_step,R14,eco2-top,fse_top_eco2,,spare-top eco2-lane))
+$(eval $(call signoff_step,R14,eco2-lane-133,fse_lane_eco2_133,,spare-lane-133 eco2-cases))
+$(eval $(call signoff_step,R14,eco2-top-133,fse_top_eco2_133,,spare-top-133 eco2-lane-133))
+
+# sign-off runs, one after another
+$(eval $(call signoff_step,R14,signoff-lane-eco2,signoff-lane-eco2,,eco2-lane))
+$(eval $(call signoff_step,R14,signoff-top-eco2,signoff-top-eco2,,eco2-top signoff-lane-eco2))
+$(eval $(call signoff_step,R14,signoff-lane-eco2-133,signoff-lane-eco2-133,,eco2-lane-133 signoff-top-eco2))
+$(eval $(call signoff_step,R14,signoff-top-eco2-133,signoff-top-eco2-133,,eco2-top-133 signoff-lane-eco2-133))
+
+# the 120 MHz grade's own checks
+$(eval $(call signoff_step,R14,eco2-unit,eco2-unit,,eco2-cases))
+$(eval $(call signoff_step,R14,lane-pins-eco2,lane-pins,$(ECO2_READS),eco2-lane))
+$(eval $(call signoff_step,R14,scan-shift-eco2,scan-shift,$(ECO2_READS),eco2-top))
+$(eval $(call signoff_step,R14,xcheck-eco2,xcheck,$(ECO2_READS),eco2-cases))
+$(eval $(call signoff_step,R14,bist-netlist-eco2,bist-netlist,$(ECO2_READS),eco2-top))
+$(eval $(call signoff_step,R14,fill-timing-before,eco2-before,,spare-top eco2-top))
+$(eval $(call signoff_step,R14,fill-timing-eco2,fill-timing,$(ECO2_READS),eco2-top))
+$(eval $(call signoff_step,R14,flat-timing-eco2,flat-timing,$(ECO2_READS),signoff-top-eco2))
+$(eval $(call signoff_step,R14,boundary-timing-eco2,boundary-timing,$(ECO2_READS),signoff-top-eco2))
+$(eval $(call signoff_step,R14,ir-budget-eco2,ir-budget,$(ECO2_READS),signoff-top-eco2))
+$(eval $(call signoff_step,R14,power-ratio-eco2,power-ratio,$(ECO2_READS),signoff-top-eco2))
+$(eval $(call signoff_step,R14,ir-maps-eco2,ir-maps,$(ECO2_READS),signoff-top-eco2))
+$(eval $(call signoff_step,R14,handoff-eco2,handoff,$(ECO2_READS) HANDOFF_SPARES=1,signoff-top-eco2 bist-netlist-eco2 masks))
+
+# the 133 MHz grade's own checks
+$(eval $(call signoff_step,R14,lane-pins-eco2-133,lane-pins,$(ECO2_133_READS),eco2-lane-133))
+$(eval $(call signoff_step,R14,scan-shift-eco2-133,scan-shift,$(ECO2_133_READS),eco2-top-133))
+$(eval $(call signoff_step,R14,bist-netlist-eco2-133,bist-netlist,$(ECO2_133_READS),eco2-top-133))
+$(eval $(call signoff_step,R14,fill-timing-before-133,eco2-133-before,,spare-top-133 eco2-top-133))
+$(eval $(call signoff_step,R14,fill-timing-eco2-133,fill-timing,$(ECO2_133_READS),eco2-top-133))
+$(eval $(call signoff_step,R14,flat-timing-eco2-133,flat-timing,$(ECO2_133_READS),signoff-top-eco2-133))
+$(eval $(call signoff_step,R14,boundary-timing-eco2-133,boundary-timing,$(ECO2_133_READS),signoff-top-eco2-133))
+$(eval $(call signoff_step,R14,ir-budget-eco2-133,ir-budget,$(ECO2_133_READS),signoff-top-eco2-133))
+$(eval $(call signoff_step,R14,power-ratio-eco2-133,power-ratio,$(ECO2_133_READS),signoff-top-eco2-133))
+$(eval $(call signoff_step,R14,ir-maps-eco2-133,ir-maps,$(ECO2_133_READS),signoff-top-eco2-133))
+$(eval $(call signoff_step,R14,handoff-eco2-133,handoff,$(ECO2_133_READS) HANDOFF_SPARES=1,signoff-top-eco2-133 bist-netlist-eco2-133 masks))
+
+# both grades' mask lists and the changed paths' slack before and after
+$(eval $(call signoff_step,R14,masks,eco2-masks,,eco2-top eco2-top-133))
+$(eval $(call signoff_step,R14,paths,eco2-path-table,,fill-timing-before fill-timing-eco2 fill-timing-before-133 fill-timing-eco2-133))
+
+signoff:
+	$(call signoff_run,R14)
+
+# ------------------------------------------------------------------------------
 # Release 1.3
 # ------------------------------------------------------------------------------
 
-# make signoff builds release 1.3 from a clean checkout to GDS: both grades'
-# lanes and tops with spare cells, and release 1.1's lane, released top and
-# changed top, whose pins the spare tops take and whose final DEFs the
-# [frozen] tables read. The sign-off command then runs whole at the four
-# spare levels, one run at a time, and each grade's own checks run beside
-# those runs on its builds, patched RTL and bench, in folders of its own.
-.PHONY: signoff signoff-1.2
+# Release 1.3's whole run, R38's steps: release 1.3's layouts of both grades
+# with spare cells, and release 1.1's lane, released top and changed top,
+# whose pins the spare tops take and whose final DEFs the [frozen] tables
+# read. The sign-off command runs whole at the four spare levels, one run at
+# a time, and each grade's own checks run beside those runs.
 
 # sources and builds
 $(eval $(call signoff_step,R13,eco-src,eco-src,,))
@@ -242,7 +308,7 @@ $(eval $(call signoff_step,R13,power-ratio-spare-133,power-ratio,$(SPARE_133_REA
 $(eval $(call signoff_step,R13,ir-maps-spare-133,ir-maps,$(SPARE_133_READS),signoff-top-spare-133))
 $(eval $(call signoff_step,R13,handoff-spare-133,handoff,$(SPARE_133_READS) HANDOFF_SPARES=1,signoff-top-spare-133 bist-netlist-spare-133))
 
-signoff:
+signoff-1.3:
 	$(call signoff_run,R13)
 
 # ------------------------------------------------------------------------------
