@@ -94,7 +94,18 @@ HANDOFF_MAPS  := $(HANDOFF)/logs/ir_maps
 # tied inputs.
 HANDOFF_SPARES ?=
 handoff_spares = \
-	python3 scripts/spare_list.py --netlist $(2)/final.v --def $(2)/final.def --out $(HANDOFF)/$(1)/$(1)_spares.tsv || failed=1;
+	python3 scripts/spare_list.py --netlist $(2)/final.v --def $(2)/final.def --out $(HANDOFF)/$(1)/$(1)_spares.tsv \
+	    $(if $(HANDOFF_ECO2),--eco $(2)/eco2_cones.json --edits $(2)/edits.tsv --released-netlist $(3)/final.v) || failed=1;
+
+# ECO 2 marks in each spare-cell list the spares that it used and the ties
+# that it cut, against the released level of the same grade, and adds its
+# reports and the grade's mask lists to the set.
+HANDOFF_ECO2  ?=
+HANDOFF_GRADE ?=
+handoff_eco2 = $(foreach level,fse_lane:$(LANE_BUILD) fse_top:$(HANDOFF_TOP_BUILD),$(foreach file,eco2_cones.json eco2_nets.json edits.tsv,\
+	    --extra $(firstword $(subst :, ,$(level))) $(lastword $(subst :, ,$(level)))/$(file) "make eco2")) \
+	$(foreach file,masks_$(HANDOFF_GRADE).txt masks_$(HANDOFF_GRADE).json masks_lane_$(HANDOFF_GRADE).txt masks_lane_$(HANDOFF_GRADE).json,\
+	    --extra project build/eco2/$(file) "make eco2-masks")
 
 # $(call handoff_netlist,NAME,BUILD): the netlist of the final database,
 # without fill cells
@@ -114,10 +125,10 @@ handoff:
 	@-$(MAKE) --no-print-directory ir-maps IR_MAP_DIR=$(HANDOFF_MAPS) SIGNOFF_LANE=$(SIGNOFF_LANE) \
 	    SIGNOFF_TOP=$(HANDOFF_TOP_SIGNOFF) TOP_BUILD=$(HANDOFF_TOP_BUILD)
 	@failed=0; \
-	$(if $(HANDOFF_SPARES),$(call handoff_spares,fse_lane,$(LANE_BUILD)) $(call handoff_spares,fse_top,$(HANDOFF_TOP_BUILD))) \
+	$(if $(HANDOFF_SPARES),$(call handoff_spares,fse_lane,$(LANE_BUILD),$(HANDOFF_LANE_START)) $(call handoff_spares,fse_top,$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_START))) \
 	python3 scripts/handoff.py --out $(HANDOFF) --lane-build $(LANE_BUILD) --top-build $(HANDOFF_TOP_BUILD) \
 	    --lane-signoff $(SIGNOFF_LANE) --top-signoff $(HANDOFF_TOP_SIGNOFF) --ir-maps $(HANDOFF_MAPS) \
-	    --bist $(HANDOFF_BIST) $(if $(HANDOFF_SPARES),--spares) || failed=1; \
+	    --bist $(HANDOFF_BIST) $(if $(HANDOFF_SPARES),--spares) $(if $(HANDOFF_ECO2),$(handoff_eco2)) || failed=1; \
 	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --level fse_lane --signoff $(SIGNOFF_LANE) \
 	    --out $(HANDOFF)/logs/sdc_check || failed=1; \
 	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --level fse_top --signoff $(HANDOFF_TOP_SIGNOFF) \

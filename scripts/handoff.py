@@ -29,6 +29,8 @@ def arguments():
     parser.add_argument("--ir-maps", required=True, help="folder of the maps that make ir-maps drew for this set")
     parser.add_argument("--bist", default="build/simchecks/bist", help="folder of the BIST run on the routed netlists")
     parser.add_argument("--spares", action="store_true", help="each level's spare-cell list belongs to the set")
+    parser.add_argument("--extra", nargs=3, action="append", default=[], metavar=("LEVEL", "SOURCE", "RUN"),
+                        help="a further file of the set, such as an ECO's report, named as its source")
     return parser.parse_args()
 
 
@@ -175,6 +177,9 @@ def main():
                                   ("fse_top", args.top_build, args.top_signoff)):
         runs[level] = gather_level(gathering, level, build, signoff, args.spares)
     gather_project(gathering, args, runs)
+    for level, source, run in args.extra:
+        build = args.lane_build if level == "fse_lane" else args.top_build
+        gathering.take(level, source, os.path.basename(source), run, [f"{build}/final.def"] if level in LEVELS else [])
     gathering.write()
 
     counts = {level: sum(1 for row in gathering.rows if row[0] == level) for level in LEVELS + ("project",)}
