@@ -259,10 +259,16 @@ signoff-top-eco2-133: $(ECO2_CASES)/stamp
 
 # The inputs that each grade's changed nets reach, at the top and in every
 # lane, for the fill-aware flat timing of release 1.3 and of ECO 2.
-build/eco2/paths_%.txt: build/fse_lane_eco2%/eco2_cones.json build/fse_top_eco2%/eco2_cones.json
-	@mkdir -p $(@D)
-	{ cat build/fse_top_eco2$*/eco2_endpoints.txt; \
-	  for lane in u_lane0 u_lane1 u_lane2 u_lane3; do sed "s|^|$$lane/|" build/fse_lane_eco2$*/eco2_endpoints.txt; done; } > $@
+# $(call eco2_paths,GRADE,SUFFIX): the list of one grade
+define eco2_paths
+build/eco2/paths_$(1).txt: build/fse_lane_eco2$(2)/eco2_cones.json build/fse_top_eco2$(2)/eco2_cones.json
+	@mkdir -p $$(@D)
+	{ cat build/fse_top_eco2$(2)/eco2_endpoints.txt; \
+	  for lane in u_lane0 u_lane1 u_lane2 u_lane3; do sed "s|^|$$$$lane/|" build/fse_lane_eco2$(2)/eco2_endpoints.txt; done; } > $$@
+endef
+
+$(eval $(call eco2_paths,120,))
+$(eval $(call eco2_paths,133,_133))
 
 # The own checks of make sim-checks, flat-checks, ir-maps and handoff read
 # each ECO grade's builds, sign-off runs, patched sources and cases with
@@ -273,8 +279,9 @@ ECO2_READS := LANE_BUILD=build/fse_lane_eco2 LANE_VIEWS=build/fse_lane_eco2/view
               FLAT_LANE_SIGNOFF=build/signoff/fse_lane_eco2 FLAT_TOP_SIGNOFF=build/signoff/fse_top_eco2 \
               SIM_BUILD=build/fse_top_eco2/simchecks SIM_BENCH=$(ECO2_SRC)/tb/fse_tb.sv POWER_BENCH=$(ECO2_SRC)/tb/fse_tb.sv \
               XCHECK_RTL=$(ECO2_SRC)/rtl XCHECK_BENCH=$(ECO2_SRC)/tb \
-              FLAT_BUILD=build/fse_top_eco2/flatchecks IR_MAP_DIR=build/ir_maps_eco2 FILL_THROUGH=$(abspath build/eco2/paths_.txt) \
-              HANDOFF=build/handoff_eco2 HANDOFF_TOP_BUILD=build/fse_top_eco2 HANDOFF_ECO2=1 \
+              FLAT_BUILD=build/fse_top_eco2/flatchecks IR_MAP_DIR=build/ir_maps_eco2 FILL_THROUGH=$(abspath build/eco2/paths_120.txt) \
+              HANDOFF=build/handoff_eco2 HANDOFF_TOP_BUILD=build/fse_top_eco2 HANDOFF_ECO2=1 HANDOFF_GRADE=120 \
+              HANDOFF_LANE_START=build/fse_lane_spare HANDOFF_TOP_START=build/fse_top_spare \
               HANDOFF_TOP_SIGNOFF=build/signoff/fse_top_eco2 HANDOFF_BIST=build/fse_top_eco2/simchecks/bist
 
 ECO2_133_READS := CORE_PERIOD_NS=$(GRADE_PERIOD) CORE_SETUP_UNCERTAINTY_NS=$(GRADE_SETUP) \
@@ -284,30 +291,31 @@ ECO2_133_READS := CORE_PERIOD_NS=$(GRADE_PERIOD) CORE_SETUP_UNCERTAINTY_NS=$(GRA
                   FLAT_LANE_SIGNOFF=build/signoff/fse_lane_eco2_133 FLAT_TOP_SIGNOFF=build/signoff/fse_top_eco2_133 \
                   SIM_BUILD=build/fse_top_eco2_133/simchecks SIM_BENCH=$(ECO2_SRC)/tb/fse_tb.sv POWER_BENCH=$(ECO2_SRC)/tb/fse_tb.sv \
                   XCHECK_RTL=$(ECO2_SRC)/rtl XCHECK_BENCH=$(ECO2_SRC)/tb \
-                  FLAT_BUILD=build/fse_top_eco2_133/flatchecks IR_MAP_DIR=build/ir_maps_eco2_133 FILL_THROUGH=$(abspath build/eco2/paths__133.txt) \
-                  HANDOFF=build/handoff_eco2_133 HANDOFF_TOP_BUILD=build/fse_top_eco2_133 HANDOFF_ECO2=1 \
+                  FLAT_BUILD=build/fse_top_eco2_133/flatchecks IR_MAP_DIR=build/ir_maps_eco2_133 FILL_THROUGH=$(abspath build/eco2/paths_133.txt) \
+                  HANDOFF=build/handoff_eco2_133 HANDOFF_TOP_BUILD=build/fse_top_eco2_133 HANDOFF_ECO2=1 HANDOFF_GRADE=133 \
+                  HANDOFF_LANE_START=build/fse_lane_spare_133 HANDOFF_TOP_START=build/fse_top_spare_133 \
                   HANDOFF_TOP_SIGNOFF=build/signoff/fse_top_eco2_133 HANDOFF_BIST=build/fse_top_eco2_133/simchecks/bist
 
 # Release 1.3's fill-aware flat timing of the same inputs, in folders of
 # its own, gives the changed paths' slack before the ECO.
-ECO2_BEFORE_READS     := $(SPARE_READS) FLAT_BUILD=build/fse_top_spare/eco2_before FILL_THROUGH=$(abspath build/eco2/paths_.txt)
-ECO2_BEFORE_133_READS := $(SPARE_133_READS) FLAT_BUILD=build/fse_top_spare_133/eco2_before FILL_THROUGH=$(abspath build/eco2/paths__133.txt)
+ECO2_BEFORE_READS     := $(SPARE_READS) FLAT_BUILD=build/fse_top_spare/eco2_before FILL_THROUGH=$(abspath build/eco2/paths_120.txt)
+ECO2_BEFORE_133_READS := $(SPARE_133_READS) FLAT_BUILD=build/fse_top_spare_133/eco2_before FILL_THROUGH=$(abspath build/eco2/paths_133.txt)
 
 .PHONY: eco2-paths eco2-sim-checks eco2-flat-checks eco2-ir-maps eco2-handoff \
         eco2-133-sim-checks eco2-133-flat-checks eco2-133-ir-maps eco2-133-handoff eco2-before eco2-133-before
 
-eco2-paths: build/eco2/paths_.txt build/eco2/paths__133.txt
+eco2-paths: build/eco2/paths_120.txt build/eco2/paths_133.txt
 
-eco2-before: build/eco2/paths_.txt
+eco2-before: build/eco2/paths_120.txt
 	$(MAKE) --no-print-directory fill-timing $(ECO2_BEFORE_READS)
 
-eco2-133-before: build/eco2/paths__133.txt
+eco2-133-before: build/eco2/paths_133.txt
 	$(MAKE) --no-print-directory fill-timing $(ECO2_BEFORE_133_READS)
 
 eco2-sim-checks:
 	$(MAKE) --no-print-directory sim-checks $(ECO2_READS)
 
-eco2-flat-checks: build/eco2/paths_.txt
+eco2-flat-checks: build/eco2/paths_120.txt
 	$(MAKE) --no-print-directory -k flat-checks $(ECO2_READS)
 
 eco2-ir-maps:
@@ -319,7 +327,7 @@ eco2-handoff:
 eco2-133-sim-checks:
 	$(MAKE) --no-print-directory sim-checks $(ECO2_133_READS)
 
-eco2-133-flat-checks: build/eco2/paths__133.txt
+eco2-133-flat-checks: build/eco2/paths_133.txt
 	$(MAKE) --no-print-directory -k flat-checks $(ECO2_133_READS)
 
 eco2-133-ir-maps:
@@ -333,5 +341,17 @@ eco2-133-handoff:
 .PHONY: eco2-path-table
 eco2-path-table:
 	python3 scripts/eco2_paths.py --out build/eco2/paths \
+	    --changed $(foreach level,$(ECO2_LEVELS),build/$(level)/eco2_cones.json) \
 	    --grade 120MHz build/fse_top_spare/eco2_before/fill_timing build/fse_top_eco2/flatchecks/fill_timing \
 	    --grade 133MHz build/fse_top_spare_133/eco2_before/fill_timing build/fse_top_eco2_133/flatchecks/fill_timing
+
+# The cone search's proof must fail on a spoiled patch, at both levels.
+.PHONY: eco2-cone-faults
+eco2-cone-faults: build/fse_lane_eco2/synth.v build/fse_top_eco2/synth.v
+	python3 scripts/eco2_cones.py $(ECO2_START_fse_lane_eco2)/final.v $(ECO2_START_fse_lane_eco2)/synth.v build/fse_lane_eco2/synth.v \
+	    --def $(ECO2_START_fse_lane_eco2)/final.def --liberty $(ECO2_LIBERTY) $(foreach lef,$(ECO2_LANE_LEFS),--lef $(lef)) \
+	    --edits /dev/null --report /dev/null --fault
+	python3 scripts/eco2_cones.py $(ECO2_START_fse_top_eco2)/final.v $(ECO2_START_fse_top_eco2)/synth.v build/fse_top_eco2/synth.v \
+	    --def $(ECO2_START_fse_top_eco2)/final.def --liberty $(ECO2_LIBERTY) \
+	    $(foreach lef,$(ECO2_TOP_LEFS) build/fse_lane_eco2/views/fse_lane.lef,--lef $(lef)) \
+	    --edits /dev/null --report /dev/null --fault

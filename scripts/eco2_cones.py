@@ -588,6 +588,8 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--endpoints", help="inputs that the changed nets reach, INSTANCE/PIN a line")
+    parser.add_argument("--fault", action="store_true",
+                        help="spoil the first patch found and show that the proof fails on it, writing nothing")
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--prefix", default="eco2_")
     arguments = parser.parse_args()
@@ -665,6 +667,8 @@ def main():
     for fix in chosen:
         print(f"fix: {fix['text']}")
     print(f"proved: {len(ends)} inputs reached by the patch, {len(changed_keys)} of them changed")
+    if arguments.fault:
+        return spoiled_proof(layout, changed, chosen, spec, layout_ends, new_ends, arguments.solver, cone_of)
     edits, dead = write_edits(layout, chosen, arguments.prefix)
     with open(arguments.edits, "w") as out:
         for edit in edits:
@@ -682,6 +686,28 @@ def main():
         with open(arguments.endpoints, "w") as out:
             for name in reached_inputs(layout, reroute, chosen):
                 out.write(name + "\n")
+
+
+def spoiled_proof(layout, changed, chosen, spec, layout_ends, new_ends, solver, cone_of):
+    """The proof on a patch spoiled at its first fix: a tie to the other constant,
+    or the fix's output gate swapped for another kind. The proof must fail."""
+    fix = chosen[0]
+    key = (fix["instance"], fix["pin"])
+    kind = spec[key]
+    if kind[0] == "const":
+        spoiled = ("const", 1 - kind[1])
+    elif kind[0] == "gate":
+        spoiled = ("gate", "nand2" if kind[1] != "nand2" else "nor2", *kind[2:])
+    else:
+        spoiled = ("inv", kind)
+    spec = {**spec, key: spoiled}
+    pairs = [(cone_of(layout, layout_ends[end] if end[0] != "port" else end[1], spec), cone_of(changed, new_ends[end]))
+             for end in sorted(fix["ends"])]
+    if differ(pairs, solver) is None:
+        print(f"FAIL the proof passes a spoiled patch: {fix['instance']}/{fix['pin']} as {describe(spoiled)}")
+        return 1
+    print(f"PASS the proof fails on a spoiled patch: {fix['instance']}/{fix['pin']} as {describe(spoiled)}")
+    return 0
 
 
 def reached_inputs(layout, reroute, chosen):

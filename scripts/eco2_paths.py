@@ -18,8 +18,9 @@ import sys
 SESSIONS = [("setup", "slow", "max"), ("hold", "fast", "min")]
 
 
-def worst(report):
-    """Worst slack of a report and the endpoint and startpoint of its path"""
+def worst(report, changed=None):
+    """Worst slack of a report, or of its paths into the changed registers,
+    with the startpoint and endpoint of that path"""
     text = report.read_text()
     best = None
     for block in re.split(r"\n(?=Startpoint: )", text):
@@ -29,10 +30,14 @@ def worst(report):
         slack = float(match.group(1))
         start = re.search(r"Startpoint: (\S+)", block)
         end = re.search(r"Endpoint: (\S+)", block)
+        end = end.group(1) if end else "?"
+        register = re.sub(r"^u_lane\d/", "", end).split("$")[0]
+        if changed is not None and register not in changed:
+            continue
         if best is None or slack < best[0]:
-            best = (slack, start.group(1) if start else "?", end.group(1) if end else "?")
+            best = (slack, start.group(1) if start else "?", end)
     if best is None:
-        raise SystemExit(f"no path in {report}")
+        raise SystemExit(f"no path{' into a changed register' if changed else ''} in {report}")
     return best
 
 
@@ -41,7 +46,13 @@ def main():
     parser.add_argument("--grade", action="append", nargs=3, metavar=("NAME", "BEFORE", "AFTER"), required=True,
                         help="a grade's name and the fill-timing folders of release 1.3 and of ECO 2")
     parser.add_argument("--out", required=True, help="stem of the .txt and .json written")
+    parser.add_argument("--changed", nargs="+", required=True, help="the ECO reports whose changed inputs are listed apart")
     arguments = parser.parse_args()
+
+    changed = set()
+    for path in arguments.changed:
+        for name in json.loads(pathlib.Path(path).read_text())["changed"]:
+            changed.add(name.rsplit("/", 1)[0])
 
     rows = []
     for grade, before, after in arguments.grade:
@@ -52,23 +63,26 @@ def main():
                     report = pathlib.Path(folder) / "sta" / f"flat_{kind}_func_{corner}" / f"named_{check}.rpt"
                     if not report.exists():
                         raise SystemExit(f"no report {report}")
-                    slack, start, end = worst(report)
-                    row[label] = {"slack_ns": slack, "startpoint": start, "endpoint": end}
+                    for scope, names in (("reached", None), ("changed", changed)):
+                        slack, start, end = worst(report, names)
+                        row[f"{scope}_{label}"] = {"slack_ns": slack, "startpoint": start, "endpoint": end}
                 rows.append(row)
 
-    lines = [f"{'grade':<8} {'check':<6} {'corner':<6} {'fill':<5} {'before':>9} {'after':>9}   worst path after"]
+    lines = [f"{'grade':<8} {'check':<6} {'corner':<6} {'fill':<5} {'changed':>17} {'all reached':>17}   "
+             f"worst path into a changed register after", f"{'':<28}{'before':>8} {'after':>8} {'before':>8} {'after':>8}"]
     for row in rows:
         lines.append(f"{row['grade']:<8} {row['check']:<6} {row['corner']:<6} {'yes' if row['fill'] else 'no':<5} "
-                     f"{row['before']['slack_ns']:>+9.3f} {row['after']['slack_ns']:>+9.3f}   "
-                     f"{row['after']['startpoint']} -> {row['after']['endpoint']}")
+                     f"{row['changed_before']['slack_ns']:>+8.3f} {row['changed_after']['slack_ns']:>+8.3f} "
+                     f"{row['reached_before']['slack_ns']:>+8.3f} {row['reached_after']['slack_ns']:>+8.3f}   "
+                     f"{row['changed_after']['startpoint']} -> {row['changed_after']['endpoint']}")
     text = "\n".join(lines)
     print(text)
     pathlib.Path(arguments.out + ".txt").write_text(text + "\n")
     pathlib.Path(arguments.out + ".json").write_text(json.dumps(rows, indent=2) + "\n")
-    failed = [row for row in rows if row["after"]["slack_ns"] < 0]
+    failed = [row for row in rows if row["reached_after"]["slack_ns"] < 0]
     for row in failed:
         print(f"FAIL {row['grade']} {row['check']} {'with' if row['fill'] else 'without'} fill: "
-              f"{row['after']['slack_ns']:+.3f} ns after the ECO")
+              f"{row['reached_after']['slack_ns']:+.3f} ns after the ECO")
     return 1 if failed else 0
 
 
