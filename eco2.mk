@@ -355,3 +355,37 @@ eco2-cone-faults: build/fse_lane_eco2/synth.v build/fse_top_eco2/synth.v
 	    --def $(ECO2_START_fse_top_eco2)/final.def --liberty $(ECO2_LIBERTY) \
 	    $(foreach lef,$(ECO2_TOP_LEFS) build/fse_lane_eco2/views/fse_lane.lef,--lef $(lef)) \
 	    --edits /dev/null --report /dev/null --fault
+
+# ECO 2's bench on release 1.3's routed netlists. A copy of each 120 MHz ECO
+# configuration names release 1.3's synthesis and layout of the same level,
+# and the sign-off command's gate simulation alone runs on it. It must fail:
+# in the lane on the runs whose records the new rule changes, among them
+# random1 with the new cases, and at the top on every run, since each reads
+# ID after power-on.
+.PHONY: eco2-old-netlists
+eco2-old-netlists: $(ECO2_CASES)/stamp
+	@mkdir -p build/eco2
+	sed -e 's|build/fse_lane_eco2/|build/fse_lane_spare/|g' signoff/fse_lane_eco2.toml > build/eco2/release_1_3_lane.toml
+	sed -e 's|build/fse_top_eco2/|build/fse_top_spare/|g; s|build/fse_lane_eco2/|build/fse_lane_spare/|g' \
+	    -e 's|build/signoff/fse_lane_eco2/|build/signoff/fse_lane_spare/|g' signoff/fse_top_eco2.toml > build/eco2/release_1_3_top.toml
+	@status=0; for level in lane top; do \
+	    signoff run build/eco2/release_1_3_$$level.toml --only gatesim -j $(THREADS) --out build/eco2/release_1_3_$$level \
+	        > build/eco2/release_1_3_$$level.log 2>&1; \
+	    grep -E '^(PASS|FAIL|ERROR) |^ +(error|failed)' build/eco2/release_1_3_$$level.log | head -30; \
+	    if grep -q '^FAIL  gatesim' build/eco2/release_1_3_$$level.log; then \
+	        echo "PASS eco2-old-netlists: ECO 2's bench fails on release 1.3's routed $$level"; \
+	    else \
+	        echo "FAIL eco2-old-netlists: ECO 2's bench does not fail on release 1.3's routed $$level"; status=1; \
+	    fi; \
+	done; exit $$status
+
+# Pictures of each level's spares and changed nets, drawn into the build; a
+# copy is committed by hand with the run's record.
+.PHONY: eco2-images
+eco2-images:
+	@mkdir -p build/eco2/images
+	@for level in $(ECO2_LEVELS); do \
+	    case $$level in fse_lane*) lefs="$(ECO2_LANE_LEFS)" ;; *) lefs="$(ECO2_TOP_LEFS) build/fse_lane_eco2$${level#fse_top_eco2}/views/fse_lane.lef" ;; esac; \
+	    python3 scripts/eco2_map.py build/$$level/final.def build/$$level/eco2_cones.json build/eco2/images/$$level.png \
+	        $$(for lef in $$lefs; do printf -- '--lef %s ' $$lef; done) --width 1000 || exit 1; \
+	done

@@ -859,14 +859,24 @@ def choose(fixes, layout, places, spares, patterns, values, chosen):
         return None
     options.sort(key=lambda option: (option[0], option[1], option[2]["instance"], option[2]["pin"], repr(option[3])))
 
-    # among the fewest cells, the spares nearest the gate input count too
+    # Among the fewest cells, the spares nearest the gate input count too. A
+    # gate's spare is the nearest free one to the spare or gate that it drives,
+    # in the order in which the edits take them.
     def assign(spec, instance):
         names = []
         local = set(taken)
-        for kind in spec_cells(spec):
-            name = min(free_of(spares, kind, local), key=lambda candidate: span(candidate, instance))
+
+        def place(node, anchor):
+            if isinstance(node, str) or node[0] in ("const", "net"):
+                return
+            kind = "inv" if node[0] == "inv" else node[1]
+            name = min(free_of(spares, kind, local), key=lambda candidate: (span(candidate, anchor), candidate))
             names.append(name)
             local.add(name)
+            for operand in (node[1:] if node[0] == "inv" else node[2:]):
+                place(operand, name)
+
+        place(spec, instance)
         return names
 
     fewest = [option for option in options if option[0] == options[0][0]][:200]
