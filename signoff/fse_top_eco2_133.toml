@@ -212,4 +212,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 12
+max    = 11
