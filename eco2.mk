@@ -265,6 +265,8 @@ build/eco2/paths_$(1).txt: build/fse_lane_eco2$(2)/eco2_cones.json build/fse_top
 	@mkdir -p $$(@D)
 	{ cat build/fse_top_eco2$(2)/eco2_endpoints.txt; \
 	  for lane in u_lane0 u_lane1 u_lane2 u_lane3; do sed "s|^|$$$$lane/|" build/fse_lane_eco2$(2)/eco2_endpoints.txt; done; } > $$@
+	{ cat build/fse_top_eco2$(2)/eco2_endpoints_patch.txt; \
+	  for lane in u_lane0 u_lane1 u_lane2 u_lane3; do sed "s|^|$$$$lane/|" build/fse_lane_eco2$(2)/eco2_endpoints_patch.txt; done; } > build/eco2/patch_$(1).txt
 endef
 
 $(eval $(call eco2_paths,120,))
@@ -279,7 +281,7 @@ ECO2_READS := LANE_BUILD=build/fse_lane_eco2 LANE_VIEWS=build/fse_lane_eco2/view
               FLAT_LANE_SIGNOFF=build/signoff/fse_lane_eco2 FLAT_TOP_SIGNOFF=build/signoff/fse_top_eco2 \
               SIM_BUILD=build/fse_top_eco2/simchecks SIM_BENCH=$(ECO2_SRC)/tb/fse_tb.sv POWER_BENCH=$(ECO2_SRC)/tb/fse_tb.sv \
               XCHECK_RTL=$(ECO2_SRC)/rtl XCHECK_BENCH=$(ECO2_SRC)/tb \
-              FLAT_BUILD=build/fse_top_eco2/flatchecks IR_MAP_DIR=build/ir_maps_eco2 FILL_THROUGH=$(abspath build/eco2/paths_120.txt) \
+              FLAT_BUILD=build/fse_top_eco2/flatchecks IR_MAP_DIR=build/ir_maps_eco2 FILL_THROUGH=$(abspath build/eco2/paths_120.txt) FILL_THROUGH_PATCH=$(abspath build/eco2/patch_120.txt) \
               HANDOFF=build/handoff_eco2 HANDOFF_TOP_BUILD=build/fse_top_eco2 HANDOFF_ECO2=1 HANDOFF_GRADE=120 \
               HANDOFF_LANE_START=build/fse_lane_spare HANDOFF_TOP_START=build/fse_top_spare \
               HANDOFF_TOP_SIGNOFF=build/signoff/fse_top_eco2 HANDOFF_BIST=build/fse_top_eco2/simchecks/bist
@@ -291,7 +293,7 @@ ECO2_133_READS := CORE_PERIOD_NS=$(GRADE_PERIOD) CORE_SETUP_UNCERTAINTY_NS=$(GRA
                   FLAT_LANE_SIGNOFF=build/signoff/fse_lane_eco2_133 FLAT_TOP_SIGNOFF=build/signoff/fse_top_eco2_133 \
                   SIM_BUILD=build/fse_top_eco2_133/simchecks SIM_BENCH=$(ECO2_SRC)/tb/fse_tb.sv POWER_BENCH=$(ECO2_SRC)/tb/fse_tb.sv \
                   XCHECK_RTL=$(ECO2_SRC)/rtl XCHECK_BENCH=$(ECO2_SRC)/tb \
-                  FLAT_BUILD=build/fse_top_eco2_133/flatchecks IR_MAP_DIR=build/ir_maps_eco2_133 FILL_THROUGH=$(abspath build/eco2/paths_133.txt) \
+                  FLAT_BUILD=build/fse_top_eco2_133/flatchecks IR_MAP_DIR=build/ir_maps_eco2_133 FILL_THROUGH=$(abspath build/eco2/paths_133.txt) FILL_THROUGH_PATCH=$(abspath build/eco2/patch_133.txt) \
                   HANDOFF=build/handoff_eco2_133 HANDOFF_TOP_BUILD=build/fse_top_eco2_133 HANDOFF_ECO2=1 HANDOFF_GRADE=133 \
                   HANDOFF_LANE_START=build/fse_lane_spare_133 HANDOFF_TOP_START=build/fse_top_spare_133 \
                   HANDOFF_TOP_SIGNOFF=build/signoff/fse_top_eco2_133 HANDOFF_BIST=build/fse_top_eco2_133/simchecks/bist
@@ -301,7 +303,7 @@ ECO2_133_READS := CORE_PERIOD_NS=$(GRADE_PERIOD) CORE_SETUP_UNCERTAINTY_NS=$(GRA
 ECO2_BEFORE_READS     := $(SPARE_READS) FLAT_BUILD=build/fse_top_spare/eco2_before FILL_THROUGH=$(abspath build/eco2/paths_120.txt)
 ECO2_BEFORE_133_READS := $(SPARE_133_READS) FLAT_BUILD=build/fse_top_spare_133/eco2_before FILL_THROUGH=$(abspath build/eco2/paths_133.txt)
 
-.PHONY: eco2-paths eco2-sim-checks eco2-flat-checks eco2-ir-maps eco2-handoff \
+.PHONY: eco2-fill-timing eco2-133-fill-timing eco2-paths eco2-sim-checks eco2-flat-checks eco2-ir-maps eco2-handoff \
         eco2-133-sim-checks eco2-133-flat-checks eco2-133-ir-maps eco2-133-handoff eco2-before eco2-133-before
 
 eco2-paths: build/eco2/paths_120.txt build/eco2/paths_133.txt
@@ -314,6 +316,12 @@ eco2-133-before: build/eco2/paths_133.txt
 
 eco2-sim-checks:
 	$(MAKE) --no-print-directory sim-checks $(ECO2_READS)
+
+eco2-fill-timing: build/eco2/paths_120.txt
+	$(MAKE) --no-print-directory fill-timing $(ECO2_READS)
+
+eco2-133-fill-timing: build/eco2/paths_133.txt
+	$(MAKE) --no-print-directory fill-timing $(ECO2_133_READS)
 
 eco2-flat-checks: build/eco2/paths_120.txt
 	$(MAKE) --no-print-directory -k flat-checks $(ECO2_READS)

@@ -12,6 +12,7 @@ FLAT_LANE_SIGNOFF ?= build/signoff/fse_lane
 POWER_BENCH       ?= tb/fse_tb.sv
 # inputs whose worst paths the fill timing reports apart, none unless an ECO names them
 FILL_THROUGH      ?=
+FILL_THROUGH_PATCH ?=
 
 .PHONY: flat-checks flat-timing boundary-timing boundary-trial ir-budget power-ratio fill-timing
 
@@ -66,7 +67,7 @@ boundary-trial:
 # added as grounded metal, and the top is timed on lane views from each
 # extraction and flat. A negative slack fails the target.
 fill-timing:
-	FILL_THROUGH=$(FILL_THROUGH) python3 scripts/fill_timing.py --top-build $(TOP_BUILD) --lane-build $(LANE_BUILD) --lane-views $(LANE_VIEWS) \
+	FILL_THROUGH=$(FILL_THROUGH) FILL_THROUGH_PATCH=$(FILL_THROUGH_PATCH) python3 scripts/fill_timing.py --top-build $(TOP_BUILD) --lane-build $(LANE_BUILD) --lane-views $(LANE_VIEWS) \
 	    --extractor "$(EXTRACTOR)" --pnr "$(PNR)" --threads $(THREADS) --out $(FLAT_BUILD)/fill_timing
 
 # ------------------------------------------------------------------------------

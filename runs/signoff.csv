@@ -29,6 +29,21 @@ fse_lane_133,setup_slack_ns,0.275517
 fse_lane_133,synth_cells,18389
 fse_lane_133,timed_endpoints,20917
 fse_lane_133,wire_length_um,1.59128e+06
+fse_lane_eco2,bench_drain_cycles,1623
+fse_lane_eco2,bench_kilosample_cycles,1984
+fse_lane_eco2,cell_area_um2,480591
+fse_lane_eco2,core_area_um2,1.63401e+06
+fse_lane_eco2,die_area_um2,1.65588e+06
+fse_lane_eco2,excepted_endpoints,8
+fse_lane_eco2,exceptions,8
+fse_lane_eco2,hold_slack_ns,0.05555
+fse_lane_eco2,max_delays_ns,8.333
+fse_lane_eco2,period_ns,8.333
+fse_lane_eco2,power_mw,27.8281
+fse_lane_eco2,setup_slack_ns,0.961934
+fse_lane_eco2,synth_cells,18412
+fse_lane_eco2,timed_endpoints,21029
+fse_lane_eco2,wire_length_um,1.56711e+06
 fse_lane_spare,bench_drain_cycles,1623
 fse_lane_spare,bench_kilosample_cycles,1984
 fse_lane_spare,cell_area_um2,480591
@@ -104,6 +119,21 @@ fse_top_eco1,setup_slack_ns,1.27723
 fse_top_eco1,synth_cells,3667
 fse_top_eco1,timed_endpoints,5986
 fse_top_eco1,wire_length_um,964787
+fse_top_eco2,bench_drain_cycles,1623
+fse_top_eco2,bench_kilosample_cycles,1984
+fse_top_eco2,cell_area_um2,116321
+fse_top_eco2,core_area_um2,7.3482e+06
+fse_top_eco2,die_area_um2,8.01853e+06
+fse_top_eco2,excepted_endpoints,552
+fse_top_eco2,exceptions,30
+fse_top_eco2,hold_slack_ns,0.040468
+fse_top_eco2,max_delays_ns,93.333
+fse_top_eco2,period_ns,8.333
+fse_top_eco2,power_mw,118.145
+fse_top_eco2,setup_slack_ns,1.07696
+fse_top_eco2,synth_cells,3708
+fse_top_eco2,timed_endpoints,6022
+fse_top_eco2,wire_length_um,964480
 fse_top_spare,bench_drain_cycles,1623
 fse_top_spare,bench_kilosample_cycles,1984
 fse_top_spare,cell_area_um2,116321

@@ -686,6 +686,9 @@ def main():
         with open(arguments.endpoints, "w") as out:
             for name in reached_inputs(layout, reroute, chosen):
                 out.write(name + "\n")
+        with open(re.sub(r"\.txt$", "", arguments.endpoints) + "_patch.txt", "w") as out:
+            for name in patch_outputs(layout, chosen):
+                out.write(name + "\n")
 
 
 def spoiled_proof(layout, changed, chosen, spec, layout_ends, new_ends, solver, cone_of):
@@ -708,6 +711,19 @@ def spoiled_proof(layout, changed, chosen, spec, layout_ends, new_ends, solver, 
         return 1
     print(f"PASS the proof fails on a spoiled patch: {fix['instance']}/{fix['pin']} as {describe(spoiled)}")
     return 0
+
+
+def patch_outputs(layout, chosen):
+    """Output pins of the patch's spare gates, and of each gate whose input was tied or moved"""
+    pins = []
+    for fix in chosen:
+        for name in fix.get("spares", []):
+            master = layout.netlist.cells[name][0]
+            pins.append(f"{name}/{next(iter(layout.functions[master]))}")
+        if not fix.get("spares"):
+            master = layout.netlist.cells[fix["instance"]][0]
+            pins.append(f"{fix['instance']}/{next(iter(layout.functions[master]))}")
+    return pins
 
 
 def reached_inputs(layout, reroute, chosen):

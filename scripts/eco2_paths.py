@@ -66,23 +66,40 @@ def main():
                     for scope, names in (("reached", None), ("changed", changed)):
                         slack, start, end = worst(report, names)
                         row[f"{scope}_{label}"] = {"slack_ns": slack, "startpoint": start, "endpoint": end}
+                    if label == "after":
+                        patch = report.with_name(f"patch_{check}.rpt")
+                        if not patch.exists():
+                            raise SystemExit(f"no report {patch}")
+                        slack, start, end = worst(patch)
+                        row["patch_after"] = {"slack_ns": slack, "startpoint": start, "endpoint": end}
+                    for register in sorted(changed):
+                        slack, start, end = worst(report, {register})
+                        row.setdefault("registers", {}).setdefault(register, {})[label] = \
+                            {"slack_ns": slack, "startpoint": start, "endpoint": end}
                 rows.append(row)
 
-    lines = [f"{'grade':<8} {'check':<6} {'corner':<6} {'fill':<5} {'changed':>17} {'all reached':>17}   "
-             f"worst path into a changed register after", f"{'':<28}{'before':>8} {'after':>8} {'before':>8} {'after':>8}"]
+    lines = [f"{'grade':<8} {'check':<6} {'corner':<6} {'fill':<5} {'changed':>17} {'all reached':>17} {'patch':>8}   "
+             f"worst path through the patch", f"{'':<28}{'before':>8} {'after':>8} {'before':>8} {'after':>8} {'after':>8}"]
     for row in rows:
         lines.append(f"{row['grade']:<8} {row['check']:<6} {row['corner']:<6} {'yes' if row['fill'] else 'no':<5} "
                      f"{row['changed_before']['slack_ns']:>+8.3f} {row['changed_after']['slack_ns']:>+8.3f} "
-                     f"{row['reached_before']['slack_ns']:>+8.3f} {row['reached_after']['slack_ns']:>+8.3f}   "
-                     f"{row['changed_after']['startpoint']} -> {row['changed_after']['endpoint']}")
+                     f"{row['reached_before']['slack_ns']:>+8.3f} {row['reached_after']['slack_ns']:>+8.3f} "
+                     f"{row['patch_after']['slack_ns']:>+8.3f}   "
+                     f"{row['patch_after']['startpoint']} -> {row['patch_after']['endpoint']}")
+    lines.append("")
+    lines.append("each changed register, worst over its copies, before -> after:")
+    for row in rows:
+        parts = [f"{register} {values['before']['slack_ns']:+.3f} -> {values['after']['slack_ns']:+.3f}"
+                 for register, values in row["registers"].items()]
+        lines.append(f"{row['grade']:<8} {row['check']:<6} {'fill' if row['fill'] else 'no fill':<8} " + ", ".join(parts))
     text = "\n".join(lines)
     print(text)
     pathlib.Path(arguments.out + ".txt").write_text(text + "\n")
     pathlib.Path(arguments.out + ".json").write_text(json.dumps(rows, indent=2) + "\n")
-    failed = [row for row in rows if row["reached_after"]["slack_ns"] < 0]
+    failed = [row for row in rows if min(row["reached_after"]["slack_ns"], row["patch_after"]["slack_ns"]) < 0]
     for row in failed:
         print(f"FAIL {row['grade']} {row['check']} {'with' if row['fill'] else 'without'} fill: "
-              f"{row['reached_after']['slack_ns']:+.3f} ns after the ECO")
+              f"{min(row['reached_after']['slack_ns'], row['patch_after']['slack_ns']):+.3f} ns after the ECO")
     return 1 if failed else 0
 
 

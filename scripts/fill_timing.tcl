@@ -118,7 +118,24 @@ if {[info exists ::env(FILL_THROUGH)] && $::env(FILL_THROUGH) ne "" && $view eq 
         }
         lappend pins $found
     }
+    # and the worst paths through the patch's own gates, where it names them
+    set through {}
+    if {[info exists ::env(FILL_THROUGH_PATCH)] && $::env(FILL_THROUGH_PATCH) ne ""} {
+        set file [open $::env(FILL_THROUGH_PATCH)]
+        foreach name [split [string trim [read $file]] \n] {
+            set found [get_pins -quiet [string map {[ {\[} ] {\]}} $name]]
+            if {[llength $found] != 1} {
+                error "fill timing: $name matches [llength $found] pins"
+            }
+            lappend through $found
+        }
+        close $file
+    }
     foreach {check delay} {setup max hold min} {
+        if {[llength $through]} {
+            report_checks -path_delay $delay -through $through -group_path_count 10 -endpoint_path_count 1 \
+                -sort_by_slack -format full_clock_expanded -fields {capacitance slew input_pin} -digits 4 > $out/patch_$check.rpt
+        }
         set worst Inf
         foreach pin $pins {
             set slack [get_property $pin [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
