@@ -121,8 +121,9 @@ build/$(1)/stamps/route: FORCE
 build/$(1)/stamps/splice: FORCE
 	$$(call stamp,scripts/eco2_splice.py $(ECO2_FLOW)/load.tcl,none,$(ECO2_HELD))
 
-# The edits are replaced only when their text changes, so that a change of
-# the script alone leaves the layout steps after it as they are.
+# The edits and the report are replaced only when their text changes, so
+# that a change of the script alone leaves the layout steps after it as they
+# are, and the final DEF stays newer than the report it was made from.
 build/$(1)/eco2_cones.json: build/$(1)/synth.v $(ECO2_START_$(1))/final.v $(ECO2_START_$(1))/synth.v $(ECO2_START_$(1))/final.def build/$(1)/stamps/cones $(filter build/%,$(2))
 	@mkdir -p build/$(1)/logs
 	python3 scripts/eco2_cones.py $(ECO2_START_$(1))/final.v $(ECO2_START_$(1))/synth.v build/$(1)/synth.v \
@@ -131,7 +132,7 @@ build/$(1)/eco2_cones.json: build/$(1)/synth.v $(ECO2_START_$(1))/final.v $(ECO2
 	    > build/$(1)/logs/eco2_cones.log 2>&1 || { tail -5 build/$(1)/logs/eco2_cones.log; rm -f $$@; exit 1; }
 	@grep '^fix: \|^proved: ' build/$(1)/logs/eco2_cones.log
 	@if cmp -s build/$(1)/edits.new build/$(1)/edits.tsv; then rm build/$(1)/edits.new; else mv build/$(1)/edits.new build/$(1)/edits.tsv; fi
-	@mv $$@.new $$@
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 build/$(1)/edits.tsv: build/$(1)/eco2_cones.json
 	@test -s $$@

@@ -177,9 +177,15 @@ def main():
                                   ("fse_top", args.top_build, args.top_signoff)):
         runs[level] = gather_level(gathering, level, build, signoff, args.spares)
     gather_project(gathering, args, runs)
+    # A level's ECO reports come before its final DEF, which must be the newer.
     for level, source, run in args.extra:
         build = args.lane_build if level == "fse_lane" else args.top_build
-        gathering.take(level, source, os.path.basename(source), run, [f"{build}/final.def"] if level in LEVELS else [])
+        layout = f"{build}/final.def"
+        if level in LEVELS and os.path.exists(source) and os.path.exists(layout) \
+                and os.path.getmtime(layout) < os.path.getmtime(source):
+            gathering.fail(f"{layout} is older than its ECO report {source}")
+            continue
+        gathering.take(level, source, os.path.basename(source), run)
     gathering.write()
 
     counts = {level: sum(1 for row in gathering.rows if row[0] == level) for level in LEVELS + ("project",)}
