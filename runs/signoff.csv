@@ -44,6 +44,21 @@ fse_lane_eco2,setup_slack_ns,0.961934
 fse_lane_eco2,synth_cells,18412
 fse_lane_eco2,timed_endpoints,21029
 fse_lane_eco2,wire_length_um,1.56711e+06
+fse_lane_eco2_133,bench_drain_cycles,1623
+fse_lane_eco2_133,bench_kilosample_cycles,1984
+fse_lane_eco2_133,cell_area_um2,481593
+fse_lane_eco2_133,core_area_um2,1.63401e+06
+fse_lane_eco2_133,die_area_um2,1.65588e+06
+fse_lane_eco2_133,excepted_endpoints,8
+fse_lane_eco2_133,exceptions,8
+fse_lane_eco2_133,hold_slack_ns,0.062208
+fse_lane_eco2_133,max_delays_ns,7.5
+fse_lane_eco2_133,period_ns,7.5
+fse_lane_eco2_133,power_mw,30.6972
+fse_lane_eco2_133,setup_slack_ns,0.265715
+fse_lane_eco2_133,synth_cells,18511
+fse_lane_eco2_133,timed_endpoints,21029
+fse_lane_eco2_133,wire_length_um,1.62542e+06
 fse_lane_spare,bench_drain_cycles,1623
 fse_lane_spare,bench_kilosample_cycles,1984
 fse_lane_spare,cell_area_um2,480591
@@ -134,6 +149,21 @@ fse_top_eco2,setup_slack_ns,1.07696
 fse_top_eco2,synth_cells,3708
 fse_top_eco2,timed_endpoints,6022
 fse_top_eco2,wire_length_um,964480
+fse_top_eco2_133,bench_drain_cycles,1623
+fse_top_eco2_133,bench_kilosample_cycles,1984
+fse_top_eco2_133,cell_area_um2,118351
+fse_top_eco2_133,core_area_um2,7.3482e+06
+fse_top_eco2_133,die_area_um2,8.01853e+06
+fse_top_eco2_133,excepted_endpoints,552
+fse_top_eco2_133,exceptions,30
+fse_top_eco2_133,hold_slack_ns,0.052187
+fse_top_eco2_133,max_delays_ns,92.5
+fse_top_eco2_133,period_ns,7.5
+fse_top_eco2_133,power_mw,130.622
+fse_top_eco2_133,setup_slack_ns,0.711851
+fse_top_eco2_133,synth_cells,3696
+fse_top_eco2_133,timed_endpoints,6022
+fse_top_eco2_133,wire_length_um,959145
 fse_top_spare,bench_drain_cycles,1623
 fse_top_spare,bench_kilosample_cycles,1984
 fse_top_spare,cell_area_um2,116321
