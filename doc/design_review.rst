@@ -20,6 +20,9 @@ SG-3 come from a review of the speed grade's section of the specification
 and the released repository. Findings SP-1 to SP-4 come from a review of the
 spare-cell section (Specification, section 15), made in the same way before
 the spares were implemented, and SP-5 was found while they were implemented.
+Findings EC-1 to EC-5 come from a review of the metal-only ECO 2
+(Specification, section 16), made by reading alone against the requirements,
+the specification and the released repository.
 Every finding held and the specification was fixed. DR-1 to DR-15 were fixed
 before the RTL was written. The findings, their fixes and the test or run that
 covers each are listed below. Bench runs are named by their ``+test`` argument,
@@ -214,6 +217,52 @@ SP-5     Found while the spares were implemented. The    medium    Each cluster 
          library's fanout limit of 8, a limit that
          holds for tie outputs too, so sign-off's
          electrical check would fail at every cluster.
+
+EC-1     The ECO rule applies every ``eco/*.patch``,     serious   ECO 2's patches stand in eco/eco2/ and are  R43 (releases 1.1 to 1.3 rebuilt, with final DEFs
+         sorted by name, to build/eco/src, which is the            applied by a rule of their own to a second  identical to R34's and R38's), and release 1.3's
+         source of release 1.1's changed top, release              copy made from ECO 1's copy                 bench in CI (R44)
+         1.2's top, release 1.3's two tops and the                 (build/eco2/src). ECO 1's rule names its
+         bench of every lane configuration. A patch of             three patches (Specification, section
+         ECO 2 there would resynthesize release 1.3's              16.1).
+         tops with the new ID, so their final DEFs
+         would leave R38's, and the ECO's start and the
+         mask list's baseline would be wrong. Release
+         1.3's lane bench would also run the new cases
+         against the unpatched lane.
+
+EC-2     The locked tests/cases hold release 1.3's       serious   ECO 2's model writes every earlier case's   The bench at the four ECO levels (R41, R42), and
+         records, and their random and reset cases hold            records under the new rule, and the new     the new cases of random1 p3 and p4 failing on
+         confidence 1 samples whose records change                 cases, into a copy (build/eco2/cases),      release 1.3's routed netlists (R41)
+         under ECO 2 (about 2,200 in each random case,             which the ECO levels' design files and
+         some with one-hot confidences that move a                 ECO 2's bench name. The locked cases
+         column's boundary when a sample loses its                 keep release 1.3's records (Specification,
+         confidence). The locked bench fails on any                section 16.8).
+         record that differs, so the bench, gate
+         simulation, coverage and mutants would fail at
+         all four ECO levels.
+
+EC-3     On a routed database the router moves           serious   The changed nets are routed in a scratch    The ``[frozen]`` check of base layers and held
+         neighbouring wires and clock trunks whatever              session read from the patched DEF, with     layers at the four ECO levels, and the mask list
+         their wire type, and a lower top routing layer            every other net made special wiring and     of each grade (R41, R42)
+         there stops at the old guides. ECO 1's                    the routing capped at Metal4, and only
+         incremental route rerouted 138 nets for about             their wiring is spliced back. The antenna
+         33 new ones (R24). A moved neighbour in the               repair is not run, and a broken antenna
+         lane changes Metal5 or Via4, so the held                  rule would be mended by a jumper
+         layers and the mask list fail, and the flow's             (Specification, section 16.6).
+         antenna repair inserts diodes, which are new
+         cells.
+
+EC-4     The spare stage holds every spare cell and tie  minor     The ECO stage frees only the used spares,   The ECO stage's runs at both grades (R41)
+         net don't-touch from the scan stitch on, so               the tie cells used and the tie nets whose
+         cutting a tie or connecting a used spare's pin            pins change, and keeps every other spare
+         stops the ECO stage.                                      held (Specification, section 16.6).
+
+EC-5     CI's lane and top function groups took 443 s    minor     CI runs coverage and mutants on the ECO     CI's time from a fresh clone (R44)
+         and 467 s of R40's 698 s for release 1.3's                levels' configurations in place of release
+         coverage and mutants. ECO 2's RTL and bench               1.3's, which R38 signed off. The lock,
+         differ, so a second pair and the ECO levels'              design and bench steps stay at release 1.3
+         bench steps would bring the lane group to                 (Specification, section 16.8).
+         about 1,240 s.
 =======  ==============================================  ========  ==========================================  ==================================================
 
 2 Review of ECO 1

@@ -186,7 +186,7 @@ clocks running. The order below brings the block into use.
 2. Release ``rst_n``. The core leaves reset a few ``clk`` edges later, and AHB
    transfers get an ERROR response until about two ``clk`` and four ``hclk``
    cycles after the release. A driver can retry a read of ID until it returns
-   0x4653_4501.
+   the release's value (Interface Specification, section 5.2).
 3. Wait until STATUS.LANE_IDLE reads 0xF, about 520 core cycles after the
    release, while each lane clears its cost image.
 4. Load the lane registers and the road-profile table, clear
@@ -608,9 +608,11 @@ changes, made in the steps below.
    nets are short and stay inside their cluster or group on Metal1 to Metal3,
    as the list's ``tie_layers`` column gives for each. Cut a flip-flop's RESET_B from its ``tiehi`` and connect it to the
    reset of its domain only where the fix needs a reset value.
-3. Connect the spare's inputs and outputs on the signal layers of its level,
-   Metal1 to Metal5 in the lane and Metal1 to TopMetal1 at the top, and draw
-   the metal fill of the changed layers again.
+3. Connect the spare's inputs and outputs on Metal1 to Metal4, and draw the
+   metal fill of the changed layers again. Metal5 in the lane and TopMetal1 at
+   the top carry signals too, but a fix that keeps off them and their vias
+   changes the masks of Metal1 to Metal4 and Via1 to Via3 alone, as ECO 2 does
+   (section 13).
 4. Sign off the changed level with a configuration of its own. Its
    ``[frozen]`` table keeps the base layers, the clock tree, the ports, pins,
    pin order and outline against the released layout, and names the spares
@@ -631,3 +633,99 @@ The items below must stay as released.
 A fix in the lane changes all four copies, since they are one hardened block,
 and the lane's views are written again. A used cell keeps its ``spare_`` name,
 and the spare-cell list of the fixed layout shows its ties cut.
+
+13 Metal-only ECO 2
+===================
+
+Release 1.4 is release 1.3 at both grades with one metal-only fix, ECO 2, made
+with release 1.3's spare cells (Specification, section 16). Its cells and their
+places, outline, pins, keep-out, power grid, taps, clocks, crossings, resets
+and scan chains are those of release 1.3. Only Metal1 to Metal4 and Via1 to
+Via3 change, in the lane and at the top.
+
+13.1 What software sees
+-----------------------
+
+Two changes are seen from outside. From release 1.4 a camera sample of
+confidence 1 is invalid, as one of confidence 0 is. It adds nothing to the cost
+image, and it still counts in x, for rows and for frame completion (Interface
+Specification, section 3.2). The weighting of a valid sample is unchanged, so
+frames without confidence 1 samples give the records of release 1.3. ID reads
+a new revision (Interface Specification, section 5.2), so a driver can tell
+which rule the block applies. Every other port, register and stream rule is
+that of release 1.3.
+
+13.2 Masks
+----------
+
+At each grade release 1.4 changes at most the masks of Metal1 to Metal4 and
+Via1 to Via3, and the other masks of release 1.3 are used again. The mask list
+(Specification, section 16.5) counts, for each GDS layer, the shapes that
+differ between release 1.3's and release 1.4's merged chip GDS of the grade,
+and fails on any change to a base layer or a layer above Metal4. Its counts are
+listed below, as shapes removed / added as placed in the chip (R41; the
+release run R42 rebuilt the same layouts). A new mask is ordered at a grade for each
+layer with changed shapes, and the other layers keep their masks of release 1.3.
+
+=========  ==================================  ==================================
+Layer      Changed shapes, 120 MHz             Changed shapes, 133 MHz
+=========  ==================================  ==================================
+Metal1     28 / 79, fill 51 / 61               32 / 69, fill 2 / 1
+Via1       28 / 43                             32 / 27
+Metal2     138 / 186, fill 368 / 342           142 / 160, fill 202 / 241
+Via2       42 / 52                             36 / 53
+Metal3     96 / 146, fill 810 / 717            78 / 154, fill 311 / 205
+Via3       12 / 24                             8 / 18
+Metal4     24 / 48, fill 31 / 36               20 / 27, fill 505 / 798
+=========  ==================================  ==================================
+
+13.3 Spares
+-----------
+
+The spares that release 1.4 uses and those left for a next fix are listed
+below. A used spare keeps its name and place.
+
+=======  =====  ==================================================  ==============================================
+Grade    Level  Used by ECO 2                                       Left for a next fix
+=======  =====  ==================================================  ==============================================
+120 MHz  lane   ``spare_c2_tielo3``, which takes input A of         28 clusters and 65 gate groups, less that one
+                ``_25880_`` as one load more, and no logic spare    load on ``spare_c2_tielo3``
+120 MHz  top    six gates of cluster 1, ``spare_c1_inv0``,          9 clusters, less those six gates of cluster 1
+                ``spare_c1_inv1``, ``spare_c1_nand2_0``,
+                ``spare_c1_nand2_1``, ``spare_c1_nor2_0`` and
+                ``spare_c1_xor2_0``
+133 MHz  lane   ``spare_c2_tielo3``, which takes input A of         28 clusters and 65 gate groups, less that one
+                ``_27404_`` as one load more, and no logic spare    load on ``spare_c2_tielo3``
+133 MHz  top    four gates of cluster 1, ``spare_c1_inv1``,         9 clusters, less those four gates of cluster 1
+                ``spare_c1_nand2_0``, ``spare_c1_nand2_1`` and
+                ``spare_c1_xor2_0``
+=======  =====  ==================================================  ==============================================
+
+At 120 MHz cluster 1, by the register file, keeps its two flip-flops, its
+buffer, a NOR2, the NAND3, the MUX2, the A21OI and the O21AI. At 133 MHz it
+keeps its flip-flops, an inverter, the buffer, both NOR2, the NAND3, the
+MUX2, the A21OI and the O21AI. In the lane the
+net ``spare_c2_lo3`` now holds a functional input, so a next fix that takes
+``spare_c2_o21ai_0`` must cut its inputs from that net and keep the tie and the
+net in place.
+
+13.4 Hand-off
+-------------
+
+The hand-off set of each grade of release 1.4 holds the views of section 9 and
+the files below.
+
+=================================  ================================================================
+File                               Contents
+=================================  ================================================================
+spare-cell list of each level      the list of section 12.1, with the spares that ECO 2 uses and the
+                                   ties that it cuts marked
+``eco2_cones.json`` of each level  the ECO report of the changed cones: the candidates, the changed
+                                   inputs, the edits with their spares and distances, the inputs
+                                   proved, the released gates left without a load and the nets
+                                   routed again
+``eco2_nets.json`` of each level   each changed net with its layers and length before and after,
+                                   and its statements on the held layers
+mask list of each grade            the changed shapes of each GDS layer between release 1.3's and
+                                   release 1.4's merged chip GDS (section 13.2)
+=================================  ================================================================

@@ -109,15 +109,27 @@ sample every two cycles holds on average.
 ----------------------
 
 A sample carries the disparity in ``tdata[15:4]`` (unsigned, 1/16 pixel) and
-the confidence in ``tdata[3:0]``, where 0 marks an invalid sample. The scoring
-uses the disparity in quarter pixels, so ``tdata[5:4]`` never changes a
-result. ``tlast``
-ends an image row, and ``tuser`` marks the first sample of a frame. A frame has
-ROWS_M1 + 1 rows. Samples beyond column 63 of a row (x >> COL_SHIFT > 63) are
-accepted and discarded. The complete frame rules, including cut frames, surplus
-rows and a disabled camera, are given in the Specification, section 7.2.
-Samples that no rule uses are accepted and discarded, so the camera is never
-blocked by a sample that does not start a frame.
+the confidence in ``tdata[3:0]``. An invalid sample adds no cost, but it still
+counts in x, for rows and for frame completion (Specification, section 7.2).
+Which confidences are invalid depends on the release, as listed below, and
+software can tell the release from the ID register (section 5.2).
+
+==============  ===================  ===================
+Release         Invalid confidence   Valid confidence
+==============  ===================  ===================
+1.0 to 1.3      0                    1 to 15
+1.4             0 and 1              2 to 15
+==============  ===================  ===================
+
+A valid sample is weighted by its confidence in the same way in every release
+(Specification, section 4). The scoring uses the disparity in quarter pixels,
+so ``tdata[5:4]`` never changes a result. ``tlast`` ends an image row, and
+``tuser`` marks the first sample of a frame. A frame has ROWS_M1 + 1 rows.
+Samples beyond column 63 of a row (x >> COL_SHIFT > 63) are accepted and
+discarded. The complete frame rules, including cut frames, surplus rows and a
+disabled camera, are given in the Specification, section 7.2. Samples that no
+rule uses are accepted and discarded, so the camera is never blocked by a
+sample that does not start a frame.
 
 ``camK_tready`` follows the lane's demand and is low in the following cases:
 
@@ -210,7 +222,8 @@ The register map is given below. Addresses are byte addresses.
 ==================================  ==============  ======  ===================================
 Address                             Name            Access  Contents
 ==================================  ==============  ======  ===================================
-0x0000                              ID              RO      0x4653_4501
+0x0000                              ID              RO      0x4653_4502 in release 1.4,
+                                                            0x4653_4501 in releases 1.0 to 1.3
 0x0004                              CTRL            RW      enable bits (section 5.3)
 0x0008                              STATUS          RO,     idle, buffer and BIST status
                                                     W1C     (section 5.3)
@@ -225,10 +238,11 @@ Address                             Name            Access  Contents
                                                             section 5.5
 ==================================  ==============  ======  ===================================
 
-Bits that a field does not use read as 0 and are ignored on writes. A write to a
-read-only register is ignored and gets OKAY. Every other address is unmapped,
-including 0x0018 and 0x001C, lane register indexes above 73, and 0x1A00 to
-0x1FFF.
+Bits [7:0] of ID hold the revision, which tells software the confidence rule
+of section 3.2. Bits that a field does not use read as 0 and are ignored on
+writes. A write to a read-only register is ignored and gets OKAY. Every other
+address is unmapped, including 0x0018 and 0x001C, lane register indexes above
+73, and 0x1A00 to 0x1FFF.
 
 5.3 Control and status fields
 -----------------------------

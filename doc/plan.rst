@@ -104,8 +104,9 @@ list.
 
 A camera sample carries the disparity d (12 bits, unsigned, 1/16 pixel) and
 the confidence c (4 bits). Their layout is given in section 3.2 of the Interface
-Specification. A confidence of 0 marks an invalid sample, which adds nothing to
-the cost image.
+Specification. From release 1.4 a sample with a confidence of 0 or 1 is
+invalid and adds nothing to the cost image (section 16.2). In release 1.3 and
+earlier a confidence of 0 alone marks an invalid sample.
 
 3.2 Road-profile entry
 ----------------------
@@ -172,8 +173,9 @@ unsigned integers unless marked signed.
     io = {s > 0, i}                               obstacle index, 5 bits
     LG = GROUND[ig]                               8 bits
     LO = OBSTACLE[io]                             8 bits
-    gc = (c == 0) ? 0 : (LG * (c + 1)) >> 4       8 bits
-    oc = (c == 0) ? 0 : (LO * (c + 1)) >> 4       8 bits
+    v  = c > 1                                    valid sample, release 1.4
+    gc = v ? (LG * (c + 1)) >> 4 : 0              8 bits
+    oc = v ? (LO * (c + 1)) >> 4 : 0              8 bits
     b  = 63 - min(63, d >> (4 + BIN_SHIFT))       bin, 0 is nearest
     G' = min(255, G + gc)                         entry (col, b) updated
     O' = min(255, O + oc)
@@ -181,6 +183,11 @@ unsigned integers unless marked signed.
 A positive residual s means the sample is nearer than the road, so the obstacle
 table has separate halves for s > 0 (OBSTACLE[16..31]) and s <= 0
 (OBSTACLE[0..15]).
+
+The valid flag v is release 1.4's. In release 1.3 and earlier it is
+``c != 0``, so a sample of confidence 1 adds ``(LG * 2) >> 4`` and
+``(LO * 2) >> 4`` there. The weighting (c + 1) of a valid sample is the same
+in every release.
 
 When row y starts, its entry also fills the bin-to-row table. The bin of the
 row's ground disparity is ``bg = 63 - min(63, g >> (2 + BIN_SHIFT))``, and the
@@ -308,8 +315,10 @@ they are met in normal operation.
 
 1. A frame starts with an accepted sample that carries ``tuser`` = 1.
 2. A sample with col > 63 is accepted and adds nothing, but it still counts in
-   x, and its ``tlast`` still ends the row. A sample with confidence 0 likewise
-   counts for rows and frame completion.
+   x, and its ``tlast`` still ends the row. An invalid sample likewise counts
+   in x, for rows and for frame completion. From release 1.4 that is a sample
+   with confidence 0 or 1, and in release 1.3 and earlier one with confidence
+   0 alone (section 3.1).
 3. The frame is complete at the accepted sample with ``tlast`` = 1 in row
    y = ROWS_M1. The frame closes there, and the forward pass starts.
 4. A sample without ``tuser`` while no frame is open is accepted and discarded.
@@ -1954,13 +1963,14 @@ cluster on the clock of the logic that it joins. The spare-cell list of each
 level gives every spare's cell, place, clock and ties (Integration Notes,
 section 12).
 
-The fix changes only signal wires and vias from Metal1 up to the level's top
-signal layer, Metal5 in the lane and TopMetal1 at the top, with the metal fill
-of the changed layers drawn again. The layers below Metal1 (wells, implants,
-Activ, GatPoly and Cont) stay as released with every cell at its place, and so
-do TopMetal2 and the power grid. No cell can be added or resized, so a stronger
-drive than one spare gives comes from a stronger spare, such as a cluster's X4
-buffer.
+A fix can change signal wires and vias from Metal1 up to the level's top signal
+layer, Metal5 in the lane and TopMetal1 at the top, with the metal fill of the
+changed layers drawn again. ECO 2 changes Metal1 to Metal4 and Via1 to Via3
+alone and holds every layer above them, so fewer masks change (section 16.5).
+The layers below Metal1 (wells, implants, Activ, GatPoly and Cont) stay as
+released with every cell at its place, and so do TopMetal2 and the power grid.
+No cell can be added or resized, so a stronger drive than one spare gives comes
+from a stronger spare, such as a cluster's X4 buffer.
 
 Each input that the fix uses is cut from its tie next to the pin. The tie nets
 are short and run inside their cluster or group on the lowest layers
@@ -1970,6 +1980,9 @@ and above, with Metal2 upright and Metal3 across, so a tie that holds gates
 along its row takes a Metal3 segment, and the router has no layer limit for
 single nets. The input is then connected to its new driver, the inputs that the
 fix does not use stay tied, and a tie that loses every load stays in place.
+ECO 2 routes the wiring of every changed net below Metal5 again, tie nets
+included, in a separate session that holds the other wires and is capped at
+Metal4 (section 16.6).
 
 A spare flip-flop's clock pin is already on a leaf of its clock's tree, so the
 tree and its skew stay as released. Its D is cut from its ``tielo`` and takes
@@ -2063,3 +2076,347 @@ release's, so the power under the virus moved by up to 3% (27.83 and 118.14 mW
 against 27.09 and 115.16 mW at 120 MHz, 30.70 and 130.62 mW against 30.59 and
 129.94 mW at 133 MHz) and the IR drop at 1.25 times by up to 0.05 points of
 VDD (R37).
+
+16 Metal-only ECO 2
+===================
+
+16.1 Release
+------------
+
+Release 1.4 is release 1.3 at both grades with one metal-only fix, ECO 2. It
+changes the rule by which the lane's sample evaluator takes a sample as valid,
+and the value of the top's ID register. Both changes are made with release
+1.3's spare cells on metal and via layers alone, so the base-layer masks of
+both grades stay as released. Every cell keeps its type and place, and the
+clock tree, the scan chains, the pins, the outline and the power grid are
+release 1.3's.
+
+Every target of release 1.3 holds at each grade: SIGNOFF PASS at the four ECO
+levels, and the project's own checks of flat timing without and with fill, the
+skew shares, IR drop, power ratio, scan shift, the four-state check and the
+BIST on the routed netlists. The configurations and build folders of the ECO
+levels are listed below.
+
+======  ======================================  ==========================================
+Level   120 MHz                                 133 MHz
+======  ======================================  ==========================================
+lane    ``signoff/fse_lane_eco2.toml``,         ``signoff/fse_lane_eco2_133.toml``,
+        ``build/fse_lane_eco2``                 ``build/fse_lane_eco2_133``
+top     ``signoff/fse_top_eco2.toml``,          ``signoff/fse_top_eco2_133.toml``,
+        ``build/fse_top_eco2``                  ``build/fse_top_eco2_133``
+======  ======================================  ==========================================
+
+Each configuration includes the locked limits of its own name, which hold
+release 1.3's limits of the same grade. Each level starts from release 1.3's
+routed final database of the same level and grade, which make builds from
+synthesis, and each ECO top takes the ECO lane of its grade. ``make eco2-120``
+and ``make eco2-133`` build the two levels of a grade, and ``make eco2``
+builds all four. Releases 1.1 to 1.3 must stay buildable with final DEFs
+identical to R34's and R38's, which R43 checks.
+
+ECO 2's changes to the RTL, the model and the benches are separate patches in
+``eco/eco2/`` (``rtl.patch``, ``model.patch`` and ``tb.patch``).
+``make eco2-src`` copies the RTL and benches of ECO 1's patched copy
+(``build/eco/src``) and ``model/`` into ``build/eco2/src``, and applies ECO
+2's patches there. ECO 1's rule names its three patches, so no patch of
+ECO 2 reaches releases 1.1 to 1.3 (Design Review, EC-1). ``rtl/``, ECO 1's
+patches, ``tb/`` and ``tests/cases/`` stay as they are.
+
+16.2 Changes
+------------
+
+The two changes are listed below.
+
+======  ==================  ============================================  ======================================
+Level   Unit                RTL, from release 1.3 to release 1.4          Seen from outside
+======  ==================  ============================================  ======================================
+lane    sample evaluator    first-stage valid ``confidence != 0``         a sample of confidence 1 adds no cost
+                            becomes ``confidence > 1``                    (Interface Specification, section 3.2)
+top     register file       ``ID_VALUE`` takes revision 2 in bits [7:0]   ID reads release 1.4's value
+                                                                          (Interface Specification, section 5.2)
+======  ==================  ============================================  ======================================
+
+The vehicle's stereo matcher gives confidence 1 to the samples that it
+interpolates across occlusions, and these add ground cost at obstacle edges.
+From release 1.4 such a sample is therefore invalid, under the rules of
+sections 3.1, 4 and 7.2, and the weighting (c + 1) of a valid sample is
+unchanged. All four lanes take the change, since they are one hardened block.
+The new ID lets software tell the new rule from that of releases 1.0 to 1.3.
+
+16.3 Changed cones
+------------------
+
+ECO 2's RTL is synthesized at the level's period, and that netlist is the ECO
+level's ``files.synth``. ``scripts/eco2_cones.py`` compares it with release
+1.3's synthesis of the same level and grade. Every input of a register, macro
+or clock gate whose fan-in cone differs in structure between the two is a
+candidate. Most candidates differ only in their reset logic or in names, so
+each one is decided by an SMT solver (z3), which compares the cone of that
+input in the released layout with ECO 2's synthesis. The candidates and the
+inputs that change are listed below.
+
+==============  ==================================  ==========================================
+Level           Candidates                          Changed inputs
+==============  ==================================  ==========================================
+lane, 120 MHz   3,104                               ``u_sample_eval.s1_valid/D``
+top, 120 MHz    578                                 ``u_ahb_regs.answer_rdata[0]/D`` and
+                                                    ``u_ahb_regs.answer_rdata[1]/D``
+lane, 133 MHz   2,258                               ``u_sample_eval.s1_valid/D``        
+top, 133 MHz    605                                 ``u_ahb_regs.answer_rdata[0]/D`` and
+                                                    ``u_ahb_regs.answer_rdata[1]/D``
+==============  ==================================  ==========================================
+
+16.4 Mends and spares
+---------------------
+
+Each changed cone is mended at one gate input of the released layout. The
+search tries the edits below in order of cost:
+
+1. the input tied to a constant by a spare tie cell,
+2. the input moved to a net that the layout already has,
+3. the input driven by a small function of the cone's nets, on up to three
+   spare cells (NAND2, NOR2, XOR2 and inverters).
+
+The spares are chosen nearest the gate input among the free spares of the
+clusters and gate groups, and among edits of equal cell count the nearest
+spares win. Every input that the edit reaches is then proved by the solver
+against ECO 2's synthesis. A counterexample is added to the search's patterns,
+and the search is repeated.
+
+In the 120 MHz lane the evaluator's test ``confidence != 0`` is the inverse of
+the released NOR4 ``_25880_`` of the four confidence bits. Its input A carries
+bit 0. With A tied low the gate sees bits 3 to 1 alone, so the valid is true
+when these are not all zero, which is ``confidence > 1``. The tie is
+``spare_c2_tielo3``, and no logic spare is used.
+
+At the top each changed bit of the read data is mended at one gate input by a
+function on spares of cluster 1, the cluster by the register file. The
+functions that drive the gate inputs are given below.
+
+::
+
+    120 MHz  _4678_ (NAND3) input B      nand2(inv(_2086_), nor2(_2074_, _2072_))     answer_rdata[0]
+    120 MHz  _4682_ (inverter) input A   xor2(inv(_2097_), nand2(_2084_, _2072_))     answer_rdata[1]
+    133 MHz  _4701_ (NOR2B) input A      xor2(_2124_, _0498_)                         answer_rdata[0]
+    133 MHz  _4719_ (A221OI) input C1    nand2(inv(_2142_), nand2(_0499_, _0498_))    answer_rdata[1]
+
+Each gate of a function takes the nearest free spare to the spare or gate
+that it drives. In the 133 MHz lane the same NOR4 input is tied, at gate
+``_27404_``. The spares used and their distances from the gate input are
+listed below.
+
+=============  ==================  ==============================================  ==================
+Level          Gate input          Spares                                          Distance, um
+=============  ==================  ==============================================  ==================
+lane, 120 MHz  ``_25880_`` A       ``spare_c2_tielo3``                             99.1
+top, 120 MHz   ``_4678_`` B        ``spare_c1_nand2_1``, ``spare_c1_inv1``,        77.2, 89.2, 75.2
+                                   ``spare_c1_nor2_0``
+top, 120 MHz   ``_4682_`` A        ``spare_c1_xor2_0``, ``spare_c1_inv0``,         124.1, 144.7, 134.6
+                                   ``spare_c1_nand2_0``
+lane, 133 MHz  ``_27404_`` A       ``spare_c2_tielo3``                             82.0
+top, 133 MHz   ``_4701_`` A        ``spare_c1_xor2_0``                             119.8
+top, 133 MHz   ``_4719_`` C1       ``spare_c1_nand2_1``, ``spare_c1_inv1``,        198.6, 210.6, 202.4
+                                   ``spare_c1_nand2_0``
+=============  ==================  ==============================================  ==================
+
+No released gate is left without a load at any level, so no released gate
+becomes a spare. Both grades take the same patch of the RTL,
+and their edits differ with each grade's layout.
+
+16.5 Layers and masks
+---------------------
+
+Each ECO configuration's ``[frozen]`` table holds the layout to release 1.3's
+final DEF of the same level and grade. It keeps the ports, pins, pin order,
+outline, base layers and clock tree, and every shape on the held layers above
+Metal4 (Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2). It names no
+exception for the spares. The goals beside it are listed below.
+
+=================  ============================================================
+Goal               Limit
+=================  ============================================================
+cells_added        0
+cells_removed      0
+cells_resized      0
+cells_moved        0
+nets_rerouted      the number of nets that the patch changes (section 16.6)
+=================  ============================================================
+
+The masks that change are therefore at most those of Metal1 to Metal4 and
+Via1 to Via3, at each level and in the merged chip GDS of each grade. The
+metal fill is drawn again over the whole layout from release 1.3's fill plan,
+so the fill moves only on the changed layers, where their wires changed. The
+mask list (``scripts/mask_list.py``) counts, for each GDS layer, the shapes
+that differ between release 1.3's and release 1.4's merged chip GDS of the
+grade, and fails on any change to a base layer or a held layer. Its counts are
+given in the Integration Notes, section 13.2.
+
+16.6 ECO stage
+--------------
+
+The ECO stage is one set of scripts for both levels and grades, driven by
+``eco2.mk``. Its steps after ECO 2's synthesis are listed below.
+
+====  ==========================  ===============================================================
+Step  Script                      Work
+====  ==========================  ===============================================================
+1     ``scripts/eco2_cones.py``   candidates, proofs and mends of sections 16.3 and 16.4, written
+                                  as an edit list and the report ``eco2_cones.json``
+2     ``flow/eco2/netlist.tcl``   the edits made on release 1.3's final database, written as the
+                                  patched DEF
+3     ``flow/eco2/route.tcl``     the changed nets routed in a scratch session
+4     ``scripts/eco2_splice.py``  the changed nets' new wiring and their statements on the held
+                                  layers put into the patched DEF, with the report
+                                  ``eco2_nets.json``
+5     ``flow/eco2/load.tcl``      the spliced DEF read back as the level's stage before its final
+                                  one, ``11_fill`` in the lane and ``10_filler`` at the top
+====  ==========================  ===============================================================
+
+The level's final stage, the GDS merge, the metal fill and the views then
+follow as in release 1.3.
+
+Release 1.3 holds every spare cell and tie net don't-touch from the scan stitch
+on (section 15.6). The netlist step frees only the spares that the edits use,
+the tie cells used and the tie nets whose pins change, and the other spares
+stay held (Design Review, EC-4). It cuts each used spare input from its tie
+and connects the patch. It stops if a changed net has other than one driver or
+a spare input is left open.
+
+On a routed database the router moves neighbouring wires and clock trunks
+whatever their wire type, and it cannot lower the top routing layer there
+(Design Review, EC-3). The route step therefore reads the patched DEF into a
+separate session and makes every other net special wiring with its shapes
+unchanged. Each changed net keeps its shapes on the held layers, and a pin
+over the Metal4 enclosure of each of its held Via4 joins the new wiring to
+them. The rest of the net is routed again with the routing capped at Metal4.
+The stage stops unless the router leaves no marker and the antenna check finds
+no fault. An antenna diode would be a new cell, so the flow's antenna repair is
+not run. The stage has no jumper step of its own: a broken rule stops it, and
+would be mended by a jumper on Metal2 to Metal4 next to the gate. No changed
+net broke the rule at any level.
+
+The lane's changed nets at 120 MHz are listed below. Its final DEF differs from
+release 1.3's in these two nets alone.
+
+==============================  =================================  ==========================  ==============
+Net                             Change                             Layers                      Length, um
+==============================  =================================  ==========================  ==============
+``u_col_seq.sample_data[0]``    loses the load of ``_25880_`` A    Metal5 and two Via4 held,   316.8 to 436.2
+                                                                   Metal1 to Metal4 routed
+                                                                   again
+``spare_c2_lo3``                gains ``_25880_`` A as a load      Metal1 to Metal4 routed     2.8 to 102.4
+                                                                   again
+==============================  =================================  ==========================  ==============
+
+At 120 MHz the top's edits route 14 nets again, all on Metal1 to Metal4.
+At 133 MHz the lane routes 2 nets again and the top 11. The 133 MHz lane's
+``u_col_seq.sample_data[0]`` has no shape above Metal4, so it is routed again
+whole.
+
+16.7 Timing
+-----------
+
+No cell is added or resized and the clock tree is not touched, so a changed
+path's slack follows from the spare's drive and its distance. The flat timing
+of both levels, without and with both levels' metal fill, times the inputs
+that the changed nets reach in release 1.3 and in release 1.4, and the paths
+through the patch's own gates in release 1.4 (``make eco2-before``, ``make
+eco2-fill-timing``, ``make eco2-path-table``). The worst slack into the
+changed registers, over every lane for ``s1_valid``, is listed below, setup at
+the slow corner and hold at the fast corner (R41).
+
+=======  =====  =====  =====================  =====================  =====================  ===========
+Grade    Check  Fill   ``s1_valid``           ``answer_rdata[0]``    ``answer_rdata[1]``    Through the
+                       1.3 to 1.4, ns         1.3 to 1.4, ns         1.3 to 1.4, ns         patch, ns
+=======  =====  =====  =====================  =====================  =====================  ===========
+120 MHz  setup  none   +3.941 to +3.940       +3.628 to +3.634       +3.526 to +3.526       +3.873
+120 MHz  setup  both   +3.552 to +3.552       +3.504 to +3.509       +3.402 to +3.403       +3.769
+120 MHz  hold   none   +0.358 to +0.358       +0.265 to +0.264       +0.281 to +0.281       +0.453
+120 MHz  hold   both   +0.418 to +0.417       +0.270 to +0.269       +0.320 to +0.326       +0.484
+133 MHz  setup  none   +3.185 to +3.184       +3.927 to +3.882       +3.994 to +3.393       +3.393
+133 MHz  setup  both   +2.843 to +2.842       +3.708 to +3.658       +3.650 to +3.159       +3.159
+133 MHz  hold   none   +0.340 to +0.340       +0.243 to +0.243       +0.312 to +0.345       +0.405
+133 MHz  hold   both   +0.377 to +0.377       +0.253 to +0.252       +0.322 to +0.380       +0.453
+=======  =====  =====  =====================  =====================  =====================  ===========
+
+The 133 MHz top's ``answer_rdata[1]`` loses 0.6 ns, since its patch of three
+spares stands about 200 um from the gate that it drives, and keeps more than
+3 ns. Every other changed path moves by less than 0.05 ns. The worst slack of
+every input that the changed nets reach is +2.370 ns (120 MHz) and +1.947 ns
+(133 MHz) for setup with fill, and +0.200 ns and +0.204 ns for hold, and the
+levels' worst slack is release 1.3's.
+
+16.8 Test
+---------
+
+ECO 2's cases stand in ``build/eco2/cases``, since the locked ``tests/cases``
+holds release 1.3's records (Design Review, EC-2). ``make eco2-cases`` writes
+them with ECO 2's model (``gen_cases.py --out``), the ECO levels' design files
+name the folder as the bench's data, and ECO 2's bench takes it as its
+default case folder. A ``+cases=`` argument would rename every run, and the
+locked power workload names the run ``test=virus``.
+
+Every earlier case is written again, with its stimulus byte for byte that of
+``tests/cases`` and its records from the new rule. Of the earlier cases'
+expect files, 22 change: random1/p2, random2/p1, random2/p2, and reset_core p4
+to p21 and p23.
+The profile case holds confidence 1 samples too, but its records do not
+change.
+
+The new cases are phases p3 and p4 of the random1 run, since the bench allows
+twelve runs at most. Each camera holds one case, as listed below.
+
+=====  ======  ====================================================================
+Phase  Camera  Confidence 1 samples
+=====  ======  ====================================================================
+p3     0       alone in a bin
+p3     1       in a bin with valid samples
+p3     2       at every row's ``tlast``
+p3     3       in the frame's last row
+p4     0       consecutive samples on one entry, which meet the pending write that
+               the evaluator forwards, at COL_SHIFT 3
+p4     1       the same at COL_SHIFT 2
+p4     2       a whole frame of them, then a mixed frame
+p4     3       a whole frame of them at COL_SHIFT 1
+=====  ======  ====================================================================
+
+The generator stops if a camera's records in either phase are those of release
+1.3's rule, so each new case tells the two rules apart. The new cases must
+fail on release 1.3's routed netlists and pass on release 1.4's, and R41 runs
+them on both.
+
+The main bench, the four-state check's bench and the ECO 1 unit bench of the
+AHB handshake (``tb/unit/fse_ahb_reset_tb.sv``) read ID at release 1.4's value.
+A new unit bench of the evaluator, ``tb/unit/fse_sample_eval_tb.sv``, checks
+every cost-image access against release 1.3's or release 1.4's rule, chosen by
+``+rule=``. ``make eco2-unit`` runs it on ECO 2's RTL under release 1.4's rule,
+and on release 1.3's RTL, which must pass release 1.3's rule and fail release
+1.4's on an access check.
+
+Coverage and mutants run on ECO 2's RTL with its bench. CI runs them on the ECO
+levels' configurations in place of release 1.3's, which R38 signed off, so that
+it stays within 20 minutes (Design Review, EC-5).
+
+16.9 Checks
+-----------
+
+The checks that see the change are listed below.
+
+=====================================  ==============================================================
+Check                                  What it sees
+=====================================  ==============================================================
+sign-off's bench and gate simulation   ECO 2's cases on ECO 2's RTL, on its synthesized netlist
+                                       (``files.synth``) and on the final netlist
+sign-off's coverage and mutants        ECO 2's RTL with ECO 2's bench
+sign-off's equivalence                 the final netlist against ECO 2's synthesis
+sign-off's ``frozen`` check            ports, pins, pin order, outline, base layers, clock tree and
+                                       held layers against release 1.3's final DEF
+sign-off's goals                       cells added, removed, resized and moved, and nets rerouted
+mask list                              the changed shapes of each GDS layer between release 1.3's
+                                       and release 1.4's merged chip GDS, none allowed on a base or
+                                       held layer
+own checks of release 1.3              flat timing without and with fill, skew shares, IR drop,
+                                       power ratio, scan shift, the four-state check and the BIST
+                                       on the routed netlists of release 1.4
+``make eco2-unit``                     the evaluator's cost-image accesses under each rule
+=====================================  ==============================================================
