@@ -398,3 +398,24 @@ eco2-images:
 	    python3 scripts/eco2_map.py build/$$level/final.def build/$$level/eco2_cones.json build/eco2/images/$$level.png \
 	        $$(for lef in $$lefs; do printf -- '--lef %s ' $$lef; done) --width 1000 || exit 1; \
 	done
+
+# The new cases alone on release 1.3's routed lane: a copy of the cases
+# whose random1 phases 0 to 2 hold release 1.3's records, so that the run
+# passes them and its first miss falls in the new phases 3 and 4. The
+# sign-off command's gate simulation runs that one run on release 1.3's
+# synthesis and routed lane, where it must fail in phase 3 or 4.
+.PHONY: eco2-new-cases
+eco2-new-cases: $(ECO2_CASES)/stamp
+	rm -rf build/eco2/cases_mixed && cp -r $(ECO2_CASES) build/eco2/cases_mixed
+	for phase in p0 p1 p2; do rm -rf build/eco2/cases_mixed/random1/$$phase && cp -r tests/cases/random1/$$phase build/eco2/cases_mixed/random1/; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = ["+test=random +seed=1 +cases=build/eco2/cases_mixed"]; \
+	    d["bench"]["data"] = ["build/eco2/cases_mixed"]; json.dump(d, open(sys.argv[2], "w"), indent=2)' designs/fse_lane_eco2.json build/eco2/new_cases.json
+	sed -e 's|build/fse_lane_eco2/|build/fse_lane_spare/|g' -e 's|designs/fse_lane_eco2.json|build/eco2/new_cases.json|' \
+	    signoff/fse_lane_eco2.toml > build/eco2/new_cases_1_3.toml
+	-signoff run build/eco2/new_cases_1_3.toml --only gatesim -j $(THREADS) --out build/eco2/new_cases_1_3 > build/eco2/new_cases_1_3.log 2>&1
+	@grep -E '^(PASS|FAIL|ERROR) ' build/eco2/new_cases_1_3.log
+	@log=$$(ls build/eco2/new_cases_1_3/gatesim/final/run.*seed1.log | head -1); \
+	    grep -h '^phase p[0-9]: setup done\|BENCH FAIL' $$log | head -8; \
+	    if grep -q '^FAIL  gatesim' build/eco2/new_cases_1_3.log && grep -B1000 'BENCH FAIL' $$log | grep -q 'phase p[34]: setup done'; then \
+	        echo "PASS eco2-new-cases: the new cases fail on release 1.3's routed lane, in phase 3 or 4"; \
+	    else echo "FAIL eco2-new-cases: the new cases do not fail on release 1.3's routed lane"; exit 1; fi
