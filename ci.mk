@@ -29,8 +29,8 @@ CI_STEPS   := ci-model ci-eco2-lane-function ci-eco2-top-function ci-eco2-133-la
 # run at eight threads was seen to keep up to 12 cores busy. Each flow and
 # the steps that read its placement share a group, so that nothing else
 # builds that folder meanwhile.
-CI_GROUP_TOP  := ci-eco2-top-function ci-top-function ci-eco-function
-CI_GROUP_LANE := ci-eco2-lane-function ci-eco2-133-lane-function ci-eco2-133-top-function \
+CI_GROUP_TOP  := ci-eco2-top-function ci-eco2-133-top-function ci-top-function ci-eco-function
+CI_GROUP_LANE := ci-eco2-lane-function ci-eco2-133-lane-function \
                  ci-spare-lane-function ci-spare-top-function ci-spare-133-lane-function ci-spare-133-top-function \
                  ci-lane-function ci-grade-lane-function ci-grade-top-function
 CI_GROUP_SPARE := ci-model ci-spare-lane-flow ci-spare-lane-equiv ci-spare-lane-floorplan ci-spare-lane-early \
@@ -51,11 +51,12 @@ ci-eco2-top-function: CI_THREADS := 8
 # Each step writes its output and its result line to files of its own, and
 # these are printed in the order of CI_STEPS once every group has ended. A
 # step that failed, or left no result, fails the whole target. The patched
-# copy of the sources, which steps of two groups read, is written first.
+# copies of the sources and ECO 2's cases, which steps of several groups
+# read, are written first.
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
-	@$(MAKE) --no-print-directory eco-src > $(CI_LOGS)/eco-src.log 2>&1 || { cat $(CI_LOGS)/eco-src.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-src eco2-cases > $(CI_LOGS)/eco-src.log 2>&1 || { cat $(CI_LOGS)/eco-src.log; exit 1; }
 	@run_group() { \
 	    niceness=$$1; shift; \
 	    for step in "$$@"; do \
