@@ -13,7 +13,9 @@ is at 7.5 ns; R34's row gives the grade's figures from a run that rebuilt
 release 1.1 as well. R36 to R38 are runs of release 1.3, with spare cells
 at both grades: their rows give the worst setup of both grades (the 133 MHz
 lane's) and the worst hold of all four levels, and the cells of R37 and R38
-are the 133 MHz revision's, the function's alone. Before the clock tree, clocks are ideal and parasitics are
+are the 133 MHz revision's, the function's alone. R41 and R42 are runs of
+release 1.4, ECO 2 on release 1.3's layouts at both grades, with rows of the
+same kind; ECO 2 adds, removes, resizes and moves no cell. Before the clock tree, clocks are ideal and parasitics are
 estimated from placement. Hold is given once a tree exists. "n/r" means the
 stage does not report the figure yet.
 
@@ -69,4 +71,8 @@ R37  2026-12-21  both   sign-off PASS  +0.266  0       +0.040   0          0    
 R38  2026-12-21  both   sign-off PASS  +0.266  0       +0.040   0          0                                                       74,883       `r38_release.rst`
 R39  2026-12-21  both   GDS, rebuilt   n/r     n/r     n/r      n/r        n/r                                                                  `r39_releases_unchanged.rst`
 R40  2026-12-21  both   CI             n/r     n/r     n/r      n/r        n/r                                                                  `r40_ci.rst`
+R41  2026-12-21  both   sign-off PASS  +0.266  0       +0.040   0          0                                                       74,883       `r41_eco2.rst`
+R42  2026-12-21  both   sign-off PASS  +0.266  0       +0.040   0          0                                                       74,883       `r42_release.rst`
+R43  2026-12-22  both   GDS, rebuilt   n/r     n/r     n/r      n/r        n/r                                                                  `r43_releases_unchanged.rst`
+R44  2026-12-22  both   CI             n/r     n/r     n/r      n/r        n/r                                                                  `r44_ci.rst`
 ===  ==========  =====  =============  ======  ======  =======  =========  ===  ========  =============  ==========  ============  ===========  ==========================

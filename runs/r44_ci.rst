@@ -72,6 +72,8 @@ routed lane, ``u_sample_eval.s1_valid/D``, and proved the same mend on the
 placed netlist::
 
     fix: _25880_/A tied to 0 by spare_c2_tielo3 at 99.1 um
-    proved: 1 inputs reached by the patch, 1 of them changed No named check was dropped, and release 1.1's and 1.2's flow steps
-stay in CI. The run shared the machine with R42's sign-off runs, so its time
+    proved: 1 inputs reached by the patch, 1 of them changed
+
+No named check was dropped, and release 1.1's and 1.2's flow steps stay in
+CI. The run shared the machine with R42's sign-off runs, so its time
 on a machine of its own would be shorter; that was not measured.
