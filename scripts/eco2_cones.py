@@ -178,9 +178,23 @@ class Design:
         self.functions = functions
         self.skip_spares = skip_spares
         self.register = {}
+        self.alias = {}
         for name, (master, _) in self.netlist.cells.items():
             if self.boundary(master) and not (skip_spares and SPARE.match(name)):
                 self.register[register_key(name)] = name
+
+    def adopt(self, instance, key):
+        """A spare register takes the name of a register of the changed RTL"""
+        self.register[key] = instance
+        self.alias[instance] = key
+
+    def end_key(self, instance):
+        """The register key of a boundary cell, None for a spare that no register adopted"""
+        if instance in self.alias:
+            return self.alias[instance]
+        if self.skip_spares and SPARE.match(instance):
+            return None
+        return register_key(instance)
 
     def boundary(self, master):
         if BUFFER.match(master) or master in TIE:
@@ -209,7 +223,7 @@ class Design:
         if master in TIE:
             return f"const:{TIE[master]}"
         if self.boundary(master):
-            return f"out:{register_key(instance)}/{pin}"
+            return f"out:{self.alias.get(instance, register_key(instance))}/{pin}"
         return None
 
     def endpoints(self):
@@ -570,8 +584,9 @@ def fanout_gates(design, instance):
             for load, load_pin in loads.get(net, []):
                 load_master = design.netlist.cells[load][0]
                 if design.boundary(load_master):
-                    if load_pin not in SCAN_PINS and not (design.skip_spares and SPARE.match(load)):
-                        ends.add((register_key(load), load_pin))
+                    key = design.end_key(load)
+                    if load_pin not in SCAN_PINS and key is not None:
+                        ends.add((key, load_pin))
                 else:
                     stack.append(load)
     return gates, ends
@@ -592,6 +607,11 @@ def main():
                         help="spoil the first patch found and show that the proof fails on it, writing nothing")
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--prefix", default="eco2_")
+    parser.add_argument("--new-registers", action="store_true",
+                        help="give each register that only the changed RTL has a free spare flip-flop on its clock, "
+                             "and let a register's own inputs be mended too")
+    parser.add_argument("--inverted-gates", action="store_true",
+                        help="let a patch function be the complement of a two-input gate")
     arguments = parser.parse_args()
 
     directions = read_lef_pins(arguments.lef)
@@ -606,10 +626,17 @@ def main():
     new_shape = changed.structure()
     old_ends = released.endpoints()
     new_ends = changed.endpoints()
-    if set(old_ends) != set(new_ends):
+    added = sorted(set(new_ends) - set(old_ends))
+    if set(old_ends) - set(new_ends) or (added and not arguments.new_registers):
         missing = sorted(set(old_ends) ^ set(new_ends))[:10]
         raise SystemExit(f"the two syntheses have different registers or inputs: {missing}")
-    candidates = [key for key in sorted(new_ends) if old_shape(old_ends[key]) != new_shape(new_ends[key])]
+    places = read_places(arguments.def_path, arguments.lef)
+    if added:
+        report["new_registers"] = adopt_spares(layout, changed, sorted({key[0] for key in added}), places)
+        for entry in report["new_registers"]:
+            print(f"new register: {entry['register']} on {entry['spare']} at {entry['distance_um']} um")
+    candidates = [key for key in sorted(new_ends)
+                  if key not in old_ends or old_shape(old_ends[key]) != new_shape(new_ends[key])]
     layout_ends = layout.endpoints()
     for key in candidates:
         if key not in layout_ends:
@@ -635,8 +662,9 @@ def main():
         raise SystemExit("no input of the layout changes its function")
 
     # ---------------------------------------------------------------- search
-    places = read_places(arguments.def_path, arguments.lef)
     spares = free_spares(layout)
+    adopted = [layout.netlist.cells[name][1]["Q"] for name in layout.alias]
+    pin_sites = arguments.new_registers
     for attempt in range(8):
         mask = patterns.mask
         target = {key: changed.simulate(new_ends[key], patterns.value, mask) for key in changed_keys}
@@ -645,17 +673,18 @@ def main():
         remaining = list(changed_keys)
         while remaining:
             fixes = search(layout, remaining[0], layout_ends, patterns, target, values, changed_keys)
-            fix = choose(fixes, layout, places, spares, patterns, values, chosen)
+            if pin_sites:
+                fixes += register_pin_site(layout, changed, remaining[0], layout_ends, new_ends, patterns, target)
+            fix = choose(fixes, layout, places, spares, patterns, values, chosen, adopted, arguments.inverted_gates)
             if fix is None:
                 raise SystemExit(f"no gate input of the cone of {remaining[0]} can be mended from spares")
             chosen.append(fix)
             values[(fix["instance"], fix["pin"])] = fix["value"]
             remaining = [key for key in changed_keys
-                         if layout.simulate(layout_ends[key], patterns.value, mask, values) != target[key]]
+                         if end_value(layout, key, layout_ends, patterns, values) != target[key]]
         spec = {(fix["instance"], fix["pin"]): fix["spec"] for fix in chosen}
         ends = set().union(*(fix["ends"] for fix in chosen))
-        pairs = [(cone_of(layout, layout_ends[key] if key[0] != "port" else key[1], spec),
-                  cone_of(changed, new_ends[key])) for key in sorted(ends)]
+        pairs = [(end_cone(layout, key, layout_ends, spec), cone_of(changed, new_ends[key])) for key in sorted(ends)]
         counter = differ(pairs, arguments.solver)
         if counter is None:
             break
@@ -704,8 +733,7 @@ def spoiled_proof(layout, changed, chosen, spec, layout_ends, new_ends, solver, 
     else:
         spoiled = ("inv", kind)
     spec = {**spec, key: spoiled}
-    pairs = [(cone_of(layout, layout_ends[end] if end[0] != "port" else end[1], spec), cone_of(changed, new_ends[end]))
-             for end in sorted(fix["ends"])]
+    pairs = [(end_cone(layout, end, layout_ends, spec), cone_of(changed, new_ends[end])) for end in sorted(fix["ends"])]
     if differ(pairs, solver) is None:
         print(f"FAIL the proof passes a spoiled patch: {fix['instance']}/{fix['pin']} as {describe(spoiled)}")
         return 1
@@ -722,7 +750,8 @@ def patch_outputs(layout, chosen):
             pins.append(f"{name}/{next(iter(layout.functions[master]))}")
         if not fix.get("spares"):
             master = layout.netlist.cells[fix["instance"]][0]
-            pins.append(f"{fix['instance']}/{next(iter(layout.functions[master]))}")
+            output = next(iter(layout.functions[master])) if master in layout.functions else "Q"
+            pins.append(f"{fix['instance']}/{output}")
     return pins
 
 
@@ -735,8 +764,9 @@ def reached_inputs(layout, reroute, chosen):
         for load, pin in layout.netlist.loads.get(net, []):
             master = layout.netlist.cells[load][0]
             if layout.boundary(master):
-                if pin not in SCAN_PINS and not SPARE.match(load):
-                    ends.add((register_key(load), pin))
+                key = layout.alias.get(load) or (None if SPARE.match(load) else register_key(load))
+                if pin not in SCAN_PINS and key is not None:
+                    ends.add((key, pin))
             elif not SPARE.match(load):
                 ends |= fanout_gates(layout, load)[1]
     names = []
@@ -775,18 +805,17 @@ def search(layout, key, layout_ends, patterns, target, values, changed_keys):
         _, ends = fanout_gates(layout, instance)
         goals = {}
         for end in ends:
-            end_net = layout_ends[end] if end[0] != "port" else end[1]
             goal = target.get(end)
             if goal is None:
-                goal = layout.simulate(end_net, patterns.value, mask)
-            goals[end] = (end_net, goal)
+                goal = end_value(layout, end, layout_ends, patterns, {})
+            goals[end] = goal
         for pin, net in sorted(layout.inputs(instance).items()):
             if (instance, pin) in values:
                 continue
             must0 = must1 = bad = 0
-            for end, (end_net, goal) in goals.items():
-                low = layout.simulate(end_net, patterns.value, mask, {**values, (instance, pin): 0})
-                high = layout.simulate(end_net, patterns.value, mask, {**values, (instance, pin): mask})
+            for end, goal in goals.items():
+                low = end_value(layout, end, layout_ends, patterns, {**values, (instance, pin): 0})
+                high = end_value(layout, end, layout_ends, patterns, {**values, (instance, pin): mask})
                 fits_low = ~(low ^ goal) & mask
                 fits_high = ~(high ^ goal) & mask
                 must0 |= fits_low & ~fits_high & mask
@@ -799,9 +828,10 @@ def search(layout, key, layout_ends, patterns, target, values, changed_keys):
     return fixes
 
 
-def choose(fixes, layout, places, spares, patterns, values, chosen):
+def choose(fixes, layout, places, spares, patterns, values, chosen, adopted=(), inverted=False):
     """The cheapest fix: a spare tie or a net of the cone, else the fewest spare gates
-    over the cone's nets, their complements and one gate of two of them"""
+    over the cone's nets, their complements and one gate of two of them. The outputs
+    of adopted spare registers are always among the nets."""
     mask = patterns.mask
     taken = {fix.get("tie") for fix in chosen} | {name for fix in chosen for name in fix.get("spares", [])}
 
@@ -819,6 +849,7 @@ def choose(fixes, layout, places, spares, patterns, values, chosen):
             and len(layout.cone(n)[1]) <= SUPPORT_LIMIT]
     centre = fixes[0]["instance"]
     nets = sorted(nets, key=lambda n: (span(layout.netlist.drivers[n][0], centre), n))[:CANDIDATE_NETS]
+    nets += [n for n in adopted if n not in nets]
     value = {n: layout.simulate(n, patterns.value, mask, values) for n in nets}
 
     # functions at hand: value -> (cells, spec), the fewest cells kept
@@ -838,6 +869,11 @@ def choose(fixes, layout, places, spares, patterns, values, chosen):
                 result = operation(a_value, b_value, mask)
                 if result not in single and (result not in double or cells < double[result][0]):
                     double[result] = (cells, ("gate", kind, a_spec, b_spec))
+    if inverted:
+        for result, (cells, spec) in list(double.items()):
+            complement = ~result & mask
+            if complement not in single and (complement not in double or cells + 1 < double[complement][0]):
+                double[complement] = (cells + 1, ("inv", spec))
 
     def available(spec):
         counts = defaultdict(int)
@@ -926,6 +962,140 @@ def choose(fixes, layout, places, spares, patterns, values, chosen):
     return result
 
 
+# ------------------------------------------------------------------------------
+# Registers that only the changed RTL has
+# ------------------------------------------------------------------------------
+
+def clock_leaves(design, instance):
+    master, connections = design.netlist.cells[instance]
+    pins = [pin for pin in connections if pin in ("CLK", "GATE")]
+    if not pins:
+        raise SystemExit(f"{instance} ({master}) has no clock pin")
+    return design.cone(connections[pins[0]])[1]
+
+
+def spare_registers(layout):
+    """Spare flip-flops whose inputs other than clock and scan are all tied"""
+    found = []
+    for name, (master, connections) in layout.netlist.cells.items():
+        if not SPARE.match(name) or not SEQUENTIAL.match(master) or name in layout.alias:
+            continue
+        tied = all(layout.leaf(net) in ("const:0", "const:1") for pin, net in connections.items()
+                   if layout.directions[master].get(pin) == "INPUT" and pin not in SCAN_PINS and pin != "CLK")
+        if tied and "Q" in connections:
+            found.append(name)
+    return found
+
+
+def layout_net_of(layout, leaf):
+    """The layout's net of a leaf of the changed synthesis, or None"""
+    if leaf.startswith("port:"):
+        return leaf[5:]
+    if leaf.startswith("out:"):
+        key, pin = leaf[4:].rsplit("/", 1)
+        name = layout.register.get(key)
+        if name is not None:
+            return layout.netlist.cells[name][1].get(pin)
+    return None
+
+
+def adopt_spares(layout, changed, keys, places):
+    """Give each new register the nearest free spare flip-flop on the same clock,
+    near the registers whose outputs its inputs read in the changed synthesis"""
+    free = spare_registers(layout)
+    chosen = []
+    for key in keys:
+        name = changed.register[key]
+        clock = clock_leaves(changed, name)
+        anchors = []
+        for pin, net in changed.inputs(name).items():
+            if pin in SCAN_PINS or pin == "CLK":
+                continue
+            for leaf in changed.cone(net)[1]:
+                if leaf.startswith("out:"):
+                    source = layout.register.get(leaf[4:].rsplit("/", 1)[0])
+                    if source in places:
+                        anchors.append(places[source])
+        if not anchors:
+            raise SystemExit(f"new register {key} reads no register that the layout places")
+        centre = (sum(x for x, _ in anchors) / len(anchors), sum(y for _, y in anchors) / len(anchors))
+        options = [spare for spare in free if spare in places and clock_leaves(layout, spare) == clock]
+        if not options:
+            raise SystemExit(f"no free spare flip-flop on the clock of {key}")
+        spare = min(options, key=lambda n: (abs(places[n][0] - centre[0]) + abs(places[n][1] - centre[1]), n))
+        free.remove(spare)
+        layout.adopt(spare, key)
+        distance = abs(places[spare][0] - centre[0]) + abs(places[spare][1] - centre[1])
+        chosen.append({"register": key, "master": changed.netlist.cells[name][0], "spare": spare,
+                       "spare_master": layout.netlist.cells[spare][0],
+                       "spare_place_um": [round(v, 2) for v in places[spare]], "distance_um": round(distance, 1)})
+    return chosen
+
+
+def end_value(layout, key, layout_ends, patterns, values):
+    """An input's value over the patterns, with the edits so far, its own pin's included"""
+    if key[0] != "port":
+        own = (layout.register[key[0]], key[1])
+        if own in values:
+            return values[own]
+    net = layout_ends[key] if key[0] != "port" else key[1]
+    return layout.simulate(net, patterns.value, patterns.mask, values)
+
+
+def end_cone(layout, key, layout_ends, spec):
+    """The solver's cone of an input, with the patch, its own pin's edit included"""
+    own = (layout.register[key[0]], key[1]) if key[0] != "port" else None
+    change = spec.get(own)
+    if change is None:
+        net = layout_ends[key] if key[0] != "port" else key[1]
+        return (lambda lines, names, prefix: smt_cone(layout, net, prefix, names, lines, spec),)
+
+    def build(lines, names, prefix):
+        symbol = {net: smt_cone(layout, net, f"{prefix}o{index}_", names, lines, spec)
+                  for index, net in enumerate(operand_nets(change))}
+        return operand_smt(change, symbol)
+
+    return (build,)
+
+
+def support_nets(layout, leaves, depth=4, limit=400):
+    """Gate outputs of the layout within a few gates of some leaves' nets"""
+    start = [net for net in (layout_net_of(layout, leaf) for leaf in leaves) if net]
+    found = list(start)
+    frontier = list(start)
+    seen = set(start)
+    for _ in range(depth):
+        following = []
+        for net in frontier:
+            for load, _ in layout.netlist.loads.get(net, []):
+                master, connections = layout.netlist.cells[load]
+                if layout.boundary(master) or SPARE.match(load):
+                    continue
+                for pin, out in connections.items():
+                    if layout.directions[master].get(pin) == "OUTPUT" and out not in seen:
+                        seen.add(out)
+                        following.append(out)
+                        found.append(out)
+        frontier = following
+        if len(found) > limit:
+            break
+    return found[:limit]
+
+
+def register_pin_site(layout, changed, key, layout_ends, new_ends, patterns, target):
+    """A changed input mended at the register's own pin, with the layout's nets
+    near the leaves of its new cone as operands"""
+    if key[0] == "port":
+        return []
+    mask = patterns.mask
+    instance = layout.register[key[0]]
+    order, _ = layout.cone(layout_ends[key])
+    leaves = changed.cone(new_ends[key])[1]
+    return [{"instance": instance, "pin": key[1], "net": layout_ends[key], "ends": {key},
+             "must0": ~target[key] & mask, "must1": target[key] & mask,
+             "cone": list(order) + support_nets(layout, leaves)}]
+
+
 def free_of(spares, kind, taken):
     master = INVERTER if kind == "inv" else GATES[kind][0]
     return [name for family in (master, master.replace("_1", "_2")) for name in spares.get(family, [])
@@ -998,8 +1168,11 @@ def write_edits(layout, chosen, prefix):
     edits = []
     reroute = []
     removed = defaultdict(int)
+    gained = defaultdict(int)
     for index, fix in enumerate(chosen):
         instance, pin, net = fix["instance"], fix["pin"], fix["net"]
+        if SPARE.match(instance) and ("spare", instance) not in edits:
+            edits.append(("spare", instance))
         removed[net] += 1
         reroute.append(net)
         if "tie" in fix:
@@ -1011,11 +1184,11 @@ def write_edits(layout, chosen, prefix):
         else:
             output = realize_spec(layout, fix["spec"], list(fix["spares"]), prefix, edits, reroute)
             edits.append(("move", instance, pin, output))
-            if net in operand_nets(fix["spec"]):
-                removed[net] -= 1
+        for operand in operand_nets(fix["spec"]) if not isinstance(fix["spec"], str) else [fix["spec"]]:
+            gained[operand] += 1
     dead = []
     for net, count in removed.items():
-        if count and len(layout.netlist.loads.get(net, [])) <= count and net in layout.netlist.drivers:
+        if count and len(layout.netlist.loads.get(net, [])) + gained[net] <= count and net in layout.netlist.drivers:
             driver, driver_pin = layout.netlist.drivers[net]
             dead.append({"instance": driver, "master": layout.netlist.cells[driver][0], "pin": driver_pin, "net": net})
             edits.append(("release", driver, driver_pin))

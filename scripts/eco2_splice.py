@@ -159,9 +159,16 @@ def main():
         begin, end = patched_entries[key]
         head, old = split_entry(patched[begin:end])
         _, new = split_entry(routed[routed_entries[key][0]:routed_entries[key][1]])
-        if not new:
-            raise SystemExit(f"the scratch session left net {name} unrouted")
         kept = [part for part in (held_part(statement, held) for statement in old) if part]
+        if not new:
+            # a tie net whose last load left it has one pin and no wiring
+            if len(re.findall(r"\(\s*[^()\s]+\s+[^()\s]+\s*\)", head)) > 1 or kept:
+                raise SystemExit(f"the scratch session left net {name} unrouted")
+            replacements[begin] = (end, head.rstrip() + " ;")
+            report.append({"net": name, "layers_before": sorted(set().union(*(statement_layers(s) for s in old))) if old else [],
+                           "layers_after": [], "length_before_um": round(sum(statement_length(s, units) for s in old), 2),
+                           "length_after_um": 0.0, "held_statements": 0, "single_pin": True})
+            continue
         for statement in new:
             if statement_layers(statement) & held:
                 raise SystemExit(f"net {name} was routed on a held layer: {statement}")

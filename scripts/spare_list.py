@@ -135,6 +135,9 @@ def eco_marks(report, edits, instances, released, faults, notes):
                 reported.add(spare["instance"])
         elif entry.get("kind") != "net":
             faults.append("patch entry of %s has no known kind" % target)
+    for entry in report.get("new_registers", []):
+        uses[entry["spare"]].append("register %s" % entry["register"])
+        reported.add(entry["spare"])
 
     edited = set()
     connected = {}
@@ -157,6 +160,11 @@ def eco_marks(report, edits, instances, released, faults, notes):
                 faults.append("%s/%s is on %s in the netlist, not on %s as edited" % (spare, pin, now, connected.get((spare, pin))))
         elif kind in ("tie", "move", "connect"):
             name, pin = edit[1], edit[2]
+            # a spare register's input leaves its tie by a move or a tie of its own
+            left = released_drivers.get(pin_net(released_instances, name, pin))
+            if kind in ("tie", "move") and name.startswith("spare_") and left is not None \
+                    and released_instances[left][0] in TIES:
+                cuts[name].append("%s=%s" % (pin, left))
             tie = edit[3] if kind == "tie" else released_drivers.get(edit[3])
             if tie is None or released_instances.get(tie, ("",))[0] not in TIES:
                 if kind == "tie":
