@@ -285,6 +285,8 @@ clean-lane:
 
 -include eco2.mk
 
+-include eco3.mk
+
 -include masks.mk
 
 -include ci.mk

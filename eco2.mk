@@ -128,7 +128,7 @@ build/$(1)/eco2_cones.json: build/$(1)/synth.v $(ECO2_START_$(1))/final.v $(ECO2
 	@mkdir -p build/$(1)/logs
 	python3 scripts/eco2_cones.py $(ECO2_START_$(1))/final.v $(ECO2_START_$(1))/synth.v build/$(1)/synth.v \
 	    --def $(ECO2_START_$(1))/final.def --liberty $(ECO2_LIBERTY) $(foreach lef,$(2),--lef $(lef)) \
-	    --edits build/$(1)/edits.new --report $$@.new --endpoints build/$(1)/eco2_endpoints.txt \
+	    --edits build/$(1)/edits.new --report $$@.new --endpoints build/$(1)/eco2_endpoints.txt $(ECO2_CONES_FLAGS_$(1)) \
 	    > build/$(1)/logs/eco2_cones.log 2>&1 || { tail -5 build/$(1)/logs/eco2_cones.log; rm -f $$@; exit 1; }
 	@grep '^fix: \|^proved: ' build/$(1)/logs/eco2_cones.log
 	@if cmp -s build/$(1)/edits.new build/$(1)/edits.tsv; then rm build/$(1)/edits.new; else mv build/$(1)/edits.new build/$(1)/edits.tsv; fi

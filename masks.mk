@@ -58,3 +58,19 @@ eco2-mask-faults:
 	@$(MASK_PYTHON) scripts/mask_faults.py --released build/fse_top_spare/final.gds --eco build/fse_top_eco2/final.gds \
 	    --layers $(MASK_LAYERS) --out $(MASK_OUT)/mask_faults > $(MASK_OUT)/mask_faults.log 2>&1; \
 	    status=$$?; cat $(MASK_OUT)/mask_faults.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# ECO 3
+# ------------------------------------------------------------------------------
+
+# Release 1.5 changes the top alone, on Metal1 to Metal4 and Via1 to Via3.
+# Each grade's chip GDS is compared with release 1.4's; the lanes' GDS are
+# release 1.4's files.
+.PHONY: eco3-masks
+
+eco3-masks:
+	@mkdir -p build/eco3
+	@failed=0; \
+	$(call mask_list,build/fse_top_eco2/final.gds,build/fse_top_eco3/final.gds,build/eco3/masks_120,merged chip GDS at 120 MHz) \
+	$(call mask_list,build/fse_top_eco2_133/final.gds,build/fse_top_eco3_133/final.gds,build/eco3/masks_133,merged chip GDS at 133 MHz) \
+	test $$failed -eq 0

@@ -100,12 +100,15 @@ handoff_spares = \
 # ECO 2 marks in each spare-cell list the spares that it used and the ties
 # that it cut, against the released level of the same grade, and adds its
 # reports and the grade's mask lists to the set.
+# A release whose top takes a later ECO names that ECO's mask lists, and
+# the command that made them, in HANDOFF_MASKS and HANDOFF_TOP_ECO.
 HANDOFF_ECO2  ?=
 HANDOFF_GRADE ?=
-handoff_eco2 = $(foreach level,fse_lane:$(LANE_BUILD) fse_top:$(HANDOFF_TOP_BUILD),$(foreach file,eco2_cones.json eco2_nets.json edits.tsv,\
-	    --extra $(firstword $(subst :, ,$(level))) $(lastword $(subst :, ,$(level)))/$(file) "make eco2")) \
-	$(foreach file,masks_$(HANDOFF_GRADE).txt masks_$(HANDOFF_GRADE).json masks_lane_$(HANDOFF_GRADE).txt masks_lane_$(HANDOFF_GRADE).json,\
-	    --extra project build/eco2/$(file) "make eco2-masks")
+HANDOFF_TOP_ECO  ?= eco2
+HANDOFF_MASKS    ?= masks_$(HANDOFF_GRADE).txt masks_$(HANDOFF_GRADE).json masks_lane_$(HANDOFF_GRADE).txt masks_lane_$(HANDOFF_GRADE).json
+handoff_eco2 = $(foreach file,eco2_cones.json eco2_nets.json edits.tsv,--extra fse_lane $(LANE_BUILD)/$(file) "make eco2") \
+	$(foreach file,eco2_cones.json eco2_nets.json edits.tsv,--extra fse_top $(HANDOFF_TOP_BUILD)/$(file) "make $(HANDOFF_TOP_ECO)") \
+	$(foreach file,$(HANDOFF_MASKS),--extra project build/$(HANDOFF_TOP_ECO)/$(file) "make $(HANDOFF_TOP_ECO)-masks")
 
 # $(call handoff_netlist,NAME,BUILD): the netlist of the final database,
 # without fill cells
@@ -261,8 +264,79 @@ $(eval $(call signoff_step,R14,handoff-eco2-133,handoff,$(ECO2_133_READS) HANDOF
 $(eval $(call signoff_step,R14,masks,eco2-masks,,eco2-top eco2-top-133))
 $(eval $(call signoff_step,R14,paths,eco2-path-table,,fill-timing-before fill-timing-eco2 fill-timing-before-133 fill-timing-eco2-133))
 
-signoff:
+signoff-1.4:
 	$(call signoff_run,R14)
+
+# ------------------------------------------------------------------------------
+# Release 1.5
+# ------------------------------------------------------------------------------
+
+# make signoff builds release 1.4's layouts of both grades from a clean
+# checkout, as R14 does, makes ECO 3 on both grades' tops, and runs the
+# sign-off command whole at release 1.5's four levels, release 1.4's lanes
+# and ECO 3's tops, one run at a time. Each grade's own checks run beside
+# those runs, and release 1.4's fill-aware flat timing of the same inputs
+# gives the changed paths' slack before ECO 3. Release 1.4's tops keep
+# their whole run R42, and make signoff-1.4 runs it again.
+.PHONY: signoff-1.4
+
+# sources and builds
+$(eval $(call signoff_step,R15,eco-src,eco-src,,))
+$(eval $(call signoff_step,R15,eco2-cases,eco2-cases,,eco-src))
+$(eval $(call signoff_step,R15,eco3-src,eco3-src,,eco2-cases))
+$(eval $(call signoff_step,R15,lane-final,lane-final,,eco-src))
+$(eval $(call signoff_step,R15,spare-lane,spare-lane,,eco-src))
+$(eval $(call signoff_step,R15,spare-lane-133,spare-lane-133,,eco-src))
+$(eval $(call signoff_step,R15,top-final,top-final,,lane-final))
+$(eval $(call signoff_step,R15,spare-top,spare-top,,spare-lane top-final))
+$(eval $(call signoff_step,R15,spare-top-133,spare-top-133,,spare-lane-133 top-final))
+$(eval $(call signoff_step,R15,eco2-lane,fse_lane_eco2,,spare-lane eco2-cases))
+$(eval $(call signoff_step,R15,eco2-top,fse_top_eco2,,spare-top eco2-lane))
+$(eval $(call signoff_step,R15,eco2-lane-133,fse_lane_eco2_133,,spare-lane-133 eco2-cases))
+$(eval $(call signoff_step,R15,eco2-top-133,fse_top_eco2_133,,spare-top-133 eco2-lane-133))
+$(eval $(call signoff_step,R15,eco3-top,fse_top_eco3,,eco2-top eco3-src))
+$(eval $(call signoff_step,R15,eco3-top-133,fse_top_eco3_133,,eco2-top-133 eco3-src))
+
+# sign-off runs, one after another
+$(eval $(call signoff_step,R15,signoff-lane-eco2,signoff-lane-eco2,,eco2-lane))
+$(eval $(call signoff_step,R15,signoff-top-eco3,signoff-top-eco3,,eco3-top signoff-lane-eco2))
+$(eval $(call signoff_step,R15,signoff-lane-eco2-133,signoff-lane-eco2-133,,eco2-lane-133 signoff-top-eco3))
+$(eval $(call signoff_step,R15,signoff-top-eco3-133,signoff-top-eco3-133,,eco3-top-133 signoff-lane-eco2-133))
+
+# the 120 MHz grade's own checks
+$(eval $(call signoff_step,R15,eco3-unit,eco3-unit,,eco3-src))
+$(eval $(call signoff_step,R15,lane-pins-eco3,lane-pins,$(ECO3_READS),eco2-lane))
+$(eval $(call signoff_step,R15,scan-shift-eco3,scan-shift,$(ECO3_READS),eco3-top))
+$(eval $(call signoff_step,R15,xcheck-eco3,xcheck,$(ECO3_READS),eco3-src))
+$(eval $(call signoff_step,R15,bist-netlist-eco3,bist-netlist,$(ECO3_READS),eco3-top))
+$(eval $(call signoff_step,R15,fill-timing-before,eco3-before,,eco2-top eco3-top))
+$(eval $(call signoff_step,R15,fill-timing-eco3,eco3-fill-timing,,eco3-top))
+$(eval $(call signoff_step,R15,flat-timing-eco3,flat-timing,$(ECO3_READS),signoff-top-eco3))
+$(eval $(call signoff_step,R15,boundary-timing-eco3,boundary-timing,$(ECO3_READS),signoff-top-eco3))
+$(eval $(call signoff_step,R15,ir-budget-eco3,ir-budget,$(ECO3_READS),signoff-top-eco3))
+$(eval $(call signoff_step,R15,power-ratio-eco3,power-ratio,$(ECO3_READS),signoff-top-eco3))
+$(eval $(call signoff_step,R15,ir-maps-eco3,ir-maps,$(ECO3_READS),signoff-top-eco3))
+$(eval $(call signoff_step,R15,handoff-eco3,handoff,$(ECO3_READS) HANDOFF_SPARES=1,signoff-top-eco3 bist-netlist-eco3 masks))
+
+# the 133 MHz grade's own checks
+$(eval $(call signoff_step,R15,lane-pins-eco3-133,lane-pins,$(ECO3_133_READS),eco2-lane-133))
+$(eval $(call signoff_step,R15,scan-shift-eco3-133,scan-shift,$(ECO3_133_READS),eco3-top-133))
+$(eval $(call signoff_step,R15,bist-netlist-eco3-133,bist-netlist,$(ECO3_133_READS),eco3-top-133))
+$(eval $(call signoff_step,R15,fill-timing-before-133,eco3-133-before,,eco2-top-133 eco3-top-133))
+$(eval $(call signoff_step,R15,fill-timing-eco3-133,eco3-133-fill-timing,,eco3-top-133))
+$(eval $(call signoff_step,R15,flat-timing-eco3-133,flat-timing,$(ECO3_133_READS),signoff-top-eco3-133))
+$(eval $(call signoff_step,R15,boundary-timing-eco3-133,boundary-timing,$(ECO3_133_READS),signoff-top-eco3-133))
+$(eval $(call signoff_step,R15,ir-budget-eco3-133,ir-budget,$(ECO3_133_READS),signoff-top-eco3-133))
+$(eval $(call signoff_step,R15,power-ratio-eco3-133,power-ratio,$(ECO3_133_READS),signoff-top-eco3-133))
+$(eval $(call signoff_step,R15,ir-maps-eco3-133,ir-maps,$(ECO3_133_READS),signoff-top-eco3-133))
+$(eval $(call signoff_step,R15,handoff-eco3-133,handoff,$(ECO3_133_READS) HANDOFF_SPARES=1,signoff-top-eco3-133 bist-netlist-eco3-133 masks))
+
+# both grades' mask lists and the changed paths' slack before and after
+$(eval $(call signoff_step,R15,masks,eco3-masks,,eco3-top eco3-top-133))
+$(eval $(call signoff_step,R15,paths,eco3-path-table,,fill-timing-before fill-timing-eco3 fill-timing-before-133 fill-timing-eco3-133))
+
+signoff:
+	$(call signoff_run,R15)
 
 # ------------------------------------------------------------------------------
 # Release 1.3

@@ -1,0 +1,153 @@
+# ==============================================================================
+# eco3.mk    ECO 3 on release 1.4's tops at both grades
+# ==============================================================================
+
+# ECO 3 changes the top's reset crossings. Its RTL and bench changes are
+# patches in eco/eco3/, applied to a third copy made from ECO 2's copy, so
+# that releases 1.1 to 1.4 keep building from the sources they were signed
+# off with. The lanes are release 1.4's.
+
+.PHONY: eco3-src
+
+ECO3_BUILD    := build/eco3
+ECO3_SRC      := $(ECO3_BUILD)/src
+ECO3_PATCHES  := $(sort $(wildcard eco/eco3/*.patch))
+
+eco3-src: $(ECO3_BUILD)/stamps/copy
+
+$(ECO3_BUILD)/stamps/src: FORCE
+	$(call stamp,$(ECO3_PATCHES),none)
+
+# the copy follows ECO 2's copy and ECO 3's own patches
+$(ECO3_BUILD)/stamps/copy: $(ECO2_BUILD)/stamps/copy $(ECO3_BUILD)/stamps/src
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO3_SRC)/
+	for patch in $(ECO3_PATCHES); do patch -d $(ECO3_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Synthesis of ECO 3's RTL at each grade's period
+# ------------------------------------------------------------------------------
+
+ECO3_TOP_RTL  := $(patsubst rtl/%,$(ECO3_SRC)/rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ECO3_LEVELS   := fse_top_eco3 fse_top_eco3_133
+ECO3_PERIOD_fse_top_eco3     :=
+ECO3_PERIOD_fse_top_eco3_133 := CORE_PERIOD_NS=$(GRADE_PERIOD) CORE_SETUP_UNCERTAINTY_NS=$(GRADE_SETUP)
+
+.PHONY: eco3-synth
+eco3-synth: $(foreach level,$(ECO3_LEVELS),build/$(level)/synth.v)
+
+# $(call eco3_synth,LEVEL): rules of one level's synthesis
+define eco3_synth
+build/$(1)/stamps/synth: FORCE
+	$$(call stamp,$$(ECO3_TOP_RTL) $$(SYNTH_TOP_SCRIPT) $$(TOP_SDC),none,$$(ECO3_PERIOD_$(1)))
+
+build/$(1)/synth.v: build/$(1)/stamps/synth | $$(ECO3_BUILD)/stamps/copy
+	@mkdir -p $$(@D)/synth_new $$(@D)/logs
+	$$(ECO3_PERIOD_$(1)) $$(call synthesize_top,$$(@D)/synth_new,$$(firstword $$(TOP_SDC)),$$(ECO3_TOP_RTL))
+	@if cmp -s $$(@D)/synth_new/synth.v $$@; then touch $$@; else cp $$(@D)/synth_new/synth.v $$@; fi
+	@cp $$(@D)/synth_new/synth_*.rpt $$(@D)/synth_new/synth.log $$(@D)/logs/
+endef
+
+$(foreach level,$(ECO3_LEVELS),$(eval $(call eco3_synth,$(level))))
+
+# ------------------------------------------------------------------------------
+# The ECO stage on release 1.4's routed tops
+# ------------------------------------------------------------------------------
+
+# ECO 2's stage serves again, from release 1.4's top of the same grade. The
+# cone search also gives each register that only ECO 3's RTL has a free
+# spare flip-flop on its clock, and may mend a register's own input pins.
+ECO2_START_fse_top_eco3        := build/fse_top_eco2
+ECO2_START_fse_top_eco3_133    := build/fse_top_eco2_133
+ECO2_LANE_fse_top_eco3         := build/fse_lane_eco2
+ECO2_LANE_fse_top_eco3_133     := build/fse_lane_eco2_133
+ECO2_GRADE_fse_top_eco3        :=
+ECO2_GRADE_fse_top_eco3_133    := $(ECO3_PERIOD_fse_top_eco3_133)
+ECO2_CONES_FLAGS_fse_top_eco3     := --new-registers --inverted-gates --prefix eco3_
+ECO2_CONES_FLAGS_fse_top_eco3_133 := --new-registers --inverted-gates --prefix eco3_
+
+$(foreach level,$(ECO3_LEVELS),$(eval $(call eco2_stage,$(level),$(ECO2_TOP_LEFS) $(ECO2_LANE_$(level))/views/fse_lane.lef,10_filler)))
+$(foreach level,$(ECO3_LEVELS),$(eval $(call eco2_top,$(level))))
+
+.PHONY: eco3 $(ECO3_LEVELS)
+eco3: $(ECO3_LEVELS)
+
+# ------------------------------------------------------------------------------
+# Sign-off and own checks
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff-top-eco3 signoff-top-eco3-133
+
+signoff-top-eco3: $(ECO2_CASES)/stamp $(ECO3_BUILD)/stamps/copy
+	$(call signoff_level,signoff/fse_top_eco3.toml,build/signoff/fse_top_eco3.log)
+
+signoff-top-eco3-133: $(ECO2_CASES)/stamp $(ECO3_BUILD)/stamps/copy
+	$(call signoff_level,signoff/fse_top_eco3_133.toml,build/signoff/fse_top_eco3_133.log)
+
+# The inputs that each grade's changed nets reach, for the fill-aware flat
+# timing of release 1.4 and of ECO 3. The lanes are unchanged.
+$(ECO3_BUILD)/paths_120.txt: build/fse_top_eco3/eco2_cones.json
+	@mkdir -p $(@D)
+	cp build/fse_top_eco3/eco2_endpoints.txt $@
+	cp build/fse_top_eco3/eco2_endpoints_patch.txt $(ECO3_BUILD)/patch_120.txt
+
+$(ECO3_BUILD)/paths_133.txt: build/fse_top_eco3_133/eco2_cones.json
+	@mkdir -p $(@D)
+	cp build/fse_top_eco3_133/eco2_endpoints.txt $@
+	cp build/fse_top_eco3_133/eco2_endpoints_patch.txt $(ECO3_BUILD)/patch_133.txt
+
+# The own checks of make sim-checks, flat-checks, ir-maps and handoff read
+# each ECO grade's builds, sign-off runs, patched sources and ECO 2's cases
+# with these, and write to folders of that grade's own.
+ECO3_READS := LANE_BUILD=build/fse_lane_eco2 LANE_VIEWS=build/fse_lane_eco2/views \
+              TOP_BUILD=build/fse_top_eco3 TOP_NETLIST=build/fse_top_eco3/final.v \
+              SIGNOFF_LANE=build/signoff/fse_lane_eco2 SIGNOFF_TOP=build/signoff/fse_top_eco3 \
+              FLAT_LANE_SIGNOFF=build/signoff/fse_lane_eco2 FLAT_TOP_SIGNOFF=build/signoff/fse_top_eco3 \
+              SIM_BUILD=build/fse_top_eco3/simchecks SIM_BENCH=$(ECO3_SRC)/tb/fse_tb.sv POWER_BENCH=$(ECO3_SRC)/tb/fse_tb.sv \
+              XCHECK_RTL=$(ECO3_SRC)/rtl XCHECK_BENCH=$(ECO3_SRC)/tb \
+              FLAT_BUILD=build/fse_top_eco3/flatchecks IR_MAP_DIR=build/ir_maps_eco3 \
+              FILL_THROUGH=$(abspath $(ECO3_BUILD)/paths_120.txt) FILL_THROUGH_PATCH=$(abspath $(ECO3_BUILD)/patch_120.txt) \
+              HANDOFF=build/handoff_eco3 HANDOFF_TOP_BUILD=build/fse_top_eco3 HANDOFF_ECO2=1 HANDOFF_TOP_ECO=eco3 HANDOFF_GRADE=120 HANDOFF_MASKS="masks_120.txt masks_120.json" \
+              HANDOFF_LANE_START=build/fse_lane_spare HANDOFF_TOP_START=build/fse_top_eco2 \
+              HANDOFF_TOP_SIGNOFF=build/signoff/fse_top_eco3 HANDOFF_BIST=build/fse_top_eco3/simchecks/bist
+
+ECO3_133_READS := CORE_PERIOD_NS=$(GRADE_PERIOD) CORE_SETUP_UNCERTAINTY_NS=$(GRADE_SETUP) \
+                  LANE_BUILD=build/fse_lane_eco2_133 LANE_VIEWS=build/fse_lane_eco2_133/views \
+                  TOP_BUILD=build/fse_top_eco3_133 TOP_NETLIST=build/fse_top_eco3_133/final.v \
+                  SIGNOFF_LANE=build/signoff/fse_lane_eco2_133 SIGNOFF_TOP=build/signoff/fse_top_eco3_133 \
+                  FLAT_LANE_SIGNOFF=build/signoff/fse_lane_eco2_133 FLAT_TOP_SIGNOFF=build/signoff/fse_top_eco3_133 \
+                  SIM_BUILD=build/fse_top_eco3_133/simchecks SIM_BENCH=$(ECO3_SRC)/tb/fse_tb.sv POWER_BENCH=$(ECO3_SRC)/tb/fse_tb.sv \
+                  XCHECK_RTL=$(ECO3_SRC)/rtl XCHECK_BENCH=$(ECO3_SRC)/tb \
+                  FLAT_BUILD=build/fse_top_eco3_133/flatchecks IR_MAP_DIR=build/ir_maps_eco3_133 \
+                  FILL_THROUGH=$(abspath $(ECO3_BUILD)/paths_133.txt) FILL_THROUGH_PATCH=$(abspath $(ECO3_BUILD)/patch_133.txt) \
+                  HANDOFF=build/handoff_eco3_133 HANDOFF_TOP_BUILD=build/fse_top_eco3_133 HANDOFF_ECO2=1 HANDOFF_TOP_ECO=eco3 HANDOFF_GRADE=133 HANDOFF_MASKS="masks_133.txt masks_133.json" \
+                  HANDOFF_LANE_START=build/fse_lane_spare_133 HANDOFF_TOP_START=build/fse_top_eco2_133 \
+                  HANDOFF_TOP_SIGNOFF=build/signoff/fse_top_eco3_133 HANDOFF_BIST=build/fse_top_eco3_133/simchecks/bist
+
+# Release 1.4's fill-aware flat timing of the same inputs, in folders of
+# its own, gives the changed paths' slack before the ECO.
+ECO3_BEFORE_READS     := $(ECO2_READS) FLAT_BUILD=build/fse_top_eco2/eco3_before FILL_THROUGH=$(abspath $(ECO3_BUILD)/paths_120.txt) FILL_THROUGH_PATCH=
+ECO3_BEFORE_133_READS := $(ECO2_133_READS) FLAT_BUILD=build/fse_top_eco2_133/eco3_before FILL_THROUGH=$(abspath $(ECO3_BUILD)/paths_133.txt) FILL_THROUGH_PATCH=
+
+.PHONY: eco3-before eco3-133-before eco3-fill-timing eco3-133-fill-timing eco3-path-table
+
+eco3-before: $(ECO3_BUILD)/paths_120.txt
+	$(MAKE) --no-print-directory fill-timing $(ECO3_BEFORE_READS)
+
+eco3-133-before: $(ECO3_BUILD)/paths_133.txt
+	$(MAKE) --no-print-directory fill-timing $(ECO3_BEFORE_133_READS)
+
+eco3-fill-timing: $(ECO3_BUILD)/paths_120.txt
+	$(MAKE) --no-print-directory fill-timing $(ECO3_READS)
+
+eco3-133-fill-timing: $(ECO3_BUILD)/paths_133.txt
+	$(MAKE) --no-print-directory fill-timing $(ECO3_133_READS)
+
+# the changed paths' slack, both grades, from the runs above
+eco3-path-table:
+	python3 scripts/eco2_paths.py --out $(ECO3_BUILD)/paths \
+	    --changed $(foreach level,$(ECO3_LEVELS),build/$(level)/eco2_cones.json) \
+	    --grade 120MHz build/fse_top_eco2/eco3_before/fill_timing build/fse_top_eco3/flatchecks/fill_timing \
+	    --grade 133MHz build/fse_top_eco2_133/eco3_before/fill_timing build/fse_top_eco3_133/flatchecks/fill_timing
