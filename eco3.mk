@@ -151,3 +151,14 @@ eco3-path-table:
 	    --changed $(foreach level,$(ECO3_LEVELS),build/$(level)/eco2_cones.json) \
 	    --grade 120MHz build/fse_top_eco2/eco3_before/fill_timing build/fse_top_eco3/flatchecks/fill_timing \
 	    --grade 133MHz build/fse_top_eco2_133/eco3_before/fill_timing build/fse_top_eco3_133/flatchecks/fill_timing
+
+# The cone search's proof must fail on a spoiled patch at both grades.
+.PHONY: eco3-cone-faults
+eco3-cone-faults: build/fse_top_eco3/synth.v build/fse_top_eco3_133/synth.v
+	@for level in $(ECO3_LEVELS); do \
+	    start=$(ECO2_START_fse_top_eco3)$${level#fse_top_eco3}; \
+	    python3 scripts/eco2_cones.py $$start/final.v $$start/synth.v build/$$level/synth.v \
+	        --def $$start/final.def --liberty $(ECO2_LIBERTY) \
+	        $(foreach lef,$(ECO2_TOP_LEFS),--lef $(lef)) --lef build/fse_lane_eco2$${level#fse_top_eco3}/views/fse_lane.lef \
+	        --edits /dev/null --report /dev/null --new-registers --inverted-gates --prefix eco3_ --fault || exit 1; \
+	done

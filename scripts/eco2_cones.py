@@ -722,14 +722,14 @@ def main():
 
 def spoiled_proof(layout, changed, chosen, spec, layout_ends, new_ends, solver, cone_of):
     """The proof on a patch spoiled at its first fix: a tie to the other constant,
-    or the fix's output gate swapped for another kind. The proof must fail."""
+    or the complement of the fix's function. Another kind of gate in the fix's
+    place can be as good a mend, where the inputs on which the two gates differ
+    never reach a register, so the complement is used. The proof must fail."""
     fix = chosen[0]
     key = (fix["instance"], fix["pin"])
     kind = spec[key]
-    if kind[0] == "const":
+    if isinstance(kind, tuple) and kind[0] == "const":
         spoiled = ("const", 1 - kind[1])
-    elif kind[0] == "gate":
-        spoiled = ("gate", "nand2" if kind[1] != "nand2" else "nor2", *kind[2:])
     else:
         spoiled = ("inv", kind)
     spec = {**spec, key: spoiled}
