@@ -6,7 +6,8 @@ CI_BUILD   := build/ci
 CI_LOGS    := $(CI_BUILD)/steps
 CI_CHECKS  := lock,design,bench,coverage,mutants
 CI_ECO_CHECKS := lock,design,bench
-CI_STEPS   := ci-model ci-eco2-lane-function ci-eco2-top-function ci-eco2-133-lane-function ci-eco2-133-top-function \
+CI_STEPS   := ci-model ci-eco3-top-function ci-eco3-133-top-function ci-eco3-top-early ci-eco3-133-top-early \
+              ci-eco2-lane-function ci-eco2-top-function ci-eco2-133-lane-function ci-eco2-133-top-function \
               ci-eco2-lane-cones ci-eco2-lane-early ci-eco2-top-early ci-eco2-133-lane-early ci-eco2-133-top-early \
               ci-spare-lane-function ci-spare-top-function ci-spare-133-lane-function ci-spare-133-top-function \
               ci-spare-lane-flow ci-spare-lane-equiv ci-spare-lane-floorplan ci-spare-lane-early ci-spare-top-early \
@@ -22,18 +23,18 @@ CI_STEPS   := ci-model ci-eco2-lane-function ci-eco2-top-function ci-eco2-133-la
 # ------------------------------------------------------------------------------
 
 # The groups run side by side, and each runs its steps one after another.
-# Release 1.4's top function checks, with coverage and mutants, are the
+# Release 1.5's top function checks, with coverage and mutants, are the
 # longest step and set the time, so they lead a group of their own at
 # normal priority. The other groups run at a lower priority, so that they
 # take only the cores that the top's group leaves idle, since one sign-off
 # run at eight threads was seen to keep up to 12 cores busy. Each flow and
 # the steps that read its placement share a group, so that nothing else
 # builds that folder meanwhile.
-CI_GROUP_TOP  := ci-eco2-top-function ci-eco2-133-top-function ci-top-function ci-eco-function
-CI_GROUP_LANE := ci-eco2-lane-function ci-eco2-133-lane-function \
+CI_GROUP_TOP  := ci-eco3-top-function ci-eco3-133-top-function ci-top-function ci-eco-function
+CI_GROUP_LANE := ci-eco2-lane-function ci-eco2-133-lane-function ci-eco2-top-function ci-eco2-133-top-function \
                  ci-spare-lane-function ci-spare-top-function ci-spare-133-lane-function ci-spare-133-top-function \
                  ci-lane-function ci-grade-lane-function ci-grade-top-function
-CI_GROUP_SPARE := ci-model ci-spare-lane-flow ci-spare-lane-equiv ci-spare-lane-floorplan ci-spare-lane-early \
+CI_GROUP_SPARE := ci-model ci-eco3-top-early ci-eco3-133-top-early ci-spare-lane-flow ci-spare-lane-equiv ci-spare-lane-floorplan ci-spare-lane-early \
                  ci-eco2-lane-cones ci-eco2-lane-early ci-eco2-top-early ci-eco2-133-lane-early ci-eco2-133-top-early \
                  ci-spare-top-early ci-spare-133-lane-early ci-spare-133-top-early
 CI_GROUP_REST := ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan \
@@ -46,7 +47,7 @@ endif
 
 # sign-off threads
 CI_THREADS := 7
-ci-eco2-top-function: CI_THREADS := 8
+ci-eco3-top-function: CI_THREADS := 8
 
 # Each step writes its output and its result line to files of its own, and
 # these are printed in the order of CI_STEPS once every group has ended. A
@@ -56,7 +57,7 @@ ci-eco2-top-function: CI_THREADS := 8
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
-	@$(MAKE) --no-print-directory eco-src eco2-cases > $(CI_LOGS)/eco-src.log 2>&1 || { cat $(CI_LOGS)/eco-src.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-src eco2-cases eco3-src > $(CI_LOGS)/eco-src.log 2>&1 || { cat $(CI_LOGS)/eco-src.log; exit 1; }
 	@run_group() { \
 	    niceness=$$1; shift; \
 	    for step in "$$@"; do \
@@ -219,13 +220,15 @@ ci-spare-133-top-early: eco-src
 # Steps of release 1.4
 # ------------------------------------------------------------------------------
 
-# ECO 2's sources and cases are written by the steps that read them, and
-# coverage and mutants run once, at 120 MHz.
+# ECO 2's sources and cases are written by the steps that read them. The
+# lane's coverage and mutants run once, at 120 MHz. Release 1.4's top was
+# signed off by R42, and ECO 3's top RTL differs from it, so its coverage
+# and mutants run on ECO 3's configuration below.
 ci-eco2-lane-function: eco2-cases
 	$(call signoff_partial,$(CI_BUILD)/eco2_lane_function,signoff/fse_lane_eco2.toml --only $(CI_CHECKS))
 
 ci-eco2-top-function: eco2-cases
-	$(call signoff_partial,$(CI_BUILD)/eco2_top_function,signoff/fse_top_eco2.toml --only $(CI_CHECKS))
+	$(call signoff_partial,$(CI_BUILD)/eco2_top_function,signoff/fse_top_eco2.toml --only $(CI_ECO_CHECKS))
 
 ci-eco2-133-lane-function: eco2-cases
 	$(call signoff_partial,$(CI_BUILD)/eco2_133_lane_function,signoff/fse_lane_eco2_133.toml --only $(CI_ECO_CHECKS))
@@ -254,3 +257,23 @@ ci-eco2-133-lane-early: build/fse_lane_eco2_133/synth.v
 
 ci-eco2-133-top-early: build/fse_top_eco2_133/synth.v
 	$(call signoff_partial,$(CI_BUILD)/eco2_133_top_early,signoff/fse_top_eco2_133.toml --early build/fse_top_eco2_133/synth.v)
+
+# ------------------------------------------------------------------------------
+# Steps of release 1.5
+# ------------------------------------------------------------------------------
+
+# ECO 3 changes the top alone. Its coverage and mutants run at 120 MHz.
+ci-eco3-top-function: eco3-src eco2-cases
+	$(call signoff_partial,$(CI_BUILD)/eco3_top_function,signoff/fse_top_eco3.toml --only $(CI_CHECKS))
+
+ci-eco3-133-top-function: eco3-src eco2-cases
+	$(call signoff_partial,$(CI_BUILD)/eco3_133_top_function,signoff/fse_top_eco3_133.toml --only $(CI_ECO_CHECKS))
+
+
+# The ECO levels start from routed layouts, which CI does not build, so
+# they are judged early on ECO 3's synthesized netlists.
+ci-eco3-top-early: build/fse_top_eco3/synth.v
+	$(call signoff_partial,$(CI_BUILD)/eco3_top_early,signoff/fse_top_eco3.toml --early build/fse_top_eco3/synth.v)
+
+ci-eco3-133-top-early: build/fse_top_eco3_133/synth.v
+	$(call signoff_partial,$(CI_BUILD)/eco3_133_top_early,signoff/fse_top_eco3_133.toml --early build/fse_top_eco3_133/synth.v)

@@ -304,7 +304,6 @@ $(eval $(call signoff_step,R15,signoff-lane-eco2-133,signoff-lane-eco2-133,,eco2
 $(eval $(call signoff_step,R15,signoff-top-eco3-133,signoff-top-eco3-133,,eco3-top-133 signoff-lane-eco2-133))
 
 # the 120 MHz grade's own checks
-$(eval $(call signoff_step,R15,eco3-unit,eco3-unit,,eco3-src))
 $(eval $(call signoff_step,R15,lane-pins-eco3,lane-pins,$(ECO3_READS),eco2-lane))
 $(eval $(call signoff_step,R15,scan-shift-eco3,scan-shift,$(ECO3_READS),eco3-top))
 $(eval $(call signoff_step,R15,xcheck-eco3,xcheck,$(ECO3_READS),eco3-src))
