@@ -454,7 +454,8 @@ Every lane port is registered inside the lane, so a path across the lane's
 boundary runs from a flip-flop to a flip-flop. The profile reply, the register
 bus, the BIST bus and the test controls are shared by the four lanes, with a
 lane number or strobe where needed. Camera streams, requests, read data,
-records, status and scan are per lane. The ports are listed below.
+records, status and scan are per lane. Edges after a strobe are counted from
+the edge that samples it, which is the first. The ports are listed below.
 
 ===============  ====  =====  ========  =============================================
 Port             Dir   Width  Sharing   Function
@@ -469,7 +470,8 @@ cam_tlast        in    1      per lane
 cam_tuser        in    1      per lane
 cam_tready       out   1      per lane  registered, the slice skid-buffers
 prof_req         out   1      per lane  level, held with prof_row until the reply,
-                                        then low for at least one cycle
+                                        low from the second edge after the reply
+                                        strobe, for at least one cycle
 prof_row         out   8      per lane  row of the requested entry
 prof_rvalid      in    1      shared    one-cycle reply strobe
 prof_rlane       in    2      shared    lane the reply is for
@@ -510,7 +512,7 @@ The lane raises ``cam_tready`` at most every other cycle, so it never takes
 samples in consecutive cycles. Outside a frame it takes only a sample that it
 has already seen waiting on its port, so the top's slice must hold
 ``cam_tvalid`` and the sample until the transfer, as AXI4-Stream requires. A
-register write takes effect at the second edge after the ``cfg_wr`` cycle.
+register write takes effect at the second edge after its ``cfg_wr`` strobe.
 The lane synchronizes ``rst_n`` again, so a register access in the first two
 cycles after its ``rst_n`` rises is lost. The lane never reads
 ``cam_tdata[5:4]`` or ``prof_rdata[5:3]``, because the scoring uses the
@@ -568,6 +570,8 @@ clk      120 MHz    8.333 ns      40 ns           lanes and most of the top
 hclk     80 MHz     12.5 ns       40 ns           AHB slave side of the bridge
 tck      20 MHz     50 ns         40 ns           JTAG TAP
 =======  =========  ============  ==============  ===============================
+
+Each clock may run at any frequency up to its rated one.
 
 The core clock enters at the south edge below the vertical channel and reaches
 the lanes over a trunk of its own. A root buffer (``sg13g2_buf_16``) next to the
@@ -646,8 +650,8 @@ new requests, with an AHB ERROR response or, for the TAP, by ignoring the BIST
 request and flagging it as refused.
 
 The TAP clears its request toggle at the first ``tck`` edge after the core reset
-asserts. ``rst_n`` must therefore stay low for at least two ``tck`` periods
-(100 ns) while ``tck`` runs, or a TAP request made before the reset could be
+asserts. ``rst_n`` must therefore stay low for at least two periods of ``tck``
+(100 ns at 20 MHz) while ``tck`` runs, or a TAP request made before the reset could be
 taken again after it. A reset of ``tck`` alone needs no minimum length, since
 the core side blocks at once.
 
