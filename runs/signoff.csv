@@ -164,6 +164,36 @@ fse_top_eco2_133,setup_slack_ns,0.711851
 fse_top_eco2_133,synth_cells,3696
 fse_top_eco2_133,timed_endpoints,6022
 fse_top_eco2_133,wire_length_um,959145
+fse_top_eco3,bench_drain_cycles,1623
+fse_top_eco3,bench_kilosample_cycles,1984
+fse_top_eco3,cell_area_um2,116321
+fse_top_eco3,core_area_um2,7.3482e+06
+fse_top_eco3,die_area_um2,8.01853e+06
+fse_top_eco3,excepted_endpoints,552
+fse_top_eco3,exceptions,30
+fse_top_eco3,hold_slack_ns,0.040468
+fse_top_eco3,max_delays_ns,93.333
+fse_top_eco3,period_ns,8.333
+fse_top_eco3,power_mw,118.146
+fse_top_eco3,setup_slack_ns,1.07505
+fse_top_eco3,synth_cells,3665
+fse_top_eco3,timed_endpoints,6025
+fse_top_eco3,wire_length_um,970035
+fse_top_eco3_133,bench_drain_cycles,1623
+fse_top_eco3_133,bench_kilosample_cycles,1984
+fse_top_eco3_133,cell_area_um2,118351
+fse_top_eco3_133,core_area_um2,7.3482e+06
+fse_top_eco3_133,die_area_um2,8.01853e+06
+fse_top_eco3_133,excepted_endpoints,552
+fse_top_eco3_133,exceptions,30
+fse_top_eco3_133,hold_slack_ns,0.052199
+fse_top_eco3_133,max_delays_ns,92.5
+fse_top_eco3_133,period_ns,7.5
+fse_top_eco3_133,power_mw,130.625
+fse_top_eco3_133,setup_slack_ns,0.711127
+fse_top_eco3_133,synth_cells,3659
+fse_top_eco3_133,timed_endpoints,6025
+fse_top_eco3_133,wire_length_um,963325
 fse_top_spare,bench_drain_cycles,1623
 fse_top_spare,bench_kilosample_cycles,1984
 fse_top_spare,cell_area_um2,116321
