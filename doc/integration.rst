@@ -166,7 +166,7 @@ asynchronously.
 Reset      Requirement
 =========  ==================================================================
 rst_n      released at any time, synchronized inside, held low for at least
-           100 ns (two ``tck`` periods) while ``tck`` runs
+           two ``tck`` periods (100 ns at 20 MHz) while ``tck`` runs
 hresetn    released on an ``hclk`` edge like the bus signals, timed as an
            ``hclk`` input with the AHB budget, and held low for at least
            3 ns (Interface Specification, section 8)
@@ -189,8 +189,10 @@ clocks running. The order below brings the block into use.
    the release's value (Interface Specification, section 5.2).
 3. Wait until STATUS.LANE_IDLE reads 0xF, about 520 core cycles after the
    release, while each lane clears its cost image.
-4. Load the lane registers and the road-profile table, clear
-   STATUS.PROFILE_OVERWRITTEN and set CTRL.ENABLE.
+4. Clear STATUS.PROFILE_OVERWRITTEN, load the lane registers and the
+   road-profile table, set CTRL.ENABLE, and read STATUS. If
+   PROFILE_OVERWRITTEN reads 1, a BIST run has overwritten the table, which
+   must be loaded again.
 
 ``test_mode`` holds every internal reset inactive, so it must be 0 in
 functional operation.
@@ -294,7 +296,8 @@ Chain bits        Clock       Flip-flops      Contents
 ================  ==========  ==============  =================================
 
 The chip's scan controller holds ``test_mode`` and ``scan_en`` high while it
-shifts, with all three clocks at 25 MHz, and takes ``scan_en`` low to capture.
+shifts, and ``rst_n``, ``hresetn`` and ``trst_n`` high, with all three
+clocks at 25 MHz, and takes ``scan_en`` low to capture.
 The ``tck`` chain's first flip-flop is the TAP's ``tdo`` register, clocked on
 the falling edge, so that chain shifts a bit through in 82 cycles. A pattern
 loads in 1,158 cycles (46 us), set by the lane chains. The sign-off

@@ -135,7 +135,8 @@ sample that does not start a frame.
 
 - while the core domain is in reset,
 - during a sweep of the lane's cost image (512 cycles after each core reset,
-  after each BIST run, and after a frame that was cut short or dropped),
+  after each BIST run, and after a frame that was cut short or dropped, and,
+  above four state units, after every forward pass),
 - while a ``tuser`` sample waits for the lane to finish the previous frame's
   forward pass and traceback, or for row 0's profile entry (about 8 cycles),
 - while the profile entry of the row that the next sample belongs to has not
@@ -232,7 +233,7 @@ Address                             Name            Access  Contents
 0x0014                              SETS            RO      packets sent per camera
 0x1000 + 0x200 * k + 4 * i          LANE k reg i    RW      lane k's register i, i = 0 to 73,
                                                             in bits [7:0] (section 5.4)
-0x1800 + 4 * i                      LANES reg i     WO      register i of every lane, i = 0 to
+0x1800 + 4 * i                      LANES reg i     RW      register i of every lane, i = 0 to
                                                             73, reads return lane 0's
 0x2000 + 8 * row + 4 * h            PROFILE         RW      road-profile entries of the row,
                                                             section 5.5
@@ -391,7 +392,7 @@ The scan chains are listed below with their lengths in the routed layouts
 of release 1.1 (R24), as ``make scan-shift`` shifted through them. ECO 1
 added one flip-flop to chain [16] and two to chain [17]. Each chain
 holds the flip-flops of one clock. ``scan_en`` and ``test_mode`` must both be
-high while shifting.
+high while shifting, and ``rst_n``, ``hresetn`` and ``trst_n`` high.
 
 ================  ==========  ==============  =====================================
 Chain bits        Clock       Flip-flops      Contents
@@ -476,8 +477,8 @@ let the next transfer end with OKAY and that read's data without being carried
 out. A reset of ``tck`` alone needs no minimum length, since the core side
 blocks at once.
 
-``rst_n`` must be held low for at least 100 ns, two ``tck`` periods, while
-``tck`` runs (Specification, section 9.2). It acts at once, also while ``clk``
+``rst_n`` must be held low for at least two ``tck`` periods (100 ns at
+20 MHz) while ``tck`` runs (Specification, section 9.2). It acts at once, also while ``clk``
 is stopped, and the core domain stays in reset after its release until ``clk``
 has run for two edges.
 
