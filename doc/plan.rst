@@ -473,7 +473,9 @@ prof_req         out   1      per lane  level, held with prof_row until the repl
                                         low from the second edge after the reply
                                         strobe, for at least one cycle
 prof_row         out   8      per lane  row of the requested entry
-prof_rvalid      in    1      shared    one-cycle reply strobe
+prof_rvalid      in    1      shared    one-cycle reply strobe, taken in any cycle
+                                        in which the lane's prof_req is high, ignored
+                                        when prof_rlane names another lane
 prof_rlane       in    2      shared    lane the reply is for
 prof_rdata       in    16     shared    entry E(y)
 cfg_wr           in    1      shared    one-cycle write strobe
