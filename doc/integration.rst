@@ -282,25 +282,25 @@ of a rail stand at one voltage.
 --------
 
 The block has 19 scan chains, each in one clock domain, which the flow stitched
-by location after placement, and ECO 1 added its three new flip-flops to the
-top's chains. Their lengths in the routed netlists of release 1.1, as
-``make scan-shift`` shifted through them (R24), are listed below.
+by location after placement. Their lengths in the routed netlists of release
+1.4 at both grades, as ``make scan-shift`` shifted through them (R42, R45),
+are listed below (Specification, section 12.1).
 
 ================  ==========  ==============  =================================
 Chain bits        Clock       Flip-flops      Contents
 ================  ==========  ==============  =================================
-[4k+3:4k]         clk         1,157 or 1,158  lane k, four chains
-[16]              clk         896             top, core domain
-[17]              hclk        93              top, AHB domain
-[18]              tck         83              top, TAP domain
+[4k+3:4k]         clk         1,171 or 1,172  lane k, four chains
+[16]              clk         908             top, core domain
+[17]              hclk        97              top, AHB domain
+[18]              tck         85              top, TAP domain
 ================  ==========  ==============  =================================
 
 The chip's scan controller holds ``test_mode`` and ``scan_en`` high while it
 shifts, and ``rst_n``, ``hresetn`` and ``trst_n`` high, with all three
 clocks at 25 MHz, and takes ``scan_en`` low to capture.
 The ``tck`` chain's first flip-flop is the TAP's ``tdo`` register, clocked on
-the falling edge, so that chain shifts a bit through in 82 cycles. A pattern
-loads in 1,158 cycles (46 us), set by the lane chains. The sign-off
+the falling edge, so that chain shifts a bit through in 84 cycles. A pattern
+loads in 1,172 cycles (47 us), set by the lane chains. The sign-off
 configurations declare ``scan_in`` and ``scan_out`` as ports inserted at
 layout, with ``scan_en`` and ``test_mode`` held at 0 in the functional checks.
 The scan pins' budgets are 10% of the chain's clock period in the functional

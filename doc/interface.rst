@@ -389,26 +389,26 @@ sweeps its cost image for 512 cycles, with ``tready`` low, before it accepts
 samples again. The profile table then holds zeros and must be rewritten.
 
 The scan chains are listed below with their lengths in the routed layouts
-of release 1.1 (R24), as ``make scan-shift`` shifted through them. ECO 1
-added one flip-flop to chain [16] and two to chain [17]. Each chain
+of release 1.4 at both grades (R42, R45), as ``make scan-shift`` shifted
+through them. Each chain
 holds the flip-flops of one clock. ``scan_en`` and ``test_mode`` must both be
 high while shifting, and ``rst_n``, ``hresetn`` and ``trst_n`` high.
 
 ================  ==========  ==============  =====================================
 Chain bits        Clock       Flip-flops      Contents
 ================  ==========  ==============  =====================================
-[4k+3:4k]         clk         1,157 or 1,158  lane k, four chains
-[16]              clk         896             top, core domain
-[17]              hclk        93              top, AHB domain
-[18]              tck         83              top, TAP domain
+[4k+3:4k]         clk         1,171 or 1,172  lane k, four chains
+[16]              clk         908             top, core domain
+[17]              hclk        97              top, AHB domain
+[18]              tck         85              top, TAP domain
 ================  ==========  ==============  =====================================
 
 Every chain shifts on the rising edge of its clock, with one exception. The
 first flip-flop of the ``tck`` chain is the TAP's ``tdo`` register, which is
 clocked on the falling edge. After each rising edge it holds the same bit as
-the next flip-flop, so a bit takes 82 ``tck`` cycles from ``scan_in[18]`` to
-``scan_out[18]``, not 83. The lane's first chain holds 1,157 flip-flops and
-its other three 1,158 each.
+the next flip-flop, so a bit takes 84 ``tck`` cycles from ``scan_in[18]`` to
+``scan_out[18]``, not 85. The lane's first chain holds 1,171 flip-flops and
+its other three 1,172 each.
 
 8 Resets
 ========

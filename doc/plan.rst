@@ -1193,32 +1193,30 @@ three clocks run at 25 MHz (40 ns) and ``scan_en`` selects the shift path. Clock
 gates take ``scan_en`` on their test enable, and ``test_mode`` holds every
 internal reset inactive. The chains are stitched by location after the first
 global placement, so ``scan_out`` is tied low in the RTL. The chains as built
-are listed below (R03 for the lane, and for the top the lengths in the routed
-netlist of release 1.1, R24, as ``make scan-shift-lane`` and
-``make scan-shift-top`` shift them). ECO 1 put its three new flip-flops into
-the chains of their clocks.
+are listed below, with the spare flip-flops, at both grades, as ``make
+scan-shift`` shifted them in the routed layouts of release 1.4 (R42, R45).
 
-=========  ======  =====  ==============================  ====================
-Level      Chains  Clock  Flip-flops                      Ports
-=========  ======  =====  ==============================  ====================
-lane k     4       clk    1,157, 1,158, 1,158 and 1,158   bits 4k to 4k + 3
-top        1       clk    896                             bit 16
-top        1       hclk   93                              bit 17
-top        1       tck    83                              bit 18
-=========  ======  =====  ==============================  ====================
+=========  ======  =====  ==============================  ====================  ==============
+Level      Chains  Clock  Flip-flops                      Ports                 Shift cycles
+=========  ======  =====  ==============================  ====================  ==============
+lane k     4       clk    1,171, 1,172, 1,172 and 1,172   bits 4k to 4k + 3     as flip-flops
+top        1       clk    908                             bit 16                908
+top        1       hclk   97                              bit 17                97
+top        1       tck    85                              bit 18                84
+=========  ======  =====  ==============================  ====================  ==============
 
-A lane divides its 4,631 flip-flops into four chains of equal length, each
+A lane divides its flip-flops into four chains of equal length, each
 ordered by location. The top gives each clock one chain and puts the
 falling-edge flip-flops first, so that each holds a bit of its own. The only
 such flip-flop is the TAP's ``tdo`` register, at the head of the ``tck`` chain.
 After each rising edge it holds the same bit as the next flip-flop, so that
-chain shifts in 82 cycles, as ``make scan-shift-top`` measured.
+chain shifts in one cycle fewer than it has flip-flops.
 
 A chain never ends on a synchronizer's first stage. The top ends each chain on a
 flip-flop whose data input comes from another flip-flop of the same clock
 through buffers and inverters alone. The lane swaps the last two flip-flops of
-a chain whose last one is a first stage. Loading one pattern takes 1,158 shift
-cycles, 46 us at 25 MHz, set by the lane chains.
+a chain whose last one is a first stage. Loading one pattern takes 1,172 shift
+cycles, 47 us at 25 MHz, set by the lane chains.
 
 12.2 Memory BIST
 ----------------
@@ -2062,17 +2060,8 @@ clocks      both flip-flops of a cluster trace to one clock port, have ``scan_en
 The check must fail on a top layout with a cluster moved into the vertical
 channel (keep-outs) and on one with a cluster's NAND3 removed (content).
 ``scripts/spare_faults.py`` writes both layouts from a placed top and runs the
-check on them. Both fail on their rule (R36). The spare flip-flops lengthen
-the scan chains as below (R36).
-
-======  ==========  =====  ==============  ==============
-Level   Chains      Clock  120 MHz         133 MHz
-======  ==========  =====  ==============  ==============
-lane    4 a lane    clk    1,171 to 1,172  1,171 to 1,172
-top     bit 16      clk    908             908
-top     bit 17      hclk   97              97
-top     bit 18      tck    85              85
-======  ==========  =====  ==============  ==============
+check on them. Both fail on their rule (R36). The spare flip-flops are in
+the scan chains of section 12.1.
 
 The lane's clusters add 56 flip-flops to the function's 4,631, about 1% more
 clock sinks, and the top's 18 to its 1,072, and the combinational spares hold
