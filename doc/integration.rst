@@ -129,10 +129,11 @@ tck      20 MHz     0.867, 0.534, 0.346          0.818 to 0.915 ns            ma
 =======  =========  ===========================  ===========================  ==================================
 
 The core clock's figures across the hierarchy come from flat timing of both
-levels' netlists with their sign-off parasitics (R22). Its insertion delay is
-2.515 ns at the latest sink and its skew 0.322 ns at the slow corner, and
-1.117 ns and 0.238 ns at the fast corner, against the specification's limits
-of 5.1 ns and 0.7 ns. The spreads of ``hclk`` and ``tck`` are those of
+levels' netlists with their sign-off parasitics. In release 1.4 its insertion
+delay at the latest sink and its skew at the slow corner are 2.554 ns and
+0.193 ns at 120 MHz and 2.566 ns and 0.411 ns at 133 MHz (R42), against the
+specification's limits of 5.1 ns and 0.7 ns. The table's insertion delays and
+spreads are those of release 1.1 (R22). The spreads of ``hclk`` and ``tck`` are those of
 the flow's final clock report of the same layout. The chip's clock tree
 balances the block's port registers against these delays.
 
