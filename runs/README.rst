@@ -75,5 +75,5 @@ R41  2026-12-21  both   sign-off PASS  +0.266  0       +0.040   0          0    
 R42  2026-12-21  both   sign-off PASS  +0.266  0       +0.040   0          0                                                       74,883       `r42_release.rst`
 R43  2026-12-22  both   GDS, rebuilt   n/r     n/r     n/r      n/r        n/r                                                                  `r43_releases_unchanged.rst`
 R44  2026-12-22  both   CI             n/r     n/r     n/r      n/r        n/r                                                                  `r44_ci.rst`
-R45  2026-12-22  top    sign-off FAIL  +0.711  0       +0.040   0          0                                                                    `r45_eco3.rst`
+R45  2026-12-22  top    sign-off PASS  +0.711  0       +0.040   0          0                                                                    `r45_eco3.rst`
 ===  ==========  =====  =============  ======  ======  =======  =========  ===  ========  =============  ==========  ============  ===========  ==========================

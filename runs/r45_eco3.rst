@@ -71,8 +71,16 @@ start, and needs both outcomes. A TAP reset now blocks a judgement from the
 clk edge after it asserts, so at 120 MHz every step came after the
 judgement. ECO 3's bench patch starts the steps at 3 ns, in nine steps; with
 it the bench passes 17 of 17 runs at 120 MHz, with the steps at 3, 6 and 9 ns
-dropped and those from 12 ns running on. A whole 120 MHz run with the patch
-had not ended when this record was written.
+dropped and those from 12 ns running on. The whole 120 MHz run was then
+repeated with the bench patch and the limit of 28 rerouted nets::
+
+    PASS  crossings    10 of 10 items passed, 56 s
+    PASS  equiv        6 of 6 items passed, 196 s
+    PASS  coverage     3 of 3 items passed, 349 s
+    PASS  mutants      2 of 2 items passed, 789 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fse_top_eco3: 32 passed; not applicable: rebuilt, faults
 
 Figures
 -------
