@@ -17,15 +17,17 @@ MASK_LAYERS   := $(PLATFORM)/sg13g2.lyp
 # Mask lists
 # ------------------------------------------------------------------------------
 
-# $(call mask_list,OLD,NEW,OUT,LABEL): one comparison into OUT.txt and
-# OUT.json. A GDS older than its level's final DEF is from a build that has
+# $(call mask_list,OLD,NEW,OUT,LABEL[,OLD_RELEASE,NEW_RELEASE]): one
+# comparison into OUT.txt and OUT.json, between releases 1.3 and 1.4 unless
+# named. A GDS older than its level's final DEF is from a build that has
 # not finished, so it fails.
 mask_list = \
 	if [ -f $(2) ] && [ ! $(2) -nt $(dir $(2))final.def ]; then \
 	    echo "FAIL mask list: $(2) is older than $(dir $(2))final.def"; failed=1; \
 	else \
 	    $(MASK_PYTHON) scripts/mask_list.py $(1) $(2) --layers $(MASK_LAYERS) \
-	        --table $(3).txt --json $(3).json --label "$(4)" || failed=1; \
+	        --table $(3).txt --json $(3).json --label "$(4)" \
+	        --old-name $(or $(5),1.3) --new-name $(or $(6),1.4) || failed=1; \
 	fi;
 
 # $(call mask_grade,GRADE,SUFFIX): the chip and the lane of one grade
@@ -71,6 +73,6 @@ eco2-mask-faults:
 eco3-masks:
 	@mkdir -p build/eco3
 	@failed=0; \
-	$(call mask_list,build/fse_top_eco2/final.gds,build/fse_top_eco3/final.gds,build/eco3/masks_120,merged chip GDS at 120 MHz) \
-	$(call mask_list,build/fse_top_eco2_133/final.gds,build/fse_top_eco3_133/final.gds,build/eco3/masks_133,merged chip GDS at 133 MHz) \
+	$(call mask_list,build/fse_top_eco2/final.gds,build/fse_top_eco3/final.gds,build/eco3/masks_120,merged chip GDS at 120 MHz,1.4,1.5) \
+	$(call mask_list,build/fse_top_eco2_133/final.gds,build/fse_top_eco3_133/final.gds,build/eco3/masks_133,merged chip GDS at 133 MHz,1.4,1.5) \
 	test $$failed -eq 0

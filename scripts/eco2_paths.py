@@ -3,10 +3,14 @@
 # eco2_paths.py    Changed paths' slack before and after the ECO
 # ==============================================================================
 """Table of the worst setup and hold slack into the inputs that the ECO's
-changed nets reach, from the flat timing of release 1.3 and of ECO 2, each
+changed nets reach, from the flat timing of the released layout and of the ECO, each
 without and with metal fill, and the worst path of each from the reports.
 
 Every report must be there and hold at least one path: a missing one fails.
+A register that only the changed RTL has stands on a spare flip-flop, whose
+tied input has no path before the ECO, so its before column reads "new". A
+changed register with no timed path in a layout reads "none" there, and one
+with none in either layout, the other grade's spare, is left out.
 """
 
 import argparse
@@ -44,15 +48,33 @@ def worst(report, changed=None):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--grade", action="append", nargs=3, metavar=("NAME", "BEFORE", "AFTER"), required=True,
-                        help="a grade's name and the fill-timing folders of release 1.3 and of ECO 2")
+                        help="a grade's name and the fill-timing folders of the released layout and of the ECO")
     parser.add_argument("--out", required=True, help="stem of the .txt and .json written")
     parser.add_argument("--changed", nargs="+", required=True, help="the ECO reports whose changed inputs are listed apart")
     arguments = parser.parse_args()
 
     changed = set()
+    new = set()
     for path in arguments.changed:
-        for name in json.loads(pathlib.Path(path).read_text())["changed"]:
-            changed.add(name.rsplit("/", 1)[0])
+        report = json.loads(pathlib.Path(path).read_text())
+        spares = {entry["register"]: entry["spare"] for entry in report.get("new_registers", [])}
+        new.update(spares.values())
+        for name in report["changed"]:
+            register = name.rsplit("/", 1)[0]
+            changed.add(spares.get(register, register))
+
+    # A changed register whose only changed pin is tied, such as a reset pin
+    # tied high, has no timed path in either layout and reads "none"
+    timed = {}
+    for grade, before, after in arguments.grade:
+        for folder in (before, after):
+            timed[folder] = set()
+            for check, corner, _ in SESSIONS:
+                for kind in ("nofill", "fill"):
+                    report = pathlib.Path(folder) / "sta" / f"flat_{kind}_func_{corner}" / f"named_{check}.rpt"
+                    if report.exists():
+                        for end in re.findall(r"Endpoint: (\S+)", report.read_text()):
+                            timed[folder].add(re.sub(r"^u_lane\d/", "", end).split("$")[0])
 
     rows = []
     for grade, before, after in arguments.grade:
@@ -64,6 +86,8 @@ def main():
                     if not report.exists():
                         raise SystemExit(f"no report {report}")
                     for scope, names in (("reached", None), ("changed", changed)):
+                        if scope == "changed" and label == "before":
+                            names = changed - new
                         slack, start, end = worst(report, names)
                         row[f"{scope}_{label}"] = {"slack_ns": slack, "startpoint": start, "endpoint": end}
                     if label == "after":
@@ -73,9 +97,11 @@ def main():
                         slack, start, end = worst(patch)
                         row["patch_after"] = {"slack_ns": slack, "startpoint": start, "endpoint": end}
                     for register in sorted(changed):
-                        slack, start, end = worst(report, {register})
-                        row.setdefault("registers", {}).setdefault(register, {})[label] = \
-                            {"slack_ns": slack, "startpoint": start, "endpoint": end}
+                        entry = None
+                        if not (register in new and label == "before") and register in timed[folder]:
+                            slack, start, end = worst(report, {register})
+                            entry = {"slack_ns": slack, "startpoint": start, "endpoint": end}
+                        row.setdefault("registers", {}).setdefault(register, {})[label] = entry
                 rows.append(row)
 
     lines = [f"{'grade':<8} {'check':<6} {'corner':<6} {'fill':<5} {'changed':>17} {'all reached':>17} {'patch':>8}   "
@@ -89,8 +115,13 @@ def main():
     lines.append("")
     lines.append("each changed register, worst over its copies, before -> after:")
     for row in rows:
-        parts = [f"{register} {values['before']['slack_ns']:+.3f} -> {values['after']['slack_ns']:+.3f}"
-                 for register, values in row["registers"].items()]
+        def shown(register, values, label):
+            if values[label] is not None:
+                return format(values[label]["slack_ns"], "+.3f")
+            return "new" if register in new and label == "before" else "none"
+        parts = [f"{register} {shown(register, values, 'before')} -> {shown(register, values, 'after')}"
+                 for register, values in row["registers"].items()
+                 if values["before"] is not None or values["after"] is not None]
         lines.append(f"{row['grade']:<8} {row['check']:<6} {'fill' if row['fill'] else 'no fill':<8} " + ", ".join(parts))
     text = "\n".join(lines)
     print(text)
