@@ -34,6 +34,15 @@ define synthesize_top
 	@if $(call sdc_faults,$(1)/synth.log); then echo "stage stopped: $(2) does not read cleanly in synthesis"; exit 1; fi
 endef
 
+# $(call synthesize_unit,FOLDER,TOP,SOURCES): flat netlist FOLDER/synth.v of
+# one unit, for the gate-level unit benches
+UNIT_SYNTH_SCRIPT := tools/synth_unit.tcl
+
+define synthesize_unit
+	$(SYNTH) $(UNIT_SYNTH_SCRIPT) $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@test -s $(1)/synth.v || { echo "stage stopped: unit synthesis of $(2) left no netlist"; exit 1; }
+endef
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
