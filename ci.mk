@@ -6,7 +6,7 @@ CI_BUILD   := build/ci
 CI_LOGS    := $(CI_BUILD)/steps
 CI_CHECKS  := lock,design,bench,coverage,mutants
 CI_ECO_CHECKS := lock,design,bench
-CI_STEPS   := ci-model ci-eco3-top-function ci-eco3-133-top-function ci-eco3-top-early ci-eco3-133-top-early \
+CI_STEPS   := ci-model ci-eco3-unit ci-eco3-top-function ci-eco3-133-top-function ci-eco3-top-early ci-eco3-133-top-early \
               ci-eco2-lane-function ci-eco2-top-function ci-eco2-133-lane-function ci-eco2-133-top-function \
               ci-eco2-lane-cones ci-eco2-lane-early ci-eco2-top-early ci-eco2-133-lane-early ci-eco2-133-top-early \
               ci-spare-lane-function ci-spare-top-function ci-spare-133-lane-function ci-spare-133-top-function \
@@ -34,7 +34,7 @@ CI_GROUP_TOP  := ci-eco3-top-function ci-eco3-133-top-function ci-top-function c
 CI_GROUP_LANE := ci-eco2-lane-function ci-eco2-133-lane-function ci-eco2-top-function ci-eco2-133-top-function \
                  ci-spare-lane-function ci-spare-top-function ci-spare-133-lane-function ci-spare-133-top-function \
                  ci-lane-function ci-grade-lane-function ci-grade-top-function
-CI_GROUP_SPARE := ci-model ci-eco3-top-early ci-eco3-133-top-early ci-spare-lane-flow ci-spare-lane-equiv ci-spare-lane-floorplan ci-spare-lane-early \
+CI_GROUP_SPARE := ci-model ci-eco3-unit ci-eco3-top-early ci-eco3-133-top-early ci-spare-lane-flow ci-spare-lane-equiv ci-spare-lane-floorplan ci-spare-lane-early \
                  ci-eco2-lane-cones ci-eco2-lane-early ci-eco2-top-early ci-eco2-133-lane-early ci-eco2-133-top-early \
                  ci-spare-top-early ci-spare-133-lane-early ci-spare-133-top-early
 CI_GROUP_REST := ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan \
@@ -269,6 +269,10 @@ ci-eco3-top-function: eco3-src eco2-cases
 ci-eco3-133-top-function: eco3-src eco2-cases
 	$(call signoff_partial,$(CI_BUILD)/eco3_133_top_function,signoff/fse_top_eco3_133.toml --only $(CI_ECO_CHECKS))
 
+
+# The unit benches of the reset crossings, on ECO 3's and release 1.4's RTL
+ci-eco3-unit: eco3-src
+	@$(MAKE) --no-print-directory eco3-unit
 
 # The ECO levels start from routed layouts, which CI does not build, so
 # they are judged early on ECO 3's synthesized netlists.

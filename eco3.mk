@@ -162,3 +162,66 @@ eco3-cone-faults: build/fse_top_eco3/synth.v build/fse_top_eco3_133/synth.v
 	        $(foreach lef,$(ECO2_TOP_LEFS),--lef $(lef)) --lef build/fse_lane_eco2$${level#fse_top_eco3}/views/fse_lane.lef \
 	        --edits /dev/null --report /dev/null --new-registers --inverted-gates --prefix eco3_ --fault || exit 1; \
 	done
+
+# ------------------------------------------------------------------------------
+# Unit benches of the reset crossings
+# ------------------------------------------------------------------------------
+
+# The bridge and the BIST controller are synthesized flat from each RTL, and
+# delay elements are placed before the data pins of named flop groups, so
+# that the fall of a reset synchronizer's output can reach one group later
+# than another. The benches must pass on ECO 3's RTL and fail on release
+# 1.4's with the fault in their logs, and ECO 1's bench must pass on ECO 3.
+.PHONY: eco3-unit
+
+ECO3_UNIT         := $(ECO3_BUILD)/unit
+ECO3_UNIT_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO3_UNIT_BRIDGE  := fse_ahb_bridge.sv fse_sync.sv fse_reset_sync.sv fse_clock_gate.sv
+ECO3_UNIT_MBIST   := fse_mbist.sv fse_sync.sv fse_reset_sync.sv
+ECO3_BRIDGE_GROUPS := --group 'state=^state\[' --group 'ready=^ahb_hreadyout\$$' --group 'resp=^ahb_hresp\$$' \
+                      --group 'rdata_low=^ahb_hrdata\[([0-9]|1[0-5])\]' --group 'rdata_high=^ahb_hrdata\[(1[6-9]|2[0-9]|3[01])\]'
+ECO3_MBIST_GROUPS  := --group 'state=^state\[' --group 'clear=^bist_clr\$$' \
+                      --group 'flags=^(done|profile_overwritten|refused)\$$' --group 'taken=^tap_taken\$$'
+
+$(ECO3_UNIT)/cells.v: $(ECO3_UNIT_LIBERTY)
+	@mkdir -p $(@D)
+	yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@' > $(@D)/cells.log 2>&1 || { cat $(@D)/cells.log; rm -f $@; exit 1; }
+	@! grep -q '^module sg13g2_slgcp_1' $@ || { echo "FAIL $@: a clock gate model beside tb/models"; rm -f $@; exit 1; }
+
+# $(call eco3_unit_netlist,FOLDER,RTL,TOP,FILES,GROUPS): FOLDER/TOP.v with
+# its delay elements
+define eco3_unit_netlist
+	@rm -rf $(1)/$(3) && mkdir -p $(1)/$(3)
+	$(call synthesize_unit,$(1)/$(3),$(3),$(addprefix $(2)/,$(4)))
+	python3 scripts/pin_delay.py $(1)/$(3)/synth.v $(1)/$(3).v $(5)
+endef
+
+# $(call eco3_unit_netlists,FOLDER,RTL): both units of one RTL
+define eco3_unit_netlists
+	$(call eco3_unit_netlist,$(1),$(2),fse_ahb_bridge,$(ECO3_UNIT_BRIDGE),$(ECO3_BRIDGE_GROUPS))
+	$(call eco3_unit_netlist,$(1),$(2),fse_mbist,$(ECO3_UNIT_MBIST),$(ECO3_MBIST_GROUPS))
+endef
+
+eco3-unit: $(ECO3_BUILD)/stamps/copy $(ECO3_UNIT)/cells.v
+	$(call eco3_unit_netlists,$(ECO3_UNIT)/eco3,$(ECO3_SRC)/rtl)
+	$(call eco3_unit_netlists,$(ECO3_UNIT)/release_1_4,$(ECO2_SRC)/rtl)
+	UNIT_BUILD=$(abspath $(ECO3_UNIT))/eco3/ahb_edge sh $(ECO3_SRC)/tb/unit/fse_ahb_edge_run.sh \
+	    $(ECO3_SRC)/rtl $(ECO3_UNIT)/eco3/fse_ahb_bridge.v $(ECO3_UNIT)/cells.v
+	UNIT_BUILD=$(abspath $(ECO3_UNIT))/eco3/mbist_trst sh $(ECO3_SRC)/tb/unit/fse_mbist_trst_run.sh \
+	    $(ECO3_SRC)/rtl $(ECO3_UNIT)/eco3/fse_mbist.v $(ECO3_UNIT)/cells.v
+	! UNIT_BUILD=$(abspath $(ECO3_UNIT))/release_1_4/ahb_edge sh $(ECO3_SRC)/tb/unit/fse_ahb_edge_run.sh \
+	    $(ECO2_SRC)/rtl $(ECO3_UNIT)/release_1_4/fse_ahb_bridge.v $(ECO3_UNIT)/cells.v
+	grep -q '^RESULT PASS$$' $(ECO3_UNIT)/release_1_4/ahb_edge/equal.log
+	grep -q 'read of 0008 ended OKAY with 0000000a (previous read.s data)' $(ECO3_UNIT)/release_1_4/ahb_edge/control_late.log
+	grep -q 'ended OKAY 2 cycles after E1' $(ECO3_UNIT)/release_1_4/ahb_edge/state_data_late.log
+	grep -q '(missed address phase)' $(ECO3_UNIT)/release_1_4/ahb_edge/response_data.log
+	grep -q '(torn, bits ffff0000 from the previous read)' $(ECO3_UNIT)/release_1_4/ahb_edge/torn.log
+	! UNIT_BUILD=$(abspath $(ECO3_UNIT))/release_1_4/mbist_trst sh $(ECO3_SRC)/tb/unit/fse_mbist_trst_run.sh \
+	    $(ECO2_SRC)/rtl $(ECO3_UNIT)/release_1_4/fse_mbist.v $(ECO3_UNIT)/cells.v
+	grep -q '^RESULT PASS$$' $(ECO3_UNIT)/release_1_4/mbist_trst/replay_at_once.log
+	grep -q '^RESULT PASS$$' $(ECO3_UNIT)/release_1_4/mbist_trst/judge_equal.log
+	grep -q 'width 0.80 position 0.40: trst_n pulse after a served request started 1 more runs' $(ECO3_UNIT)/release_1_4/mbist_trst/replay_idle.log
+	grep -q 'width 0.80 position 0.40: BIST_REFUSED set after one TAP request' $(ECO3_UNIT)/release_1_4/mbist_trst/replay_busy.log
+	grep -q 'split judgement, runs 1, table clears 0, PROFILE_OVERWRITTEN 0' $(ECO3_UNIT)/release_1_4/mbist_trst/judge_state.log
+	UNIT_BUILD=$(abspath $(ECO3_UNIT))/ahb_reset sh $(ECO3_SRC)/tb/unit/fse_ahb_reset_run.sh $(ECO3_SRC)/rtl
+	@echo "eco3-unit: ECO 3's RTL passes the reset-crossing benches, release 1.4's RTL fails them"

@@ -284,6 +284,7 @@ signoff-1.4:
 $(eval $(call signoff_step,R15,eco-src,eco-src,,))
 $(eval $(call signoff_step,R15,eco2-cases,eco2-cases,,eco-src))
 $(eval $(call signoff_step,R15,eco3-src,eco3-src,,eco2-cases))
+$(eval $(call signoff_step,R15,eco3-unit,eco3-unit,,eco3-src))
 $(eval $(call signoff_step,R15,lane-final,lane-final,,eco-src))
 $(eval $(call signoff_step,R15,spare-lane,spare-lane,,eco-src))
 $(eval $(call signoff_step,R15,spare-lane-133,spare-lane-133,,eco-src))
