@@ -317,3 +317,57 @@ DR-19    For up to three ``clk`` edges after             low       Accepted and 
          because none starts without the flag and a
          start captures again at its own edge.
 =======  ==============================================  ========  ==========================================  ==================================================
+
+3 Review of ECO 3
+=================
+
+ECO 3 changes how the AHB bridge and the BIST controller take the other
+domain's reset (Specification, sections 9.2 and 17). It was reviewed after its
+first layouts (R45) by an engineer who took no part in it, with the
+requirements, the specification and the patch. The review worked each reset
+alone and overlapping at every phase of an AHB transfer and of a TAP- or
+AHB-started BIST run, with pulses from a runt to many cycles, clocks at and
+below their rated frequencies, test mode and power-up, and listed every use of
+a reset synchronizer's output as data in the top and the lane. It ran small
+simulations of its own of the bridge and register file. The findings are
+below.
+
+=======  ==============================================  ========  ==========================================  ==================================================
+Finding  Failing case                                    Severity  Fix                                         Covered by
+=======  ==============================================  ========  ==========================================  ==================================================
+DR-20    The bridge clears its request toggle from       medium    The Specification, section 9.2, and the     The review's simulation of the bridge and register
+         ``core_up``, so one ``hclk`` edge later than              Interface Specification, section 8, state   file (8 of 320 trials at ``hclk`` 16 MHz with a
+         release 1.4. With ``hclk`` at 16 MHz, ``clk``             that ``rst_n`` must last three ``hclk``     100 ns ``rst_n``, none on release 1.4). No test of
+         at 120 MHz and a 100 ns ``rst_n`` asserted                periods as well as two ``tck`` periods.     the project's own shows it. Open: the mend below
+         just after a write to CTRL launched, the core             Release 1.4 needed about one ``hclk``       is left for a base-layer revision
+         leaves reset, takes the toggle before the                 period, which its documents did not
+         bridge has cleared it, and sets ENABLE while              state either. Clearing the toggle from
+         the write ends with ERROR.                                ``core_reset_n`` again lets it and
+                                                                   ``core_up`` split at one edge, which ends
+                                                                   a transfer with stale data. The mend that
+                                                                   avoids both compares the answer with a
+                                                                   copy of the toggle that the core reset
+                                                                   does not clear; it changes two inputs of
+                                                                   one cone, which the ECO stage's search,
+                                                                   one gate input at a time, could not make
+                                                                   from spares (R46).
+
+DR-21    ECO 1's unit bench replaces ``fse_sync`` by a   minor     The model takes the ``clear`` input, and    ``make eco3-unit`` (R46)
+         model without the new ``clear`` port, so it               ``make eco3-unit`` runs ECO 1's bench on
+         no longer builds on ECO 3's RTL, and no                   ECO 3's RTL beside the two benches with
+         bench with explicit path delays shows either              explicit path delays, which fail on
+         fault of release 1.4.                                     release 1.4 and pass on release 1.5.
+
+DR-22    The documents allowed a ``trst_n`` pulse of     low       ``trst_n`` must last 3 ns, as ``hresetn``   Stated in the Interface Specification, section 8,
+         any length. A flip-flop's reset pin needs                 does, which covers the minimum pulse of     and the Integration Notes, section 4.3. No
+         0.17 ns to 0.85 ns in the slow Liberty, so a              the reset pins at slews up to about         simulation places a runt against the pins'
+         runt can reset the TAP and not the core's                 1.4 ns and the net's skew.                  pulse widths.
+         synchronizer, or the other way round, and
+         start or replay a BIST run. Release 1.4 has
+         the same fault.
+=======  ==============================================  ========  ==========================================  ==================================================
+
+Every other case worked found nothing. The one other use of a reset
+synchronizer's output as data in more than one flip-flop, the TAP's copy of the
+core reset into its request toggle and refused flag, was worked split by split:
+each outcome equals one order of the request and the reset.

@@ -154,7 +154,9 @@ AHB response       clk, hclk   answer toggle, with read data and error flag
                                held
 BIST request       tck, clk    request toggle from Update-DR
 BIST status        clk, tck    refused, done, busy and fail flags
-resets             each pair   a reset synchronizer on the receiving clock
+resets             each pair   a reset synchronizer on the receiving clock,
+                               which the AHB bridge and the BIST controller
+                               take through one flip-flop copy
 =================  ==========  ================================================
 
 4.3 Resets
@@ -167,13 +169,14 @@ asynchronously.
 Reset      Requirement
 =========  ==================================================================
 rst_n      released at any time, synchronized inside, held low for at least
-           two ``tck`` periods (100 ns at 20 MHz) while ``tck`` runs
+           three ``hclk`` periods, and two ``tck`` periods while ``tck``
+           runs (100 ns at 20 MHz)
 hresetn    released on an ``hclk`` edge like the bus signals, timed as an
            ``hclk`` input with the AHB budget, and held low for at least
            3 ns (Interface Specification, section 8)
-trst_n     asserted and released asynchronously, as IEEE 1149.1 defines it.
-           The TAP leaves Test-Logic-Reset only at a ``tck`` rising edge with
-           ``tms`` low.
+trst_n     asserted and released asynchronously, as IEEE 1149.1 defines it,
+           and held low for at least 3 ns. The TAP leaves Test-Logic-Reset
+           only at a ``tck`` rising edge with ``tms`` low.
 =========  ==================================================================
 
 The three resets act independently and may come in any order. The effect of
@@ -283,9 +286,9 @@ of a rail stand at one voltage.
 --------
 
 The block has 19 scan chains, each in one clock domain, which the flow stitched
-by location after placement. Their lengths in the routed netlists of release
-1.4 at both grades, as ``make scan-shift`` shifted through them (R42, R45),
-are listed below (Specification, section 12.1).
+by location after placement. Their lengths in the routed netlists of releases
+1.4 and 1.5 at both grades, as ``make scan-shift`` shifted through them (R42,
+R45), are listed below (Specification, section 12.1).
 
 ================  ==========  ==============  =================================
 Chain bits        Clock       Flip-flops      Contents
@@ -686,32 +689,28 @@ Metal4     24 / 48, fill 31 / 36               20 / 27, fill 505 / 798
 13.3 Spares
 -----------
 
-The spares that release 1.4 uses and those left for a next fix are listed
-below. A used spare keeps its name and place.
+The spares that release 1.4 uses are listed below. A used spare keeps its
+name and place. The spares left after release 1.5 are given in section 14.3.
 
-=======  =====  ==================================================  ==============================================
-Grade    Level  Used by ECO 2                                       Left for a next fix
-=======  =====  ==================================================  ==============================================
-120 MHz  lane   ``spare_c2_tielo3``, which takes input A of         28 clusters and 65 gate groups, less that one
-                ``_25880_`` as one load more, and no logic spare    load on ``spare_c2_tielo3``
-120 MHz  top    six gates of cluster 1, ``spare_c1_inv0``,          9 clusters, less those six gates of cluster 1
+=======  =====  ==================================================
+Grade    Level  Used by ECO 2
+=======  =====  ==================================================
+120 MHz  lane   ``spare_c2_tielo3``, which takes input A of
+                ``_25880_`` as one load more, and no logic spare
+120 MHz  top    six gates of cluster 1, ``spare_c1_inv0``,
                 ``spare_c1_inv1``, ``spare_c1_nand2_0``,
                 ``spare_c1_nand2_1``, ``spare_c1_nor2_0`` and
                 ``spare_c1_xor2_0``
-133 MHz  lane   ``spare_c2_tielo3``, which takes input A of         28 clusters and 65 gate groups, less that one
-                ``_27404_`` as one load more, and no logic spare    load on ``spare_c2_tielo3``
-133 MHz  top    four gates of cluster 1, ``spare_c1_inv1``,         9 clusters, less those four gates of cluster 1
+133 MHz  lane   ``spare_c2_tielo3``, which takes input A of
+                ``_27404_`` as one load more, and no logic spare
+133 MHz  top    four gates of cluster 1, ``spare_c1_inv1``,
                 ``spare_c1_nand2_0``, ``spare_c1_nand2_1`` and
                 ``spare_c1_xor2_0``
-=======  =====  ==================================================  ==============================================
+=======  =====  ==================================================
 
-At 120 MHz cluster 1, by the register file, keeps its two flip-flops, its
-buffer, a NOR2, the NAND3, the MUX2, the A21OI and the O21AI. At 133 MHz it
-keeps its flip-flops, an inverter, the buffer, both NOR2, the NAND3, the
-MUX2, the A21OI and the O21AI. In the lane the
-net ``spare_c2_lo3`` now holds a functional input, so a next fix that takes
-``spare_c2_o21ai_0`` must cut its inputs from that net and keep the tie and the
-net in place.
+In the lane the net ``spare_c2_lo3`` holds a functional input, so a next fix
+that takes ``spare_c2_o21ai_0`` must cut its inputs from that net and keep the
+tie and the net in place.
 
 13.4 Hand-off
 -------------
@@ -733,3 +732,103 @@ spare-cell list of each level      the list of section 12.1, with the spares tha
 mask list of each grade            the changed shapes of each GDS layer between release 1.3's and
                                    release 1.4's merged chip GDS (section 13.2)
 =================================  ================================================================
+
+14 Metal-only ECO 3
+===================
+
+Release 1.5 is release 1.4 at both grades with one metal-only fix of the top,
+ECO 3, made with release 1.3's spare cells (Specification, section 17). Its
+lanes are release 1.4's. Its cells and their places, outline, pins, keep-out,
+power grid, taps, clocks and scan chains are those of release 1.4, and its
+crossings and resets those of section 4, which the Specification, section 9.2,
+describes. Only Metal1 to Metal4 and Via1 to Via3 of the top change.
+
+14.1 What software sees
+-----------------------
+
+The register map, ID included, and every stream rule are those of release 1.4,
+so ID does not tell the two releases apart. Two outcomes at a reset, given in
+the Interface Specification, section 8, are listed below.
+
+- An AHB transfer in flight when ``rst_n`` asserts ends with ERROR, unless the
+  core answered it before the reset. Such a transfer may still end with OKAY
+  and its own data, ``ahb_hreadyout`` rising up to one ``hclk`` period after
+  ``rst_n`` asserts. A read then returns its register's value from before the
+  reset, and a write was carried out before the reset. The core registers still return to their defaults, so a driver loads
+  them again after every core reset whatever response it saw (section 4.3),
+  and a profile-table write that ended with OKAY is in the table.
+- A pulse on ``trst_n`` of 3 ns or more drops every BIST request that the core has
+  not judged up to one ``clk`` period after ``trst_n`` asserts, and no request
+  is judged twice. A request judged before then starts a run or is refused
+  (Interface Specification, section 7). A test program that resets the TAP
+  just after the Update-DR of a BIST start reads the MBIST register, or STATUS
+  over AHB, to see whether the run started.
+
+14.2 Masks
+----------
+
+At each grade release 1.5 changes at most the masks of Metal1 to Metal4 and
+Via1 to Via3 of release 1.4, and the other masks of release 1.4 are used again.
+The mask list (``make eco3-masks``, Specification, section 17.5) compares
+release 1.4's and release 1.5's merged chip GDS of each grade, layer by layer,
+and fails on any change to a base layer or a layer above Metal4. At both grades
+it shows changes on Metal1 to Metal4 and Via1 to Via3 alone (R45). A new mask
+is ordered at a grade for each layer with changed shapes. The lanes' GDS are
+release 1.4's files.
+
+14.3 Spares
+-----------
+
+The spares that release 1.5 uses at the top are listed below (R45). A used
+spare keeps its name and place. The spares that release 1.4 uses are listed in
+section 13.3.
+
+=======  ==============================  ============================================  ====================
+Grade    Flip-flops                      Gates                                         Tie cells
+=======  ==============================  ============================================  ====================
+120 MHz  ``spare_c1_flop0`` on           ``spare_c0_nor2_1``, ``spare_c0_xor2_0``,     ``spare_c1_tiehi``,
+         ``hclk``, ``spare_c5_flop0``    ``spare_c1_nor2_1``, ``spare_c2_inv0``,       one load more
+         on ``clk``                      ``spare_c2_inv1``, ``spare_c2_nand2_0`` and
+                                         ``spare_c2_nand2_1``
+133 MHz  ``spare_c0_flop1`` on           ``spare_c0_inv0``, ``spare_c0_inv1``,         ``spare_c1_tiehi``,
+         ``hclk``, ``spare_c5_flop0``    ``spare_c0_nor2_1``, ``spare_c1_inv0``,       one load more
+         on ``clk``                      ``spare_c1_nor2_0``, ``spare_c1_nor2_1``,
+                                         ``spare_c2_inv0``, ``spare_c2_nand2_0``,
+                                         ``spare_c2_nand2_1`` and ``spare_c5_inv1``
+=======  ==============================  ============================================  ====================
+
+The tie's new load is RESET_B of ``answer_error``. Each lane keeps all 28
+clusters and 65 gate groups for a next fix, with one load more on
+``spare_c2_tielo3`` (section 13.3). The top keeps clusters 3, 4, 6, 7 and 8
+whole, and of the clusters that releases 1.4 and 1.5 use the cells below.
+
+=======================  =====  ================================================  ================================================
+Cluster                  Clock  Left at 120 MHz                                   Left at 133 MHz
+=======================  =====  ================================================  ================================================
+0, by the AHB bridge     hclk   both flip-flops, both inverters, the buffer,      a flip-flop, the buffer, both NAND2, a NOR2, the
+                                both NAND2, a NOR2, the NAND3, the MUX2, the      NAND3, the XOR2, the MUX2, the A21OI and the
+                                A21OI and the O21AI                               O21AI
+1, by the register file  hclk   a flip-flop, the buffer, the NAND3, the MUX2,     both flip-flops, the buffer, the NAND3, the
+                                the A21OI and the O21AI                           MUX2, the A21OI and the O21AI
+2, by the TAP            tck    both flip-flops, the buffer, both NOR2, the       both flip-flops, an inverter, the buffer, both
+                                NAND3, the XOR2, the MUX2, the A21OI and the      NOR2, the NAND3, the XOR2, the MUX2, the A21OI
+                                O21AI                                             and the O21AI
+5                        clk    a flip-flop and every gate                        a flip-flop and every gate but an inverter
+=======================  =====  ================================================  ================================================
+
+The nets ``spare_c1_hi`` (both grades), ``spare_c1_lo0`` (120 MHz) and
+``spare_c0_lo0`` (133 MHz) hold functional inputs, so a next fix that takes a
+cell on one of them must cut its input from that net and keep the tie and the
+net in place.
+
+14.4 Hand-off
+-------------
+
+The hand-off set of each grade of release 1.5 (``build/handoff_eco3`` and
+``build/handoff_eco3_133``) holds the views and files of release 1.4 (sections
+9 and 13.4), with the top's from ECO 3's build and sign-off run and the lane's
+from release 1.4's. The top's spare-cell list marks the spares that ECO 3 uses
+and the ties that it cuts, and its ``eco2_cones.json`` and ``eco2_nets.json``
+are ECO 3's reports. The mask list compares release 1.4's and release 1.5's
+merged chip GDS of the grade (section 14.2). The set has not yet been made
+from release 1.5's layouts.

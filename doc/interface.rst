@@ -118,7 +118,7 @@ software can tell the release from the ID register (section 5.2).
 Release         Invalid confidence   Valid confidence
 ==============  ===================  ===================
 1.0 to 1.3      0                    1 to 15
-1.4             0 and 1              2 to 15
+1.4 and 1.5     0 and 1              2 to 15
 ==============  ===================  ===================
 
 A valid sample is weighted by its confidence in the same way in every release
@@ -207,8 +207,8 @@ The following transfers get an ERROR response and have no effect:
 
 - a size other than word,
 - an address that is not word-aligned, or that section 5.2 does not map,
-- any transfer while the core domain is in reset, including one in flight when
-  the core reset asserts,
+- any transfer while the core domain is in reset, and one in flight when the
+  core reset asserts unless the core answered it before the reset (section 8),
 - a write to CTRL with a nonzero ENABLE while a BIST run is in progress,
 - any access to the road-profile table while a BIST run is in progress.
 
@@ -223,8 +223,9 @@ The register map is given below. Addresses are byte addresses.
 ==================================  ==============  ======  ===================================
 Address                             Name            Access  Contents
 ==================================  ==============  ======  ===================================
-0x0000                              ID              RO      0x4653_4502 in release 1.4,
-                                                            0x4653_4501 in releases 1.0 to 1.3
+0x0000                              ID              RO      0x4653_4502 in releases 1.4 and
+                                                            1.5, 0x4653_4501 in releases 1.0
+                                                            to 1.3
 0x0004                              CTRL            RW      enable bits (section 5.3)
 0x0008                              STATUS          RO,     idle, buffer and BIST status
                                                     W1C     (section 5.3)
@@ -388,11 +389,11 @@ failing SRAM's BIST_FAIL bit is set, the result buffer is empty, and each lane
 sweeps its cost image for 512 cycles, with ``tready`` low, before it accepts
 samples again. The profile table then holds zeros and must be rewritten.
 
-The scan chains are listed below with their lengths in the routed layouts
-of release 1.4 at both grades (R42, R45), as ``make scan-shift`` shifted
-through them. Each chain
-holds the flip-flops of one clock. ``scan_en`` and ``test_mode`` must both be
-high while shifting, and ``rst_n``, ``hresetn`` and ``trst_n`` high.
+The scan chains are listed below with their lengths in the routed layouts of
+releases 1.4 and 1.5 at both grades (R42, R45), as ``make scan-shift`` shifted
+through them. Each chain holds the flip-flops of one clock. ``scan_en`` and
+``test_mode`` must both be high while shifting, and ``rst_n``, ``hresetn`` and
+``trst_n`` high.
 
 ================  ==========  ==============  =====================================
 Chain bits        Clock       Flip-flops      Contents
@@ -428,15 +429,21 @@ rst_n       Every ``camK_tready`` and   A camera sample that was    AHB transfer
             ``clk`` is stopped. Every   the result stream stops     ``clk`` and four ``hclk``
             AHB transfer gets ERROR.    without ``res_tlast``, and  cycles after the release,
             The TAP works, but a BIST   its other records are       and are then served. The
-            request from it is          lost. An AHB transfer ends  camera ports stay low
-            ignored and shows as        with ERROR. A register      until the lane's sweep has
-            REFUSED in its MBIST        write that the core had     ended, about 520 ``clk``
-            register.                   taken is lost with every    cycles, and samples
-                                        other register, but a       without ``tuser`` are then
-                                        profile-table write may     discarded until a frame
-                                        have been made, so the      starts. ``res_tvalid``
-                                        table must be checked or    stays low until a set of
-                                        rewritten, as               64 records is complete.
+            request from it is ignored  lost. An AHB transfer ends  camera ports stay low
+            and shows as REFUSED in     with ERROR or, if the core  until the lane's sweep has
+            its MBIST register.         answered it before the      ended, about 520 ``clk``
+                                        reset, may still end with   cycles, and samples
+                                        OKAY and its own data,      without ``tuser`` are then
+                                        ``ahb_hreadyout`` rising    discarded until a frame
+                                        up to one ``hclk`` period   starts. ``res_tvalid``
+                                        after ``rst_n`` asserts. A
+                                        register write that the     stays low until a set of
+                                        core had taken is lost      64 records is complete.
+                                        with every other register,
+                                        but a profile-table write
+                                        may have been made, so the
+                                        table must be checked or
+                                        rewritten, as
                                         PROFILE_OVERWRITTEN says.
 hresetn     ``ahb_hreadyout`` is high   The transfer is abandoned   A transfer is taken and
             and ``ahb_hresp`` low, and  without a response. A       held with
@@ -451,9 +458,12 @@ trst_n      The TAP is held in          A shift is abandoned, and   The TAP leav
             Test-Logic-Reset with       no Update-IR or Update-DR   Test-Logic-Reset at the
             IDCODE selected, and        takes place. A BIST         first ``tck`` rising edge
             ``tdo`` is low. The core    request that the core has   with ``tms`` low, and
-            and AHB run on.             not yet judged is dropped   IDCODE can be read at
-                                        and never replayed. A run   once.
-                                        already accepted runs on.
+            and AHB run on.             not judged up to one        IDCODE can be read at
+                                        ``clk`` period after        once.
+                                        ``trst_n`` asserts is
+                                        dropped and never
+                                        replayed. A run already
+                                        accepted runs on.
 ==========  ==========================  ==========================  ==========================
 
 From release 1.1 (ECO 1) a pulse on ``hresetn`` may have any length from
@@ -474,12 +484,21 @@ since the flag must be clear there before the slave comes out of reset.
 Release 1.0 needed ``hresetn`` low across a rising edge of ``hclk``, since a
 shorter pulse asserted just after the core decoded a lane-register read could
 let the next transfer end with OKAY and that read's data without being carried
-out. A reset of ``tck`` alone needs no minimum length, since the core side
-blocks at once.
+out.
 
-``rst_n`` must be held low for at least two ``tck`` periods (100 ns at
-20 MHz) while ``tck`` runs (Specification, section 9.2). It acts at once, also while ``clk``
-is stopped, and the core domain stays in reset after its release until ``clk``
+A pulse on ``trst_n`` may have any length from 3 ns up, which covers the
+flip-flops' minimum reset pulse (up to 0.85 ns at a 0.52 ns slew in the slow
+Liberty) and the skew of the ``trst_n`` net between the TAP and the core's
+synchronizer. The core judges no TAP request from
+one ``clk`` period after ``trst_n`` asserts, and its copy of the TAP's request
+toggle is held clear up to the third ``clk`` edge after ``trst_n`` ends, so a
+request that it has judged is never judged again (Specification, section 9.2).
+
+``rst_n`` must be held low for at least three ``hclk`` periods, and for two
+``tck`` periods while ``tck`` runs (100 ns at 20 MHz), so that the AHB slave
+and the TAP have cleared their request toggles before the core takes them
+again (Specification, section 9.2). It acts at once, also while ``clk`` is
+stopped, and the core domain stays in reset after its release until ``clk``
 has run for two edges.
 
 9 Concurrent requests

@@ -173,7 +173,7 @@ unsigned integers unless marked signed.
     io = {s > 0, i}                               obstacle index, 5 bits
     LG = GROUND[ig]                               8 bits
     LO = OBSTACLE[io]                             8 bits
-    v  = c > 1                                    valid sample, release 1.4
+    v  = c > 1                                    valid sample, from release 1.4
     gc = v ? (LG * (c + 1)) >> 4 : 0              8 bits
     oc = v ? (LO * (c + 1)) >> 4 : 0              8 bits
     b  = 63 - min(63, d >> (4 + BIN_SHIFT))       bin, 0 is nearest
@@ -184,7 +184,7 @@ A positive residual s means the sample is nearer than the road, so the obstacle
 table has separate halves for s > 0 (OBSTACLE[16..31]) and s <= 0
 (OBSTACLE[0..15]).
 
-The valid flag v is release 1.4's. In release 1.3 and earlier it is
+The valid flag v holds from release 1.4. In release 1.3 and earlier it is
 ``c != 0``, so a sample of confidence 1 adds ``(LG * 2) >> 4`` and
 ``(LO * 2) >> 4`` there. The weighting (c + 1) of a valid sample is the same
 in every release.
@@ -626,10 +626,12 @@ AHB response       clk, hclk   answer toggle, with read data and the error
 core ready         clk, hclk   ready flag of the register file (level)
 BIST request       tck, clk    request toggle from Update-DR
 BIST status        clk, tck    refused, done, busy and fail flags (levels)
-core reset         clk, hclk   reset synchronizer on ``hclk``
+core reset         clk, hclk   reset synchronizer on ``hclk``, and the bridge's
+                               flip-flop copy ``core_up``
 core reset         clk, tck    reset synchronizer on ``tck``
 fabric reset       hclk, clk   reset synchronizer on ``clk``
-TAP reset          tck, clk    reset synchronizer on ``clk``
+TAP reset          tck, clk    reset synchronizer on ``clk``, and the BIST
+                               controller's flip-flop copy ``tap_live``
 =================  ==========  ================================================
 
 The toggles are compared as levels. The core answers by copying the request
@@ -639,12 +641,18 @@ request, so a request withdrawn by a reset is never answered twice.
 Each side's toggle flip-flops are cleared by their own domain's reset and also
 by the other domain's reset, which reaches them through a reset synchronizer on
 their own clock. The synchronizer's output asserts at once and is released two
-own-clock edges after the reset ends. It blocks the request strobe (or the
-answer) at once and clears the own toggle as a synchronous clear at the next own
-edge, so no flip-flop of the running domain is cleared asynchronously and no
-false request can pass. A two-flop delay on the assertion would race the
-toggle's own synchronizer and could let a false request through one cycle ahead
-of the block, so the assertion is not delayed. The AHB bridge's state machine
+own-clock edges after the reset ends. Each toggle takes it as a synchronous
+clear, the AHB bridge's and the BIST controller's through one flip-flop copy
+(``core_up`` on ``hclk``, ``tap_live`` on ``clk``). That copy also blocks the
+end of a transfer or the judgement of a TAP request. Only that flip-flop samples
+the asynchronous edge, and the two-flop synchronizer through which the other
+side's cleared toggle arrives leaves one cycle of margin. A core reset reaches
+the bridge's copy at the first ``hclk`` edge after it asserts, so a transfer
+that the core has answered can still end at that edge, with the answer's read
+data and error flag, which the core reset leaves unchanged. A TAP reset reaches
+the BIST controller's copy at the first ``clk`` edge after it asserts, so a
+request can still be judged at that edge, and the core's copy of the TAP toggle
+is held clear while the controller's copy is low. The AHB bridge's state machine
 acts only on a further two-flop copy of the core's reset, so it never samples a
 reset that changes close to its edge. The address and data holding registers
 have no reset. Until both domains are out of reset the requesting side refuses
@@ -652,10 +660,16 @@ new requests, with an AHB ERROR response or, for the TAP, by ignoring the BIST
 request and flagging it as refused.
 
 The TAP clears its request toggle at the first ``tck`` edge after the core reset
-asserts. ``rst_n`` must therefore stay low for at least two periods of ``tck``
-(100 ns at 20 MHz) while ``tck`` runs, or a TAP request made before the reset could be
-taken again after it. A reset of ``tck`` alone needs no minimum length, since
-the core side blocks at once.
+asserts, and the AHB bridge at the first ``hclk`` edge after its copy
+``core_up`` has fallen. ``rst_n`` must therefore stay low for at least three
+periods of ``hclk``, and two of ``tck`` while ``tck`` runs (100 ns at 20 MHz),
+or a request made before the reset could be taken again after it. A pulse on
+``trst_n`` must last 3 ns, to meet the flip-flops' minimum reset pulse at both
+ends of its net, and may otherwise have any length. The
+core's copy of the TAP toggle is held clear up to the third ``clk`` edge after
+``trst_n`` ends, so it restarts from the toggle that ``trst_n`` cleared in the
+TAP, which must reach the core within three ``clk`` periods of ``trst_n``
+asserting.
 
 The AHB handshake also survives a fabric reset of any phase and length, from
 release 1.1 (ECO 1). The register file keeps a ready flag, which its copy of
@@ -695,17 +709,18 @@ Reset       Effect when asserted alone
 ==========  ====================================================================
 rst_n       Every core register returns to its default, the lanes drop any
             frame, the result buffer and its queued sets are emptied, the frame
-            and set counters return to 0, and a BIST run stops. The camera
-            ports hold ``tready`` low and ``res_tvalid`` is low. An AHB access
-            during the reset, or in flight when it starts, ends with ERROR. A
-            TAP BIST request is ignored and reads as refused in the TAP's MBIST
-            register. The road-profile table keeps its contents, but a reset
-            during a BIST run leaves it partly overwritten, so
-            PROFILE_OVERWRITTEN is set by every core reset, as at power-up,
-            and software clears it after loading the table. After release
-            each lane sweeps its banks (512 cycles) before it accepts samples,
-            and samples without ``tuser``
-            are then discarded until a frame starts.
+            and set counters return to 0, and a BIST run stops. The camera ports
+            hold ``tready`` low and ``res_tvalid`` is low. An AHB access during
+            the reset, or in flight when it starts, ends with ERROR, but one
+            that the core answered before the reset may still end with OKAY and
+            its own data, ``ahb_hreadyout`` rising up to one ``hclk`` period
+            after the reset asserts (section 9.2). A TAP BIST request is ignored and reads as refused in
+            the TAP's MBIST register. The road-profile table keeps its contents,
+            but a reset during a BIST run leaves it partly overwritten, so
+            PROFILE_OVERWRITTEN is set by every core reset, as at power-up, and
+            software clears it after loading the table. After release each lane
+            sweeps its banks (512 cycles) before it accepts samples, and samples
+            without ``tuser`` are then discarded until a frame starts.
 hresetn     The AHB slave returns to its idle state with HREADYOUT high and
             OKAY. A transfer in flight is abandoned. A write that the core has
             already taken is still carried out, and any other has no effect.
@@ -715,9 +730,9 @@ hresetn     The AHB slave returns to its idle state with HREADYOUT high and
             cycle after release is taken and held with wait states until the
             core side is ready, then served normally.
 trst_n      The TAP enters Test-Logic-Reset with IDCODE selected. A BIST run
-            already started continues, and a request that had not reached the
-            core is dropped, never replayed later. IDCODE can be read straight
-            after release.
+            already started continues. A request that the core has not judged
+            up to one ``clk`` period after the reset asserts is dropped, never
+            replayed later. IDCODE can be read straight after release.
 ==========  ====================================================================
 
 10 Floorplan
@@ -1194,7 +1209,8 @@ gates take ``scan_en`` on their test enable, and ``test_mode`` holds every
 internal reset inactive. The chains are stitched by location after the first
 global placement, so ``scan_out`` is tied low in the RTL. The chains as built
 are listed below, with the spare flip-flops, at both grades, as ``make
-scan-shift`` shifted them in the routed layouts of release 1.4 (R42, R45).
+scan-shift`` shifted them in the routed layouts of releases 1.4 and 1.5 (R42,
+R45).
 
 =========  ======  =====  ==============================  ====================  ==============
 Level      Chains  Clock  Flip-flops                      Ports                 Shift cycles
@@ -2415,3 +2431,279 @@ own checks of release 1.3              flat timing without and with fill, skew s
                                        on the routed netlists of release 1.4
 ``make eco2-unit``                     the evaluator's cost-image accesses under each rule
 =====================================  ==============================================================
+
+17 Metal-only ECO 3
+===================
+
+17.1 Release
+------------
+
+Release 1.5 is release 1.4 at both grades with one metal-only fix of the top,
+ECO 3. It changes how the AHB bridge and the BIST controller take the other
+domain's reset (section 9.2). The fix is made with release 1.3's spare cells on
+metal and via layers alone, so the base-layer masks of both grades stay as
+released. The lanes are release 1.4's ``fse_lane_eco2`` and
+``fse_lane_eco2_133``, unchanged. Every cell of the top keeps its type and
+place, and the clock tree, the scan chains, the pins, the outline and the power
+grid are release 1.4's.
+
+Release 1.5 must meet every target of release 1.4 at each grade. The
+configurations and build folders of the two tops are listed below.
+
+=======  ==================================  ==============================
+Grade    Configuration                       Build folder
+=======  ==================================  ==============================
+120 MHz  ``signoff/fse_top_eco3.toml``       ``build/fse_top_eco3``
+133 MHz  ``signoff/fse_top_eco3_133.toml``   ``build/fse_top_eco3_133``
+=======  ==================================  ==============================
+
+Each configuration includes the locked limits of its own name, which equal
+release 1.4's top limits of the same grade. Each top starts from release 1.4's
+routed top of the same grade (``build/fse_top_eco2``,
+``build/fse_top_eco2_133``), which make builds from synthesis, and takes
+release 1.4's lane of that grade with that lane's own sign-off run.
+``make eco3`` builds both tops. ``make signoff`` builds releases 1.3 and 1.4
+as the start, makes ECO 3 at both grades, signs off release 1.4's lanes and the
+two tops, and runs the own checks of section 17.8.
+Release 1.4's four levels rebuild with final DEFs identical to R42's (R45).
+
+ECO 3's changes to the RTL and the main bench are patches in ``eco/eco3/``
+(``rtl.patch`` and ``tb.patch``). ``make eco3-src`` copies the RTL, benches and
+model of ECO 2's copy (``build/eco2/src``) into ``build/eco3/src`` and applies
+ECO 3's patches there, so releases 1.1 to 1.4 build from their own sources. The
+bench reads ECO 2's cases (section 16.8), whose records ECO 3 does not change.
+
+17.2 Changes
+------------
+
+Release 1.4 has two faults where one domain's reset meets the other domain's
+logic. Both depend on path delays, so neither shows in zero-delay simulation.
+
+In the AHB bridge, ``done`` takes ``core_reset_n``, the output of the
+core-reset synchronizer on ``hclk``, which asserts at once. ``done`` drives the
+state, ``ahb_hreadyout``, ``ahb_hresp`` and the enable of the 32 read-data
+flip-flops in one cycle, so a core reset just before an ``hclk`` edge can reach
+them at different times and end a read with OKAY and stale or torn data. The
+BIST controller's ``tap_start`` takes ``tap_reset_n`` in the same way.
+
+The core's copy of the TAP's request toggle (``u_tap_request``) is reset by
+``rst_n`` alone. A ``trst_n`` pulse that ends before the cleared toggle reaches
+the core lets the copy restart from the toggle that was served, and the request
+is judged a second time.
+
+The changes are listed below.
+
+==============  ==========================================================  ===============================================
+Unit            RTL, from release 1.4 to release 1.5                        Seen from outside
+==============  ==========================================================  ===============================================
+AHB bridge      ``core_up``, a flip-flop copy of ``core_reset_n``, takes    a transfer that the core answered before a core
+                its place in ``done`` and in the request toggle's clear     reset may end with OKAY, and ``rst_n`` must
+                                                                            last three ``hclk`` periods (Interface
+                                                                            Specification, sections 5.1 and 8)
+register file   ``answer_error`` has no core reset                          none
+memory BIST     ``tap_live``, a flip-flop copy of ``tap_reset_n``, takes    a TAP request may still be judged up to one
+                its place in ``tap_start`` and in the taken toggle's        ``clk`` period after ``trst_n`` asserts, and a
+                clear, and ``u_tap_request`` is held clear while            pulse of 3 ns or more replays no request
+                ``tap_live`` is low                                         (Interface Specification, section 8)
+``fse_sync``    a synchronous ``clear`` input, tied low in every other      none
+                instance
+==============  ==========================================================  ===============================================
+
+The bridge can end a transfer in the ``hclk`` cycle after a core reset asserts
+and takes the answer's error flag then, so the flag keeps its value through the
+reset. It is cleared only while the register file's ready flag is clear. The
+copy of the TAP toggle is held clear through the synchronous clear of its
+``fse_sync``, so after a TAP reset it restarts from the TAP's cleared toggle.
+
+17.3 Changed cones
+------------------
+
+ECO 3's RTL is synthesized at each grade's period, and ECO 2's stage (section
+16.6) runs on release 1.4's routed top. Its cone search takes three additions
+(``--new-registers`` and ``--inverted-gates`` of ``scripts/eco2_cones.py``):
+
+1. Each register that only ECO 3's RTL has takes the nearest free spare
+   flip-flop on its clock, measured from the registers that its inputs read.
+   Its D and RESET_B are then changed inputs, and its Q is an operand of every
+   function that the search tries.
+2. A changed input may be mended at the register's own pin, with the layout's
+   nets near the leaves of its new cone as operands.
+3. A function may be the complement of a two-input gate, made of that gate and
+   an inverter.
+
+The new registers are ``core_up`` and ``tap_live``. The counts of the search
+are listed below (R45). The inputs proved are those that the patch reaches,
+each proved by the solver against ECO 3's synthesis.
+
+=======  ==========  ==============  ==============
+Grade    Candidates  Changed inputs  Inputs proved
+=======  ==========  ==============  ==============
+120 MHz  593         50              52
+133 MHz  545         50              52
+=======  ==========  ==============  ==============
+
+The changed inputs are the same at both grades. In the bridge they are the D
+pins of the 32 ``ahb_hrdata`` flip-flops, ``ahb_hreadyout``, ``ahb_hresp``,
+``request`` and ``state[1:0]``. In the BIST controller they are the D pins of
+``bist_clr``, ``done``, ``profile_overwritten``, ``refused``, ``state[0]``,
+``tap_taken`` and both stages of ``u_tap_request``. The others are RESET_B of
+``answer_error``, and D and RESET_B of ``core_up`` and ``tap_live``.
+
+17.4 Mends and spares
+---------------------
+
+Each grade takes 11 edits, listed below by the register or signal that they
+serve (R45). The request toggle's clear and ``done`` take ``core_up``, and the
+taken toggle's clear and ``tap_start`` take ``tap_live``. A distance is that of
+a tie from the pin that it holds, and of a flip-flop from the registers that
+its inputs read.
+
+============================  ==============================================  ==============================================
+Change                        120 MHz                                         133 MHz
+============================  ==============================================  ==============================================
+``core_up``                   ``spare_c1_flop0`` (``hclk``, 69.8 um), its D   ``spare_c0_flop1`` (``hclk``, 82.5 um), its D
+                              from ``spare_c1_nor2_1`` with one input tied    from ``spare_c0_nor2_1`` in the same way, its
+                              low, its RESET_B on the bridge's own reset      RESET_B on the bridge's own reset
+``done``, ``request``         two gate inputs driven by functions of          the same two gate inputs, driven through
+                              ``core_up`` on ``spare_c0_xor2_0`` and          ``spare_c0_inv1`` and ``spare_c0_inv0``
+                              ``spare_c0_nor2_1``
+``answer_error``              RESET_B tied high by ``spare_c1_tiehi``         the same, 127.5 um
+                              (140.5 um)
+``tap_live``                  ``spare_c5_flop0`` (``clk``, 625.6 um), its D   ``spare_c5_flop0`` (``clk``, 635.8 um), its D
+                              on ``tap_reset_n``, its RESET_B on the core     through ``spare_c5_inv1``, its RESET_B on the
+                              reset                                           core reset
+``tap_start``, ``tap_taken``  two gate inputs moved to ``tap_live``           two gate inputs driven by functions of
+                                                                              ``tap_live`` on ``spare_c1_nor2_0`` and
+                                                                              ``spare_c1_nor2_1``
+``u_tap_request``             each stage's D from a NAND2 of its data and     the same, on ``spare_c2_nand2_0`` and
+                              ``tap_live`` and an inverter, on                ``spare_c2_inv0``, and ``spare_c2_nand2_1`` and
+                              ``spare_c2_nand2_0`` and ``spare_c2_inv0``,     ``spare_c1_inv0``
+                              and ``spare_c2_nand2_1`` and ``spare_c2_inv1``
+============================  ==============================================  ==============================================
+
+No released gate is left without a load at either grade. Both grades take the
+same patch of the RTL, and their edits differ with each grade's layout and with
+the spares that ECO 2 has taken.
+
+17.5 Layers and masks
+---------------------
+
+Each configuration's ``[frozen]`` table holds the top to release 1.4's final
+DEF of the same grade. It keeps the items and held layers of section 16.5 and
+names no exception for the spares. The goals are those of section 16.5, with
+``nets_rerouted`` at most 28 at 120 MHz and 31 at 133 MHz, the nets that each
+grade's patch changes. They are routed again on Metal1 to Metal4 with no router
+marker and no antenna fault (R45).
+
+The masks that change are therefore at most those of Metal1 to Metal4 and Via1
+to Via3 of the top. The mask list (``make eco3-masks``) compares release 1.4's
+and release 1.5's merged chip GDS of each grade and shows changes on those
+layers alone (R45). The lanes' GDS are release 1.4's files.
+
+17.6 Timing
+-----------
+
+No cell is added or resized and the clock tree is not touched. The cluster by
+the BIST controller is the TAP's, on ``tck``, so ``tap_live`` takes the nearest
+free ``clk`` spare flip-flop, ``spare_c5_flop0``, about 630 um from the BIST
+controller. It drives about 760 um of wire at 120 MHz and 850 um at 133 MHz
+(R45). The top's worst slack in its sign-off run, setup at the slow corner and
+hold at the fast corner, is listed below against release 1.4's (R42, R45).
+
+=======  =================  =================  =================  =================
+Grade    Setup, 1.4, ns     Setup, 1.5, ns     Hold, 1.4, ns      Hold, 1.5, ns
+=======  =================  =================  =================  =================
+120 MHz  +1.077             +1.075             +0.040             +0.040
+133 MHz  +0.712             +0.711             +0.052             +0.052
+=======  =================  =================  =================  =================
+
+The flat timing with fill of the inputs that the changed nets reach passes in
+release 1.4 and in release 1.5 (``make eco3-before``, ``make eco3-fill-timing``,
+R45). The table of the changed paths before and after (``make
+eco3-path-table``) stops, because release 1.4's timing has no path into the
+spare flip-flops that ECO 3 takes (R45).
+
+17.7 Test
+---------
+
+ECO 3's bench is ECO 2's with one change, in the ``reset_tap`` run. That run
+asserts ``trst_n`` at steps after the ``tck`` edge that sends a BIST start, with
+every lane idle and disabled. A request judged before the TAP reset runs on,
+one not judged is dropped for good, and the run must see both. The core judges
+the request one to two ``clk`` cycles after that edge, and a TAP reset blocks a
+judgement from the ``clk`` edge after it asserts. The steps therefore start at
+3 ns and take nine steps of 3 ns, up to 27 ns. At 120 MHz the steps at 3, 6 and
+9 ns drop the request and those from 12 ns let it run on, and the bench passes
+its 17 runs (R45).
+
+Zero-delay simulation cannot place a reset between the flip-flops of one
+cone, so two unit benches make the path delays explicit (``make eco3-unit``).
+The AHB bridge and the BIST controller are synthesized flat from each RTL, and
+a delay element before the data pin of each flip-flop of a named group lets
+the fall of a reset synchronizer's output reach one group 0.4 ns later than the
+others. The benches and their runs are listed below. Each run passes only on
+its own result line, and the target fails unless every run passes on ECO 3's
+RTL and the named runs fail on release 1.4's with the fault in their logs.
+
+====================  ==========================================================  ====================================
+Bench                 Runs                                                        Release 1.4
+====================  ==========================================================  ====================================
+``fse_ahb_edge``      reads of 0x0004 then 0x0008, 0x0014 then 0x0000 and         OKAY with the previous read's data,
+                      0x0000 then 0x0014, with ``rst_n`` falling 150 to 250 ps    a torn word, an OKAY from IDLE, or
+                      before the edge at which the read ends and at 378 offsets   a response with no transfer open
+                      from -18.8 to +18.9 ns, with the state, response and
+                      read-data flops delayed in eight combinations
+``fse_mbist_trst``    a TAP request judged with ``trst_n`` falling 150 to         a run that does not clear the table
+(netlist)             250 ps before the judging edge and at 240 offsets from      or set PROFILE_OVERWRITTEN, or a
+                      -6.0 to +17.9 ns, with the state, clear, flag and taken     table cleared with no run
+                      flops delayed in turn
+``fse_mbist_trst``    after a TAP-started run, ``trst_n`` pulses of 0.3 to 9 ns   a second run and BIST_REFUSED after
+(RTL)                 at 40 positions around a ``clk`` edge, with the TAP's       one request, 17 of 320 pulses, the
+                      cleared toggle reaching the controller 1.5 ns late, lanes   0.8 ns pulse ending 0.4 ns before
+                      idle and busy                                               the edge among them
+====================  ==========================================================  ====================================
+
+The same target runs ECO 1's unit bench of the AHB handshake on ECO 3's RTL.
+A read that completes within two ``hclk`` periods of a core reset may return
+its value from before the reset, since the bridge can still decide the
+response at the first ``hclk`` edge after it. The whole target takes about
+80 s, and CI runs it (R46).
+
+Coverage and mutants run on ECO 3's RTL with its bench. CI runs the lock,
+design and bench checks of both tops, coverage and mutants at 120 MHz, and the
+early check on both syntheses.
+
+17.8 Checks
+-----------
+
+The checks that see the change are listed below.
+
+=====================================  ==============================================================
+Check                                  What it sees
+=====================================  ==============================================================
+sign-off's bench and gate simulation   ECO 2's cases with ECO 3's bench, on ECO 3's RTL, on its
+                                       synthesized netlist (``files.synth``) and on the final netlist
+sign-off's coverage and mutants        ECO 3's RTL with ECO 3's bench
+sign-off's equivalence                 the final netlist against ECO 3's synthesis
+sign-off's crossings                   the crossings of section 9.2, with the core's copy of the TAP
+                                       toggle gated by ``spare_c5_flop0``, which holds ``tap_live``
+sign-off's ``frozen`` check            ports, pins, pin order, outline, base layers, clock tree and
+                                       held layers against release 1.4's final DEF
+sign-off's goals                       cells added, removed, resized and moved, and nets rerouted
+mask list                              the changed shapes of each GDS layer between release 1.4's
+                                       and release 1.5's merged chip GDS, none allowed on a base or
+                                       held layer
+``make eco3-cone-faults``              the cone search's proof, which must fail on each grade's
+                                       spoiled patch
+``make eco3-unit``                     both faults with explicit path delays, failing on release
+                                       1.4's RTL and passing on ECO 3's
+own checks of release 1.4              scan shift, the four-state check, the BIST on the routed
+                                       netlists and the flat timing with fill of the inputs that the
+                                       changed nets reach, on release 1.5
+=====================================  ==============================================================
+
+In R45 both tops give SIGNOFF PASS (32 checks passed at 120 MHz and 31 at
+133 MHz), beside release 1.4's lanes (31 each), and the cone faults and the own
+checks above pass. The flat timing of the whole levels, the boundary timing,
+the IR budget, the power ratio, the IR maps and the hand-off have not been run
+on release 1.5.
