@@ -152,6 +152,17 @@ eco3-path-table:
 	    --grade 120MHz build/fse_top_eco2/eco3_before/fill_timing build/fse_top_eco3/flatchecks/fill_timing \
 	    --grade 133MHz build/fse_top_eco2_133/eco3_before/fill_timing build/fse_top_eco3_133/flatchecks/fill_timing
 
+# Pictures of each top's spares and changed nets, drawn into the build; a
+# copy is committed by hand with the run's record.
+.PHONY: eco3-images
+eco3-images:
+	@mkdir -p $(ECO3_BUILD)/images
+	@for level in $(ECO3_LEVELS); do \
+	    python3 scripts/eco2_map.py build/$$level/final.def build/$$level/eco2_cones.json $(ECO3_BUILD)/images/$$level.png \
+	        $(foreach lef,$(ECO2_TOP_LEFS),--lef $(lef)) --lef build/fse_lane_eco2$${level#fse_top_eco3}/views/fse_lane.lef \
+	        --width 1000 || exit 1; \
+	done
+
 # The cone search's proof must fail on a spoiled patch at both grades.
 .PHONY: eco3-cone-faults
 eco3-cone-faults: build/fse_top_eco3/synth.v build/fse_top_eco3_133/synth.v
