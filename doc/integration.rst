@@ -113,29 +113,31 @@ These matter only to a check that opens the top.
 
 The chip must supply the three clocks below. They are asynchronous to each
 other, and all three run at 25 MHz in scan shift. The insertion delays are the
-mean clock arrival at each domain's port registers in the top's sign-off run
-(R22), to which the pin budgets of the Interface Specification refer.
+mean clock arrival at each domain's port registers in the top's sign-off run of
+release 1.5 (R47), to which the pin budgets of the Interface Specification
+refer, at 120 MHz and, after the semicolon, at 133 MHz. The port-register skew
+is the largest difference between one port register's arrival and that mean,
+at the slow corner.
 
-=======  =========  ===========================  ===========================  ==================================
-Clock    Frequency  Insertion at slow, typical,  Spread of the tree (slow)    Requirement
-                    fast corners, ns
-=======  =========  ===========================  ===========================  ==================================
-clk      120 MHz    2.283, 1.417, 0.923          2.193 to 2.515 ns flat over  free running while the block is in
-                                                 both levels, skew 0.322 ns   use
-hclk     80 MHz     0.806, 0.492, 0.309          0.778 to 0.928 ns            the AHB fabric's clock
-tck      20 MHz     0.867, 0.534, 0.346          0.818 to 0.915 ns            may stop, but must run through a
-                                                                              core reset if the TAP has requested
-                                                                              a BIST run since its own last reset
-=======  =========  ===========================  ===========================  ==================================
+=======  =========  ===========================  ================  ==================================
+Clock    Frequency  Insertion at slow, typical,  Port-register     Requirement
+                    fast corners, ns             skew (slow), ns
+=======  =========  ===========================  ================  ==================================
+clk      120 MHz    2.407, 1.517, 1.017;         0.025; 0.058      free running while the block is in
+         (133 MHz)  2.370, 1.461, 0.955                            use
+hclk     80 MHz     0.815, 0.500, 0.316;         0.060; 0.023      the AHB fabric's clock
+                    0.792, 0.487, 0.312
+tck      20 MHz     0.661, 0.411, 0.268;         0.007; 0.010      may stop, but must run through a
+                    0.663, 0.411, 0.269                            core reset if the TAP has requested
+                                                                   a BIST run since its own last reset
+=======  =========  ===========================  ================  ==================================
 
 The core clock's figures across the hierarchy come from flat timing of both
-levels' netlists with their sign-off parasitics. In release 1.4 its insertion
-delay at the latest sink and its skew at the slow corner are 2.554 ns and
-0.193 ns at 120 MHz and 2.566 ns and 0.411 ns at 133 MHz (R42), against the
-specification's limits of 5.1 ns and 0.7 ns. The table's insertion delays and
-spreads are those of release 1.1 (R22). The spreads of ``hclk`` and ``tck`` are those of
-the flow's final clock report of the same layout. The chip's clock tree
-balances the block's port registers against these delays.
+levels' netlists with their sign-off parasitics. Its insertion delay at the
+latest sink and its skew at the slow corner are 2.554 ns and 0.193 ns at
+120 MHz and 2.566 ns and 0.411 ns at 133 MHz (R47), against the
+specification's limits of 5.1 ns and 0.7 ns. The chip's clock tree balances
+the block's port registers against the insertion delays of the table.
 
 4.2 Crossings
 -------------
@@ -438,29 +440,34 @@ Every -min budget is 0, so each input's -min delay equals the early arrival
 and each output's is its negative. The early and late arrivals are 0.95 and
 1.05 times the mean arrival, since the constraints derate every cell and net
 delay on the clock path by 5% each way. For example, at the top's slow corner
-a camera input has a -max delay of 3.3 + 2.3998 = 5.6998 ns, and the result
-stream's outputs a -max delay of 4.6 - 2.3998 = 2.2002 ns.
+of the 120 MHz grade a camera input has a -max delay of 3.3 + 2.5276 =
+5.8276 ns, and the result stream's outputs a -max delay of 4.6 - 2.5276 =
+2.0724 ns.
 
-The reference arrivals, midway between early and late, of the sign-off runs of
-R22 are listed below. They are the same in both modes.
+The reference arrivals, midway between early and late, of release 1.5's
+sign-off runs (R47) are listed below. They are the same in both modes.
 
-=======  =======  ==============  ==============  ==============
-Level    Clock    Slow, ns        Typical, ns     Fast, ns
-=======  =======  ==============  ==============  ==============
-top      clk      2.2855          1.4169          0.9227
-top      hclk     0.8066          0.4924          0.3113
-top      tck      0.8673          0.5342          0.3457
-lane     clk      1.4080          0.8959          0.6048
-=======  =======  ==============  ==============  ==============
+=======  =======  =======  ==============  ==============  ==============
+Level    Grade    Clock    Slow, ns        Typical, ns     Fast, ns
+=======  =======  =======  ==============  ==============  ==============
+top      120 MHz  clk      2.4073          1.5166          1.0167
+top      120 MHz  hclk     0.8146          0.5001          0.3156
+top      120 MHz  tck      0.6600          0.4114          0.2678
+lane     120 MHz  clk      1.4749          0.9366          0.6313
+top      133 MHz  clk      2.3700          1.4606          0.9549
+top      133 MHz  hclk     0.7917          0.4879          0.3136
+top      133 MHz  tck      0.6625          0.4115          0.2690
+lane     133 MHz  clk      1.3784          0.8944          0.6222
+=======  =======  =======  ==============  ==============  ==============
 
-The top's figures lie within 3 ps of the mean insertion delays of section 4.1.
+The top's figures lie within 2 ps of the mean insertion delays of section 4.1.
 ``make handoff`` writes the SDC from the sign-off run that it hands off, and
 only when the constraint files of the checkout are those that the run timed.
 It then reads every file in OpenSTA on the hand-off netlist and SPEF and fails
 if any port path's slack differs from the run's by more than 1 ps. On the
-layouts and sign-off runs of R22, the files read without an error or warning,
-and the largest difference over all modes and corners was 0.054 ps, on 637
-port paths of the top and 248 of the lane in the functional mode at the slow
+layouts and sign-off runs of R47 the check passed at both grades, and the
+largest difference over all levels, modes and corners was 0.050 ps, on the
+631 port paths of the 120 MHz top in the functional mode at the slow
 corner.
 
 9 Hand-off
