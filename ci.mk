@@ -24,15 +24,17 @@ CI_STEPS   := ci-model ci-eco3-unit ci-eco3-top-function ci-eco3-133-top-functio
 
 # The groups run side by side, and each runs its steps one after another.
 # Release 1.5's top function checks, with coverage and mutants, are the
-# longest step and set the time, so they lead a group of their own at
-# normal priority. The other groups run at a lower priority, so that they
+# longest step, so they lead a group at normal priority, followed by the
+# other tops' function checks, which balance it against the lanes' group.
+# The other groups run at a lower priority, so that they
 # take only the cores that the top's group leaves idle, since one sign-off
 # run at eight threads was seen to keep up to 12 cores busy. Each flow and
 # the steps that read its placement share a group, so that nothing else
 # builds that folder meanwhile.
-CI_GROUP_TOP  := ci-eco3-top-function ci-eco3-133-top-function ci-top-function ci-eco-function
-CI_GROUP_LANE := ci-eco2-lane-function ci-eco2-133-lane-function ci-eco2-top-function ci-eco2-133-top-function \
-                 ci-spare-lane-function ci-spare-top-function ci-spare-133-lane-function ci-spare-133-top-function \
+CI_GROUP_TOP  := ci-eco3-top-function ci-eco3-133-top-function ci-top-function ci-eco-function \
+                 ci-eco2-top-function ci-eco2-133-top-function ci-spare-top-function ci-spare-133-top-function
+CI_GROUP_LANE := ci-eco2-lane-function ci-eco2-133-lane-function \
+                 ci-spare-lane-function ci-spare-133-lane-function \
                  ci-lane-function ci-grade-lane-function ci-grade-top-function
 CI_GROUP_SPARE := ci-model ci-eco3-unit ci-eco3-top-early ci-eco3-133-top-early ci-spare-lane-flow ci-spare-lane-equiv ci-spare-lane-floorplan ci-spare-lane-early \
                  ci-eco2-lane-cones ci-eco2-lane-early ci-eco2-top-early ci-eco2-133-lane-early ci-eco2-133-top-early \
