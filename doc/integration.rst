@@ -837,5 +837,5 @@ The hand-off set of each grade of release 1.5 (``build/handoff_eco3`` and
 from release 1.4's. The top's spare-cell list marks the spares that ECO 3 uses
 and the ties that it cuts, and its ``eco2_cones.json`` and ``eco2_nets.json``
 are ECO 3's reports. The mask list compares release 1.4's and release 1.5's
-merged chip GDS of the grade (section 14.2). The set has not yet been made
-from release 1.5's layouts.
+merged chip GDS of the grade (section 14.2). The release run R47 made both
+sets, and their SDC check passed.

@@ -2619,9 +2619,13 @@ Grade    Setup, 1.4, ns     Setup, 1.5, ns     Hold, 1.4, ns      Hold, 1.5, ns
 
 The flat timing with fill of the inputs that the changed nets reach passes in
 release 1.4 and in release 1.5 (``make eco3-before``, ``make eco3-fill-timing``,
-R45). The table of the changed paths before and after (``make
-eco3-path-table``) stops, because release 1.4's timing has no path into the
-spare flip-flops that ECO 3 takes (R45).
+R47). The table of the changed paths before and after (``make
+eco3-path-table``) gives, with fill, setup from +2.618 to +2.621 ns and hold
+from +0.177 to +0.217 ns at 120 MHz, and setup +2.627 ns and hold from +0.181
+to +0.197 ns at 133 MHz, on the inputs that the patch changes. The spare
+flip-flops that ECO 3 takes had no path before it and read "new", and the
+register file's error flag, whose reset pin is tied, has none after it
+(R47).
 
 17.7 Test
 ---------
@@ -2702,8 +2706,10 @@ own checks of release 1.4              scan shift, the four-state check, the BIS
                                        changed nets reach, on release 1.5
 =====================================  ==============================================================
 
-In R45 both tops give SIGNOFF PASS (32 checks passed at 120 MHz and 31 at
-133 MHz), beside release 1.4's lanes (31 each), and the cone faults and the own
-checks above pass. The flat timing of the whole levels, the boundary timing,
-the IR budget, the power ratio, the IR maps and the hand-off have not been run
-on release 1.5.
+In the release run R47 both tops give SIGNOFF PASS (32 checks passed at each
+grade), beside release 1.4's lanes (31 each), and every own check of release
+1.4 passes on release 1.5 at both grades: the flat timing without and with
+fill, the skew shares, the boundary timing, the IR budget, the power ratio,
+scan shift, the four-state check, the BIST on the routed netlists, the IR maps
+and the hand-off, with the figures of release 1.4 but the top's setup, which
+is 2 ps (120 MHz) and 1 ps (133 MHz) lower.
