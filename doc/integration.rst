@@ -552,9 +552,8 @@ describes. Dynamic power is about 11% higher than release 1.1's, since the
 activity per cycle is the same.
 
 The core clock and the margins with metal fill are listed below. Release 1.1's
-figures are those of sections 4.1 and 7 (R22 and R27), and the grade's come
-from R32. The margins with fill are flat across both levels, timed as in
-section 7.
+figures come from R22 and R27, and the grade's from R32. The margins with fill
+are flat across both levels, timed as in section 7.
 
 ================================================  ==============  ==============
 Figure                                            Release 1.1     133 MHz grade
