@@ -113,7 +113,7 @@ ECO2_GRADE_fse_top_eco2_133  := $(ECO2_PERIOD_fse_top_eco2_133)
 # the database named as the level's stage before its final one
 define eco2_stage
 build/$(1)/stamps/cones: FORCE
-	$$(call stamp,scripts/eco2_cones.py scripts/eco_cones.py $(ECO2_LIBERTY),none)
+	$$(call stamp,scripts/eco2_cones.py scripts/eco_cones.py $(ECO2_LIBERTY),none,$(ECO2_CONES_FLAGS_$(1)))
 build/$(1)/stamps/netlist: FORCE
 	$$(call stamp,$(ECO2_FLOW)/netlist.tcl $(ECO2_FLOW)/settings.tcl,none)
 build/$(1)/stamps/route: FORCE

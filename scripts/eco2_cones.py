@@ -351,6 +351,16 @@ GATES = {
     "xor2": ("sg13g2_xor2_1", lambda a, b, m: a ^ b, "(xor {a} {b})"),
 }
 INVERTER = "sg13g2_inv_2"
+BUFFER_SPARE = "sg13g2_buf_4"
+
+# A spare MUX2 whose A0 stays on its tie is an AND of S and A1, and one whose
+# A1 stays on its tie is an AND of A0 and the complement of S.
+MUX_GATES = {
+    "and2": ("sg13g2_mux2_1", lambda a, b, m: a & b, "(and {a} {b})"),
+    "andn2": ("sg13g2_mux2_1", lambda a, b, m: ~a & b & m, "(and (not {a}) {b})"),
+    "andn2r": ("sg13g2_mux2_1", lambda a, b, m: a & ~b & m, "(and {a} (not {b}))"),
+}
+GATE_PINS = {"and2": ["A1", "S"], "andn2": ["S", "A0"], "andn2r": ["A0", "S"]}
 
 
 def operand_nets(spec):
@@ -612,11 +622,27 @@ def main():
                              "and let a register's own inputs be mended too")
     parser.add_argument("--inverted-gates", action="store_true",
                         help="let a patch function be the complement of a two-input gate")
+    parser.add_argument("--buffer-distance", type=float, default=0.0, metavar="UM",
+                        help="drive a net of the layout through the spare buffer nearest its driver where a pin "
+                             "of the patch lies farther than this from that driver")
+    parser.add_argument("--mux-and", action="store_true",
+                        help="let a spare MUX2 with one data input left tied low serve as a two-input AND, "
+                             "of its other inputs or with S complemented")
+    parser.add_argument("--adopted", action="append", default=[],
+                        help="report of an earlier ECO on this layout, whose spare flip-flops keep the registers "
+                             "that they took there")
     arguments = parser.parse_args()
 
+    if arguments.mux_and:
+        GATES.update(MUX_GATES)
     directions = read_lef_pins(arguments.lef)
     functions = read_functions(arguments.liberty)
     layout = Design(arguments.layout, directions, functions, skip_spares=True)
+    for path in arguments.adopted:
+        for entry in json.load(open(path)).get("new_registers", []):
+            if entry["spare"] not in layout.netlist.cells:
+                raise SystemExit(f"{entry['spare']} of {path} is not in the layout")
+            layout.adopt(entry["spare"], entry["register"])
     released = Design(arguments.released, directions, functions)
     changed = Design(arguments.changed, directions, functions)
     report = {"candidates": [], "changed": [], "patch": []}
@@ -698,7 +724,15 @@ def main():
     print(f"proved: {len(ends)} inputs reached by the patch, {len(changed_keys)} of them changed")
     if arguments.fault:
         return spoiled_proof(layout, changed, chosen, spec, layout_ends, new_ends, arguments.solver, cone_of)
-    edits, dead = write_edits(layout, chosen, arguments.prefix)
+    buffers = Buffers(layout, places, arguments.buffer_distance, arguments.prefix) if arguments.buffer_distance else None
+    edits, dead = write_edits(layout, chosen, arguments.prefix, buffers)
+    if buffers:
+        report["buffers"] = [{"net": net, "spare": name, "master": layout.netlist.cells[name][0],
+                              "place_um": [round(v, 2) for v in places[name]], "from_driver_um": near,
+                              "driver_to_pin_um": far}
+                             for net, (name, _, near, far) in buffers.taken.items()]
+        for entry in report["buffers"]:
+            print(f"buffer: {entry['net']} through {entry['spare']}, {entry['driver_to_pin_um']} um from its driver to the patch")
     with open(arguments.edits, "w") as out:
         for edit in edits:
             out.write("\t".join(edit) + "\n")
@@ -1141,7 +1175,7 @@ def nearest_tie(layout, places, instance, constant, span):
     return best
 
 
-def realize_spec(layout, spec, spares, prefix, edits, reroute):
+def realize_spec(layout, spec, spares, prefix, edits, reroute, buffers=None):
     """Edits that build a patch function on spares; the net that carries it"""
     if isinstance(spec, str):
         reroute.append(spec)
@@ -1152,8 +1186,12 @@ def realize_spec(layout, spec, spares, prefix, edits, reroute):
     edits.append(("spare", spare))
     edits.append(("add_net", output))
     inputs = sorted(p for p in connections if layout.directions[master].get(p) == "INPUT")
+    if spec[0] == "gate" and spec[1] in GATE_PINS:
+        inputs = GATE_PINS[spec[1]]
     for spare_pin, operand in zip(inputs, spec[1:] if spec[0] == "inv" else spec[2:]):
-        source = realize_spec(layout, operand, spares, prefix, edits, reroute)
+        source = realize_spec(layout, operand, spares, prefix, edits, reroute, buffers)
+        if buffers and isinstance(operand, str):
+            source = buffers.source(source, spare, edits, reroute)
         edits.append(("cut", spare, spare_pin))
         edits.append(("connect", spare, spare_pin, source))
         reroute.append(connections[spare_pin])
@@ -1163,7 +1201,45 @@ def realize_spec(layout, spec, spares, prefix, edits, reroute):
     return output
 
 
-def write_edits(layout, chosen, prefix):
+class Buffers:
+    """Spare buffers that drive a layout net to a pin of the patch far from its driver"""
+
+    def __init__(self, layout, places, distance, prefix):
+        self.layout = layout
+        self.places = places
+        self.distance = distance
+        self.prefix = prefix
+        self.free = [name for name in free_spares(layout).get(BUFFER_SPARE, []) if name in places]
+        self.taken = {}
+
+    def span(self, a, b):
+        return abs(self.places[a][0] - self.places[b][0]) + abs(self.places[a][1] - self.places[b][1])
+
+    def source(self, net, consumer, edits, reroute):
+        """The net itself, or the output of a spare buffer that it drives"""
+        driver = self.layout.netlist.drivers.get(net, (None,))[0]
+        if not self.distance or driver not in self.places or consumer not in self.places:
+            return net
+        if self.span(driver, consumer) <= self.distance:
+            return net
+        if net not in self.taken:
+            if not self.free:
+                raise SystemExit(f"no free spare buffer for {net}, {self.span(driver, consumer):.0f} um long")
+            name = min(self.free, key=lambda candidate: (self.span(candidate, driver), candidate))
+            self.free.remove(name)
+            master, connections = self.layout.netlist.cells[name]
+            output = f"{self.prefix}{name}_out"
+            edits.append(("spare", name))
+            edits.append(("add_net", output))
+            edits.append(("cut", name, "A"))
+            edits.append(("connect", name, "A", net))
+            edits.append(("connect", name, "X", output))
+            reroute.extend([connections["A"], output])
+            self.taken[net] = (name, output, round(self.span(name, driver), 1), round(self.span(driver, consumer), 1))
+        return self.taken[net][1]
+
+
+def write_edits(layout, chosen, prefix, buffers=None):
     """Edits of the chosen fixes, and the released gates that are left without a load"""
     edits = []
     reroute = []
@@ -1179,10 +1255,11 @@ def write_edits(layout, chosen, prefix):
             edits.append(("tie", instance, pin, fix["tie"]))
             reroute.append(fix["tie_net"])
         elif isinstance(fix["spec"], str):
-            edits.append(("move", instance, pin, fix["spec"]))
             reroute.append(fix["spec"])
+            source = buffers.source(fix["spec"], instance, edits, reroute) if buffers else fix["spec"]
+            edits.append(("move", instance, pin, source))
         else:
-            output = realize_spec(layout, fix["spec"], list(fix["spares"]), prefix, edits, reroute)
+            output = realize_spec(layout, fix["spec"], list(fix["spares"]), prefix, edits, reroute, buffers)
             edits.append(("move", instance, pin, output))
         for operand in operand_nets(fix["spec"]) if not isinstance(fix["spec"], str) else [fix["spec"]]:
             gained[operand] += 1

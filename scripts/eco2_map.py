@@ -9,6 +9,7 @@ magenta), from the ECO's final DEF and its net report."""
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -66,7 +67,13 @@ def main():
             used.add(spare["instance"])
     sizes = read_sizes(arguments.lef)
     cells = read_components(arguments.def_path)
-    segments = wire_segments(arguments.def_path, report["reroute"])
+    # A tie net that lost its last load is gone from the DEF, as the splice's
+    # net report says.
+    nets_report = os.path.join(os.path.dirname(arguments.cones), "eco2_nets.json")
+    removed = set()
+    if os.path.exists(nets_report):
+        removed = {entry["net"] for entry in json.load(open(nets_report)) if entry.get("removed")}
+    segments = wire_segments(arguments.def_path, [net for net in report["reroute"] if net not in removed])
 
     def box(cell):
         master, x, y, orientation = cell
