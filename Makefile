@@ -287,6 +287,8 @@ clean-lane:
 
 -include eco3.mk
 
+-include eco4.mk
+
 -include masks.mk
 
 -include ci.mk

@@ -1,5 +1,5 @@
 # ==============================================================================
-# masks.mk    Mask list of ECO 2 at both grades
+# masks.mk    Mask lists of the metal-only ECOs
 # ==============================================================================
 
 # Release 1.4 may change Metal1 to Metal4 and Via1 to Via3 alone. Each grade's
@@ -75,4 +75,19 @@ eco3-masks:
 	@failed=0; \
 	$(call mask_list,build/fse_top_eco2/final.gds,build/fse_top_eco3/final.gds,build/eco3/masks_120,merged chip GDS at 120 MHz,1.4,1.5) \
 	$(call mask_list,build/fse_top_eco2_133/final.gds,build/fse_top_eco3_133/final.gds,build/eco3/masks_133,merged chip GDS at 133 MHz,1.4,1.5) \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# ECO 4
+# ------------------------------------------------------------------------------
+
+# Release 1.6 changes the top alone, on Metal1 to Metal4 and Via1 to Via3.
+# Each grade's chip GDS is compared with release 1.5's.
+.PHONY: eco4-masks
+
+eco4-masks:
+	@mkdir -p build/eco4
+	@failed=0; \
+	$(call mask_list,build/fse_top_eco3/final.gds,build/fse_top_eco4/final.gds,build/eco4/masks_120,merged chip GDS at 120 MHz,1.5,1.6) \
+	$(call mask_list,build/fse_top_eco3_133/final.gds,build/fse_top_eco4_133/final.gds,build/eco4/masks_133,merged chip GDS at 133 MHz,1.5,1.6) \
 	test $$failed -eq 0
