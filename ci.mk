@@ -6,7 +6,8 @@ CI_BUILD   := build/ci
 CI_LOGS    := $(CI_BUILD)/steps
 CI_CHECKS  := lock,design,bench,coverage,mutants
 CI_ECO_CHECKS := lock,design,bench
-CI_STEPS   := ci-model ci-eco3-unit ci-eco3-top-function ci-eco3-133-top-function ci-eco3-top-early ci-eco3-133-top-early \
+CI_STEPS   := ci-model ci-eco4-unit ci-eco4-top-function ci-eco4-133-top-function ci-eco4-top-early ci-eco4-133-top-early \
+              ci-eco3-unit ci-eco3-top-function ci-eco3-133-top-function ci-eco3-top-early ci-eco3-133-top-early \
               ci-eco2-lane-function ci-eco2-top-function ci-eco2-133-lane-function ci-eco2-133-top-function \
               ci-eco2-lane-cones ci-eco2-lane-early ci-eco2-top-early ci-eco2-133-lane-early ci-eco2-133-top-early \
               ci-spare-lane-function ci-spare-top-function ci-spare-133-lane-function ci-spare-133-top-function \
@@ -23,7 +24,7 @@ CI_STEPS   := ci-model ci-eco3-unit ci-eco3-top-function ci-eco3-133-top-functio
 # ------------------------------------------------------------------------------
 
 # The groups run side by side, and each runs its steps one after another.
-# Release 1.5's top function checks, with coverage and mutants, are the
+# Release 1.6's top function checks, with coverage and mutants, are the
 # longest step, so they lead a group at normal priority, followed by the
 # other tops' function checks, which balance it against the lanes' group.
 # The other groups run at a lower priority, so that they
@@ -31,12 +32,12 @@ CI_STEPS   := ci-model ci-eco3-unit ci-eco3-top-function ci-eco3-133-top-functio
 # run at eight threads was seen to keep up to 12 cores busy. Each flow and
 # the steps that read its placement share a group, so that nothing else
 # builds that folder meanwhile.
-CI_GROUP_TOP  := ci-eco3-top-function ci-eco3-133-top-function ci-top-function ci-eco-function \
+CI_GROUP_TOP  := ci-eco4-top-function ci-eco3-top-function ci-eco3-133-top-function ci-top-function ci-eco-function \
                  ci-eco2-top-function ci-eco2-133-top-function ci-spare-top-function ci-spare-133-top-function
-CI_GROUP_LANE := ci-eco2-lane-function ci-eco2-133-lane-function \
+CI_GROUP_LANE := ci-eco4-133-top-function ci-eco2-lane-function ci-eco2-133-lane-function \
                  ci-spare-lane-function ci-spare-133-lane-function \
                  ci-lane-function ci-grade-lane-function ci-grade-top-function
-CI_GROUP_SPARE := ci-model ci-eco3-unit ci-eco3-top-early ci-eco3-133-top-early ci-spare-lane-flow ci-spare-lane-equiv ci-spare-lane-floorplan ci-spare-lane-early \
+CI_GROUP_SPARE := ci-model ci-eco4-unit ci-eco4-top-early ci-eco4-133-top-early ci-eco3-unit ci-eco3-top-early ci-eco3-133-top-early ci-spare-lane-flow ci-spare-lane-equiv ci-spare-lane-floorplan ci-spare-lane-early \
                  ci-eco2-lane-cones ci-eco2-lane-early ci-eco2-top-early ci-eco2-133-lane-early ci-eco2-133-top-early \
                  ci-spare-top-early ci-spare-133-lane-early ci-spare-133-top-early
 CI_GROUP_REST := ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan \
@@ -49,7 +50,7 @@ endif
 
 # sign-off threads
 CI_THREADS := 7
-ci-eco3-top-function: CI_THREADS := 8
+ci-eco4-top-function: CI_THREADS := 8
 
 # Each step writes its output and its result line to files of its own, and
 # these are printed in the order of CI_STEPS once every group has ended. A
@@ -59,7 +60,7 @@ ci-eco3-top-function: CI_THREADS := 8
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
-	@$(MAKE) --no-print-directory eco-src eco2-cases eco3-src > $(CI_LOGS)/eco-src.log 2>&1 || { cat $(CI_LOGS)/eco-src.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-src eco2-cases eco3-src eco4-src > $(CI_LOGS)/eco-src.log 2>&1 || { cat $(CI_LOGS)/eco-src.log; exit 1; }
 	@run_group() { \
 	    niceness=$$1; shift; \
 	    for step in "$$@"; do \
@@ -264,9 +265,10 @@ ci-eco2-133-top-early: build/fse_top_eco2_133/synth.v
 # Steps of release 1.5
 # ------------------------------------------------------------------------------
 
-# ECO 3 changes the top alone. Its coverage and mutants run at 120 MHz.
+# ECO 3 changes the top alone. Release 1.6's coverage and mutants run in
+# place of its own, as ECO 4 changes only the bridge's request toggle.
 ci-eco3-top-function: eco3-src eco2-cases
-	$(call signoff_partial,$(CI_BUILD)/eco3_top_function,signoff/fse_top_eco3.toml --only $(CI_CHECKS))
+	$(call signoff_partial,$(CI_BUILD)/eco3_top_function,signoff/fse_top_eco3.toml --only $(CI_ECO_CHECKS))
 
 ci-eco3-133-top-function: eco3-src eco2-cases
 	$(call signoff_partial,$(CI_BUILD)/eco3_133_top_function,signoff/fse_top_eco3_133.toml --only $(CI_ECO_CHECKS))
@@ -283,3 +285,26 @@ ci-eco3-top-early: build/fse_top_eco3/synth.v
 
 ci-eco3-133-top-early: build/fse_top_eco3_133/synth.v
 	$(call signoff_partial,$(CI_BUILD)/eco3_133_top_early,signoff/fse_top_eco3_133.toml --early build/fse_top_eco3_133/synth.v)
+
+# ------------------------------------------------------------------------------
+# Steps of release 1.6
+# ------------------------------------------------------------------------------
+
+# ECO 4 changes the top alone. Its coverage and mutants run at 120 MHz.
+ci-eco4-top-function: eco4-src eco2-cases
+	$(call signoff_partial,$(CI_BUILD)/eco4_top_function,signoff/fse_top_eco4.toml --only $(CI_CHECKS))
+
+ci-eco4-133-top-function: eco4-src eco2-cases
+	$(call signoff_partial,$(CI_BUILD)/eco4_133_top_function,signoff/fse_top_eco4_133.toml --only $(CI_ECO_CHECKS))
+
+# The unit benches of the reset crossings on ECO 4's RTL, and the main
+# bench's short core resets on release 1.5's and ECO 4's RTL
+ci-eco4-unit: eco4-src eco2-cases
+	@$(MAKE) --no-print-directory eco4-unit
+
+# judged early on ECO 4's synthesized netlists
+ci-eco4-top-early: build/fse_top_eco4/synth.v
+	$(call signoff_partial,$(CI_BUILD)/eco4_top_early,signoff/fse_top_eco4.toml --early build/fse_top_eco4/synth.v)
+
+ci-eco4-133-top-early: build/fse_top_eco4_133/synth.v
+	$(call signoff_partial,$(CI_BUILD)/eco4_133_top_early,signoff/fse_top_eco4_133.toml --early build/fse_top_eco4_133/synth.v)

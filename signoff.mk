@@ -271,13 +271,12 @@ signoff-1.4:
 # Release 1.5
 # ------------------------------------------------------------------------------
 
-# make signoff builds release 1.4's layouts of both grades from a clean
-# checkout, as R14 does, makes ECO 3 on both grades' tops, and runs the
-# sign-off command whole at release 1.5's four levels, release 1.4's lanes
-# and ECO 3's tops, one run at a time. Each grade's own checks run beside
-# those runs, and release 1.4's fill-aware flat timing of the same inputs
-# gives the changed paths' slack before ECO 3. Release 1.4's tops keep
-# their whole run R42, and make signoff-1.4 runs it again.
+# Release 1.5's whole run, R47's steps: release 1.4's layouts of both
+# grades from a clean checkout, as R14 builds them, ECO 3 on both grades'
+# tops, and the sign-off command whole at release 1.4's lanes and ECO 3's
+# tops, one run at a time, with each grade's own checks beside those runs.
+# Release 1.4's fill-aware flat timing of the same inputs gives the changed
+# paths' slack before ECO 3. make signoff-1.5 runs it again.
 .PHONY: signoff-1.4
 
 # sources and builds
@@ -335,8 +334,86 @@ $(eval $(call signoff_step,R15,handoff-eco3-133,handoff,$(ECO3_133_READS) HANDOF
 $(eval $(call signoff_step,R15,masks,eco3-masks,,eco3-top eco3-top-133))
 $(eval $(call signoff_step,R15,paths,eco3-path-table,,fill-timing-before fill-timing-eco3 fill-timing-before-133 fill-timing-eco3-133))
 
-signoff:
+signoff-1.5:
 	$(call signoff_run,R15)
+
+# ------------------------------------------------------------------------------
+# Release 1.6
+# ------------------------------------------------------------------------------
+
+# make signoff builds release 1.5's layouts of both grades from a clean
+# checkout, as R15 builds them, makes ECO 4 on both grades' tops, and runs
+# the sign-off command whole at release 1.6's four levels, release 1.4's
+# lanes and ECO 4's tops, one run at a time. Each grade's own checks run
+# beside those runs, and release 1.5's fill-aware flat timing of the same
+# inputs gives the changed paths' slack before ECO 4.
+.PHONY: signoff-1.5
+
+# sources and builds
+$(eval $(call signoff_step,R16,eco-src,eco-src,,))
+$(eval $(call signoff_step,R16,eco2-cases,eco2-cases,,eco-src))
+$(eval $(call signoff_step,R16,eco3-src,eco3-src,,eco2-cases))
+$(eval $(call signoff_step,R16,lane-final,lane-final,,eco-src))
+$(eval $(call signoff_step,R16,spare-lane,spare-lane,,eco-src))
+$(eval $(call signoff_step,R16,spare-lane-133,spare-lane-133,,eco-src))
+$(eval $(call signoff_step,R16,top-final,top-final,,lane-final))
+$(eval $(call signoff_step,R16,spare-top,spare-top,,spare-lane top-final))
+$(eval $(call signoff_step,R16,spare-top-133,spare-top-133,,spare-lane-133 top-final))
+$(eval $(call signoff_step,R16,eco2-lane,fse_lane_eco2,,spare-lane eco2-cases))
+$(eval $(call signoff_step,R16,eco2-top,fse_top_eco2,,spare-top eco2-lane))
+$(eval $(call signoff_step,R16,eco2-lane-133,fse_lane_eco2_133,,spare-lane-133 eco2-cases))
+$(eval $(call signoff_step,R16,eco2-top-133,fse_top_eco2_133,,spare-top-133 eco2-lane-133))
+$(eval $(call signoff_step,R16,eco3-top,fse_top_eco3,,eco2-top eco3-src))
+$(eval $(call signoff_step,R16,eco3-top-133,fse_top_eco3_133,,eco2-top-133 eco3-src))
+
+$(eval $(call signoff_step,R16,eco4-src,eco4-src,,eco3-src))
+$(eval $(call signoff_step,R16,eco4-unit,eco4-unit,,eco4-src))
+$(eval $(call signoff_step,R16,eco4-top,fse_top_eco4,,eco3-top eco4-src))
+$(eval $(call signoff_step,R16,eco4-top-133,fse_top_eco4_133,,eco3-top-133 eco4-src))
+
+# sign-off runs, one after another
+$(eval $(call signoff_step,R16,signoff-lane-eco2,signoff-lane-eco2,,eco2-lane))
+$(eval $(call signoff_step,R16,signoff-top-eco4,signoff-top-eco4,,eco4-top signoff-lane-eco2))
+$(eval $(call signoff_step,R16,signoff-lane-eco2-133,signoff-lane-eco2-133,,eco2-lane-133 signoff-top-eco4))
+$(eval $(call signoff_step,R16,signoff-top-eco4-133,signoff-top-eco4-133,,eco4-top-133 signoff-lane-eco2-133))
+
+# the 120 MHz grade's own checks
+$(eval $(call signoff_step,R16,lane-pins-eco4,lane-pins,$(ECO4_READS),eco2-lane))
+$(eval $(call signoff_step,R16,scan-shift-eco4,scan-shift,$(ECO4_READS),eco4-top))
+$(eval $(call signoff_step,R16,xcheck-eco4,xcheck,$(ECO4_READS),eco4-src))
+$(eval $(call signoff_step,R16,bist-netlist-eco4,bist-netlist,$(ECO4_READS),eco4-top))
+$(eval $(call signoff_step,R16,fill-timing-before,eco4-before,,eco3-top eco4-top))
+$(eval $(call signoff_step,R16,fill-timing-eco4,eco4-fill-timing,,eco4-top))
+$(eval $(call signoff_step,R16,flat-timing-eco4,flat-timing,$(ECO4_READS),signoff-top-eco4))
+$(eval $(call signoff_step,R16,boundary-timing-eco4,boundary-timing,$(ECO4_READS),signoff-top-eco4))
+$(eval $(call signoff_step,R16,ir-budget-eco4,ir-budget,$(ECO4_READS),signoff-top-eco4))
+$(eval $(call signoff_step,R16,power-ratio-eco4,power-ratio,$(ECO4_READS),signoff-top-eco4))
+$(eval $(call signoff_step,R16,ir-maps-eco4,ir-maps,$(ECO4_READS),signoff-top-eco4))
+$(eval $(call signoff_step,R16,handoff-eco4,handoff,$(ECO4_READS) HANDOFF_SPARES=1,signoff-top-eco4 bist-netlist-eco4 masks))
+$(eval $(call signoff_step,R16,reset-clear-eco4,reset-clear,$(ECO4_READS),signoff-top-eco4))
+
+# the 133 MHz grade's own checks
+$(eval $(call signoff_step,R16,lane-pins-eco4-133,lane-pins,$(ECO4_133_READS),eco2-lane-133))
+$(eval $(call signoff_step,R16,scan-shift-eco4-133,scan-shift,$(ECO4_133_READS),eco4-top-133))
+$(eval $(call signoff_step,R16,bist-netlist-eco4-133,bist-netlist,$(ECO4_133_READS),eco4-top-133))
+$(eval $(call signoff_step,R16,fill-timing-before-133,eco4-133-before,,eco3-top-133 eco4-top-133))
+$(eval $(call signoff_step,R16,fill-timing-eco4-133,eco4-133-fill-timing,,eco4-top-133))
+$(eval $(call signoff_step,R16,flat-timing-eco4-133,flat-timing,$(ECO4_133_READS),signoff-top-eco4-133))
+$(eval $(call signoff_step,R16,boundary-timing-eco4-133,boundary-timing,$(ECO4_133_READS),signoff-top-eco4-133))
+$(eval $(call signoff_step,R16,ir-budget-eco4-133,ir-budget,$(ECO4_133_READS),signoff-top-eco4-133))
+$(eval $(call signoff_step,R16,power-ratio-eco4-133,power-ratio,$(ECO4_133_READS),signoff-top-eco4-133))
+$(eval $(call signoff_step,R16,ir-maps-eco4-133,ir-maps,$(ECO4_133_READS),signoff-top-eco4-133))
+$(eval $(call signoff_step,R16,handoff-eco4-133,handoff,$(ECO4_133_READS) HANDOFF_SPARES=1,signoff-top-eco4-133 bist-netlist-eco4-133 masks))
+$(eval $(call signoff_step,R16,reset-clear-eco4-133,reset-clear,$(ECO4_133_READS),signoff-top-eco4-133))
+
+# both grades' mask lists and the changed paths' slack before and after, and
+# the clear check failing on release 1.5's top
+$(eval $(call signoff_step,R16,masks,eco4-masks,,eco4-top eco4-top-133))
+$(eval $(call signoff_step,R16,reset-clear-fault,reset-clear-fault,,eco3-top))
+$(eval $(call signoff_step,R16,paths,eco4-path-table,,fill-timing-before fill-timing-eco4 fill-timing-before-133 fill-timing-eco4-133))
+
+signoff:
+	$(call signoff_run,R16)
 
 # ------------------------------------------------------------------------------
 # Release 1.3
