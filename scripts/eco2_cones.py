@@ -1267,6 +1267,9 @@ def write_edits(layout, chosen, prefix, buffers=None):
     for net, count in removed.items():
         if count and len(layout.netlist.loads.get(net, [])) + gained[net] <= count and net in layout.netlist.drivers:
             driver, driver_pin = layout.netlist.drivers[net]
+            # a spare tie keeps its net, loads or none, for a later fix
+            if layout.netlist.cells[driver][0] in TIE:
+                continue
             dead.append({"instance": driver, "master": layout.netlist.cells[driver][0], "pin": driver_pin, "net": net})
             edits.append(("release", driver, driver_pin))
     for net in dict.fromkeys(reroute):
