@@ -194,6 +194,36 @@ fse_top_eco3_133,setup_slack_ns,0.711127
 fse_top_eco3_133,synth_cells,3659
 fse_top_eco3_133,timed_endpoints,6025
 fse_top_eco3_133,wire_length_um,963325
+fse_top_eco4,bench_drain_cycles,1623
+fse_top_eco4,bench_kilosample_cycles,1984
+fse_top_eco4,cell_area_um2,116321
+fse_top_eco4,core_area_um2,7.3482e+06
+fse_top_eco4,die_area_um2,8.01853e+06
+fse_top_eco4,excepted_endpoints,552
+fse_top_eco4,exceptions,30
+fse_top_eco4,hold_slack_ns,0.040468
+fse_top_eco4,max_delays_ns,93.333
+fse_top_eco4,period_ns,8.333
+fse_top_eco4,power_mw,118.147
+fse_top_eco4,setup_slack_ns,1.07502
+fse_top_eco4,synth_cells,3727
+fse_top_eco4,timed_endpoints,6028
+fse_top_eco4,wire_length_um,973895
+fse_top_eco4_133,bench_drain_cycles,1623
+fse_top_eco4_133,bench_kilosample_cycles,1984
+fse_top_eco4_133,cell_area_um2,118351
+fse_top_eco4_133,core_area_um2,7.3482e+06
+fse_top_eco4_133,die_area_um2,8.01853e+06
+fse_top_eco4_133,excepted_endpoints,552
+fse_top_eco4_133,exceptions,30
+fse_top_eco4_133,hold_slack_ns,0.052199
+fse_top_eco4_133,max_delays_ns,92.5
+fse_top_eco4_133,period_ns,7.5
+fse_top_eco4_133,power_mw,130.625
+fse_top_eco4_133,setup_slack_ns,0.711032
+fse_top_eco4_133,synth_cells,3707
+fse_top_eco4_133,timed_endpoints,6028
+fse_top_eco4_133,wire_length_um,964013
 fse_top_spare,bench_drain_cycles,1623
 fse_top_spare,bench_kilosample_cycles,1984
 fse_top_spare,cell_area_um2,116321
