@@ -26,22 +26,25 @@ CI_STEPS   := ci-model ci-eco4-unit ci-eco4-top-function ci-eco4-133-top-functio
 # The groups run side by side, and each runs its steps one after another.
 # Release 1.6's top function checks, with coverage and mutants, are the
 # longest step, so they lead a group at normal priority, followed by the
-# other tops' function checks, which balance it against the lanes' group.
-# The other groups run at a lower priority, so that they
-# take only the cores that the top's group leaves idle, since one sign-off
-# run at eight threads was seen to keep up to 12 cores busy. Each flow and
-# the steps that read its placement share a group, so that nothing else
-# builds that folder meanwhile.
-CI_GROUP_TOP  := ci-eco4-top-function ci-eco3-top-function ci-eco3-133-top-function ci-top-function ci-eco-function \
+# other tops' function checks. The lanes' function checks, with release
+# 1.4's coverage and mutants, take a group of their own, and the flows of
+# releases 1.1 and 1.2, which are short, share theirs with the function
+# checks that balance the groups (R51). The other groups run at a lower
+# priority, so that they take only the cores that the top's group leaves
+# idle, since one sign-off run at eight threads was seen to keep up to 12
+# cores busy. Each flow and the steps that read its placement share a group,
+# so that nothing else builds that folder meanwhile.
+CI_GROUP_TOP  := ci-eco4-top-function ci-eco3-top-function ci-top-function ci-eco-function \
                  ci-eco2-top-function ci-eco2-133-top-function ci-spare-top-function ci-spare-133-top-function
-CI_GROUP_LANE := ci-eco4-133-top-function ci-eco2-lane-function ci-eco2-133-lane-function \
-                 ci-spare-lane-function ci-spare-133-lane-function \
-                 ci-lane-function ci-grade-lane-function ci-grade-top-function
-CI_GROUP_SPARE := ci-model ci-eco4-unit ci-eco4-top-early ci-eco4-133-top-early ci-eco3-unit ci-eco3-top-early ci-eco3-133-top-early ci-spare-lane-flow ci-spare-lane-equiv ci-spare-lane-floorplan ci-spare-lane-early \
+CI_GROUP_LANE := ci-eco2-lane-function ci-eco2-133-lane-function \
+                 ci-spare-lane-function ci-spare-133-lane-function ci-lane-function
+CI_GROUP_SPARE := ci-model ci-eco4-unit ci-eco4-top-early ci-eco4-133-top-early ci-eco3-top-early ci-eco3-133-top-early \
+                 ci-spare-lane-flow ci-spare-lane-equiv ci-spare-lane-floorplan ci-spare-lane-early \
                  ci-eco2-lane-cones ci-eco2-lane-early ci-eco2-top-early ci-eco2-133-lane-early ci-eco2-133-top-early \
                  ci-spare-top-early ci-spare-133-lane-early ci-spare-133-top-early
 CI_GROUP_REST := ci-lane-flow ci-lane-equiv ci-lane-early ci-top-early ci-lane-floorplan \
-                 ci-grade-lane-flow ci-grade-lane-equiv ci-grade-lane-early ci-grade-top-early ci-grade-lane-floorplan
+                 ci-grade-lane-flow ci-grade-lane-equiv ci-grade-lane-early ci-grade-top-early ci-grade-lane-floorplan \
+                 ci-eco4-133-top-function ci-eco3-133-top-function ci-eco3-unit ci-grade-lane-function ci-grade-top-function
 CI_NICE       := 10
 
 ifneq ($(sort $(CI_STEPS)),$(sort $(CI_GROUP_TOP) $(CI_GROUP_LANE) $(CI_GROUP_SPARE) $(CI_GROUP_REST)))
