@@ -9,8 +9,8 @@ without and with metal fill, and the worst path of each from the reports.
 Every report must be there and hold at least one path: a missing one fails.
 A register that only the changed RTL has stands on a spare flip-flop, whose
 tied input has no path before the ECO, so its before column reads "new". A
-changed register with no timed path in a layout reads "none" there, and one
-with none in either layout, the other grade's spare, is left out.
+changed register with no timed path in a layout's report reads "none" there,
+and one with none in either layout, the other grade's spare, is left out.
 """
 
 import argparse
@@ -53,15 +53,16 @@ def main():
     parser.add_argument("--changed", nargs="+", required=True, help="the ECO reports whose changed inputs are listed apart")
     arguments = parser.parse_args()
 
-    changed = set()
-    new = set()
+    # each grade's own report, in the order of --grade
+    if len(arguments.changed) != len(arguments.grade):
+        raise SystemExit("give one --changed report for each --grade")
+    changed_of = []
+    new_of = []
     for path in arguments.changed:
         report = json.loads(pathlib.Path(path).read_text())
         spares = {entry["register"]: entry["spare"] for entry in report.get("new_registers", [])}
-        new.update(spares.values())
-        for name in report["changed"]:
-            register = name.rsplit("/", 1)[0]
-            changed.add(spares.get(register, register))
+        new_of.append(set(spares.values()))
+        changed_of.append({spares.get(name.rsplit("/", 1)[0], name.rsplit("/", 1)[0]) for name in report["changed"]})
 
     # A changed register whose only changed pin is tied, such as a reset pin
     # tied high, has no timed path in either layout and reads "none"
@@ -77,10 +78,10 @@ def main():
                             timed[folder].add(re.sub(r"^u_lane\d/", "", end).split("$")[0])
 
     rows = []
-    for grade, before, after in arguments.grade:
+    for (grade, before, after), changed, new in zip(arguments.grade, changed_of, new_of):
         for check, corner, _ in SESSIONS:
             for kind in ("nofill", "fill"):
-                row = {"grade": grade, "check": check, "corner": corner, "fill": kind == "fill"}
+                row = {"grade": grade, "check": check, "corner": corner, "fill": kind == "fill", "new": sorted(new)}
                 for label, folder in (("before", before), ("after", after)):
                     report = pathlib.Path(folder) / "sta" / f"flat_{kind}_func_{corner}" / f"named_{check}.rpt"
                     if not report.exists():
@@ -96,9 +97,11 @@ def main():
                             raise SystemExit(f"no report {patch}")
                         slack, start, end = worst(patch)
                         row["patch_after"] = {"slack_ns": slack, "startpoint": start, "endpoint": end}
+                    ends = {re.sub(r"^u_lane\d/", "", end).split("$")[0]
+                            for end in re.findall(r"Endpoint: (\S+)", report.read_text())}
                     for register in sorted(changed):
                         entry = None
-                        if not (register in new and label == "before") and register in timed[folder]:
+                        if not (register in new and label == "before") and register in timed[folder] & ends:
                             slack, start, end = worst(report, {register})
                             entry = {"slack_ns": slack, "startpoint": start, "endpoint": end}
                         row.setdefault("registers", {}).setdefault(register, {})[label] = entry
@@ -118,7 +121,7 @@ def main():
         def shown(register, values, label):
             if values[label] is not None:
                 return format(values[label]["slack_ns"], "+.3f")
-            return "new" if register in new and label == "before" else "none"
+            return "new" if register in row["new"] and label == "before" else "none"
         parts = [f"{register} {shown(register, values, 'before')} -> {shown(register, values, 'after')}"
                  for register, values in row["registers"].items()
                  if values["before"] is not None or values["after"] is not None]
