@@ -138,6 +138,9 @@ def eco_marks(report, edits, instances, released, faults, notes):
     for entry in report.get("new_registers", []):
         uses[entry["spare"]].append("register %s" % entry["register"])
         reported.add(entry["spare"])
+    for entry in report.get("buffers", []):
+        uses[entry["spare"]].append("buffer of %s" % entry["net"])
+        reported.add(entry["spare"])
 
     edited = set()
     connected = {}
