@@ -335,22 +335,14 @@ below.
 =======  ==============================================  ========  ==========================================  ==================================================
 Finding  Failing case                                    Severity  Fix                                         Covered by
 =======  ==============================================  ========  ==========================================  ==================================================
-DR-20    The bridge clears its request toggle from       medium    The Specification, section 9.2, and the     The review's simulation of the bridge and register
-         ``core_up``, so one ``hclk`` edge later than              Interface Specification, section 8, state   file (8 of 320 trials at ``hclk`` 16 MHz with a
-         release 1.4. With ``hclk`` at 16 MHz, ``clk``             that ``rst_n`` must last three ``hclk``     100 ns ``rst_n``, none on release 1.4). No test of
-         at 120 MHz and a 100 ns ``rst_n`` asserted                periods as well as two ``tck`` periods.     the project's own shows it. Open: the mend below
-         just after a write to CTRL launched, the core             Release 1.4 needed about one ``hclk``       is left for a base-layer revision
-         leaves reset, takes the toggle before the                 period, which its documents did not
-         bridge has cleared it, and sets ENABLE while              state either. Clearing the toggle from
-         the write ends with ERROR.                                ``core_reset_n`` again lets it and
-                                                                   ``core_up`` split at one edge, which ends
-                                                                   a transfer with stale data. The mend that
-                                                                   avoids both compares the answer with a
-                                                                   copy of the toggle that the core reset
-                                                                   does not clear; it changes two inputs of
-                                                                   one cone, which the ECO stage's search,
-                                                                   one gate input at a time, could not make
-                                                                   from spares (R46).
+DR-20    The bridge clears its request toggle from       medium    Release 1.6 (ECO 4) gives the core its      The main bench's ``reset_core`` run with its
+         ``core_up``, so one ``hclk`` edge later than              own copy of the toggle, cleared at once     short-pulse trials, and ``make eco4-unit``
+         release 1.4. With ``hclk`` at 16 MHz, ``clk``             by the bridge's copy of the core reset,     (``fse_reset_replay``), both failing on release
+         at 120 MHz and a 100 ns ``rst_n`` asserted                while the end of a transfer stays on        1.5 and passing on release 1.6 (R49)
+         just after a write to CTRL launched, the core             ``core_up`` (Specification, section 18).
+         leaves reset, takes the toggle before the                 Release 1.5 needs ``rst_n`` to last three
+         bridge has cleared it, and sets ENABLE while              ``hclk`` periods as well as two ``tck``
+         the write ends with ERROR.                                periods.
 
 DR-21    ECO 1's unit bench replaces ``fse_sync`` by a   minor     The model takes the ``clear`` input, and    ``make eco3-unit`` (R46)
          model without the new ``clear`` port, so it               ``make eco3-unit`` runs ECO 1's bench on
@@ -371,3 +363,59 @@ Every other case worked found nothing. The one other use of a reset
 synchronizer's output as data in more than one flip-flop, the TAP's copy of the
 core reset into its request toggle and refused flag, was worked split by split:
 each outcome equals one order of the request and the reset.
+
+4 Review of ECO 4
+=================
+
+ECO 4 changes how a core reset clears the request toggles that the core reads
+(Specification, section 18). Its first form cleared the core's copy of the AHB
+request toggle at the first ``hclk`` edge after the reset asserted. It was
+reviewed before its layouts were signed off by an engineer who took no part in
+it, with the requirements, the specification, the patch and release 1.5's
+routed tops. The review worked each reset alone and overlapping at every phase
+of an AHB transfer and of a TAP request, with pulses from 3 ns to many cycles,
+clocks at and below their rated frequencies and stopped, a reset close to an
+edge, test mode and power-up. It timed the reset and toggle paths on release
+1.5's layouts with sign-off's parasitics and ran small simulations of its own
+with those delays lumped. The findings are below.
+
+=======  ==============================================  ========  ==========================================  ==================================================
+Finding  Failing case                                    Severity  Fix                                         Covered by
+=======  ==============================================  ========  ==========================================  ==================================================
+DR-23    At 133 MHz with ``hclk`` at 75 MHz, a 3 ns      medium    The core's copy is cleared asynchronously   ``make eco4-unit`` (``fse_reset_replay``, with
+         ``rst_n`` pulse after a CTRL write. The core              by ``hresetn`` or by the bridge's copy of   ``hclk`` at 80, 62.5 and 16 MHz) and ``make
+         reset reaches the bridge's flip-flops 4.3 ns              the core reset, and leaves that reset at    reset-clear``, which times the clear against
+         after ``rst_n`` falls, inside the setup                   an ``hclk`` edge while ``core_up`` is       the core's third ``clk`` edge at both grades (R49)
+         window of the ``hclk`` edge at 4.5 ns, so                 still low, so no ``hclk`` edge is needed
+         the core's copy is cleared only at the next               and a pulse of 3 ns suffices at any
+         edge, 17.8 ns, after the core has sampled it              ``hclk``
+         at 18.3 ns, and the write is carried out
+         again. At 80 MHz the margin was 0.14 ns, and
+         a stopped ``hclk`` never cleared it.
+DR-24    ``make eco4-unit`` could not build: the         minor     ECO 4's bench patch connects the new        ``make eco4-unit`` (R49)
+         bridge's port to the core is renamed                      port name in both unit benches
+         ``core_request``, and ECO 3's and ECO 1's
+         unit benches still connected ``request``.
+DR-25    No test of the project failed on release 1.5:   minor     The main bench's ``reset_core`` run         ``reset_core`` and ``make eco4-unit``, both failing
+         ECO 1's bench uses pulses of 100 to 300 ns,               places pulses of 3 to 10 ns at random       on release 1.5 (R49)
+         the main bench 16 ``clk`` cycles, and ECO 3's             points of lane-register writes, and the
+         benches watch only the response side.                     replay bench places them against lumped
+                                                                   path delays
+DR-26    After a BIST start from the TAP with ``tck``    low       The TAP's request toggle is cleared         ``make eco4-unit`` (``fse_reset_replay``, runs
+         then stopped, every later core reset of any               asynchronously by its copy of the core      with ``tck`` stopped) and ``make reset-clear``
+         length lets the core judge the request                    reset as well, which also removes the       (R49)
+         again, and a TAP reset clears it only with                two ``tck`` periods that ``rst_n`` needed
+         ``tck``. Only the Integration Notes forbade               while ``tck`` ran
+         stopping ``tck`` after a TAP request.
+=======  ==============================================  ========  ==========================================  ==================================================
+
+Every other case worked found nothing. The end of a transfer still acts only on
+flip-flop copies of the core reset (``core_up``, and ``core_live`` through
+``u_core_down``), and the bridge's copy of the core reset as the synchronizer
+gives it now reaches only the reset of ``core_request``. A split sampling of
+that copy by ``core_request``, ``core_up`` and ``u_core_down``, a launch at the
+edge where the reset asserts, ``hresetn`` alone and overlapping ``rst_n``, test
+mode, scan and power-up each gave the outcome of one order of the events. The
+answer toggle and the ready flag need no more than 3 ns, since the end of a
+transfer is blocked one ``hclk`` edge ahead by ``core_up`` and, after
+``hresetn``, by the ready handshake.

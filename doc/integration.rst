@@ -127,9 +127,8 @@ clk      120 MHz    2.407, 1.517, 1.017;         0.025; 0.058      free running 
          (133 MHz)  2.370, 1.461, 0.955                            use
 hclk     80 MHz     0.815, 0.500, 0.316;         0.060; 0.023      the AHB fabric's clock
                     0.792, 0.487, 0.312
-tck      20 MHz     0.661, 0.411, 0.268;         0.007; 0.010      may stop, but must run through a
-                    0.663, 0.411, 0.269                            core reset if the TAP has requested
-                                                                   a BIST run since its own last reset
+tck      20 MHz     0.661, 0.411, 0.268;         0.007; 0.010      may stop at any time
+                    0.663, 0.411, 0.269
 =======  =========  ===========================  ================  ==================================
 
 The core clock's figures across the hierarchy come from flat timing of both
@@ -157,8 +156,9 @@ AHB response       clk, hclk   answer toggle, with read data and error flag
 BIST request       tck, clk    request toggle from Update-DR
 BIST status        clk, tck    refused, done, busy and fail flags
 resets             each pair   a reset synchronizer on the receiving clock,
-                               which the AHB bridge and the BIST controller
-                               take through one flip-flop copy
+                               which clears the toggles that the core reads
+                               at once, and which the AHB bridge and the BIST
+                               controller take through one flip-flop copy
 =================  ==========  ================================================
 
 4.3 Resets
@@ -170,9 +170,9 @@ asynchronously.
 =========  ==================================================================
 Reset      Requirement
 =========  ==================================================================
-rst_n      released at any time, synchronized inside, held low for at least
-           three ``hclk`` periods, and two ``tck`` periods while ``tck``
-           runs (100 ns at 20 MHz)
+rst_n      released at any time, synchronized inside, and held low for at
+           least 3 ns, with ``hclk`` and ``tck`` at any frequency up to
+           their rated ones or stopped (Interface Specification, section 8)
 hresetn    released on an ``hclk`` edge like the bus signals, timed as an
            ``hclk`` input with the AHB budget, and held low for at least
            3 ns (Interface Specification, section 8)
@@ -543,7 +543,7 @@ order, keep-out, power grid and taps are those of sections 2, 3 and 5, and its
 other clocks, resets, crossings, scan chains and memory BIST are unchanged. Its
 targets are derived in the Specification, section 14.
 
-``make signoff`` writes the grade's hand-off set to ``build/handoff_133``, with
+``make signoff-1.2`` writes the grade's hand-off set to ``build/handoff_133``, with
 the same file names as release 1.1's set in ``build/handoff`` (section 9). Its
 SDC sets ``clk`` at 7.5 ns with a setup uncertainty of 0.225 ns. The pin
 budgets of the Interface Specification, section 2.2, are the same in ns, and
@@ -838,3 +838,82 @@ and the ties that it cuts, and its ``eco2_cones.json`` and ``eco2_nets.json``
 are ECO 3's reports. The mask list compares release 1.4's and release 1.5's
 merged chip GDS of the grade (section 14.2). The release run R47 made both
 sets, and their SDC check passed.
+
+15 Metal-only ECO 4
+===================
+
+Release 1.6 is release 1.5 at both grades with one metal-only fix of the top,
+ECO 4, made with release 1.3's spare cells (Specification, section 18). Its
+lanes are release 1.4's. Its cells and their places, outline, pins, keep-out,
+power grid, taps, clocks and scan chains are those of release 1.5, and its
+crossings and resets those of section 4. Only Metal1 to Metal4 and Via1 to
+Via3 of the top change.
+
+15.1 What software sees
+-----------------------
+
+The register map, ID included, and every stream rule are those of release 1.5,
+so ID does not tell the two releases apart. A core reset of any length from
+3 ns up, at any ``hclk`` and ``tck`` up to their rated frequencies or with
+either stopped, leaves no AHB write or TAP BIST request to be carried out after
+it (Interface Specification, section 8). Release 1.5 needs ``rst_n`` to last
+three ``hclk`` periods and, while ``tck`` runs, two ``tck`` periods, and
+``tck`` to run through a core reset after a TAP BIST request. A system that
+meets those needs sees no difference between the two releases.
+
+15.2 Masks
+----------
+
+At each grade release 1.6 changes at most the masks of Metal1 to Metal4 and
+Via1 to Via3 of release 1.5 (``make eco4-masks``). At both grades the mask list
+against release 1.5's merged chip GDS shows changes on those layers alone
+(R49). The lanes' GDS are release 1.4's files.
+
+15.3 Spares
+-----------
+
+The spares that release 1.6 uses at the top are listed below (R49). The spares
+that releases 1.4 and 1.5 use are listed in sections 13.3 and 14.3.
+
+=======  ===================  ==================================================  ===================
+Grade    Flip-flops           Gates                                               Tie cells
+=======  ===================  ==================================================  ===================
+120 MHz  ``spare_c0_flop1``   ``spare_c0_mux2_0``, ``spare_c2_mux2_0``,           ``spare_c2_tiehi``,
+         on ``hclk``          ``spare_c0_buf0`` and ``spare_c1_buf0``             one load more
+133 MHz  ``spare_c0_flop0``   ``spare_c0_mux2_0`` and ``spare_c1_mux2_0``         ``spare_c1_tiehi``,
+         on ``hclk``                                                              one load more
+=======  ===================  ==================================================  ===================
+
+Each MUX2 keeps one data input on its tie. The ties' new loads are the
+TAP's gate inputs that cleared its request toggle synchronously. At 133 MHz
+``spare_c0_tiehi`` drives nothing and its net is removed. The top keeps
+clusters 3, 4, 6, 7 and 8 whole, and of the clusters that releases 1.4 to 1.6
+use the cells below.
+
+=======================  =====  ================================================  ================================================
+Cluster                  Clock  Left at 120 MHz                                   Left at 133 MHz
+=======================  =====  ================================================  ================================================
+0, by the AHB bridge     hclk   a flip-flop, both inverters, both NAND2, a        the buffer, both NAND2, a NOR2, the NAND3, the
+                                NOR2, the NAND3, the A21OI and the O21AI          XOR2, the A21OI and the O21AI
+1, by the register file  hclk   a flip-flop, the NAND3, the MUX2, the A21OI and   both flip-flops, the buffer, the NAND3, the
+                                the O21AI                                         A21OI and the O21AI
+2, by the TAP            tck    both flip-flops, the buffer, both NOR2, the       both flip-flops, an inverter, the buffer, both
+                                NAND3, the XOR2, the A21OI and the O21AI          NOR2, the NAND3, the XOR2, the MUX2, the A21OI
+                                                                                  and the O21AI
+5                        clk    a flip-flop and every gate                        a flip-flop and every gate but an inverter
+=======================  =====  ================================================  ================================================
+
+The nets ``spare_c1_hi`` (both grades), ``spare_c2_hi`` (120 MHz),
+``spare_c1_lo0`` (120 MHz) and ``spare_c0_lo0`` (133 MHz) hold functional
+inputs, so a next fix that takes a cell on one of them must cut its input from
+that net and keep the tie and the net in place.
+
+15.4 Hand-off
+-------------
+
+The hand-off set of each grade of release 1.6 (``build/handoff_eco4`` and
+``build/handoff_eco4_133``) holds the views and files of release 1.5 (section
+14.4), with the top's from ECO 4's build and sign-off run. The top's spare-cell
+list marks the spares that ECO 4 uses and the ties that it cuts against release
+1.5, and its ``eco2_cones.json`` and ``eco2_nets.json`` are ECO 4's reports.
+The release run R50 made both sets, and their SDC check passed.

@@ -494,12 +494,15 @@ one ``clk`` period after ``trst_n`` asserts, and its copy of the TAP's request
 toggle is held clear up to the third ``clk`` edge after ``trst_n`` ends, so a
 request that it has judged is never judged again (Specification, section 9.2).
 
-``rst_n`` must be held low for at least three ``hclk`` periods, and for two
-``tck`` periods while ``tck`` runs (100 ns at 20 MHz), so that the AHB slave
-and the TAP have cleared their request toggles before the core takes them
-again (Specification, section 9.2). It acts at once, also while ``clk`` is
-stopped, and the core domain stays in reset after its release until ``clk``
-has run for two edges.
+A pulse on ``rst_n`` may have any length from 3 ns up, with ``hclk`` and
+``tck`` at any frequency up to their rated ones or stopped. It acts at once,
+also while ``clk`` is stopped, and the core domain stays in reset after its
+release until ``clk`` has run for two edges. The AHB slave and the TAP clear
+the request toggles that the core reads as soon as the reset reaches them,
+without a clock edge of their own, and the core first samples those toggles
+at its third ``clk`` edge after ``rst_n`` ends, so a request made before the
+reset is never taken after it (Specification, section 9.2). The 3 ns cover
+the flip-flops' minimum reset pulse.
 
 9 Concurrent requests
 =====================

@@ -619,8 +619,9 @@ been seen. The crossings are listed below.
 =================  ==========  ================================================
 Crossing           From, to    Signals
 =================  ==========  ================================================
-AHB request        hclk, clk   request toggle, with address, write flag and
-                               write data held
+AHB request        hclk, clk   the bridge's request toggle as the core reads
+                               it (``core_request``), with address, write flag
+                               and write data held
 AHB response       clk, hclk   answer toggle, with read data and the error
                                flag held
 core ready         clk, hclk   ready flag of the register file (level)
@@ -641,12 +642,18 @@ request, so a request withdrawn by a reset is never answered twice.
 Each side's toggle flip-flops are cleared by their own domain's reset and also
 by the other domain's reset, which reaches them through a reset synchronizer on
 their own clock. The synchronizer's output asserts at once and is released two
-own-clock edges after the reset ends. Each toggle takes it as a synchronous
-clear, the AHB bridge's and the BIST controller's through one flip-flop copy
-(``core_up`` on ``hclk``, ``tap_live`` on ``clk``). That copy also blocks the
-end of a transfer or the judgement of a TAP request. Only that flip-flop samples
-the asynchronous edge, and the two-flop synchronizer through which the other
-side's cleared toggle arrives leaves one cycle of margin. A core reset reaches
+own-clock edges after the reset ends. The two toggles that the core reads, the
+AHB bridge's ``core_request`` and the TAP's BIST request toggle, take it as an
+asynchronous clear, so a core reset clears them at once, with no ``hclk`` or
+``tck`` edge. ``core_request`` takes the next value of the bridge's own request
+toggle at every ``hclk`` edge, and leaves its reset at an ``hclk`` edge while
+``core_up`` is still low, so both restart clear. Every other toggle takes the
+other domain's reset as a synchronous clear, the AHB bridge's and the BIST
+controller's through one flip-flop copy (``core_up`` on ``hclk``, ``tap_live``
+on ``clk``). That copy also blocks the end of a transfer or the judgement of a
+TAP request. Only that flip-flop samples the asynchronous edge, and the
+two-flop synchronizer through which the other side's cleared toggle arrives
+leaves one cycle of margin. A core reset reaches
 the bridge's copy at the first ``hclk`` edge after it asserts, so a transfer
 that the core has answered can still end at that edge, with the answer's read
 data and error flag, which the core reset leaves unchanged. A TAP reset reaches
@@ -659,11 +666,13 @@ have no reset. Until both domains are out of reset the requesting side refuses
 new requests, with an AHB ERROR response or, for the TAP, by ignoring the BIST
 request and flagging it as refused.
 
-The TAP clears its request toggle at the first ``tck`` edge after the core reset
-asserts, and the AHB bridge at the first ``hclk`` edge after its copy
-``core_up`` has fallen. ``rst_n`` must therefore stay low for at least three
-periods of ``hclk``, and two of ``tck`` while ``tck`` runs (100 ns at 20 MHz),
-or a request made before the reset could be taken again after it. A pulse on
+A core reset clears ``core_request`` and the TAP's request toggle at the
+core's synchronizers within 6 ns of ``rst_n`` falling at the slow corner
+(section 18.4), and the core first samples them at its third ``clk`` edge after
+``rst_n`` ends, at least two ``clk`` periods later. A pulse on ``rst_n`` of
+3 ns, which covers the flip-flops' minimum reset pulse, therefore keeps a
+request made before the reset from being taken after it, at any ``hclk`` and
+``tck`` up to their rated frequencies and while either is stopped. A pulse on
 ``trst_n`` must last 3 ns, to meet the flip-flops' minimum reset pulse at both
 ends of its net, and may otherwise have any length. The
 core's copy of the TAP toggle is held clear up to the third ``clk`` edge after
@@ -2462,8 +2471,8 @@ release 1.4's top limits of the same grade. Each top starts from release 1.4's
 routed top of the same grade (``build/fse_top_eco2``,
 ``build/fse_top_eco2_133``), which make builds from synthesis, and takes
 release 1.4's lane of that grade with that lane's own sign-off run.
-``make eco3`` builds both tops. ``make signoff`` builds releases 1.3 and 1.4
-as the start, makes ECO 3 at both grades, signs off release 1.4's lanes and the
+``make eco3`` builds both tops. ``make signoff-1.5`` builds releases 1.3 and
+1.4 as the start, makes ECO 3 at both grades, signs off release 1.4's lanes and the
 two tops, and runs the own checks of section 17.8.
 Release 1.4's four levels rebuild with final DEFs identical to R42's (R45).
 
@@ -2713,3 +2722,177 @@ fill, the skew shares, the boundary timing, the IR budget, the power ratio,
 scan shift, the four-state check, the BIST on the routed netlists, the IR maps
 and the hand-off, with the figures of release 1.4 but the top's setup, which
 is 2 ps (120 MHz) and 1 ps (133 MHz) lower.
+
+18 Metal-only ECO 4
+===================
+
+18.1 Release
+------------
+
+Release 1.6 is release 1.5 at both grades with one metal-only fix of the top,
+ECO 4. It changes how a core reset clears the request toggles that the core
+reads (section 9.2), so that a ``rst_n`` pulse of 3 ns suffices at any
+``hclk`` and ``tck``. The fix is made with release 1.3's spare cells on metal
+and via layers alone. The lanes are release 1.4's ``fse_lane_eco2`` and
+``fse_lane_eco2_133``, unchanged, and every cell of the top keeps its type and
+place. The configurations and build folders of the two tops are listed below.
+
+=======  ==================================  ==============================
+Grade    Configuration                       Build folder
+=======  ==================================  ==============================
+120 MHz  ``signoff/fse_top_eco4.toml``       ``build/fse_top_eco4``
+133 MHz  ``signoff/fse_top_eco4_133.toml``   ``build/fse_top_eco4_133``
+=======  ==================================  ==============================
+
+Each configuration includes the locked limits of its own name, which equal
+release 1.5's top limits of the same grade. Each top starts from release 1.5's
+routed top of the same grade (``build/fse_top_eco3``,
+``build/fse_top_eco3_133``), which make builds from synthesis. ``make eco4``
+builds both tops, and ``make signoff`` builds releases 1.3 to 1.5 as the
+start, makes ECO 4 at both grades, signs off release 1.4's lanes and the two
+tops, and runs the own checks of section 18.6. ``make signoff-1.5`` runs
+release 1.5's steps. ECO 4's patches are in ``eco/eco4/``, and ``make
+eco4-src`` applies them to a copy of ECO 3's sources in ``build/eco4/src``.
+
+18.2 Change
+-----------
+
+Release 1.5 clears the two request toggles that the core reads at an edge of
+their own clock: the AHB bridge's at the second ``hclk`` edge after a core
+reset asserts, through ``core_up``, and the TAP's at the first ``tck`` edge.
+The core first samples them at its third ``clk`` edge after the reset ends,
+so a shorter reset needs those edges to come first. Release 1.6 clears both
+without a clock edge. The changes are listed below.
+
+==============  ============================================================  ==============================================
+Unit            RTL, from release 1.5 to release 1.6                          Seen from outside
+==============  ============================================================  ==============================================
+AHB bridge      ``core_request``, a second flip-flop that takes the request   ``rst_n`` may last 3 ns at any ``hclk`` and
+                toggle's next value, drives the core's synchronizer and is    ``tck`` (Interface Specification, section 8)
+                cleared asynchronously by ``hresetn`` or by the bridge's
+                copy of the core reset; the bridge's own toggle, which ends
+                a transfer, is unchanged
+JTAG TAP        the BIST request toggle is cleared asynchronously by the      ``tck`` may stop at any time (Integration
+                TAP's copy of the core reset, in place of its synchronous     Notes, section 4.1)
+                clear
+top             the bridge's port to the core is ``core_request``             none
+==============  ============================================================  ==============================================
+
+Both toggles leave their reset at an edge of their own clock. ``core_request``
+does so while ``core_up`` is still low, so it restarts clear, and the TAP's
+toggle cannot change before an Update-DR.
+
+18.3 Mends and spares
+---------------------
+
+ECO 4's RTL is synthesized at each grade's period, and ECO 2's stage runs on
+release 1.5's routed top with section 17.3's additions and three more:
+
+1. The spare flip-flops that ECO 3 took keep the registers that they hold
+   there (``--adopted``), so the cones of release 1.5's layout are compared
+   with ECO 4's synthesis register by register.
+2. A spare MUX2 with one data input left on its tie serves as a two-input AND,
+   of its other inputs or with S complemented (``--mux-and``).
+3. A net of the layout that reaches a pin of the patch more than 400 um from
+   its driver is driven through the free spare buffer (``sg13g2_buf_4``)
+   nearest that driver (``--buffer-distance``).
+
+The changed inputs are the same at both grades: D and RESET_B of
+``core_request``, D of the core's request synchronizer, and D and RESET_B of
+the TAP's request toggle. The edits of each grade are listed below (R49).
+
+=============================  ==============================================  ==============================================
+Change                         120 MHz                                         133 MHz
+=============================  ==============================================  ==============================================
+``core_request``               ``spare_c0_flop1`` (``hclk``, 291.7 um), its D  ``spare_c0_flop0`` (``hclk``, 46.6 um), its D
+                               on the bridge toggle's next value, its          on the toggle's next value, its RESET_B from
+                               RESET_B from ``spare_c0_mux2_0`` as the AND of  ``spare_c0_mux2_0`` in the same way
+                               the bridge's own reset and its copy of the
+                               core reset, S taking that copy's complement
+the core's synchronizer        D moved to ``core_request`` through             D moved to ``core_request``
+                               ``spare_c0_buf0``, 1,077 um away
+the core reset, into the AND   through ``spare_c1_buf0``, 960 um from its      direct
+                               driver
+TAP request toggle             RESET_B from ``spare_c2_mux2_0`` as the AND of  RESET_B from ``spare_c1_mux2_0`` in the same
+                               the TAP's reset and its copy of the core        way, and the synchronous clear's gate input
+                               reset, and the synchronous clear's gate input   tied high by ``spare_c1_tiehi`` (204.6 um)
+                               tied high by ``spare_c2_tiehi`` (158.6 um)
+=============================  ==============================================  ==============================================
+
+No released gate is left without a load. At 133 MHz the tie ``spare_c0_tiehi``
+loses its last load, and its net is removed. The patches reroute 17 (120 MHz)
+and 14 (133 MHz) nets on Metal1 to Metal4, with no router marker and no
+antenna fault (R49). ``make eco4-cone-faults`` shows the proof failing on each
+grade's spoiled patch.
+
+18.4 Layers, masks and timing
+-----------------------------
+
+Each configuration's ``[frozen]`` table holds the top to release 1.5's final
+DEF of the same grade, with the items and held layers of section 16.5. The
+goals are those of section 16.5, with ``nets_rerouted`` at most the nets that
+each grade's patch changes. The mask list (``make eco4-masks``) compares
+release 1.5's and release 1.6's merged chip GDS of each grade.
+
+No cell is added or resized and the clock tree is not touched. At 120 MHz the
+core's synchronizers lie about 900 um east of the bridge's toggle logic, so the
+spare buffers of section 18.3 drive the two long wires. The top's worst slack
+in its sign-off run, setup at the slow corner and hold at the fast corner, is
+release 1.5's at both grades: +1.075 and +0.040 ns at 120 MHz, +0.711 and
++0.052 ns at 133 MHz (R50). With fill, the inputs that the patch changes have
+setup slack of +4.840 ns and hold slack of +0.333 ns at 120 MHz, and +5.399
+and +0.252 ns at 133 MHz, against +6.833 and +0.306 ns, and +6.578 and
++0.311 ns, in release 1.5, where the core's copy of the toggle had no path
+(``make eco4-path-table``, R50). The clear of the toggles that the core reads
+needs no clock edge: from the fall of ``rst_n`` it reaches the core's
+synchronizers within 5.846 ns (120 MHz) and 5.191 ns (133 MHz) at the slow corner (``make reset-clear``,
+R50), against 18.67 ns (120 MHz) and 17.0 ns (133 MHz) for the core's third
+``clk`` edge after a 3 ns pulse, less 1 ns.
+
+18.5 Test
+---------
+
+The main bench's ``reset_core`` run begins with 480 trials that each write a
+random value to a random lane register and place a ``rst_n`` pulse of 3 to
+10 ns before the address phase, in the wait states, around the response or
+just after it, with ``tck`` stopped. Once ID reads OKAY again, the register is
+read back. It must hold its default unless the write was taken after the core
+left reset and ended with OKAY, and a write in flight may end with OKAY only
+up to one ``hclk`` period after ``rst_n`` falls. Release 1.5 fails these
+trials with 8 to 29 wrong registers a run, and release 1.6 passes them at both
+grades (R49). ``make eco4-unit`` runs ECO 3's
+and ECO 1's unit benches on ECO 4's RTL, and the replay bench
+(``fse_reset_replay``), which places short core resets against lumped delays
+on the reset paths into the bridge and the TAP (4.3 ns) and on the toggles'
+paths into the core (0.9 ns), with ``hclk`` at 80, 62.5 and 16 MHz and
+``tck`` running or stopped. It must pass on ECO 4's RTL, and its AHB and TAP
+runs must each take a request again on release 1.5's.
+
+18.6 Checks
+-----------
+
+The checks of section 17.8 see the change in the same way, against release
+1.5's final DEF and ECO 4's synthesis, with the core's copy of the request
+toggle listed as a crossing under the spare flip-flop that holds it. Two
+more are listed below.
+
+=====================================  ==============================================================
+Check                                  What it sees
+=====================================  ==============================================================
+``make reset-clear``                   the path from the fall of ``rst_n`` through each toggle's reset
+                                       pin to the core's synchronizer, at the slow corner with
+                                       sign-off's parasitics, against the core's third ``clk`` edge
+                                       after a 3 ns pulse, less 1 ns; ``make reset-clear-fault`` shows
+                                       it failing on release 1.5, which has no such path
+``make eco4-cone-faults``              the cone search's proof, which must fail on each grade's
+                                       spoiled patch
+=====================================  ==============================================================
+
+In the release run R50 both tops give SIGNOFF PASS (32 checks passed at each
+grade), beside release 1.4's lanes (31 each), and every own check of release
+1.5 passes on release 1.6 at both grades, with release 1.5's figures: the
+flat timing without and with fill, the skew shares, the boundary timing, the
+IR budget, the power ratio, scan shift, the four-state check, the BIST on the
+routed netlists, the IR maps and the hand-off. The clear check passes at both
+grades and fails on release 1.5, and the mask lists show Metal1 to Metal4 and
+Via1 to Via3 alone.
