@@ -17,7 +17,8 @@ are the 133 MHz revision's, the function's alone. R41 and R42 are runs of
 release 1.4, ECO 2 on release 1.3's layouts at both grades, with rows of the
 same kind; ECO 2 adds, removes, resizes and moves no cell. R45 to R47 are
 runs of release 1.5, ECO 3 on release 1.4's tops, with rows of the same kind
-(R46 gives the 120 MHz flat figures). Before the clock tree, clocks are ideal and parasitics are
+(R46 gives the 120 MHz flat figures), and R49 and R50 runs of release 1.6,
+ECO 4 on release 1.5's tops. Before the clock tree, clocks are ideal and parasitics are
 estimated from placement. Hold is given once a tree exists. "n/r" means the
 stage does not report the figure yet.
 
@@ -81,4 +82,7 @@ R45  2026-12-22  top    sign-off PASS  +0.711  0       +0.040   0          0    
 R46  2026-12-22  top    own checks     +0.962  0       +0.041   0          0                                                                    `r46_eco3_checks.rst`
 R47  2026-12-22  both   sign-off PASS  +0.266  0       +0.040   0          0                                                       74,883       `r47_release.rst`
 R48  2026-12-22  both   CI             n/r     n/r     n/r      n/r        n/r                                                                  `r48_ci.rst`
+R49  2026-12-23  top    sign-off       +0.711  0       +0.040   0          0                                                                    `r49_eco4.rst`
+R50  2026-12-23  both   sign-off PASS  +0.266  0       +0.040   0          0                                                       74,883       `r50_release.rst`
+R51  2026-12-23  both   CI             n/r     n/r     n/r      n/r        n/r                                                                  `r51_ci.rst`
 ===  ==========  =====  =============  ======  ======  =======  =========  ===  ========  =============  ==========  ============  ===========  ==========================
